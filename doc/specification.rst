@@ -1,0 +1,500 @@
+wakarusa-tdcp specification
+===========================
+
+wakarusa-tdcp is the time-differenced carrier tracking block of a GNSS velocity receiver. It
+tracks up to ``NUM_CHANNELS`` GPS L1 C/A or BeiDou B1I signals from 2-bit I/Q samples at
+27 MS/s, differences every channel's carrier phase between 1 ms epochs, and solves velocity and
+receiver clock drift by weighted least squares once per epoch. The solution aids every channel's
+carrier rate within the same epoch. The block runs at 108 MHz on sky130hd as one flat level with
+ten SRAM macros. Two revisions are built from one source tree: ``base``, and ``final``, which
+adds integrity monitoring to the solver. Ports, registers and records are given in the
+interface chapter.
+
+.. contents::
+   :local:
+
+Data flow
+---------
+
+Samples cross from ``clk_adc`` into ``clk_core`` in the sample interface and reach every
+channel in the same cycle. Each channel wipes off its carrier and code and accumulates early,
+prompt and late correlations, which it dumps once per code period (1 ms). The loop engine takes
+one dump per cycle, runs the discriminators, loop filters and lock detector, and writes the new
+rates back to the channel. At each epoch mark the phase-delta unit snapshots every carrier
+phase in one cycle, forms the phase change since the last epoch, stores it in the epoch ring
+and streams it to the solver. The solver forms the normal equations, solves for velocity and
+drift, and writes an aided carrier rate to every channel. The host reads and writes everything
+over AHB-Lite, and solution and prompt records leave on the record stream.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memories
+     - clocks
+   * - sample interface
+     - ``sample_if``
+     -
+     - ``clk_adc``, ``clk_core``
+   * - channel, one per tracked signal
+     - ``channel``
+     -
+     - ``clk_core``
+   * - loop engine
+     - ``loop_engine``
+     - ``loopst_a``, ``loopst_b``, ``prompt_fifo`` (write)
+     - ``clk_core``
+   * - phase-delta unit
+     - ``phase_delta``
+     - ``ring_0`` to ``ring_3``
+     - ``clk_core``
+   * - solver
+     - ``solver``
+     - ``los_0``, ``los_1``, ``sol_fifo`` (write)
+     - ``clk_core``
+   * - host interface
+     - ``host_if``
+     -
+     - ``clk_ahb``, ``clk_core``
+   * - record stream
+     - ``dma_stream``
+     - ``prompt_fifo``, ``sol_fifo`` (read)
+     - ``clk_core``
+
+Every SRAM is instantiated through ``sram_256x32`` or ``sram_512x32``, every clock gate through
+``clock_gate`` (the kit's ``sdlclkp``), and every synchronizer through ``sync_2ff`` or
+``reset_sync``.
+
+Sizing
+------
+
+``NUM_CHANNELS`` in ``tdcp_pkg`` sets the size. It is accepted from 8 to 24 and planned at 20.
+Channels are grouped by four (``GROUP_SIZE``) for the sample repeaters and the multiplexer trees.
+
+Sample interface
+----------------
+
+Every rising edge of ``clk_adc`` registers one sample (``adc_i``, ``adc_q``) and writes it into
+an 8-deep FIFO with Gray-coded pointers. The read side pops a sample whenever the FIFO is not
+empty, registers it, and drives it to each channel group through one more register stage per
+group. A group sees ``smp_valid`` high for one cycle per sample, with ``smp_i``, ``smp_q`` and
+``smp_time``. Every group sees the same sample in the same cycle.
+
+``smp_time`` is a 16-bit count of the samples delivered since the core left reset; the first
+sample after reset has time 0.
+
+The write side writes only while both ``rst_adc_n`` and the ADC-domain copy of ``rst_core_n``
+are released, so its pointer stays at zero while the core is in reset. An ADC reset resets the
+write side at once and the read side through its synchronized copy, and no sample is delivered
+while either side is in reset.
+
+Channel
+-------
+
+Each channel holds a carrier NCO, a code NCO with its code generators, six correlators, a dump
+register, a snapshot register and its rate registers.
+
+Start
+~~~~~
+
+Writing ``CTRL.enable`` from 0 to 1 arms the channel. Arming clears the accumulators, the dump
+and overrun flags, ``locked``, ``aided`` and the lock run, sets ``fresh``, and latches the
+system and PRN. An armed channel starts on the sample whose ``smp_time`` equals ``START``: its
+carrier phase is 0, its code generator is at chip 0 with the code phase fraction 0, and that
+sample is the first one accumulated. Clearing ``enable`` stops the channel at once and clears
+``started``, ``locked`` and ``aided``.
+
+Carrier NCO
+~~~~~~~~~~~
+
+The carrier phase is a 64-bit count of cycles with 32 fraction bits. On every sample of a
+started channel it advances by ``carr_inc`` sign-extended to 64 bits. ``carr_inc`` is a
+register that takes, every cycle, the sum
+
+``carr_inc = loop_prop + (aided ? aid_rate : loop_int)``
+
+so a change of a rate term reaches the NCO one cycle later. All rates are in 2^-32 cycles per
+sample, so 1 Hz is 159.07 units.
+
+The carrier replica uses the top three fraction bits ``n = phase[31:29]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - sin
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+With the sample ``(i, q)``, the wiped-off values are ``mi = i*cos + q*sin`` and
+``mq = q*cos - i*sin``, each from -9 to +9 (the table never has both entries at 2). The phase
+used for a sample is the phase before that sample's advance.
+
+Code NCO and generators
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The code phase fraction is a 32-bit unsigned count of 2^-32 chips. On every sample it advances
+by ``code_rate``; a carry out is a chip boundary. The code length ``L`` is 1023 for GPS L1 C/A
+and 2046 for BeiDou B1I, and the chip index runs from 0 to ``L - 1``.
+
+The generator keeps three chips: ``prev``, ``cur`` (the prompt chip, index ``c``) and ``next``
+(index ``c + 1`` modulo ``L``). At a chip boundary they shift by one. At start, ``cur`` and
+``prev`` are chip 0 and ``next`` chip 1. With ``f`` the top bit of the code phase fraction:
+
+* early chip = ``f ? next : cur``
+* prompt chip = ``cur``
+* late chip = ``f ? cur : prev``
+
+so early and late are half a chip either side of prompt. A chip value of 0 correlates as +1 and
+1 as -1.
+
+GPS L1 C/A codes are the Gold codes of the GPS interface specification (IS-GPS-200, section
+3.3.2.3): G1 = 1 + x^3 + x^10, G2 = 1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10, both registers all
+ones at chip 0, and the chip is G1 xor the G2 phase selector taps of the PRN (PRN 1 to 32). As a
+check, the first ten chips of PRN 1 are octal 1440 and of PRN 2 octal 1620.
+
+BeiDou B1I codes are those of the BeiDou open service interface control document (section on
+the B1I ranging code): G1 = 1 + x + x^7 + x^8 + x^9 + x^10 + x^11,
+G2 = 1 + x + x^2 + x^3 + x^4 + x^5 + x^8 + x^9 + x^11, both registers loaded with 01010101010 at
+chip 0, truncated to 2046 chips, and the chip is G1 xor the G2 phase assignment taps of the PRN
+(PRN 1 to 37). As a check, the first chips of PRN 1 are octal 05540 as given in that document's
+PRN table.
+
+A PRN outside the table gives the code of the lowest PRN.
+
+Correlators and dump
+~~~~~~~~~~~~~~~~~~~~
+
+On every sample of a started channel, each of the six 20-bit accumulators adds its wiped-off
+value times its chip's sign: ``ie += se*mi``, ``qe += se*mq``, and likewise prompt and late.
+The accumulators cannot overflow within a code period.
+
+On the sample whose chip boundary takes the prompt chip index from ``L - 1`` to 0 (a code
+epoch), the six sums including that sample are copied to the dump register together with
+``loop_int``, ``code_rate``, ``aided``, ``fresh`` and the system; the accumulators restart at 0
+with the next sample, and ``dump_pending`` is set. A code epoch while ``dump_pending`` is still
+set overwrites the dump and sets the overrun flag. The loop engine takes a dump by broadcasting
+``dump_take`` with the channel index; ``dump_pending`` clears in the next cycle. The dump
+register then holds for the rest of the code period.
+
+Loop updates
+~~~~~~~~~~~~
+
+A loop update for a started channel writes ``loop_prop`` and ``code_rate`` and ``locked``, and
+clears ``fresh``. It writes ``loop_int`` only when ``lup_int_we`` is set and the channel is not
+aided.
+
+Aiding
+~~~~~~
+
+An aid write for a channel that is started, locked and has ``CTRL`` bit 16 set writes
+``aid_rate`` and sets ``aided`` in the same cycle, so from the next cycle the NCO uses the aid in
+place of ``loop_int``. The channel stays aided until ``CTRL`` bit 16 is cleared, the channel is
+disabled, the lock detector drops, or two accepted snapshots pass without an aid write. When an
+enabled channel leaves the aided state, ``loop_int`` takes the value of ``aid_rate`` in the same
+cycle, so the NCO rate does not step.
+
+Snapshot
+~~~~~~~~
+
+The snapshot register loads through its own clock gate, whose enable is ``snap_en``, at the
+rising edge that ends the cycle in which ``snap_en`` is high. It takes the carrier phase and the
+flags ``enabled``, ``aided``, system and ``track_ok``. ``track_ok`` is set when the channel is
+started and locked now, and was locked at the previous snapshot without dropping lock since and
+without being armed again since. The lock run flag that this needs is set at each snapshot where
+the channel is locked, and cleared when lock drops or the channel is armed.
+
+Loop engine
+-----------
+
+The loop engine takes one dump per cycle, chosen round-robin among the pending channels, and
+reads its state word on port 1 of ``loopst_a`` and ``loopst_b`` at the address of the channel.
+The dump arrives through a pipelined multiplexer tree: one register stage for each group of
+four channels and one at the engine. For a ``fresh`` dump the engine uses the initial state word
+instead of the stored one. It writes the new state word on port 0 at the last stage, broadcasts
+the loop update, and pushes a prompt record when prompt records are enabled.
+
+State word
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - initial
+   * - a[11:0]
+     - previous prompt I, normalized
+     - 0
+   * - a[23:12]
+     - previous prompt Q, normalized
+     - 0
+   * - a[27:24]
+     - lock count
+     - 0
+   * - a[28]
+     - locked
+     - 0
+   * - a[29]
+     - previous prompt valid
+     - 0
+   * - b[31:0]
+     - code rate integrator
+     - the dump's ``code_rate``
+
+Discriminators
+~~~~~~~~~~~~~~
+
+Angles are in units of 2^-16 cycle. ``atan2`` is computed by a pipelined CORDIC in vectoring
+mode whose exact iteration count, word width and rounding are stated with the loop engine's
+reference model, and which is within 2 units of the true angle.
+
+* PLL: ``ep = atan2(qp * sgn(ip), |ip|)``, a Costas discriminator in (-0.25, 0.25] cycle.
+  ``sgn(0)`` is +1.
+* FLL: with the previous and current prompt normalized to 12 bits (both components shifted
+  right by the same amount until they fit), ``dot = pi*ci + pq*cq``, ``cross = pi*cq - pq*ci``
+  and ``ef = atan2(cross * sgn(dot), |dot|)`` in cycles per epoch. ``ef`` is 0 when the
+  previous prompt is not valid.
+* DLL: with ``mag(i, q) = max(|i|, |q|) + min(|i|, |q|)/2`` (truncated), ``E = mag(ie, qe)``,
+  ``Lt = mag(il, ql)``, ``ed = (E - Lt) / (2 (E + Lt))`` in units of 2^-16 chip, rounded toward
+  zero, and 0 when ``E + Lt`` is 0.
+* Lock: a dump is good when ``|ip| >= 2|qp|`` and ``|ip| + |qp| >= LOCK_MIN_AMP``. A good dump
+  adds 1 to the lock count (up to 15), any other takes 2 away (down to 0). ``locked`` sets when
+  the count reaches the lock threshold and clears when it reaches 0.
+
+Loop filters
+~~~~~~~~~~~~
+
+With ``g(e, s) = (e * 256) >>> s`` (arithmetic shift, sign-extended to 32 bits):
+
+* ``loop_prop = g(ep, pll_kp_shift)``
+* ``loop_int' = loop_int + g(ep, pll_ki_shift) + g(ef, fll_kf_shift)``, written only when the
+  dump was taken from an unaided channel
+* ``code_int' = code_int + g(ed, dll_ki_shift)``
+* ``code_rate = code_int' + g(ed, dll_kp_shift)``
+
+The default shifts give a 15 Hz second-order PLL, an FLL assist that removes about a quarter of
+the frequency error per epoch, and a 2 Hz DLL, at the 1 ms update.
+
+Phase-delta unit
+----------------
+
+``epoch_mark`` is registered once; that register is the registered strobe. The strobe is
+accepted when the core is out of reset and the previous epoch is no longer busy. ``snap_en`` is
+the registered strobe gated by that condition, and it drives every snapshot clock gate, so every
+snapshot register loads at the end of the strobe's cycle. An epoch mark that is not accepted is
+dropped and counted.
+
+The sample counter counts ``smp_valid`` of group 0 between accepted strobes, which is exactly
+the number of NCO advances between the two snapshots. At acceptance the count ``n`` of the
+epoch is compared with ``SAMPLES_EXPECTED`` (``N``): the epoch is valid when
+``|n - N| <= SAMPLES_TOLERANCE``. ``n - N`` is passed to the solver.
+
+The first accepted epoch after reset is number 0 and is written to slot 0; epoch ``e`` uses slot
+``e mod 16`` and tag ``e[7:4]``. After acceptance the unit reads each channel's snapshot through
+a pipelined multiplexer tree and the previous entry from the ring's port 0 at slot
+``(e - 1) mod 16``, forms ``delta = phase - previous phase`` (64 bits), writes the new entry, and
+streams the channel to the solver. A delta is valid when all of these hold:
+
+* the epoch is valid,
+* the snapshot's ``track_ok`` is set,
+* the previous slot's bit is set in the ring mask, and the previous entry's tag is that of
+  epoch ``e - 1`` and its enabled flag is set,
+* the 64-bit difference fits in 48 bits.
+
+Channels are streamed in order 0 to ``NUM_CHANNELS - 1`` with ``dlt_valid``/``dlt_ready``, the
+last with ``dlt_last``. Every channel is streamed, valid or not. The ring mask bit of the slot is
+set when the pass completes. The epoch stays busy until the solver reports ``solve_done``. In
+the final revision the solver can ask for a replay, and the unit then streams the same epoch's
+deltas again from port 0 with ``dlt_replay`` set.
+
+Host ring reads use port 1.
+
+Solver
+------
+
+The solver forms the weighted normal equations of each epoch from the delta stream and the front
+LOS buffer, solves them, and writes every channel's aided rate.
+
+Observation
+~~~~~~~~~~~
+
+For channel ``k`` with LOS words ``h = (hx, hy, hz)``, weight ``w``, predicted advance ``p`` and
+nominal rate ``f``, and with ``n - N`` from the phase-delta unit, the observation is
+
+``y = delta - p - (n - N) * f``
+
+in cycles. The last term corrects the prediction for an epoch that holds one sample more or less
+than expected, because each NCO advanced by its own rate on every sample. The model is
+
+``y = h . v + a * d``
+
+with ``v`` the receiver velocity in m/s, ``d`` the receiver clock drift in L1 cycles per epoch,
+and ``a`` the drift coefficient of the channel's system: 1 for GPS L1 and 1561.098/1575.42 for
+BeiDou B1I, because an oscillator offset moves each carrier in proportion to its frequency.
+
+A channel is used when its delta is valid and its weight is not 0. With fewer than four used
+channels, no solution is formed.
+
+Solve
+~~~~~
+
+The solver accumulates ``A = sum w g g^T`` and ``b = sum w g y`` with ``g = (hx, hy, hz, a)``
+on four pipelined multipliers, at most 5 cycles per channel, and solves ``A x = b`` by LDL
+decomposition with four reciprocals. A pivot below ``PIVOT_FLOOR`` gives no solution. The
+solution ``x = (vx, vy, vz, d)`` is held with 16 fraction bits. It agrees with the exact
+weighted least-squares solution of the same integer inputs within 2^-10 m/s and 2^-12 cycles.
+
+Integrity monitoring (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With integrity enabled and at least five used channels, the solver asks for a replay of the
+deltas, forms each used channel's residual ``r = y - g . x`` and ``chi2 = sum w r^2`` (cycles
+squared, 16 fraction bits, saturating), and compares it with ``CHI2_THRESHOLD``. When the test
+fails with six or more used channels, the channel with the largest ``w r^2`` (the lowest index on
+a tie) is excluded: its terms are taken out of ``A`` and ``b``, and the system is solved once
+more without a second test. When it fails with five, no solution is formed.
+
+Aiding
+~~~~~~
+
+After a solution, the solver scales once per epoch ``v' = v * 2^32 / N`` and the two drift terms
+``d'_gps = d * 2^32 / N`` and ``d'_bds = a_bds * d'_gps``. Then, for each channel in order, it
+writes
+
+``aid_rate = f + hx*v'x + hy*v'y + hz*v'z + d'_sys``
+
+rounded to 2^-32 cycles per sample, within 4 units of the exact value. Every channel gets a write
+after a solution; the channel itself decides whether to take it. The path from the scaled
+velocity register to a channel's ``aid_rate`` register takes at most 9 cycles: LOS address
+register, SRAM read, SRAM output register, partial products, reduction with the nominal rate and
+drift, carry-propagate add, two aid bus stages and the write. Because the path needs three LOS
+words for each channel (``hx hy``, ``hz``, and the nominal rate) and the buffer has two ports,
+the writes are issued every second cycle.
+
+LOS buffers
+~~~~~~~~~~~
+
+``los_0`` and ``los_1`` are the two halves of a double buffer. The host writes the back buffer
+through port 0. Writing ``LOS_COMMIT`` sets the commit bit; at the next accepted strobe with the
+commit bit set, the buffers swap, the front-valid bit sets, and the commit bit clears. Without a
+valid front buffer no solution is formed.
+
+Records
+~~~~~~~
+
+After each accepted epoch the solver pushes one solution record when solution records are
+enabled, also when no solution was formed. ``solve_done`` is reported when the record is pushed
+and the last aided rate written.
+
+Epoch timeline
+--------------
+
+All counts start at the cycle of ``snap_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - base, 20 channels
+     - final, 20 channels
+   * - snapshot of every carrier phase
+     - 1
+     - 1
+   * - delta stream paced by the solver, with the normal equations
+     - at most 128
+     - at most 128
+   * - LDL solve with four reciprocals
+     - at most 250
+     - at most 250
+   * - replay, residuals, chi-square and worst channel
+     -
+     - at most 80
+   * - removal of the worst channel and the second solve
+     -
+     - at most 270
+   * - aided rates, one channel every second cycle, 9-cycle path
+     - 40 + 9
+     - 40 + 9
+   * - total
+     - at most 430
+     - at most 780
+
+The bound is 1,000 cycles at 20 channels. ``SOLVE_CYCLES`` reports the count of every epoch.
+
+Host interface
+--------------
+
+The AHB-Lite slave on ``clk_ahb`` passes each transfer to the core-side register file by a
+four-phase request/acknowledge handshake. The address, direction and write data are held in
+``clk_ahb`` registers that no reset clears while the request is raised, so the core always reads
+stable values. The core performs the access (a register, a channel register through the channel
+bus, a LOS write, or a ring read through the phase-delta unit), returns the read data and an
+error flag, and raises the acknowledge.
+
+The interrupt status is kept in the core domain. Its masked OR crosses to ``clk_ahb`` through a
+``sync_2ff`` and is registered onto ``irq``.
+
+Record stream
+-------------
+
+``dma_stream`` reads both FIFOs on their port 1. The writers and the reader exchange pointers
+with a wrap bit. Solution records take precedence over prompt records, records are never
+interleaved, and the outputs come straight from registers.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - crossings
+   * - ``clk_core``
+     - 9.259
+     -
+   * - ``clk_ahb``
+     - 18.518
+     - four-phase handshake with held address and data; interrupt through ``sync_2ff``
+   * - ``clk_adc``
+     - 37.037
+     - Gray-pointer FIFO into ``clk_core``
+
+The three clocks are asynchronous. Each domain's own reset is asserted asynchronously and
+released on its clock by ``reset_sync``; ``rst_ahb_n`` is already released on ``clk_ahb`` by
+the SoC and is used directly. A reset entering another domain passes through ``reset_sync``
+with synchronous assertion as well as release: its first pair of flops catches and stretches
+even a short pulse, and two more flops assert it on that domain's edge, so running logic there
+never sees an asynchronous change. In scan mode every reset follows its pin.
+
+Scan
+----
+
+Scan is full, with ``scan_en`` and ``scan_mode``. Every clock gate's test enable is ``scan_en``,
+and in scan mode every reset follows its pin. There are 16 chains, 14 on ``clk_core`` and one on
+each other clock, and no chain crosses a clock domain. Shift runs at 25 MHz on all three clocks.
