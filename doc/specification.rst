@@ -181,8 +181,7 @@ BeiDou B1I codes are those of the BeiDou open service interface control document
 the B1I ranging code): G1 = 1 + x + x^7 + x^8 + x^9 + x^10 + x^11,
 G2 = 1 + x + x^2 + x^3 + x^4 + x^5 + x^8 + x^9 + x^11, both registers loaded with 01010101010 at
 chip 0, truncated to 2046 chips, and the chip is G1 xor the G2 phase assignment taps of the PRN
-(PRN 1 to 37). As a check, the first chips of PRN 1 are octal 05540 as given in that document's
-PRN table.
+(PRN 1 to 37).
 
 A PRN outside the table gives the code of the lowest PRN.
 
