@@ -296,8 +296,11 @@ With ``g(e, s) = (e * 256) >>> s`` (arithmetic shift, sign-extended to 32 bits):
 * ``code_int' = code_int + g(ed, dll_ki_shift)``
 * ``code_rate = code_int' + g(ed, dll_kp_shift)``
 
-The default shifts give a 15 Hz second-order PLL, an FLL assist that removes about a quarter of
-the frequency error per epoch, and a 2 Hz DLL, at the 1 ms update.
+The default shifts give a second-order PLL of about 16 Hz, an FLL assist that removes about 40%
+of the frequency error per epoch, and a second-order DLL of about 2 Hz, at the 1 ms update. The
+shift rounds toward minus infinity, so an integrator does not move for a small positive error
+(up to about 3 degrees of carrier phase and 1/16 chip of code). The loop engine's chapter gives
+the closed-loop figures of its reference model.
 
 Phase-delta unit
 ----------------
