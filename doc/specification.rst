@@ -384,8 +384,21 @@ more without a second test. When it fails with five, no solution is formed.
 Aiding
 ~~~~~~
 
-After a solution, the solver scales once per epoch ``v' = v * 2^32 / N`` and the two drift terms
-``d'_gps = d * 2^32 / N`` and ``d'_bds = a_bds * d'_gps``. Then, for each channel in order, it
+The deltas are differences of the NCO's own phase, so a solution returns the rate at which the
+NCOs ran over the last epoch, the loop's proportional term included. Written straight into
+``aid_rate``, the aid would take up that term at full gain one epoch late, which puts the
+closed-loop pole at 1.013 with the default gains and loses lock within about 200 ms. The solver
+therefore filters the solution before aiding, with one accumulator for each of ``vx``, ``vy``,
+``vz`` and ``d`` that keeps ``AID_SHIFT`` (5) extra fraction bits:
+
+``acc' = acc + x - (acc >>> AID_SHIFT)``, and the aid uses ``x_f = acc' >>> AID_SHIFT``
+
+This places the pole at 0.974. The accumulator is loaded with ``x << AID_SHIFT`` at the first
+solution after reset and after any epoch without a solution. ``VEL_X`` to ``DRIFT`` and the
+solution record keep the unfiltered solution.
+
+After a solution, the solver scales once per epoch ``v' = v_f * 2^32 / N`` and the two drift
+terms ``d'_gps = d_f * 2^32 / N`` and ``d'_bds = a_bds * d'_gps``. Then, for each channel in order, it
 writes
 
 ``aid_rate = f + hx*v'x + hy*v'y + hz*v'z + d'_sys``

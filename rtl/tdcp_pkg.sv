@@ -18,6 +18,9 @@ package tdcp_pkg;
   localparam int PHASE_W = 64;
   localparam int DELTA_W = 48;
 
+  // aiding filter: extra fraction bits of the solution accumulators
+  localparam int AID_SHIFT = 5;
+
   // record types on the stream
   localparam logic [7:0] REC_PROMPT = 8'h50;
   localparam logic [7:0] REC_SOLUTION = 8'h53;

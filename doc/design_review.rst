@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan of ``tdcp`` was reviewed against its requirements by reviewers who had no part in it.
+Each fault below was shown with a concrete case, and the specification carries the fix unless
+the row says otherwise. R1 to R13 come from the review of the first plan, R14 to R18 from the
+review of the specification, R19 from the later change of the aiding path, and R20 from the
+closed-loop model. Testbench runs are named by their ``+test`` argument and flow runs by their
+stage. A test or run marked planned has not been written or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The 58% utilization counted the channels between macros as placement area (0.43 of
+       1.88 mm2). An east channel carries about 75 macro nets on 80 met3 tracks, so the spine
+       reached 73% after placement and 80 to 85% after the clock tree and repair, above the 74%
+       at which a comparable block failed to route.
+     - high
+     - The channels and the 20 um edge strips are routing-only hard blockages, and utilization
+       is measured over the spine alone. The core grows to about 1,972 x 2,443 um.
+     - Floorplan check of utilization over the placeable area and of the blockages (planned).
+       Global route at full size without overflow (planned).
+   * - R2
+     - With the macro columns flush to the core edge, the port 1 address and select pins of
+       each macro faced the edge with about 10 um of room. No kit cell meets their 0.04 ns
+       transition limit beyond about 90 um of wire.
+     - medium
+     - A 20 um routing strip between each column and the core edge, the west column in MY and
+       the east column in R0, and a macro pin exception that puts the SDC's transition limit
+       in place of 0.04 ns.
+     - Floorplan check of orientations and insets (planned). Global route with no open net and
+       the sign-off electrical check (planned).
+   * - R3
+     - Once the LOS read, the products, a scaling multiply and the nominal rate were counted, the
+       9-cycle aiding path needed 10 to 12 stages, and a 16-row reduction left 0.45 ns for wire
+       at the slow corner.
+     - high
+     - The host scales each LOS vector by its carrier wavelength, the solver scales the velocity
+       once per epoch, both ports of the front buffer are read together, and no stage holds more
+       than four full-adder levels.
+     - Assertion in ``+test=aid_step`` that each aid write follows the velocity register by at
+       most 9 cycles (planned). Placed timing of the path at the slow corner (planned).
+   * - R4
+     - A 64-bit snapshot and a 64-bit delta filled the 128-bit ring entry and left no room for
+       flags. Reading the previous snapshot needed a port that the write or the host already
+       held.
+     - medium
+     - The entry holds a 64-bit snapshot, a 48-bit delta and 16 bits of flags with the epoch tag.
+       Port 0 reads the previous entry and writes the new one in each paced channel slot, and
+       the host reads on port 1.
+     - ``+test=ring_read`` checks entries read by the host, flags and tags included, against the
+       model (planned).
+   * - R5
+     - The cycle budget of the final revision was mis-added (758, not 740).
+     - medium
+     - The budgets are stated per revision. After R19 they are at most 430 cycles for the base
+       and 780 for the final revision at 20 channels, against the bound of 1,000.
+     - ``SOLVE_CYCLES`` measured by ``+test=workload`` in both revisions and held to 1,000 by the
+       sign-off goal.
+   * - R6
+     - After a 1 m/s step the aid and the loop filter's integrator both carried the same
+       frequency correction (closed-loop pole at 1.010 for the 15 Hz loop), and the phase error
+       reached 0.85 cycle in 400 ms. The first aid write also moved every NCO by hundreds of
+       hertz.
+     - high
+     - An aided channel's NCO uses ``aid_rate`` in place of ``loop_int``, which is not written
+       while the channel is aided, and a channel leaving the aid copies ``aid_rate`` into
+       ``loop_int``. The gain of the aid is the subject of R20.
+     - Closed-loop model run. Its pre-fix loop moves the NCO by 474 Hz at the first aid write and
+       loses lock at once. ``+test=aid_step`` through a step and a ramp with lock held and a
+       phase error bound (planned).
+   * - R7
+     - The deltas contain each satellite's own motion (up to 800 m/s), which four unknowns cannot
+       absorb. A 20-satellite sky gave a 249 m/s velocity error and failed the chi-square test in
+       each epoch.
+     - high
+     - Each channel's LOS entry holds four words: the scaled LOS vector and weight, the predicted
+       carrier advance without receiver motion, and the nominal carrier rate.
+     - Closed-loop model run with moving satellites. ``+test=workload`` with moving satellites
+       and a moving receiver, with the velocity checked against the truth.
+   * - R8
+     - The phase-delta unit streamed one channel a cycle while the solver takes one every 5
+       cycles, and the final revision had no source for a second pass over the deltas.
+     - high
+     - The delta stream is paced by the solver's ready, and the replay re-reads the deltas on
+       port 0 of the ring.
+     - ``+test=integrity`` in the final revision with one faulty channel, its exclusion and the
+       re-solve against the model (planned).
+   * - R9
+     - A host read of the oldest ring slot during the epoch write returned undefined or torn
+       data.
+     - medium
+     - The read waits while that slot is written, and the tag shows an entry overwritten between
+       word reads (R18).
+     - ``+test=ring_read`` reading the oldest slot across the epoch strobe (planned).
+   * - R10
+     - With ``rst_ahb_n`` resynchronized in the AHB domain, a transfer in the first cycle after
+       reset was lost. A one-cycle AHB reset during a read let the core's late acknowledge
+       complete the next write without performing it.
+     - high
+     - ``rst_ahb_n`` resets the AHB side directly and is timed as a ``clk_ahb`` input. Its
+       synchronized copy resets the core side of the handshake, so an access in flight completes
+       without an acknowledge.
+     - ``+test=reset_ahb`` with ``rst_ahb_n`` pulsed during an access and a transfer in the
+       first cycle after the reset (planned).
+   * - R11
+     - Loop state, LOS buffers and ring entries survive reset and channel enable in the SRAMs, so
+       a channel enabled after reset started from random or stale locked state and took part in
+       the solve.
+     - high
+     - A fresh flag per channel selects the initial state word, a delta counts only after lock
+       since enable, a front-valid bit gates the solve, and a mask marks the ring slots written
+       since reset.
+     - ``+test=reset_core`` with a core reset in mid-tracking and a channel reassigned, also as a
+       gate-level run from random SRAM contents (planned). ``+test=los_swap`` for the front-valid
+       bit (planned).
+   * - R12
+     - With the ADC in reset or its clock stopped for 3 ms, the second and third epochs gave zero
+       deltas that counted as valid. An epoch mark 500 cycles after the last scaled the velocity
+       by 0.005.
+     - high
+     - The phase-delta unit counts samples between accepted strobes, and an epoch whose count is
+       outside the host's expected count and tolerance is invalid as a whole.
+     - ``+test=reset_adc`` with the ADC reset or stopped for several epochs, and
+       ``+test=epoch_faults`` with early and missing marks (planned).
+   * - R13
+     - Five channels at one elevation make the normal matrix singular (last pivot 0). With four
+       or five valid channels the final revision excluded a good channel or saturated the
+       solution.
+     - high
+     - A pivot below ``PIVOT_FLOOR`` gives no solution, only channels with a non-zero weight
+       count, and exclusion needs at least six used channels.
+     - ``+test=geometry`` with equal elevations, and ``+test=integrity`` with four, five and six
+       channels, one of them faulty, against the model (planned).
+   * - R14
+     - The epoch mark and the sample clock are asynchronous, so an epoch can hold one sample more
+       or less than the 27,000 for which the host predicts the advance. Each NCO then advances
+       once more or less at its rate, and the observation is off by that rate (up to 0.5
+       cycle for the fastest carrier that the ring accepts) in an epoch that passes the sample
+       count test.
+     - medium
+     - The observation subtracts ``(n - N)`` times the channel's nominal rate from the delta.
+     - Closed-loop model run, whose epochs hold 26,999 to 27,001 samples. ``+test=epoch_faults``
+       with marks one sample early and late (planned).
+   * - R15
+     - One drift unknown with a coefficient of 1 misfits BeiDou B1I, whose carrier moves by
+       1561.098/1575.42 of the L1 drift. At a 0.3 ppm oscillator offset each BeiDou channel is
+       4.3 Hz off, which biases the velocity, fails the chi-square test and offsets each BeiDou
+       aid.
+     - high
+     - The drift coefficient is 1 for GPS L1 and 1561.098/1575.42 for BeiDou B1I, both in the
+       observation and in the aid (``d'_bds``).
+     - Closed-loop model run with 8 BeiDou channels and a 0.3 ppm offset. ``+test=workload`` with
+       both systems.
+   * - R16
+     - A reset from another domain that asserts asynchronously changes registers there at any
+       point of their clock cycle, so running logic (for example the core side of the AHB
+       handshake during a register write) can capture a partly reset state. Resetting the held
+       AHB address and write data while the request is raised lets the core perform the access
+       with cleared values.
+     - high
+     - A reset entering another domain passes through ``reset_sync`` with synchronous
+       assertion. Its first pair of flops catches and stretches a short pulse, and two more flops
+       assert it on that domain's edge. The held address, direction and write data have no
+       reset.
+     - ``+test=reset_core``, ``+test=reset_adc`` and ``+test=reset_ahb``, each reset alone in
+       mid-traffic with an access in the first cycle after it (planned). Sign-off clock-domain
+       crossing check (planned).
+   * - R17
+     - With one loop rate register holding both filter terms, the aid can only be added to it,
+       which counts the frequency twice (R6), or replace it, which removes the proportional phase
+       correction. A 0.1 m/s aid error then moves the phase by 0.25 cycle in half a second.
+     - high
+     - The channel keeps ``loop_int`` and ``loop_prop`` apart, and
+       ``carr_inc = loop_prop + (aided ? aid_rate : loop_int)``. A loop update writes
+       ``loop_prop`` always and ``loop_int`` only while the channel is not aided.
+     - Closed-loop model run. ``+test=regs`` checks ``LOOP_INT`` and ``CARR_INC`` after a
+       ``CARR_RATE`` write. ``+test=aid_step`` (planned).
+   * - R18
+     - A tag taken from epoch bits [3:0] equals the slot index, so an entry overwritten 16 epochs
+       later carries the same tag. A single check of the tag also misses an overwrite after the
+       other words have been read.
+     - medium
+     - The tag is epoch bits [7:4], which changes each time the slot is overwritten. The host reads
+       word 3, then the other words, then word 3 again, and repeats the read if the tag has
+       changed.
+     - ``+test=ring_read`` with a reader held across an overwrite (planned).
+   * - R19
+     - At one aided-rate write per cycle, each write needs three LOS words of its channel
+       (``hx`` and ``hy``, ``hz``, and the nominal rate) from a front buffer that has two ports.
+     - high
+     - Aided rates are written every second cycle. The aiding step takes 40 + 9 cycles at 20
+       channels, and the budgets become 430 cycles for the base and 780 for the final revision.
+     - ``SOLVE_CYCLES`` from ``+test=workload`` in both revisions. Assertion in
+       ``+test=aid_step`` on the 9-cycle path and the write spacing (planned).
+   * - R20
+     - The deltas are NCO phase, so each solution returns the NCO rate of the epoch just ended,
+       proportional term included. An aid written straight from the solution integrates the
+       proportional term at full gain one epoch late. The common-mode pole is 1.013 at the
+       default gains, and the model loses lock about 180 ms after aiding starts, with no
+       disturbance.
+     - high
+     - Open. The model filters each solution before the aid formula,
+       ``acc' = acc + x - (acc >>> 5)`` with the aid taken from ``acc' >>> 5``, which gives a
+       pole of 0.974 and a peak phase error of 0.067 cycle through the step. The specification
+       does not yet state the filter.
+     - Closed-loop model run with the filter. ``+test=aid_step`` (planned).

@@ -1,0 +1,231 @@
+Chip integration
+================
+
+``tdcp`` is delivered as one flat hard block with ten SRAM macros, in two revisions (``base``
+and ``final``) that share the outline, the pins and the routing layers. The outline, pins and
+layers are frozen at base sign-off, so the final revision changes only the inside of the block.
+The ports and registers are given in the Interface chapter. Nothing of the layout has been
+produced yet, and the figures below that depend on it are marked as planned.
+
+Outline
+-------
+
+The macros stand in two columns along the west and east edges, and the standard cells fill the
+spine between them. The core width is the sum of a 20 um routing strip, the west column
+(479.78 um), the spine (about 770 um), the east column (683.1 um) and a second 20 um strip. The
+core height is set by the east column, which holds five macros of 416.54 um with 60 um channels
+between them and at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned value
+   * - core
+     - about 1,972 x 2,443 um (4.82 mm2), portrait
+   * - die
+     - about 4.9 mm2
+   * - spine (placeable area)
+     - about 770 x 2,443 um (1.88 mm2)
+   * - utilization at placement
+     - 58% for the final revision, about 54% for the base
+   * - macro orientation
+     - west column MY, east column R0
+
+The outline is fixed at RTL freeze from the final revision's cell area and is not fixed yet.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - in ``shift``
+   * - ``clk_core``
+     - 108 MHz (9.259 ns)
+     - SoC clock, the same clock as the timebase that drives ``epoch_mark``
+     - 25 MHz
+   * - ``clk_ahb``
+     - 54 MHz (18.518 ns)
+     - AHB fabric clock
+     - 25 MHz
+   * - ``clk_adc``
+     - 27 MHz (37.037 ns)
+     - on-die ADC, sent with the sample data
+     - 25 MHz
+
+The three clocks are asynchronous to each other, and all crossings inside the block are
+synchronized. No clock needs a phase relation to another at the block boundary. The chip must
+deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
+
+Resets
+------
+
+All three resets are active low and asserted asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - release
+     - reaches
+   * - ``rst_core_n``
+     - Synchronized inside. The core leaves reset on the second ``clk_core`` rising edge after
+       the pin rises.
+     - the ADC and AHB domains
+   * - ``rst_adc_n``
+     - Synchronized inside, on the second ``clk_adc`` rising edge.
+     - the core domain
+   * - ``rst_ahb_n``
+     - Must be released synchronously to ``clk_ahb`` by the SoC, as for HRESETn. It is timed as a
+       ``clk_ahb`` input with recovery and removal checks.
+     - the core domain
+
+A reset entering another domain is asserted two edges and released four edges of that domain's
+clock after the pin changes. A reset therefore reaches the other domains only while their clocks
+run. Every clock must run while a reset is asserted, and for at least four edges after its
+release, to avoid leaving part of the block out of reset.
+
+No release order is required. Transfers on AHB-Lite get an ERROR response until the core side
+has left reset, which is four ``clk_ahb`` edges after ``rst_core_n`` rises. Samples and epoch
+marks that arrive before the core leaves reset are ignored. The host can poll ``ID`` until it
+reads 0x54444350 to find the end of the reset. The effect of each reset alone is given in the
+Interface chapter, section Resets.
+
+In scan mode each reset follows its pin.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - planned layer
+   * - west
+     - ``clk_adc``, ``rst_adc_n``, ``adc_i[1:0]``, ``adc_q[1:0]`` (6 pins)
+     - met3
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``clk_ahb``, ``rst_ahb_n``, the ``ahb_`` ports, ``irq``,
+       the ``dma_`` ports, ``epoch_mark`` and the ``scan_`` ports (163 pins)
+     - met2
+   * - north, east
+     - none, these edges face the pad ring
+     -
+
+Signals route on met1 to met4 inside the block, and the chip must not route over the block on
+any layer. Each input drives a register or a synchronizer in its first stage of logic, and each
+output comes straight from a register. The south pins are planned at a 4.14 um pitch, centred on
+the spine and grouped by interface with 20 um between groups. The west pins are centred on the
+channel between ``loopst_b`` and ``los_0``. The pin placement has not been run yet.
+
+Power
+-----
+
+The supply pins are ``VPWR`` and ``VGND``. They are met5 straps that run from the west to the
+east edge across the whole block and connect to the met4 straps in the spine and channels, to the
+met1 rails, and to the met4 supply ring of each macro. The chip joins the met5 straps at the
+west and east edges of the block. The straps are planned 1.6 um wide at a 27.6 um pitch.
+
+The limit on static IR drop is 3% per rail, measured from the block's met5 straps, with 8 mW for
+each SRAM. That SRAM power is an estimate on a typical-only model. The drop in the chip grid up
+to the straps adds to the drop inside the block, so the two must be shared out against the
+chip's limit. The block's supply current is not yet measured.
+
+Port timing
+-----------
+
+The external delays below are the budgets that the chip must meet at the pins. The time left
+inside the block is the clock period less the external delay and the setup uncertainty (3% of
+the period). The ADC budget counts from ``clk_adc`` at its pin, because the ADC launches the data
+with the clock that it sends, and the time left inside also covers the insertion delay of
+``clk_adc``. The other budgets count from the mean clock arrival at the block's
+registers, so the chip must balance its clock tree to the block's registers with the insertion
+delay that the Liberty model gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay (ns)
+     - left inside (ns)
+   * - ``adc_i``, ``adc_q`` (in)
+     - ``clk_adc``
+     - 14.8
+     - 21.1
+   * - ``ahb_`` inputs and ``rst_ahb_n`` (in)
+     - ``clk_ahb``
+     - 9.3
+     - 8.66
+   * - ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``, ``irq`` (out)
+     - ``clk_ahb``
+     - 8.3
+     - 9.66
+   * - ``dma_valid``, ``dma_data``, ``dma_last`` (out)
+     - ``clk_core``
+     - 4.2
+     - 4.78
+   * - ``dma_ready`` (in)
+     - ``clk_core``
+     - 3.7
+     - 5.28
+   * - ``epoch_mark`` (in)
+     - ``clk_core``
+     - 4.6
+     - 4.38
+
+The minimum external delay is 0 ns at all ports, and hold uncertainty is 50 ps. Each port is
+driven by a ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF. Setup and hold are checked at
+ss, 1.60 V, 100 C with 5% OCV, and hold also at ff, 1.95 V, -40 C. ``rst_core_n`` and
+``rst_adc_n`` are asynchronous and have no budget. In ``shift`` the scan ports have an external
+delay of 2.0 ns on the clock of their chain.
+
+Scan
+----
+
+Scan is full. ``scan_mode`` is held high through a test and ``scan_en`` is high while shifting.
+Both must be held low in functional operation. In scan mode the resets follow their pins, and
+``scan_en`` enables all clock gates through their test inputs. Shift runs at 25 MHz, and the tester
+drives all three clock pins.
+
+There are 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 13 are on
+``clk_core``, chain 14 on ``clk_ahb`` and chain 15 on ``clk_adc``. No chain crosses a clock
+domain, so each clock can be pulsed alone in capture. The chain lengths are not yet known, and
+``scan_out`` reads 0 until the chains are stitched in the layout.
+
+Views
+-----
+
+All views are delivered for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - status
+   * - GDS
+     - full layout with the SRAM macros merged
+     - not yet produced
+   * - LEF
+     - abstract with the outline, pins, met5 supply straps and routing obstructions
+     - not yet produced
+   * - Liberty
+     - timing model of the ports in ``func`` and ``shift`` at ss, tt and ff
+     - not yet produced
+   * - netlist
+     - Verilog of the routed block with scan chains and clock tree
+     - not yet produced
+   * - SPEF
+     - parasitics extracted from the routed block, one file per corner
+     - not yet produced
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``
+     - not yet produced
+
+No view has been built yet, and the block has not been through sign-off.
