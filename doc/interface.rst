@@ -126,7 +126,7 @@ Address map
    * - 0x1000 + 16 x k + 4 x j
      - LOS back buffer, word j (0 to 3) of channel k
      - write only
-   * - 0x2000 + 4 x (64 x s + 4 x k + m)
+   * - 0x2000 + 4 x (128 x s + 4 x k + m)
      - ring entry of slot s (0 to 15) and channel k, word m (0 to 3)
      - read only
 
