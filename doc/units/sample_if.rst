@@ -1,0 +1,97 @@
+Sample interface
+================
+
+``sample_if`` moves the ADC samples from ``clk_adc`` into ``clk_core`` and hands each sample to
+every channel group in the same cycle. The crossing is ``sample_fifo``, an 8-entry FIFO with
+4-bit Gray pointers (three address bits and a wrap bit).
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - stage
+     - clock
+     - work
+   * - capture
+     - ``clk_adc``
+     - ``adc_i`` and ``adc_q`` are registered at every edge.
+   * - write
+     - ``clk_adc``
+     - The captured sample is written to the entry at the write pointer, and the pointer
+       advances, at the next edge.
+   * - crossing
+     - ``clk_core``
+     - The Gray write pointer and the write side's running flag pass through one 5-bit
+       ``sync_2ff``.
+   * - read
+     - ``clk_core``
+     - When the pointers differ, the entry at the read pointer is popped into the output
+       register and the read pointer advances.
+   * - groups
+     - ``clk_core``
+     - One register stage for each group of ``GROUP_SIZE`` channels takes the output register,
+       with ``smp_time``.
+
+The core clock is four times the ADC clock and the read side can pop in every cycle, so the FIFO
+never holds more than two samples and has no full flag. A sample reaches the channels five to
+six core cycles after the ``clk_adc`` edge that wrote it. The per-group registers carry the
+``keep`` attribute so that synthesis does not merge them, because each copy is placed beside
+its own group.
+
+``smp_time`` counts the samples delivered at the group stage since the core left reset. The
+count is taken there rather than at the pop, because a sample that an ADC reset clears in the
+group registers in its first cycle never reaches a channel.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``adc_rst_n``
+     - Clears the write pointer and the running flag at once.
+   * - ``core_rst_adc_n``
+     - Holds the write side exactly as ``adc_rst_n`` does, so the write pointer stays at 0 while
+       the core is in reset.
+   * - ``adc_rst_core_n``
+     - Clears the read side, the output register, the group registers and the synchronizer.
+   * - ``core_rst_n``
+     - Clears the read side, the output register, the group registers and ``smp_time``.
+
+The read side opens only after it has seen the write side's running flag low and then high
+again since its own reset, and it holds its read pointer at 0 while the flag is low. This keeps
+the two pointers aligned after any reset. The synchronizer is not cleared by ``core_rst_n``,
+so a core reset shorter than an ADC period still waits for the write side to be held and
+restarted, and a stale write pointer is never taken for new samples.
+
+A sample already written when the ADC reset arrives can still be delivered within the
+synchronizer delay, at most four core cycles after the write side's reset. After that, no sample
+is delivered until both sides have left reset and the write side has written again.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lint, ``verilator --lint-only -Wall``
+     - clean
+   * - bench, normal flow, ADC resets (long and 4 ns), core resets (long and 6 ns), both
+       overlapping
+     - 18 checks passed
+   * - synthesis at 9.259 ns, slow corner, registers kept
+     - 350 cells, 189 registers. Worst register-to-register slack -0.23 ns with wires
+       estimated from the area (the 16-bit ``smp_time`` increment), +0.44 ns by the layout
+       estimate.
+
+The bench drives the pins through the same reset synchronizers as the top, with the ADC clock
+0.2% slow so that its phase sweeps across the core clock. It checks that every group sees the
+same sample, that ``smp_time`` counts from 0 without a gap, that each run between resets is a
+contiguous run of the ADC samples, and that no sample leaves while a side is in reset.
