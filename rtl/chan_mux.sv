@@ -16,16 +16,13 @@ module chan_mux #(
   logic [SEL_W-1:0]             group_sel_q;
 
   // first stage beside each group of channels
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
       group_q[g] <= '0;
       for (int m = 0; m < GROUP; m++)
         if (g * GROUP + m < N && int'(sel) % GROUP == m)
           group_q[g] <= in[g * GROUP + m];
     end
-  end
-
-  always_ff @(posedge clk) begin
     group_sel_q <= SEL_W'(int'(sel) / GROUP);
   end
 

@@ -1,0 +1,232 @@
+Host interface internals
+========================
+
+``host_if`` is made of two halves joined by a four-phase handshake. ``ahb_slave`` runs on
+``clk_ahb`` and answers the AHB-Lite bus. ``host_regs`` runs on ``clk_core`` and holds the global
+registers, the interrupt status and the access engine that reaches the channels, the LOS back
+buffer and the ring. All crossing signals pass through ``sync_2ff``, except the held address and
+data, which are stable whenever the other side samples them.
+
+.. list-table:: Signals between the halves
+   :header-rows: 1
+
+   * - signal
+     - from
+     - width
+     - meaning
+   * - ``req``
+     - ``clk_ahb``
+     - 1
+     - Request level, synchronized into ``clk_core``.
+   * - ``req_addr``
+     - ``clk_ahb``
+     - 12
+     - Byte address bits [13:2] of the transfer, held, no reset.
+   * - ``req_write``
+     - ``clk_ahb``
+     - 1
+     - Direction, held, no reset.
+   * - ``req_wdata``
+     - ``clk_ahb``
+     - 32
+     - Write data, held, no reset.
+   * - ``ack``
+     - ``clk_core``
+     - 1
+     - Acknowledge level, synchronized into ``clk_ahb``.
+   * - ``ack_rdata``, ``ack_error``
+     - ``clk_core``
+     - 33
+     - Read data and error flag, loaded before ``ack`` rises, no reset.
+   * - ``irq_line``
+     - ``clk_core``
+     - 1
+     - Registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, synchronized into ``clk_ahb``.
+
+AHB side
+--------
+
+A transfer is accepted at a rising edge of ``clk_ahb`` with ``ahb_sel``, ``ahb_trans[1]`` and
+``ahb_ready`` high. NONSEQ and SEQ are treated alike. The address and direction are taken into a
+staging register at that edge, and in the first data-phase cycle they are copied with
+``ahb_wdata`` into the held registers. The held registers load in no other cycle.
+
+.. list-table:: AHB states
+   :header-rows: 1
+
+   * - state
+     - ``ahb_readyout``
+     - ``ahb_resp``
+     - action
+   * - ``IDLE``
+     - 1
+     - 0, or 1 in the second ERROR cycle
+     - Accepts a transfer. A wrong size or alignment, or ``core_rst_ahb_n`` low, goes to
+       ``ERROR`` without a request.
+   * - ``DATA``
+     - 0
+     - 0
+     - Loads the held registers. Raises ``req`` when allowed, else goes to ``REQUEST``.
+   * - ``REQUEST``
+     - 0
+     - 0
+     - Waits until ``req`` may rise.
+   * - ``WAIT``
+     - 0
+     - 0
+     - ``req`` is high. On ``ack`` it drops ``req`` and either completes with OKAY (loading
+       ``ahb_rdata``) or goes to ``ERROR``.
+   * - ``ERROR``
+     - 0
+     - 1
+     - First ERROR cycle. The second is ``IDLE`` with ``ahb_resp`` still high.
+
+``req`` may rise only when the synchronized ``ack`` is low and at least three ``clk_ahb`` edges
+have passed since ``rst_ahb_n`` was released. In ``DATA``, ``REQUEST`` and ``WAIT``, a low
+``core_rst_ahb_n`` ends the transfer with ERROR and drops ``req``. ``irq`` is the synchronized
+``irq_line`` registered once more.
+
+Core side
+---------
+
+The engine starts when it is idle and the synchronized ``req`` is high. At that edge it copies the
+held address, direction and write data into ``addr_q``, ``write_q`` and ``wdata_q``, which drive
+the channel, LOS and ring buses directly, so the held registers are read in exactly one cycle.
+
+.. list-table:: Access pipeline, cycles counted from the start edge
+   :header-rows: 1
+
+   * - cycle
+     - state
+     - work
+   * - 0
+     - ``IDLE``
+     - Copy of the held values. ``chr_addr`` changes at the end of this cycle.
+   * - 1
+     - ``DECODE``
+     - Region, channel range, write permission and commit-pending checks, registered with a
+       one-hot select of the global register.
+   * - 2
+     - ``EXECUTE``
+     - Global write, global read into ``ack_rdata``, error flag. Requests ``chw_valid``,
+       ``los_wr_valid``, ``los_commit`` or ``ring_rd_req`` for cycle 3. The channel group stage
+       takes ``chr_data``, valid since this cycle.
+   * - 3
+     - ``SELECT``
+     - Channel reads only: the group result is selected into ``ack_rdata``.
+   * - 3 onward
+     - ``RING``
+     - Ring reads only: waits for ``ring_rd_ack`` and takes ``ring_rd_data`` with it.
+   * - last
+     - ``DONE``
+     - ``ack`` is high until the synchronized ``req`` falls.
+
+An access that needs no channel or ring data raises ``ack`` at the end of cycle 2, a channel read
+at the end of cycle 3. ``execute`` is a registered copy of the ``EXECUTE`` state, and the global
+read uses an AND-OR tree on the registered one-hot select, so no stage holds the state decode or
+the address decode together with the 32-way read. The channel read is selected in two register
+stages, one per group of ``GROUP_SIZE`` channels and one for the group.
+
+Address decode
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - address bits
+     - channel field
+     - other fields
+   * - global registers
+     - [13:7] = 0
+     -
+     - offset [6:2]
+   * - channel registers
+     - [13:11] = 001
+     - [10:6]
+     - register [5:2]
+   * - LOS back buffer
+     - [13:12] = 01
+     - [11:4]
+     - word [3:2]
+   * - ring
+     - [13] = 1
+     - [8:4]
+     - slot [12:9], word [3:2]
+
+``chw_ch`` is bits [10:6], ``chw_addr`` and ``chr_addr`` are bits [5:2], ``los_wr_addr`` is
+bits [9:2] and ``ring_rd_addr`` is bits [12:2]. A channel field at or above ``NUM_CHANNELS``
+gives ERROR in all three channel regions.
+
+The ring region is decoded with a slot stride of 128 words, the layout that ``ring_rd_addr``
+(slot, channel and word in 4, 5 and 2 bits) implies. The stride of 64 words written in the
+address map of the Interface chapter cannot hold more than 16 channels.
+
+Choices the specification leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Channel register offsets 11 to 15 read 0 and ignore writes, with an OKAY response. No
+  ``chw_valid`` is sent for them.
+* Reads of the LOS back buffer return 0 with an OKAY response, because reads are not among the
+  ERROR cases.
+* A write of ``LOS_COMMIT`` with bit 0 low is an OKAY transfer with no effect.
+* A write returns 0 on ``ahb_rdata``. An ERROR response leaves ``ahb_rdata`` unchanged.
+* ``CHI2`` is passed through from the solver in both revisions.
+
+Handshake and resets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - behaviour
+   * - ``rst_ahb_n`` low
+     - The AHB side is idle at once, ``req`` is low and ``irq`` is low. The held registers keep
+       their values.
+   * - ``ahb_rst_core_n`` low
+     - ``ack`` clears and no new access starts. An access that has already started runs to its
+       end, including its write or its ring read, and is never acknowledged.
+   * - ``core_rst_n`` low
+     - The engine, the registers and the request pulses reset. After release the engine
+       ignores ``req`` until 15 cycles have passed and it has seen ``req`` low.
+   * - ``core_rst_ahb_n`` low
+     - Every transfer accepted meanwhile gets ERROR without a request, and a transfer already
+       waiting on the core ends with ERROR.
+
+The 15-cycle hold-off covers the time that ``core_rst_ahb_n`` needs to reach the AHB state
+machine. Without it, a request that the AHB side raised just before it saw a short core reset
+would be performed by the core after the reset and still be answered with ERROR.
+
+``rst_ahb_n`` must be low across at least one rising edge of ``clk_ahb``. The orphaned access
+then samples the held registers no later than two core edges after the reset asserts, while the
+next transfer loads them no earlier than two ``clk_ahb`` edges after it.
+
+Interrupts
+----------
+
+``IRQ_STATUS`` takes the OR of ``pd_events``, ``sv_events`` and ``le_events`` every cycle. A
+clearing write takes effect in cycle 2 of its access, and an event in that cycle leaves its bit
+set. ``irq_line`` is registered from ``IRQ_STATUS & IRQ_ENABLE`` one cycle later and reaches
+``irq`` three ``clk_ahb`` edges after that.
+
+Cycle budget
+------------
+
+Each transfer passes two synchronizers in each direction, and a back-to-back transfer also waits
+for the previous handshake to return to zero. The unit bench measures at most 8 wait cycles of
+``clk_ahb`` for every register, channel and LOS transfer, pipelined or not. A ring read adds the
+latency of the phase-delta unit.
+
+Verification
+------------
+
+``model/host_if_model.py`` models the register map from the Interface chapter and writes one
+vector file per revision into ``tests/cases``. The bench in ``tests/unit/host_if`` runs them
+through a pipelined AHB-Lite master with idle, BUSY and other-slave cycles and withdrawn
+transfers after an ERROR, with stand-ins for the channels, the LOS buffer and the ring. It checks
+every response, the read data, and each one-cycle request that a transfer sends to the other
+units. Directed parts cover the interrupt clear against an event, every ``cfg`` field,
+``rst_ahb_n`` pulsed at each point of a write handshake and during a long ring read, and
+``rst_core_n`` during traffic, each followed by a transfer in the first cycle after the reset
+ends. ``run.sh`` builds and runs both revisions and takes ``SEED``.

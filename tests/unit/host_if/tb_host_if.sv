@@ -1,0 +1,738 @@
+`timescale 1ns / 1ps
+
+module tb;
+  import tdcp_pkg::*;
+
+  localparam int N = NUM_CHANNELS;
+
+  // clocks and reset pins
+  logic clk_core = 1'b0;
+  logic clk_ahb = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ahb_n = 1'b0;
+  real  ahb_phase = 3.1;
+
+  always #4.6295 clk_core = ~clk_core;
+
+  initial begin
+    #(ahb_phase);
+    forever #9.259 clk_ahb = ~clk_ahb;
+  end
+
+  logic core_rst_n;
+  logic core_rst_ahb_n;
+  logic ahb_rst_core_n;
+
+  reset_sync u_core_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (1'b0),
+    .rst_out_n (core_rst_n)
+  );
+
+  reset_sync #(.SYNC_ASSERT(1'b1)) u_core_reset_ahb (
+    .clk       (clk_ahb),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (1'b0),
+    .rst_out_n (core_rst_ahb_n)
+  );
+
+  reset_sync #(.SYNC_ASSERT(1'b1)) u_ahb_reset_core (
+    .clk       (clk_core),
+    .rst_in_n  (rst_ahb_n),
+    .scan_mode (1'b0),
+    .rst_out_n (ahb_rst_core_n)
+  );
+
+  // device under test
+  logic        ahb_sel = 1'b0;
+  logic [13:0] ahb_addr = '0;
+  logic [1:0]  ahb_trans = 2'b00;
+  logic        ahb_write = 1'b0;
+  logic [2:0]  ahb_size = 3'd2;
+  logic [31:0] ahb_wdata = '0;
+  logic        ahb_ready;
+  logic        ahb_readyout;
+  logic        ahb_resp;
+  logic [31:0] ahb_rdata;
+  logic        irq;
+
+  cfg_t        cfg;
+  logic        chw_valid;
+  logic [CH_W-1:0] chw_ch;
+  logic [3:0]  chw_addr;
+  logic [31:0] chw_data;
+  logic [3:0]  chr_addr;
+  logic [N-1:0][31:0] chr_data;
+  logic        los_wr_valid;
+  logic [7:0]  los_wr_addr;
+  logic [31:0] los_wr_data;
+  logic        los_commit;
+  logic        ring_rd_req;
+  logic [10:0] ring_rd_addr;
+  logic        ring_rd_ack = 1'b0;
+  logic [31:0] ring_rd_data = '0;
+  pd_status_t  pd_status = '0;
+  sv_status_t  sv_status = '0;
+  le_status_t  le_status = '0;
+  logic [15:0] dma_status = '0;
+  irq_events_t pd_events = '0;
+  irq_events_t sv_events = '0;
+  irq_events_t le_events = '0;
+
+  host_if dut (
+    .clk_ahb        (clk_ahb),
+    .rst_ahb_n      (rst_ahb_n),
+    .core_rst_ahb_n (core_rst_ahb_n),
+    .ahb_sel        (ahb_sel),
+    .ahb_addr       (ahb_addr),
+    .ahb_trans      (ahb_trans),
+    .ahb_write      (ahb_write),
+    .ahb_size       (ahb_size),
+    .ahb_wdata      (ahb_wdata),
+    .ahb_ready      (ahb_ready),
+    .ahb_readyout   (ahb_readyout),
+    .ahb_resp       (ahb_resp),
+    .ahb_rdata      (ahb_rdata),
+    .irq            (irq),
+    .clk_core       (clk_core),
+    .core_rst_n     (core_rst_n),
+    .ahb_rst_core_n (ahb_rst_core_n),
+    .cfg            (cfg),
+    .chw_valid      (chw_valid),
+    .chw_ch         (chw_ch),
+    .chw_addr       (chw_addr),
+    .chw_data       (chw_data),
+    .chr_addr       (chr_addr),
+    .chr_data       (chr_data),
+    .los_wr_valid   (los_wr_valid),
+    .los_wr_addr    (los_wr_addr),
+    .los_wr_data    (los_wr_data),
+    .los_commit     (los_commit),
+    .ring_rd_req    (ring_rd_req),
+    .ring_rd_addr   (ring_rd_addr),
+    .ring_rd_ack    (ring_rd_ack),
+    .ring_rd_data   (ring_rd_data),
+    .pd_status      (pd_status),
+    .sv_status      (sv_status),
+    .le_status      (le_status),
+    .dma_status     (dma_status),
+    .pd_events      (pd_events),
+    .sv_events      (sv_events),
+    .le_events      (le_events)
+  );
+
+  // results
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(bit ok, string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endfunction
+
+  // stand-ins for the channels, the los buffer and the ring
+  function automatic logic [31:0] channel_value(int channel, int offset);
+    return (32'(channel) * 32'h0100_0193) ^ (32'(offset) * 32'h9E37_79B9) ^ 32'hA5A5_0000;
+  endfunction
+
+  function automatic logic [31:0] ring_value(logic [10:0] address);
+    return 32'(address) * 32'h2545_F491 + 32'h0123_4567;
+  endfunction
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < N; k++)
+      chr_data[k] <= channel_value(k, int'(chr_addr));
+  end
+
+  string effects[$];
+
+  always @(posedge clk_core) begin
+    if (chw_valid)
+      effects.push_back($sformatf("chw:%0x:%0x:%08x", chw_ch, chw_addr, chw_data));
+    if (los_wr_valid)
+      effects.push_back($sformatf("los:%02x:%08x", los_wr_addr, los_wr_data));
+    if (los_commit)
+      effects.push_back("commit");
+    if (ring_rd_req)
+      effects.push_back($sformatf("ring:%03x", ring_rd_addr));
+  end
+
+  int          ring_delay_min = 0;
+  int          ring_delay_max = 30;
+  int          ring_countdown = -1;
+  logic [10:0] ring_address;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ring_countdown <= -1;
+      ring_rd_ack <= 1'b0;
+    end else begin
+      ring_rd_ack <= 1'b0;
+      ring_rd_data <= $urandom;
+      if (ring_rd_req) begin
+        check(ring_countdown < 0, "ring request while one is open");
+        ring_address <= ring_rd_addr;
+        ring_countdown <= ring_delay_min + int'($urandom_range(ring_delay_max - ring_delay_min));
+      end else if (ring_countdown == 0) begin
+        ring_rd_ack <= 1'b1;
+        ring_rd_data <= ring_value(ring_address);
+        ring_countdown <= -1;
+      end else if (ring_countdown > 0) begin
+        ring_countdown <= ring_countdown - 1;
+      end
+    end
+  end
+
+  // ahb master with a second slave beside the unit
+  typedef struct {
+    bit          write;
+    logic [13:0] addr;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    bit          error;
+    logic [31:0] rdata;
+    string       effect;
+  } transfer_t;
+
+  logic data_us = 1'b0;
+  logic other_ready = 1'b1;
+  int   other_wait = 0;
+  int   max_wait = 0;
+  int   max_wait_ring = 0;
+  bit   random_gaps = 1'b1;
+  bit   check_effects = 1'b1;
+  bit   check_responses = 1'b1;
+  bit   last_error = 1'b0;
+  logic [31:0] last_rdata;
+
+  assign ahb_ready = data_us ? ahb_readyout : other_ready;
+
+  realtime last_ahb_edge = 0;
+
+  always @(posedge clk_ahb)
+    last_ahb_edge = $realtime;
+
+  task automatic drive_idle();
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_addr = 14'($urandom);
+    ahb_write = 1'($urandom);
+  endtask
+
+  task automatic drive_address(transfer_t t);
+    ahb_sel = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_addr = t.addr;
+    ahb_write = t.write;
+    ahb_size = t.size;
+  endtask
+
+  task automatic complete(transfer_t t, logic resp, logic [31:0] rdata, bit error_first,
+                          int waits);
+    string what;
+    what = $sformatf("%s %04x size %0d", t.write ? "write" : "read", t.addr, t.size);
+    last_error = resp;
+    last_rdata = rdata;
+    if (resp)
+      check(error_first, $sformatf("%s: error response without its first cycle", what));
+    if (!check_responses)
+      return;
+    check(resp == t.error, $sformatf("%s: response %0d, expected %0d", what, resp, t.error));
+    if (!t.write && !t.error)
+      check(rdata == t.rdata, $sformatf("%s: read %08x, expected %08x", what, rdata, t.rdata));
+    if (!t.error && t.effect.substr(0, 3) != "ring")
+      max_wait = waits > max_wait ? waits : max_wait;
+    if (!t.error && t.effect.substr(0, 3) == "ring")
+      max_wait_ring = waits > max_wait_ring ? waits : max_wait_ring;
+    if (check_effects) begin
+      if (t.effect == "-") begin
+        check(effects.size() == 0, $sformatf("%s: unexpected %s", what,
+                                             effects.size() ? effects[0] : ""));
+      end else begin
+        check(effects.size() == 1 && effects[0] == t.effect,
+              $sformatf("%s: effect %s, expected %s", what, effects.size() ? effects[0] : "none",
+                        t.effect));
+      end
+      effects.delete();
+    end
+  endtask
+
+  // runs the transfers pipelined, the first address phase from the current cycle
+  task automatic run(transfer_t list[$]);
+    int        next = 0;
+    int        present = 0;
+    bit        data_active = 1'b0;
+    bit        data_other = 1'b0;
+    transfer_t data;
+    logic      ready;
+    logic      resp;
+    logic      previous_error_first = 1'b0;
+    logic [31:0] rdata;
+    int        waits = 0;
+
+    // the master drives just after a rising edge
+    if ($realtime - last_ahb_edge > 2.0) begin
+      @(posedge clk_ahb);
+      #1;
+    end
+
+    // present: 0 idle, 1 next transfer, 2 other slave, 3 busy
+    present = list.size() ? 1 : 0;
+    if (present == 1)
+      drive_address(list[0]);
+    else
+      drive_idle();
+
+    while (next < list.size() || data_active || data_other) begin
+      @(negedge clk_ahb);
+      ready = ahb_ready;
+      resp = ahb_resp;
+      rdata = ahb_rdata;
+      if (!data_active)
+        check(ahb_readyout && !ahb_resp, $sformatf("unit not idle outside its data phase (%b %b %s)", ahb_readyout, ahb_resp, dut.u_ahb_slave.state.name()));
+
+      @(posedge clk_ahb);
+      #1;
+      if (ready) begin
+        if (data_active)
+          complete(data, resp, rdata, previous_error_first, waits);
+        data_active = 1'b0;
+        data_other = 1'b0;
+        data_us = 1'b0;
+        previous_error_first = 1'b0;
+        waits = 0;
+        if (present == 1) begin
+          data = list[next];
+          next++;
+          data_active = 1'b1;
+          data_us = 1'b1;
+          ahb_wdata = data.write ? data.wdata : $urandom;
+        end else if (present == 2) begin
+          data_other = 1'b1;
+          other_wait = $urandom_range(3);
+          other_ready = other_wait == 0;
+        end
+
+        present = 0;
+        if (next < list.size()) begin
+          present = 1;
+          if (random_gaps) begin
+            case ($urandom_range(19))
+              0, 1:    present = 0;
+              2:       present = 2;
+              3:       present = 3;
+              default: present = 1;
+            endcase
+          end
+        end
+        case (present)
+          1: drive_address(list[next]);
+          2: begin
+            drive_idle();
+            ahb_trans = 2'b10;
+          end
+          3: begin
+            drive_idle();
+            ahb_sel = 1'b1;
+            ahb_trans = 2'b01;
+          end
+          default: drive_idle();
+        endcase
+      end else begin
+        if (data_active)
+          waits++;
+        if (data_other) begin
+          other_wait--;
+          other_ready = other_wait <= 0;
+        end
+        previous_error_first = data_active && resp;
+        // the master may withdraw the next transfer in the first error cycle
+        if (previous_error_first && present == 1 && random_gaps && $urandom_range(1) == 0) begin
+          present = 0;
+          drive_idle();
+        end
+      end
+    end
+    drive_idle();
+  endtask
+
+  function automatic transfer_t make(bit write, logic [13:0] addr, logic [31:0] wdata,
+                                     bit error, logic [31:0] rdata, string effect);
+    transfer_t t;
+    t.write = write;
+    t.addr = addr;
+    t.size = 3'd2;
+    t.wdata = wdata;
+    t.error = error;
+    t.rdata = rdata;
+    t.effect = effect;
+    return t;
+  endfunction
+
+  task automatic single(bit write, logic [13:0] addr, logic [31:0] wdata, bit error,
+                        logic [31:0] rdata, string effect);
+    transfer_t list[$];
+    list.push_back(make(write, addr, wdata, error, rdata, effect));
+    run(list);
+  endtask
+
+  // vectors from the reference model
+  task automatic run_vectors(string path);
+    int          file;
+    string       line;
+    transfer_t   list[$];
+    transfer_t   t;
+    string       kind;
+    string       direction;
+    int          size;
+    int          error;
+    int          value;
+    logic [66:0]  pd_bits;
+    logic [250:0] sv_bits;
+    logic [31:0]  le_bits;
+    logic [15:0]  dma_bits;
+    logic [4:0]   pd_event;
+    logic [4:0]   sv_event;
+    logic [4:0]   le_event;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      check(1'b0, $sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      kind = line.substr(0, 0);
+      if (kind != "T" && list.size()) begin
+        run(list);
+        list.delete();
+      end
+      case (kind)
+        "T": begin
+          void'($sscanf(line, "T %s %h %d %h %d %h %s", direction, t.addr, size, t.wdata, error,
+                        t.rdata, t.effect));
+          t.write = direction == "W";
+          t.size = 3'(size);
+          t.error = error != 0;
+          list.push_back(t);
+        end
+        "S": begin
+          void'($sscanf(line, "S %h %h %h %h", pd_bits, sv_bits, le_bits, dma_bits));
+          @(posedge clk_core);
+          #1;
+          pd_status = pd_bits;
+          sv_status = sv_bits;
+          le_status = le_bits;
+          dma_status = dma_bits;
+          repeat (2) @(posedge clk_core);
+        end
+        "E": begin
+          void'($sscanf(line, "E %h %h %h", pd_event, sv_event, le_event));
+          @(posedge clk_core);
+          #1;
+          pd_events = pd_event;
+          sv_events = sv_event;
+          le_events = le_event;
+          @(posedge clk_core);
+          #1;
+          pd_events = '0;
+          sv_events = '0;
+          le_events = '0;
+          repeat (2) @(posedge clk_core);
+        end
+        "Q": begin
+          void'($sscanf(line, "Q %d", value));
+          repeat (8) @(posedge clk_ahb);
+          check(irq == 1'(value), $sformatf("irq %0d, expected %0d", irq, value));
+        end
+        "I": begin
+          void'($sscanf(line, "I %d", value));
+          repeat (value) @(posedge clk_ahb);
+          #1;
+        end
+        default: check(1'b0, $sformatf("bad vector line: %s", line));
+      endcase
+    end
+    if (list.size())
+      run(list);
+    $fclose(file);
+  endtask
+
+  // resets
+  task automatic reset_ahb();
+    @(posedge clk_ahb);
+    #1;
+    rst_ahb_n = 1'b0;
+    drive_idle();
+    data_us = 1'b0;
+    other_ready = 1'b1;
+    #1;
+    check(ahb_readyout && !ahb_resp, "unit not idle at once in ahb reset");
+    @(posedge clk_ahb);
+    #1;
+    rst_ahb_n = 1'b1;
+  endtask
+
+  // presents one transfer and returns after the given number of wait cycles of its data phase
+  task automatic start_and_wait(transfer_t t, int cycles);
+    drive_address(t);
+    @(posedge clk_ahb);
+    #1;
+    data_us = 1'b1;
+    ahb_wdata = t.wdata;
+    drive_idle();
+    repeat (cycles) begin
+      @(posedge clk_ahb);
+      #1;
+    end
+  endtask
+
+  localparam logic [13:0] CHI2_THRESHOLD = 14'h024;
+  localparam logic [13:0] IRQ_ENABLE = 14'h010;
+  localparam logic [13:0] IRQ_STATUS = 14'h014;
+
+  task automatic test_ahb_reset();
+    transfer_t t;
+    logic [31:0] value;
+
+    // ring read left waiting, then a register and a ring read in the first cycle after
+    ring_delay_min = 300;
+    ring_delay_max = 300;
+    check_effects = 1'b0;
+    for (int variant = 0; variant < 2; variant++) begin
+      t = make(1'b0, 14'h2000 + 14'(4 * (128 * 3 + 4 * 5 + 1)), 0, 1'b0, 0, "-");
+      start_and_wait(t, 12);
+      check(!ahb_readyout, "ring read not waiting");
+      reset_ahb();
+      effects.delete();
+      if (variant == 0) begin
+        single(1'b0, 14'h000, 0, 1'b0, 32'h5444_4350, "-");
+      end else begin
+        ring_delay_min = 0;
+        ring_delay_max = 10;
+        single(1'b0, 14'h2000 + 14'(4 * (128 * 7 + 4 * 2 + 3)), 0, 1'b0,
+               ring_value(11'(128 * 7 + 4 * 2 + 3)), "-");
+      end
+      check(effects.size() <= 1, "more than one ring request after the ahb reset");
+      ring_delay_min = 300;
+      ring_delay_max = 300;
+    end
+    ring_delay_min = 0;
+    ring_delay_max = 30;
+    repeat (100) @(posedge clk_core);
+
+    // reset at every point of the handshake of a register write, then a write and read back
+    for (int cycles = 0; cycles < 14; cycles++) begin
+      value = $urandom;
+      t = make(1'b1, CHI2_THRESHOLD, ~value, 1'b0, 0, "-");
+      start_and_wait(t, cycles);
+      reset_ahb();
+      single(1'b1, CHI2_THRESHOLD, value, 1'b0, 0, "-");
+      single(1'b0, CHI2_THRESHOLD, 0, 1'b0, value, "-");
+      check(cfg.chi2_threshold == value, "cfg.chi2_threshold after ahb reset");
+    end
+
+    // reset at every point of a channel write, which must reach the channel at most once
+    for (int cycles = 0; cycles < 14; cycles++) begin
+      value = $urandom;
+      effects.delete();
+      t = make(1'b1, 14'h0800 + 14'h40 * 14'(cycles) + 14'h4, value, 1'b0, 0, "-");
+      start_and_wait(t, cycles);
+      reset_ahb();
+      single(1'b0, 14'h0800 + 14'h40 * 14'(cycles) + 14'h8, 0, 1'b0, channel_value(cycles, 2),
+             "-");
+      check(effects.size() <= 1, "channel write repeated after ahb reset");
+      if (effects.size() == 1)
+        check(effects[0] == $sformatf("chw:%0x:1:%08x", cycles, value), "orphaned write altered");
+      effects.delete();
+    end
+    check_effects = 1'b1;
+  endtask
+
+  // core reset pulse started beside the transfers
+  int      pulse_delay;
+  realtime pulse_width;
+  event    pulse_start;
+
+  initial begin
+    forever begin
+      @(pulse_start);
+      repeat (pulse_delay) @(posedge clk_ahb);
+      #3;
+      rst_core_n = 1'b0;
+      #(pulse_width);
+      rst_core_n = 1'b1;
+    end
+  end
+
+  task automatic test_core_reset();
+    transfer_t t;
+    int cycles;
+
+    // core reset while a ring read waits, the transfer ends with an error
+    ring_delay_min = 200;
+    ring_delay_max = 200;
+    check_effects = 1'b0;
+    single(1'b1, CHI2_THRESHOLD, 32'h1357_9BDF, 1'b0, 0, "-");
+    pulse_delay = 10;
+    pulse_width = 40.0;
+    -> pulse_start;
+    single(1'b0, 14'h2010, 0, 1'b1, 0, "-");
+    ring_delay_min = 0;
+    ring_delay_max = 30;
+
+    // every transfer errs until the ahb side sees the core out of reset, with no effect
+    effects.delete();
+    check_effects = 1'b1;
+    cycles = 0;
+    while (!core_rst_ahb_n) begin
+      single(1'b1, 14'h0800, 32'hFFFF_FFFF, 1'b1, 0, "-");
+      cycles++;
+    end
+    check(cycles > 0, "no transfer saw the core in reset");
+
+    // a short pulse in the middle of traffic, whose transfers may end either way
+    for (int offset = 0; offset < 12; offset++) begin
+      check_effects = 1'b0;
+      check_responses = 1'b0;
+      pulse_delay = offset;
+      pulse_width = 3.0;
+      -> pulse_start;
+      single(1'b1, CHI2_THRESHOLD, 32'h0, 1'b0, 0, "-");
+      single(1'b0, 14'h0840, 0, 1'b0, channel_value(1, 0), "-");
+      repeat (12) @(posedge clk_ahb);
+      check_responses = 1'b1;
+      wait (core_rst_ahb_n);
+      repeat (4) @(posedge clk_ahb);
+      #1;
+      effects.delete();
+      check_effects = 1'b1;
+      single(1'b0, CHI2_THRESHOLD, 0, 1'b0, 32'hFFFF_FFFF, "-");
+      check_reset_cfg();
+    end
+
+    // the first cycle after the pin rises still errs, by the synchronizer delay
+    @(posedge clk_ahb);
+    #1;
+    rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_ahb);
+    #1;
+    rst_core_n = 1'b1;
+    single(1'b0, 14'h000, 0, 1'b1, 0, "-");
+    wait (core_rst_ahb_n);
+    repeat (4) @(posedge clk_ahb);
+    #1;
+
+    // a transfer in the first cycle after the ahb side sees the core leave reset
+    single(1'b1, CHI2_THRESHOLD, 32'h0, 1'b0, 0, "-");
+    @(posedge clk_ahb);
+    #1;
+    rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_ahb);
+    #1;
+    rst_core_n = 1'b1;
+    @(posedge core_rst_ahb_n);
+    #1;
+    single(1'b0, CHI2_THRESHOLD, 0, 1'b0, 32'hFFFF_FFFF, "-");
+    single(1'b0, 14'h000, 0, 1'b0, 32'h5444_4350, "-");
+  endtask
+
+  task automatic check_reset_cfg();
+    check(!cfg.solver_en && !cfg.aid_en && !cfg.integrity_en && !cfg.prompt_stream_en
+          && !cfg.solution_stream_en, "cfg control bits after core reset");
+    check(cfg.samples_expected == 17'd27000 && cfg.samples_tolerance == 8'd2
+          && cfg.chi2_threshold == 32'hFFFF_FFFF && cfg.pivot_floor == 32'h0001_0000
+          && cfg.lock_min_amp == 16'd0, "cfg words after core reset");
+    check(cfg.pll_kp_shift == 5'd11 && cfg.pll_ki_shift == 5'd17 && cfg.fll_kf_shift == 5'd8
+          && cfg.dll_kp_shift == 5'd14 && cfg.dll_ki_shift == 5'd23 && cfg.lock_threshold == 4'd4,
+          "cfg loop gains after core reset");
+  endtask
+
+  task automatic test_irq_and_cfg();
+    logic [31:0] value;
+
+    // an event in the cycle of the clearing write leaves the bit set
+    single(1'b1, IRQ_STATUS, 32'h1F, 1'b0, 0, "-");
+    single(1'b1, IRQ_ENABLE, 32'h00, 1'b0, 0, "-");
+    sv_events.solution = 1'b1;
+    le_events.fifo_drop = 1'b1;
+    single(1'b1, IRQ_STATUS, 32'h11, 1'b0, 0, "-");
+    single(1'b0, IRQ_STATUS, 0, 1'b0, 32'h11, "-");
+    sv_events = '0;
+    le_events = '0;
+    single(1'b1, IRQ_STATUS, 32'h01, 1'b0, 0, "-");
+    single(1'b0, IRQ_STATUS, 0, 1'b0, 32'h10, "-");
+    single(1'b1, IRQ_ENABLE, 32'h10, 1'b0, 0, "-");
+    repeat (8) @(posedge clk_ahb);
+    check(irq, "irq for an enabled pending bit");
+    single(1'b1, IRQ_STATUS, 32'h10, 1'b0, 0, "-");
+    repeat (8) @(posedge clk_ahb);
+    check(!irq, "irq after clearing");
+
+    // configuration fields
+    repeat (20) begin
+      value = $urandom;
+      single(1'b1, 14'h008, value, 1'b0, 0, "-");
+      single(1'b1, 14'h01C, ~value, 1'b0, 0, "-");
+      single(1'b1, 14'h020, value, 1'b0, 0, "-");
+      single(1'b1, 14'h028, ~value, 1'b0, 0, "-");
+      single(1'b1, 14'h02C, value, 1'b0, 0, "-");
+      single(1'b1, 14'h030, ~value, 1'b0, 0, "-");
+      check(cfg.solver_en == value[0] && cfg.aid_en == value[1]
+            && cfg.integrity_en == (tdcp_rev_pkg::INTEGRITY && value[2])
+            && cfg.prompt_stream_en == value[3] && cfg.solution_stream_en == value[4],
+            "cfg control bits");
+      check(cfg.samples_expected == ~value[16:0] && cfg.samples_tolerance == value[7:0]
+            && cfg.pivot_floor == ~value && cfg.lock_min_amp == ~value[15:0], "cfg words");
+      check(cfg.pll_kp_shift == value[4:0] && cfg.pll_ki_shift == value[9:5]
+            && cfg.fll_kf_shift == value[14:10] && cfg.dll_kp_shift == value[19:15]
+            && cfg.dll_ki_shift == value[24:20] && cfg.lock_threshold == value[28:25],
+            "cfg loop gains");
+    end
+  endtask
+
+  initial begin
+    string vectors;
+    int seed;
+
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("vectors=%s", vectors))
+      vectors = "tests/cases/host_if_base.txt";
+
+    drive_idle();
+    #50;
+    rst_core_n = 1'b1;
+    #7;
+    rst_ahb_n = 1'b1;
+    wait (core_rst_ahb_n);
+    @(posedge clk_ahb);
+    #1;
+
+    run_vectors(vectors);
+    $display("max wait %0d clk_ahb cycles, %0d with the ring", max_wait, max_wait_ring);
+    check(max_wait <= 12, $sformatf("wait of %0d cycles", max_wait));
+    test_irq_and_cfg();
+    test_ahb_reset();
+    test_core_reset();
+
+    $display("host_if: %0d passed, %0d failed", passed, failed);
+    if (failed)
+      $error("host_if bench failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("host_if: %0d passed, %0d failed", passed, failed + 1);
+    $error("timeout");
+    $finish;
+  end
+
+endmodule
