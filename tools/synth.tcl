@@ -1,0 +1,25 @@
+lassign $argv threads out_dir
+set rtl_files [lrange $argv 2 end]
+source flow/settings.tcl
+
+set_thread_count $threads
+
+read_lef -tech $tech_lef
+read_lef $cell_lef
+read_liberty $slow_lib
+foreach lib $sram_libs { read_liberty $lib }
+set_dont_use $dont_use
+
+# registers stay as written, so sign-off's checks can pair them with the RTL
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top tdcp {*}$rtl_files
+read_sdc -read_dir /opt/signoff constraints/tdcp_func.sdc
+
+synthesize
+report_results
+report_cell_usage -flat > $out_dir/cells.rpt
+report_checks -path_count 5 > $out_dir/timing.rpt
+write_netlist $out_dir/tdcp.v
