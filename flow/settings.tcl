@@ -1,0 +1,76 @@
+# kit
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/sky130hd" : "/opt/orfs/flow/platforms/sky130hd"}]
+set pdk_dir [expr {[info exists ::env(PDK_ROOT)] ? "$::env(PDK_ROOT)/sky130A" : "/opt/pdk/sky130A"}]
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $pdk_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set sram_lef_dir $pdk_dir/libs.ref/sky130_sram_macros/lef
+
+# the SRAM Liberty is a run-time copy without the 0.04 ns pin limits, made by the Makefile
+set kit_build_dir [expr {[info exists ::env(KIT_BUILD_DIR)] ? $::env(KIT_BUILD_DIR) : "build/kit"}]
+set sram_libs [lmap master $sram_masters { file join $kit_build_dir ${master}_TT_1p8V_25C.lib }]
+set sram_lefs [lmap master $sram_masters { file join $sram_lef_dir $master.lef }]
+
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+set scan_prefix s
+set power_net VPWR
+set ground_net VGND
+
+# floorplan
+set core_margin 10.0
+# sized so that the final revision places at 58% of the spine
+set spine_width 1320.0
+set column_inset 20.0
+set macro_channel 60.0
+set macro_grid_pitch 6.9
+set macro_grid_offset 0.8
+set west_column {loopst_a loopst_b los_0 los_1 sol_fifo}
+set west_orient MY
+set east_column {prompt_fifo ring_0 ring_1 ring_2 ring_3}
+set east_orient R0
+set core_rows 899
+
+set min_signal_layer met1
+set max_signal_layer met4
+set south_pin_layer met2
+set west_pin_layer met3
+set pin_pitch 4.14
+set pin_group_gap 20.0
+set west_pin_channel {loopst_b los_0}
+set west_pins {adc_i* adc_q* clk_adc rst_adc_n}
+set south_pin_groups {
+  {dma_valid dma_last dma_data* dma_ready}
+  {epoch_mark}
+  {clk_core rst_core_n}
+  {clk_ahb rst_ahb_n ahb_sel ahb_trans* ahb_write ahb_size* ahb_addr* ahb_ready}
+  {ahb_wdata*}
+  {ahb_readyout ahb_resp ahb_rdata* irq}
+  {scan_en scan_mode scan_in* scan_out*}
+}
+
+# power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.14
+set strap4_offset 13.57
+set strap5_width 1.6
+set strap5_pitch 27.6
+set strap5_offset 13.8
+
+# placement
+set place_density 0.66
+set util_range {base {0.50 0.58} final {0.55 0.60}}
+
+# scan
+set scan_core_chains 14
+set scan_domains {clk_core clk_ahb clk_adc}
+set scan_sync_first_stage {*.meta* {*.stage\[0\]*}}
