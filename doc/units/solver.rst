@@ -1,0 +1,409 @@
+Solver
+======
+
+The solver takes each epoch's delta stream, forms the weighted normal equations as exact integer
+sums, solves them in a small floating-point engine that runs a fixed microprogram, and writes an
+aided carrier rate to every channel. In the final revision it also replays the stream, forms the
+residuals and the chi-square, and can exclude one channel and solve again. The unit holds four
+pipelined 36 x 36 multipliers, one floating-point adder, a reciprocal seed table, a dot-product
+unit for the aided rates and the writer side of ``sol_fifo``.
+
+``model/solver.py`` is the bit-accurate reference. It also generates ``solver_pkg`` (float format
+constants, microprogram word layout, seed table) and ``solver_program`` (the microprogram ROM) with
+``python3 model/solver.py --rom``, and the unit bench cases with ``--vectors``.
+
+Epoch sequence
+--------------
+
+``snap_en`` restarts the 16-bit epoch cycle counter, which reads 0 in the ``snap_en`` cycle and
+saturates at 0xFFFF. When the commit bit is set in that cycle, the LOS buffers swap, the front-valid
+bit sets and the commit bit clears. A ``los_commit`` pulse in the same cycle leaves the commit bit set
+for the next strobe.
+
+``ep_start`` latches the epoch number, ``n - N``, and the solver, aiding, integrity and record
+enables, and clears every sum. The sequencer then runs these states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - work
+     - next
+   * - idle
+     - waits for ``ep_start``
+     - drain when the solver is disabled, the front buffer is not valid or the sample count failed,
+       else accumulate
+   * - drain
+     - ``dlt_ready`` is held high and the stream is discarded
+     - finish after the ``dlt_last`` beat
+   * - accumulate
+     - one channel per 4-cycle slot into the normal-equation sums
+     - accumulate flush after the ``dlt_last`` beat
+   * - accumulate flush
+     - waits 17 cycles after the last slot start for the sums to settle
+     - finish with code 2 when fewer than four channels are used, else solve
+   * - solve
+     - runs the microprogram (214 cycles plus 4 of start-up)
+     - replay when integrity applies to the first solve, else finish
+   * - replay
+     - pulses ``replay_req`` once, then takes the replayed stream into the residual pipeline
+     - residual flush after the ``dlt_last`` beat
+   * - residual flush
+     - waits 23 cycles after the last slot start for the chi-square
+     - finish when the test passes or five channels are used, else exclude
+   * - exclude
+     - fetches the worst channel's LOS words and runs it through the accumulation pipeline with
+       its terms subtracted
+     - solve, marked as the second solve
+   * - finish
+     - writes the status, pulses ``events.solution`` or ``events.no_solution``
+     - aid when a solution was formed and aiding is enabled, else record
+   * - aid, aid flush
+     - one channel every second cycle, then waits for channel ``NUM_CHANNELS - 1`` to leave the bus
+     - record
+   * - record
+     - pushes or drops the 8-word record when records are enabled
+     - done
+   * - done
+     - pulses ``solve_done``
+     - idle
+
+Integrity applies when ``tdcp_rev_pkg::INTEGRITY`` is 1, ``cfg.integrity_en`` was set at
+``ep_start`` and at least five channels are used. In the base revision the residual pipeline,
+the chi-square and the worst-channel registers are not generated, and the replay, residual flush
+and exclude states are never entered.
+
+Observation and used channels
+-----------------------------
+
+The LOS words of channel k are read from the front buffer at ``{k, word}``. All arithmetic below
+is on integers, with ``floor`` rounding toward minus infinity and ``sat_n`` clamping to the
+signed n-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - unit
+   * - ``y_full``
+     - ``delta - pred * 2^16 - (n - N) * rate``, exact, 52 bits
+     - 2^-32 cycle
+   * - ``y``
+     - ``sat_36(floor(y_full / 2^8))``, so the range is about +-2048 cycles
+     - 2^-24 cycle
+   * - used
+     - ``dlt_ok`` set and weight not 0
+     -
+
+Normal-equation sums
+--------------------
+
+Every used channel adds its terms to exact integer sums. The drift column is kept separately for
+GPS (``g``) and BeiDou (``b``) channels, so that the drift coefficient enters only once, in the
+float domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - terms
+     - width
+   * - ``ahh_ij`` (ij = 00, 01, 02, 11, 12, 22)
+     - ``w h_i h_j``
+     - 54
+   * - ``swg_i``, ``swb_i``
+     - ``w h_i`` of GPS and of BeiDou channels
+     - 38
+   * - ``wg``, ``wb``
+     - ``w``
+     - 22
+   * - ``bh_i``
+     - ``w h_i y``
+     - 73
+   * - ``yg``, ``yb``
+     - ``w y``
+     - 58
+
+Float format
+------------
+
+A float is a 36-bit two's complement mantissa ``m`` and a 12-bit two's complement exponent ``e``
+with the value ``m * 2^e``. A result is normalized so that ``m[35]`` differs from ``m[34]``. Zero is
+``m = 0, e = -2048``. Exponents wrap modulo 2^12, which no realistic epoch reaches. Each operation
+first forms an exact integer ``S`` with a scale ``2^s`` and then normalizes it: with ``c`` the
+number of bits below the sign bit of a ``W``-bit ``S`` that equal the sign bit, the mantissa is
+the top 36 bits of ``S << c`` (the dropped bits are truncated, which is a floor) and the exponent
+is ``s + W - 36 - c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - exact integer and scale
+     - latency
+   * - convert an integer sum ``X`` with offset ``k``
+     - ``S = X`` sign-extended to 76 bits, ``s = k``
+     - 3
+   * - multiply
+     - ``P = m_a m_b`` (72 bits); the mantissa is ``P >> 34`` when ``P[71:69]`` are equal, ``P >> 35``
+       when ``P[71:70]`` are equal, else ``P >> 36``, and the exponent ``e_a + e_b`` plus that
+       shift; zero when either mantissa is 0
+     - 5
+   * - add, subtract
+     - the operand with the smaller exponent is shifted right arithmetically by the exponent
+       difference (at most 63) after both are extended by 3 guard bits, then
+       ``S = a +- b`` in 40 bits with ``s = max(e_a, e_b) - 3``
+     - 5
+   * - reciprocal seed of a positive ``D``
+     - mantissa ``T[m[33:26]] * 2^25`` with ``T[i] = round(2^19 / (513 + 2i))`` (halves round up),
+       exponent ``-e - 69``
+     - 1
+   * - fixed-point result with shift ``k``
+     - ``floor(m * 2^(e + k))``, with ``e + k`` first clamped to -63..15, saturated to 48 bits
+     - 2
+
+Latency is the number of cycles from issue to the first cycle in which the result can be read.
+
+Solve
+-----
+
+The system is assembled in these units: ``g = (hx, hy, hz, 2^14 a)`` with ``h`` in its raw LOS
+units and ``a`` the drift coefficient (1, or 1561.098/1575.42 for BeiDou B1I), and the right-hand
+side in units of 2^-22 cycle. The unknown is then ``x = (vx, vy, vz, 256 d)`` with ``v`` in m/s and
+``d`` in L1 cycles per epoch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - formed as
+   * - ``A_ij``, i, j < 3
+     - ``cvt(ahh_ij, 0)``
+   * - ``A_i3``
+     - ``cvt(swg_i, 14) + cvt(swb_i, 0) * K1``
+   * - ``A_33``
+     - ``cvt(wg, 28) + cvt(wb, 0) * K2``
+   * - ``b_i``, i < 3
+     - ``cvt(bh_i, -2)``
+   * - ``b_3``
+     - ``cvt(yg, 12) + cvt(yb, -2) * K1``
+
+The constants ``K1 = 2^14 a_bds``, ``K2 = 2^28 a_bds^2`` and ``KA = a_bds`` are the exact values
+truncated to the float format (``solver_pkg`` lists them, with 2.0 for the reciprocal).
+
+The microprogram factors ``A = L D L^T`` column by column with ``E_ij = L_ij D_j``:
+``D_j = A_jj - sum L_jk E_jk``, ``E_ij = A_ij - sum L_ik E_jk`` and ``L_ij = E_ij R_j``, where the
+sums run over k < j and are subtracted one product at a time in increasing k. ``R_j`` is the seed
+of ``D_j`` refined twice by ``r' = r (2 - D r)``, each step as multiply, subtract from 2, multiply.
+Then ``z_i = b_i - sum L_ik z_k``, ``u_i = z_i R_i`` and
+``x_i = u_i - sum L_ki x_k`` with k running down from 3.
+
+Each pivot is checked as ``D_j - F`` with ``F = cvt(max(PIVOT_FLOOR, 1), 0)``. A negative result
+fails the solve (code 3). The units of the check are those of ``A`` above: weight times raw
+``h`` squared, with the drift row and column scaled by 2^14, so the drift pivot is compared as if
+the drift coefficient were 16384 raw units. A floor of 0 acts as 1, so a zero or negative pivot
+always fails.
+
+The outputs of the microprogram are fixed-point values (``fix`` with its shift):
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - formed as
+     - format
+   * - ``VEL_X``, ``VEL_Y``, ``VEL_Z``
+     - ``sat_32(fix(x_i, 16))``
+     - m/s, 16 fraction bits
+   * - ``DRIFT``
+     - ``sat_32(fix(x_3, 8))``
+     - cycles per epoch, 16 fraction bits
+   * - ``v'_i``
+     - ``sat_32(fix(x_i * R_N, 26))``, with ``R_N`` the refined reciprocal of ``cvt(N, 0)``
+     - 2^-32 cycle per sample per raw ``h`` unit, 16 fraction bits
+   * - ``d'_gps``
+     - ``fix(x_3 * R_N, 40)``
+     - 2^-32 cycle per sample, 16 fraction bits, 48 bits
+   * - ``d'_bds``
+     - ``fix((x_3 * R_N) * KA, 40)``
+     - as ``d'_gps``
+
+``N`` is ``cfg.samples_expected``, read while the microprogram runs. The scheduler in the model
+places the operations on one multiply lane, the adder and one lane for convert, seed and
+fixed-point operations, and allocates 19 working registers. The program is 214 cycles long.
+
+Accuracy
+--------
+
+The model compares the solution with the exact rational weighted least-squares solution of the
+same integer inputs (``python3 model/solver.py --accuracy 100``). With 20 channels above 5 degrees
+elevation, GPS and BeiDou mixed, weights from 1 to 65535, ``|v|`` up to 5000 m/s and ``|d|`` up to
+60 cycles, the worst errors seen were 4.1e-5 m/s and 1.5e-5 cycles, against the required 2^-10 m/s
+and 2^-12 cycles. The 16-bit output truncation accounts for most of it.
+
+Integrity
+---------
+
+The replay pass takes the 32-bit ``VEL`` and ``DRIFT`` values of the first solve and, for each used
+channel:
+
+* ``gsum = 8 (hx vx + hy vy + hz vz) + C d`` with ``C = 2^25`` for GPS and 33249392
+  (``round(2^25 a_bds)``) for BeiDou, in 2^-41 cycle,
+* ``r = sat_36(y - floor(gsum / 2^17))`` in 2^-24 cycle,
+* ``r2 = min(floor(r^2 / 2^32), 2^35 - 1)`` in cycles squared with 16 fraction bits,
+* ``q = w r2``, and ``CHI2 = min(sum q, 2^32 - 1)``.
+
+The worst channel is the first used channel with the largest ``q``. The test fails when
+``CHI2 > CHI2_THRESHOLD``. With six or more used channels the worst channel's sums are subtracted
+exactly, using its ``y`` kept from the replay, and the system is solved once more; the record then
+has code 1, the excluded channel, one channel fewer in the used count and mask, and the ``CHI2`` of
+the test. A failed pivot in the second solve gives code 3 with the exclusion still reported.
+
+Pipelines
+---------
+
+A channel's beat is taken in the last cycle of a 4-cycle slot, and its slot starts in the next
+cycle (offset 0). ``dlt_ready`` is high only in that last cycle, once the channel's four LOS words
+have been read (words 0 and 1 in the slot before, words 2 and 3 one cycle later). The lanes are
+used at offsets that differ modulo 4, so slots never collide.
+
+.. list-table:: Accumulation slot
+   :header-rows: 1
+
+   * - offset
+     - work
+   * - 0
+     - lanes 0 to 2 ``w h_i``, lane 3 ``(n - N) rate``
+   * - 1, 2
+     - ``delta - pred * 2^16``, lower and upper half
+   * - 5, 6
+     - ``w h_i`` registered and summed into ``sw``, ``w`` into ``wg`` or ``wb``, ``y_full`` over two cycles
+   * - 6
+     - lanes ``w hx hx``, ``w hx hy``, ``w hx hz``, ``w hy hy``
+   * - 7
+     - ``y`` saturated; lanes ``w hy hz``, ``w hz hz``
+   * - 9
+     - lanes ``w h_i y``, ``w y``
+   * - 11, 12, 14
+     - products enter the sums (operand, lower half, upper half over three cycles)
+   * - 17
+     - last sums settled
+
+.. list-table:: Residual slot
+   :header-rows: 1
+
+   * - offset
+     - work
+   * - 0, 1
+     - lanes ``h_i v_i`` and ``(n - N) rate``, then ``C d``
+   * - 5 to 7
+     - ``gsum`` compressed and added, ``y`` formed as above
+   * - 8, 9
+     - ``r`` and its saturation
+   * - 10
+     - lane ``r r``
+   * - 15
+     - ``r2``
+   * - 17
+     - lane ``w r2``
+   * - 22
+     - chi-square and worst channel updated
+
+Each aided rate follows a 9-cycle path, counted from the cycle in which the LOS address register
+presents words 0 and 1 of channel k. Word 3 (the nominal rate) is read on port 0 in the next
+cycle.
+
+.. list-table:: Aid path
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - LOS address register (words 0 and 1)
+   * - 2
+     - SRAM read (word 3 requested)
+   * - 3
+     - SRAM output register, Booth partial products of ``h_i v'_i`` and four compressor levels
+   * - 4
+     - reduction with ``rate * 2^16`` and ``d'_sys + 2^15``
+   * - 5
+     - carry-propagate add, bits [47:16] kept
+   * - 6, 7
+     - aid bus stages, ``aid_valid``, ``aid_ch`` and ``aid_rate`` leave in cycle 8
+   * - 9
+     - the channel's ``aid_rate`` register
+
+The written value is ``(floor((rate * 2^16 + sum h_i v'_i + d'_sys + 2^15) / 2^16)) mod 2^32``.
+Every channel from 0 to ``NUM_CHANNELS - 1`` gets a write, whatever its delta, with ``sys`` the
+system reported for it in the epoch's stream.
+
+Cycle budget
+------------
+
+Counted from the ``snap_en`` cycle in the unit bench at 20 channels, with the stream offered at
+once and ``ep_start`` four cycles after ``snap_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - base
+     - final
+   * - stream and sums (20 slots, prefetch, flush)
+     - about 105
+     - about 105
+   * - solve
+     - 218
+     - 218
+   * - replay and residuals
+     -
+     - about 110
+   * - exclusion and second solve
+     -
+     - about 240
+   * - aided rates (40 + 9)
+     - 49
+     - 49
+   * - worst ``SOLVE_CYCLES`` seen
+     - 372
+     - 724
+
+The residual pass takes 4 cycles per channel plus its 23-cycle flush, which is more than the 80
+cycles of the epoch timeline, but the total stays under the 780 of the final revision.
+
+Status and records
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - written
+   * - ``sol_code``, ``used``, ``excluded``, ``sol_epoch``, ``chi2``, ``vel_cycles``
+     - in the finish state of every epoch that had an ``ep_start``
+   * - ``vel_x`` to ``drift``
+     - in the finish state, only with a solution
+   * - ``solve_cycles``
+     - when channel ``NUM_CHANNELS - 1`` leaves the aid bus, or in the finish state when no aid is
+       written
+   * - ``front_valid``, ``front_index``, ``commit_pending``
+     - every cycle, one cycle behind the buffer state
+   * - ``sol_drops``
+     - when a record is dropped, saturating
+
+When several codes apply, the first of 7, 6, 5, 2, 3, 4 is given. Codes 5 to 7 report 0 used
+channels and an empty mask. Without a solution, record words 1 to 4 are 0. ``CHI2`` is 0 when no
+test ran. ``vel_cycles`` is the counter in the finish state, also for epochs without a solution.
+
+A record is pushed when ``sol_wptr - sol_rptr`` is at most 248, one word per cycle from the
+address ``sol_wptr``, and ``sol_wptr`` advances by 8 one cycle after the last word is written.
+Otherwise ``sol_drops`` increments and ``events.fifo_drop`` pulses. With aiding disabled
+(``CONTROL`` bit 1 at ``ep_start``) no aided rate is written.
+
+LOS buffers
+-----------
+
+A host write is registered and lands on port 0 of the back buffer in the next cycle, so it never
+meets the solver's reads, which use the front buffer only. Reset clears the front-valid bit, the
+front index and the commit bit; the SRAM contents survive.

@@ -1,0 +1,850 @@
+#!/usr/bin/env python3
+"""Bit-accurate reference of the tdcp solver.
+
+Run with --rom to write the solve microprogram, --vectors to write the unit
+bench cases and --accuracy to compare the solve with exact weighted least
+squares.
+"""
+
+import argparse
+import random
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+# float format: value = m * 2**e, m signed MANT bits with its top two bits unequal
+MANT = 36
+EXP_W = 12
+EXP_ZERO = -(1 << (EXP_W - 1))
+GUARD = 3
+ADD_W = MANT + GUARD + 1
+CVT_W = 76
+FIX_W = 48
+
+# unit latencies, cycles from issue to the first cycle the result can be read
+LAT_MUL = 5
+LAT_ADD = 5
+LAT_SEED = 1
+LAT_CVT = 3
+LAT_FIX = 2
+FMUL_LANES = 1
+
+BDS_RATIO = Fraction(1561098, 1575420)
+DRIFT_SHIFT = 14
+RESID_C_BITS = 25
+
+
+def sext(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def saturate(value, width):
+    top = (1 << (width - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def fnorm(value, width, exp0):
+    """Normalize a signed integer of width bits times 2**exp0, truncating to MANT bits."""
+    if value == 0:
+        return (0, EXP_ZERO)
+    sign = 1 if value < 0 else 0
+    count = 0
+    for bit in range(width - 2, -1, -1):
+        if (value >> bit) & 1 == sign:
+            count += 1
+        else:
+            break
+    shifted = value << count
+    return (shifted >> (width - MANT), exp0 + width - MANT - count)
+
+
+def fconst(value):
+    value = Fraction(value)
+    if value == 0:
+        return (0, EXP_ZERO)
+    exp = 0
+    while abs(value) * Fraction(2) ** (-exp) >= 2 ** (MANT - 1):
+        exp += 1
+    while abs(value) * Fraction(2) ** (-exp) < 2 ** (MANT - 2):
+        exp -= 1
+    scaled = value * Fraction(2) ** (-exp)
+    mant = int(scaled.numerator // scaled.denominator)
+    return fnorm(mant, MANT, exp)
+
+
+def fvalue(number):
+    return Fraction(number[0]) * Fraction(2) ** number[1]
+
+
+def fmul(a, b):
+    if a[0] == 0 or b[0] == 0:
+        return (0, EXP_ZERO)
+    product = a[0] * b[0]
+    top = (product >> (2 * MANT - 3)) & 7
+    if top in (0, 7):
+        shift = MANT - 2
+    elif top in (1, 6):
+        shift = MANT - 1
+    else:
+        shift = MANT
+    return (sext(product >> shift, MANT), sext(a[1] + b[1] + shift, EXP_W))
+
+
+def fadd(a, b, subtract=False):
+    diff = a[1] - b[1]
+    if diff >= 0:
+        exp = a[1]
+        a_al = a[0] << GUARD
+        b_al = (b[0] << GUARD) >> min(diff, 63)
+    else:
+        exp = b[1]
+        b_al = b[0] << GUARD
+        a_al = (a[0] << GUARD) >> min(-diff, 63)
+    total = a_al - b_al if subtract else a_al + b_al
+    mant, exp_out = fnorm(total, ADD_W, exp - GUARD)
+    return (mant, sext(exp_out, EXP_W) if mant else EXP_ZERO)
+
+
+def seed_table():
+    return [(2 * 524288 // (513 + 2 * index) + 1) // 2 for index in range(256)]
+
+
+SEED = seed_table()
+
+
+def fseed(a):
+    index = (a[0] >> (MANT - 10)) & 255
+    return (SEED[index] << (MANT - 11), sext(-a[1] - (2 * MANT - 3), EXP_W))
+
+
+def fcvt(value, offset):
+    mant, exp = fnorm(value, CVT_W, offset)
+    return (mant, sext(exp, EXP_W) if mant else EXP_ZERO)
+
+
+def ffix(a, shift):
+    amount = max(-63, min(a[1] + shift, 15))
+    value = a[0] << amount if amount >= 0 else a[0] >> -amount
+    return saturate(value, FIX_W)
+
+
+# solve microprogram
+
+class Op:
+    def __init__(self, name, unit, kind, srcs=(), imm=0, check=False):
+        self.name = name
+        self.unit = unit
+        self.kind = kind
+        self.srcs = list(srcs)
+        self.imm = imm
+        self.check = check
+        self.cycle = None
+        self.dst = None
+
+
+CONSTANTS = {
+    "two": fconst(2),
+    "k1": fconst(BDS_RATIO * 2 ** DRIFT_SHIFT),
+    "k2": fconst(BDS_RATIO * BDS_RATIO * 2 ** (2 * DRIFT_SHIFT)),
+    "ka": fconst(BDS_RATIO),
+}
+
+# integer sources of the converter, in select order
+CVT_SOURCES = [
+    "ahh00", "ahh01", "ahh02", "ahh11", "ahh12", "ahh22",
+    "swg0", "swg1", "swg2", "swb0", "swb1", "swb2",
+    "wg", "wb", "bh0", "bh1", "bh2", "yg", "yb", "floor", "nexp",
+]
+
+# fixed-point results, in destination order
+FIX_TARGETS = ["vel0", "vel1", "vel2", "drift", "aid0", "aid1", "aid2", "aidg", "aidb"]
+
+
+def build_ops():
+    ops = []
+
+    def add(*args, **kwargs):
+        op = Op(*args, **kwargs)
+        ops.append(op)
+        return op.name
+
+    def cvt(source, offset):
+        return add("c_" + source, "misc", "cvt", imm=(CVT_SOURCES.index(source), offset))
+
+    def mul(name, a, b):
+        return add(name, "mul", "mul", [a, b])
+
+    def fsum(name, a, b, subtract=False, check=False):
+        return add(name, "add", "sub" if subtract else "add", [a, b], check=check)
+
+    def recip(name, d):
+        r0 = add(name + "_r0", "misc", "seed", [d])
+        t0 = mul(name + "_t0", d, r0)
+        s0 = fsum(name + "_s0", "two", t0, subtract=True)
+        r1 = mul(name + "_r1", r0, s0)
+        t1 = mul(name + "_t1", d, r1)
+        s1 = fsum(name + "_s1", "two", t1, subtract=True)
+        return mul(name, r1, s1)
+
+    a = {}
+    hh = {(0, 0): "ahh00", (1, 0): "ahh01", (2, 0): "ahh02", (1, 1): "ahh11", (2, 1): "ahh12", (2, 2): "ahh22"}
+    for (i, j), source in hh.items():
+        a[i, j] = cvt(source, 0)
+    for i in range(3):
+        gps = cvt("swg%d" % i, DRIFT_SHIFT)
+        bds = cvt("swb%d" % i, 0)
+        a[3, i] = fsum("a3%d" % i, gps, mul("a3%d_b" % i, bds, "k1"))
+    gps = cvt("wg", 2 * DRIFT_SHIFT)
+    bds = cvt("wb", 0)
+    a[3, 3] = fsum("a33", gps, mul("a33_b", bds, "k2"))
+    b = [cvt("bh%d" % i, -2) for i in range(3)]
+    gps = cvt("yg", DRIFT_SHIFT - 2)
+    bds = cvt("yb", -2)
+    b.append(fsum("b3", gps, mul("b3_b", bds, "k1")))
+    floor = cvt("floor", 0)
+
+    # ldl with e[i, j] = l[i, j] * d[j]
+    e = {}
+    l = {}
+    d = {}
+    r = {}
+    for j in range(4):
+        acc = a[j, j]
+        for k in range(j):
+            acc = fsum("d%d_%d" % (j, k), acc, mul("q%d_%d" % (j, k), l[j, k], e[j, k]), subtract=True)
+        d[j] = acc
+        fsum("chk%d" % j, d[j], floor, subtract=True, check=True)
+        r[j] = recip("r%d" % j, d[j])
+        for i in range(j + 1, 4):
+            acc = a[i, j]
+            for k in range(j):
+                acc = fsum("e%d%d_%d" % (i, j, k), acc, mul("p%d%d_%d" % (i, j, k), l[i, k], e[j, k]), subtract=True)
+            e[i, j] = acc
+            l[i, j] = mul("l%d%d" % (i, j), e[i, j], r[j])
+
+    z = []
+    for i in range(4):
+        acc = b[i]
+        for k in range(i):
+            acc = fsum("z%d_%d" % (i, k), acc, mul("zp%d_%d" % (i, k), l[i, k], z[k]), subtract=True)
+        z.append(acc)
+    u = [mul("u%d" % i, z[i], r[i]) for i in range(4)]
+    x = [None] * 4
+    for i in range(3, -1, -1):
+        acc = u[i]
+        for k in range(3, i, -1):
+            acc = fsum("x%d_%d" % (i, k), acc, mul("xp%d_%d" % (i, k), l[k, i], x[k]), subtract=True)
+        x[i] = acc
+
+    # outputs and aid scaling
+    for i in range(3):
+        add("f_vel%d" % i, "misc", "fix", [x[i]], imm=(FIX_TARGETS.index("vel%d" % i), 16))
+    add("f_drift", "misc", "fix", [x[3]], imm=(FIX_TARGETS.index("drift"), 8))
+    rn = recip("rn", cvt("nexp", 0))
+    for i in range(3):
+        add("f_aid%d" % i, "misc", "fix", [mul("vs%d" % i, x[i], rn)], imm=(FIX_TARGETS.index("aid%d" % i), 26))
+    dg = mul("dg", x[3], rn)
+    add("f_aidg", "misc", "fix", [dg], imm=(FIX_TARGETS.index("aidg"), 40))
+    add("f_aidb", "misc", "fix", [mul("db", dg, "ka")], imm=(FIX_TARGETS.index("aidb"), 40))
+    return ops
+
+
+LATENCY = {"mul": LAT_MUL, "add": LAT_ADD, "sub": LAT_ADD, "seed": LAT_SEED, "cvt": LAT_CVT, "fix": LAT_FIX}
+LIMIT = {"mul": FMUL_LANES, "add": 1, "misc": 1}
+
+
+def schedule(ops):
+    by_name = {op.name: op for op in ops}
+    users = {op.name: [] for op in ops}
+    for op in ops:
+        for src in op.srcs:
+            if src in by_name:
+                users[src].append(op)
+    depth = {}
+    for op in reversed(ops):
+        tail = max((depth[u.name] for u in users[op.name]), default=0)
+        depth[op.name] = LATENCY[op.kind] + tail
+    ready_at = {name: 0 for name in CONSTANTS}
+    pending = list(ops)
+    cycle = 0
+    while pending:
+        used = {"mul": 0, "add": 0, "misc": 0}
+        ready = [op for op in pending if all(src in ready_at and ready_at[src] <= cycle for src in op.srcs)]
+        ready.sort(key=lambda op: (-depth[op.name], ops.index(op)))
+        for op in ready:
+            if used[op.unit] < LIMIT[op.unit]:
+                used[op.unit] += 1
+                op.cycle = cycle
+                ready_at[op.name] = cycle + LATENCY[op.kind]
+                pending.remove(op)
+        cycle += 1
+    return max(op.cycle + LATENCY[op.kind] for op in ops)
+
+
+def allocate(ops):
+    """Give each float result a register; a register is free once its last reader has issued."""
+    last_read = {}
+    for op in ops:
+        for src in op.srcs:
+            last_read[src] = max(last_read.get(src, -1), op.cycle)
+    free_after = []
+    for op in sorted(ops, key=lambda o: (o.cycle + LATENCY[o.kind], o.cycle)):
+        if op.kind == "fix" or op.check:
+            continue
+        avail = op.cycle + LATENCY[op.kind]
+        for index, until in enumerate(free_after):
+            if until < avail:
+                op.dst = index
+                free_after[index] = last_read[op.name]
+                break
+        else:
+            op.dst = len(free_after)
+            free_after.append(last_read[op.name])
+    return len(free_after)
+
+
+def build_program():
+    ops = build_ops()
+    length = schedule(ops)
+    registers = allocate(ops)
+    const_index = {name: registers + index for index, name in enumerate(CONSTANTS)}
+    reg = {op.name: op.dst for op in ops}
+    reg.update(const_index)
+    words = [dict() for _ in range(length)]
+    for op in ops:
+        word = words[op.cycle]
+        if op.unit == "mul":
+            word["mul"] = (op.dst, reg[op.srcs[0]], reg[op.srcs[1]])
+        elif op.unit == "add":
+            word["add"] = (0 if op.check else op.dst, reg[op.srcs[0]], reg[op.srcs[1]], op.kind == "sub", op.check)
+        elif op.kind == "cvt":
+            word["misc"] = ("cvt", op.dst, op.imm[0], op.imm[1])
+        elif op.kind == "seed":
+            word["misc"] = ("seed", op.dst, reg[op.srcs[0]], 0)
+        else:
+            word["misc"] = ("fix", op.imm[0], reg[op.srcs[0]], op.imm[1])
+    return words, registers, const_index
+
+
+PROGRAM, REGISTERS, CONST_INDEX = build_program()
+
+
+def run_program(sources):
+    """Run the microprogram cycle by cycle, as the sequencer does; returns (fail, fixed results)."""
+    regs = [(0, EXP_ZERO)] * (REGISTERS + len(CONSTANTS))
+    for name, index in CONST_INDEX.items():
+        regs[index] = CONSTANTS[name]
+    fixed = [0] * len(FIX_TARGETS)
+    fail = False
+    writes = {}
+    for cycle in range(len(PROGRAM) + 8):
+        for dst, value in writes.pop(cycle, []):
+            if dst[0] == "reg":
+                regs[dst[1]] = value
+            elif dst[0] == "fix":
+                fixed[dst[1]] = value
+            elif value[0] < 0:
+                fail = True
+        if cycle >= len(PROGRAM):
+            continue
+        word = PROGRAM[cycle]
+        if "mul" in word:
+            dst, s1, s2 = word["mul"]
+            writes.setdefault(cycle + LAT_MUL, []).append((("reg", dst), fmul(regs[s1], regs[s2])))
+        if "add" in word:
+            dst, s1, s2, subtract, check = word["add"]
+            result = fadd(regs[s1], regs[s2], subtract)
+            writes.setdefault(cycle + LAT_ADD, []).append((("chk", 0) if check else ("reg", dst), result))
+        if "misc" in word:
+            kind, dst, src, imm = word["misc"]
+            if kind == "cvt":
+                value = fcvt(sources[src], imm)
+                writes.setdefault(cycle + LAT_CVT, []).append((("reg", dst), value))
+            elif kind == "seed":
+                writes.setdefault(cycle + LAT_SEED, []).append((("reg", dst), fseed(regs[src])))
+            else:
+                writes.setdefault(cycle + LAT_FIX, []).append((("fix", dst), ffix(regs[src], imm)))
+    return fail, fixed
+
+
+# epoch model
+
+def drift_coeff_resid(system):
+    if system:
+        scaled = BDS_RATIO * 2 ** RESID_C_BITS
+        return (scaled.numerator * 2 + scaled.denominator) // (2 * scaled.denominator)
+    return 1 << RESID_C_BITS
+
+
+def los_fields(words):
+    hx = sext(words[0] >> 16, 16)
+    hy = sext(words[0], 16)
+    hz = sext(words[1] >> 16, 16)
+    weight = words[1] & 0xFFFF
+    pred = sext(words[2], 32)
+    rate = sext(words[3], 32)
+    return (hx, hy, hz), weight, pred, rate
+
+
+def observation(delta, pred, rate, samples_diff):
+    full = delta - (pred << 16) - samples_diff * rate
+    return full, saturate(full >> 8, 36)
+
+
+def accumulate(acc, h, weight, y, system, sign):
+    wh = [weight * component for component in h]
+    for (i, j) in [(0, 0), (0, 1), (0, 2), (1, 1), (1, 2), (2, 2)]:
+        acc["ahh%d%d" % (i, j)] += sign * wh[i] * h[j]
+    tag = "b" if system else "g"
+    for i in range(3):
+        acc["sw%s%d" % (tag, i)] += sign * wh[i]
+        acc["bh%d" % i] += sign * wh[i] * y
+    acc["w" + tag] += sign * weight
+    acc["y" + tag] += sign * weight * y
+
+
+def residual(h, weight, y, system, vel, drift):
+    gsum = 8 * sum(component * v for component, v in zip(h, vel)) + drift_coeff_resid(system) * drift
+    r = saturate(y - (gsum >> 17), 36)
+    r2 = min((r * r) >> 32, (1 << 35) - 1)
+    return weight * r2
+
+
+def solve(acc, cfg):
+    sources = [acc[name] for name in CVT_SOURCES[:19]]
+    sources.append(max(cfg["pivot_floor"], 1))
+    sources.append(cfg["samples_expected"])
+    return run_program(sources)
+
+
+def run_epoch(cfg, front_valid, los, ep, deltas, integrity):
+    """los: NUM_CHANNELS x 4 words; deltas: list of (delta, ok, system). Returns the outcome dict."""
+    channels = len(deltas)
+    out = {"code": 0, "used": 0, "mask": 0, "excluded": 0xFF, "chi2": 0,
+           "vel": [0, 0, 0, 0], "aids": [], "replay": False}
+    if not cfg["solver_en"]:
+        out["code"] = 7
+        return out
+    if not front_valid:
+        out["code"] = 6
+        return out
+    if not ep["samples_ok"]:
+        out["code"] = 5
+        return out
+    acc = {name: 0 for name in CVT_SOURCES[:19]}
+    ys = {}
+    mask = 0
+    for ch, (delta, ok, system) in enumerate(deltas):
+        h, weight, pred, rate = los_fields(los[ch])
+        _, y = observation(delta, pred, rate, ep["samples_diff"])
+        if ok and weight:
+            mask |= 1 << ch
+            ys[ch] = y
+            accumulate(acc, h, weight, y, system, 1)
+    used = bin(mask).count("1")
+    out["used"] = used
+    out["mask"] = mask
+    if used < 4:
+        out["code"] = 2
+        return out
+    fail, fixed = solve(acc, cfg)
+    if fail:
+        out["code"] = 3
+        return out
+    if integrity and cfg["integrity_en"] and used >= 5:
+        out["replay"] = True
+        vel = [saturate(value, 32) for value in fixed[0:3]]
+        drift = saturate(fixed[3], 32)
+        chi2 = 0
+        worst = None
+        worst_value = -1
+        for ch, (delta, ok, system) in enumerate(deltas):
+            if not mask >> ch & 1:
+                continue
+            h, weight, pred, rate = los_fields(los[ch])
+            value = residual(h, weight, ys[ch], system, vel, drift)
+            chi2 = min(chi2 + value, (1 << 32) - 1)
+            if value > worst_value:
+                worst_value = value
+                worst = ch
+        out["chi2"] = chi2
+        if chi2 > cfg["chi2_threshold"]:
+            if used == 5:
+                out["code"] = 4
+                return out
+            h, weight, pred, rate = los_fields(los[worst])
+            accumulate(acc, h, weight, ys[worst], deltas[worst][2], -1)
+            mask &= ~(1 << worst)
+            out["mask"] = mask
+            out["used"] = used - 1
+            out["excluded"] = worst
+            fail, fixed = solve(acc, cfg)
+            if fail:
+                out["code"] = 3
+                return out
+            out["code"] = 1
+    out["vel"] = [saturate(value, 32) & 0xFFFFFFFF for value in fixed[0:4]]
+    if cfg["aid_en"]:
+        scaled = [saturate(value, 32) for value in fixed[4:7]]
+        for ch in range(channels):
+            h, weight, pred, rate = los_fields(los[ch])
+            total = (rate << 16) + sum(c * s for c, s in zip(h, scaled))
+            total += fixed[8] if deltas[ch][2] else fixed[7]
+            out["aids"].append((ch, ((total + (1 << 15)) >> 16) & 0xFFFFFFFF))
+    return out
+
+
+# exact weighted least squares of the same integer inputs
+
+def exact_solution(los, ep, deltas, mask):
+    rows = []
+    for ch, (delta, ok, system) in enumerate(deltas):
+        if not mask >> ch & 1:
+            continue
+        h, weight, pred, rate = los_fields(los[ch])
+        full, _ = observation(delta, pred, rate, ep["samples_diff"])
+        g = [Fraction(c, 1 << 22) for c in h] + [BDS_RATIO if system else Fraction(1)]
+        rows.append((g, weight, Fraction(full, 1 << 32)))
+    a = [[sum(w * g[i] * g[j] for g, w, _ in rows) for j in range(4)] for i in range(4)]
+    b = [sum(w * g[i] * y for g, w, y in rows) for i in range(4)]
+    for col in range(4):
+        for row in range(col + 1, 4):
+            factor = a[row][col] / a[col][col]
+            for k in range(col, 4):
+                a[row][k] -= factor * a[col][k]
+            b[row] -= factor * b[col]
+    x = [Fraction(0)] * 4
+    for row in range(3, -1, -1):
+        x[row] = (b[row] - sum(a[row][k] * x[k] for k in range(row + 1, 4))) / a[row][row]
+    return x
+
+
+# scenarios
+
+LAMBDA_SCALE = {0: 2 ** 22 * Fraction(1575420000, 299792458) / 1000, 1: 2 ** 22 * Fraction(1561098000, 299792458) / 1000}
+
+
+def make_geometry(rng, channels, bds_share=0.4):
+    import math
+    sats = []
+    for _ in range(channels):
+        az = rng.uniform(0, 2 * math.pi)
+        el = rng.uniform(math.radians(5), math.radians(88))
+        system = 1 if rng.random() < bds_share else 0
+        unit = (math.cos(el) * math.sin(az), math.cos(el) * math.cos(az), math.sin(el))
+        scale = float(LAMBDA_SCALE[system])
+        h = tuple(int(round(scale * c)) for c in unit)
+        sats.append((h, system))
+    return sats
+
+
+def make_epoch(rng, channels, speed, drift_max, noise, weight_mode="random", n_diff=0, rate_max=1 << 24):
+    sats = make_geometry(rng, channels)
+    vel = [rng.uniform(-speed, speed) for _ in range(3)]
+    drift = rng.uniform(-drift_max, drift_max)
+    los = []
+    deltas = []
+    for h, system in sats:
+        weight = rng.randint(1, 65535) if weight_mode == "random" else rng.randint(20000, 65535)
+        pred = rng.randint(-(1 << 31), (1 << 31) - 1)
+        rate = rng.randint(-rate_max, rate_max)
+        a = float(BDS_RATIO) if system else 1.0
+        y = sum(c * v for c, v in zip(h, vel)) / 2 ** 22 + a * drift + rng.gauss(0, noise)
+        delta = int(round((y + pred / 65536) * 2 ** 32)) + n_diff * rate
+        delta = saturate(delta, 48)
+        los.append([(h[0] & 0xFFFF) << 16 | h[1] & 0xFFFF, (h[2] & 0xFFFF) << 16 | weight, pred & 0xFFFFFFFF, rate & 0xFFFFFFFF])
+        deltas.append([delta, 1, system])
+    return los, deltas
+
+
+def accuracy(count, seed, speed, drift_max):
+    rng = random.Random(seed)
+    cfg = dict(solver_en=1, aid_en=1, integrity_en=0, pivot_floor=0x10000, samples_expected=27000,
+               chi2_threshold=0xFFFFFFFF, solution_stream_en=1)
+    worst_v = 0.0
+    worst_d = 0.0
+    for _ in range(count):
+        los, deltas = make_epoch(rng, 20, speed, drift_max, 0.01)
+        ep = {"samples_ok": 1, "samples_diff": rng.randint(-2, 2), "number": 0}
+        out = run_epoch(cfg, True, los, ep, deltas, False)
+        exact = exact_solution(los, ep, deltas, out["mask"])
+        got = [sext(v, 32) / 65536 for v in out["vel"]]
+        worst_v = max(worst_v, *(abs(got[i] - float(exact[i])) for i in range(3)))
+        worst_d = max(worst_d, abs(got[3] - float(exact[3])))
+    print("epochs %d, speed %g m/s, drift %g cycles: worst velocity error %.3g m/s (2^%.1f), "
+          "worst drift error %.3g cycles (2^%.1f)" % (
+              count, speed, drift_max, worst_v, _log2(worst_v), worst_d, _log2(worst_d)))
+    return worst_v, worst_d
+
+
+def _log2(value):
+    import math
+    return math.log2(value) if value > 0 else float("-inf")
+
+
+# unit bench cases
+
+def base_cfg():
+    return dict(solver_en=1, aid_en=1, integrity_en=1, solution_stream_en=1, pivot_floor=0x10000,
+                samples_expected=27000, chi2_threshold=0xFFFFFFFF)
+
+
+def scenario(seed, channels):
+    """Stimulus for the unit bench: a list of steps shared by both revisions."""
+    rng = random.Random(seed)
+    steps = []
+    number = 0
+
+    def epoch(cfg, los_next=None, commit=True, samples_ok=1, diff=None, deltas=None, los_now=None, fifo_used=0,
+              gaps=0):
+        nonlocal number
+        steps.append(dict(cfg=dict(cfg), los=los_next, commit=commit and los_next is not None, number=number,
+                          samples_ok=samples_ok, diff=rng.randint(-2, 2) if diff is None else diff,
+                          deltas=deltas, fifo_used=fifo_used, gaps=gaps))
+        number += 1
+
+    def fresh(speed=300, drift=5, noise=0.005, weights="random"):
+        return make_epoch(rng, channels, speed, drift, noise, weights)
+
+    cfg = base_cfg()
+    # no front buffer yet
+    los, deltas = fresh()
+    epoch(cfg, los_next=None, deltas=deltas)
+    # load a table; the swap happens at this epoch's strobe
+    epoch(cfg, los_next=los, deltas=deltas)
+    for _ in range(3):
+        los, deltas = fresh()
+        epoch(cfg, los_next=los, deltas=deltas, gaps=rng.randint(0, 3))
+    # invalid deltas and zero weights
+    los, deltas = fresh()
+    for ch in rng.sample(range(channels), 5):
+        deltas[ch][1] = 0
+    for ch in rng.sample(range(channels), 3):
+        los[ch][1] &= 0xFFFF0000
+    epoch(cfg, los_next=los, deltas=deltas)
+    # fewer than four used
+    los, deltas = fresh()
+    for ch in range(3, channels):
+        deltas[ch][1] = 0
+    epoch(cfg, los_next=los, deltas=deltas)
+    # pivot floor
+    los, deltas = fresh()
+    for words in los:
+        words[1] = (words[1] & 0xFFFF0000) | 1
+    epoch(dict(cfg, pivot_floor=0xFFFFFFFF), los_next=los, deltas=deltas)
+    # degenerate geometry, one line of sight repeated
+    los, deltas = fresh()
+    for ch in range(1, channels):
+        los[ch][0] = los[0][0]
+        los[ch][1] = (los[0][1] & 0xFFFF0000) | (los[ch][1] & 0xFFFF)
+        deltas[ch][2] = deltas[0][2]
+    epoch(cfg, los_next=los, deltas=deltas)
+    # sample count out of tolerance, solver disabled, aiding and records off
+    los, deltas = fresh()
+    epoch(cfg, los_next=los, deltas=deltas, samples_ok=0)
+    epoch(dict(cfg, solver_en=0), deltas=deltas)
+    epoch(dict(cfg, aid_en=0), deltas=deltas)
+    epoch(dict(cfg, solution_stream_en=0), deltas=deltas)
+    # full record fifo
+    epoch(cfg, deltas=deltas, fifo_used=250)
+    # large velocity and drift, other sample counts
+    los, deltas = fresh(speed=4000, drift=40)
+    epoch(dict(cfg, samples_expected=26999), los_next=los, deltas=deltas, diff=-7)
+    # integrity: an outlier among many, among five, and a passing test
+    los, deltas = fresh(noise=0.001)
+    deltas[rng.randrange(channels)][0] += 3 << 31
+    epoch(dict(cfg, chi2_threshold=0x40000), los_next=los, deltas=deltas)
+    los, deltas = fresh(noise=0.001)
+    keep = rng.sample(range(channels), 5)
+    for ch in range(channels):
+        if ch not in keep:
+            deltas[ch][1] = 0
+    deltas[keep[2]][0] += 1 << 32
+    epoch(dict(cfg, chi2_threshold=0x40000), los_next=los, deltas=deltas)
+    los, deltas = fresh(noise=0.001)
+    epoch(dict(cfg, chi2_threshold=0xFFFFFFF0), los_next=los, deltas=deltas)
+    epoch(dict(cfg, chi2_threshold=0, integrity_en=0), deltas=deltas)
+    for _ in range(4):
+        los, deltas = fresh(speed=1000, drift=20, noise=0.02)
+        epoch(dict(cfg, chi2_threshold=rng.choice([0, 0x100000, 0xFFFFFFFF])), los_next=los, deltas=deltas,
+              gaps=rng.randint(0, 2))
+    return steps
+
+
+def write_vectors(path, command, steps, channels, integrity):
+    front = None
+    back = [[0] * 4 for _ in range(channels)]
+    commit = False
+    lines = ["# generated by %s" % command]
+    for step in steps:
+        if step["los"] is not None:
+            for ch, words in enumerate(step["los"]):
+                for index, word in enumerate(words):
+                    back[ch][index] = word
+                    lines.append("los %x %x" % (ch * 4 + index, word))
+        if step["commit"]:
+            lines.append("commit")
+            commit = True
+        if commit:
+            front, back = [list(w) for w in back], front if front is not None else [[0] * 4 for _ in range(channels)]
+            commit = False
+        cfg = step["cfg"]
+        lines.append("cfg %x %x %x %x %x %x %x" % (cfg["solver_en"], cfg["aid_en"], cfg["integrity_en"],
+                                                   cfg["solution_stream_en"], cfg["samples_expected"],
+                                                   cfg["pivot_floor"], cfg["chi2_threshold"]))
+        lines.append("fifo %x" % step["fifo_used"])
+        lines.append("epoch %x %x %x %x" % (step["number"], step["samples_ok"], step["diff"] & 0x3FFFF, step["gaps"]))
+        for ch, (delta, ok, system) in enumerate(step["deltas"]):
+            lines.append("dlt %x %x %x %x" % (ch, delta & ((1 << 48) - 1), ok, system))
+        ep = {"samples_ok": step["samples_ok"], "samples_diff": step["diff"], "number": step["number"]}
+        out = run_epoch(cfg, front is not None, front if front else back, ep, step["deltas"], integrity)
+        record = 1 if cfg["solution_stream_en"] and step["fifo_used"] <= 248 else 0
+        lines.append("expect %x %x %x %x %x %x %x %x %x %x %x" % (
+            out["code"], out["used"], out["excluded"], out["mask"], out["chi2"],
+            out["vel"][0], out["vel"][1], out["vel"][2], out["vel"][3], 1 if out["replay"] else 0, record))
+        for ch, rate in out["aids"]:
+            lines.append("aid %x %x" % (ch, rate))
+        lines.append("end")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+# microprogram rom
+
+def rom_fields():
+    reg_w = max(REGISTERS + len(CONSTANTS) - 1, 1).bit_length()
+    return reg_w
+
+
+def write_rom(path, command):
+    reg_w = rom_fields()
+    lines = []
+    lines.append("// generated by %s" % command)
+    lines.append("module solver_program")
+    lines.append("  import solver_pkg::*;")
+    lines.append("(")
+    lines.append("  input  logic [PC_W-1:0] pc,")
+    lines.append("  output prog_word_t      word")
+    lines.append(");")
+    lines.append("")
+    lines.append("  always_comb begin")
+    lines.append("    word = '0;")
+    lines.append("    case (pc)")
+    misc_kind = {"cvt": 1, "seed": 2, "fix": 3}
+    for index, word in enumerate(PROGRAM):
+        if not word:
+            continue
+        parts = []
+        if "mul" in word:
+            dst, s1, s2 = word["mul"]
+            parts.append("word.mul = '{1'b1, %d'd%d, %d'd%d, %d'd%d};" % (reg_w, dst, reg_w, s1, reg_w, s2))
+        if "add" in word:
+            dst, s1, s2, subtract, check = word["add"]
+            parts.append("word.add = '{1'b1, 1'b%d, 1'b%d, %d'd%d, %d'd%d, %d'd%d};" % (
+                subtract, check, reg_w, dst, reg_w, s1, reg_w, s2))
+        if "misc" in word:
+            kind, dst, src, imm = word["misc"]
+            parts.append("word.misc = '{2'd%d, %d'd%d, %d'd%d, 7'sd%d};" % (
+                misc_kind[kind], reg_w, dst, reg_w, src, imm) if imm >= 0 else
+                "word.misc = '{2'd%d, %d'd%d, %d'd%d, -7'sd%d};" % (misc_kind[kind], reg_w, dst, reg_w, src, -imm))
+        lines.append("      %d: begin" % index)
+        for part in parts:
+            lines.append("        " + part)
+        lines.append("      end")
+    lines.append("      default: ;")
+    lines.append("    endcase")
+    lines.append("  end")
+    lines.append("")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_rom_pkg(path, command):
+    reg_w = rom_fields()
+    consts = []
+    for name in CONSTANTS:
+        mant, exp = CONSTANTS[name]
+        consts.append((name, CONST_INDEX[name], mant, exp))
+    lines = ["// generated by %s" % command, "package solver_pkg;", ""]
+    lines.append("  localparam int MANT = %d;" % MANT)
+    lines.append("  localparam int EXP_W = %d;" % EXP_W)
+    lines.append("  localparam int REG_W = %d;" % reg_w)
+    lines.append("  localparam int NUM_REGS = %d;" % REGISTERS)
+    lines.append("  localparam int NUM_CONSTS = %d;" % len(CONSTANTS))
+    lines.append("  localparam int PROGRAM_LENGTH = %d;" % len(PROGRAM))
+    lines.append("  localparam int PC_W = %d;" % len(PROGRAM).bit_length())
+    lines.append("  localparam int FIX_W = %d;" % FIX_W)
+    lines.append("  localparam int CVT_W = %d;" % CVT_W)
+    lines.append("  localparam int NUM_CVT = %d;" % len(CVT_SOURCES))
+    lines.append("  localparam int NUM_FIX = %d;" % len(FIX_TARGETS))
+    lines.append("  localparam logic signed [EXP_W-1:0] EXP_ZERO = %d'sh%X;" % (EXP_W, EXP_ZERO & ((1 << EXP_W) - 1)))
+    lines.append("")
+    lines.append("  // read-only registers after the working set")
+    for name, index, mant, exp in consts:
+        lines.append("  localparam logic [MANT+EXP_W-1:0] CONST_%s = {%d'h%X, %d'h%X};" % (
+            name.upper(), MANT, mant & ((1 << MANT) - 1), EXP_W, exp & ((1 << EXP_W) - 1)))
+    lines.append("")
+    lines.append("  typedef struct packed {")
+    lines.append("    logic valid;")
+    lines.append("    logic [REG_W-1:0] dst;")
+    lines.append("    logic [REG_W-1:0] src_a;")
+    lines.append("    logic [REG_W-1:0] src_b;")
+    lines.append("  } mul_field_t;")
+    lines.append("")
+    lines.append("  typedef struct packed {")
+    lines.append("    logic valid;")
+    lines.append("    logic subtract;")
+    lines.append("    logic check;")
+    lines.append("    logic [REG_W-1:0] dst;")
+    lines.append("    logic [REG_W-1:0] src_a;")
+    lines.append("    logic [REG_W-1:0] src_b;")
+    lines.append("  } add_field_t;")
+    lines.append("")
+    lines.append("  // kind 1 convert, 2 reciprocal seed, 3 fixed-point result")
+    lines.append("  typedef struct packed {")
+    lines.append("    logic [1:0] kind;")
+    lines.append("    logic [REG_W-1:0] dst;")
+    lines.append("    logic [REG_W-1:0] src;")
+    lines.append("    logic signed [6:0] shift;")
+    lines.append("  } misc_field_t;")
+    lines.append("")
+    lines.append("  typedef struct packed {")
+    lines.append("    mul_field_t mul;")
+    lines.append("    add_field_t add;")
+    lines.append("    misc_field_t misc;")
+    lines.append("  } prog_word_t;")
+    lines.append("")
+    lines.append("  // reciprocal seed, 2^19 / (513 + 2 i) rounded")
+    lines.append("  function automatic logic [9:0] seed_value(input logic [7:0] index);")
+    lines.append("    case (index)")
+    for index, value in enumerate(SEED):
+        lines.append("      8'd%d: seed_value = 10'd%d;" % (index, value))
+    lines.append("      default: seed_value = 10'd0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("endpackage")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rom", action="store_true")
+    parser.add_argument("--accuracy", type=int, default=0)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--vectors", action="store_true")
+    args = parser.parse_args()
+    root = Path(__file__).resolve().parent.parent
+    if args.rom:
+        command = "python3 model/solver.py --rom"
+        write_rom_pkg(root / "rtl" / "solver_pkg.sv", command)
+        write_rom(root / "rtl" / "solver_program.sv", command)
+    print("program %d cycles, %d registers" % (len(PROGRAM), REGISTERS))
+    if args.vectors:
+        command = "python3 model/solver.py --vectors --seed %d" % args.seed
+        steps = scenario(args.seed, 20)
+        for revision, integrity in (("base", False), ("final", True)):
+            write_vectors(root / "tests" / "cases" / ("solver_%s.txt" % revision), command, steps, 20, integrity)
+    if args.accuracy:
+        accuracy(args.accuracy, args.seed, 500, 10)
+        accuracy(args.accuracy, args.seed + 1, 5000, 60)

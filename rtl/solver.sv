@@ -1,0 +1,1030 @@
+module solver
+  import tdcp_pkg::*;
+  import solver_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  cfg_t                      cfg,
+  input  logic                      snap_en,
+
+  input  logic                      ep_start,
+  input  logic [15:0]               ep_number,
+  input  logic                      ep_samples_ok,
+  input  logic signed [17:0]        ep_samples_diff,
+  input  logic                      dlt_valid,
+  output logic                      dlt_ready,
+  input  logic [CH_W-1:0]           dlt_ch,
+  input  logic signed [DELTA_W-1:0] dlt_delta,
+  input  logic                      dlt_ok,
+  input  logic                      dlt_system,
+  input  logic                      dlt_last,
+  input  logic                      dlt_replay,
+  output logic                      replay_req,
+  output logic                      solve_done,
+
+  input  logic                      los_wr_valid,
+  input  logic [7:0]                los_wr_addr,
+  input  logic [31:0]               los_wr_data,
+  input  logic                      los_commit,
+  output logic [1:0]                los_p0_en,
+  output logic [1:0]                los_p0_we,
+  output logic [1:0][LOS_AW-1:0]    los_p0_addr,
+  output logic [1:0][31:0]          los_p0_wdata,
+  input  logic [1:0][31:0]          los_p0_rdata,
+  output logic [1:0]                los_p1_en,
+  output logic [1:0][LOS_AW-1:0]    los_p1_addr,
+  input  logic [1:0][31:0]          los_p1_rdata,
+
+  output logic                      sol_p0_en,
+  output logic [SOL_AW-1:0]         sol_p0_addr,
+  output logic [31:0]               sol_p0_wdata,
+  output logic [SOL_AW:0]           sol_wptr,
+  input  logic [SOL_AW:0]           sol_rptr,
+
+  output logic                      aid_valid,
+  output logic [CH_W-1:0]           aid_ch,
+  output logic [31:0]               aid_rate,
+
+  output sv_status_t                status,
+  output irq_events_t               events
+);
+
+  localparam int N = NUM_CHANNELS;
+  localparam int TAGS = 24;
+  localparam logic [26:0] DRIFT_GPS = 27'd33554432;
+  localparam logic [26:0] DRIFT_BDS = 27'd33249392;
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_DRAIN,
+    S_ACC,
+    S_ACC_FLUSH,
+    S_SOLVE,
+    S_REPLAY,
+    S_RES_FLUSH,
+    S_EXCLUDE,
+    S_FINISH,
+    S_AID,
+    S_AID_FLUSH,
+    S_RECORD,
+    S_DONE
+  } state_t;
+
+  typedef struct packed {
+    logic           valid;
+    logic           last;
+    logic           used;
+    logic           system;
+    logic           negate;
+    logic           inject;
+    logic [CH_W-1:0] ch;
+  } tag_t;
+
+  state_t state;
+
+  // epoch cycle counter, cycle 0 is the snap_en cycle
+  logic [15:0] cycle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cycle_q <= '0;
+    else if (snap_en)
+      cycle_q <= 16'd1;
+    else if (cycle_q != 16'hFFFF)
+      cycle_q <= cycle_q + 16'd1;
+  end
+
+  // los double buffer
+  logic front_index;
+  logic front_valid;
+  logic commit_pending;
+  logic swap;
+
+  assign swap = snap_en & commit_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_index <= 1'b0;
+      front_valid <= 1'b0;
+      commit_pending <= 1'b0;
+    end else begin
+      if (swap) begin
+        front_index <= ~front_index;
+        front_valid <= 1'b1;
+      end
+      commit_pending <= los_commit | (commit_pending & ~swap);
+    end
+  end
+
+  // host writes land on the back buffer one cycle later
+  logic              host_write_q;
+  logic              host_buffer_q;
+  logic [LOS_AW-1:0] host_addr_q;
+  logic [31:0]       host_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      host_write_q <= 1'b0;
+    else
+      host_write_q <= los_wr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (los_wr_valid) begin
+      host_buffer_q <= ~front_index;
+      host_addr_q <= los_wr_addr;
+      host_data_q <= los_wr_data;
+    end
+  end
+
+  // front buffer read requests, registered onto the ports
+  logic              read0_en_q;
+  logic [LOS_AW-1:0] read0_addr_q;
+  logic              read1_en_q;
+  logic [LOS_AW-1:0] read1_addr_q;
+  logic              read0_en;
+  logic [LOS_AW-1:0] read0_addr;
+  logic              read1_en;
+  logic [LOS_AW-1:0] read1_addr;
+  logic [31:0]       front_rdata0;
+  logic [31:0]       front_rdata1;
+
+  assign front_rdata0 = los_p0_rdata[front_index];
+  assign front_rdata1 = los_p1_rdata[front_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read0_en_q <= 1'b0;
+      read1_en_q <= 1'b0;
+    end else begin
+      read0_en_q <= read0_en;
+      read1_en_q <= read1_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read0_addr_q <= read0_addr;
+    read1_addr_q <= read1_addr;
+  end
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (host_write_q && host_buffer_q == buffer[0]) begin
+        los_p0_en[buffer] = 1'b1;
+        los_p0_we[buffer] = 1'b1;
+        los_p0_addr[buffer] = host_addr_q;
+      end else begin
+        los_p0_en[buffer] = read0_en_q && front_index == buffer[0];
+        los_p0_we[buffer] = 1'b0;
+        los_p0_addr[buffer] = read0_addr_q;
+      end
+      los_p0_wdata[buffer] = host_data_q;
+      los_p1_en[buffer] = read1_en_q && front_index == buffer[0];
+      los_p1_addr[buffer] = read1_addr_q;
+    end
+  end
+
+  // epoch parameters
+  logic [15:0]        epoch_q;
+  logic signed [17:0] samples_diff_q;
+  logic               aid_en_q;
+  logic               integrity_q;
+  logic               stream_en_q;
+  logic [7:0]         code_q;
+  logic               second_q;
+
+  // slot phase, one channel start per four cycles
+  logic [1:0] phase_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      phase_q <= '0;
+    else
+      phase_q <= phase_q + 2'd1;
+  end
+
+  // prefetch of the next channel's los words
+  logic            stream_mode;
+  logic            fetch_need_q;
+  logic            fetch_active_q;
+  logic            fetch_ready_q;
+  logic [CH_W-1:0] fetch_ch_q;
+  logic [31:0]     fetch_word0_q;
+  logic [31:0]     fetch_word1_q;
+  logic            beat;
+  logic            inject;
+  logic            take;
+  logic            fetch_need_next;
+  logic [CH_W-1:0] fetch_ch_next;
+  logic [CH_W-1:0] worst_ch_q;
+
+  assign stream_mode = (state == S_ACC) || (state == S_REPLAY);
+  assign dlt_ready = (state == S_DRAIN) || (stream_mode && phase_q == 2'd3 && fetch_ready_q);
+  assign beat = stream_mode && phase_q == 2'd3 && fetch_ready_q && dlt_valid;
+  assign inject = (state == S_EXCLUDE) && phase_q == 2'd3 && fetch_ready_q;
+  assign take = beat | inject;
+  assign fetch_need_next = beat ? ~dlt_last : (inject ? 1'b0 : fetch_need_q);
+  assign fetch_ch_next = beat ? fetch_ch_q + 1'b1 : fetch_ch_q;
+
+  logic start_stream;
+  logic start_exclude;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_need_q <= 1'b0;
+      fetch_active_q <= 1'b0;
+      fetch_ready_q <= 1'b0;
+      fetch_ch_q <= '0;
+    end else begin
+      if (start_stream) begin
+        fetch_need_q <= 1'b1;
+        fetch_ch_q <= '0;
+        fetch_ready_q <= 1'b0;
+      end else if (start_exclude) begin
+        fetch_need_q <= 1'b1;
+        fetch_ch_q <= worst_ch_q;
+        fetch_ready_q <= 1'b0;
+      end else begin
+        if (phase_q == 2'd3) begin
+          fetch_need_q <= 1'b0;
+          fetch_ch_q <= fetch_ch_next;
+          fetch_active_q <= fetch_need_next;
+        end
+        if (phase_q == 2'd2 && fetch_active_q) begin
+          fetch_ready_q <= 1'b1;
+          fetch_active_q <= 1'b0;
+        end
+        if (take)
+          fetch_ready_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_q == 2'd2 && fetch_active_q) begin
+      fetch_word0_q <= front_rdata0;
+      fetch_word1_q <= front_rdata1;
+    end
+  end
+
+  // aid read sequence
+  logic [CH_W:0]   aid_step_q;
+  logic            aid_issue;
+  logic [CH_W-1:0] aid_issue_ch;
+
+  assign aid_issue = (state == S_AID);
+  assign aid_issue_ch = aid_step_q[CH_W:1];
+
+  always_comb begin
+    read0_en = 1'b0;
+    read1_en = 1'b0;
+    read0_addr = read0_addr_q;
+    read1_addr = read1_addr_q;
+    if (phase_q == 2'd3 && fetch_need_next && (stream_mode || state == S_EXCLUDE)) begin
+      read0_en = 1'b1;
+      read1_en = 1'b1;
+      read0_addr = LOS_AW'({fetch_ch_next, 2'd0});
+      read1_addr = LOS_AW'({fetch_ch_next, 2'd1});
+    end else if (phase_q == 2'd0 && fetch_active_q) begin
+      read0_en = 1'b1;
+      read1_en = 1'b1;
+      read0_addr = LOS_AW'({fetch_ch_q, 2'd2});
+      read1_addr = LOS_AW'({fetch_ch_q, 2'd3});
+    end else if (aid_issue && !aid_step_q[0]) begin
+      read0_en = 1'b1;
+      read1_en = 1'b1;
+      read0_addr = LOS_AW'({aid_issue_ch, 2'd0});
+      read1_addr = LOS_AW'({aid_issue_ch, 2'd1});
+    end else if (aid_issue) begin
+      read0_en = 1'b1;
+      read0_addr = LOS_AW'({aid_issue_ch, 2'd3});
+    end
+  end
+
+  // stage a holds the channel in its own slot, stage b in the next
+  logic signed [15:0] stage_a_h [3];
+  logic [15:0]        stage_a_weight;
+  logic signed [31:0] stage_a_pred;
+  logic signed [31:0] stage_a_rate;
+  logic signed [DELTA_W-1:0] stage_a_delta;
+  logic signed [15:0] stage_b_h [3];
+  logic [7:0][15:0]   ring_weight;
+  logic [N-1:0]       mask_q;
+  logic [N-1:0]       system_q;
+  logic [4:0]         used_count_q;
+  logic signed [35:0] worst_y_q;
+
+  tag_t tag_next;
+  tag_t tags [TAGS];
+
+  always_comb begin
+    tag_next = '0;
+    if (beat) begin
+      tag_next.valid = 1'b1;
+      tag_next.last = dlt_last;
+      tag_next.system = dlt_system;
+      tag_next.ch = dlt_ch;
+      if (state == S_ACC)
+        tag_next.used = dlt_ok && fetch_word1_q[15:0] != 16'd0;
+      else
+        tag_next.used = mask_q[dlt_ch];
+    end else if (inject) begin
+      tag_next.valid = 1'b1;
+      tag_next.last = 1'b1;
+      tag_next.used = 1'b1;
+      tag_next.system = system_q[worst_ch_q];
+      tag_next.negate = 1'b1;
+      tag_next.inject = 1'b1;
+      tag_next.ch = worst_ch_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int offset = 0; offset < TAGS; offset++)
+        tags[offset] <= '0;
+    end else begin
+      tags[0] <= tag_next;
+      for (int offset = 1; offset < TAGS; offset++)
+        tags[offset] <= tags[offset-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      stage_a_h[0] <= fetch_word0_q[31:16];
+      stage_a_h[1] <= fetch_word0_q[15:0];
+      stage_a_h[2] <= fetch_word1_q[31:16];
+      stage_a_weight <= fetch_word1_q[15:0];
+      stage_a_pred <= front_rdata0;
+      stage_a_rate <= front_rdata1;
+      stage_a_delta <= dlt_delta;
+    end
+    if (phase_q == 2'd3) begin
+      stage_b_h <= stage_a_h;
+    end
+    if (tags[0].valid)
+      ring_weight[tags[0].ch[2:0]] <= stage_a_weight;
+  end
+
+  // the four multipliers
+  logic signed [3:0][35:0] lane_a;
+  logic signed [3:0][35:0] lane_b;
+  logic signed [3:0][71:0] lane_product;
+  logic signed [3:0][71:0] product_q;
+  logic signed [35:0]      engine_a;
+  logic signed [35:0]      engine_b;
+  logic                    residual_mode;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    solver_mul u_mul (
+      .clk     (clk),
+      .a       (lane_a[lane]),
+      .b       (lane_b[lane]),
+      .product (lane_product[lane])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    product_q <= lane_product;
+  end
+
+  logic signed [31:0] vel_fix [3];
+  logic signed [31:0] drift_fix;
+  logic signed [31:0] aid_scale [3];
+  logic [NUM_FIX-1:0][FIX_W-1:0] fixed;
+  logic signed [32:0] wh_q [3];
+  logic signed [35:0] y_q;
+  logic signed [35:0] residual_q;
+  logic signed [35:0] square_q;
+
+  function automatic logic signed [31:0] saturate32(input logic [FIX_W-1:0] value);
+    if (value[FIX_W-1:31] == {(FIX_W - 31){value[FIX_W-1]}})
+      saturate32 = value[31:0];
+    else
+      saturate32 = {value[FIX_W-1], {31{~value[FIX_W-1]}}};
+  endfunction
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      vel_fix[index] = saturate32(fixed[index]);
+      aid_scale[index] = saturate32(fixed[4 + index]);
+    end
+    drift_fix = saturate32(fixed[3]);
+  end
+
+  assign residual_mode = (state == S_REPLAY) || (state == S_RES_FLUSH);
+
+  always_comb begin
+    lane_a = '0;
+    lane_b = '0;
+    if (state == S_SOLVE) begin
+      lane_a[0] = engine_a;
+      lane_b[0] = engine_b;
+    end else if (residual_mode) begin
+      if (tags[0].valid) begin
+        for (int index = 0; index < 3; index++) begin
+          lane_a[index] = 36'(stage_a_h[index]);
+          lane_b[index] = 36'(vel_fix[index]);
+        end
+        lane_a[3] = 36'(samples_diff_q);
+        lane_b[3] = 36'(stage_a_rate);
+      end
+      if (tags[1].valid) begin
+        lane_a[0] = tags[1].system ? 36'(DRIFT_BDS) : 36'(DRIFT_GPS);
+        lane_b[0] = 36'(drift_fix);
+      end
+      if (tags[10].valid) begin
+        lane_a[1] = residual_q;
+        lane_b[1] = residual_q;
+      end
+      if (tags[17].valid) begin
+        lane_a[2] = 36'(ring_weight[tags[17].ch[2:0]]);
+        lane_b[2] = square_q;
+      end
+    end else begin
+      if (tags[0].valid) begin
+        for (int index = 0; index < 3; index++) begin
+          lane_a[index] = 36'(stage_a_weight);
+          lane_b[index] = 36'(stage_a_h[index]);
+        end
+        lane_a[3] = 36'(samples_diff_q);
+        lane_b[3] = 36'(stage_a_rate);
+      end
+      if (tags[6].valid) begin
+        lane_a[0] = 36'(wh_q[0]);
+        lane_b[0] = 36'(stage_b_h[0]);
+        lane_a[1] = 36'(wh_q[0]);
+        lane_b[1] = 36'(stage_b_h[1]);
+        lane_a[2] = 36'(wh_q[0]);
+        lane_b[2] = 36'(stage_b_h[2]);
+        lane_a[3] = 36'(wh_q[1]);
+        lane_b[3] = 36'(stage_b_h[1]);
+      end
+      if (tags[7].valid) begin
+        lane_a[0] = 36'(wh_q[1]);
+        lane_b[0] = 36'(stage_b_h[2]);
+        lane_a[1] = 36'(wh_q[2]);
+        lane_b[1] = 36'(stage_b_h[2]);
+      end
+      if (tags[9].valid) begin
+        for (int index = 0; index < 3; index++) begin
+          lane_a[index] = 36'(wh_q[index]);
+          lane_b[index] = y_q;
+        end
+        lane_a[3] = 36'(ring_weight[tags[9].ch[2:0]]);
+        lane_b[3] = y_q;
+      end
+    end
+  end
+
+  // observation y = delta - pred - (n - N) rate, 24 fraction bits
+  logic [17:0]        y_first_low_q;
+  logic               y_first_carry_q;
+  logic signed [51:0] y_first_q;
+  logic [25:0]        y_low_q;
+  logic               y_borrow_q;
+  logic [25:0]        y_high_a_q;
+  logic [25:0]        y_high_b_q;
+  logic signed [51:0] y_full_q;
+  logic [26:0]        y_low;
+  logic signed [51:0] rate_term;
+
+  assign rate_term = product_q[3][51:0];
+  assign y_low = {1'b0, y_first_q[25:0]} + {1'b0, ~rate_term[25:0]} + 27'd1;
+
+  always_ff @(posedge clk) begin
+    if (tags[1].valid)
+      {y_first_carry_q, y_first_low_q} <= {1'b0, stage_a_delta[33:16]} + {1'b0, ~stage_a_pred[17:0]} + 19'd1;
+    if (tags[2].valid)
+      y_first_q <= {18'($signed(stage_a_delta[47:34])) + {{4{~stage_a_pred[31]}}, ~stage_a_pred[31:18]}
+                    + 18'(y_first_carry_q),
+                    y_first_low_q, stage_a_delta[15:0]};
+    if (tags[5].valid) begin
+      y_low_q <= y_low[25:0];
+      y_borrow_q <= y_low[26];
+      y_high_a_q <= y_first_q[51:26];
+      y_high_b_q <= ~rate_term[51:26];
+    end
+    if (tags[6].valid)
+      y_full_q <= {y_high_a_q + y_high_b_q + 26'(y_borrow_q), y_low_q};
+    if (tags[7].valid) begin
+      if (tags[7].inject)
+        y_q <= worst_y_q;
+      else if (y_full_q[51:43] != {9{y_full_q[51]}})
+        y_q <= {y_full_q[51], {35{~y_full_q[51]}}};
+      else
+        y_q <= y_full_q[43:8];
+    end
+  end
+
+  // normal equation sums
+  logic              acc_clear;
+  logic [5:0][53:0]  ahh_total;
+  logic [1:0][2:0][37:0] sw_total;
+  logic [1:0][21:0]  w_total;
+  logic [2:0][72:0]  bh_total;
+  logic [1:0][57:0]  yw_total;
+  logic              accumulating;
+
+  assign accumulating = !residual_mode;
+
+  always_ff @(posedge clk) begin
+    if (tags[5].valid)
+      for (int index = 0; index < 3; index++)
+        wh_q[index] <= product_q[index][32:0];
+  end
+
+  for (genvar index = 0; index < 6; index++) begin : g_ahh
+    localparam int LANE = (index < 4) ? index : index - 4;
+    localparam int OFFSET = (index < 4) ? 11 : 12;
+    solver_acc #(.W(54)) u_acc (
+      .clk    (clk),
+      .clear  (acc_clear),
+      .en     (accumulating && tags[OFFSET].valid && tags[OFFSET].used),
+      .negate (tags[OFFSET].negate),
+      .value  (product_q[LANE][53:0]),
+      .total  (ahh_total[index])
+    );
+  end
+
+  for (genvar system = 0; system < 2; system++) begin : g_system
+    for (genvar index = 0; index < 3; index++) begin : g_sw
+      solver_acc #(.W(38)) u_acc (
+        .clk    (clk),
+        .clear  (acc_clear),
+        .en     (accumulating && tags[5].valid && tags[5].used && tags[5].system == system[0]),
+        .negate (tags[5].negate),
+        .value  (product_q[index][37:0]),
+        .total  (sw_total[system][index])
+      );
+    end
+
+    solver_acc #(.W(22)) u_weight (
+      .clk    (clk),
+      .clear  (acc_clear),
+      .en     (accumulating && tags[5].valid && tags[5].used && tags[5].system == system[0]),
+      .negate (tags[5].negate),
+      .value  (22'(ring_weight[tags[5].ch[2:0]])),
+      .total  (w_total[system])
+    );
+
+    solver_acc #(.W(58)) u_yw (
+      .clk    (clk),
+      .clear  (acc_clear),
+      .en     (accumulating && tags[14].valid && tags[14].used && tags[14].system == system[0]),
+      .negate (tags[14].negate),
+      .value  (product_q[3][57:0]),
+      .total  (yw_total[system])
+    );
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : g_bh
+    solver_acc #(.W(73)) u_acc (
+      .clk    (clk),
+      .clear  (acc_clear),
+      .en     (accumulating && tags[14].valid && tags[14].used),
+      .negate (tags[14].negate),
+      .value  (73'($signed(product_q[index]))),
+      .total  (bh_total[index])
+    );
+  end
+
+  // residuals and chi-square, final revision only
+  logic [31:0]     chi2_q;
+  logic            chi2_fail;
+
+  if (tdcp_rev_pkg::INTEGRITY) begin : g_integrity
+    logic [1:0][61:0] partial;
+    logic [1:0][61:0] partial_q;
+    logic [1:0][61:0] sum_rows;
+    logic [31:0]      sum_low;
+    logic [30:0]      sum_low_q;
+    logic             sum_carry_q;
+    logic [30:0]      sum_high_a_q;
+    logic [30:0]      sum_high_b_q;
+    logic signed [61:0] gsum_q;
+    logic signed [45:0] residual_full_q;
+    logic [7:0][35:0] ring_y;
+    logic [52:0]      weighted;
+    logic [52:0]      worst_value_q;
+    logic             worst_seen_q;
+    logic             new_worst;
+    logic [32:0]      chi2_sum;
+
+    solver_csa #(.W(62), .ROWS(3), .LEVELS(1), .OUT_ROWS(2)) u_hv (
+      .in  ({62'($signed(product_q[0][47:0])), 62'($signed(product_q[1][47:0])), 62'($signed(product_q[2][47:0]))}),
+      .out (partial)
+    );
+
+    solver_csa #(.W(62), .ROWS(3), .LEVELS(1), .OUT_ROWS(2)) u_gx (
+      .in  ({partial_q[0] << 3, partial_q[1] << 3, 62'($signed(product_q[0][58:0]))}),
+      .out (sum_rows)
+    );
+
+    assign sum_low = {1'b0, sum_rows[0][30:0]} + {1'b0, sum_rows[1][30:0]};
+    assign weighted = product_q[2][52:0];
+    assign chi2_sum = {1'b0, chi2_q} + {1'b0, weighted[31:0]};
+    assign new_worst = residual_mode && tags[22].valid && tags[22].used && (!worst_seen_q || weighted > worst_value_q);
+
+    always_ff @(posedge clk) begin
+      if (tags[5].valid)
+        partial_q <= partial;
+      if (tags[6].valid) begin
+        sum_low_q <= sum_low[30:0];
+        sum_carry_q <= sum_low[31];
+        sum_high_a_q <= sum_rows[0][61:31];
+        sum_high_b_q <= sum_rows[1][61:31];
+      end
+      if (tags[7].valid)
+        gsum_q <= {sum_high_a_q + sum_high_b_q + 31'(sum_carry_q), sum_low_q};
+      if (tags[8].valid) begin
+        residual_full_q <= 46'(y_q) - 46'($signed(gsum_q[61:17]));
+        ring_y[tags[8].ch[2:0]] <= y_q;
+      end
+      if (tags[9].valid) begin
+        if (residual_full_q[45:35] != {11{residual_full_q[45]}})
+          residual_q <= {residual_full_q[45], {35{~residual_full_q[45]}}};
+        else
+          residual_q <= residual_full_q[35:0];
+      end
+      if (tags[15].valid) begin
+        if (product_q[1][71:67] != 5'd0)
+          square_q <= {1'b0, {35{1'b1}}};
+        else
+          square_q <= {1'b0, product_q[1][66:32]};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chi2_q <= '0;
+        worst_value_q <= '0;
+        worst_ch_q <= '0;
+        worst_seen_q <= 1'b0;
+      end else if (acc_clear) begin
+        chi2_q <= '0;
+        worst_value_q <= '0;
+        worst_ch_q <= '0;
+        worst_seen_q <= 1'b0;
+      end else if (residual_mode && tags[22].valid && tags[22].used) begin
+        if (weighted[52:32] != '0 || chi2_sum[32])
+          chi2_q <= 32'hFFFF_FFFF;
+        else
+          chi2_q <= chi2_sum[31:0];
+        if (new_worst) begin
+          worst_value_q <= weighted;
+          worst_ch_q <= tags[22].ch;
+          worst_seen_q <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (new_worst)
+        worst_y_q <= ring_y[tags[22].ch[2:0]];
+    end
+
+    assign chi2_fail = chi2_q > cfg.chi2_threshold;
+  end else begin : g_no_integrity
+    assign chi2_q = '0;
+    assign chi2_fail = 1'b0;
+    assign worst_ch_q = '0;
+    assign worst_y_q = '0;
+    assign residual_q = '0;
+    assign square_q = '0;
+  end
+
+  // solve engine
+  logic [NUM_CVT-1:0][CVT_W-1:0] sources;
+  logic engine_start;
+  logic engine_done;
+  logic engine_fail;
+
+  always_comb begin
+    for (int index = 0; index < 6; index++)
+      sources[index] = CVT_W'($signed(ahh_total[index]));
+    for (int index = 0; index < 3; index++) begin
+      sources[6 + index] = CVT_W'($signed(sw_total[0][index]));
+      sources[9 + index] = CVT_W'($signed(sw_total[1][index]));
+      sources[14 + index] = CVT_W'($signed(bh_total[index]));
+    end
+    sources[12] = CVT_W'($signed(w_total[0]));
+    sources[13] = CVT_W'($signed(w_total[1]));
+    sources[17] = CVT_W'($signed(yw_total[0]));
+    sources[18] = CVT_W'($signed(yw_total[1]));
+    sources[19] = (cfg.pivot_floor == 32'd0) ? CVT_W'(1) : CVT_W'(cfg.pivot_floor);
+    sources[20] = CVT_W'(cfg.samples_expected);
+  end
+
+  solver_engine u_engine (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (engine_start),
+    .busy        (),
+    .done        (engine_done),
+    .fail        (engine_fail),
+    .sources     (sources),
+    .fixed       (fixed),
+    .mul_a       (engine_a),
+    .mul_b       (engine_b),
+    .mul_product (lane_product[0])
+  );
+
+  // aided rates
+  logic [5:0][CH_W-1:0] aid_ch_q;
+  logic [5:0]           aid_tag_q;
+  logic [47:0]          drift_term_q [2];
+  logic [31:0]          aid_sum;
+  logic                 aid_bus_valid_q;
+  logic [CH_W-1:0]      aid_bus_ch_q;
+  logic [31:0]          aid_bus_rate_q;
+  logic [2:0][15:0]     aid_h;
+  logic [2:0][31:0]     aid_scaled;
+
+  assign aid_h = {front_rdata1[31:16], front_rdata0[15:0], front_rdata0[31:16]};
+  assign aid_scaled = {aid_scale[2], aid_scale[1], aid_scale[0]};
+
+  always_ff @(posedge clk) begin
+    drift_term_q[0] <= fixed[7] + 48'd32768;
+    drift_term_q[1] <= fixed[8] + 48'd32768;
+  end
+
+  solver_aid u_aid (
+    .clk        (clk),
+    .los_h      (aid_h),
+    .scaled     (aid_scaled),
+    .rate       (front_rdata0),
+    .drift_term (drift_term_q[system_q[aid_ch_q[3]]]),
+    .aid_rate   (aid_sum)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aid_tag_q <= '0;
+      aid_bus_valid_q <= 1'b0;
+      aid_valid <= 1'b0;
+    end else begin
+      aid_tag_q <= {aid_tag_q[4:0], aid_issue && !aid_step_q[0]};
+      aid_bus_valid_q <= aid_tag_q[5];
+      aid_valid <= aid_bus_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aid_ch_q <= {aid_ch_q[4:0], aid_issue_ch};
+    aid_bus_ch_q <= aid_ch_q[5];
+    aid_bus_rate_q <= aid_sum;
+    aid_ch <= aid_bus_ch_q;
+    aid_rate <= aid_bus_rate_q;
+  end
+
+  // sequencer
+  logic [15:0] solve_cycles_q;
+  logic        solution_q;
+  logic [3:0]  record_step_q;
+  logic        record_push_q;
+  logic [SOL_AW:0] fifo_used;
+
+  assign acc_clear = ep_start;
+  assign start_stream = (state == S_IDLE && ep_start && cfg.solver_en && front_valid && ep_samples_ok)
+                        || (state == S_SOLVE && engine_done && !engine_fail && integrity_q && !second_q
+                            && used_count_q >= 5'd5);
+  assign start_exclude = (state == S_RES_FLUSH) && tags[TAGS-1].valid && tags[TAGS-1].last && chi2_fail
+                         && used_count_q >= 5'd6;
+  assign engine_start = (state == S_ACC_FLUSH && tags[17].valid && tags[17].last && used_count_q >= 5'd4)
+                        || (state == S_EXCLUDE && tags[17].valid && tags[17].last);
+  assign fifo_used = sol_wptr - sol_rptr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      epoch_q <= '0;
+      samples_diff_q <= '0;
+      aid_en_q <= 1'b0;
+      integrity_q <= 1'b0;
+      stream_en_q <= 1'b0;
+      code_q <= '0;
+      second_q <= 1'b0;
+      mask_q <= '0;
+      system_q <= '0;
+      used_count_q <= '0;
+      replay_req <= 1'b0;
+      solve_done <= 1'b0;
+      solution_q <= 1'b0;
+      aid_step_q <= '0;
+      record_step_q <= '0;
+      record_push_q <= 1'b0;
+      sol_wptr <= '0;
+      events <= '0;
+      status <= '0;
+    end else begin
+      replay_req <= 1'b0;
+      solve_done <= 1'b0;
+      events <= '0;
+      status.front_valid <= front_valid;
+      status.front_index <= front_index;
+      status.commit_pending <= commit_pending;
+      if (aid_valid && aid_ch == CH_W'(N - 1)) begin
+        solve_cycles_q <= cycle_q;
+        status.solve_cycles <= cycle_q;
+      end
+
+      if (beat && state == S_ACC) begin
+        mask_q[dlt_ch] <= tag_next.used;
+        system_q[dlt_ch] <= dlt_system;
+        used_count_q <= used_count_q + 5'(tag_next.used);
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (ep_start) begin
+            epoch_q <= ep_number;
+            samples_diff_q <= ep_samples_diff;
+            aid_en_q <= cfg.aid_en;
+            integrity_q <= tdcp_rev_pkg::INTEGRITY & cfg.integrity_en;
+            stream_en_q <= cfg.solution_stream_en;
+            second_q <= 1'b0;
+            solution_q <= 1'b0;
+            mask_q <= '0;
+            used_count_q <= '0;
+            if (!cfg.solver_en) begin
+              code_q <= 8'd7;
+              state <= S_DRAIN;
+            end else if (!front_valid) begin
+              code_q <= 8'd6;
+              state <= S_DRAIN;
+            end else if (!ep_samples_ok) begin
+              code_q <= 8'd5;
+              state <= S_DRAIN;
+            end else begin
+              code_q <= 8'd0;
+              state <= S_ACC;
+            end
+          end
+        end
+
+        S_DRAIN: begin
+          if (dlt_valid && dlt_last)
+            state <= S_FINISH;
+        end
+
+        S_ACC: begin
+          if (beat && dlt_last)
+            state <= S_ACC_FLUSH;
+        end
+
+        S_ACC_FLUSH: begin
+          if (tags[17].valid && tags[17].last) begin
+            if (used_count_q < 5'd4) begin
+              code_q <= 8'd2;
+              state <= S_FINISH;
+            end else begin
+              state <= S_SOLVE;
+            end
+          end
+        end
+
+        S_SOLVE: begin
+          if (engine_done) begin
+            if (engine_fail) begin
+              code_q <= 8'd3;
+              state <= S_FINISH;
+            end else if (start_stream) begin
+              replay_req <= 1'b1;
+              state <= S_REPLAY;
+            end else begin
+              code_q <= second_q ? 8'd1 : 8'd0;
+              solution_q <= 1'b1;
+              state <= S_FINISH;
+            end
+          end
+        end
+
+        S_REPLAY: begin
+          if (beat && dlt_last)
+            state <= S_RES_FLUSH;
+        end
+
+        S_RES_FLUSH: begin
+          if (tags[TAGS-1].valid && tags[TAGS-1].last) begin
+            if (!chi2_fail) begin
+              solution_q <= 1'b1;
+              state <= S_FINISH;
+            end else if (used_count_q == 5'd5) begin
+              code_q <= 8'd4;
+              state <= S_FINISH;
+            end else begin
+              state <= S_EXCLUDE;
+            end
+          end
+        end
+
+        S_EXCLUDE: begin
+          if (tags[17].valid && tags[17].last) begin
+            mask_q[worst_ch_q] <= 1'b0;
+            used_count_q <= used_count_q - 5'd1;
+            second_q <= 1'b1;
+            state <= S_SOLVE;
+          end
+        end
+
+        S_FINISH: begin
+          status.sol_code <= code_q;
+          status.used <= 8'(used_count_q);
+          status.excluded <= second_q ? 8'(worst_ch_q) : 8'hFF;
+          status.sol_epoch <= epoch_q;
+          status.chi2 <= chi2_q;
+          status.vel_cycles <= cycle_q;
+          if (solution_q) begin
+            status.vel_x <= vel_fix[0];
+            status.vel_y <= vel_fix[1];
+            status.vel_z <= vel_fix[2];
+            status.drift <= drift_fix;
+            events.solution <= 1'b1;
+          end else begin
+            events.no_solution <= 1'b1;
+          end
+          aid_step_q <= '0;
+          if (solution_q && aid_en_q) begin
+            state <= S_AID;
+          end else begin
+            solve_cycles_q <= cycle_q;
+            status.solve_cycles <= cycle_q;
+            state <= S_RECORD;
+          end
+        end
+
+        S_AID: begin
+          aid_step_q <= aid_step_q + 1'b1;
+          if (aid_step_q == (CH_W + 1)'(2 * N - 1))
+            state <= S_AID_FLUSH;
+        end
+
+        S_AID_FLUSH: begin
+          if (aid_valid && aid_ch == CH_W'(N - 1))
+            state <= S_RECORD;
+        end
+
+        S_RECORD: begin
+          if (!record_push_q && record_step_q == 4'd0) begin
+            if (!stream_en_q) begin
+              state <= S_DONE;
+            end else if (fifo_used > (SOL_AW + 1)'(2 ** SOL_AW - SOLUTION_WORDS)) begin
+              if (status.sol_drops != 16'hFFFF)
+                status.sol_drops <= status.sol_drops + 16'd1;
+              events.fifo_drop <= 1'b1;
+              state <= S_DONE;
+            end else begin
+              record_push_q <= 1'b1;
+            end
+          end else if (record_push_q) begin
+            record_step_q <= record_step_q + 4'd1;
+            if (record_step_q == 4'd7)
+              record_push_q <= 1'b0;
+          end else begin
+            record_step_q <= '0;
+            sol_wptr <= sol_wptr + (SOL_AW + 1)'(SOLUTION_WORDS);
+            state <= S_DONE;
+          end
+        end
+
+        S_DONE: begin
+          solve_done <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // record words
+  logic [31:0] record_word;
+
+  always_comb begin
+    case (record_step_q[2:0])
+      3'd0: record_word = {REC_SOLUTION, code_q, epoch_q};
+      3'd1: record_word = solution_q ? vel_fix[0] : 32'd0;
+      3'd2: record_word = solution_q ? vel_fix[1] : 32'd0;
+      3'd3: record_word = solution_q ? vel_fix[2] : 32'd0;
+      3'd4: record_word = solution_q ? drift_fix : 32'd0;
+      3'd5: record_word = chi2_q;
+      3'd6: record_word = {second_q ? 8'(worst_ch_q) : 8'hFF, 8'(used_count_q), solve_cycles_q};
+      default: record_word = {8'd0, 24'(mask_q)};
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sol_p0_en <= 1'b0;
+    else
+      sol_p0_en <= record_push_q;
+  end
+
+  always_ff @(posedge clk) begin
+    sol_p0_addr <= sol_wptr[SOL_AW-1:0] + SOL_AW'(record_step_q);
+    sol_p0_wdata <= record_word;
+  end
+
+endmodule
