@@ -69,8 +69,35 @@ Every SRAM is instantiated through ``sram_256x32`` or ``sram_512x32``, every clo
 Sizing
 ------
 
-``NUM_CHANNELS`` in ``tdcp_pkg`` sets the size. It is accepted from 8 to 24 and planned at 20.
-Channels are grouped by four (``GROUP_SIZE``) for the sample repeaters and the multiplexer trees.
+``NUM_CHANNELS`` in ``tdcp_pkg`` sets the size. It is accepted from 8 to 24, and is set to the
+value whose base revision comes nearest 81,000 cells. Channels are grouped by four
+(``GROUP_SIZE``) for the sample repeaters and the multiplexer trees.
+
+The first synthesis of the complete RTL, at the slow corner with registers kept, gave these
+counts (run ``synth-size`` in runs/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CHANNELS``
+     - base cells
+     - final cells
+     - standard-cell area, final (mm2)
+   * - 20
+     - 142,262
+     - 144,150
+     - 1.87
+   * - 8
+     - 102,982
+     - 104,926
+     - 1.14
+
+A channel takes about 3,300 cells, and the loop engine and the solver together about 73,000,
+three times the plan's allowance, mostly in fully pipelined datapaths and their operand delay
+registers. Even the smallest accepted channel count stays above 81,000, so ``NUM_CHANNELS`` is 8,
+the nearest. The standard-cell area at 8 channels is close to the plan's 1.09 mm2, so the
+floorplan's spine keeps its planned width. The final revision adds about 2% of cells, not the
+planned 8%, because the integrity pass reuses the solver's multipliers and solve engine.
 
 Sample interface
 ----------------

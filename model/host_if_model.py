@@ -16,6 +16,7 @@ Vector lines:
 import argparse
 import random
 import sys
+import tdcp_params
 
 MASK32 = 0xFFFFFFFF
 
@@ -334,7 +335,7 @@ class Generator:
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--revision", choices=["base", "final"], default="base")
-    parser.add_argument("--channels", type=int, default=20)
+    parser.add_argument("--channels", type=int, default=tdcp_params.num_channels())
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=1500)
     args = parser.parse_args()

@@ -5,6 +5,7 @@ ring entries and status. Writes the vector file that the unit testbench replays.
 import argparse
 import random
 import sys
+import tdcp_params
 
 MASK16 = (1 << 16) - 1
 MASK32 = (1 << 32) - 1
@@ -201,7 +202,7 @@ def generate(seed, channels, epochs, saturate):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--channels", type=int, default=20)
+    parser.add_argument("--channels", type=int, default=tdcp_params.num_channels())
     parser.add_argument("--epochs", type=int, default=60)
     parser.add_argument("--saturate", action="store_true",
                         help="make one epoch long enough to saturate the sample counter")

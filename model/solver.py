@@ -11,6 +11,7 @@ import random
 import sys
 from fractions import Fraction
 from pathlib import Path
+import tdcp_params
 
 # float format: value = m * 2**e, m signed MANT bits with its top two bits unequal
 MANT = 36
@@ -842,9 +843,9 @@ if __name__ == "__main__":
     print("program %d cycles, %d registers" % (len(PROGRAM), REGISTERS))
     if args.vectors:
         command = "python3 model/solver.py --vectors --seed %d" % args.seed
-        steps = scenario(args.seed, 20)
+        steps = scenario(args.seed, tdcp_params.num_channels())
         for revision, integrity in (("base", False), ("final", True)):
-            write_vectors(root / "tests" / "cases" / ("solver_%s.txt" % revision), command, steps, 20, integrity)
+            write_vectors(root / "tests" / "cases" / ("solver_%s.txt" % revision), command, steps, tdcp_params.num_channels(), integrity)
     if args.accuracy:
         accuracy(args.accuracy, args.seed, 500, 10)
         accuracy(args.accuracy, args.seed + 1, 5000, 60)

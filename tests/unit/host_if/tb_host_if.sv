@@ -165,6 +165,7 @@ module tb;
   int          ring_delay_min = 0;
   int          ring_delay_max = 30;
   int          ring_countdown = -1;
+  int          channel;
   logic [10:0] ring_address;
 
   always @(posedge clk_core or negedge core_rst_n) begin
@@ -542,14 +543,15 @@ module tb;
     for (int cycles = 0; cycles < 14; cycles++) begin
       value = $urandom;
       effects.delete();
-      t = make(1'b1, 14'h0800 + 14'h40 * 14'(cycles) + 14'h4, value, 1'b0, 0, "-");
+      channel = cycles % NUM_CHANNELS;
+      t = make(1'b1, 14'h0800 + 14'h40 * 14'(channel) + 14'h4, value, 1'b0, 0, "-");
       start_and_wait(t, cycles);
       reset_ahb();
-      single(1'b0, 14'h0800 + 14'h40 * 14'(cycles) + 14'h8, 0, 1'b0, channel_value(cycles, 2),
+      single(1'b0, 14'h0800 + 14'h40 * 14'(channel) + 14'h8, 0, 1'b0, channel_value(channel, 2),
              "-");
       check(effects.size() <= 1, "channel write repeated after ahb reset");
       if (effects.size() == 1)
-        check(effects[0] == $sformatf("chw:%0x:1:%08x", cycles, value), "orphaned write altered");
+        check(effects[0] == $sformatf("chw:%0x:1:%08x", channel, value), "orphaned write altered");
       effects.delete();
     end
     check_effects = 1'b1;

@@ -14,8 +14,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 import loop_engine  # noqa: E402
+import tdcp_params  # noqa: E402
 
-NUM_CHANNELS = 20
+NUM_CHANNELS = tdcp_params.num_channels()
 ACC_MAX = (1 << 19) - 1
 ACC_MIN = -(1 << 19)
 
