@@ -32,6 +32,7 @@
     "rtl/solver_csa.sv",
     "rtl/solver_engine.sv",
     "rtl/solver_fadd.sv",
+    "rtl/solver_filter.sv",
     "rtl/solver_mul.sv",
     "rtl/solver_norm.sv",
     "rtl/solver_program.sv",

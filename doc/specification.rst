@@ -475,13 +475,13 @@ All counts start at the cycle of ``snap_en``.
      - at most 250
    * - replay, residuals, chi-square and worst channel
      -
-     - at most 80
+     - at most 110
    * - removal of the worst channel and the second solve
      -
      - at most 270
    * - aided rates, one channel every second cycle, 9-cycle path
-     - 40 + 9
-     - 40 + 9
+     - 18 + 40 + 9
+     - 18 + 40 + 9
    * - total
      - at most 430
      - at most 780

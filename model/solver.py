@@ -20,7 +20,9 @@ EXP_ZERO = -(1 << (EXP_W - 1))
 GUARD = 3
 ADD_W = MANT + GUARD + 1
 CVT_W = 76
-FIX_W = 48
+FIX_W = 36
+AID_SHIFT = 5
+RECIP_SHIFT = 48
 
 # unit latencies, cycles from issue to the first cycle the result can be read
 LAT_MUL = 5
@@ -159,7 +161,7 @@ CVT_SOURCES = [
 ]
 
 # fixed-point results, in destination order
-FIX_TARGETS = ["vel0", "vel1", "vel2", "drift", "aid0", "aid1", "aid2", "aidg", "aidb"]
+FIX_TARGETS = ["vel0", "vel1", "vel2", "drift", "rn", "rnb"]
 
 
 def build_ops():
@@ -242,12 +244,10 @@ def build_ops():
     for i in range(3):
         add("f_vel%d" % i, "misc", "fix", [x[i]], imm=(FIX_TARGETS.index("vel%d" % i), 16))
     add("f_drift", "misc", "fix", [x[3]], imm=(FIX_TARGETS.index("drift"), 8))
+    # reciprocal of N as integers for the aid scaling, plain and times the BeiDou coefficient
     rn = recip("rn", cvt("nexp", 0))
-    for i in range(3):
-        add("f_aid%d" % i, "misc", "fix", [mul("vs%d" % i, x[i], rn)], imm=(FIX_TARGETS.index("aid%d" % i), 26))
-    dg = mul("dg", x[3], rn)
-    add("f_aidg", "misc", "fix", [dg], imm=(FIX_TARGETS.index("aidg"), 40))
-    add("f_aidb", "misc", "fix", [mul("db", dg, "ka")], imm=(FIX_TARGETS.index("aidb"), 40))
+    add("f_rn", "misc", "fix", [rn], imm=(FIX_TARGETS.index("rn"), RECIP_SHIFT))
+    add("f_rnb", "misc", "fix", [mul("rnb", rn, "ka")], imm=(FIX_TARGETS.index("rnb"), RECIP_SHIFT))
     return ops
 
 
@@ -419,8 +419,9 @@ def solve(acc, cfg):
     return run_program(sources)
 
 
-def run_epoch(cfg, front_valid, los, ep, deltas, integrity):
-    """los: NUM_CHANNELS x 4 words; deltas: list of (delta, ok, system). Returns the outcome dict."""
+def run_epoch(cfg, front_valid, los, ep, deltas, integrity, labels=None):
+    """los: NUM_CHANNELS x 4 words; deltas: list of (delta, ok, system); labels: the channel number
+    that the stream gives each beat, where it differs from the position. Returns the outcome dict."""
     channels = len(deltas)
     out = {"code": 0, "used": 0, "mask": 0, "excluded": 0xFF, "chi2": 0,
            "vel": [0, 0, 0, 0], "aids": [], "replay": False}
@@ -439,7 +440,7 @@ def run_epoch(cfg, front_valid, los, ep, deltas, integrity):
     for ch, (delta, ok, system) in enumerate(deltas):
         h, weight, pred, rate = los_fields(los[ch])
         _, y = observation(delta, pred, rate, ep["samples_diff"])
-        if ok and weight:
+        if ok and weight and (labels is None or labels[ch] == ch):
             mask |= 1 << ch
             ys[ch] = y
             accumulate(acc, h, weight, y, system, 1)
@@ -486,13 +487,60 @@ def run_epoch(cfg, front_valid, los, ep, deltas, integrity):
                 return out
             out["code"] = 1
     out["vel"] = [saturate(value, 32) & 0xFFFFFFFF for value in fixed[0:4]]
-    if cfg["aid_en"]:
-        scaled = [saturate(value, 32) for value in fixed[4:7]]
-        for ch in range(channels):
+    out["fixed"] = fixed
+    return out
+
+
+def recip_operand(value):
+    return value if 0 <= value < 1 << 35 else (1 << 35) - 1
+
+
+def scale_aid(filtered, fixed):
+    """Scaled velocity and drift terms from the filtered solution and the integer reciprocals."""
+    rn = recip_operand(fixed[FIX_TARGETS.index("rn")])
+    rnb = recip_operand(fixed[FIX_TARGETS.index("rnb")])
+    velocity = [(value * rn) >> (RECIP_SHIFT - 10) for value in filtered[0:3]]
+    drift_gps = ((filtered[3] * rn) >> 16) & ((1 << 48) - 1)
+    drift_bds = ((filtered[3] * rnb) >> 16) & ((1 << 48) - 1)
+    return velocity, drift_gps, drift_bds
+
+
+def aid_rate(h, rate, velocity, drift):
+    total = (rate << 16) + sum(c * v for c, v in zip(h, velocity)) + drift
+    return ((total + (1 << 15)) >> 16) & 0xFFFFFFFF
+
+
+class AidFilter:
+    """One accumulator per unknown with AID_SHIFT extra fraction bits, kept across epochs."""
+
+    def __init__(self):
+        self.acc = None
+
+    def step(self, out):
+        """Returns the filter mode of the epoch (0 cleared, 1 loaded, 2 updated) and the filtered values."""
+        if out["code"] > 1:
+            self.acc = None
+            return 0, None
+        x = [sext(value, 32) for value in out["vel"]]
+        if self.acc is None:
+            self.acc = [value << AID_SHIFT for value in x]
+            mode = 1
+        else:
+            self.acc = [acc + value - (acc >> AID_SHIFT) for acc, value in zip(self.acc, x)]
+            mode = 2
+        return mode, [acc >> AID_SHIFT for acc in self.acc]
+
+
+def solve_and_aid(aid_filter, cfg, front_valid, los, ep, deltas, integrity, labels=None):
+    out = run_epoch(cfg, front_valid, los, ep, deltas, integrity, labels)
+    mode, filtered = aid_filter.step(out)
+    out["filter"] = mode
+    out["filtered"] = filtered
+    if mode and cfg["aid_en"]:
+        velocity, drift_gps, drift_bds = scale_aid(filtered, out["fixed"])
+        for ch in range(len(deltas)):
             h, weight, pred, rate = los_fields(los[ch])
-            total = (rate << 16) + sum(c * s for c, s in zip(h, scaled))
-            total += fixed[8] if deltas[ch][2] else fixed[7]
-            out["aids"].append((ch, ((total + (1 << 15)) >> 16) & 0xFFFFFFFF))
+            out["aids"].append((ch, aid_rate(h, rate, velocity, drift_bds if deltas[ch][2] else drift_gps)))
     return out
 
 
@@ -598,11 +646,11 @@ def scenario(seed, channels):
     number = 0
 
     def epoch(cfg, los_next=None, commit=True, samples_ok=1, diff=None, deltas=None, los_now=None, fifo_used=0,
-              gaps=0):
+              gaps=0, labels=None):
         nonlocal number
         steps.append(dict(cfg=dict(cfg), los=los_next, commit=commit and los_next is not None, number=number,
                           samples_ok=samples_ok, diff=rng.randint(-2, 2) if diff is None else diff,
-                          deltas=deltas, fifo_used=fifo_used, gaps=gaps))
+                          deltas=deltas, fifo_used=fifo_used, gaps=gaps, labels=labels))
         number += 1
 
     def fresh(speed=300, drift=5, noise=0.005, weights="random"):
@@ -617,6 +665,13 @@ def scenario(seed, channels):
     for _ in range(3):
         los, deltas = fresh()
         epoch(cfg, los_next=los, deltas=deltas, gaps=rng.randint(0, 3))
+    # the aid filter settles on a repeated scene
+    for _ in range(3):
+        epoch(cfg, deltas=deltas)
+    # a beat that names the wrong channel is not used
+    labels = list(range(channels))
+    labels[2] = 3
+    epoch(cfg, deltas=deltas, labels=labels)
     # invalid deltas and zero weights
     los, deltas = fresh()
     for ch in rng.sample(range(channels), 5):
@@ -677,6 +732,7 @@ def write_vectors(path, command, steps, channels, integrity):
     front = None
     back = [[0] * 4 for _ in range(channels)]
     commit = False
+    aid_filter = AidFilter()
     lines = ["# generated by %s" % command]
     for step in steps:
         if step["los"] is not None:
@@ -696,14 +752,18 @@ def write_vectors(path, command, steps, channels, integrity):
                                                    cfg["pivot_floor"], cfg["chi2_threshold"]))
         lines.append("fifo %x" % step["fifo_used"])
         lines.append("epoch %x %x %x %x" % (step["number"], step["samples_ok"], step["diff"] & 0x3FFFF, step["gaps"]))
+        labels = step["labels"] or list(range(channels))
         for ch, (delta, ok, system) in enumerate(step["deltas"]):
-            lines.append("dlt %x %x %x %x" % (ch, delta & ((1 << 48) - 1), ok, system))
+            lines.append("dlt %x %x %x %x" % (labels[ch], delta & ((1 << 48) - 1), ok, system))
         ep = {"samples_ok": step["samples_ok"], "samples_diff": step["diff"], "number": step["number"]}
-        out = run_epoch(cfg, front is not None, front if front else back, ep, step["deltas"], integrity)
+        out = solve_and_aid(aid_filter, cfg, front is not None, front if front else back, ep, step["deltas"],
+                            integrity, step["labels"])
         record = 1 if cfg["solution_stream_en"] and step["fifo_used"] <= 248 else 0
         lines.append("expect %x %x %x %x %x %x %x %x %x %x %x" % (
             out["code"], out["used"], out["excluded"], out["mask"], out["chi2"],
             out["vel"][0], out["vel"][1], out["vel"][2], out["vel"][3], 1 if out["replay"] else 0, record))
+        filtered = out["filtered"] or [0, 0, 0, 0]
+        lines.append("filter %x %x %x %x %x" % ((out["filter"],) + tuple(value & 0xFFFFFFFF for value in filtered)))
         for ch, rate in out["aids"]:
             lines.append("aid %x %x" % (ch, rate))
         lines.append("end")

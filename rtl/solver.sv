@@ -50,6 +50,7 @@ module solver
 );
 
   localparam int N = NUM_CHANNELS;
+  localparam int CH_BITS = $clog2(N);
   localparam int TAGS = 24;
   localparam logic [26:0] DRIFT_GPS = 27'd33554432;
   localparam logic [26:0] DRIFT_BDS = 27'd33249392;
@@ -64,6 +65,7 @@ module solver
     S_RES_FLUSH,
     S_EXCLUDE,
     S_FINISH,
+    S_SCALE,
     S_AID,
     S_AID_FLUSH,
     S_RECORD,
@@ -317,17 +319,23 @@ module solver
   tag_t tag_next;
   tag_t tags [TAGS];
 
+  // a beat is paired with the los words of the solver's own channel count; a beat that names
+  // another channel is not used, so its delta never meets the wrong line of sight
+  logic stream_match;
+
+  assign stream_match = (dlt_ch == fetch_ch_q);
+
   always_comb begin
     tag_next = '0;
     if (beat) begin
       tag_next.valid = 1'b1;
       tag_next.last = dlt_last;
       tag_next.system = dlt_system;
-      tag_next.ch = dlt_ch;
+      tag_next.ch = fetch_ch_q;
       if (state == S_ACC)
-        tag_next.used = dlt_ok && fetch_word1_q[15:0] != 16'd0;
+        tag_next.used = stream_match && dlt_ok && fetch_word1_q[15:0] != 16'd0;
       else
-        tag_next.used = mask_q[dlt_ch];
+        tag_next.used = stream_match && mask_q[fetch_ch_q[CH_BITS-1:0]];
     end else if (inject) begin
       tag_next.valid = 1'b1;
       tag_next.last = 1'b1;
@@ -376,7 +384,9 @@ module solver
   logic signed [35:0]      engine_b;
   logic                    residual_mode;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  // lane 3 only ever multiplies by a weight, a line-of-sight component or n - N, so its booth
+  // operand is 18 bits wide
+  for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     solver_mul u_mul (
       .clk     (clk),
       .a       (lane_a[lane]),
@@ -385,13 +395,23 @@ module solver
     );
   end
 
+  logic signed [53:0] narrow_product;
+
+  solver_mul #(.B_W(18)) u_mul_narrow (
+    .clk     (clk),
+    .a       (lane_a[3]),
+    .b       (lane_b[3][17:0]),
+    .product (narrow_product)
+  );
+
+  assign lane_product[3] = 72'(narrow_product);
+
   always_ff @(posedge clk) begin
     product_q <= lane_product;
   end
 
   logic signed [31:0] vel_fix [3];
   logic signed [31:0] drift_fix;
-  logic signed [31:0] aid_scale [3];
   logic [NUM_FIX-1:0][FIX_W-1:0] fixed;
   logic signed [32:0] wh_q [3];
   logic signed [35:0] y_q;
@@ -406,10 +426,8 @@ module solver
   endfunction
 
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 3; index++)
       vel_fix[index] = saturate32(fixed[index]);
-      aid_scale[index] = saturate32(fixed[4 + index]);
-    end
     drift_fix = saturate32(fixed[3]);
   end
 
@@ -421,14 +439,17 @@ module solver
     if (state == S_SOLVE) begin
       lane_a[0] = engine_a;
       lane_b[0] = engine_b;
+    end else if (state == S_SCALE) begin
+      lane_a[0] = 36'(scale_a);
+      lane_b[0] = scale_b;
     end else if (residual_mode) begin
       if (tags[0].valid) begin
         for (int index = 0; index < 3; index++) begin
           lane_a[index] = 36'(stage_a_h[index]);
           lane_b[index] = 36'(vel_fix[index]);
         end
-        lane_a[3] = 36'(samples_diff_q);
-        lane_b[3] = 36'(stage_a_rate);
+        lane_a[3] = 36'(stage_a_rate);
+        lane_b[3] = 36'(samples_diff_q);
       end
       if (tags[1].valid) begin
         lane_a[0] = tags[1].system ? 36'(DRIFT_BDS) : 36'(DRIFT_GPS);
@@ -448,8 +469,8 @@ module solver
           lane_a[index] = 36'(stage_a_weight);
           lane_b[index] = 36'(stage_a_h[index]);
         end
-        lane_a[3] = 36'(samples_diff_q);
-        lane_b[3] = 36'(stage_a_rate);
+        lane_a[3] = 36'(stage_a_rate);
+        lane_b[3] = 36'(samples_diff_q);
       end
       if (tags[6].valid) begin
         lane_a[0] = 36'(wh_q[0]);
@@ -472,8 +493,8 @@ module solver
           lane_a[index] = 36'(wh_q[index]);
           lane_b[index] = y_q;
         end
-        lane_a[3] = 36'(ring_weight[tags[9].ch[2:0]]);
-        lane_b[3] = y_q;
+        lane_a[3] = y_q;
+        lane_b[3] = 36'(ring_weight[tags[9].ch[2:0]]);
       end
     end
   end
@@ -520,6 +541,7 @@ module solver
 
   // normal equation sums
   logic              acc_clear;
+  logic              acc_clear_q;
   logic [5:0][53:0]  ahh_total;
   logic [1:0][2:0][37:0] sw_total;
   logic [1:0][21:0]  w_total;
@@ -535,12 +557,21 @@ module solver
         wh_q[index] <= product_q[index][32:0];
   end
 
+  // the sums clear one cycle after ep_start, long before the first product arrives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      acc_clear_q <= 1'b0;
+    else
+      acc_clear_q <= acc_clear;
+  end
+
   for (genvar index = 0; index < 6; index++) begin : g_ahh
     localparam int LANE = (index < 4) ? index : index - 4;
     localparam int OFFSET = (index < 4) ? 11 : 12;
     solver_acc #(.W(54)) u_acc (
       .clk    (clk),
-      .clear  (acc_clear),
+      .rst_n  (rst_n),
+      .clear  (acc_clear_q),
       .en     (accumulating && tags[OFFSET].valid && tags[OFFSET].used),
       .negate (tags[OFFSET].negate),
       .value  (product_q[LANE][53:0]),
@@ -552,7 +583,8 @@ module solver
     for (genvar index = 0; index < 3; index++) begin : g_sw
       solver_acc #(.W(38)) u_acc (
         .clk    (clk),
-        .clear  (acc_clear),
+        .rst_n  (rst_n),
+        .clear  (acc_clear_q),
         .en     (accumulating && tags[5].valid && tags[5].used && tags[5].system == system[0]),
         .negate (tags[5].negate),
         .value  (product_q[index][37:0]),
@@ -562,7 +594,8 @@ module solver
 
     solver_acc #(.W(22)) u_weight (
       .clk    (clk),
-      .clear  (acc_clear),
+      .rst_n  (rst_n),
+      .clear  (acc_clear_q),
       .en     (accumulating && tags[5].valid && tags[5].used && tags[5].system == system[0]),
       .negate (tags[5].negate),
       .value  (22'(ring_weight[tags[5].ch[2:0]])),
@@ -571,7 +604,8 @@ module solver
 
     solver_acc #(.W(58)) u_yw (
       .clk    (clk),
-      .clear  (acc_clear),
+      .rst_n  (rst_n),
+      .clear  (acc_clear_q),
       .en     (accumulating && tags[14].valid && tags[14].used && tags[14].system == system[0]),
       .negate (tags[14].negate),
       .value  (product_q[3][57:0]),
@@ -582,7 +616,8 @@ module solver
   for (genvar index = 0; index < 3; index++) begin : g_bh
     solver_acc #(.W(73)) u_acc (
       .clk    (clk),
-      .clear  (acc_clear),
+      .rst_n  (rst_n),
+      .clear  (acc_clear_q),
       .en     (accumulating && tags[14].valid && tags[14].used),
       .negate (tags[14].negate),
       .value  (73'($signed(product_q[index]))),
@@ -731,32 +766,121 @@ module solver
     .mul_product (lane_product[0])
   );
 
+  // aid filter, updated in the finish state of every epoch with a solution
+  logic               filter_valid_q;
+  logic               filter_start;
+  logic signed [31:0] filter_in [4];
+  logic signed [31:0] filtered [4];
+
+  assign filter_start = (state == S_FINISH) && solution_q;
+  assign filter_in = '{vel_fix[0], vel_fix[1], vel_fix[2], drift_fix};
+
+  for (genvar index = 0; index < 4; index++) begin : g_filter
+    solver_filter u_filter (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .start    (filter_start),
+      .load     (!filter_valid_q),
+      .value    (filter_in[index]),
+      .filtered (filtered[index])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      filter_valid_q <= 1'b0;
+    else if (state == S_FINISH)
+      filter_valid_q <= solution_q;
+  end
+
+  // aid scaling on lane 0: v' = (x_f rn) >> 38, d' = (d_f rn) >> 16 modulo 2^48, then 3 v' and -v'
+  // for the radix-8 aid multipliers
+  localparam int AID_MW = 31;
+
+  logic [4:0]            scale_step_q;
+  logic signed [31:0]    scale_a;
+  logic signed [35:0]    scale_b;
+  logic signed [35:0]    recip_gps;
+  logic signed [35:0]    recip_bds;
+  logic signed [28:0]    aid_velocity_q [3];
+  logic [2:0][AID_MW-1:0] aid_single;
+  logic [2:0][AID_MW-1:0] aid_triple_q;
+  logic [2:0][AID_MW-1:0] aid_negative_q;
+  logic [47:0]           aid_drift_q [2];
+
+  function automatic logic signed [35:0] recip_operand(input logic [FIX_W-1:0] value);
+    if (value[FIX_W-1:35] == '0)
+      recip_operand = 36'(value);
+    else
+      recip_operand = {1'b0, {35{1'b1}}};
+  endfunction
+
+  assign recip_gps = recip_operand(fixed[4]);
+  assign recip_bds = recip_operand(fixed[5]);
+
+  always_comb begin
+    scale_a = filtered[3];
+    scale_b = recip_gps;
+    case (scale_step_q)
+      5'd1: scale_a = filtered[0];
+      5'd2: scale_a = filtered[1];
+      5'd3: scale_a = filtered[2];
+      5'd5: scale_b = recip_bds;
+      5'd7, 5'd8, 5'd9: begin
+        scale_a = 32'(aid_velocity_q[2'(scale_step_q - 5'd7)]);
+        scale_b = 36'sd3;
+      end
+      5'd10, 5'd11, 5'd12: begin
+        scale_a = 32'(aid_velocity_q[2'(scale_step_q - 5'd10)]);
+        scale_b = -36'sd1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_SCALE) begin
+      case (scale_step_q)
+        5'd6: aid_velocity_q[0] <= product_q[0][66:38];
+        5'd7: aid_velocity_q[1] <= product_q[0][66:38];
+        5'd8: aid_velocity_q[2] <= product_q[0][66:38];
+        5'd9: aid_drift_q[0] <= product_q[0][63:16];
+        5'd10: aid_drift_q[1] <= product_q[0][63:16];
+        5'd12: aid_triple_q[0] <= product_q[0][AID_MW-1:0];
+        5'd13: aid_triple_q[1] <= product_q[0][AID_MW-1:0];
+        5'd14: aid_triple_q[2] <= product_q[0][AID_MW-1:0];
+        5'd15: aid_negative_q[0] <= product_q[0][AID_MW-1:0];
+        5'd16: aid_negative_q[1] <= product_q[0][AID_MW-1:0];
+        5'd17: aid_negative_q[2] <= product_q[0][AID_MW-1:0];
+        default: ;
+      endcase
+    end
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : g_single
+    assign aid_single[index] = AID_MW'(aid_velocity_q[index]);
+  end
+
   // aided rates
   logic [5:0][CH_W-1:0] aid_ch_q;
   logic [5:0]           aid_tag_q;
-  logic [47:0]          drift_term_q [2];
-  logic [31:0]          aid_sum;
   logic                 aid_bus_valid_q;
   logic [CH_W-1:0]      aid_bus_ch_q;
-  logic [31:0]          aid_bus_rate_q;
   logic [2:0][15:0]     aid_h;
-  logic [2:0][31:0]     aid_scaled;
+  logic [31:0]          aid_bus_rate;
 
   assign aid_h = {front_rdata1[31:16], front_rdata0[15:0], front_rdata0[31:16]};
-  assign aid_scaled = {aid_scale[2], aid_scale[1], aid_scale[0]};
 
-  always_ff @(posedge clk) begin
-    drift_term_q[0] <= fixed[7] + 48'd32768;
-    drift_term_q[1] <= fixed[8] + 48'd32768;
-  end
-
-  solver_aid u_aid (
+  // the aid unit's last register is the first aid bus stage
+  solver_aid #(.MW(AID_MW)) u_aid (
     .clk        (clk),
     .los_h      (aid_h),
-    .scaled     (aid_scaled),
+    .single     (aid_single),
+    .triple     (aid_triple_q),
+    .negative   (aid_negative_q),
+    .drift_term (aid_drift_q[system_q[aid_ch_q[2]]]),
     .rate       (front_rdata0),
-    .drift_term (drift_term_q[system_q[aid_ch_q[3]]]),
-    .aid_rate   (aid_sum)
+    .aid_rate   (aid_bus_rate)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -774,9 +898,8 @@ module solver
   always_ff @(posedge clk) begin
     aid_ch_q <= {aid_ch_q[4:0], aid_issue_ch};
     aid_bus_ch_q <= aid_ch_q[5];
-    aid_bus_rate_q <= aid_sum;
     aid_ch <= aid_bus_ch_q;
-    aid_rate <= aid_bus_rate_q;
+    aid_rate <= aid_bus_rate;
   end
 
   // sequencer
@@ -813,6 +936,7 @@ module solver
       solve_done <= 1'b0;
       solution_q <= 1'b0;
       aid_step_q <= '0;
+      scale_step_q <= '0;
       record_step_q <= '0;
       record_push_q <= 1'b0;
       sol_wptr <= '0;
@@ -831,8 +955,8 @@ module solver
       end
 
       if (beat && state == S_ACC) begin
-        mask_q[dlt_ch] <= tag_next.used;
-        system_q[dlt_ch] <= dlt_system;
+        mask_q[fetch_ch_q[CH_BITS-1:0]] <= tag_next.used;
+        system_q[fetch_ch_q[CH_BITS-1:0]] <= dlt_system;
         used_count_q <= used_count_q + 5'(tag_next.used);
       end
 
@@ -946,13 +1070,20 @@ module solver
             events.no_solution <= 1'b1;
           end
           aid_step_q <= '0;
+          scale_step_q <= '0;
           if (solution_q && aid_en_q) begin
-            state <= S_AID;
+            state <= S_SCALE;
           end else begin
             solve_cycles_q <= cycle_q;
             status.solve_cycles <= cycle_q;
             state <= S_RECORD;
           end
+        end
+
+        S_SCALE: begin
+          scale_step_q <= scale_step_q + 5'd1;
+          if (scale_step_q == 5'd17)
+            state <= S_AID;
         end
 
         S_AID: begin

@@ -2,6 +2,7 @@ module solver_acc #(
   parameter int W = 54
 ) (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         clear,
   input  logic         en,
   input  logic         negate,
@@ -9,43 +10,53 @@ module solver_acc #(
   output logic [W-1:0] total
 );
 
-  localparam int LOW = W / 2;
-  localparam int HIGH = W - LOW;
+  localparam int PARTS = (W + 31) / 32;
+  localparam int PART_W = (W + PARTS - 1) / PARTS;
 
-  // the operand is registered, then the lower half is added, then the upper half with the carry
-  logic [W-1:0]    operand_q;
-  logic            negate_q;
-  logic            low_pending_q;
-  logic            high_pending_q;
-  logic [LOW-1:0]  low_q;
-  logic [HIGH-1:0] high_q;
-  logic [HIGH-1:0] value_high_q;
-  logic            carry_q;
-  logic [LOW:0]    low_sum;
+  // the operand is held while its parts are added one per cycle, low part first, because a sum
+  // takes at most one operand every four cycles
+  logic [W-1:0]     operand_q;
+  logic [PARTS-1:0] pending_q;
+  logic [PARTS-1:0] carry_q;
 
-  assign low_sum = {1'b0, low_q} + {1'b0, operand_q[LOW-1:0]} + (LOW + 1)'(negate_q);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pending_q <= '0;
+    else if (clear)
+      pending_q <= '0;
+    else
+      pending_q <= (pending_q << 1) | PARTS'(en);
+  end
 
   always_ff @(posedge clk) begin
-    operand_q <= negate ? ~value : value;
-    negate_q <= negate;
-    if (clear) begin
-      low_q <= '0;
-      high_q <= '0;
-      low_pending_q <= 1'b0;
-      high_pending_q <= 1'b0;
-    end else begin
-      low_pending_q <= en;
-      high_pending_q <= low_pending_q;
-      if (low_pending_q) begin
-        low_q <= low_sum[LOW-1:0];
-        carry_q <= low_sum[LOW];
-        value_high_q <= operand_q[W-1:LOW];
-      end
-      if (high_pending_q)
-        high_q <= high_q + value_high_q + HIGH'(carry_q);
+    if (en) begin
+      operand_q <= negate ? ~value : value;
+      carry_q[0] <= negate;
     end
   end
 
-  assign total = {high_q, low_q};
+  for (genvar part = 0; part < PARTS; part++) begin : g_part
+    localparam int LSB = part * PART_W;
+    localparam int MSB = (LSB + PART_W > W) ? W - 1 : LSB + PART_W - 1;
+    localparam int PW = MSB - LSB + 1;
+
+    logic [PW:0] part_sum;
+
+    assign part_sum = {1'b0, total[MSB:LSB]} + {1'b0, operand_q[MSB:LSB]} + (PW + 1)'(carry_q[part]);
+
+    always_ff @(posedge clk) begin
+      if (clear)
+        total[MSB:LSB] <= '0;
+      else if (pending_q[part])
+        total[MSB:LSB] <= part_sum[PW-1:0];
+    end
+
+    if (part + 1 < PARTS) begin : g_carry
+      always_ff @(posedge clk) begin
+        if (pending_q[part])
+          carry_q[part+1] <= part_sum[PW];
+      end
+    end
+  end
 
 endmodule

@@ -11,6 +11,8 @@ module solver_fadd
   localparam int GUARD = 3;
   localparam int AW = MANT + GUARD;
   localparam int SW = AW + 1;
+  localparam int LOW = SW / 2;
+  localparam int HIGH = SW - LOW;
 
   logic signed [MANT-1:0]  a_mant_q;
   logic signed [MANT-1:0]  b_mant_q;
@@ -28,7 +30,7 @@ module solver_fadd
     subtract_q <= subtract;
   end
 
-  // stage 1: align the operand with the smaller exponent
+  // stage 1: align the operand with the smaller exponent, and invert b for a subtraction
   logic [5:0]              shift;
   logic signed [AW-1:0]    a_wide;
   logic signed [AW-1:0]    b_wide;
@@ -50,29 +52,40 @@ module solver_fadd
   always_ff @(posedge clk) begin
     if (difference_q[EXP_W]) begin
       a_aligned_q <= a_wide >>> shift;
-      b_aligned_q <= b_wide;
+      b_aligned_q <= subtract_q ? ~b_wide : b_wide;
       exp1_q <= b_exp_q;
     end else begin
       a_aligned_q <= a_wide;
-      b_aligned_q <= b_wide >>> shift;
+      b_aligned_q <= subtract_q ? ~(b_wide >>> shift) : b_wide >>> shift;
       exp1_q <= a_exp_q;
     end
     subtract1_q <= subtract_q;
   end
 
-  // stage 2: sum
-  logic signed [SW-1:0]    sum_q;
+  // stage 2: lower half with its carry, upper half for both carries
+  logic [SW-1:0]           a_sum;
+  logic [SW-1:0]           b_sum;
+  logic [LOW:0]            low_sum;
+  logic [LOW-1:0]          low_q;
+  logic                    carry_q;
+  logic [HIGH-1:0]         high0_q;
+  logic [HIGH-1:0]         high1_q;
   logic signed [EXP_W-1:0] exp2_q;
 
+  assign a_sum = SW'(a_aligned_q);
+  assign b_sum = SW'(b_aligned_q);
+  assign low_sum = {1'b0, a_sum[LOW-1:0]} + {1'b0, b_sum[LOW-1:0]} + (LOW + 1)'(subtract1_q);
+
   always_ff @(posedge clk) begin
-    if (subtract1_q)
-      sum_q <= SW'(a_aligned_q) - SW'(b_aligned_q);
-    else
-      sum_q <= SW'(a_aligned_q) + SW'(b_aligned_q);
+    low_q <= low_sum[LOW-1:0];
+    carry_q <= low_sum[LOW];
+    high0_q <= a_sum[SW-1:LOW] + b_sum[SW-1:LOW];
+    high1_q <= a_sum[SW-1:LOW] + b_sum[SW-1:LOW] + HIGH'(1);
     exp2_q <= exp1_q;
   end
 
-  // stage 3: leading sign count
+  // stage 3: carry select and leading sign count
+  logic signed [SW-1:0]    sum_q;
   logic [5:0]              count;
   logic                    zero;
   logic signed [SW-1:0]    sum3_q;
@@ -85,6 +98,8 @@ module solver_fadd
     .count (count),
     .zero  (zero)
   );
+
+  assign sum_q = {carry_q ? high1_q : high0_q, low_q};
 
   always_ff @(posedge clk) begin
     sum3_q <= sum_q;

@@ -6,12 +6,12 @@ package solver_pkg;
   localparam int REG_W = 5;
   localparam int NUM_REGS = 19;
   localparam int NUM_CONSTS = 4;
-  localparam int PROGRAM_LENGTH = 214;
+  localparam int PROGRAM_LENGTH = 209;
   localparam int PC_W = 8;
-  localparam int FIX_W = 48;
+  localparam int FIX_W = 36;
   localparam int CVT_W = 76;
   localparam int NUM_CVT = 21;
-  localparam int NUM_FIX = 9;
+  localparam int NUM_FIX = 6;
   localparam logic signed [EXP_W-1:0] EXP_ZERO = 12'sh800;
 
   // read-only registers after the working set

@@ -182,22 +182,29 @@ module solver_program
         word.mul = '{1'b1, 5'd5, 5'd18, 5'd12};
       end
       60: begin
-        word.mul = '{1'b1, 5'd12, 5'd5, 5'd12};
+        word.mul = '{1'b1, 5'd5, 5'd5, 5'd12};
+      end
+      63: begin
+        word.mul = '{1'b1, 5'd2, 5'd5, 5'd22};
+        word.misc = '{2'd3, 5'd4, 5'd5, 7'sd48};
       end
       65: begin
-        word.mul = '{1'b1, 5'd2, 5'd2, 5'd12};
+        word.mul = '{1'b1, 5'd2, 5'd2, 5'd5};
+      end
+      68: begin
+        word.misc = '{2'd3, 5'd5, 5'd2, 7'sd48};
       end
       70: begin
         word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd19, 5'd2};
       end
       75: begin
-        word.mul = '{1'b1, 5'd2, 5'd12, 5'd2};
+        word.mul = '{1'b1, 5'd2, 5'd5, 5'd2};
       end
       80: begin
         word.mul = '{1'b1, 5'd2, 5'd3, 5'd2};
       end
       81: begin
-        word.mul = '{1'b1, 5'd12, 5'd6, 5'd2};
+        word.mul = '{1'b1, 5'd5, 5'd6, 5'd2};
       end
       82: begin
         word.mul = '{1'b1, 5'd3, 5'd10, 5'd2};
@@ -206,16 +213,16 @@ module solver_program
         word.mul = '{1'b1, 5'd6, 5'd2, 5'd3};
       end
       86: begin
-        word.mul = '{1'b1, 5'd4, 5'd12, 5'd3};
+        word.mul = '{1'b1, 5'd4, 5'd5, 5'd3};
       end
       87: begin
-        word.mul = '{1'b1, 5'd0, 5'd12, 5'd6};
+        word.mul = '{1'b1, 5'd0, 5'd5, 5'd6};
       end
       88: begin
         word.mul = '{1'b1, 5'd0, 5'd2, 5'd10};
       end
       89: begin
-        word.mul = '{1'b1, 5'd0, 5'd12, 5'd10};
+        word.mul = '{1'b1, 5'd0, 5'd5, 5'd10};
       end
       90: begin
         word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd4, 5'd6};
@@ -302,13 +309,10 @@ module solver_program
         word.misc = '{2'd3, 5'd3, 5'd6, 7'sd8};
       end
       178: begin
-        word.mul = '{1'b1, 5'd0, 5'd12, 5'd6};
+        word.mul = '{1'b1, 5'd0, 5'd5, 5'd6};
       end
       179: begin
         word.mul = '{1'b1, 5'd0, 5'd17, 5'd6};
-      end
-      180: begin
-        word.mul = '{1'b1, 5'd0, 5'd6, 5'd5};
       end
       182: begin
         word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd4, 5'd0};
@@ -317,53 +321,30 @@ module solver_program
         word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd3, 5'd0};
       end
       184: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd1, 5'd0};
-      end
-      185: begin
-        word.mul = '{1'b1, 5'd0, 5'd0, 5'd22};
-        word.misc = '{2'd3, 5'd7, 5'd0, 7'sd40};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd1, 5'd0};
       end
       187: begin
-        word.mul = '{1'b1, 5'd0, 5'd2, 5'd0};
+        word.mul = '{1'b1, 5'd2, 5'd2, 5'd0};
         word.misc = '{2'd3, 5'd2, 5'd0, 7'sd16};
       end
       188: begin
-        word.mul = '{1'b1, 5'd0, 5'd16, 5'd0};
-      end
-      189: begin
-        word.mul = '{1'b1, 5'd0, 5'd0, 5'd5};
-      end
-      190: begin
-        word.misc = '{2'd3, 5'd8, 5'd0, 7'sd40};
+        word.mul = '{1'b1, 5'd1, 5'd16, 5'd0};
       end
       192: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd1, 5'd0};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd1, 5'd2};
       end
       193: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd2, 5'd0};
-      end
-      194: begin
-        word.misc = '{2'd3, 5'd6, 5'd0, 7'sd26};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd0, 5'd1};
       end
       197: begin
-        word.mul = '{1'b1, 5'd0, 5'd8, 5'd0};
+        word.mul = '{1'b1, 5'd1, 5'd8, 5'd0};
         word.misc = '{2'd3, 5'd1, 5'd0, 7'sd16};
       end
-      198: begin
-        word.mul = '{1'b1, 5'd0, 5'd0, 5'd5};
-      end
       202: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd1, 5'd0};
-      end
-      203: begin
-        word.misc = '{2'd3, 5'd5, 5'd0, 7'sd26};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd0, 5'd1};
       end
       207: begin
-        word.mul = '{1'b1, 5'd0, 5'd0, 5'd5};
         word.misc = '{2'd3, 5'd0, 5'd0, 7'sd16};
-      end
-      212: begin
-        word.misc = '{2'd3, 5'd4, 5'd0, 7'sd26};
       end
       default: ;
     endcase

@@ -4,9 +4,9 @@ Solver
 The solver takes each epoch's delta stream, forms the weighted normal equations as exact integer
 sums, solves them in a small floating-point engine that runs a fixed microprogram, and writes an
 aided carrier rate to every channel. In the final revision it also replays the stream, forms the
-residuals and the chi-square, and can exclude one channel and solve again. The unit holds four
-pipelined 36 x 36 multipliers, one floating-point adder, a reciprocal seed table, a dot-product
-unit for the aided rates and the writer side of ``sol_fifo``.
+residuals and the chi-square, and can exclude one channel and solve again. The unit holds three
+pipelined 36 x 36 multipliers and one 36 x 18, one floating-point adder, a reciprocal seed table,
+the aid filter, a dot-product unit for the aided rates and the writer side of ``sol_fifo``.
 
 ``model/solver.py`` is the bit-accurate reference. It also generates ``solver_pkg`` (float format
 constants, microprogram word layout, seed table) and ``solver_program`` (the microprogram ROM) with
@@ -56,8 +56,12 @@ enables, and clears every sum. The sequencer then runs these states.
        its terms subtracted
      - solve, marked as the second solve
    * - finish
-     - writes the status, pulses ``events.solution`` or ``events.no_solution``
-     - aid when a solution was formed and aiding is enabled, else record
+     - writes the status, pulses ``events.solution`` or ``events.no_solution``, and starts the aid
+       filter's update or clears the filter
+     - scale when a solution was formed and aiding is enabled, else record
+   * - scale
+     - filters the solution and scales it for the aid unit (18 cycles)
+     - aid
    * - aid, aid flush
      - one channel every second cycle, then waits for channel ``NUM_CHANNELS - 1`` to leave the bus
      - record
@@ -93,8 +97,14 @@ signed n-bit range.
      - ``sat_36(floor(y_full / 2^8))``, so the range is about +-2048 cycles
      - 2^-24 cycle
    * - used
-     - ``dlt_ok`` set and weight not 0
+     - ``dlt_ok`` set, weight not 0, and ``dlt_ch`` equal to the solver's own count of beats
      -
+
+The solver pairs each beat with the LOS words of its own beat count, which starts at 0 for the
+stream and for the replay. A beat whose ``dlt_ch`` differs from that count is not used, so that its
+delta never meets another channel's line of sight. The mismatch shows as a channel missing from the
+used mask of the status and the record. The replay takes the used mask of the first pass, and a
+mismatched replay beat is left out of the chi-square.
 
 Normal-equation sums
 --------------------
@@ -160,7 +170,7 @@ is ``s + W - 36 - c``.
        exponent ``-e - 69``
      - 1
    * - fixed-point result with shift ``k``
-     - ``floor(m * 2^(e + k))``, with ``e + k`` first clamped to -63..15, saturated to 48 bits
+     - ``floor(m * 2^(e + k))``, with ``e + k`` first clamped to -63..15, saturated to 36 bits
      - 2
 
 Latency is the number of cycles from issue to the first cycle in which the result can be read.
@@ -219,19 +229,73 @@ The outputs of the microprogram are fixed-point values (``fix`` with its shift):
    * - ``DRIFT``
      - ``sat_32(fix(x_3, 8))``
      - cycles per epoch, 16 fraction bits
-   * - ``v'_i``
-     - ``sat_32(fix(x_i * R_N, 26))``, with ``R_N`` the refined reciprocal of ``cvt(N, 0)``
-     - 2^-32 cycle per sample per raw ``h`` unit, 16 fraction bits
-   * - ``d'_gps``
-     - ``fix(x_3 * R_N, 40)``
-     - 2^-32 cycle per sample, 16 fraction bits, 48 bits
-   * - ``d'_bds``
-     - ``fix((x_3 * R_N) * KA, 40)``
-     - as ``d'_gps``
+   * - ``rn``
+     - ``fix(R_N, 48)``, with ``R_N`` the refined reciprocal of ``cvt(N, 0)``
+     - 2^-48 per sample
+   * - ``rnb``
+     - ``fix(R_N * KA, 48)``
+     - as ``rn``
 
 ``N`` is ``cfg.samples_expected``, read while the microprogram runs. The scheduler in the model
 places the operations on one multiply lane, the adder and one lane for convert, seed and
-fixed-point operations, and allocates 19 working registers. The program is 214 cycles long.
+fixed-point operations, and allocates 19 working registers. The program is 209 cycles long.
+
+Aid filter and scaling
+----------------------
+
+The aid is formed from a filtered copy of the solution, while ``VEL_X`` to ``DRIFT`` and the record
+keep the solution itself. Each of the four unknowns has a 37-bit accumulator that holds the 32-bit
+solution value (16 fraction bits) with ``AID_SHIFT`` = 5 more fraction bits:
+
+``acc' = acc + x - (acc >>> 5)``, and the filtered value is ``x_f = acc' >>> 5``
+
+with ``x`` the saturated 32-bit value of ``VEL_X``, ``VEL_Y``, ``VEL_Z`` or ``DRIFT``. A load writes
+``x << 5``. The accumulator stays within -2^36 and 2^36 - 32 for any input, so it needs no
+saturation, and ``x_f`` fits in 32 bits.
+
+The filter changes only in the finish state of an epoch that had ``ep_start``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - epoch
+     - filter
+   * - solution (code 0 or 1), filter loaded
+     - update
+   * - solution, filter not loaded (after reset or after an epoch without a solution)
+     - load
+   * - no solution (codes 2 to 7)
+     - cleared, so the next solution loads it
+
+The filter is updated also when aiding is disabled, because the solution is still a valid sample
+of the receiver's motion. An epoch mark that the phase-delta unit drops never reaches the solver
+and leaves the filter as it is. The update takes two cycles: the lower 18 bits with their carries
+in the finish state, the upper 19 bits in the next cycle.
+
+The scale state then forms, on lane 0, one product per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - formed as
+     - format
+   * - ``v'_i``
+     - ``floor(x_f,i * rn / 2^38)``, 29 bits
+     - 2^-32 cycle per sample per raw ``h`` unit, 16 fraction bits
+   * - ``d'_gps``, ``d'_bds``
+     - ``floor(x_f,3 * rn / 2^16)`` and ``floor(x_f,3 * rnb / 2^16)``, both modulo 2^48
+     - 2^-32 cycle per sample, 16 fraction bits
+   * - ``3 v'_i`` and ``-v'_i``
+     - ``v'_i * 3`` and ``v'_i * -1``, 31 bits
+     - as ``v'_i``
+
+``rn`` and ``rnb`` enter the multiplier as 36-bit operands, clamped to 2^35 - 1, which they reach
+only when ``N`` is below 16,384. Aiding is therefore specified for ``SAMPLES_EXPECTED`` from 16,384
+to 131,071, and a smaller ``N`` gives aided rates that are too small. ``d'`` is kept modulo 2^48
+because the aided rate is taken modulo 2^32 after the division by 2^16. Products leave lane 0 five
+cycles after issue. The scale state issues in steps 1 to 5 and 7 to 12, writes the results in
+steps 6 to 17, and moves to aid after step 17.
 
 Accuracy
 --------
@@ -268,6 +332,23 @@ cycle (offset 0). ``dlt_ready`` is high only in that last cycle, once the channe
 have been read (words 0 and 1 in the slot before, words 2 and 3 one cycle later). The lanes are
 used at offsets that differ modulo 4, so slots never collide.
 
+Every lane takes its operands in cycle 0, registers them, forms the Booth radix-4 partial
+products and reduces them by three carry-save levels in cycle 1, reduces them to two rows by
+three more levels in cycle 2, and adds them in cycle 3 in parts of at most 24 bits, each part for
+a carry in of 0 and of 1. In cycle 4 the carries select the parts, which takes two multiplexer
+levels, and the product is registered by its consumer or used by the solve engine. The sign
+extension of each partial product is replaced by its inverted sign bit and one constant row, and
+each row's negation bit sits in the empty low bits of the next row. Lane 3 multiplies only by a
+weight, a line-of-sight component or ``n - N``, so its Booth operand is 18 bits and its product
+54 bits.
+
+A sum takes at most one operand every four cycles. It registers the operand, inverted for a
+subtraction, and adds it in parts of at most 32 bits, one part per cycle with the carry
+registered between parts: two parts for the 54-, 58- and 38-bit sums, three for the 73-bit
+``bh_i``, and one for ``wg`` and ``wb``. The float adder inverts the subtrahend behind its align
+shifter, adds the two 20-bit halves in the next stage, the upper half for both carries, and
+selects the upper half in front of the leading-sign count.
+
 .. list-table:: Accumulation slot
    :header-rows: 1
 
@@ -286,9 +367,10 @@ used at offsets that differ modulo 4, so slots never collide.
    * - 9
      - lanes ``w h_i y``, ``w y``
    * - 11, 12, 14
-     - products enter the sums (operand, lower half, upper half over three cycles)
+     - products enter the sums (operand registered, then one part per cycle)
    * - 17
-     - last sums settled
+     - last sums settled but the third part of ``bh_i``, which settles at 18, before the microprogram
+       reads it
 
 .. list-table:: Residual slot
    :header-rows: 1
@@ -324,24 +406,34 @@ cycle.
    * - 2
      - SRAM read (word 3 requested)
    * - 3
-     - SRAM output register, Booth partial products of ``h_i v'_i`` and four compressor levels
+     - SRAM output register, Booth radix-8 partial products of ``h_i v'_i`` with ``d'_sys`` and the
+       sign constant, three compressor levels down to seven rows
    * - 4
-     - reduction with ``rate * 2^16`` and ``d'_sys + 2^15``
+     - four compressor levels with ``rate * 2^16 + 2^15`` down to two rows
    * - 5
-     - carry-propagate add, bits [47:16] kept
-   * - 6, 7
-     - aid bus stages, ``aid_valid``, ``aid_ch`` and ``aid_rate`` leave in cycle 8
+     - carry-propagate add of bits [23:0], bits [23:16] and the carry kept
+   * - 6
+     - carry-propagate add of bits [47:24], the first aid bus stage
+   * - 7
+     - second aid bus stage, ``aid_valid``, ``aid_ch`` and ``aid_rate`` leave in cycle 8
    * - 9
      - the channel's ``aid_rate`` register
 
-The written value is ``(floor((rate * 2^16 + sum h_i v'_i + d'_sys + 2^15) / 2^16)) mod 2^32``.
+The radix-8 digits of ``h_i`` select ``v'_i``, ``2 v'_i``, ``3 v'_i`` or ``4 v'_i`` and invert it
+for a negative digit, with the negation bit in the next digit's row. The sixth digit of a 16-bit
+``h_i`` is -1, 0 or 1 and selects the stored ``-v'_i`` for -1, so that it needs no negation bit.
+Each product thus takes six rows, and the three products, the drift term and the constant row
+make 20.
+
+The written value is ``(floor((rate * 2^16 + sum h_i v'_i + d'_sys + 2^15) / 2^16)) mod 2^32``,
+which depends only on the sum modulo 2^48.
 Every channel from 0 to ``NUM_CHANNELS - 1`` gets a write, whatever its delta, with ``sys`` the
 system reported for it in the epoch's stream.
 
 Cycle budget
 ------------
 
-Counted from the ``snap_en`` cycle in the unit bench at 20 channels, with the stream offered at
+Counted from the ``snap_en`` cycle in the unit bench at 8 channels, with the stream offered at
 once and ``ep_start`` four cycles after ``snap_en``:
 
 .. list-table::
@@ -350,27 +442,33 @@ once and ``ep_start`` four cycles after ``snap_en``:
    * - step
      - base
      - final
-   * - stream and sums (20 slots, prefetch, flush)
-     - about 105
-     - about 105
+   * - stream and sums (8 slots, prefetch, flush)
+     - 57
+     - 57
    * - solve
-     - 218
-     - 218
+     - 213
+     - 213
    * - replay and residuals
      -
-     - about 110
+     - 57
    * - exclusion and second solve
      -
-     - about 240
-   * - aided rates (40 + 9)
-     - 49
-     - 49
+     - 239
+   * - finish, filter and scaling
+     - 19
+     - 19
+   * - aided rates (16 + 9, less the overlap of the first issue)
+     - 23
+     - 23
    * - worst ``SOLVE_CYCLES`` seen
-     - 372
-     - 724
+     - 313
+     - 608
 
-The residual pass takes 4 cycles per channel plus its 23-cycle flush, which is more than the 80
-cycles of the epoch timeline, but the total stays under the 780 of the final revision.
+The stream and the replay each take 4 cycles per channel and about 25 more, and the aided rates
+2 cycles per channel and 9 more, so at 20 channels the worst epochs come to about 390 and 735
+cycles, within the 430 and 780 of the epoch timeline. The 18 cycles of filtering and scaling
+stand before the aided rates in the timeline. The residual pass takes 57 cycles at 8 channels and
+stays within 80 up to 13 channels, and about 105 at 20.
 
 Status and records
 ------------------

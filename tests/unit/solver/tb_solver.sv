@@ -102,6 +102,10 @@ module tb_solver;
   int checks;
   int epochs;
   int worst_cycles;
+  int filter_loads;
+  int filter_reloads;
+  int filter_updates;
+  int filter_clears;
 
   task automatic check(input string what, input longint got, input longint want);
     checks++;
@@ -113,6 +117,7 @@ module tb_solver;
 
   // stimulus
   logic [47:0] deltas [N];
+  int          labels [N];
   logic        oks [N];
   logic        systems [N];
   int          gaps;
@@ -120,7 +125,7 @@ module tb_solver;
   task automatic stream(input logic replay);
     for (int ch = 0; ch < N; ch++) begin
       dlt_valid = 1'b1;
-      dlt_ch = CH_W'(ch);
+      dlt_ch = CH_W'(labels[ch]);
       dlt_delta = deltas[ch];
       dlt_ok = oks[ch];
       dlt_system = systems[ch];
@@ -177,6 +182,10 @@ module tb_solver;
     checks = 0;
     epochs = 0;
     worst_cycles = 0;
+    filter_loads = 0;
+    filter_reloads = 0;
+    filter_updates = 0;
+    filter_clears = 0;
     solution_events = 0;
     no_solution_events = 0;
     drop_events = 0;
@@ -225,6 +234,7 @@ module tb_solver;
           gaps = field[3];
           for (int ch = 0; ch < N; ch++) begin
             code = $fscanf(fd, "%s %h %h %h %h", keyword, field[4], deltas[ch], field[5], field[6]);
+            labels[ch] = int'(field[4]);
             oks[ch] = field[5][0];
             systems[ch] = field[6][0];
           end
@@ -294,6 +304,18 @@ module tb_solver;
             worst_cycles = int'(status.solve_cycles);
           field[11] = 0;
         end
+        "filter": begin
+          code = $fscanf(fd, "%h %h %h %h %h", field[0], field[1], field[2], field[3], field[4]);
+          case (field[0])
+            0: filter_clears++;
+            1: if (filter_loads++ > 0) filter_reloads++;
+            default: filter_updates++;
+          endcase
+          check("filter valid", longint'(dut.filter_valid_q), longint'(field[0] != 0));
+          if (field[0] != 0)
+            for (int index = 0; index < 4; index++)
+              check("filtered", longint'($unsigned(dut.filtered[index])), longint'(field[1 + index]));
+        end
         "aid": begin
           code = $fscanf(fd, "%h %h", field[0], field[1]);
           if (field[11] < aid_seen_ch.size()) begin
@@ -311,7 +333,11 @@ module tb_solver;
     end
 
     $display("epochs %0d, checks %0d, worst SOLVE_CYCLES %0d", epochs, checks, worst_cycles);
+    $display("aid filter: %0d loads (%0d after an epoch without a solution), %0d updates, %0d clears",
+             filter_loads, filter_reloads, filter_updates, filter_clears);
     if (worst_cycles > CYCLE_BOUND)
+      errors++;
+    if (filter_loads < 2 || filter_reloads == 0 || filter_updates == 0 || filter_clears == 0)
       errors++;
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
