@@ -456,7 +456,8 @@ and the last aided rate written.
 Epoch timeline
 --------------
 
-All counts start at the cycle of ``snap_en``.
+All counts start at the cycle of ``snap_en``. The budgets are for the planned 20 channels; the
+built 8 channels take less, and the solver's unit bench measures them.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +468,7 @@ All counts start at the cycle of ``snap_en``.
    * - snapshot of every carrier phase
      - 1
      - 1
-   * - delta stream paced by the solver, with the normal equations
+   * - delta stream paced by the solver, with the normal equations (4 or 5 cycles a channel)
      - at most 128
      - at most 128
    * - LDL solve with four reciprocals
@@ -479,14 +480,15 @@ All counts start at the cycle of ``snap_en``.
    * - removal of the worst channel and the second solve
      -
      - at most 270
-   * - aided rates, one channel every second cycle, 9-cycle path
+   * - aid scaling (18), aided rates one channel every second cycle, 9-cycle path
      - 18 + 40 + 9
      - 18 + 40 + 9
    * - total
-     - at most 430
-     - at most 780
+     - at most 450
+     - at most 830
 
-The bound is 1,000 cycles at 20 channels. ``SOLVE_CYCLES`` reports the count of every epoch.
+The bound is 1,000 cycles. ``SOLVE_CYCLES`` reports the count of every epoch. At 8 channels the
+solver's unit bench measured at most 313 cycles for the base and 608 for the final revision.
 
 Host interface
 --------------
