@@ -17,6 +17,9 @@ set_keep_registers
 
 read_rtl -top tdcp {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/tdcp_func.sdc
+# synthesis alone times clk_core 1.0 ns tighter, because its own layout estimate called the clock met
+# while the placed netlist with scan flops missed it by 0.4 to 1.5 ns on ripple-carry adders
+set_clock_uncertainty -setup 1.278 [get_clocks clk_core]
 
 synthesize
 report_results

@@ -1,5 +1,5 @@
 SYNTH_THREADS := 4
-LAYOUT_THREADS := 4
+LAYOUT_THREADS := 8
 
 # $(call synthesize,out_dir,rtl_files)
 synthesize = gatesyn --run-record $(1)/record.json tools/synth.tcl $(SYNTH_THREADS) $(1) $(2) > $(1)/synth.log 2>&1
