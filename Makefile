@@ -6,9 +6,13 @@ export KIT_BUILD_DIR
 include tools/tools.mk
 
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT_BUILD_DIR)/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT_BUILD_DIR)/$(sram).lef)
 
 # packages first, then every unit; EXTRA_RTL can stand in for a unit that has not landed yet
 PACKAGES := rtl/tdcp_pkg.sv rtl/tdcp_rev_$(REV)_pkg.sv $(filter-out rtl/tdcp_pkg.sv rtl/tdcp_rev_%,$(wildcard rtl/*_pkg.sv))
@@ -17,7 +21,8 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES) rtl/tdcp_rev_%,$(wildcard rtl/*.sv))
 SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_common.sdc
 FLOW := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan place picture check-floorplan cts route final bench signoff ci clean
+.PHONY: all synth floorplan place picture check-floorplan cts route eco final layout-picture \
+	clock-report outline-report compare-outline signoff-slack clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -29,6 +34,11 @@ $(KIT_BUILD_DIR)/%_TT_1p8V_25C.lib: $(SRAM_LIB_DIR)/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+# the SRAM LEF states no antenna values, so each input pin gets a gate area that antenna repair can see
+$(KIT_BUILD_DIR)/%.lef: $(SRAM_LEF_DIR)/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 # synthesis
 synth: $(BUILD)/synth/tdcp.v
 
@@ -39,7 +49,7 @@ $(BUILD)/synth/tdcp.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/setting
 # floorplan and power grid
 floorplan: $(BUILD)/floorplan/2_pdn.odb
 
-$(BUILD)/floorplan/1_floorplan.odb: $(BUILD)/synth/tdcp.v flow/floorplan.tcl $(FLOW) $(SDC)
+$(BUILD)/floorplan/1_floorplan.odb: $(BUILD)/synth/tdcp.v flow/floorplan.tcl $(FLOW) $(SDC) $(SRAM_LEFS)
 	@mkdir -p $(@D)
 	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/floorplan.tcl,$(@D)/1_floorplan.log)
 
@@ -67,31 +77,85 @@ $(BUILD)/place/tdcp_placed.def: $(BUILD)/place/6_detail_place.odb
 # pictures
 picture: $(BUILD)/place/tdcp_placed.png
 
-$(BUILD)/place/tdcp_placed.png: $(BUILD)/place/tdcp_placed.def flow/picture.tcl
+$(BUILD)/place/tdcp_placed.png: $(BUILD)/place/tdcp_placed.def flow/picture.tcl $(SRAM_LEFS)
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$< STAGE_OUT=$@ openroad -threads 4 -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/place/tdcp_placed.def
 
-check-floorplan: $(CHECK_DEF)
+check-floorplan: $(CHECK_DEF) $(SRAM_LEFS)
 	CHECK_DEF=$(CHECK_DEF) REV=$(REV) openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
 
-# later stages
-cts:
+# timing repair and clock tree
+cts: $(BUILD)/cts/8_cts.odb
 
-route:
+$(BUILD)/place/7_repair_timing.odb: $(BUILD)/place/6_detail_place.odb flow/repair_place.tcl $(FLOW) $(SDC)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/repair_place.tcl,$(@D)/7_repair_timing.log)
 
-final:
+$(BUILD)/cts/8_cts.odb: $(BUILD)/place/7_repair_timing.odb flow/clock_tree.tcl $(FLOW) $(SDC)
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/clock_tree.tcl,$(@D)/8_cts.log)
 
-# bench and sign-off
-bench:
+# routing
+route: $(BUILD)/route/11_fill.odb
 
-signoff:
+$(BUILD)/route/9_global_route.odb: $(BUILD)/cts/8_cts.odb flow/global_route.tcl $(FLOW) $(SDC)
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/global_route.tcl,$(@D)/9_global_route.log)
 
-# continuous integration
-ci:
-	$(MAKE) REV=base check-floorplan
-	$(MAKE) REV=final check-floorplan
+$(BUILD)/route/10_detail_route.odb: $(BUILD)/route/9_global_route.odb flow/detail_route.tcl $(FLOW)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/detail_route.tcl,$(@D)/10_detail_route.log)
+
+$(BUILD)/route/11_fill.odb: $(BUILD)/route/10_detail_route.odb flow/fill.tcl $(FLOW)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/fill.tcl,$(@D)/11_fill.log)
+
+# incremental repair on the routed database
+eco: $(BUILD)/eco/12_eco.odb
+
+$(BUILD)/eco/12_eco.odb: $(BUILD)/route/11_fill.odb flow/eco.tcl $(FLOW) $(SDC)
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/eco.tcl,$(@D)/12_eco.log)
+
+# final database, DEF, netlist and GDS
+final: $(BUILD)/final/tdcp.gds
+
+$(BUILD)/final/tdcp.odb: $(BUILD)/eco/12_eco.odb flow/final.tcl $(FLOW) $(SDC)
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/final.tcl,$(@D)/final.log)
+
+$(BUILD)/final/tdcp.def $(BUILD)/final/tdcp.v: $(BUILD)/final/tdcp.odb
+
+$(BUILD)/final/tdcp.gds: $(BUILD)/final/tdcp.odb flow/gds_merge.py $(SRAM_LEFS)
+	klayout -zz -r flow/gds_merge.py \
+	  -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lef_files="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS))" \
+	  -rd gds_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)" \
+	  -rd def_file=$(@D)/tdcp.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
+
+# the README's picture of the final revision
+layout-picture: doc/layout.png
+
+doc/layout.png: build/final/final/tdcp.def flow/picture.tcl $(SRAM_LEFS)
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$< STAGE_OUT=$@ PICTURE_RESOLUTION=5.0 openroad -threads 4 -no_splash -exit flow/picture.tcl > build/final/final/picture.log 2>&1
+
+# own reports on a layout
+REPORT_DEF ?= $(BUILD)/final/tdcp.def
+
+clock-report: $(REPORT_DEF) $(SRAM_LEFS) $(SRAM_LIBS)
+	CHECK_DEF=$(REPORT_DEF) EXTRACT=1 openroad -threads 4 -no_splash -exit scripts/clock_report.tcl
+
+outline-report: $(REPORT_DEF) $(SRAM_LEFS)
+	CHECK_DEF=$(REPORT_DEF) openroad -threads 4 -no_splash -exit scripts/outline_report.tcl
+
+compare-outline: build/base/final/tdcp.def build/final/final/tdcp.def
+	python3 scripts/compare_outline.py $^
+
+# slack and electrical limits of the routed layout, each run in its own folder
+signoff-slack: $(BUILD)/final/tdcp.gds
+	signoff run signoff/tdcp.toml -D rev=$(REV) --only slack,electrical --out build/signoff-$(REV)-slack
+
+# bench, sign-off and continuous integration
+include verify.mk
 
 clean:
 	rm -rf $(BUILD)

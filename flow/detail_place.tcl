@@ -14,6 +14,7 @@ proc cell_area {} {
 proc row_area {} {
   set area 0
   foreach row [$::block getRows] {
+    if {[string match CHANNEL_ROW_* [$row getName]]} continue
     set box [$row getBBox]
     incr area [expr {[$box dx] * [$box dy]}]
   }

@@ -56,19 +56,52 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site_master [dbu $spine_llx] $y $orient HORIZONTAL $spine_sites [dbu $site_width]
 }
 
-# routing-only blockages
-proc block_area {x1 y1 x2 y2} {
-  odb::dbBlockage_create $::block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+# channel rows
+# Rows also run along each channel between and beside the macros, kept clear of the macro edges.
+# They are left to repair, which puts buffers there beside the SRAMs' data pins. Without them the
+# dout and din wires crossed up to the whole macro width to the spine, and 430 SRAM pins broke
+# their 27.6 fF capacitance or the 1.5 ns slew limit.
+proc channel_rows {names x1 x2} {
+  set llx [expr {$::core_llx + ceil(($x1 - $::core_llx) / $::site_width) * $::site_width}]
+  set sites [expr {int(floor(($x2 - $llx) / $::site_width))}]
+  set edges [list $::core_lly]
+  foreach name [lreverse $names] {
+    set box [[find_macro $name] getBBox]
+    lappend edges [microns [$box yMin]] [microns [$box yMax]]
+  }
+  lappend edges $::core_ury
+  foreach {bottom top} $edges {
+    foreach row $::spine_rows {
+      lassign $row y orient
+      set row_bottom [microns $y]
+      if {$row_bottom < $bottom + $::channel_row_clearance || $row_bottom + $::row_height > $top - $::channel_row_clearance} continue
+      odb::dbRow_create $::block "CHANNEL_ROW_[incr ::channel_row_count]" $::site_master [dbu $llx] $y $orient HORIZONTAL $sites [dbu $::site_width]
+    }
+  }
+}
+
+set spine_rows [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] [$row getOrient] }]
+set site_master [[lindex [$block getRows] 0] getSite]
+set channel_row_count 0
+channel_rows $west_column $west_x $spine_llx
+channel_rows $east_column $spine_urx [expr {$east_x + $east_width}]
+
+# blockages
+# The edge strips are routing-only. The channels are soft, so global placement leaves their rows
+# to repair.
+proc block_area {x1 y1 x2 y2 {soft 0}} {
+  set blockage [odb::dbBlockage_create $::block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  if {$soft} { $blockage setSoft }
 }
 
 proc block_column {names x1 x2} {
   set edge $::core_lly
   foreach name [lreverse $names] {
     set box [[find_macro $name] getBBox]
-    block_area $x1 $edge $x2 [microns [$box yMin]]
+    block_area $x1 $edge $x2 [microns [$box yMin]] 1
     set edge [microns [$box yMax]]
   }
-  block_area $x1 $edge $x2 $::core_ury
+  block_area $x1 $edge $x2 $::core_ury 1
 }
 
 block_area $core_llx $core_lly $west_x $core_ury

@@ -6,7 +6,8 @@ foreach lef $sram_lefs { read_lef $lef }
 read_def $::env(STAGE_IN)
 
 # cells, macros, blockages and pins, without the grid
-save_image -resolution 2.0 \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(STAGE_OUT)

@@ -4,13 +4,14 @@ set pdk_dir [expr {[info exists ::env(PDK_ROOT)] ? "$::env(PDK_ROOT)/sky130A" : 
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $pdk_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $pdk_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
-set sram_lef_dir $pdk_dir/libs.ref/sky130_sram_macros/lef
 
 # the SRAM Liberty is a run-time copy without the 0.04 ns pin limits, made by the Makefile
 set kit_build_dir [expr {[info exists ::env(KIT_BUILD_DIR)] ? $::env(KIT_BUILD_DIR) : "build/kit"}]
 set sram_libs [lmap master $sram_masters { file join $kit_build_dir ${master}_TT_1p8V_25C.lib }]
-set sram_lefs [lmap master $sram_masters { file join $sram_lef_dir $master.lef }]
+# the SRAM LEF is a run-time copy with an antenna gate area on each input pin, also made by the Makefile
+set sram_lefs [lmap master $sram_masters { file join $kit_build_dir $master.lef }]
 
 set site unithd
 set row_height 2.72
@@ -28,9 +29,10 @@ set ground_net VGND
 # floorplan
 set core_margin 10.0
 # sized so that the final revision places at 58% of the spine
-set spine_width 1320.0
+set spine_width 984.0
 set column_inset 20.0
 set macro_channel 60.0
+set channel_row_clearance 10.0
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
 set west_column {loopst_a loopst_b los_0 los_1 sol_fifo}
@@ -69,6 +71,20 @@ set strap5_offset 13.8
 # placement
 set place_density 0.66
 set util_range {base {0.50 0.58} final {0.55 0.60}}
+
+# timing repair and clock tree
+set hold_margin 0.15
+set clock_max_skew 0.15
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set sram_clock_pins {clk0 clk1}
+
+# routing
+set layer_adjustments {met1 0.35 met2 0.25 met3 0.1 met4 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # scan
 set scan_core_chains 14

@@ -8,3 +8,27 @@ synth-size-20-base,2026-12-22,de51e32,base,synth,,,,,,,,142262 cells at NUM_CHAN
 synth-size-20-final,2026-12-22,de51e32,final,synth,,,,,,,,144150 cells at NUM_CHANNELS 20
 synth-size-8-base,2026-12-22,de51e32,base,synth,,,,,,1109000,,102982 cells at NUM_CHANNELS 8; cell area without macros
 synth-size-8-final,2026-12-22,de51e32,final,synth,,,,,,1143000,,104926 cells at NUM_CHANNELS 8; cell area without macros
+synth-margin-0-final,2026-12-22,5710096-dirty,final,place,-1.427,-479.633,,,,1403739,43.7,synthesis at the SDC's uncertainty; trial spine 1320 um
+synth-margin-1.0-final,2026-12-22,5710096-dirty,final,place,-0.582,-17.988,,,,1403739,43.7,clk_core 1.0 ns tighter in synthesis only; 109339 cells against 105273
+spine-984-final,2026-12-22,5710096-dirty,final,place,-1.081,-146.295,,,,1389500,58.0,spine 984 um sized from the final revision at eight channels
+route-1-final,2026-12-22,5710096-dirty,final,global-route,0.656,0.000,0.148,11699,,1484441,62.0,adjustments 0.6 0.45 0.2 0.15; all overflowing edges had free tracks
+route-2-final,2026-12-22,5710096-dirty,final,global-route,0.618,0.000,0.150,5542,0,1483519,62.0,adjustments 0.45 0.35 0.1 0.1; detailed route clean
+route-3-final,2026-12-22,5710096-dirty,final,final,0.703,0.000,0.136,925,0,1487932,62.1,adjustments 0.35 0.25 0.1 0.1; eco hold margin 0.05 ns
+route-3-base,2026-12-22,5710096-dirty,base,final,0.529,0.000,0.141,4539,0,1449984,60.6,adjustments 0.35 0.25 0.1 0.1
+signoff-slack-1-base,2026-12-22,5710096-dirty,base,signoff,-2.468,,0.022,,,,,shift setup and recovery on rst_core_n; 480 SRAM dout pins over 27.56 fF; 39 ports unbuffered
+crossings-1-base,2026-12-22,5710096-dirty,base,signoff,,,,,,,,132 crossings unlisted; 13 of 13 items pass once listed
+route-4-base,2026-12-22,eb9cb9f-dirty,base,final,0.640,0.000,0.140,879,0,1438254,60.1,solver RTL of 14cbe25; port buffers; test inputs free in repair
+route-4-final,2026-12-22,eb9cb9f-dirty,final,final,0.513,0.000,0.142,614,0,1471903,61.5,solver RTL of 14cbe25; port buffers; test inputs free in repair
+signoff-slack-2-base,2026-12-22,eb9cb9f-dirty,base,signoff,-2.510,,-0.135,,,,,471 SRAM dout pins over 27.56 fF; shift setup recovery and removal on reset pins
+signoff-slack-2-final,2026-12-22,eb9cb9f-dirty,final,signoff,-2.812,,0.118,,,,,465 SRAM dout pins over 27.56 fF; din slew 1.699 ns; shift setup on rst_core_n
+route-5-base,2026-12-22,eb9cb9f-dirty,base,final,0.622,0.000,0.134,270,0,1444246,60.3,rows in the macro channels under soft blockages
+route-5-final,2026-12-22,eb9cb9f-dirty,final,final,0.340,0.000,0.130,303,0,1486218,62.1,rows in the macro channels under soft blockages
+signoff-slack-3-base,2026-12-22,eb9cb9f-dirty,base,signoff,-2.470,,-0.029,,,,,SRAM clock pin slew 1.689 ns at prompt_fifo; shift setup and removal on reset pins
+signoff-slack-3-final,2026-12-22,eb9cb9f-dirty,final,signoff,-0.647,,0.111,,,,,electrical passes; shift setup rst_core_n to clk_ahb under the 9.259 ns crossing bound
+route-6-base,2026-12-22,eb9cb9f-dirty,base,final,0.658,0.000,0.143,225,0,1451503,60.6,clock buffers at the SRAM clock pins; delay cells at the reset synchronizers
+route-6-final,2026-12-22,eb9cb9f-dirty,final,final,0.774,0.000,0.137,308,0,1495551,62.5,clock buffers at the SRAM clock pins; delay cells at the reset synchronizers
+signoff-slack-4-base,2026-12-22,eb9cb9f-dirty,base,signoff,-1.705,,0.123,,,,,electrical passes; shift setup rst_core_n to clk_ahb under the 9.259 ns crossing bound
+signoff-slack-4-final,2026-12-22,eb9cb9f-dirty,final,signoff,-0.191,,0.132,,,,,electrical passes; shift setup rst_core_n to clk_ahb under the 9.259 ns crossing bound
+check-clock-placed,2026-12-22,eb9cb9f-dirty,base,clock-report,,,,,,,,placed DEF before the tree; clk_core port registers 30.6 ns from the mean; exits 1 as intended
+check-outline-norows,2026-12-22,eb9cb9f-dirty,base,outline-report,,,,,,,,placed DEF without ROW lines; exits 1 as intended
+check-compare-moved-pin,2026-12-22,eb9cb9f-dirty,final,compare-outline,,,,,,,,adc_i[0] moved by one pin pitch; 1 difference; exits 1 as intended

@@ -79,16 +79,22 @@ foreach {side names orient} [list west $west_column $west_orient east $east_colu
   }
 }
 
-# routing-only blockages over the channels and edge strips
+# routing-only blockages over the edge strips, soft ones over the channels
 set blockages {}
+set soft_blockages {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
-  lappend blockages [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+  if {[$blockage isSoft]} {
+    lappend soft_blockages $area
+  } else {
+    lappend blockages $area
+  }
 }
 
-proc covered {llx lly urx ury} {
-  foreach area $::blockages {
+proc covered {llx lly urx ury {areas ""}} {
+  if {$areas eq ""} { set areas $::blockages }
+  foreach area $areas {
     lassign $area x1 y1 x2 y2
     if {$x1 <= $llx + 0.01 && $y1 <= $lly + 0.01 && $x2 >= $urx - 0.01 && $y2 >= $ury - 0.01} { return 1 }
   }
@@ -104,10 +110,10 @@ if {[dict size $macros] == [llength $west_column] + [llength $east_column]} {
     set edge $core_ury
     foreach name $names {
       lassign [box_of $name] - lly - ury
-      check "channel above $name blocked" [covered $llx $ury $urx $edge] "[format %.1f $ury] to [format %.1f $edge] um"
+      check "channel above $name blocked" [covered $llx $ury $urx $edge $soft_blockages] "[format %.1f $ury] to [format %.1f $edge] um"
       set edge $lly
     }
-    check "channel below [lindex $names end] blocked" [covered $llx $core_lly $urx $edge] "[format %.1f $core_lly] to [format %.1f $edge] um"
+    check "channel below [lindex $names end] blocked" [covered $llx $core_lly $urx $edge $soft_blockages] "[format %.1f $core_lly] to [format %.1f $edge] um"
   }
 }
 
@@ -119,7 +125,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [regexp {__(fill|decap)_} [$master getName]]} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-foreach row [$block getRows] {
+# the channel rows hold repair buffers only, so utilization counts the spine's rows
+set spine_rows [lmap row [$block getRows] { if {[string match CHANNEL_ROW_* [$row getName]]} continue else { set row } }]
+foreach row $spine_rows {
   set box [$row getBBox]
   set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
@@ -129,7 +137,7 @@ check "utilization" [expr {$utilization >= $util_low && $utilization <= $util_hi
   "[format %.1f [expr {100 * $utilization}]]% of [format %.0f $row_area] um2, wanted [format %.0f [expr {100 * $util_low}]] to [format %.0f [expr {100 * $util_high}]]%"
 set spine_llx $core_urx
 set spine_urx $core_llx
-foreach row [$block getRows] {
+foreach row $spine_rows {
   set spine_llx [expr {min($spine_llx, [microns [[$row getBBox] xMin]])}]
   set spine_urx [expr {max($spine_urx, [microns [[$row getBBox] xMax]])}]
 }

@@ -1,0 +1,88 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs { read_lef $lef }
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner [set ${corner}_lib]
+  foreach lib $sram_libs { read_liberty -corner $corner $lib }
+}
+read_def $::env(CHECK_DEF)
+
+set clock_tree_built 1
+read_sdc constraints/tdcp_func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+  extract_parasitics -ext_model_file $rcx_rules
+} else {
+  estimate_parasitics -placement
+}
+
+# registers at the data ports
+set data_inputs [get_ports {adc_i[*] adc_q[*] ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready dma_ready epoch_mark}]
+set data_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata[*] irq dma_valid dma_data[*] dma_last}]
+set port_registers {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_registers [get_full_name [[get_property $path endpoint] instance]]
+}
+foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} { lappend port_registers [get_full_name [$start instance]] }
+}
+set port_registers [lsort -unique $port_registers]
+
+# latency and spread at each corner
+set failed 0
+set register_means [dict create]
+foreach clock {clk_core clk_ahb clk_adc} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict set register_means $clock $means
+  if {![dict size $means]} {
+    puts "FAIL  $clock has no propagated tree"
+    incr failed
+    continue
+  }
+  set period [get_property [get_clocks $clock] period]
+  foreach corner [dict keys $means] {
+    set mean [dict get $means $corner]
+    set all {}
+    set at_ports {}
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $corner]} continue
+      set latency [expr {[dict get $corners $corner] * 1e9}]
+      lappend all $latency
+      if {[get_full_name [$pin instance]] in $port_registers} { lappend at_ports $latency }
+    }
+    set mean_ns [expr {$mean * 1e9}]
+    set line [format "%-9s %-5s registers %6d  latency %.3f to %.3f ns, mean %.3f" $clock $corner \
+      [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean_ns]
+    if {[llength $at_ports]} {
+      set offset [expr {max([tcl::mathfunc::max {*}$at_ports] - $mean_ns, $mean_ns - [tcl::mathfunc::min {*}$at_ports])}]
+      append line [format ";  %d port registers within %.3f ns of the mean" [llength $at_ports] $offset]
+      # sign-off's bound with macros on the die: 3% of the period or 0.5 ns
+      if {$offset > max(0.03 * $period, 0.5)} { append line "  FAIL"; incr failed }
+    }
+    puts $line
+  }
+}
+
+# sram clock pins against their clock's register mean
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $sram_clock_pins {
+    set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/$pin_name"]
+    if {![llength $pin]} continue
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      set means [dict get $register_means $clock]
+      dict for {corner latency} $corners {
+        puts [format "%-24s %-5s %-5s latency %.3f ns, %+.3f ns from the register mean" \
+          [get_full_name $pin] $clock $corner [expr {$latency * 1e9}] [expr {($latency - [dict get $means $corner]) * 1e9}]]
+      }
+    }
+  }
+}
+
+puts "clocks: $failed failed"
+if {$failed} { exit 1 }
