@@ -125,7 +125,7 @@ Address map
      - see below
    * - 0x1000 + 16 x k + 4 x j
      - LOS back buffer, word j (0 to 3) of channel k
-     - write only
+     - write only; reads return 0
    * - 0x2000 + 4 x (128 x s + 4 x k + m)
      - ring entry of slot s (0 to 15) and channel k, word m (0 to 3)
      - read only
@@ -200,7 +200,9 @@ Global registers
      - ``PIVOT_FLOOR``
      - RW
      - 0x00010000
-     - Smallest LDL pivot accepted, unsigned, in the units of the normal matrix.
+     - Smallest LDL pivot accepted, unsigned, in units of weight times raw ``h`` squared (the
+       integer products ``w hx hx`` and alike). The drift row counts its coefficient as 16,384
+       raw ``h`` units. 0 acts as 1.
    * - 0x02C
      - ``LOOP_GAINS``
      - RW
@@ -242,7 +244,10 @@ Global registers
      - ``CHI2``
      - RO
      - 0
-     - Chi-square of the last solve (final revision), format as ``CHI2_THRESHOLD``.
+     - Chi-square of the last test (final revision), format as ``CHI2_THRESHOLD``. Each channel's
+       squared residual is truncated to 16 fraction bits before it is weighted, so ``CHI2`` lies
+       below the exact weighted sum by less than the sum of the used weights. 0 when no test
+       ran.
    * - 0x064
      - ``SOL_INFO``
      - RO
@@ -347,7 +352,8 @@ Channel registers
      - 0
      - Carrier phase at the last snapshot, cycles with 32 fraction bits.
 
-Offsets 11 to 15 are reserved. Writes to read-only channel registers are ignored.
+Offsets 11 to 15 are reserved: they read 0 and ignore writes, with an OKAY response. Writes to
+read-only channel registers are ignored.
 
 LOS table
 ---------
@@ -418,7 +424,8 @@ both kinds are waiting. Once ``dma_valid`` is high, it stays high and ``dma_data
      - contents
    * - prompt (2 words)
      - 0
-     - [31:24] 0x50, [20:16] channel, [8] locked, [7:0] dump count modulo 256
+     - [31:24] 0x50, [20:16] channel, [8] locked after this dump, [7:0] ``DUMPS`` after this
+       dump, modulo 256
    * -
      - 1
      - [31:16] prompt I, [15:0] prompt Q, each the 20-bit sum shifted right by 4
@@ -427,7 +434,8 @@ both kinds are waiting. Once ``dma_valid`` is high, it stays high and ``dma_data
      - [31:24] 0x53, [23:16] solution code, [15:0] epoch
    * -
      - 1 to 4
-     - ``VEL_X``, ``VEL_Y``, ``VEL_Z``, ``DRIFT``
+     - ``VEL_X``, ``VEL_Y``, ``VEL_Z``, ``DRIFT`` of this epoch's solution, or 0 when no
+       solution was formed (the registers then keep the last solution)
    * -
      - 5
      - ``CHI2``
