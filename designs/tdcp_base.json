@@ -78,12 +78,27 @@
   ],
   "bench": {
     "top": "tdcp_tb",
-    "files": [],
+    "files": [
+      "tb/tdcp_tb_pkg.sv",
+      "tb/gnss_code_pkg.sv",
+      "tb/wls_model_pkg.sv",
+      "tb/ahb_master.sv",
+      "tb/signal_source.sv",
+      "tb/record_sink.sv",
+      "tb/tdcp_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 24,
     "plusargs": [
-      "+test=workload"
+      "+test=regs",
+      "+test=workload",
+      "+test=dynamics",
+      "+test=integrity",
+      "+test=epochs",
+      "+test=reset_core",
+      "+test=reset_adc",
+      "+test=reset_ahb"
     ]
   },
   "spec": "doc/specification.rst",

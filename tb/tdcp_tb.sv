@@ -1,0 +1,2053 @@
+module tdcp_tb;
+  import tdcp_tb_pkg::*;
+  import gnss_code_pkg::*;
+  import wls_model_pkg::*;
+
+  localparam int N = tdcp_pkg::NUM_CHANNELS;
+
+  // clocks and resets
+  real period_ns = 9.259;
+  real ahb_period_ns = 18.518;
+  real adc_period_ns = 37.037 / 1.00002;
+  bit adc_clock_on = 1;
+  string test = "workload";
+  longint watchdog_cycles = 0;
+
+  logic clk_core = 1'b0;
+  logic clk_ahb = 1'b0;
+  logic clk_adc = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_adc_n = 1'b0;
+  logic rst_ahb_n = 1'b0;
+
+  // design ports
+  logic [1:0] adc_i;
+  logic [1:0] adc_q;
+  logic ahb_sel;
+  logic [13:0] ahb_addr;
+  logic [1:0] ahb_trans;
+  logic ahb_write;
+  logic [2:0] ahb_size;
+  logic [31:0] ahb_wdata;
+  logic ahb_readyout;
+  logic ahb_resp;
+  logic [31:0] ahb_rdata;
+  logic irq;
+  logic dma_valid;
+  logic [31:0] dma_data;
+  logic dma_last;
+  logic dma_ready;
+  logic epoch_mark = 1'b0;
+  logic [15:0] scan_out;
+
+  tdcp dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_adc      (clk_adc),
+    .rst_adc_n    (rst_adc_n),
+    .adc_i        (adc_i),
+    .adc_q        (adc_q),
+    .clk_ahb      (clk_ahb),
+    .rst_ahb_n    (rst_ahb_n),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_readyout),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .ahb_rdata    (ahb_rdata),
+    .irq          (irq),
+    .dma_valid    (dma_valid),
+    .dma_data     (dma_data),
+    .dma_last     (dma_last),
+    .dma_ready    (dma_ready),
+    .epoch_mark   (epoch_mark),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (16'h0000),
+    .scan_out     (scan_out)
+  );
+
+  ahb_master host (
+    .clk      (clk_ahb),
+    .rst_n    (rst_ahb_n),
+    .sel      (ahb_sel),
+    .addr     (ahb_addr),
+    .trans    (ahb_trans),
+    .write    (ahb_write),
+    .size     (ahb_size),
+    .wdata    (ahb_wdata),
+    .readyout (ahb_readyout),
+    .resp     (ahb_resp),
+    .rdata    (ahb_rdata)
+  );
+
+  signal_source #(.MAX_SATELLITES(N)) source (
+    .clk   (clk_adc),
+    .adc_i (adc_i),
+    .adc_q (adc_q)
+  );
+
+  record_sink #(.CHANNELS(N)) sink (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .valid (dma_valid),
+    .data  (dma_data),
+    .last  (dma_last),
+    .ready (dma_ready)
+  );
+
+  // clock generation on absolute edge times, so sub-picosecond periods do not drift
+  task automatic run_clock(ref logic clk, input real first_edge, input real half, input int which);
+    real edge_time;
+    edge_time = first_edge;
+    forever begin
+      #(edge_time - $realtime);
+      if (which != 2 || adc_clock_on)
+        clk = ~clk;
+      else
+        clk = 1'b0;
+      edge_time += half;
+    end
+  endtask
+
+  // rising edges of clk_core so far, from the time, so that no process counts them
+  function automatic longint cycle_count();
+    return longint'($floor(($realtime - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
+  // timebase
+  bit timebase_on = 0;
+  longint mark_period = 108000;
+  longint next_mark = 0;
+  longint mark_shift = 0;
+  int skip_marks = 0;
+  longint extra_marks [$];
+  int marks_issued = 0;
+  longint mark_cycle [$];
+  longint mark_index [$];
+  event mark_event;
+
+  // the timebase sleeps up to 16 cycles at a time and fires at a falling edge
+  initial begin
+    forever begin
+      longint now;
+      longint target;
+      bit fire;
+      @(negedge clk_core);
+      now = cycle_count();
+      target = now + 16;
+      if (timebase_on && next_mark < target)
+        target = next_mark;
+      if (extra_marks.size() > 0 && extra_marks[0] < target)
+        target = extra_marks[0];
+      if (target > now + 1)
+        #(real'(target - now - 1) * period_ns);
+      if (target > now)
+        @(negedge clk_core);
+      now = cycle_count();
+      fire = 0;
+      if (timebase_on && now >= next_mark) begin
+        next_mark = now + mark_period + mark_shift;
+        mark_shift = 0;
+        if (skip_marks > 0)
+          skip_marks--;
+        else
+          fire = 1;
+      end
+      if (extra_marks.size() > 0 && extra_marks[0] <= now) begin
+        void'(extra_marks.pop_front());
+        fire = 1;
+      end
+      if (fire) begin
+        epoch_mark = 1'b1;
+        marks_issued++;
+        mark_cycle.push_back(now);
+        mark_index.push_back(source.index);
+        -> mark_event;
+        @(negedge clk_core);
+        epoch_mark = 1'b0;
+      end
+    end
+  end
+
+  function automatic void forget_last_mark();
+    marks_issued--;
+    void'(mark_cycle.pop_back());
+    void'(mark_index.pop_back());
+  endfunction
+
+  // long waits sleep on the clock period and only the last edge is waited for
+  task automatic wait_cycles(longint count);
+    if (count > 2)
+      #(real'(count - 2) * period_ns);
+    repeat (count > 2 ? 2 : count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_until_cycle(longint cycle);
+    if (cycle - cycle_count() > 3)
+      #(real'(cycle - cycle_count() - 3) * period_ns);
+    while (cycle_count() < cycle)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_index(longint index);
+    if (index - source.index > 3)
+      #(real'(index - source.index - 3) * adc_period_ns);
+    while (source.index < index)
+      @(negedge clk_core);
+  endtask
+
+  // revision and configuration seen by the host
+  int revision = 0;
+  bit final_rev = 0;
+  logic [31:0] control = '0;
+  int samples_expected = 27000;
+  int samples_tolerance = 2;
+  logic [31:0] chi2_threshold = 32'hFFFF_FFFF;
+  logic [31:0] pivot_floor = PIVOT_FLOOR_RESET;
+  logic [31:0] loop_gains = LOOP_GAINS_RESET;
+  int lock_threshold = 4;
+
+  task automatic set_control(logic [31:0] value);
+    control = value;
+    host.write_word(REG_CONTROL, value);
+  endtask
+
+  task automatic set_gains(int threshold);
+    lock_threshold = threshold;
+    loop_gains = (LOOP_GAINS_RESET & ~(32'hF << 25)) | (32'(threshold) << 25);
+    host.write_word(REG_LOOP_GAINS, loop_gains);
+  endtask
+
+  task automatic set_samples(int expected, int tolerance);
+    samples_expected = expected;
+    samples_tolerance = tolerance;
+    host.write_word(REG_SAMPLES_EXPECTED, 32'(expected));
+    host.write_word(REG_SAMPLES_TOLERANCE, 32'(tolerance));
+  endtask
+
+  task automatic set_chi2_threshold(logic [31:0] value);
+    chi2_threshold = value;
+    host.write_word(REG_CHI2_THRESHOLD, value);
+  endtask
+
+  task automatic set_pivot_floor(logic [31:0] value);
+    pivot_floor = value;
+    host.write_word(REG_PIVOT_FLOOR, value);
+  endtask
+
+  // channel state kept by the host
+  bit ch_enabled [N];
+  bit ch_beidou [N];
+  int ch_prn [N];
+  bit ch_aid_allowed [N];
+  int ch_armed_epoch [N];
+  longint ch_lock_index [N];
+  int ch_satellite [N];
+  logic [31:0] ch_carr_rate [N];
+
+  task automatic write_ctrl(int channel, bit enable, bit beidou, int prn, bit aid_allowed);
+    logic [31:0] value;
+    value = {15'b0, aid_allowed, 2'b0, 6'(prn), 6'b0, beidou, enable};
+    host.write_word(ch_addr(channel, CH_CTRL), value);
+    ch_enabled[channel] = enable;
+    ch_beidou[channel] = beidou;
+    ch_prn[channel] = prn;
+    ch_aid_allowed[channel] = aid_allowed;
+  endtask
+
+  task automatic disable_all();
+    for (int k = 0; k < N; k++)
+      if (ch_enabled[k])
+        write_ctrl(k, 0, ch_beidou[k], ch_prn[k], ch_aid_allowed[k]);
+  endtask
+
+  // epoch bookkeeping
+  int reset_base_mark = 0;
+  int check_span = N;
+  bit compare_samples = 1;
+  longint core_release_index = 0;
+  int epochs_accepted = 0;
+  int processed_marks = 0;
+  bit commit_pending = 0;
+  bit front_valid = 0;
+  bit front_index = 0;
+  logic [31:0] ring_mask_seen = '0;
+  bit prev_entry_ok [N];
+  logic [31:0] prev_entry [N][4];
+  int prev_entry_epoch = -1;
+  logic [31:0] entry [N][4];
+  int solved_epochs = 0;
+  int worst_solve_cycles = 0;
+  int solution_codes [8];
+  logic [31:0] last_vel [4];
+  logic [31:0] previous_vel [4];
+  bit vel_written = 0;
+
+  // LOS tables: back is being written, pending is committed, front is in use
+  logic [15:0] back_hx [N];
+  logic [15:0] back_hy [N];
+  logic [15:0] back_hz [N];
+  logic [15:0] back_w [N];
+  logic [31:0] back_p [N];
+  logic [31:0] back_f [N];
+  logic [15:0] pend_hx [N];
+  logic [15:0] pend_hy [N];
+  logic [15:0] pend_hz [N];
+  logic [15:0] pend_w [N];
+  logic [31:0] pend_p [N];
+  logic [31:0] pend_f [N];
+  logic [15:0] front_hx [N];
+  logic [15:0] front_hy [N];
+  logic [15:0] front_hz [N];
+  logic [15:0] front_w [N];
+  logic [31:0] front_p [N];
+  logic [31:0] front_f [N];
+
+  // scenario: satellites, receiver motion and clock
+  int sat_count = 0;
+  bit sat_beidou [N];
+  int sat_prn [N];
+  real sat_elevation [N];
+  real sat_azimuth [N];
+  real sat_doppler [N];
+  real sat_doppler_rate [N];
+  real sat_amplitude [N];
+  bit sat_data [N];
+  bit sat_present [N];
+  real sat_bias [N];
+  real sat_weight [N];
+  bit sat_flat [N];
+  real truth_velocity [3];
+  real truth_accel [3];
+  real truth_drift = 0.0;
+  real truth_drift_rate = 0.0;
+  longint truth_origin = 0;
+  longint j0 = 0;
+  real if_gps = 4.092e6;
+  real if_bds = 4.092e6 - (1575.42e6 - 1561.098e6);
+
+  function automatic real sat_frequency(int k);
+    return sat_beidou[k] ? F_B1 : F_L1;
+  endfunction
+
+  function automatic real sat_if(int k);
+    return sat_beidou[k] ? if_bds : if_gps;
+  endfunction
+
+  function automatic real sat_coefficient(int k);
+    return sat_beidou[k] ? A_BDS : 1.0;
+  endfunction
+
+  function automatic real unit(int k, int axis);
+    case (axis)
+      0: return $cos(sat_elevation[k]) * $sin(sat_azimuth[k]);
+      1: return $cos(sat_elevation[k]) * $cos(sat_azimuth[k]);
+      default: return $sin(sat_elevation[k]);
+    endcase
+  endfunction
+
+  function automatic real seconds(longint index);
+    return real'(index - truth_origin) / FS;
+  endfunction
+
+  function automatic real velocity_at(int axis, longint index);
+    return truth_velocity[axis] + truth_accel[axis] * seconds(index);
+  endfunction
+
+  function automatic real drift_at(longint index);
+    return truth_drift + truth_drift_rate * seconds(index);
+  endfunction
+
+  // satellite Doppler without receiver motion or clock, Hz
+  function automatic real sat_only(int k, longint index);
+    return sat_doppler[k] + sat_doppler_rate[k] * seconds(index);
+  endfunction
+
+  function automatic real doppler_total(int k, longint index);
+    real range_rate;
+    range_rate = 0.0;
+    for (int axis = 0; axis < 3; axis++)
+      range_rate += unit(k, axis) * velocity_at(axis, index);
+    return sat_only(k, index) + range_rate * sat_frequency(k) / LIGHT + sat_coefficient(k) * drift_at(index);
+  endfunction
+
+  function automatic real doppler_slope(int k);
+    real range_accel;
+    range_accel = 0.0;
+    for (int axis = 0; axis < 3; axis++)
+      range_accel += unit(k, axis) * truth_accel[axis];
+    return sat_doppler_rate[k] + range_accel * sat_frequency(k) / LIGHT + sat_coefficient(k) * truth_drift_rate;
+  endfunction
+
+  function automatic real chip_rate(int k);
+    return sat_beidou[k] ? 2.046e6 : 1.023e6;
+  endfunction
+
+  function automatic real carrier_rate_at(int k, longint index);
+    return (sat_if(k) + doppler_total(k, index)) / FS;
+  endfunction
+
+  function automatic real code_rate_at(int k, longint index);
+    return chip_rate(k) * (1.0 + doppler_total(k, index) / sat_frequency(k)) / FS;
+  endfunction
+
+  // moves the origin to the next sample and keeps every satellite continuous
+  function automatic void rebase();
+    longint now;
+    real dt;
+    now = source.index + 1;
+    dt = seconds(now);
+    for (int axis = 0; axis < 3; axis++)
+      truth_velocity[axis] += truth_accel[axis] * dt;
+    truth_drift += truth_drift_rate * dt;
+    for (int k = 0; k < sat_count; k++)
+      sat_doppler[k] += sat_doppler_rate[k] * dt;
+    truth_origin = now;
+  endfunction
+
+  function automatic void retune_all();
+    longint now;
+    now = source.index + 1;
+    for (int k = 0; k < sat_count; k++) begin
+      if (!sat_present[k])
+        continue;
+      source.retune(k, carrier_rate_at(k, now), doppler_slope(k) / (FS * FS),
+                    code_rate_at(k, now), chip_rate(k) * doppler_slope(k) / sat_frequency(k) / (FS * FS));
+    end
+  endfunction
+
+  // a new velocity, acceleration or drift, applied at the next sample
+  task automatic change_motion(real vx, real vy, real vz, real ax, real ay, real az, real drift, real drift_rate);
+    @(negedge clk_adc);
+    rebase();
+    truth_velocity[0] = vx;
+    truth_velocity[1] = vy;
+    truth_velocity[2] = vz;
+    truth_accel[0] = ax;
+    truth_accel[1] = ay;
+    truth_accel[2] = az;
+    truth_drift = drift;
+    truth_drift_rate = drift_rate;
+    retune_all();
+  endtask
+
+  // a sky of count satellites, GPS and BeiDou alternating, spread in azimuth and elevation
+  function automatic void make_sky(int count, bit mixed);
+    sat_count = count;
+    for (int k = 0; k < N; k++) begin
+      sat_present[k] = 0;
+      sat_bias[k] = 0.0;
+      sat_flat[k] = 0;
+    end
+    for (int k = 0; k < count; k++) begin
+      sat_beidou[k] = mixed && (k % 2 == 1);
+      sat_prn[k] = sat_beidou[k] ? 1 + (k * 7) % 37 : 1 + (k * 5) % 32;
+      sat_elevation[k] = (10.0 + real'((k * 37) % 75)) * PI / 180.0;
+      sat_azimuth[k] = real'((k * 137) % 360) * PI / 180.0;
+      sat_doppler[k] = -3800.0 + real'((k * 1931) % 7600);
+      sat_doppler_rate[k] = -0.9 + real'((k * 13) % 19) * 0.1;
+      sat_amplitude[k] = 0.12;
+      sat_data[k] = (k % 3 != 2);
+      sat_present[k] = 1;
+      sat_weight[k] = 20000.0 + 20000.0 * $sin(sat_elevation[k]);
+    end
+  endfunction
+
+  // calibration: finds j0, the source index of the sample with smp_time 0
+  task automatic calibrate_body(longint low, int span);
+    int found;
+    int hits;
+    logic [31:0] status;
+    longint start;
+    longint origin;
+    logic [31:0] saved_gains;
+    found = -1;
+    hits = 0;
+    saved_gains = loop_gains;
+    set_gains(1);
+    host.write_word(REG_LOCK_MIN_AMP, 32'd4000);
+    start = source.index - low + 1200 + span;
+    origin = low + span + start;
+    @(negedge clk_adc);
+    source.pattern = gps_code(1);
+    source.pattern_origin = origin;
+    source.mode = 1;
+    for (int c = 0; c < span; c++) begin
+      host.write_word(ch_addr(c, CH_START), 32'((start + c) & 16'hFFFF));
+      host.write_word(ch_addr(c, CH_CARR_RATE), 32'h0);
+      host.write_word(ch_addr(c, CH_CODE_RATE), 32'hFFFF_FFFF);
+      write_ctrl(c, 1, 0, 1, 0);
+    end
+    check(source.index < low + start, "calibration: channels armed too late");
+    wait_index(low + span + start + 1023 + 80);
+    wait_cycles(100);
+    for (int c = 0; c < span; c++) begin
+      host.read(ch_addr(c, CH_STATUS), status);
+      if (status[2]) begin
+        hits++;
+        found = c;
+      end
+    end
+    check(hits == 1, $sformatf("calibration: %0d channels found the pattern", hits));
+    if (hits >= 1)
+      j0 = low + span - 1 - found;
+    note($sformatf("calibration: smp_time 0 is source sample %0d", j0));
+    disable_all();
+    source.mode = 0;
+    host.write_word(REG_LOCK_MIN_AMP, 32'd0);
+    host.write_word(REG_LOOP_GAINS, saved_gains);
+    loop_gains = saved_gains;
+    lock_threshold = int'(saved_gains[28:25]);
+  endtask
+
+  // arms every present satellite on its channel, each starting at its own code epoch
+  task automatic arm_sky_body(longint margin, bit aid_allowed);
+    longint now;
+    longint first;
+    longint starts [N];
+    @(negedge clk_adc);
+    now = source.index + 1;
+    first = now - j0 + margin;
+    for (int k = 0; k < sat_count; k++)
+      starts[k] = first + longint'(k * 41);
+    for (int k = 0; k < sat_count; k++) begin
+      int channel;
+      channel = ch_satellite[k];
+      if (sat_present[k])
+        source.place(k, sat_beidou[k], sat_prn[k], sat_amplitude[k], carrier_rate_at(k, now),
+                     doppler_slope(k) / (FS * FS), code_rate_at(k, now),
+                     chip_rate(k) * doppler_slope(k) / sat_frequency(k) / (FS * FS),
+                     starts[k] + j0, 0.0, sat_data[k], 32'(k * 2654435761));
+    end
+    source.mode = 2;
+    for (int k = 0; k < sat_count; k++) begin
+      int channel;
+      longint start_index;
+      channel = ch_satellite[k];
+      start_index = starts[k] + j0;
+      ch_carr_rate[channel] = 32'(longint'($floor(carrier_rate_at(k, start_index) * TWO32 + 0.5)));
+      host.write_word(ch_addr(channel, CH_START), 32'(starts[k] & 16'hFFFF));
+      host.write_word(ch_addr(channel, CH_CARR_RATE), ch_carr_rate[channel]);
+      host.write_word(ch_addr(channel, CH_CODE_RATE),
+                      32'(longint'($floor(code_rate_at(k, start_index) * TWO32 + 0.5))));
+      write_ctrl(channel, 1, sat_beidou[k], sat_prn[k], aid_allowed);
+      ch_armed_epoch[channel] = epochs_accepted;
+      ch_lock_index[channel] = start_index + longint'(lock_threshold) * 27000 + 2000;
+    end
+    check(source.index - j0 < first, "arm: channels armed after their start");
+  endtask
+
+  // LOS words of every channel for the epoch that ends at the next accepted mark
+  task automatic write_los_body(longint epoch_start_index);
+    longint middle;
+    longint end_index;
+    real epoch_seconds;
+    epoch_seconds = real'(samples_expected) / FS;
+    middle = epoch_start_index + samples_expected / 2;
+    end_index = epoch_start_index + samples_expected;
+    for (int channel = 0; channel < N; channel++) begin
+      back_hx[channel] = '0;
+      back_hy[channel] = '0;
+      back_hz[channel] = '0;
+      back_w[channel] = '0;
+      back_p[channel] = '0;
+      back_f[channel] = '0;
+    end
+    for (int k = 0; k < sat_count; k++) begin
+      int channel;
+      real scale;
+      real advance;
+      channel = ch_satellite[k];
+      scale = epoch_seconds * sat_frequency(k) / LIGHT * TWO22;
+      back_hx[channel] = 16'(longint'($floor(unit(k, 0) * scale + 0.5)));
+      back_hy[channel] = 16'(longint'($floor(unit(k, 1) * scale + 0.5)));
+      back_hz[channel] = 16'(longint'($floor(unit(k, 2) * scale + 0.5)));
+      if (sat_flat[k])
+        back_hz[channel] = 16'(longint'($floor($sin(0.5) * scale + 0.5)));
+      back_w[channel] = 16'(longint'(sat_weight[k]));
+      advance = real'(samples_expected) * (sat_if(k) + sat_only(k, middle)) / FS + sat_bias[k];
+      back_p[channel] = 32'(longint'($floor(advance * TWO16 + 0.5)));
+      back_f[channel] = 32'(longint'($floor((sat_if(k) + sat_only(k, end_index)) / FS * TWO32 + 0.5)));
+    end
+    for (int channel = 0; channel < N; channel++) begin
+      host.write_word(los_addr(channel, 0), {back_hx[channel], back_hy[channel]});
+      host.write_word(los_addr(channel, 1), {back_hz[channel], back_w[channel]});
+      host.write_word(los_addr(channel, 2), back_p[channel]);
+      host.write_word(los_addr(channel, 3), back_f[channel]);
+    end
+  endtask
+
+  task automatic commit_los();
+    host.write_word(REG_LOS_COMMIT, 32'h1);
+    commit_pending = 1;
+    for (int channel = 0; channel < N; channel++) begin
+      pend_hx[channel] = back_hx[channel];
+      pend_hy[channel] = back_hy[channel];
+      pend_hz[channel] = back_hz[channel];
+      pend_w[channel] = back_w[channel];
+      pend_p[channel] = back_p[channel];
+      pend_f[channel] = back_f[channel];
+    end
+  endtask
+
+  // host side of an accepted mark: the committed table becomes the front
+  function automatic void accept_epoch();
+    epochs_accepted++;
+    if (commit_pending) begin
+      commit_pending = 0;
+      front_valid = 1;
+      front_index = !front_index;
+      for (int channel = 0; channel < N; channel++) begin
+        front_hx[channel] = pend_hx[channel];
+        front_hy[channel] = pend_hy[channel];
+        front_hz[channel] = pend_hz[channel];
+        front_w[channel] = pend_w[channel];
+        front_p[channel] = pend_p[channel];
+        front_f[channel] = pend_f[channel];
+      end
+    end
+  endfunction
+
+  // ring entry read by the tag protocol: word 3, the others, word 3 again
+  task automatic read_entry(int slot, int channel, output logic [31:0] words [4], output int retries);
+    logic [31:0] first;
+    logic [31:0] again;
+    retries = 0;
+    forever begin
+      host.read(ring_addr(slot, channel, 3), first);
+      host.read(ring_addr(slot, channel, 0), words[0]);
+      host.read(ring_addr(slot, channel, 1), words[1]);
+      host.read(ring_addr(slot, channel, 2), words[2]);
+      host.read(ring_addr(slot, channel, 3), again);
+      words[3] = again;
+      if (first[31:28] == again[31:28] || retries >= 3)
+        break;
+      retries++;
+    end
+    check(retries < 3, "ring: tag kept changing");
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      host.read(REG_STATUS, status);
+      if (!status[0])
+        break;
+      polls++;
+      if (polls > 200) begin
+        check(0, "epoch stays busy");
+        break;
+      end
+    end
+  endtask
+
+  function automatic longint delta_value(logic [31:0] words [4]);
+    return longint'({{16{words[3][15]}}, words[3][15:0], words[2]});
+  endfunction
+
+  // epoch results against the host's own model
+  logic [31:0] reg_epoch;
+  logic [31:0] reg_status;
+  logic [31:0] reg_last_samples;
+  logic [31:0] reg_ring_mask;
+  logic [31:0] reg_vel [4];
+  logic [31:0] reg_chi2;
+  logic [31:0] reg_sol_info;
+  logic [31:0] reg_sol_epoch;
+  logic [31:0] reg_solve_cycles;
+  int last_code = -1;
+  real last_solution [4];
+  wls_model model = new(N);
+
+  // expectations of the test for the epoch being checked
+  bit expect_tracking [N];
+  real truth_tolerance = 0.0;
+  bit check_truth = 0;
+  bit expect_aided = 0;
+
+  task automatic read_results();
+    host.read(REG_EPOCH, reg_epoch);
+    host.read(REG_STATUS, reg_status);
+    host.read(REG_LAST_SAMPLES, reg_last_samples);
+    host.read(REG_RING_MASK, reg_ring_mask);
+    for (int i = 0; i < 4; i++)
+      host.read(REG_VEL_X + 14'(4 * i), reg_vel[i]);
+    host.read(REG_CHI2, reg_chi2);
+    host.read(REG_SOL_INFO, reg_sol_info);
+    host.read(REG_SOL_EPOCH, reg_sol_epoch);
+    host.read(REG_SOLVE_CYCLES, reg_solve_cycles);
+  endtask
+
+  task automatic check_epoch(int e, longint mark_start_index, longint mark_end_index);
+    int slot;
+    int n;
+    bit samples_ok;
+    int code;
+    int used;
+    int excluded;
+    int expected_codes;
+    bit solved;
+    real xs [4];
+    int retries;
+    int tag;
+
+    slot = e % 16;
+    read_results();
+    n = int'(reg_last_samples[16:0]);
+    samples_ok = (n - samples_expected <= samples_tolerance) && (samples_expected - n <= samples_tolerance);
+    check(reg_epoch[15:0] == 16'(e), $sformatf("EPOCH reads %0d, expected %0d", reg_epoch[15:0], e));
+    check(reg_epoch[31:16] == 0 && reg_last_samples[31:17] == 0 && reg_ring_mask[31:16] == 0,
+          "epoch registers: reserved bits set");
+    check(reg_status[1] == samples_ok,
+          $sformatf("epoch %0d: STATUS sample count flag %0d with %0d samples", e, reg_status[1], n));
+    check(reg_status[2] == front_valid && (!front_valid || reg_status[3] == front_index) && reg_status[4] == commit_pending,
+          $sformatf("epoch %0d: STATUS 0x%02h, LOS front valid %0d index %0d commit %0d", e, reg_status[7:0],
+                    front_valid, front_index, commit_pending));
+    check(reg_ring_mask[slot] == 1'b1, $sformatf("epoch %0d: ring mask 0x%04h lacks slot %0d", e, reg_ring_mask, slot));
+    if (mark_end_index > mark_start_index && compare_samples) begin
+      longint expected_samples;
+      expected_samples = mark_end_index - mark_start_index;
+      check(n >= expected_samples - 1 && n <= expected_samples + 1,
+            $sformatf("epoch %0d: LAST_SAMPLES %0d, source sent %0d", e, n, expected_samples));
+    end
+
+    // ring entries and delta validity
+    tag = (e >> 4) & 15;
+    for (int k = 0; k < check_span; k++) begin
+      logic [31:0] words [4];
+      longint phase;
+      longint previous_phase;
+      longint difference;
+      bit previous_ok;
+      bit fits;
+      bit valid_expected;
+      read_entry(slot, k, words, retries);
+      for (int m = 0; m < 4; m++)
+        entry[k][m] = words[m];
+      phase = longint'({words[1], words[0]});
+      check(int'(words[3][31:28]) == tag, $sformatf("ring %0d/%0d: tag %0d, expected %0d", e, k, words[3][31:28], tag));
+      check(words[3][21:16] == 6'b0, $sformatf("ring %0d/%0d: reserved bits 0x%08h", e, k, words[3]));
+      check(words[3][25] == samples_ok, $sformatf("ring %0d/%0d: sample count flag %0d", e, k, words[3][25]));
+      check(words[3][22] == ch_enabled[k], $sformatf("ring %0d/%0d: enabled flag %0d", e, k, words[3][22]));
+      if (ch_enabled[k])
+        check(words[3][24] == ch_beidou[k], $sformatf("ring %0d/%0d: system flag %0d", e, k, words[3][24]));
+      if (words[3][26])
+        check(words[3][22] && ch_armed_epoch[k] < e, $sformatf("ring %0d/%0d: locked flag on a channel armed in the epoch", e, k));
+      if (expect_tracking[k] && mark_start_index >= ch_lock_index[k] && mark_end_index > mark_start_index && samples_ok)
+        check(words[3][26], $sformatf("ring %0d/%0d: channel did not hold lock through the epoch", e, k));
+      previous_ok = (e > 0) && prev_entry_ok[k] && (prev_entry_epoch == e - 1)
+                    && ring_mask_seen[(e + 15) % 16] && (int'(prev_entry[k][3][31:28]) == (((e - 1) >> 4) & 15))
+                    && prev_entry[k][3][22];
+      previous_phase = longint'({prev_entry[k][1], prev_entry[k][0]});
+      difference = phase - previous_phase;
+      fits = (difference >= -(64'sd1 <<< 47)) && (difference < (64'sd1 <<< 47));
+      if (previous_ok) begin
+        check(words[2] == difference[31:0] && words[3][15:0] == difference[47:32],
+              $sformatf("ring %0d/%0d: delta 0x%04h%08h, phases give 0x%012h", e, k, words[3][15:0], words[2],
+                        difference[47:0]));
+      end
+      valid_expected = samples_ok && words[3][26] && previous_ok && fits;
+      if (e > 0 && prev_entry_epoch == e - 1)
+        check(words[3][27] == valid_expected,
+              $sformatf("ring %0d/%0d: delta valid %0d, expected %0d (flags 0x%02h)", e, k, words[3][27],
+                        valid_expected, words[3][31:22]));
+      else if (e == 0)
+        check(!words[3][27], $sformatf("ring %0d/%0d: delta valid in the first epoch", e, k));
+    end
+
+    // model inputs and the solution that the design should give
+    used = 0;
+    for (int k = 0; k < N; k++) begin
+      model.gx[k] = sreal32({{16{front_hx[k][15]}}, front_hx[k]}) / TWO22;
+      model.gy[k] = sreal32({{16{front_hy[k][15]}}, front_hy[k]}) / TWO22;
+      model.gz[k] = sreal32({{16{front_hz[k][15]}}, front_hz[k]}) / TWO22;
+      model.ga[k] = entry[k][3][24] ? A_BDS : 1.0;
+      model.w[k] = real'(front_w[k]);
+      model.y[k] = real'(delta_value(entry[k])) / TWO32 - sreal32(front_p[k]) / TWO16
+                   - real'(n - samples_expected) * sreal32(front_f[k]) / TWO32;
+      model.used[k] = (k < check_span) && entry[k][3][27] && front_w[k] != 0;
+      if (model.used[k])
+        used++;
+    end
+    model.compute();
+    model.residuals();
+
+    excluded = -1;
+    if (!control[0])
+      expected_codes = 1 << SOL_DISABLED;
+    else if (!front_valid && !samples_ok)
+      expected_codes = (1 << SOL_NO_LOS) | (1 << SOL_SAMPLES);
+    else if (!front_valid)
+      expected_codes = 1 << SOL_NO_LOS;
+    else if (!samples_ok)
+      expected_codes = 1 << SOL_SAMPLES;
+    else if (used < 4)
+      expected_codes = 1 << SOL_FEW;
+    else if (model.min_relative_pivot < 1.0e-9)
+      expected_codes = 1 << SOL_PIVOT;
+    else if (final_rev && control[2] && used >= 5) begin
+      real scaled;
+      scaled = model.chi2 * TWO16;
+      if (scaled > real'(chi2_threshold) * 1.02 + 64.0)
+        expected_codes = (used >= 6) ? (1 << SOL_EXCLUDED) : (1 << SOL_CHI2);
+      else if (scaled < real'(chi2_threshold) * 0.98 - 64.0)
+        expected_codes = 1 << SOL_OK;
+      else
+        expected_codes = (used >= 6) ? ((1 << SOL_EXCLUDED) | (1 << SOL_OK)) : ((1 << SOL_CHI2) | (1 << SOL_OK));
+    end else
+      expected_codes = 1 << SOL_OK;
+
+    code = int'(reg_sol_info[31:24]);
+    if (code < 8)
+      solution_codes[code]++;
+    check(code < 8 && expected_codes[code], $sformatf("epoch %0d: solution code %0d, expected mask 0x%02h (used %0d, %0d samples)",
+                                                      e, code, expected_codes, used, n));
+    check(reg_sol_info[7:0] == 8'h00, $sformatf("epoch %0d: SOL_INFO reserved bits 0x%08h", e, reg_sol_info));
+    solved = (code == SOL_OK || code == SOL_EXCLUDED);
+
+    // integrity: chi-square of the first solve, then the worst channel out
+    if (final_rev && control[2] && used >= 5 && code <= SOL_CHI2 && code != SOL_FEW && code != SOL_PIVOT) begin
+      real expected_chi2;
+      real tolerance;
+      expected_chi2 = model.chi2 * TWO16;
+      tolerance = TWO16 * model.box_bound(1.0 / 1024.0, 1.0 / 4096.0) + 2.0 * real'(used) * 65535.0 / TWO16 * 4.0
+                  + 0.002 * expected_chi2 + 16.0;
+      if (expected_chi2 >= 4294967295.0)
+        check(reg_chi2 == 32'hFFFF_FFFF, $sformatf("epoch %0d: CHI2 0x%08h should saturate", e, reg_chi2));
+      else
+        check(magnitude(real'(reg_chi2) - expected_chi2) <= tolerance,
+              $sformatf("epoch %0d: CHI2 %0d, model %0.1f (tolerance %0.1f)", e, reg_chi2, expected_chi2, tolerance));
+    end else if (!final_rev) begin
+      check(reg_chi2 == 0, $sformatf("epoch %0d: CHI2 0x%08h in the base revision", e, reg_chi2));
+    end
+
+    if (code == SOL_EXCLUDED) begin
+      real margin;
+      int worst;
+      worst = model.worst(margin);
+      excluded = int'(reg_sol_info[15:8]);
+      if (margin > 0.01)
+        check(excluded == worst, $sformatf("epoch %0d: excluded channel %0d, model %0d", e, excluded, worst));
+      if (excluded < N && model.used[excluded]) begin
+        model.used[excluded] = 0;
+        model.compute();
+      end
+      used--;
+    end else begin
+      check(reg_sol_info[15:8] == 8'hFF, $sformatf("epoch %0d: excluded field 0x%02h without exclusion", e, reg_sol_info[15:8]));
+    end
+
+    if (code <= SOL_CHI2)
+      check(int'(reg_sol_info[23:16]) == used, $sformatf("epoch %0d: %0d channels used, model %0d", e, reg_sol_info[23:16], used));
+
+    if (solved) begin
+      real error;
+      solved_epochs++;
+      for (int i = 0; i < 4; i++)
+        xs[i] = sreal32(reg_vel[i]) / TWO16;
+      for (int i = 0; i < 3; i++) begin
+        error = xs[i] - model.x[i];
+        check(magnitude(error) <= 1.0 / 1024.0 + 1.0 / TWO16,
+              $sformatf("epoch %0d: velocity %0d is %0.6f, model %0.6f", e, i, xs[i], model.x[i]));
+      end
+      error = xs[3] - model.x[3];
+      check(magnitude(error) <= 1.0 / 4096.0 + 1.0 / TWO16,
+            $sformatf("epoch %0d: drift is %0.6f, model %0.6f", e, xs[3], model.x[3]));
+      if (check_truth) begin
+        longint middle;
+        middle = (mark_start_index + mark_end_index) / 2;
+        for (int i = 0; i < 3; i++)
+          check(magnitude(xs[i] - velocity_at(i, middle)) <= truth_tolerance,
+                $sformatf("epoch %0d: velocity %0d is %0.3f m/s, truth %0.3f", e, i, xs[i], velocity_at(i, middle)));
+        check(magnitude(xs[3] - drift_at(middle) * real'(samples_expected) / FS) <= truth_tolerance * 0.01,
+              $sformatf("epoch %0d: drift %0.4f cycles, truth %0.4f", e, xs[3], drift_at(middle) * real'(samples_expected) / FS));
+      end
+      for (int i = 0; i < 4; i++) begin
+        previous_vel[i] = last_vel[i];
+        last_vel[i] = reg_vel[i];
+        last_solution[i] = xs[i];
+      end
+      vel_written = 1;
+
+      // cycle bounds
+      begin
+        int to_velocity;
+        int to_last_aid;
+        to_velocity = int'(reg_solve_cycles[31:16]);
+        to_last_aid = int'(reg_solve_cycles[15:0]);
+        if (to_last_aid > worst_solve_cycles)
+          worst_solve_cycles = to_last_aid;
+        check(to_last_aid <= 1000, $sformatf("epoch %0d: %0d cycles to the last aided rate", e, to_last_aid));
+        if (N == 20)
+          check(to_last_aid <= (final_rev ? 780 : 430),
+                $sformatf("epoch %0d: %0d cycles to the last aided rate, beyond the timeline total", e, to_last_aid));
+        if (control[1]) begin
+          check(to_velocity > 0 && to_velocity < to_last_aid,
+                $sformatf("epoch %0d: velocity write at %0d, last aided rate at %0d", e, to_velocity, to_last_aid));
+          check(to_last_aid - to_velocity <= 2 * N + 9,
+                $sformatf("epoch %0d: %0d cycles from the velocity write to the last aided rate", e, to_last_aid - to_velocity));
+        end
+      end
+    end else if (vel_written && (code == SOL_FEW || code >= SOL_SAMPLES)) begin
+      for (int i = 0; i < 4; i++)
+        check(reg_vel[i] == last_vel[i], $sformatf("epoch %0d: velocity register %0d changed without a solution", e, i));
+    end
+    if (!solved)
+      check(int'(reg_solve_cycles[15:0]) <= 1000, $sformatf("epoch %0d: SOLVE_CYCLES 0x%08h", e, reg_solve_cycles));
+    last_code = code;
+
+    // the solution record of the epoch
+    if (control[4]) begin
+      logic [255:0] record;
+      int waited;
+      check(reg_sol_epoch[15:0] == 16'(e) && reg_sol_epoch[31:16] == 0,
+            $sformatf("epoch %0d: SOL_EPOCH 0x%08h", e, reg_sol_epoch));
+      waited = 0;
+      while (sink.solutions.size() == 0 && waited < 4000 && !sink.hold_low) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!sink.hold_low) begin
+        check(sink.solutions.size() > 0, $sformatf("epoch %0d: no solution record", e));
+        if (sink.solutions.size() > 0) begin
+          record = sink.solutions.pop_front();
+          check(record[31:0] == {8'h53, 8'(code), 16'(e)},
+                $sformatf("epoch %0d: record header 0x%08h", e, record[31:0]));
+          for (int i = 0; i < 4; i++)
+            check(record[32 * (i + 1) +: 32] == reg_vel[i], $sformatf("epoch %0d: record word %0d is 0x%08h, register 0x%08h (code %0d)",
+                                                                     e, i + 1, record[32 * (i + 1) +: 32], reg_vel[i], code));
+          check(record[32 * 5 +: 32] == reg_chi2, $sformatf("epoch %0d: record CHI2 0x%08h, register 0x%08h", e, record[32 * 5 +: 32], reg_chi2));
+          check(record[32 * 6 +: 32] == {reg_sol_info[15:8], reg_sol_info[23:16], reg_solve_cycles[15:0]},
+                $sformatf("epoch %0d: record word 6 0x%08h", e, record[32 * 6 +: 32]));
+          if (solved)
+            check(record[32 * 7 +: 24] == 24'(model.mask()),
+                  $sformatf("epoch %0d: record mask 0x%06h, model 0x%06h", e, record[32 * 7 +: 24], model.mask()));
+        end
+      end
+    end
+
+    // keep this epoch's entries for the next delta check
+    ring_mask_seen = reg_ring_mask;
+    prev_entry_epoch = e;
+    for (int k = 0; k < N; k++) begin
+      prev_entry_ok[k] = 1;
+      for (int m = 0; m < 4; m++)
+        prev_entry[k][m] = entry[k][m];
+    end
+  endtask
+
+  // aided rates and the NCO sum of every channel, after the epoch's results
+  task automatic check_channels(int e, bit solved);
+    for (int k = 0; k < N; k++) begin
+      logic [31:0] status;
+      logic [31:0] status_again;
+      logic [31:0] carr_inc;
+      logic [31:0] carr_inc_again;
+      logic [31:0] loop_prop;
+      logic [31:0] loop_int;
+      logic [31:0] aid_rate;
+      logic [31:0] snap_lo;
+      logic [31:0] snap_hi;
+      host.read(ch_addr(k, CH_STATUS), status);
+      host.read(ch_addr(k, CH_CARR_INC), carr_inc);
+      host.read(ch_addr(k, CH_LOOP_PROP), loop_prop);
+      host.read(ch_addr(k, CH_LOOP_INT), loop_int);
+      host.read(ch_addr(k, CH_AID_RATE), aid_rate);
+      host.read(ch_addr(k, CH_CARR_INC), carr_inc_again);
+      host.read(ch_addr(k, CH_STATUS), status_again);
+      check(status[31:8] == 0, $sformatf("channel %0d: STATUS reserved bits 0x%08h", k, status));
+      check(status[0] == ch_enabled[k], $sformatf("channel %0d: enabled bit %0d", k, status[0]));
+      if (status[3])
+        check(status[0] && status[1] && status[2] && ch_aid_allowed[k] && control[1],
+              $sformatf("channel %0d: aided with STATUS 0x%02h", k, status[7:0]));
+      if (status[1])
+        check(status[0], $sformatf("channel %0d: started but not enabled", k));
+      if (carr_inc == carr_inc_again && status[3] == status_again[3])
+        check(carr_inc == loop_prop + (status[3] ? aid_rate : loop_int),
+              $sformatf("channel %0d: CARR_INC 0x%08h, LOOP_PROP 0x%08h, %s 0x%08h", k, carr_inc, loop_prop,
+                        status[3] ? "AID_RATE" : "LOOP_INT", status[3] ? aid_rate : loop_int));
+      if (solved && status[3] && status_again[3]) begin
+        real exact;
+        real difference;
+        exact = sreal32(front_f[k]);
+        exact += sreal32({{16{front_hx[k][15]}}, front_hx[k]}) * sreal32(reg_vel[0]) / 64.0 / real'(samples_expected);
+        exact += sreal32({{16{front_hy[k][15]}}, front_hy[k]}) * sreal32(reg_vel[1]) / 64.0 / real'(samples_expected);
+        exact += sreal32({{16{front_hz[k][15]}}, front_hz[k]}) * sreal32(reg_vel[2]) / 64.0 / real'(samples_expected);
+        exact += (ch_beidou[k] ? A_BDS : 1.0) * sreal32(reg_vel[3]) * TWO16 / real'(samples_expected);
+        difference = sreal32(aid_rate) - exact;
+        if (difference > TWO32 / 2.0)
+          difference -= TWO32;
+        if (difference < -TWO32 / 2.0)
+          difference += TWO32;
+        if (verbose) begin
+          real older;
+          older = sreal32(front_f[k]);
+          older += sreal32({{16{front_hx[k][15]}}, front_hx[k]}) * sreal32(previous_vel[0]) / 64.0 / real'(samples_expected);
+          older += sreal32({{16{front_hy[k][15]}}, front_hy[k]}) * sreal32(previous_vel[1]) / 64.0 / real'(samples_expected);
+          older += sreal32({{16{front_hz[k][15]}}, front_hz[k]}) * sreal32(previous_vel[2]) / 64.0 / real'(samples_expected);
+          older += (ch_beidou[k] ? A_BDS : 1.0) * sreal32(previous_vel[3]) * TWO16 / real'(samples_expected);
+          note($sformatf("channel %0d: AID_RATE %0d, formula %0.2f, with the previous solution %0.2f", k, sext32(aid_rate), exact, older));
+        end
+        check(magnitude(difference) <= 4.0,
+              $sformatf("channel %0d: AID_RATE %0d, formula %0.2f (nominal %0d, velocity %0.2f, drift %0.2f)", k, sext32(aid_rate), exact,
+                        sext32(front_f[k]), exact - sreal32(front_f[k]) - (ch_beidou[k] ? A_BDS : 1.0) * sreal32(reg_vel[3]) * TWO16 / real'(samples_expected),
+                        (ch_beidou[k] ? A_BDS : 1.0) * sreal32(reg_vel[3]) * TWO16 / real'(samples_expected)));
+      end
+      if (solved && expect_aided && expect_tracking[k] && status[2] && entry[k][3][26])
+        check(status[3], $sformatf("channel %0d: locked and allowed but not aided after a solution", k));
+      if (!control[1])
+        check(!status[3], $sformatf("channel %0d: aided with aiding disabled", k));
+      if (expect_tracking[k] && source.index >= ch_lock_index[k])
+        check(status[2], $sformatf("channel %0d: lock lost", k));
+      host.read(ch_addr(k, CH_SNAP_LO), snap_lo);
+      host.read(ch_addr(k, CH_SNAP_HI), snap_hi);
+      check(snap_lo == entry[k][0] && snap_hi == entry[k][1],
+            $sformatf("channel %0d: snapshot 0x%08h%08h, ring 0x%08h%08h", k, snap_hi, snap_lo, entry[k][1], entry[k][0]));
+    end
+  endtask
+
+
+  // one accepted epoch of a tracking run: results, channels, the next LOS table
+  task automatic host_epoch_body(bit write_next);
+    int e;
+    longint start_index;
+    longint end_index;
+    while (processed_marks >= marks_issued)
+      @(negedge clk_core);
+    processed_marks++;
+    accept_epoch();
+    e = epochs_accepted - 1;
+    end_index = mark_index[processed_marks - 1];
+    start_index = (processed_marks >= 2 + reset_base_mark) ? mark_index[processed_marks - 2] : end_index;
+    wait_until_cycle(mark_cycle[processed_marks - 1] + 1100);
+    wait_not_busy();
+    check_epoch(e, start_index, end_index);
+    check_channels(e, last_code == SOL_OK || last_code == SOL_EXCLUDED);
+    if (write_next) begin
+      write_los_body(end_index);
+      commit_los();
+    end
+  endtask
+
+  // reset values of the global registers
+  task automatic check_reset_values_body();
+    host.read_expect(REG_ID, ID_VALUE, '1, "ID");
+    host.read_expect(REG_VERSION, {16'h0, 8'(N), 8'(revision)}, '1, "VERSION");
+    host.read_expect(REG_CONTROL, 32'h0, '1, "CONTROL");
+    host.read_expect(REG_STATUS, 32'h0, '1, "STATUS");
+    host.read_expect(REG_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE");
+    host.read_expect(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS");
+    host.read_expect(REG_LOS_COMMIT, 32'h0, '1, "LOS_COMMIT");
+    host.read_expect(REG_SAMPLES_EXPECTED, 32'd27000, '1, "SAMPLES_EXPECTED");
+    host.read_expect(REG_SAMPLES_TOLERANCE, 32'd2, '1, "SAMPLES_TOLERANCE");
+    host.read_expect(REG_CHI2_THRESHOLD, 32'hFFFF_FFFF, '1, "CHI2_THRESHOLD");
+    host.read_expect(REG_PIVOT_FLOOR, PIVOT_FLOOR_RESET, '1, "PIVOT_FLOOR");
+    host.read_expect(REG_LOOP_GAINS, LOOP_GAINS_RESET, '1, "LOOP_GAINS");
+    host.read_expect(REG_LOCK_MIN_AMP, 32'h0, '1, "LOCK_MIN_AMP");
+    for (int offset = 'h40; offset <= 'h7C; offset += 4)
+      host.read_expect(14'(offset), 32'h0, '1, $sformatf("result register 0x%03h", offset));
+    for (int offset = 'h34; offset <= 'h3C; offset += 4)
+      host.read_expect(14'(offset), 32'h0, '1, "reserved");
+  endtask
+
+  task automatic check_channel_reset(int channel);
+    for (int r = 0; r <= 10; r++)
+      host.read_expect(ch_addr(channel, r), 32'h0, '1, $sformatf("channel %0d register %0d", channel, r));
+  endtask
+
+  // reset, clocks and the first accesses
+  task automatic power_up();
+    logic [31:0] version;
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    wait_cycles(20);
+    @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    @(negedge clk_ahb);
+    rst_ahb_n = 1'b1;
+    wait_cycles(10);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_release_index = source.index;
+    wait_cycles(40);
+    host.monitor_on = 1;
+    sink.monitor_on = 1;
+    host.read(REG_VERSION, version);
+    revision = int'(version[7:0]);
+    final_rev = (revision == 2);
+    check(revision == 1 || revision == 2, $sformatf("VERSION revision %0d", revision));
+    check(int'(version[15:8]) == N, $sformatf("VERSION channels %0d, package %0d", version[15:8], N));
+    note($sformatf("revision %0d (%s), %0d channels", revision, final_rev ? "final" : "base", N));
+  endtask
+
+  function automatic void clear_host_state();
+    epochs_accepted = 0;
+    processed_marks = marks_issued;
+    commit_pending = 0;
+    front_valid = 0;
+    front_index = 0;
+    ring_mask_seen = '0;
+    prev_entry_epoch = -1;
+    vel_written = 0;
+    control = '0;
+    samples_expected = 27000;
+    samples_tolerance = 2;
+    chi2_threshold = 32'hFFFF_FFFF;
+    pivot_floor = PIVOT_FLOOR_RESET;
+    loop_gains = LOOP_GAINS_RESET;
+    lock_threshold = 4;
+    for (int k = 0; k < N; k++) begin
+      ch_enabled[k] = 0;
+      ch_aid_allowed[k] = 0;
+      ch_armed_epoch[k] = 0;
+      prev_entry_ok[k] = 0;
+      expect_tracking[k] = 0;
+    end
+  endfunction
+
+  // common bring-up of a tracking run
+  task automatic start_tracking(int count, bit mixed, int threshold, bit aid_allowed, logic [31:0] control_value,
+                                int epoch_samples = 27000);
+    make_sky(count, mixed);
+    if (epoch_samples != 27000)
+      set_samples(epoch_samples, 2);
+    for (int k = 0; k < N; k++)
+      ch_satellite[k] = k;
+    set_gains(threshold);
+    calibrate(core_release_index - 2, N);
+    host.write_word(REG_LOCK_MIN_AMP, 32'd6000);
+    set_control(control_value);
+    arm_sky(1200, aid_allowed);
+    for (int k = 0; k < count; k++)
+      expect_tracking[ch_satellite[k]] = sat_present[k];
+    @(negedge clk_adc);
+    write_los(source.index);
+    commit_los();
+    timebase_on = 1;
+    next_mark = cycle_count() + 4 * (1200 + 41 * N) + 112000;
+    mark_period = 4 * samples_expected;
+  endtask
+
+  // checks of lock after bring-up
+  task automatic check_all_locked();
+    for (int k = 0; k < N; k++) begin
+      logic [31:0] status;
+      if (!expect_tracking[k])
+        continue;
+      host.read(ch_addr(k, CH_STATUS), status);
+      check(status[2], $sformatf("channel %0d did not reach lock (STATUS 0x%02h)", k, status[7:0]));
+    end
+  endtask
+
+  // tests
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] value_second;
+    int status;
+
+    check_reset_values();
+    for (int k = 0; k < N; k++)
+      check_channel_reset(k);
+
+    // read-write registers and reserved bits
+    host.write_word(REG_CONTROL, 32'hFFFF_FFFF);
+    host.read_expect(REG_CONTROL, final_rev ? 32'h1F : 32'h1B, '1, "CONTROL all ones");
+    host.write_word(REG_CONTROL, 32'h0);
+    host.write_word(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    host.read_expect(REG_IRQ_ENABLE, 32'h1F, '1, "IRQ_ENABLE all ones");
+    host.write_word(REG_IRQ_ENABLE, 32'h0);
+    host.write_word(REG_SAMPLES_EXPECTED, 32'hFFFF_FFFF);
+    host.read_expect(REG_SAMPLES_EXPECTED, 32'h1FFFF, '1, "SAMPLES_EXPECTED all ones");
+    host.write_word(REG_SAMPLES_EXPECTED, 32'd27000);
+    host.write_word(REG_SAMPLES_TOLERANCE, 32'hFFFF_FF5A);
+    host.read_expect(REG_SAMPLES_TOLERANCE, 32'h5A, '1, "SAMPLES_TOLERANCE");
+    host.write_word(REG_SAMPLES_TOLERANCE, 32'd2);
+    host.write_word(REG_CHI2_THRESHOLD, 32'h1234_5678);
+    host.read_expect(REG_CHI2_THRESHOLD, 32'h1234_5678, '1, "CHI2_THRESHOLD");
+    host.write_word(REG_CHI2_THRESHOLD, 32'hFFFF_FFFF);
+    host.write_word(REG_PIVOT_FLOOR, 32'h8765_4321);
+    host.read_expect(REG_PIVOT_FLOOR, 32'h8765_4321, '1, "PIVOT_FLOOR");
+    host.write_word(REG_PIVOT_FLOOR, PIVOT_FLOOR_RESET);
+    host.write_word(REG_LOOP_GAINS, 32'hFFFF_FFFF);
+    host.read_expect(REG_LOOP_GAINS, 32'h1FFF_FFFF, '1, "LOOP_GAINS all ones");
+    host.write_word(REG_LOOP_GAINS, 32'h1234_5678);
+    host.read_expect(REG_LOOP_GAINS, 32'h1234_5678, '1, "LOOP_GAINS");
+    host.write_word(REG_LOOP_GAINS, LOOP_GAINS_RESET);
+    host.write_word(REG_LOCK_MIN_AMP, 32'hFFFF_A5A5);
+    host.read_expect(REG_LOCK_MIN_AMP, 32'hA5A5, '1, "LOCK_MIN_AMP");
+    host.write_word(REG_LOCK_MIN_AMP, 32'h0);
+    host.write_word(REG_LOS_COMMIT, 32'h0);
+    host.read_expect(REG_LOS_COMMIT, 32'h0, '1, "LOS_COMMIT after writing 0");
+
+    // AHB errors: size, alignment, holes, channels beyond the array, read-only regions
+    host.expect_error(0, REG_ID, 32'h0, 3'd1);
+    host.expect_error(1, REG_CONTROL, 32'h1, 3'd0);
+    host.expect_error(0, REG_VERSION, 32'h0, 3'd3);
+    host.expect_error(0, 14'h0002, 32'h0);
+    host.expect_error(1, 14'h0009, 32'h1);
+    host.expect_error(0, 14'h0400, 32'h0);
+    host.expect_error(1, 14'h0080, 32'h1);
+    host.expect_error(0, 14'h1800, 32'h0);
+    host.expect_error(0, 14'h0FFC, 32'h0);
+    host.expect_error(0, 14'h1FFC, 32'h0);
+    host.expect_error(0, ch_addr(N, CH_CTRL), 32'h0);
+    host.expect_error(1, ch_addr(N, CH_CTRL), 32'h1);
+    if (N < 32)
+      host.expect_error(0, ch_addr(31, CH_STATUS), 32'h0);
+    host.expect_error(1, los_addr(N, 0), 32'h0);
+    host.expect_error(1, ring_addr(0, 0, 0), 32'h0);
+    host.expect_error(1, ring_addr(15, N - 1, 3), 32'h0);
+    host.expect_error(0, ring_addr(0, N, 0), 32'h0);
+    host.expect_error(1, REG_ID, 32'h0);
+    host.expect_error(1, REG_VERSION, 32'h0);
+    host.expect_error(1, REG_STATUS, 32'h0);
+    for (int offset = 'h40; offset <= 'h7C; offset += 4)
+      host.expect_error(1, 14'(offset), 32'hFFFF_FFFF);
+    host.expect_error(1, 14'h034, 32'h1);
+    host.expect_error(1, 14'h03C, 32'h1);
+    host.read_expect(REG_ID, ID_VALUE, '1, "ID after errors");
+    host.read_expect(REG_CONTROL, 32'h0, '1, "CONTROL after a narrow write");
+
+    // LOS writes are accepted until a commit
+    host.write_word(los_addr(0, 0), 32'h0001_0002);
+    host.write_word(los_addr(N - 1, 3), 32'hDEAD_BEEF);
+    host.write_word(REG_LOS_COMMIT, 32'h1);
+    host.read_expect(REG_LOS_COMMIT, 32'h1, '1, "LOS_COMMIT pending");
+    host.read_expect(REG_STATUS, 32'h10, '1, "STATUS with a commit pending");
+    host.expect_error(1, los_addr(3, 2), 32'h5);
+    host.write_word(REG_LOS_COMMIT, 32'h0);
+    host.read_expect(REG_LOS_COMMIT, 32'h1, '1, "LOS_COMMIT after writing 0");
+
+    // IDLE and BUSY, pipelined reads
+    host.idle_busy_probe();
+    host.read_pair(REG_ID, REG_SAMPLES_EXPECTED, value, value_second);
+    check(value == ID_VALUE && value_second == 32'd27000,
+          $sformatf("pipelined reads gave 0x%08h and 0x%08h", value, value_second));
+    host.read_pair(REG_CHI2_THRESHOLD, ch_addr(N - 1, CH_CTRL), value, value_second);
+    check(value == 32'hFFFF_FFFF && value_second == 32'h0,
+          $sformatf("pipelined reads gave 0x%08h and 0x%08h", value, value_second));
+
+    // channel registers: access rules, start, rates ignored while enabled
+    for (int k = 0; k < N; k++) begin
+      host.write_word(ch_addr(k, CH_CTRL), 32'hFFFF_FFFE ^ (32'(k) << 8));
+      host.read_expect(ch_addr(k, CH_CTRL), (32'hFFFF_FFFE ^ (32'(k) << 8)) & 32'h0001_3F02, '1, $sformatf("channel %0d CTRL", k));
+      host.write_word(ch_addr(k, CH_START), 32'hFFFF_0000 | 32'(k * 977));
+      host.read_expect(ch_addr(k, CH_START), 32'(k * 977) & 32'hFFFF, '1, $sformatf("channel %0d START", k));
+      host.write_word(ch_addr(k, CH_CARR_RATE), 32'h0100_0000 + 32'(k));
+      host.read_expect(ch_addr(k, CH_CARR_RATE), 32'h0100_0000 + 32'(k), '1, $sformatf("channel %0d CARR_RATE", k));
+      host.read_expect(ch_addr(k, CH_LOOP_INT), 32'h0100_0000 + 32'(k), '1, $sformatf("channel %0d LOOP_INT", k));
+      host.write_word(ch_addr(k, CH_CODE_RATE), 32'h0000_0000);
+      host.read_expect(ch_addr(k, CH_CODE_RATE), 32'h0, '1, $sformatf("channel %0d CODE_RATE", k));
+      for (int r = CH_STATUS; r <= CH_SNAP_HI; r++)
+        host.write_word(ch_addr(k, r), 32'hFFFF_FFFF);
+      host.read_expect(ch_addr(k, CH_STATUS), 32'h0, '1, $sformatf("channel %0d STATUS after a write", k));
+      host.read_expect(ch_addr(k, CH_AID_RATE), 32'h0, '1, $sformatf("channel %0d AID_RATE after a write", k));
+      host.read_expect(ch_addr(k, CH_SNAP_HI), 32'h0, '1, $sformatf("channel %0d SNAP_HI after a write", k));
+      host.read_expect(ch_addr(k, CH_CARR_INC), 32'h0100_0000 + 32'(k), '1, $sformatf("channel %0d CARR_INC", k));
+    end
+
+    // start in the future, then every channel running at its rate
+    begin
+      longint now;
+      logic [31:0] snapshot [N];
+      now = source.index - j0;
+      for (int k = 0; k < N; k++) begin
+        host.write_word(ch_addr(k, CH_START), 32'((now + 1500) & 16'hFFFF));
+        write_ctrl(k, 1, k % 2, 1 + k, 0);
+        host.read_expect(ch_addr(k, CH_STATUS), 32'h11, '1, $sformatf("channel %0d STATUS armed", k));
+      end
+      wait_index(source.index + 1700);
+      for (int k = 0; k < N; k++) begin
+        host.read_expect(ch_addr(k, CH_STATUS), 32'h13, '1, $sformatf("channel %0d STATUS started", k));
+        host.write_word(ch_addr(k, CH_CARR_RATE), 32'h7FFF_0000);
+        host.write_word(ch_addr(k, CH_CODE_RATE), 32'h1234_0000);
+        host.read_expect(ch_addr(k, CH_CARR_RATE), 32'h0100_0000 + 32'(k), '1, $sformatf("channel %0d CARR_RATE written while enabled", k));
+        host.read_expect(ch_addr(k, CH_CODE_RATE), 32'h0, '1, $sformatf("channel %0d CODE_RATE written while enabled", k));
+        host.read_expect(ch_addr(k, CH_CARR_INC), 32'h0100_0000 + 32'(k), '1, $sformatf("channel %0d CARR_INC while enabled", k));
+      end
+
+      // epoch marks: the snapshots advance by rate times samples
+      set_control(CTL_SOLUTION_REC);
+      host.write_word(REG_SAMPLES_EXPECTED, 32'd1000);
+      samples_expected = 1000;
+      extra_marks.push_back(cycle_count() + 200);
+      wait_cycles(1400);
+      for (int k = 0; k < N; k++)
+        host.read(ch_addr(k, CH_SNAP_LO), snapshot[k]);
+      extra_marks.push_back(cycle_count() + 50);
+      wait_cycles(4050);
+      wait_not_busy();
+      host.read(REG_LAST_SAMPLES, value);
+      check(longint'(value) >= mark_index[marks_issued - 1] - mark_index[marks_issued - 2] - 1
+            && longint'(value) <= mark_index[marks_issued - 1] - mark_index[marks_issued - 2] + 1,
+            $sformatf("LAST_SAMPLES %0d, source sent %0d", value, mark_index[marks_issued - 1] - mark_index[marks_issued - 2]));
+      host.read_expect(REG_EPOCH, 32'd1, '1, "EPOCH after two marks");
+      host.read_expect(REG_RING_MASK, 32'h3, '1, "RING_MASK after two marks");
+      host.read_expect(REG_SOL_INFO, 32'h0700_FF00, 32'hFF00_FFFF, "SOL_INFO with the solver disabled");
+      for (int k = 0; k < N; k++) begin
+        logic [31:0] snap;
+        host.read(ch_addr(k, CH_SNAP_LO), snap);
+        check(snap - snapshot[k] == value * (32'h0100_0000 + 32'(k)),
+              $sformatf("channel %0d: snapshot advanced 0x%08h over %0d samples", k, snap - snapshot[k], value));
+      end
+
+      // clearing enable stops the channel
+      for (int k = 0; k < N; k++) begin
+        write_ctrl(k, 0, k % 2, 1 + k, 0);
+        host.read_expect(ch_addr(k, CH_STATUS), 32'h0, 32'h0F, $sformatf("channel %0d STATUS disabled", k));
+      end
+    end
+
+    // interrupts: solver disabled gives epoch without solution, bit 1
+    host.read(REG_IRQ_STATUS, value);
+    check(value[1] && !value[0], $sformatf("IRQ_STATUS 0x%02h after epochs without solution", value));
+    check(!irq, "irq high with every enable clear");
+    host.write_word(REG_IRQ_ENABLE, 32'h2);
+    wait_cycles(30);
+    check(irq, "irq low with a pending enabled event");
+    host.write_word(REG_IRQ_STATUS, 32'h2);
+    wait_cycles(30);
+    check(!irq, "irq high after the event was cleared");
+    host.read_expect(REG_IRQ_STATUS, 32'h0, 32'h2, "IRQ_STATUS after the clear");
+    host.write_word(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // one process runs the long host tasks, so that their bodies are built once and not at every call
+  int request_kind = 0;
+  longint request_first = 0;
+  longint request_second = 0;
+  int unsigned requests_issued = 0;
+  int unsigned requests_completed = 0;
+  event request_done;
+
+  initial begin
+    forever begin
+      wait (requests_issued != requests_completed);
+      case (request_kind)
+        0: host_epoch_body(request_first != 0);
+        1: fast_epoch_body(request_first != 0);
+        2: calibrate_body(request_first, int'(request_second));
+        3: write_los_body(request_first);
+        4: check_reset_values_body();
+        default: arm_sky_body(request_first, request_second != 0);
+      endcase
+      requests_completed++;
+      -> request_done;
+    end
+  end
+
+  task automatic serve(int kind, longint first, longint second);
+    int unsigned ticket;
+    request_kind = kind;
+    request_first = first;
+    request_second = second;
+    ticket = requests_issued + 1;
+    requests_issued = ticket;
+    while (requests_completed != ticket)
+      @(request_done);
+  endtask
+
+  task automatic host_epoch(bit write_next);
+    serve(0, longint'(write_next), 0);
+  endtask
+
+  task automatic fast_epoch(bit rates_known);
+    serve(1, longint'(rates_known), 0);
+  endtask
+
+  task automatic calibrate(longint low, int span);
+    serve(2, low, longint'(span));
+  endtask
+
+  task automatic write_los(longint epoch_start_index);
+    serve(3, epoch_start_index, 0);
+  endtask
+
+  task automatic check_reset_values();
+    serve(4, 0, 0);
+  endtask
+
+  task automatic arm_sky(longint margin, bit aid_allowed);
+    serve(5, margin, longint'(aid_allowed));
+  endtask
+
+  // tracking runs
+
+  task automatic finish_epochs(int count);
+    for (int i = 0; i < count; i++)
+      host_epoch(1);
+  endtask
+
+  task automatic set_motion(real vx, real vy, real vz, real drift);
+    truth_velocity[0] = vx;
+    truth_velocity[1] = vy;
+    truth_velocity[2] = vz;
+    for (int i = 0; i < 3; i++)
+      truth_accel[i] = 0.0;
+    truth_drift = drift;
+    truth_drift_rate = 0.0;
+    truth_origin = source.index + 1;
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] dumps;
+    logic [31:0] records;
+    logic [31:0] drops;
+    logic [31:0] controls;
+    controls = CTL_SOLVER | CTL_AID | CTL_PROMPT_REC | CTL_SOLUTION_REC | (final_rev ? CTL_INTEGRITY : 32'h0);
+    sink.ready_percent = 70;
+    set_chi2_threshold(32'h4000_0000);
+    set_motion(12.0, -7.5, 0.4, 180.0);
+    start_tracking(N, 1, 2, 1, controls);
+    check_truth = 1;
+    truth_tolerance = 1.5;
+    expect_aided = 1;
+    host_epoch(1);
+    host_epoch(1);
+    check_all_locked();
+    finish_epochs(4);
+    check(solved_epochs >= 4, $sformatf("workload: only %0d epochs solved", solved_epochs));
+
+    // stream totals against the counters
+    set_control(controls & ~CTL_PROMPT_REC);
+    timebase_on = 0;
+    wait_cycles(4000);
+    host.read(REG_DUMPS, dumps);
+    host.read(REG_RECORDS, records);
+    host.read(REG_PROMPT_DROPS, drops);
+    check(drops == 0, $sformatf("workload: %0d prompt records dropped", drops));
+    check(records[15:0] == 16'(sink.records), $sformatf("RECORDS %0d, stream carried %0d", records[15:0], sink.records));
+    check(sink.prompt_records >= 4 * N, $sformatf("workload: %0d prompt records", sink.prompt_records));
+    check(sink.global_breaks == 0 || sink.channel_breaks == 0,
+          $sformatf("prompt dump counts: %0d breaks over all records, %0d per channel", sink.global_breaks, sink.channel_breaks));
+    for (int k = 0; k < N; k++)
+      check(sink.prompt_per_channel[k] >= 5, $sformatf("channel %0d: %0d prompt records", k, sink.prompt_per_channel[k]));
+    $display("FIGURE solve_cycles %0d", worst_solve_cycles);
+  endtask
+
+  // velocity step and acceleration ramp with aiding, lock held
+  task automatic test_dynamics();
+    logic [31:0] controls;
+    controls = CTL_SOLVER | CTL_AID | CTL_PROMPT_REC | CTL_SOLUTION_REC;
+    sink.ready_percent = 85;
+    set_motion(-3.0, 4.0, 0.0, -150.0);
+    start_tracking(N, 1, 1, 1, controls, 6750);
+    check_truth = 1;
+    truth_tolerance = 1.5;
+    expect_aided = 1;
+    finish_epochs(2);
+    check_all_locked();
+    for (int k = 0; k < N; k++)
+      sink.phase_check[k] = 1;
+
+    // one sample more, then a 1 m/s step inside the epoch
+    mark_shift = 4;
+    host_epoch(1);
+    wait_until_cycle(next_mark - mark_period / 2);
+    change_motion(-2.0, 4.0, 0.0, 0.0, 0.0, 0.0, -150.0, 0.0);
+    check_truth = 0;
+    host_epoch(1);
+    check_truth = 1;
+    mark_shift = -4;
+    host_epoch(1);
+    host_epoch(1);
+
+    // 2 m/s2 ramp along x with a drift ramp
+    wait_until_cycle(next_mark - mark_period / 2);
+    change_motion(-2.0, 4.0, 0.0, 2.0, 0.0, 0.0, -150.0, 40.0);
+    check_truth = 0;
+    host_epoch(1);
+    check_truth = 1;
+    finish_epochs(3);
+    check(sink.phase_violations == 0, $sformatf("dynamics: %0d prompt records beyond the lock test", sink.phase_violations));
+    check(sink.phase_checked >= 2 * N, $sformatf("dynamics: %0d prompt records checked", sink.phase_checked));
+    check(solved_epochs >= 7, $sformatf("dynamics: only %0d epochs solved", solved_epochs));
+  endtask
+
+  function automatic void keep_only(int first, int count);
+    for (int k = 0; k < sat_count; k++)
+      sat_weight[k] = (k >= first && k < first + count) ? 1000.0 + 2000.0 * $sin(sat_elevation[k]) : 0.0;
+  endfunction
+
+  // integrity, exclusion, few channels and a singular geometry
+  task automatic test_integrity();
+    logic [31:0] controls;
+    int code;
+    controls = CTL_SOLVER | CTL_SOLUTION_REC | (final_rev ? CTL_INTEGRITY : 32'h0);
+    sink.ready_percent = 60;
+    set_motion(5.0, 1.0, -0.5, 60.0);
+    set_pivot_floor(32'h1);
+    set_chi2_threshold(32'h0010_0000);
+    start_tracking(N, 1, 1, 0, controls, 6750);
+    keep_only(0, N);
+    check_truth = 0;
+    host_epoch(0);
+
+    // one faulty channel among all
+    sat_bias[N - 1] = 4.0;
+    write_los(mark_index[processed_marks - 1]);
+    commit_los();
+    host_epoch(0);
+    check(last_code == (final_rev ? SOL_EXCLUDED : SOL_OK), $sformatf("integrity: code %0d with a faulty channel among %0d", last_code, N));
+
+    // six, five and four channels, one faulty
+    sat_bias[N - 1] = 0.0;
+    sat_bias[3] = 8.0;
+    set_chi2_threshold(32'h0000_4000);
+    for (int count = 6; count >= 3; count--) begin
+      keep_only(0, count);
+      write_los(mark_index[processed_marks - 1]);
+      commit_los();
+      host_epoch(0);
+      if (count == 6)
+        check(last_code == (final_rev ? SOL_EXCLUDED : SOL_OK), $sformatf("integrity: code %0d with six channels", last_code));
+      else if (count == 5)
+        check(last_code == (final_rev ? SOL_CHI2 : SOL_OK), $sformatf("integrity: code %0d with five channels", last_code));
+      else if (count == 4)
+        check(last_code == SOL_OK, $sformatf("integrity: code %0d with four channels", last_code));
+      else
+        check(last_code == SOL_FEW, $sformatf("integrity: code %0d with three channels", last_code));
+    end
+
+    // six GPS channels at one elevation: hz and the drift column are parallel
+    sat_bias[3] = 0.0;
+    for (int k = 0; k < sat_count; k++) begin
+      sat_weight[k] = (!sat_beidou[k] && k < 12) ? 1500.0 : 0.0;
+      sat_flat[k] = !sat_beidou[k];
+    end
+    set_pivot_floor(PIVOT_FLOOR_RESET);
+    write_los(mark_index[processed_marks - 1]);
+    commit_los();
+    host_epoch(0);
+    check(last_code == SOL_PIVOT, $sformatf("integrity: code %0d with a singular geometry", last_code));
+
+    // integrity off with a fault: no test
+    for (int k = 0; k < sat_count; k++)
+      sat_flat[k] = 0;
+    keep_only(0, N);
+    sat_bias[11] = 1.0;
+    set_pivot_floor(32'h1);
+    set_control(controls & ~CTL_INTEGRITY);
+    write_los(mark_index[processed_marks - 1]);
+    commit_los();
+    host_epoch(0);
+    check(last_code == SOL_OK, $sformatf("integrity: code %0d with the test disabled", last_code));
+  endtask
+
+  // fast epochs
+
+  // channels on fixed rates without dumps, so every snapshot is rate times samples
+  task automatic run_fixed_rates(longint start_delay, logic [31:0] code_rate, bit mixed = 1);
+    longint now;
+    @(negedge clk_adc);
+    now = source.index - j0;
+    for (int k = 0; k < N; k++) begin
+      ch_carr_rate[k] = 32'h0123_4567 * 32'(k + 1) ^ (k % 3 == 0 ? 32'hF000_0000 : 32'h0);
+      host.write_word(ch_addr(k, CH_START), 32'((now + start_delay) & 16'hFFFF));
+      host.write_word(ch_addr(k, CH_CARR_RATE), ch_carr_rate[k]);
+      host.write_word(ch_addr(k, CH_CODE_RATE), code_rate);
+      write_ctrl(k, 1, mixed && (k % 2 == 1), 1 + (k * 3) % 30, 0);
+      ch_armed_epoch[k] = epochs_accepted;
+    end
+  endtask
+
+  // a fast epoch: results and ring entries of the first check_span channels
+  task automatic fast_epoch_body(bit rates_known);
+    int e;
+    int slot;
+    longint start_index;
+    longint end_index;
+    while (processed_marks >= marks_issued)
+      @(negedge clk_core);
+    processed_marks++;
+    accept_epoch();
+    e = epochs_accepted - 1;
+    end_index = mark_index[processed_marks - 1];
+    start_index = (processed_marks >= 2 + reset_base_mark) ? mark_index[processed_marks - 2] : end_index;
+    wait_until_cycle(mark_cycle[processed_marks - 1] + 1100);
+    wait_not_busy();
+    check_epoch(e, start_index, end_index);
+    if (rates_known) begin
+      int n;
+      n = int'(reg_last_samples[16:0]);
+      for (int k = 0; k < check_span; k++) begin
+        logic [63:0] expected;
+        expected = 64'(longint'(signed'(ch_carr_rate[k])) * longint'(n));
+        if (ch_armed_epoch[k] < e - 1)
+          check(entry[k][2] == expected[31:0] && entry[k][3][15:0] == expected[47:32],
+                $sformatf("ring %0d/%0d: delta 0x%04h%08h, rate gives 0x%012h", e, k, entry[k][3][15:0], entry[k][2], expected[47:0]));
+        check(!entry[k][3][27] && !entry[k][3][26] && !entry[k][3][23],
+              $sformatf("ring %0d/%0d: flags 0x%08h on a channel without lock", e, k, entry[k][3]));
+      end
+    end
+  endtask
+
+  task automatic test_epochs();
+    logic [31:0] value;
+    logic [31:0] dumps_before;
+    logic [31:0] records_before;
+    logic [31:0] irq_status;
+    int retries;
+    int retried;
+    int first_epoch;
+    int fill_epochs;
+
+    calibrate(core_release_index - 2, N);
+    set_samples(1125, 2);
+    mark_period = 4500;
+    set_control(CTL_SOLUTION_REC);
+    sink.ready_percent = 50;
+    run_fixed_rates(200, 32'h0);
+    wait_cycles(1200);
+    timebase_on = 1;
+    next_mark = cycle_count() + 100;
+
+    // solver off, then no LOS, then no usable channel
+    fast_epoch(1);
+    fast_epoch(1);
+    set_control(CTL_SOLVER | CTL_SOLUTION_REC);
+    fast_epoch(1);
+    for (int k = 0; k < N; k++) begin
+      back_hx[k] = 16'(1000 * k);
+      back_hy[k] = 16'(-700 * k);
+      back_hz[k] = 16'(20000);
+      back_w[k] = 16'(100 + k);
+      back_p[k] = 32'(k);
+      back_f[k] = ch_carr_rate[k];
+      host.write_word(los_addr(k, 0), {back_hx[k], back_hy[k]});
+      host.write_word(los_addr(k, 1), {back_hz[k], back_w[k]});
+      host.write_word(los_addr(k, 2), back_p[k]);
+      host.write_word(los_addr(k, 3), back_f[k]);
+    end
+    commit_los();
+    host.expect_error(1, los_addr(2, 1), 32'h0);
+    fast_epoch(1);
+    check(solution_codes[SOL_DISABLED] == 2 && solution_codes[SOL_NO_LOS] == 1 && solution_codes[SOL_FEW] == 1,
+          "epochs: codes 7, 7, 6, 2 expected first");
+
+    // one sample more and the tolerance edges
+    check_span = 4;
+    mark_shift = 4;
+    fast_epoch(1);
+    mark_shift = 12;
+    fast_epoch(1);
+    mark_shift = -24;
+    fast_epoch(1);
+    fast_epoch(1);
+    host.read(REG_IRQ_STATUS, irq_status);
+    check(irq_status[3] && irq_status[1], $sformatf("epochs: IRQ_STATUS 0x%02h after an epoch out of tolerance", irq_status));
+    host.write_word(REG_IRQ_STATUS, 32'h1F);
+
+    // a mark while busy is dropped and counted
+    wait_until_cycle(next_mark - 20);
+    extra_marks.push_back(next_mark + 3);
+    fast_epoch(1);
+    wait_cycles(200);
+    forget_last_mark();
+    host.read_expect(REG_DROPPED_MARKS, 32'h1, '1, "DROPPED_MARKS");
+    host.read(REG_IRQ_STATUS, irq_status);
+    check(irq_status[2], $sformatf("epochs: IRQ_STATUS 0x%02h after a dropped mark", irq_status));
+    fast_epoch(1);
+
+    // early mark, then a missing one
+    extra_marks.push_back(next_mark - mark_period / 3);
+    fast_epoch(1);
+    fast_epoch(1);
+    skip_marks = 1;
+    fast_epoch(1);
+    fast_epoch(1);
+
+    // the oldest slot read across the strobe, and the slot being written
+    while (epochs_accepted < 16)
+      fast_epoch(1);
+    retried = 0;
+    while (epochs_accepted < 20) begin
+      int slot;
+      logic [31:0] words [4];
+      logic [31:0] word_zero;
+      slot = epochs_accepted % 16;
+      wait_until_cycle(next_mark - 20 - 6 * (epochs_accepted % 4));
+      read_entry(slot, 1, words, retries);
+      retried += retries;
+      check(int'(words[3][31:28]) == ((epochs_accepted >> 4) & 15),
+            $sformatf("oldest slot %0d read across the strobe: tag %0d", slot, words[3][31:28]));
+      fast_epoch(1);
+      check(words[0] == entry[1][0] && words[1] == entry[1][1] && words[2] == entry[1][2] && words[3] == entry[1][3],
+            $sformatf("oldest slot %0d read across the strobe: %08h %08h %08h %08h, entry %08h %08h %08h %08h", slot,
+                      words[3], words[2], words[1], words[0], entry[1][3], entry[1][2], entry[1][1], entry[1][0]));
+      wait_until_cycle(next_mark);
+      host.read(ring_addr((epochs_accepted) % 16, 2, 0), word_zero);
+      fast_epoch(1);
+      check(word_zero == entry[2][0], $sformatf("read of slot %0d during its write pass gave 0x%08h, entry 0x%08h",
+                                                 (epochs_accepted - 1) % 16, word_zero, entry[2][0]));
+    end
+    check(retried > 0, "epochs: no read of the oldest slot saw its tag change");
+    check(ring_mask_seen[15:0] == 16'hFFFF, $sformatf("RING_MASK 0x%04h after 16 epochs", ring_mask_seen));
+
+    // both FIFOs fill while the stream is held, then drain whole and in order
+    timebase_on = 0;
+    wait_cycles(2000);
+    disable_all();
+    wait_cycles(3000);
+    sink.hold_low = 1;
+    wait_cycles(20);
+    host.read(REG_DUMPS, dumps_before);
+    host.read(REG_RECORDS, records_before);
+    sink.flush();
+    sink.records = 0;
+    sink.solution_records = 0;
+    sink.prompt_records = 0;
+    first_epoch = epochs_accepted;
+    set_samples(375, 2);
+    mark_period = 1500;
+    set_control(CTL_SOLVER | CTL_SOLUTION_REC | CTL_PROMPT_REC);
+    run_fixed_rates(100, 32'hFFFF_0000, 0);
+    timebase_on = 1;
+    next_mark = cycle_count() + 500;
+    for (int wait_round = 0; wait_round < 10; wait_round++) begin
+      wait_cycles(10000);
+      host.read(REG_SOL_DROPS, value);
+      if (value != 0)
+        break;
+    end
+    timebase_on = 0;
+    wait_cycles(2000);
+    disable_all();
+    fill_epochs = marks_issued - processed_marks;
+    processed_marks = marks_issued;
+    epochs_accepted += fill_epochs;
+    host.read(REG_EPOCH, value);
+    check(int'(value[15:0]) == epochs_accepted - 1, $sformatf("EPOCH %0d after the fill, host counted %0d", value[15:0], epochs_accepted - 1));
+    begin
+      logic [31:0] sol_drops;
+      logic [31:0] prompt_drops;
+      logic [31:0] dumps_after;
+      logic [31:0] records_after;
+      host.read(REG_SOL_DROPS, sol_drops);
+      host.read(REG_PROMPT_DROPS, prompt_drops);
+      host.read(REG_DUMPS, dumps_after);
+      host.read(REG_IRQ_STATUS, irq_status);
+      check(sol_drops > 0, $sformatf("fill: %0d solution and %0d prompt records dropped, %0d dumps",
+                                     sol_drops, prompt_drops, 16'(dumps_after - dumps_before)));
+      check(irq_status[4], $sformatf("fill: IRQ_STATUS 0x%02h", irq_status));
+      sink.hold_low = 0;
+      sink.ready_percent = 100;
+      wait_cycles(8000);
+      host.read(REG_RECORDS, records_after);
+      check(sink.solution_records == fill_epochs - int'(sol_drops),
+            $sformatf("fill: %0d solution records after %0d epochs and %0d drops", sink.solution_records, fill_epochs, sol_drops));
+      check(sink.prompt_records == int'(16'(dumps_after - dumps_before)) - int'(prompt_drops),
+            $sformatf("fill: %0d prompt records after %0d dumps and %0d drops", sink.prompt_records,
+                      16'(dumps_after - dumps_before), prompt_drops));
+      check(16'(records_after - records_before) == 16'(sink.records),
+            $sformatf("fill: RECORDS advanced %0d, stream carried %0d", 16'(records_after - records_before), sink.records));
+      for (int i = 0; i < sink.solutions.size(); i++)
+        check(sink.solutions[i][15:0] == 16'(first_epoch + i),
+              $sformatf("fill: solution record %0d is of epoch %0d", i, sink.solutions[i][15:0]));
+    end
+  endtask
+
+  // resets
+
+  task automatic pulse_ahb_reset_during(logic [13:0] address, int delay, int length, logic [31:0] marker);
+    logic [31:0] result;
+    int status;
+    fork
+      host.transfer(1'b0, address, '0, 3'd2, result, status);
+      begin
+        repeat (delay + 1) @(negedge clk_ahb);
+        rst_ahb_n = 1'b0;
+        repeat (2) @(negedge clk_core);
+        check(!irq && ahb_readyout && !ahb_resp, "AHB reset: slave or irq not idle at once");
+      end
+    join
+    check(status == 2 || status == 0, $sformatf("AHB reset at cycle %0d of an access: status %0d", delay, status));
+    repeat (length - 1) @(negedge clk_ahb);
+    rst_ahb_n = 1'b1;
+    check(ahb_readyout, "AHB reset: readyout low when the reset ends");
+    host.transfer(1'b1, REG_CHI2_THRESHOLD, marker, 3'd2, result, status, 1);
+    check(status == 0, $sformatf("first write after an AHB reset: status %0d", status));
+    host.read_expect(REG_CHI2_THRESHOLD, marker, '1, "CHI2_THRESHOLD written in the first cycle after an AHB reset");
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] value;
+    int epoch_before;
+    calibrate(core_release_index - 2, N);
+    set_samples(1500, 2);
+    mark_period = 6000;
+    set_control(CTL_SOLVER | CTL_SOLUTION_REC | CTL_PROMPT_REC);
+    sink.ready_percent = 50;
+    run_fixed_rates(200, 32'hFFFF_0000);
+    host.write_word(REG_IRQ_ENABLE, 32'h02);
+    timebase_on = 1;
+    next_mark = cycle_count() + 2000;
+    wait_cycles(9000);
+    check(irq, "irq low with epochs giving no solution");
+    host.read(REG_EPOCH, value);
+    epoch_before = int'(value);
+    for (int trial = 0; trial < 8; trial++)
+      pulse_ahb_reset_during(trial % 2 ? ch_addr(trial, CH_SNAP_LO) : REG_SAMPLES_EXPECTED, trial, 1 + trial % 3,
+                             32'h5A00_0000 + 32'(trial));
+    wait_cycles(40);
+    check(irq, "irq not restored after the AHB resets");
+    host.read_expect(REG_CONTROL, CTL_SOLVER | CTL_SOLUTION_REC | CTL_PROMPT_REC, '1, "CONTROL kept over AHB resets");
+    host.read_expect(REG_SAMPLES_EXPECTED, 32'd1500, '1, "SAMPLES_EXPECTED kept over AHB resets");
+    host.read_expect(REG_IRQ_ENABLE, 32'h02, '1, "IRQ_ENABLE kept over AHB resets");
+    wait_cycles(12000);
+    host.read(REG_EPOCH, value);
+    check(int'(value) >= epoch_before + 2, $sformatf("EPOCH %0d after AHB resets, %0d before", value, epoch_before));
+    check(sink.solution_records >= 4 && sink.prompt_records > 0, "stream stopped over AHB resets");
+    timebase_on = 0;
+  endtask
+
+  task automatic core_reset_in_access();
+    logic [31:0] result;
+    int status;
+    fork
+      host.transfer(1'b0, ring_addr(2, 5, 1), '0, 3'd2, result, status);
+      begin
+        repeat (3) @(negedge clk_ahb);
+        #3.3;
+        rst_core_n = 1'b0;
+      end
+    join
+    check(status == 1, $sformatf("access across a core reset: status %0d, expected ERROR", status));
+  endtask
+
+  // reset of the core alone, with the first access after it, then the channels reassigned
+  task automatic test_reset_core();
+    logic [31:0] controls;
+    logic [31:0] result;
+    int status;
+    int attempts;
+    longint release_index;
+    controls = CTL_SOLVER | CTL_AID | CTL_SOLUTION_REC | CTL_PROMPT_REC;
+    sink.ready_percent = 80;
+    set_motion(1.5, -2.0, 0.3, 90.0);
+    start_tracking(N, 1, 1, 1, controls, 6750);
+    check_truth = 1;
+    truth_tolerance = 3.0;
+    expect_aided = 1;
+    finish_epochs(3);
+    check(solved_epochs >= 2, "reset_core: no solution before the reset");
+
+    wait_until_cycle(next_mark - mark_period / 2);
+    core_reset_in_access();
+    timebase_on = 0;
+    extra_marks.push_back(cycle_count() + 50);
+    wait_cycles(100);
+    check(!dma_valid, "dma_valid high in core reset");
+    host.expect_error(0, REG_ID, 32'h0);
+    host.expect_error(1, REG_CONTROL, 32'h1);
+    wait_cycles(100);
+    @(negedge clk_ahb);
+    rst_core_n = 1'b1;
+    release_index = source.index;
+    host.transfer(1'b1, REG_SAMPLES_TOLERANCE, 32'h7, 3'd2, result, status, 1);
+    check(status == 1, $sformatf("write in the first cycle after a core reset: status %0d, expected ERROR", status));
+    attempts = 0;
+    do begin
+      host.transfer(1'b0, REG_ID, '0, 3'd2, result, status);
+      check(status == 1 || (status == 0 && result == ID_VALUE), $sformatf("ID read after a core reset: status %0d data 0x%08h", status, result));
+      attempts++;
+    end while (status != 0 && attempts < 20);
+    check(status == 0, "core never answered after its reset");
+    processed_marks = marks_issued;
+    clear_host_state();
+    sink.flush();
+    check_reset_values();
+    for (int k = 0; k < N; k++)
+      host.read_expect(ch_addr(k, CH_STATUS), 32'h0, '1, $sformatf("channel %0d STATUS after a core reset", k));
+
+    // reassign: every satellite moves seven channels on, one channel searches an absent satellite
+    calibrate(release_index - 2, N);
+    for (int k = 0; k < N; k++)
+      ch_satellite[k] = (k + 7) % N;
+    sat_present[N - 1] = 0;
+    set_gains(1);
+    host.write_word(REG_LOCK_MIN_AMP, 32'd6000);
+    set_samples(6750, 2);
+    set_control(controls);
+    arm_sky(1200, 1);
+    for (int k = 0; k < sat_count; k++)
+      expect_tracking[ch_satellite[k]] = sat_present[k];
+    reset_base_mark = marks_issued;
+    timebase_on = 1;
+    mark_period = 4 * samples_expected;
+    next_mark = cycle_count() + 4 * (1200 + 41 * N) + 112000;
+    host_epoch(1);
+    check(last_code == SOL_NO_LOS || last_code == SOL_SAMPLES, $sformatf("first epoch after a core reset: code %0d", last_code));
+    finish_epochs(2);
+    check(last_code == SOL_OK, $sformatf("reset_core: code %0d after the channels were reassigned", last_code));
+    begin
+      logic [31:0] absent_status;
+      host.read(ch_addr(ch_satellite[N - 1], CH_STATUS), absent_status);
+      check(!absent_status[2], "channel without a satellite reports lock");
+      check(!entry[ch_satellite[N - 1]][3][26] && !entry[ch_satellite[N - 1]][3][27], "channel without a satellite gives a valid delta");
+    end
+  endtask
+
+  // stopped ADC clock, then an ADC reset, each over several epochs
+  task automatic test_reset_adc();
+    logic [31:0] controls;
+    logic [31:0] result;
+    int status;
+    longint estimate;
+    int n_reset;
+    int n_after;
+    controls = CTL_SOLVER | CTL_AID | CTL_SOLUTION_REC;
+    sink.ready_percent = 80;
+    set_motion(-0.5, 2.5, 0.1, 45.0);
+    start_tracking(N, 1, 1, 1, controls, 6750);
+    check_truth = 1;
+    truth_tolerance = 3.0;
+    expect_aided = 1;
+    finish_epochs(3);
+    check(solved_epochs >= 2, "reset_adc: no solution before the outage");
+
+    // clock stopped from the middle of one epoch to the middle of the third
+    wait_until_cycle(next_mark - mark_period / 2);
+    adc_clock_on = 0;
+    expect_aided = 0;
+    host_epoch(1);
+    check(last_code == SOL_SAMPLES, $sformatf("ADC clock stopped: code %0d", last_code));
+    host_epoch(1);
+    check(last_code == SOL_SAMPLES, $sformatf("ADC clock stopped for a whole epoch: code %0d", last_code));
+    for (int k = 0; k < N; k++) begin
+      logic [31:0] channel_status;
+      host.read(ch_addr(k, CH_STATUS), channel_status);
+      check(!channel_status[3], $sformatf("channel %0d still aided after two epochs without a solution", k));
+    end
+    wait_until_cycle(next_mark - mark_period / 2);
+    adc_clock_on = 1;
+    host_epoch(1);
+    check(last_code == SOL_SAMPLES, $sformatf("ADC clock restarted in the epoch: code %0d", last_code));
+    expect_aided = 1;
+    host_epoch(1);
+    check(last_code == SOL_OK, $sformatf("first full epoch after the ADC clock stop: code %0d", last_code));
+    host_epoch(1);
+
+    // ADC reset from the middle of one epoch past the next mark
+    wait_until_cycle(next_mark - mark_period / 2);
+    #5.1;
+    rst_adc_n = 1'b0;
+    compare_samples = 0;
+    for (int k = 0; k < N; k++)
+      expect_tracking[k] = 0;
+    expect_aided = 0;
+    host_epoch(1);
+    check(last_code == SOL_SAMPLES, $sformatf("ADC in reset: code %0d", last_code));
+    n_reset = int'(reg_last_samples[16:0]);
+    wait_until_cycle(next_mark - mark_period / 2);
+    @(negedge clk_ahb);
+    rst_adc_n = 1'b1;
+    host.transfer(1'b0, REG_EPOCH, '0, 3'd2, result, status, 1);
+    check(status == 0 && result == 32'(epochs_accepted - 1),
+          $sformatf("read in the first cycle after an ADC reset: status %0d EPOCH %0d", status, result));
+    host_epoch(1);
+    check(last_code == SOL_SAMPLES, $sformatf("ADC reset ended in the epoch: code %0d", last_code));
+    n_after = int'(reg_last_samples[16:0]);
+    compare_samples = 1;
+
+    // samples lost in the reset move smp_time against the source, so find it again and rearm
+    estimate = mark_index[processed_marks - 1] - (mark_index[processed_marks - 3] - j0 + longint'(n_reset) + longint'(n_after));
+    disable_all();
+    calibrate(estimate - N / 2, N);
+    host.write_word(REG_LOCK_MIN_AMP, 32'd6000);
+    arm_sky(1200, 1);
+    for (int k = 0; k < sat_count; k++)
+      expect_tracking[ch_satellite[k]] = sat_present[k];
+    expect_aided = 1;
+    for (int i = 0; i < 8 && (i < 2 || last_code != SOL_OK); i++)
+      host_epoch(1);
+    check(last_code == SOL_OK, $sformatf("reset_adc: code %0d after the channels were rearmed", last_code));
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "regs": test_regs();
+      "workload": test_workload();
+      "dynamics": test_dynamics();
+      "integrity": test_integrity();
+      "epochs": test_epochs();
+      "reset_ahb": test_reset_ahb();
+      "reset_core": test_reset_core();
+      "reset_adc": test_reset_adc();
+      default: check(0, $sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  // main
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      period_ns = value;
+    if ($value$plusargs("test=%s", test))
+      ;
+    if ($test$plusargs("verbose"))
+      verbose = 1;
+    if ($value$plusargs("failure_limit=%d", failure_limit))
+      ;
+    for (int k = 0; k < N; k++) begin
+      ch_enabled[k] = 0;
+      ch_beidou[k] = 0;
+      ch_prn[k] = 1;
+      ch_aid_allowed[k] = 0;
+      ch_armed_epoch[k] = 0;
+      ch_lock_index[k] = 0;
+      ch_satellite[k] = k;
+      ch_carr_rate[k] = '0;
+      prev_entry_ok[k] = 0;
+      expect_tracking[k] = 0;
+      sat_present[k] = 0;
+    end
+    for (int i = 0; i < 8; i++)
+      solution_codes[i] = 0;
+    for (int i = 0; i < 3; i++) begin
+      truth_velocity[i] = 0.0;
+      truth_accel[i] = 0.0;
+    end
+    fork
+      run_clock(clk_core, period_ns / 2.0, period_ns / 2.0, 0);
+      run_clock(clk_ahb, 1.3 + ahb_period_ns / 2.0, ahb_period_ns / 2.0, 1);
+      run_clock(clk_adc, 2.9 + adc_period_ns / 2.0, adc_period_ns / 2.0, 2);
+    join_none
+    check(first_ten(gps_code(1)) == 'o1440 && first_ten(gps_code(2)) == 'o1620,
+          $sformatf("GPS code generator: first chips %0o and %0o", first_ten(gps_code(1)), first_ten(gps_code(2))));
+    power_up();
+    j0 = core_release_index + 4;
+    run_test();
+    wait_cycles(100);
+    note($sformatf("%0d checks, %0d failures, %0d transfers, %0d records", checks, failures, host.transfers, sink.records));
+    if (failures == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    limit = 3000000;
+    if ($value$plusargs("watchdog=%d", limit))
+      ;
+    #(real'(limit) * 9.259);
+    $display("BENCH ERROR watchdog after %0d core cycles", limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+
+endmodule
