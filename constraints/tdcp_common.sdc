@@ -56,20 +56,20 @@ set_output_delay {*}$adc_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # clock crossings
 # clk_adc and clk_core are asynchronous. The sample FIFO's Gray pointers, its data and the reset
-# synchronizers cross here, so each path is bounded to one core period to keep the pointer bits
+# synchronizers cross here, so each path is bounded to one core period of the mode to keep the pointer bits
 # within one capture edge, and has no hold check
-set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 # the FIFO's read pointer and the core reset's synchronized copy go back to clk_adc, bounded alike
-set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 # clk_ahb and clk_core are asynchronous. The host handshake holds address and data while its request
 # is synchronized, so those paths and the request itself are bounded to one core period, with no hold check
-set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 # rst_ahb_n already arrives 9.3 ns after clk_ahb and only asserts the core side's reset_sync, so its
 # crossing is bounded to one AHB period instead
-set_max_delay 18.518 -ignore_clock_latency -from [get_ports rst_ahb_n] -to [get_clocks clk_core]
+set_max_delay $reset_crossing_bound -ignore_clock_latency -from [get_ports rst_ahb_n] -to [get_clocks clk_core]
 # read data, acknowledge, status and the core reset's copy go back to clk_ahb, bounded alike
-set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]

@@ -12,6 +12,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # scan_en is held low in functional operation, so flops capture D and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
+# crossings are bounded by one core period of the mode, and rst_ahb_n by one AHB period
+set crossing_bound 9.259
+set reset_crossing_bound 18.518
+
 source constraints/tdcp_common.sdc
 
 # asynchronous resets

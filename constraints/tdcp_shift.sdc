@@ -10,6 +10,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan_en is high during shift, so flops capture SCD and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+# crossings are bounded by one core period of the mode, and rst_ahb_n by one AHB period
+set crossing_bound 40.0
+set reset_crossing_bound 40.0
+
 source constraints/tdcp_common.sdc
 
 # resets during test
