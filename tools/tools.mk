@@ -6,3 +6,16 @@ synthesize = gatesyn --run-record $(1)/record.json tools/synth.tcl $(SYNTH_THREA
 
 # $(call layout_stage,script,log)
 layout_stage = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+
+# checks of the netlists and the RTL
+CHECK_THREADS := 4
+
+# $(call equivalence,out_dir,netlist,liberty_files,rtl_files)
+equivalence = EQCHECK_THREADS=$(CHECK_THREADS) bash tools/eqcheck.sh --out $(1) --netlist $(2) \
+  $(foreach lib,$(3),--lib $(lib)) --wall 1800 $(4)
+
+# $(call netlist_from_layout,script,log)
+netlist_from_layout = laypnr -threads $(CHECK_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+
+# four-state simulation of module tb, taking a file list after -f
+simulate = poppy sim --threads $(CHECK_THREADS) --top tb -nospecify
