@@ -156,6 +156,7 @@ signoff-slack: $(BUILD)/final/tdcp.gds
 
 # bench, sign-off and continuous integration
 include verify.mk
+include checks.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -32,3 +32,13 @@ signoff-slack-4-final,2026-12-22,eb9cb9f-dirty,final,signoff,-0.191,,0.132,,,,,e
 check-clock-placed,2026-12-22,eb9cb9f-dirty,base,clock-report,,,,,,,,placed DEF before the tree; clk_core port registers 30.6 ns from the mean; exits 1 as intended
 check-outline-norows,2026-12-22,eb9cb9f-dirty,base,outline-report,,,,,,,,placed DEF without ROW lines; exits 1 as intended
 check-compare-moved-pin,2026-12-22,eb9cb9f-dirty,final,compare-outline,,,,,,,,adc_i[0] moved by one pin pitch; 1 difference; exits 1 as intended
+equivalence-1-base,2026-12-22,6982275-dirty,base,equivalence,,,,,,,,routed and placed netlists equal to the RTL with scan held off; 24 and 25 s
+equivalence-1-final,2026-12-22,6982275-dirty,final,equivalence,,,,,,,,routed netlist equal to the RTL with scan held off; 26 s
+equivalence-gate-base,2026-12-22,6982275-dirty,base,equivalence,,,,,,,,one and2_1 turned into or2_1 in a netlist copy; no proof after 156 s; fails as intended
+scan-shift-1-base,2026-12-22,6982275-dirty,base,scan-shift,,,,,,,,16 of 16 chains shift their reported length (51 to 1790 flops); 2 s
+scan-shift-1-final,2026-12-22,6982275-dirty,final,scan-shift,,,,,,,,16 of 16 chains shift their reported length (51 to 1850 flops); 3 s
+scan-shift-cut-base,2026-12-22,6982275-dirty,base,scan-shift,,,,,,,,chain 7 cut at its 227th flop in a netlist copy; 15 passed and 1 failed; exits 1 as intended
+scan-shift-short-base,2026-12-22,6982275-dirty,base,scan-shift,,,,,,,,chain report copy with chain 3 one flop short; pattern arrived after 1789 shifts; exits 1 as intended
+four-state-1-base,2026-12-22,6982275-dirty,base,four-state,,,,,,,,no unknown control output after power-up and each reset; 4229 clk_core cycles checked
+four-state-1-final,2026-12-22,6982275-dirty,final,four-state,,,,,,,,no unknown control output after power-up and each reset; 4229 clk_core cycles checked
+four-state-unreset-base,2026-12-22,6982275-dirty,base,four-state,,,,,,,,record stream's space count without reset in an RTL copy; dma_valid unknown from 3120.6 ns; exits 1 as intended

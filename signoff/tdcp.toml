@@ -37,6 +37,56 @@ name = [
 ]
 reason = "the SRAM view limits its address and mask pins to 0.04 ns of transition, which no kit cell meets at the slow corner; the SDC's 1.5 ns limit holds there instead"
 
+# rst_ahb_n is released on clk_ahb by the SoC, so it keeps the AHB inputs' budget
+[[timing.port]]
+name = "rst_ahb_n"
+input_ns = [0.0, 9.3]
+
+# in shift the tester drives the other two resets on the shift clock
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_adc_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+# the tester's scan ports, in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# in shift the functional ports keep their functional budgets
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 14.8]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.3]
+output_ns = [0.0, 8.3]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 8.3]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "epoch_*"
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
