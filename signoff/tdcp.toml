@@ -159,3 +159,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_ahb_n", "rst_adc_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses every reset synchronizer, so each reset pin drives its domain's flops directly and is held inactive while the chains shift"
+
+# NONSEQ and SEQ transfers are served alike, so only the upper bit of the transfer type is read
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "the slave serves NONSEQ and SEQ transfers alike, so only ahb_trans[1] tells a transfer from IDLE or BUSY"
