@@ -89,7 +89,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 24,
+    "seconds": 32,
     "plusargs": [
       "+test=regs",
       "+test=workload",

@@ -22,15 +22,11 @@ module record_sink #(
   int unsigned prompt_per_channel [CHANNELS];
   int unsigned prompt_locked [CHANNELS];
 
-  // dump count sequence, kept both over all records and per channel
+  // dump count sequence over all prompt records
   bit sequence_valid = 0;
-  int last_count = 0;
-  int last_channel_count [CHANNELS];
-  bit channel_seen [CHANNELS];
-  int unsigned global_steps = 0;
-  int unsigned global_breaks = 0;
-  int unsigned channel_steps = 0;
-  int unsigned channel_breaks = 0;
+  int first_count = -1;
+  int last_count = -1;
+  int unsigned count_breaks = 0;
 
   // prompt phase bound of the lock test, |I| >= 2|Q|
   bit phase_check [CHANNELS];
@@ -47,15 +43,13 @@ module record_sink #(
       prompt_per_channel[k] = 0;
       prompt_locked[k] = 0;
       phase_check[k] = 0;
-      last_channel_count[k] = 0;
-      channel_seen[k] = 0;
     end
   end
 
   function automatic void restart_sequence();
     sequence_valid = 0;
-    for (int k = 0; k < CHANNELS; k++)
-      channel_seen[k] = 0;
+    first_count = -1;
+    last_count = -1;
   endfunction
 
   function automatic void flush();
@@ -102,22 +96,12 @@ module record_sink #(
               $display("[%0t] prompt record of channel %0d beyond the lock test: word 0x%08h", $time, channel, words[1]);
           end
         end
-        if (sequence_valid) begin
-          if (count == ((last_count + 1) & 255))
-            global_steps++;
-          else
-            global_breaks++;
-        end
-        if (channel_seen[channel]) begin
-          if (count == ((last_channel_count[channel] + 1) & 255))
-            channel_steps++;
-          else
-            channel_breaks++;
-        end
+        if (sequence_valid && count != ((last_count + 1) & 255))
+          count_breaks++;
+        if (!sequence_valid)
+          first_count = count;
         sequence_valid = 1;
         last_count = count;
-        channel_seen[channel] = 1;
-        last_channel_count[channel] = count;
       end
     end else if (kind == 8'h53) begin
       logic [255:0] packed_record;

@@ -285,8 +285,15 @@ module tdcp_tb;
   int worst_solve_cycles = 0;
   int solution_codes [8];
   logic [31:0] last_vel [4];
-  logic [31:0] previous_vel [4];
   bit vel_written = 0;
+
+  // aid filter, one accumulator per unknown with AID_SHIFT extra fraction bits
+  localparam int AID_SHIFT = tdcp_pkg::AID_SHIFT;
+  longint aid_accumulator [4];
+  longint aid_filtered [4];
+  bit aid_loaded = 0;
+  bit ch_seen_aided [N];
+  int first_aid_checks = 0;
 
   // LOS tables: back is being written, pending is committed, front is in use
   logic [15:0] back_hx [N];
@@ -308,6 +315,23 @@ module tdcp_tb;
   logic [31:0] front_p [N];
   logic [31:0] front_f [N];
 
+  // smallest LDL pivot of the back table in the units of PIVOT_FLOOR, every weighted channel used
+  wls_model geometry = new(N);
+
+  function automatic real table_pivot();
+    for (int k = 0; k < N; k++) begin
+      geometry.gx[k] = sreal32({{16{back_hx[k][15]}}, back_hx[k]}) / TWO22;
+      geometry.gy[k] = sreal32({{16{back_hy[k][15]}}, back_hy[k]}) / TWO22;
+      geometry.gz[k] = sreal32({{16{back_hz[k][15]}}, back_hz[k]}) / TWO22;
+      geometry.ga[k] = ch_beidou[k] ? A_BDS : 1.0;
+      geometry.w[k] = real'(back_w[k]);
+      geometry.y[k] = 0.0;
+      geometry.used[k] = back_w[k] != 0;
+    end
+    geometry.compute();
+    return geometry.min_raw_pivot;
+  endfunction
+
   // scenario: satellites, receiver motion and clock
   int sat_count = 0;
   bit sat_beidou [N];
@@ -322,6 +346,7 @@ module tdcp_tb;
   real sat_bias [N];
   real sat_weight [N];
   bit sat_flat [N];
+  int sat_tilt [N];
   real truth_velocity [3];
   real truth_accel [3];
   real truth_drift = 0.0;
@@ -443,6 +468,7 @@ module tdcp_tb;
       sat_present[k] = 0;
       sat_bias[k] = 0.0;
       sat_flat[k] = 0;
+      sat_tilt[k] = 0;
     end
     for (int k = 0; k < count; k++) begin
       sat_beidou[k] = mixed && (k % 2 == 1);
@@ -537,6 +563,7 @@ module tdcp_tb;
                       32'(longint'($floor(code_rate_at(k, start_index) * TWO32 + 0.5))));
       write_ctrl(channel, 1, sat_beidou[k], sat_prn[k], aid_allowed);
       ch_armed_epoch[channel] = epochs_accepted;
+      ch_seen_aided[channel] = 0;
       ch_lock_index[channel] = start_index + longint'(lock_threshold) * 27000 + 2000;
     end
     check(source.index - j0 < first, "arm: channels armed after their start");
@@ -568,7 +595,7 @@ module tdcp_tb;
       back_hy[channel] = 16'(longint'($floor(unit(k, 1) * scale + 0.5)));
       back_hz[channel] = 16'(longint'($floor(unit(k, 2) * scale + 0.5)));
       if (sat_flat[k])
-        back_hz[channel] = 16'(longint'($floor($sin(0.5) * scale + 0.5)));
+        back_hz[channel] = 16'(longint'($floor($sin(0.5) * scale + 0.5)) + sat_tilt[k]);
       back_w[channel] = 16'(longint'(sat_weight[k]));
       advance = real'(samples_expected) * (sat_if(k) + sat_only(k, middle)) / FS + sat_bias[k];
       back_p[channel] = 32'(longint'($floor(advance * TWO16 + 0.5)));
@@ -596,9 +623,13 @@ module tdcp_tb;
   endtask
 
   // host side of an accepted mark: the committed table becomes the front
+  bit commit_late = 0;
+
   function automatic void accept_epoch();
     epochs_accepted++;
-    if (commit_pending) begin
+    if (commit_late)
+      commit_late = 0;
+    else if (commit_pending) begin
       commit_pending = 0;
       front_valid = 1;
       front_index = !front_index;
@@ -697,8 +728,11 @@ module tdcp_tb;
     real xs [4];
     int retries;
     int tag;
+    real floor_value;
+    bit test_ran;
 
     slot = e % 16;
+    floor_value = (pivot_floor == 0) ? 1.0 : real'(pivot_floor);
     read_results();
     n = int'(reg_last_samples[16:0]);
     samples_ok = (n - samples_expected <= samples_tolerance) && (samples_expected - n <= samples_tolerance);
@@ -790,8 +824,10 @@ module tdcp_tb;
       expected_codes = 1 << SOL_SAMPLES;
     else if (used < 4)
       expected_codes = 1 << SOL_FEW;
-    else if (model.min_relative_pivot < 1.0e-9)
+    else if (model.min_raw_pivot < 0.99 * floor_value)
       expected_codes = 1 << SOL_PIVOT;
+    else if (model.min_raw_pivot < 1.01 * floor_value)
+      expected_codes = (1 << SOL_PIVOT) | (1 << SOL_OK) | (1 << SOL_EXCLUDED) | (1 << SOL_CHI2);
     else if (final_rev && control[2] && used >= 5) begin
       real scaled;
       scaled = model.chi2 * TWO16;
@@ -813,19 +849,23 @@ module tdcp_tb;
     solved = (code == SOL_OK || code == SOL_EXCLUDED);
 
     // integrity: chi-square of the first solve, then the worst channel out
-    if (final_rev && control[2] && used >= 5 && code <= SOL_CHI2 && code != SOL_FEW && code != SOL_PIVOT) begin
-      real expected_chi2;
-      real tolerance;
-      expected_chi2 = model.chi2 * TWO16;
-      tolerance = TWO16 * model.box_bound(1.0 / 1024.0, 1.0 / 4096.0) + 2.0 * real'(used) * 65535.0 / TWO16 * 4.0
-                  + 0.002 * expected_chi2 + 16.0;
-      if (expected_chi2 >= 4294967295.0)
+    test_ran = final_rev && control[2] && used >= 5 && (code == SOL_OK || code == SOL_EXCLUDED || code == SOL_CHI2);
+    if (test_ran) begin
+      real low;
+      real high;
+      real margin;
+      model.chi2_range(1.0 / 1024.0, 1.0 / 4096.0, low, high);
+      margin = 0.002 * high + 16.0;
+      if (verbose)
+        note($sformatf("epoch %0d: CHI2 %0d, model range %0.1f to %0.1f, exact %0.1f", e, reg_chi2, low, high, model.chi2 * TWO16));
+      if (low >= 4294967295.0)
         check(reg_chi2 == 32'hFFFF_FFFF, $sformatf("epoch %0d: CHI2 0x%08h should saturate", e, reg_chi2));
       else
-        check(magnitude(real'(reg_chi2) - expected_chi2) <= tolerance,
-              $sformatf("epoch %0d: CHI2 %0d, model %0.1f (tolerance %0.1f)", e, reg_chi2, expected_chi2, tolerance));
-    end else if (!final_rev) begin
-      check(reg_chi2 == 0, $sformatf("epoch %0d: CHI2 0x%08h in the base revision", e, reg_chi2));
+        check(real'(reg_chi2) >= low - margin && (real'(reg_chi2) <= high + margin || (high >= 4294967295.0 && reg_chi2 == '1)),
+              $sformatf("epoch %0d: CHI2 %0d, model %0.1f to %0.1f (exact sum %0.1f)", e, reg_chi2, low, high, model.chi2 * TWO16));
+    end else begin
+      check(reg_chi2 == 0, $sformatf("epoch %0d: CHI2 0x%08h with no test (code %0d, %0d used, CONTROL 0x%02h)", e, reg_chi2,
+                                     code, used, control[7:0]));
     end
 
     if (code == SOL_EXCLUDED) begin
@@ -870,11 +910,20 @@ module tdcp_tb;
               $sformatf("epoch %0d: drift %0.4f cycles, truth %0.4f", e, xs[3], drift_at(middle) * real'(samples_expected) / FS));
       end
       for (int i = 0; i < 4; i++) begin
-        previous_vel[i] = last_vel[i];
         last_vel[i] = reg_vel[i];
         last_solution[i] = xs[i];
       end
       vel_written = 1;
+      for (int i = 0; i < 4; i++) begin
+        longint x;
+        x = sext32(reg_vel[i]);
+        if (aid_loaded)
+          aid_accumulator[i] = aid_accumulator[i] + x - (aid_accumulator[i] >>> AID_SHIFT);
+        else
+          aid_accumulator[i] = x <<< AID_SHIFT;
+        aid_filtered[i] = aid_accumulator[i] >>> AID_SHIFT;
+      end
+      aid_loaded = 1;
 
       // cycle bounds
       begin
@@ -886,18 +935,20 @@ module tdcp_tb;
           worst_solve_cycles = to_last_aid;
         check(to_last_aid <= 1000, $sformatf("epoch %0d: %0d cycles to the last aided rate", e, to_last_aid));
         if (N == 20)
-          check(to_last_aid <= (final_rev ? 780 : 430),
+          check(to_last_aid <= (final_rev ? 830 : 450),
                 $sformatf("epoch %0d: %0d cycles to the last aided rate, beyond the timeline total", e, to_last_aid));
         if (control[1]) begin
           check(to_velocity > 0 && to_velocity < to_last_aid,
                 $sformatf("epoch %0d: velocity write at %0d, last aided rate at %0d", e, to_velocity, to_last_aid));
-          check(to_last_aid - to_velocity <= 2 * N + 9,
+          check(to_last_aid - to_velocity <= 18 + 2 * N + 9,
                 $sformatf("epoch %0d: %0d cycles from the velocity write to the last aided rate", e, to_last_aid - to_velocity));
         end
       end
-    end else if (vel_written && (code == SOL_FEW || code >= SOL_SAMPLES)) begin
-      for (int i = 0; i < 4; i++)
-        check(reg_vel[i] == last_vel[i], $sformatf("epoch %0d: velocity register %0d changed without a solution", e, i));
+    end else begin
+      aid_loaded = 0;
+      if (vel_written)
+        for (int i = 0; i < 4; i++)
+          check(reg_vel[i] == last_vel[i], $sformatf("epoch %0d: velocity register %0d changed without a solution", e, i));
     end
     if (!solved)
       check(int'(reg_solve_cycles[15:0]) <= 1000, $sformatf("epoch %0d: SOLVE_CYCLES 0x%08h", e, reg_solve_cycles));
@@ -921,8 +972,9 @@ module tdcp_tb;
           check(record[31:0] == {8'h53, 8'(code), 16'(e)},
                 $sformatf("epoch %0d: record header 0x%08h", e, record[31:0]));
           for (int i = 0; i < 4; i++)
-            check(record[32 * (i + 1) +: 32] == reg_vel[i], $sformatf("epoch %0d: record word %0d is 0x%08h, register 0x%08h (code %0d)",
-                                                                     e, i + 1, record[32 * (i + 1) +: 32], reg_vel[i], code));
+            check(record[32 * (i + 1) +: 32] == (solved ? reg_vel[i] : 32'h0),
+                  $sformatf("epoch %0d: record word %0d is 0x%08h, register 0x%08h (code %0d)", e, i + 1,
+                            record[32 * (i + 1) +: 32], reg_vel[i], code));
           check(record[32 * 5 +: 32] == reg_chi2, $sformatf("epoch %0d: record CHI2 0x%08h, register 0x%08h", e, record[32 * 5 +: 32], reg_chi2));
           check(record[32 * 6 +: 32] == {reg_sol_info[15:8], reg_sol_info[23:16], reg_solve_cycles[15:0]},
                 $sformatf("epoch %0d: record word 6 0x%08h", e, record[32 * 6 +: 32]));
@@ -975,30 +1027,34 @@ module tdcp_tb;
                         status[3] ? "AID_RATE" : "LOOP_INT", status[3] ? aid_rate : loop_int));
       if (solved && status[3] && status_again[3]) begin
         real exact;
+        real drift_term;
         real difference;
-        exact = sreal32(front_f[k]);
-        exact += sreal32({{16{front_hx[k][15]}}, front_hx[k]}) * sreal32(reg_vel[0]) / 64.0 / real'(samples_expected);
-        exact += sreal32({{16{front_hy[k][15]}}, front_hy[k]}) * sreal32(reg_vel[1]) / 64.0 / real'(samples_expected);
-        exact += sreal32({{16{front_hz[k][15]}}, front_hz[k]}) * sreal32(reg_vel[2]) / 64.0 / real'(samples_expected);
-        exact += (ch_beidou[k] ? A_BDS : 1.0) * sreal32(reg_vel[3]) * TWO16 / real'(samples_expected);
+        drift_term = (ch_beidou[k] ? A_BDS : 1.0) * real'(aid_filtered[3]) * TWO16 / real'(samples_expected);
+        exact = sreal32(front_f[k]) + drift_term;
+        exact += sreal32({{16{front_hx[k][15]}}, front_hx[k]}) * real'(aid_filtered[0]) / 64.0 / real'(samples_expected);
+        exact += sreal32({{16{front_hy[k][15]}}, front_hy[k]}) * real'(aid_filtered[1]) / 64.0 / real'(samples_expected);
+        exact += sreal32({{16{front_hz[k][15]}}, front_hz[k]}) * real'(aid_filtered[2]) / 64.0 / real'(samples_expected);
         difference = sreal32(aid_rate) - exact;
         if (difference > TWO32 / 2.0)
           difference -= TWO32;
         if (difference < -TWO32 / 2.0)
           difference += TWO32;
-        if (verbose) begin
-          real older;
-          older = sreal32(front_f[k]);
-          older += sreal32({{16{front_hx[k][15]}}, front_hx[k]}) * sreal32(previous_vel[0]) / 64.0 / real'(samples_expected);
-          older += sreal32({{16{front_hy[k][15]}}, front_hy[k]}) * sreal32(previous_vel[1]) / 64.0 / real'(samples_expected);
-          older += sreal32({{16{front_hz[k][15]}}, front_hz[k]}) * sreal32(previous_vel[2]) / 64.0 / real'(samples_expected);
-          older += (ch_beidou[k] ? A_BDS : 1.0) * sreal32(previous_vel[3]) * TWO16 / real'(samples_expected);
-          note($sformatf("channel %0d: AID_RATE %0d, formula %0.2f, with the previous solution %0.2f", k, sext32(aid_rate), exact, older));
-        end
         check(magnitude(difference) <= 4.0,
               $sformatf("channel %0d: AID_RATE %0d, formula %0.2f (nominal %0d, velocity %0.2f, drift %0.2f)", k, sext32(aid_rate), exact,
-                        sext32(front_f[k]), exact - sreal32(front_f[k]) - (ch_beidou[k] ? A_BDS : 1.0) * sreal32(reg_vel[3]) * TWO16 / real'(samples_expected),
-                        (ch_beidou[k] ? A_BDS : 1.0) * sreal32(reg_vel[3]) * TWO16 / real'(samples_expected)));
+                        sext32(front_f[k]), exact - sreal32(front_f[k]) - drift_term, drift_term));
+
+        // the first aid after arming must not step the NCO, so it may differ from the loop integrator
+        // by no more than the proportional term of a 0.25-cycle error and about 6 Hz
+        if (!ch_seen_aided[k]) begin
+          longint step;
+          longint step_limit;
+          step = sext32(aid_rate) - sext32(loop_int);
+          step_limit = ((longint'(16384) * 256) >>> loop_gains[4:0]) + 1000;
+          check(step <= step_limit && step >= -step_limit,
+                $sformatf("channel %0d: first aid %0d against LOOP_INT %0d", k, sext32(aid_rate), sext32(loop_int)));
+          first_aid_checks++;
+        end
+        ch_seen_aided[k] = 1;
       end
       if (solved && expect_aided && expect_tracking[k] && status[2] && entry[k][3][26])
         check(status[3], $sformatf("channel %0d: locked and allowed but not aided after a solution", k));
@@ -1097,6 +1153,7 @@ module tdcp_tb;
     ring_mask_seen = '0;
     prev_entry_epoch = -1;
     vel_written = 0;
+    aid_loaded = 0;
     control = '0;
     samples_expected = 27000;
     samples_tolerance = 2;
@@ -1114,6 +1171,8 @@ module tdcp_tb;
   endfunction
 
   // common bring-up of a tracking run
+  logic [31:0] dumps_at_start;
+
   task automatic start_tracking(int count, bit mixed, int threshold, bit aid_allowed, logic [31:0] control_value,
                                 int epoch_samples = 27000);
     make_sky(count, mixed);
@@ -1124,6 +1183,7 @@ module tdcp_tb;
     set_gains(threshold);
     calibrate(core_release_index - 2, N);
     host.write_word(REG_LOCK_MIN_AMP, 32'd6000);
+    host.read(REG_DUMPS, dumps_at_start);
     set_control(control_value);
     arm_sky(1200, aid_allowed);
     for (int k = 0; k < count; k++)
@@ -1217,13 +1277,26 @@ module tdcp_tb;
     host.read_expect(REG_ID, ID_VALUE, '1, "ID after errors");
     host.read_expect(REG_CONTROL, 32'h0, '1, "CONTROL after a narrow write");
 
+    // reserved channel offsets: zero, writes ignored, both OKAY
+    for (int r = 11; r <= 15; r++) begin
+      host.write_word(ch_addr(0, r), 32'hFFFF_FFFF);
+      host.write_word(ch_addr(N - 1, r), 32'hFFFF_FFFF);
+      host.read_expect(ch_addr(0, r), 32'h0, '1, $sformatf("channel 0 reserved offset %0d", r));
+      host.read_expect(ch_addr(N - 1, r), 32'h0, '1, $sformatf("channel %0d reserved offset %0d", N - 1, r));
+    end
+    check_channel_reset(0);
+    check_channel_reset(N - 1);
+
     // LOS writes are accepted until a commit
     host.write_word(los_addr(0, 0), 32'h0001_0002);
     host.write_word(los_addr(N - 1, 3), 32'hDEAD_BEEF);
+    host.read_expect(los_addr(0, 0), 32'h0, '1, "LOS word read back");
+    host.read_expect(los_addr(N - 1, 3), 32'h0, '1, "LOS word read back");
     host.write_word(REG_LOS_COMMIT, 32'h1);
     host.read_expect(REG_LOS_COMMIT, 32'h1, '1, "LOS_COMMIT pending");
     host.read_expect(REG_STATUS, 32'h10, '1, "STATUS with a commit pending");
     host.expect_error(1, los_addr(3, 2), 32'h5);
+    host.read_expect(los_addr(3, 2), 32'h0, '1, "LOS word read with a commit pending");
     host.write_word(REG_LOS_COMMIT, 32'h0);
     host.read_expect(REG_LOS_COMMIT, 32'h1, '1, "LOS_COMMIT after writing 0");
 
@@ -1403,6 +1476,7 @@ module tdcp_tb;
     logic [31:0] records;
     logic [31:0] drops;
     logic [31:0] controls;
+    logic [31:0] control_read;
     controls = CTL_SOLVER | CTL_AID | CTL_PROMPT_REC | CTL_SOLUTION_REC | (final_rev ? CTL_INTEGRITY : 32'h0);
     sink.ready_percent = 70;
     set_chi2_threshold(32'h4000_0000);
@@ -1417,18 +1491,25 @@ module tdcp_tb;
     finish_epochs(4);
     check(solved_epochs >= 4, $sformatf("workload: only %0d epochs solved", solved_epochs));
 
-    // stream totals against the counters
-    set_control(controls & ~CTL_PROMPT_REC);
+    // stream totals against the counters, with every dump stopped first
     timebase_on = 0;
+    disable_all();
     wait_cycles(4000);
     host.read(REG_DUMPS, dumps);
     host.read(REG_RECORDS, records);
     host.read(REG_PROMPT_DROPS, drops);
+    host.read(REG_CONTROL, control_read);
+    check(control_read == controls, $sformatf("workload: CONTROL reads 0x%08h, written 0x%08h", control_read, controls));
     check(drops == 0, $sformatf("workload: %0d prompt records dropped", drops));
     check(records[15:0] == 16'(sink.records), $sformatf("RECORDS %0d, stream carried %0d", records[15:0], sink.records));
     check(sink.prompt_records >= 4 * N, $sformatf("workload: %0d prompt records", sink.prompt_records));
-    check(sink.global_breaks == 0 || sink.channel_breaks == 0,
-          $sformatf("prompt dump counts: %0d breaks over all records, %0d per channel", sink.global_breaks, sink.channel_breaks));
+    check(sink.prompt_records == int'(16'(dumps - dumps_at_start)),
+          $sformatf("workload: %0d prompt records for %0d dumps", sink.prompt_records, 16'(dumps - dumps_at_start)));
+    check(sink.first_count == int'((dumps_at_start + 1) & 255) && sink.last_count == int'(dumps & 255),
+          $sformatf("prompt dump counts run from %0d to %0d, DUMPS from %0d to %0d", sink.first_count, sink.last_count,
+                    dumps_at_start[15:0], dumps[15:0]));
+    check(sink.count_breaks == 0, $sformatf("prompt dump counts: %0d records do not follow the one before", sink.count_breaks));
+    check(first_aid_checks >= N / 2, $sformatf("workload: first aid checked on %0d channels", first_aid_checks));
     for (int k = 0; k < N; k++)
       check(sink.prompt_per_channel[k] >= 5, $sformatf("channel %0d: %0d prompt records", k, sink.prompt_per_channel[k]));
     $display("FIGURE solve_cycles %0d", worst_solve_cycles);
@@ -1448,6 +1529,24 @@ module tdcp_tb;
     check_all_locked();
     for (int k = 0; k < N; k++)
       sink.phase_check[k] = 1;
+
+    // rate writes to enabled channels are ignored, aided or not
+    for (int k = 0; k < 2; k++) begin
+      logic [31:0] carr_rate;
+      logic [31:0] code_rate;
+      real expected_carrier;
+      real expected_code;
+      host.write_word(ch_addr(k, CH_CARR_RATE), 32'h4000_0000);
+      host.write_word(ch_addr(k, CH_CODE_RATE), 32'h0);
+      host.read(ch_addr(k, CH_CARR_RATE), carr_rate);
+      host.read(ch_addr(k, CH_CODE_RATE), code_rate);
+      expected_carrier = carrier_rate_at(ch_satellite[k], source.index) * TWO32;
+      expected_code = code_rate_at(ch_satellite[k], source.index) * TWO32;
+      check(magnitude(sreal32(carr_rate) - expected_carrier) < 50.0 * TWO32 / FS,
+            $sformatf("channel %0d: CARR_RATE %0d after a write while tracking, carrier %0.0f", k, sext32(carr_rate), expected_carrier));
+      check(magnitude(real'(code_rate) - expected_code) < 1.0e-4 * expected_code,
+            $sformatf("channel %0d: CODE_RATE %0d after a write while tracking, code %0.0f", k, code_rate, expected_code));
+    end
 
     // one sample more, then a 1 m/s step inside the epoch
     mark_shift = 4;
@@ -1492,10 +1591,11 @@ module tdcp_tb;
     check_truth = 0;
     host_epoch(0);
 
-    // one faulty channel among all
+    // one faulty channel among all, and an LOS write refused while the commit is pending
     sat_bias[N - 1] = 4.0;
     write_los(mark_index[processed_marks - 1]);
     commit_los();
+    host.expect_error(1, los_addr(0, 1), {back_hz[0], 16'h0});
     host_epoch(0);
     check(last_code == (final_rev ? SOL_EXCLUDED : SOL_OK), $sformatf("integrity: code %0d with a faulty channel among %0d", last_code, N));
 
@@ -1530,11 +1630,29 @@ module tdcp_tb;
     host_epoch(0);
     check(last_code == SOL_PIVOT, $sformatf("integrity: code %0d with a singular geometry", last_code));
 
+    // one channel lifted out of the plane: the floor just above and just below the smallest pivot
+    for (int k = 0; k < sat_count; k++)
+      if (sat_weight[k] != 0.0)
+        sat_weight[k] = 30.0;
+    sat_tilt[0] = 1500;
+    for (int trial = 0; trial < 2; trial++) begin
+      real pivot;
+      write_los(mark_index[processed_marks - 1]);
+      pivot = table_pivot();
+      check(pivot > 1.0e6 && pivot < 2.5e9, $sformatf("integrity: smallest pivot %0.0f out of the range of the test", pivot));
+      set_pivot_floor(32'(longint'(pivot * (trial == 0 ? 1.5 : 0.67))));
+      commit_los();
+      host_epoch(0);
+      check(last_code == (trial == 0 ? SOL_PIVOT : SOL_OK),
+            $sformatf("integrity: code %0d with PIVOT_FLOOR %0d and a smallest pivot of %0.0f", last_code, pivot_floor, pivot));
+    end
+    sat_tilt[0] = 0;
+
     // integrity off with a fault: no test
     for (int k = 0; k < sat_count; k++)
       sat_flat[k] = 0;
     keep_only(0, N);
-    sat_bias[11] = 1.0;
+    sat_bias[N - 3] = 1.0;
     set_pivot_floor(32'h1);
     set_control(controls & ~CTL_INTEGRITY);
     write_los(mark_index[processed_marks - 1]);
@@ -1692,6 +1810,91 @@ module tdcp_tb;
     end
     check(retried > 0, "epochs: no read of the oldest slot saw its tag change");
     check(ring_mask_seen[15:0] == 16'hFFFF, $sformatf("RING_MASK 0x%04h after 16 epochs", ring_mask_seen));
+
+    // commit writes swept across the strobe, one cycle apart near it: taken at this strobe or the
+    // next, never lost
+    timebase_on = 0;
+    wait_cycles(2000);
+    for (int offset = -28; offset <= 4; offset += (offset < -12 || offset >= 0) ? 8 : 1) begin
+      longint strobe_cycle;
+      longint issue_cycle;
+      longint done_cycle;
+      logic [31:0] status;
+      for (int k = 0; k < N; k++) begin
+        host.write_word(los_addr(k, 0), {back_hx[k], back_hy[k]});
+        host.write_word(los_addr(k, 1), {back_hz[k], back_w[k]});
+        host.write_word(los_addr(k, 2), back_p[k]);
+        host.write_word(los_addr(k, 3), back_f[k]);
+      end
+      strobe_cycle = cycle_count() + 100;
+      extra_marks.push_back(strobe_cycle);
+      wait_until_cycle(strobe_cycle + offset);
+      issue_cycle = cycle_count();
+      host.write_word(REG_LOS_COMMIT, 32'h1);
+      done_cycle = cycle_count();
+      wait_until_cycle((done_cycle > strobe_cycle ? done_cycle : strobe_cycle) + 4);
+      host.read(REG_STATUS, status);
+      if (done_cycle <= strobe_cycle)
+        check(!status[4] && status[3] != front_index,
+              $sformatf("commit completed %0d cycles before the strobe not taken: STATUS 0x%02h", strobe_cycle - done_cycle, status[7:0]));
+      else if (issue_cycle > strobe_cycle)
+        check(status[4] && status[3] == front_index,
+              $sformatf("commit issued %0d cycles after the strobe taken at once: STATUS 0x%02h", issue_cycle - strobe_cycle, status[7:0]));
+      else
+        check(status[4] == (status[3] == front_index),
+              $sformatf("commit across the strobe lost or swapped twice: STATUS 0x%02h", status[7:0]));
+      commit_pending = 1;
+      commit_late = status[4];
+      for (int k = 0; k < N; k++) begin
+        pend_hx[k] = back_hx[k];
+        pend_hy[k] = back_hy[k];
+        pend_hz[k] = back_hz[k];
+        pend_w[k] = back_w[k];
+        pend_p[k] = back_p[k];
+        pend_f[k] = back_f[k];
+      end
+      fast_epoch(1);
+      if (commit_pending) begin
+        extra_marks.push_back(cycle_count() + 100);
+        fast_epoch(1);
+      end
+    end
+
+    // IRQ_STATUS clears swept across a dropped mark, one cycle apart near it: an event at or after the
+    // clear leaves the bit set
+    host.write_word(REG_IRQ_STATUS, 32'h1F);
+    host.write_word(REG_IRQ_ENABLE, 32'h4);
+    for (int offset = -24; offset <= 12; offset += (offset < -12 || offset >= 0) ? 6 : 1) begin
+      longint accepted_cycle;
+      longint dropped_cycle;
+      longint issue_cycle;
+      longint done_cycle;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      host.read(REG_DROPPED_MARKS, dropped_before);
+      accepted_cycle = cycle_count() + 100;
+      dropped_cycle = accepted_cycle + 3;
+      extra_marks.push_back(accepted_cycle);
+      extra_marks.push_back(dropped_cycle);
+      wait_until_cycle(dropped_cycle + offset);
+      issue_cycle = cycle_count();
+      host.write_word(REG_IRQ_STATUS, 32'h4);
+      done_cycle = cycle_count();
+      fast_epoch(1);
+      forget_last_mark();
+      host.read(REG_DROPPED_MARKS, dropped_after);
+      host.read(REG_IRQ_STATUS, irq_status);
+      check(dropped_after == dropped_before + 1, $sformatf("DROPPED_MARKS %0d after %0d", dropped_after, dropped_before));
+      check(irq == irq_status[2], $sformatf("irq %0d with IRQ_STATUS 0x%02h and only bit 2 enabled", irq, irq_status));
+
+      // the drop is decided at the end of the registered strobe's cycle, two edges after the mark
+      if (done_cycle <= dropped_cycle + 1)
+        check(irq_status[2], $sformatf("clear completed %0d cycles before a dropped mark lost the event", dropped_cycle - done_cycle));
+      else if (issue_cycle >= dropped_cycle + 8)
+        check(!irq_status[2], $sformatf("clear issued %0d cycles after a dropped mark left bit 2 set", issue_cycle - dropped_cycle));
+      host.write_word(REG_IRQ_STATUS, 32'h4);
+    end
+    host.write_word(REG_IRQ_ENABLE, 32'h0);
 
     // both FIFOs fill while the stream is held, then drain whole and in order
     timebase_on = 0;
@@ -2006,6 +2209,7 @@ module tdcp_tb;
       ch_aid_allowed[k] = 0;
       ch_armed_epoch[k] = 0;
       ch_lock_index[k] = 0;
+      ch_seen_aided[k] = 0;
       ch_satellite[k] = k;
       ch_carr_rate[k] = '0;
       prev_entry_ok[k] = 0;

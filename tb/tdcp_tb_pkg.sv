@@ -53,7 +53,7 @@ package tdcp_tb_pkg;
 
   // reset values
   localparam logic [31:0] ID_VALUE = 32'h5444_4350;
-  localparam logic [31:0] LOOP_GAINS_RESET = 32'h0947_2A2B;
+  localparam logic [31:0] LOOP_GAINS_RESET = 32'h0977_222B;
   localparam logic [31:0] PIVOT_FLOOR_RESET = 32'h0001_0000;
 
   // solution codes
@@ -85,17 +85,16 @@ package tdcp_tb_pkg;
     return 14'h1000 + 14'(16 * channel) + 14'(4 * word);
   endfunction
 
-  // slots are 128 words apart, so that 16 slots of up to 32 channels fill 0x2000 to 0x3FFF
-  int ring_stride = 128;
+  localparam int RING_SLOT_WORDS = 128;
 
   function automatic logic [13:0] ring_addr(int slot, int channel, int word);
-    return 14'h2000 + 14'(4 * (ring_stride * slot + 4 * channel + word));
+    return 14'h2000 + 14'(4 * (RING_SLOT_WORDS * slot + 4 * channel + word));
   endfunction
 
   // check bookkeeping
   int unsigned checks = 0;
   int unsigned failures = 0;
-  int unsigned failure_limit = 40;
+  int unsigned failure_limit = 200;
   bit verbose = 0;
 
   function automatic void check(bit condition, string message);

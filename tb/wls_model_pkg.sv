@@ -15,7 +15,7 @@ package wls_model_pkg;
 
     real x [4];
     real pivot [4];
-    real min_relative_pivot;
+    real min_raw_pivot;
     real residual [MAX_CHANNELS];
     real weighted_square [MAX_CHANNELS];
     real chi2;
@@ -41,7 +41,7 @@ package wls_model_pkg;
         for (int j = 0; j < 4; j++)
           normal[i][j] = 0.0;
       end
-      min_relative_pivot = 0.0;
+      min_raw_pivot = 0.0;
       chi2 = 0.0;
       used_count = 0;
     endfunction
@@ -53,6 +53,11 @@ package wls_model_pkg;
         2: return gz[k];
         default: return ga[k];
       endcase
+    endfunction
+
+    // pivots in the units of PIVOT_FLOOR: integer h words, and 16,384 for a drift coefficient of 1
+    function real raw_scale(int i);
+      return (i < 3) ? 4194304.0 : 16384.0;
     endfunction
 
     // LDL of the normal matrix, then forward and back substitution
@@ -78,7 +83,6 @@ package wls_model_pkg;
         end
       end
 
-      min_relative_pivot = 1.0;
       for (int i = 0; i < 4; i++) begin
         real sum;
         sum = normal[i][i];
@@ -86,10 +90,8 @@ package wls_model_pkg;
           sum -= l[i][m] * l[i][m] * d[m];
         d[i] = sum;
         pivot[i] = sum;
-        if (normal[i][i] <= 0.0)
-          min_relative_pivot = 0.0;
-        else if (sum / normal[i][i] < min_relative_pivot)
-          min_relative_pivot = sum / normal[i][i];
+        if (i == 0 || raw_scale(i) * raw_scale(i) * sum < min_raw_pivot)
+          min_raw_pivot = raw_scale(i) * raw_scale(i) * sum;
         l[i][i] = 1.0;
         for (int j = i + 1; j < 4; j++) begin
           real s;
@@ -147,19 +149,29 @@ package wls_model_pkg;
       return best;
     endfunction
 
-    // bound of the chi-square change for solution errors within the given box
-    function real box_bound(real velocity_error, real drift_error);
-      real e [4];
-      real sum;
-      e[0] = velocity_error;
-      e[1] = velocity_error;
-      e[2] = velocity_error;
-      e[3] = drift_error;
-      sum = 0.0;
-      for (int i = 0; i < 4; i++)
-        for (int j = 0; j < 4; j++)
-          sum += ((normal[i][j] < 0.0) ? -normal[i][j] : normal[i][j]) * e[i] * e[j];
-      return sum;
+    // range of the chi-square, 16 fraction bits, for a solution anywhere in the given box: each
+    // squared residual is truncated to 16 fraction bits before it is weighted
+    function void chi2_range(real velocity_error, real drift_error, output real low, output real high);
+      low = 0.0;
+      high = 0.0;
+      for (int k = 0; k < channels; k++) begin
+        real spread;
+        real r;
+        real r_low;
+        real r_high;
+        if (!used[k])
+          continue;
+        spread = (abs(gx[k]) + abs(gy[k]) + abs(gz[k])) * velocity_error + abs(ga[k]) * drift_error + 1.0 / 65536.0;
+        r = abs(residual[k]);
+        r_low = (r > spread) ? r - spread : 0.0;
+        r_high = r + spread;
+        low += w[k] * $floor(r_low * r_low * 65536.0);
+        high += w[k] * $floor(r_high * r_high * 65536.0);
+      end
+    endfunction
+
+    function real abs(real value);
+      return (value < 0.0) ? -value : value;
     endfunction
 
     function int mask();
