@@ -396,7 +396,10 @@ The solver accumulates ``A = sum w g g^T`` and ``b = sum w g y`` with ``g = (hx,
 on four pipelined multipliers, at most 5 cycles per channel, and solves ``A x = b`` by LDL
 decomposition with four reciprocals. A pivot below ``PIVOT_FLOOR`` gives no solution. The
 solution ``x = (vx, vy, vz, d)`` is held with 16 fraction bits. It agrees with the exact
-weighted least-squares solution of the same integer inputs within 2^-10 m/s and 2^-12 cycles.
+weighted least-squares solution of the same integer inputs within 2^-10 m/s and 2^-12 cycles for
+geometries whose smallest LDL pivot is at least 1/4096 of the largest diagonal entry of ``A``. A
+worse-conditioned geometry loses accuracy in proportion, because the solve carries a 36-bit
+mantissa; the pivot floor is the host's means to refuse such a geometry.
 
 Integrity monitoring (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,7 +428,8 @@ solution after reset and after any epoch without a solution. ``VEL_X`` to ``DRIF
 solution record keep the unfiltered solution.
 
 After a solution, the solver scales once per epoch ``v' = v_f * 2^32 / N`` and the two drift
-terms ``d'_gps = d_f * 2^32 / N`` and ``d'_bds = a_bds * d'_gps``. Then, for each channel in order, it
+terms ``d'_gps = d_f * 2^32 / N`` and ``d'_bds = a_bds * d'_gps``. The scaling is exact for every ``N`` from 1,024 to 131,071, so
+epochs from about 38 us to 4.85 ms can be aided. Then, for each channel in order, it
 writes
 
 ``aid_rate = f + hx*v'x + hy*v'y + hz*v'z + d'_sys``
