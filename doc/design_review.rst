@@ -5,8 +5,14 @@ The plan of ``tdcp`` was reviewed against its requirements by reviewers who had 
 Each fault below was shown with a concrete case, and the specification carries the fix unless
 the row says otherwise. R1 to R13 come from the review of the first plan, R14 to R18 from the
 review of the specification, R19 from the later change of the aiding path, and R20 from the
-closed-loop model. Testbench runs are named by their ``+test`` argument and flow runs by their
-stage. A test or run marked planned has not been written or run yet.
+closed-loop model. R21 was found by sign-off's electrical check on the first routed layouts, R22
+by the first synthesis, and R23 and R24 by the testbench. Testbench runs are named by their
+``+test`` argument and flow runs by the name under which they are recorded (for example
+``route-6``).
+
+Of the testbench's eight runs, ``regs``, ``workload``, ``integrity`` and ``epochs`` pass in both
+revisions. ``dynamics``, ``reset_core`` and ``reset_adc`` fail on the aid scaling of R23, and
+``reset_ahb`` fails on R10. A row whose covering run fails stays open until that run passes.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +30,13 @@ stage. A test or run marked planned has not been written or run yet.
        at which a comparable block failed to route.
      - high
      - The channels and the 20 um edge strips are routing-only hard blockages, and utilization
-       is measured over the spine alone. The core grows to about 1,972 x 2,443 um.
-     - Floorplan check of utilization over the placeable area and of the blockages (planned).
-       Global route at full size without overflow (planned).
+       is measured over the spine alone. The core grows to about 1,972 x 2,443 um. R21 later put
+       rows for repair buffers in the channels, and R22 widened the spine to 984 um.
+     - Floorplan check, 80 of 80 on the placed layouts of both revisions, with utilization over
+       the spine at 56.1% (base) and 57.9% (final) (``spine-984``) and the strip and channel
+       blockages in place. Both revisions route with no router or antenna violation
+       (``route-6``). Global routing still leaves 225 (base) and 308 (final) tracks of overflow,
+       so a route without overflow has not been reached.
    * - R2
      - With the macro columns flush to the core edge, the port 1 address and select pins of
        each macro faced the edge with about 10 um of room. No kit cell meets their 0.04 ns
@@ -35,8 +45,9 @@ stage. A test or run marked planned has not been written or run yet.
      - A 20 um routing strip between each column and the core edge, the west column in MY and
        the east column in R0, and a macro pin exception that puts the SDC's transition limit
        in place of 0.04 ns.
-     - Floorplan check of orientations and insets (planned). Global route with no open net and
-       the sign-off electrical check (planned).
+     - Floorplan check of orientations, insets and top edges, 80 of 80. Both revisions route with
+       no router or antenna violation (``route-6``), and sign-off's electrical check passes 19 of
+       19 on both routed revisions (``signoff-slack-4``).
    * - R3
      - Once the LOS read, the products, a scaling multiply and the nominal rate were counted, the
        9-cycle aiding path needed 10 to 12 stages, and a 16-row reduction left 0.45 ns for wire
@@ -45,8 +56,12 @@ stage. A test or run marked planned has not been written or run yet.
      - The host scales each LOS vector by its carrier wavelength, the solver scales the velocity
        once per epoch, both ports of the front buffer are read together, and no stage holds more
        than four full-adder levels.
-     - Assertion in ``+test=aid_step`` that each aid write follows the velocity register by at
-       most 9 cycles (planned). Placed timing of the path at the slow corner (planned).
+     - In every solved aided epoch of ``workload``, ``dynamics``, ``reset_core`` and
+       ``reset_adc`` the bench holds the aiding step, from the velocity write to the last aided
+       rate, to 18 + 2N + 9 cycles for N channels and ``SOLVE_CYCLES`` to 1,000. Of these runs only
+       ``workload`` passes (R23). Routed timing at the slow corner meets ``clk_core`` in both
+       revisions (+0.658 ns base, +0.774 ns final, ``route-6``). Sign-off's slack check passes on
+       the routed base revision now that each mode bounds its crossings by its own period.
    * - R4
      - A 64-bit snapshot and a 64-bit delta filled the 128-bit ring entry and left no room for
        flags. Reading the previous snapshot needed a port that the write or the host already
@@ -55,8 +70,9 @@ stage. A test or run marked planned has not been written or run yet.
      - The entry holds a 64-bit snapshot, a 48-bit delta and 16 bits of flags with the epoch tag.
        Port 0 reads the previous entry and writes the new one in each paced channel slot, and
        the host reads on port 1.
-     - ``+test=ring_read`` checks entries read by the host, flags and tags included, against the
-       model (planned).
+     - The host reads every channel's ring entry, flags and tag included, and checks it against
+       the model in every epoch of the tracking runs (``workload``, ``dynamics``, ``integrity``,
+       ``reset_core``, ``reset_adc``) and in ``epochs``.
    * - R5
      - The cycle budget of the final revision was mis-added (758, not 740).
      - medium
@@ -73,9 +89,11 @@ stage. A test or run marked planned has not been written or run yet.
      - An aided channel's NCO uses ``aid_rate`` in place of ``loop_int``, which is not written
        while the channel is aided, and a channel leaving the aid copies ``aid_rate`` into
        ``loop_int``. The gain of the aid is the subject of R20.
-     - Closed-loop model run. Its pre-fix loop moves the NCO by 474 Hz at the first aid write and
-       loses lock at once. ``+test=aid_step`` through a step and a ramp with lock held and a
-       phase error bound (planned).
+     - Closed-loop model run (``model/closed_loop.py``). Its pre-fix loop moves the NCO by 474 Hz
+       at the first aid write and loses lock at once. ``dynamics`` runs a 1 m/s step and a
+       2 m/s2 ramp with lock held and every prompt record within the lock test
+       (``|I| >= 2|Q|``). ``workload`` and ``dynamics`` check each channel's first aid write
+       against its ``LOOP_INT``. ``dynamics`` does not pass yet (R23).
    * - R7
      - The deltas contain each satellite's own motion (up to 800 m/s), which four unknowns cannot
        absorb. A 20-satellite sky gave a 249 m/s velocity error and failed the chi-square test in
@@ -91,15 +109,16 @@ stage. A test or run marked planned has not been written or run yet.
      - high
      - The delta stream is paced by the solver's ready, and the replay re-reads the deltas on
        port 0 of the ring.
-     - ``+test=integrity`` in the final revision with one faulty channel, its exclusion and the
-       re-solve against the model (planned).
+     - ``integrity`` in the final revision, with one faulty channel, its exclusion and the
+       re-solve against the model.
    * - R9
      - A host read of the oldest ring slot during the epoch write returned undefined or torn
        data.
      - medium
      - The read waits while that slot is written, and the tag shows an entry overwritten between
        word reads (R18).
-     - ``+test=ring_read`` reading the oldest slot across the epoch strobe (planned).
+     - ``epochs`` reads the oldest slot across the epoch strobe, during the slot's write pass and
+       across an overwrite.
    * - R10
      - With ``rst_ahb_n`` resynchronized in the AHB domain, a transfer in the first cycle after
        reset was lost. A one-cycle AHB reset during a read let the core's late acknowledge
@@ -108,8 +127,9 @@ stage. A test or run marked planned has not been written or run yet.
      - ``rst_ahb_n`` resets the AHB side directly and is timed as a ``clk_ahb`` input. Its
        synchronized copy resets the core side of the handshake, so an access in flight completes
        without an acknowledge.
-     - ``+test=reset_ahb`` with ``rst_ahb_n`` pulsed during an access and a transfer in the
-       first cycle after the reset (planned).
+     - ``reset_ahb`` pulses ``rst_ahb_n`` during an access and makes a transfer in the first
+       cycle after each reset. It does not pass yet. A write in the first cycle after a one-cycle
+       ``rst_ahb_n`` pulse is lost, and a fix is under way.
    * - R11
      - Loop state, LOS buffers and ring entries survive reset and channel enable in the SRAMs, so
        a channel enabled after reset started from random or stale locked state and took part in
@@ -118,9 +138,9 @@ stage. A test or run marked planned has not been written or run yet.
      - A fresh flag per channel selects the initial state word, a delta counts only after lock
        since enable, a front-valid bit gates the solve, and a mask marks the ring slots written
        since reset.
-     - ``+test=reset_core`` with a core reset in mid-tracking and a channel reassigned, also as a
-       gate-level run from random SRAM contents (planned). ``+test=los_swap`` for the front-valid
-       bit (planned).
+     - ``reset_core``, with a core reset in mid-tracking and a channel reassigned, which does not
+       pass yet (R23). ``epochs`` sees solution code 6 (front buffer not valid) before the first
+       LOS commit. Sign-off's gate-level runs from random SRAM contents have not passed yet.
    * - R12
      - With the ADC in reset or its clock stopped for 3 ms, the second and third epochs gave zero
        deltas that counted as valid. An epoch mark 500 cycles after the last scaled the velocity
@@ -128,8 +148,8 @@ stage. A test or run marked planned has not been written or run yet.
      - high
      - The phase-delta unit counts samples between accepted strobes, and an epoch whose count is
        outside the host's expected count and tolerance is invalid as a whole.
-     - ``+test=reset_adc`` with the ADC reset or stopped for several epochs, and
-       ``+test=epoch_faults`` with early and missing marks (planned).
+     - ``reset_adc``, with the ADC reset or its clock stopped for several epochs, which does not
+       pass yet (R23). ``epochs``, with marks out of tolerance and dropped marks.
    * - R13
      - Five channels at one elevation make the normal matrix singular (last pivot 0). With four
        or five valid channels the final revision excluded a good channel or saturated the
@@ -137,8 +157,8 @@ stage. A test or run marked planned has not been written or run yet.
      - high
      - A pivot below ``PIVOT_FLOOR`` gives no solution, only channels with a non-zero weight
        count, and exclusion needs at least six used channels.
-     - ``+test=geometry`` with equal elevations, and ``+test=integrity`` with four, five and six
-       channels, one of them faulty, against the model (planned).
+     - ``integrity``, with equal elevations, the pivot floor, and six, five, four and three
+       channels with one of them faulty, against the model.
    * - R14
      - The epoch mark and the sample clock are asynchronous, so an epoch can hold one sample more
        or less than the 27,000 for which the host predicts the advance. Each NCO then advances
@@ -147,8 +167,8 @@ stage. A test or run marked planned has not been written or run yet.
        count test.
      - medium
      - The observation subtracts ``(n - N)`` times the channel's nominal rate from the delta.
-     - Closed-loop model run, whose epochs hold 26,999 to 27,001 samples. ``+test=epoch_faults``
-       with marks one sample early and late (planned).
+     - Closed-loop model run, whose epochs hold 26,999 to 27,001 samples. ``dynamics`` and
+       ``epochs`` move marks by one sample either way, with the correction checked.
    * - R15
      - One drift unknown with a coefficient of 1 misfits BeiDou B1I, whose carrier moves by
        1561.098/1575.42 of the L1 drift. At a 0.3 ppm oscillator offset each BeiDou channel is
@@ -157,8 +177,8 @@ stage. A test or run marked planned has not been written or run yet.
      - high
      - The drift coefficient is 1 for GPS L1 and 1561.098/1575.42 for BeiDou B1I, both in the
        observation and in the aid (``d'_bds``).
-     - Closed-loop model run with 8 BeiDou channels and a 0.3 ppm offset. ``+test=workload`` with
-       both systems.
+     - Closed-loop model run with 8 BeiDou channels and a 0.3 ppm offset. ``workload`` and
+       ``dynamics`` with both systems and a drift.
    * - R16
      - A reset from another domain that asserts asynchronously changes registers there at any
        point of their clock cycle, so running logic (for example the core side of the AHB
@@ -170,9 +190,11 @@ stage. A test or run marked planned has not been written or run yet.
        assertion. Its first pair of flops catches and stretches a short pulse, and two more flops
        assert it on that domain's edge. The held address, direction and write data have no
        reset.
-     - ``+test=reset_core``, ``+test=reset_adc`` and ``+test=reset_ahb``, each reset alone in
-       mid-traffic with an access in the first cycle after it (planned). Sign-off clock-domain
-       crossing check (planned).
+     - ``reset_core``, ``reset_adc`` and ``reset_ahb``, each reset alone in mid-traffic with an
+       access in the first cycle after it. None of the three passes yet (R10, R23). The four-state
+       run finds no unknown control output after power-up and after each reset
+       (``four-state-1``). Sign-off's crossing check passes 13 of 13 on the routed base revision
+       (``crossings-1``).
    * - R17
      - With one loop rate register holding both filter terms, the aid can only be added to it,
        which counts the frequency twice (R6), or replace it, which removes the proportional phase
@@ -181,8 +203,9 @@ stage. A test or run marked planned has not been written or run yet.
      - The channel keeps ``loop_int`` and ``loop_prop`` apart, and
        ``carr_inc = loop_prop + (aided ? aid_rate : loop_int)``. A loop update writes
        ``loop_prop`` always and ``loop_int`` only while the channel is not aided.
-     - Closed-loop model run. ``+test=regs`` checks ``LOOP_INT`` and ``CARR_INC`` after a
-       ``CARR_RATE`` write. ``+test=aid_step`` (planned).
+     - Closed-loop model run. ``regs`` checks ``LOOP_INT`` and ``CARR_INC`` after a
+       ``CARR_RATE`` write. Every tracking run checks ``CARR_INC`` of each channel against its
+       rate terms, and ``dynamics`` runs the aided loop through the step and ramp of R6.
    * - R18
      - A tag taken from epoch bits [3:0] equals the slot index, so an entry overwritten 16 epochs
        later carries the same tag. A single check of the tag also misses an overwrite after the
@@ -191,15 +214,15 @@ stage. A test or run marked planned has not been written or run yet.
      - The tag is epoch bits [7:4], which changes each time the slot is overwritten. The host reads
        word 3, then the other words, then word 3 again, and repeats the read if the tag has
        changed.
-     - ``+test=ring_read`` with a reader held across an overwrite (planned).
+     - ``epochs``, with a reader held across an overwrite.
    * - R19
      - At one aided-rate write per cycle, each write needs three LOS words of its channel
        (``hx`` and ``hy``, ``hz``, and the nominal rate) from a front buffer that has two ports.
      - high
      - Aided rates are written every second cycle. The aiding step takes 40 + 9 cycles at 20
        channels, and the budgets become 430 cycles for the base and 780 for the final revision.
-     - ``SOLVE_CYCLES`` from ``+test=workload`` in both revisions. Assertion in
-       ``+test=aid_step`` on the 9-cycle path and the write spacing (planned).
+     - ``SOLVE_CYCLES`` from ``workload`` in both revisions, and the bound on the aiding step
+       given under R3.
    * - R20
      - The deltas are NCO phase, so each solution returns the NCO rate of the epoch just ended,
        proportional term included. An aid written straight from the solution integrates the
@@ -207,8 +230,52 @@ stage. A test or run marked planned has not been written or run yet.
        default gains, and the model loses lock about 180 ms after aiding starts, with no
        disturbance.
      - high
-     - Open. The model filters each solution before the aid formula,
+     - The solver filters each solution before the aid formula,
        ``acc' = acc + x - (acc >>> 5)`` with the aid taken from ``acc' >>> 5``, which gives a
-       pole of 0.974 and a peak phase error of 0.067 cycle through the step. The specification
-       does not yet state the filter.
-     - Closed-loop model run with the filter. ``+test=aid_step`` (planned).
+       pole of 0.974 and a peak phase error of 0.067 cycle through the step in the model. The
+       specification states the filter (section Solver, Aiding).
+     - Closed-loop model run with the filter. The bench models the filter in the aid check of
+       every aided run, and ``dynamics`` runs it through the step and ramp. ``dynamics`` does not
+       pass yet (R23).
+   * - R21
+     - With routing-only channels no buffer could stand near an SRAM, and every data wire ran
+       along its channel to the wrapper register at the spine's edge, up to 683 um. On the first
+       routed layouts about 470 SRAM data pins per revision exceeded their 27.56 fF limit (471 in
+       the base and 465 in the final revision, the worst at 101.5 fF).
+     - high
+     - Each macro channel holds rows over the macro's width, 10 um clear of the macro edges,
+       under a soft blockage. Global placement keeps logic out of them, and repair places the
+       data pins' buffers there. This departs from the routing-only channels of R1. The edge
+       strips stay routing-only, and utilization still counts the spine alone.
+     - Sign-off's electrical check, 19 of 19 on the routed base and final revisions
+       (``signoff-slack-4``).
+   * - R22
+     - The first synthesis of the complete RTL at the planned 20 channels gave 142,262 cells for
+       the base revision against the planned 81,000. The loop engine and the solver take about
+       73,000 cells, three times the plan's allowance, and no accepted channel count reaches
+       81,000.
+     - medium
+     - ``NUM_CHANNELS`` is 8, the accepted count nearest 81,000 (102,982 cells for the base).
+       The specification gives the counts (section Sizing), and the spine is sized from the
+       placed final revision (section Floorplan).
+     - The synthesis size record at 20 and 8 channels (``synth-size``). ``regs`` reads the
+       channel count from ``VERSION``.
+   * - R23
+     - With the testbench's 0.25 ms epochs (``SAMPLES_EXPECTED`` of 6,750) the aided rates moved
+       away from the nominal rate by 0.824 of what the aid formula gives, because the aid scaling
+       was not exact for short epochs.
+     - high
+     - Open. The scaling is being made exact for every ``SAMPLES_EXPECTED`` from 1,024 to
+       131,071, as the specification states (section Solver, Aiding).
+     - ``dynamics``, ``reset_core`` and ``reset_adc``, which run 0.25 ms epochs and fail until
+       the fix is in.
+   * - R24
+     - In a nearly flat geometry the solution was 1.24e-3 m/s from the exact weighted
+       least-squares solution, against the 2^-10 m/s that the specification stated for every
+       geometry.
+     - medium
+     - The specification states the accuracy for geometries whose smallest LDL pivot is at least
+       1/4096 of the largest diagonal entry, and the pivot floor lets the host refuse a worse
+       geometry (section Solver, Solve).
+     - ``integrity``, whose pivot-floor cases set the floor just above and just below the
+       smallest pivot of a tilted geometry.

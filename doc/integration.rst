@@ -4,35 +4,35 @@ Chip integration
 ``tdcp`` is delivered as one flat hard block with ten SRAM macros, in two revisions (``base``
 and ``final``) that share the outline, the pins and the routing layers. The outline, pins and
 layers are frozen at base sign-off, so the final revision changes only the inside of the block.
-The ports and registers are given in the Interface chapter. Nothing of the layout has been
-produced yet, and the figures below that depend on it are marked as planned.
+The ports and registers are given in the Interface chapter, and the floorplan with the
+derivation of its sizes in the specification, section Floorplan. Both revisions have been routed
+and streamed to GDS in the outline below. Neither has passed sign-off yet.
 
 Outline
 -------
 
 The macros stand in two columns along the west and east edges, and the standard cells fill the
-spine between them. The core width is the sum of a 20 um routing strip, the west column
-(479.78 um), the spine (about 770 um), the east column (683.1 um) and a second 20 um strip. The
-core height is set by the east column, which holds five macros of 416.54 um with 60 um channels
-between them and at both ends.
+spine between them.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - planned value
-   * - core
-     - about 1,972 x 2,443 um (4.82 mm2), portrait
+     - as built
    * - die
-     - about 4.9 mm2
+     - 2,207.30 x 2,465.28 um (5.44 mm2), portrait, aspect 1.12
+   * - core
+     - 2,187.30 x 2,445.28 um, about 10 um inside each die edge
    * - spine (placeable area)
-     - about 770 x 2,443 um (1.88 mm2)
-   * - utilization at placement
-     - 58% for the final revision, about 54% for the base
+     - 984 um wide between the macro columns
+   * - utilization over the spine
+     - 57.9% (final) and 56.1% (base) after placement, 62.5% and 60.6% after routing
    * - macro orientation
      - west column MY, east column R0
 
-The outline is fixed at RTL freeze from the final revision's cell area and is not fixed yet.
+The final layouts of the two revisions have the same die, the same 1,095 rows and the same
+171 pins (Layout report scripts on bad inputs, section Outline comparison). The outline is fixed
+at RTL freeze, which has not been declared yet.
 
 Clocks
 ------
@@ -60,6 +60,38 @@ Clocks
 The three clocks are asynchronous to each other, and all crossings inside the block are
 synchronized. No clock needs a phase relation to another at the block boundary. The chip must
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
+
+The block's clock trees are built. The table gives the mean delay from each clock pin to the
+block's registers on the extracted routed layouts, at ss_100C_1v60 and ff_n40C_1v95. At the slow
+corner the port registers lie within 0.12 ns of their clock's mean, the ``clk_core`` registers
+spread from 1.865 to 2.535 ns in the final revision and from 2.045 to 2.386 ns in the base, and
+the SRAM clock pins come 0.07 to 0.36 ns after the ``clk_core`` mean (Layout report scripts on bad
+inputs, section Clock report). The two revisions differ, so the chip's clock tree is balanced for
+the revision that it holds.
+
+.. list-table:: Mean clock latency (ns)
+   :header-rows: 1
+
+   * - clock
+     - base, ss
+     - base, ff
+     - final, ss
+     - final, ff
+   * - ``clk_core``
+     - 2.198
+     - 0.843
+     - 2.078
+     - 0.801
+   * - ``clk_ahb``
+     - 0.947
+     - 0.362
+     - 0.760
+     - 0.296
+   * - ``clk_adc``
+     - 0.753
+     - 0.291
+     - 0.936
+     - 0.362
 
 Resets
 ------
@@ -105,31 +137,59 @@ Pins
 
    * - edge
      - ports
-     - planned layer
+     - layer
+     - place
    * - west
      - ``clk_adc``, ``rst_adc_n``, ``adc_i[1:0]``, ``adc_q[1:0]`` (6 pins)
      - met3
+     - y from 1,399.10 to 1,420.18 um, on the channel between ``loopst_b`` and ``los_0``
    * - south
      - ``clk_core``, ``rst_core_n``, ``clk_ahb``, ``rst_ahb_n``, the ``ahb_`` ports, ``irq``,
        the ``dma_`` ports, ``epoch_mark`` and the ``scan_`` ports (163 pins)
      - met2
+     - x from 606.51 to 1,372.41 um, at a 4.14 um pitch
    * - north, east
      - none, these edges face the pad ring
      -
+     -
+
+Positions are pin centres from the die's lower-left corner. The south pins are centred on the
+spine in seven groups, with 20 um between groups:
+
+.. list-table:: South pin groups, west to east
+   :header-rows: 1
+
+   * - group
+     - ports
+   * - 1
+     - ``dma_valid``, ``dma_last``, ``dma_data[31:0]``, ``dma_ready``
+   * - 2
+     - ``epoch_mark``
+   * - 3
+     - ``clk_core``, ``rst_core_n``
+   * - 4
+     - ``clk_ahb``, ``rst_ahb_n``, ``ahb_sel``, ``ahb_trans[1:0]``, ``ahb_write``,
+       ``ahb_size[2:0]``, ``ahb_addr[13:0]``, ``ahb_ready``
+   * - 5
+     - ``ahb_wdata[31:0]``
+   * - 6
+     - ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata[31:0]``, ``irq``
+   * - 7
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
 
 Signals route on met1 to met4 inside the block, and the chip must not route over the block on
 any layer. Each input drives a register or a synchronizer in its first stage of logic, and each
-output comes straight from a register. The south pins are planned at a 4.14 um pitch, centred on
-the spine and grouped by interface with 20 um between groups. The west pins are centred on the
-channel between ``loopst_b`` and ``los_0``. The pin placement has not been run yet.
+output comes straight from a register.
 
 Power
 -----
 
 The supply pins are ``VPWR`` and ``VGND``. They are met5 straps that run from the west to the
-east edge across the whole block and connect to the met4 straps in the spine and channels, to the
-met1 rails, and to the met4 supply ring of each macro. The chip joins the met5 straps at the
-west and east edges of the block. The straps are planned 1.6 um wide at a 27.6 um pitch.
+east edge across the whole block and connect to the met4 straps in the spine, strips and channels,
+to the met1 rails, and to the met4 supply ring of each macro. Each net has 88 straps, 1.6 um wide
+at a 27.6 um pitch, and the two nets alternate 13.8 um apart. The lowest ``VGND`` strap is centred
+24.68 um and the lowest ``VPWR`` strap 38.48 um above the die's lower edge. The chip joins the
+met5 straps at the west and east edges of the block.
 
 The limit on static IR drop is 3% per rail, measured from the block's met5 straps, with 8 mW for
 each SRAM. That SRAM power is an estimate on a typical-only model. The drop in the chip grid up
@@ -145,7 +205,7 @@ the period). The ADC budget counts from ``clk_adc`` at its pin, because the ADC 
 with the clock that it sends, and the time left inside also covers the insertion delay of
 ``clk_adc``. The other budgets count from the mean clock arrival at the block's
 registers, so the chip must balance its clock tree to the block's registers with the insertion
-delay that the Liberty model gives.
+delay of section Clocks until the Liberty model gives it.
 
 .. list-table::
    :header-rows: 1
@@ -195,13 +255,16 @@ drives all three clock pins.
 
 There are 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 13 are on
 ``clk_core``, chain 14 on ``clk_ahb`` and chain 15 on ``clk_adc``. No chain crosses a clock
-domain, so each clock can be pulsed alone in capture. The chain lengths are not yet known, and
-``scan_out`` reads 0 until the chains are stitched in the layout.
+domain, so each clock can be pulsed alone in capture. The chains are stitched in the layout, so
+``scan_out`` reads 0 in the RTL and only the netlist shifts. Chains 0 to 13 hold about
+1,790 flops each in the base revision and about 1,850 in the final one, chain 14 holds 108 and
+chain 15 holds 51 (Scan shift through the stitched netlists).
 
 Views
 -----
 
-All views are delivered for both revisions.
+All views are delivered for both revisions. The flow writes the layout views of each revision
+under ``build/<rev>/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +274,10 @@ All views are delivered for both revisions.
      - status
    * - GDS
      - full layout with the SRAM macros merged
-     - not yet produced
+     - produced (``tdcp.gds``), not yet checked by DRC or LVS
+   * - DEF
+     - routed layout with the outline, rows, pins and power grid
+     - produced (``tdcp.def``)
    * - LEF
      - abstract with the outline, pins, met5 supply straps and routing obstructions
      - not yet produced
@@ -220,12 +286,14 @@ All views are delivered for both revisions.
      - not yet produced
    * - netlist
      - Verilog of the routed block with scan chains and clock tree
-     - not yet produced
+     - produced (``tdcp.v``)
    * - SPEF
      - parasitics extracted from the routed block, one file per corner
      - not yet produced
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
-     - not yet produced
+     - the block's constraints, one file for each of ``func`` and ``shift`` with a common file
+       that both read
+     - produced (``tdcp_func.sdc``, ``tdcp_shift.sdc``, ``tdcp_common.sdc``)
 
-No view has been built yet, and the block has not been through sign-off.
+The produced views come from layouts that have not passed sign-off, and they are not released
+until the block is signed off after RTL freeze.

@@ -95,9 +95,14 @@ counts (run ``synth-size`` in runs/):
 A channel takes about 3,300 cells, and the loop engine and the solver together about 73,000,
 three times the plan's allowance, mostly in fully pipelined datapaths and their operand delay
 registers. Even the smallest accepted channel count stays above 81,000, so ``NUM_CHANNELS`` is 8,
-the nearest. The standard-cell area at 8 channels is close to the plan's 1.09 mm2, so the
-floorplan's spine keeps its planned width. The final revision adds about 2% of cells, not the
-planned 8%, because the integrity pass reuses the solver's multipliers and solve engine.
+the nearest (Design review, R22). The final revision adds about 2% of cells, not the planned 8%,
+because the integrity pass reuses the solver's multipliers and solve engine.
+
+The synthesized area at 8 channels is close to the plan's 1.09 mm2, but the layout adds to it.
+Synthesis keeps 1.0 ns of extra setup margin on ``clk_core`` (run ``synth-margin``), every flop
+becomes a scan flop, and taps are added, so the final revision places at about 1.4 mm2. The
+spine is therefore 984 um wide rather than the planned 770 um (section Floorplan). The netlists
+of the routed layouts have 105,697 cells (base) and 107,752 (final) (run ``route-6``).
 
 Sample interface
 ----------------
@@ -546,3 +551,131 @@ Scan
 Scan is full, with ``scan_en`` and ``scan_mode``. Every clock gate's test enable is ``scan_en``,
 and in scan mode every reset follows its pin. There are 16 chains, 14 on ``clk_core`` and one on
 each other clock, and no chain crosses a clock domain. Shift runs at 25 MHz on all three clocks.
+
+Floorplan
+---------
+
+The block is one flat level with a rectangular outline. The ten SRAMs stand in two columns along
+the west and east core edges. The standard cells are placed in the spine between the columns,
+apart from the repair buffers in the macro channels. Both revisions share the outline, the
+1,095 rows and the 171 pins. Signals route on met1 to met4, and met5 carries the power grid alone.
+
+.. list-table:: Outline as built
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 2,187.30 x 2,445.28 um
+   * - die
+     - 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.12
+   * - spine
+     - 984 um wide, 898 rows
+   * - edge strips
+     - 20 um, routing only
+   * - channels
+     - about 60 um, 197 rows for repair buffers
+
+Sizes
+~~~~~
+
+The spine is sized from the final revision placed on a wider trial spine (run ``spine-984``). Its
+cells other than taps take 1,349,063 um2, and the taps take 1.70% of the rows at the 14 um tap
+distance, so a placement at 58% needs 1,349,063 / (0.58 - 0.017) = 2.40 mm2 of rows. Over the
+2,436.8 um of full-width row height in the spine this is 983.4 um, and the spine is set to
+984 um.
+
+The core width is the sum of the two strips, the west column (479.78 um), the spine and the east
+column (683.1 um), 2,186.88 um, rounded up to whole 0.46 um sites. The core height is set by the
+east column, whose five macros of 416.54 um and six channels of 60 um take 2,442.70 um, rounded
+up to 899 rows of 2.72 um. The die adds about 10 um on each side. At 5.44 mm2 and an aspect of
+1.12 it is under the 7 mm2 limit and within the aspect range of 1 to 1.4.
+
+Macro columns
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros, north to south
+     - macro size (um)
+     - orientation
+   * - west
+     - ``loopst_a``, ``loopst_b``, ``los_0``, ``los_1``, ``sol_fifo``
+     - 479.78 x 397.5
+     - MY
+   * - east
+     - ``prompt_fifo``, ``ring_0``, ``ring_1``, ``ring_2``, ``ring_3``
+     - 683.1 x 416.54
+     - R0
+
+The west column is mirrored so that in both columns port 0's address, select and write-enable pins
+face the spine and port 1's address and select pins face the strip (Design review, R2). The macros
+are stacked from the south edge about 60 um apart. Each top edge is then moved to the nearest point
+0.8 um above a multiple of 6.9 um from the die origin, because columns at other offsets overflowed
+at the SRAM pins in routing. The channels between macros come to 57.90 um in the west column and
+59.56 um in the east. The west column is shorter, and its spare height of 164.56 um lies above
+``loopst_a``.
+
+The floorplan check holds each inset to 20 um within 0.5 um, each top edge to the grid within
+0.01 um and each channel between macros to 60 um within half the 6.9 um grid. It passes all 80 of
+its checks on the placed layouts of both revisions.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
+The strips between the columns and the core edges are hard blockages and hold no rows, so they
+carry routing only. Each channel, between macros and at both ends of a column, holds rows over the
+macro's width, kept 10 um clear of the macro edges, under a soft blockage. Global placement keeps
+logic out of these rows, and timing repair puts the buffers of the SRAM data pins there (Design
+review, R21). The channels were planned as routing-only (Design review, R1). They now hold 197
+rows and 301,328 um2 beside the spine's 2,394,587 um2, and utilization still counts the spine's
+rows alone.
+
+Pins
+~~~~
+
+The six ADC pins (``adc_i``, ``adc_q``, ``clk_adc``, ``rst_adc_n``) are on met3 on the west edge,
+centred on the channel between ``loopst_b`` and ``los_0``, so that they reach the sample interface
+at the spine's west edge. The other 163 signal pins are on met2 on the south edge at a 4.14 um
+pitch, grouped by interface and centred on the spine (Chip integration, section Pins). The north
+and east edges have no pins. The supply pins are the met5 straps of the power grid.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch per net (um)
+   * - met1
+     - rails along the row edges
+     - 0.48
+     - 5.44
+   * - met4
+     - north-south straps over the spine, strips and channels, broken at each macro
+     - 1.6
+     - 27.14
+   * - met5
+     - east-west straps across the whole die, 88 per net, the supply pins
+     - 1.6
+     - 27.6
+
+``VPWR`` and ``VGND`` straps alternate, half a pitch apart. Vias join met1 to met4 and met4 to
+met5, and each SRAM's met4 supply ring is joined to the met5 straps that cross it.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
+the spine's rows. It is measured after detailed placement and before timing repair. The final
+revision places at 57.9% and the base at 56.1% (run ``spine-984``), inside the floorplan check's
+ranges of 55 to 60% (final) and 50 to 58% (base). Timing repair, the clock tree and the hold ECO
+raise it to 62.5% and 60.6% in the routed layouts (run ``route-6``), below the 74% at which a
+comparable block failed to route (Design review, R1). Global routing still leaves 225 (base) and
+308 (final) tracks of overflow on gcell edges that have free tracks, and detailed routing ends
+with no violation.
