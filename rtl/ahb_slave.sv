@@ -22,6 +22,7 @@ module ahb_slave (
   input  logic        ack,
   input  logic [31:0] ack_rdata,
   input  logic        ack_error,
+  input  logic        core_ready,
   input  logic        irq_line
 );
 
@@ -36,8 +37,10 @@ module ahb_slave (
   state_t      state;
   logic [13:2] phase_addr;
   logic        phase_write;
-  logic [2:0]  settle;
+  logic [1:0]  settle;
   logic        ack_sync;
+  logic        ready_sync;
+  logic        ready_low_seen;
   logic        irq_sync;
 
   // crossings from the core
@@ -46,6 +49,13 @@ module ahb_slave (
     .rst_n (rst_n),
     .d     (ack),
     .q     (ack_sync)
+  );
+
+  sync_2ff u_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_ready),
+    .q     (ready_sync)
   );
 
   sync_2ff u_irq_sync (
@@ -63,17 +73,24 @@ module ahb_slave (
   assign start = ahb_sel & ahb_trans[1] & ahb_ready;
   assign bad_shape = (ahb_size != 3'd2) | (ahb_addr[1:0] != 2'd0);
 
-  // a new request waits three clk_ahb edges after rst_ahb_n is released. The ack synchronizer
-  // reads 0 until it has sampled the real level, and an access that the core side started
-  // before it saw the reset can still acknowledge for up to three core cycles.
+  // after rst_ahb_n a request waits for ready to be seen low and then high, because the core side
+  // drops ready some cycles after the pin falls and a high level seen first can predate this
+  // reset. The synchronizer's own reset value is no sample, so lows count from the second edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      settle <= 3'b000;
+      settle <= 2'b00;
     else
-      settle <= {settle[1:0], 1'b1};
+      settle <= {settle[0], 1'b1};
   end
 
-  assign can_request = settle[2] & ~ack_sync;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ready_low_seen <= 1'b0;
+    else if (settle[1] && !ready_sync)
+      ready_low_seen <= 1'b1;
+  end
+
+  assign can_request = ready_low_seen & ready_sync & ~ack_sync;
 
   // transfer state
   always_ff @(posedge clk or negedge rst_n) begin

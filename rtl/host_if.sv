@@ -55,6 +55,7 @@ module host_if
   logic        ack;
   logic [31:0] ack_rdata;
   logic        ack_error;
+  logic        core_ready;
   logic        irq_line;
 
   ahb_slave u_ahb_slave (
@@ -79,6 +80,7 @@ module host_if
     .ack            (ack),
     .ack_rdata      (ack_rdata),
     .ack_error      (ack_error),
+    .core_ready     (core_ready),
     .irq_line       (irq_line)
   );
 
@@ -93,6 +95,7 @@ module host_if
     .ack          (ack),
     .ack_rdata    (ack_rdata),
     .ack_error    (ack_error),
+    .ready        (core_ready),
     .irq_line     (irq_line),
     .cfg          (cfg),
     .chw_valid    (chw_valid),

@@ -12,6 +12,7 @@ module host_regs
   output logic        ack,
   output logic [31:0] ack_rdata,
   output logic        ack_error,
+  output logic        ready,
   output logic        irq_line,
 
   output cfg_t        cfg,
@@ -104,18 +105,29 @@ module host_regs
 
   // after a core reset, requests are ignored until the ahb side has seen that reset through its
   // synchronizer and withdrawn any request it raised before, so a transfer it answers with ERROR
-  // never takes effect in the new core state
+  // never takes effect in the new core state. An ahb reset sets the count back to four cycles
+  // before its end, so that ready stays low long enough for the ahb side to sample it.
   logic [3:0] holdoff;
   logic       start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       holdoff <= '0;
+    else if (!ahb_rst_n && holdoff >= 4'd11)
+      holdoff <= 4'd11;
     else if (holdoff != 4'hF)
       holdoff <= holdoff + 4'd1;
   end
 
-  assign start = state == IDLE && req_sync && ahb_rst_n && holdoff == 4'hF;
+  // ready to the ahb side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ready <= 1'b0;
+    else
+      ready <= ahb_rst_n && holdoff == 4'hF;
+  end
+
+  assign start = state == IDLE && req_sync && ahb_rst_n && ready;
 
   // access copy, taken while the held values are stable
   always_ff @(posedge clk) begin

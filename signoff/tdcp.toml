@@ -111,6 +111,11 @@ reason = "the core side's acknowledge level returns to clk_ahb through the AHB s
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_host_if.u_host_regs.ready"]
+reason = "the register file's ready level returns to clk_ahb through the AHB slave's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_host_if.u_host_regs.irq_line"]
 reason = "the interrupt level is registered on clk_ahb behind a two-flop synchronizer"
 

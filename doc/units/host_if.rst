@@ -38,6 +38,10 @@ data, which are stable whenever the other side samples them.
      - ``clk_core``
      - 33
      - Read data and error flag, loaded before ``ack`` rises, no reset.
+   * - ``ready``
+     - ``clk_core``
+     - 1
+     - The core side is out of both resets and takes requests, synchronized into ``clk_ahb``.
    * - ``irq_line``
      - ``clk_core``
      - 1
@@ -81,15 +85,19 @@ staging register at that edge, and in the first data-phase cycle they are copied
      - 1
      - First ERROR cycle. The second is ``IDLE`` with ``ahb_resp`` still high.
 
-``req`` may rise only when the synchronized ``ack`` is low and at least three ``clk_ahb`` edges
-have passed since ``rst_ahb_n`` was released. In ``DATA``, ``REQUEST`` and ``WAIT``, a low
-``core_rst_ahb_n`` ends the transfer with ERROR and drops ``req``. ``irq`` is the synchronized
-``irq_line`` registered once more.
+``req`` may rise only when the synchronized ``ack`` is low and the synchronized ``ready`` is high,
+and only after ``ready`` has been seen low since ``rst_ahb_n`` was released. The last condition is
+needed because the core side drops ``ready`` some core cycles after the pin falls, so a high level
+sampled just after a short reset can be older than that reset. The synchronizer's own reset value
+is not a sample, so ``ready`` is taken as seen low only from the second ``clk_ahb`` edge after
+the release. In ``DATA``, ``REQUEST`` and ``WAIT``, a low ``core_rst_ahb_n`` ends the transfer
+with ERROR and drops ``req``. ``irq`` is the synchronized ``irq_line`` registered once more.
 
 Core side
 ---------
 
-The engine starts when it is idle and the synchronized ``req`` is high. At that edge it copies the
+The engine starts when it is idle, ``ready`` is high and the synchronized ``req`` is high. At
+that edge it copies the
 held address, direction and write data into ``addr_q``, ``write_q`` and ``wdata_q``, which drive
 the channel, LOS and ring buses directly, so the held registers are read in exactly one cycle.
 
@@ -183,13 +191,16 @@ Handshake and resets
      - behaviour
    * - ``rst_ahb_n`` low
      - The AHB side is idle at once, ``req`` is low and ``irq`` is low. The held registers keep
-       their values.
+       their values. After release, ``req`` waits for ``ready`` to be seen low and then high.
    * - ``ahb_rst_core_n`` low
-     - ``ack`` clears and no new access starts. An access that has already started runs to its
-       end, including its write or its ring read, and is never acknowledged.
+     - ``ack`` and ``ready`` clear and no new access starts. An access that has already started
+       runs to its end, including its write or its ring read, and is never acknowledged. The
+       hold-off count is set back to 11 if it is higher, so ``ready`` returns no earlier than five
+       cycles after ``ahb_rst_core_n`` rises.
    * - ``core_rst_n`` low
-     - The engine, the registers and the request pulses reset. After release the engine
-       ignores ``req`` until 15 cycles have passed and it has seen ``req`` low.
+     - The engine, the registers and the request pulses reset, and ``ready`` is low. After
+       release the hold-off counts 15 cycles, ``ready`` rises one cycle later and the engine then
+       takes ``req``.
    * - ``core_rst_ahb_n`` low
      - Every transfer accepted meanwhile gets ERROR without a request, and a transfer already
        waiting on the core ends with ERROR.
@@ -197,6 +208,14 @@ Handshake and resets
 The 15-cycle hold-off covers the time that ``core_rst_ahb_n`` needs to reach the AHB state
 machine. Without it, a request that the AHB side raised just before it saw a short core reset
 would be performed by the core after the reset and still be answered with ERROR.
+
+After an AHB reset the request is held back by ``ready`` alone, not by a count of ``clk_ahb``
+edges, so the rule holds for any ratio of the two clocks. ``ready`` falls no later than four core
+edges after ``rst_ahb_n`` falls (two for ``reset_sync``, one more if its first flop resolves late,
+and the ``ready`` register). It rises no earlier than nine core edges after ``rst_ahb_n`` rises
+(four for ``reset_sync``, four of hold-off and the register). The low level therefore lasts at
+least the reset pulse plus four core cycles. After a one-cycle pulse at least 55 ns of it follow
+the release, so the AHB side samples it at least twice at 54 MHz.
 
 ``rst_ahb_n`` must be low across at least one rising edge of ``clk_ahb``. The orphaned access
 then samples the held registers no later than two core edges after the reset asserts, while the
@@ -214,9 +233,20 @@ Cycle budget
 ------------
 
 Each transfer passes two synchronizers in each direction, and a back-to-back transfer also waits
-for the previous handshake to return to zero. The unit bench measures at most 8 wait cycles of
-``clk_ahb`` for every register, channel and LOS transfer, pipelined or not. A ring read adds the
-latency of the phase-delta unit.
+for the previous handshake to return to zero. A ring read adds the latency of the phase-delta
+unit. The first transfer after a reset also waits for ``ready``.
+
+.. list-table:: Wait cycles of ``clk_ahb`` measured by the unit bench
+   :header-rows: 1
+
+   * - transfer
+     - wait cycles
+   * - register, channel or LOS transfer, pipelined or not
+     - at most 8
+   * - first transfer after both resets are released at start-up
+     - 10
+   * - first write after an ``rst_ahb_n`` pulse of one to three cycles
+     - at most 11
 
 Verification
 ------------
@@ -229,4 +259,13 @@ every response, the read data, and each one-cycle request that a transfer sends 
 units. Directed parts cover the interrupt clear against an event, every ``cfg`` field,
 ``rst_ahb_n`` pulsed at each point of a write handshake and during a long ring read, and
 ``rst_core_n`` during traffic, each followed by a transfer in the first cycle after the reset
-ends. ``run.sh`` builds and runs both revisions and takes ``SEED``.
+ends.
+
+A further part pulses ``rst_ahb_n`` for one, two and three ``clk_ahb`` cycles at 16 phases
+against ``clk_core``, with nothing in flight or with a write or a read of ``CHI2_THRESHOLD`` cut
+at some point of its handshake. Each pulse is followed by a write in the first cycle after the
+reset and a read back. The part runs once at the specified 54 MHz and once with ``clk_ahb`` at
+144 MHz, faster than the core, where a count of ``clk_ahb`` edges would no longer cover the
+synchronizers. A monitor checks throughout that ``req`` never rises before ``ahb_rst_core_n`` has
+risen after the last fall of ``rst_ahb_n``. ``run.sh`` builds and runs both revisions and takes
+``SEED``.

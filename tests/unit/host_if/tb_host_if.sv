@@ -11,12 +11,22 @@ module tb;
   logic rst_core_n = 1'b0;
   logic rst_ahb_n = 1'b0;
   real  ahb_phase = 3.1;
+  real  ahb_half = 9.259;
+  real  ahb_slip = 0.0;
 
   always #4.6295 clk_core = ~clk_core;
 
+  // a slip stretches one low phase of clk_ahb, which moves its edges against clk_core
   initial begin
     #(ahb_phase);
-    forever #9.259 clk_ahb = ~clk_ahb;
+    forever begin
+      #(ahb_half);
+      clk_ahb = ~clk_ahb;
+      if (!clk_ahb && ahb_slip != 0.0) begin
+        #(ahb_slip);
+        ahb_slip = 0.0;
+      end
+    end
   end
 
   logic core_rst_n;
@@ -214,6 +224,10 @@ module tb;
   assign ahb_ready = data_us ? ahb_readyout : other_ready;
 
   realtime last_ahb_edge = 0;
+  realtime last_core_edge = 0;
+
+  always @(posedge clk_core)
+    last_core_edge = $realtime;
 
   always @(posedge clk_ahb)
     last_ahb_edge = $realtime;
@@ -466,8 +480,11 @@ module tb;
   endtask
 
   // resets
-  task automatic reset_ahb();
+  realtime reset_offset;
+
+  task automatic reset_ahb(int cycles = 1);
     @(posedge clk_ahb);
+    reset_offset = $realtime - last_core_edge;
     #1;
     rst_ahb_n = 1'b0;
     drive_idle();
@@ -475,7 +492,7 @@ module tb;
     other_ready = 1'b1;
     #1;
     check(ahb_readyout && !ahb_resp, "unit not idle at once in ahb reset");
-    @(posedge clk_ahb);
+    repeat (cycles) @(posedge clk_ahb);
     #1;
     rst_ahb_n = 1'b1;
   endtask
@@ -555,6 +572,78 @@ module tb;
       effects.delete();
     end
     check_effects = 1'b1;
+  endtask
+
+  // a request never rises before the core side has left the last ahb reset
+  realtime ahb_reset_fall = 0;
+  realtime core_side_release = 0;
+
+  always @(negedge rst_ahb_n)
+    ahb_reset_fall = $realtime;
+
+  always @(posedge ahb_rst_core_n)
+    core_side_release = $realtime;
+
+  always @(posedge dut.req)
+    check(ahb_rst_core_n && core_side_release > ahb_reset_fall,
+          "request raised before the core side left the ahb reset");
+
+  // short ahb resets at every phase against clk_core, each followed by a write in the first
+  // cycle after the reset and a read back
+  localparam int PHASES = 16;
+
+  task automatic test_ahb_reset_phases(real half);
+    transfer_t t;
+    logic [31:0] value;
+    realtime offset;
+    int bin;
+    int cases = 0;
+    int first_wait = 0;
+    bit [PHASES-1:0] seen;
+
+    ahb_half = half;
+    for (int length = 1; length <= 3; length++) begin
+      seen = '0;
+      for (int phase = 0; phase < PHASES || (!(&seen) && phase < 4 * PHASES); phase++) begin
+        @(posedge clk_ahb);
+        offset = $realtime - last_core_edge;
+        ahb_slip = (phase + 0.5) * 9.259 / PHASES - offset;
+        if (ahb_slip <= 0.0)
+          ahb_slip += 9.259;
+        repeat (2) @(posedge clk_ahb);
+        #1;
+
+        // nothing in flight, a write of another value, or a read, cut at some point
+        value = $urandom;
+        effects.delete();
+        case (phase % 3)
+          1: begin
+            t = make(1'b1, CHI2_THRESHOLD, ~value, 1'b0, 0, "-");
+            start_and_wait(t, (phase + length) % 12);
+          end
+          2: begin
+            t = make(1'b0, CHI2_THRESHOLD, 0, 1'b0, 0, "-");
+            start_and_wait(t, (phase + length) % 12);
+          end
+          default: ;
+        endcase
+
+        reset_ahb(length);
+        bin = int'($floor(reset_offset / (9.259 / PHASES))) % PHASES;
+        seen[bin] = 1'b1;
+        max_wait = 0;
+        single(1'b1, CHI2_THRESHOLD, value, 1'b0, 0, "-");
+        first_wait = max_wait > first_wait ? max_wait : first_wait;
+        single(1'b0, CHI2_THRESHOLD, 0, 1'b0, value, "-");
+        check(cfg.chi2_threshold == value,
+              $sformatf("cfg.chi2_threshold after a %0d-cycle ahb reset at phase %0d", length, bin));
+        cases++;
+      end
+      check(&seen, $sformatf("phases of %0d-cycle resets: %b", length, seen));
+    end
+    ahb_half = 9.259;
+    $display("ahb reset phases, clk_ahb %.3f ns: %0d cases, first write after the reset waits at most %0d cycles",
+             2.0 * half, cases, first_wait);
   endtask
 
   // core reset pulse started beside the transfers
@@ -717,11 +806,18 @@ module tb;
     @(posedge clk_ahb);
     #1;
 
+    // the first transfer also waits for the core side to report ready
+    single(1'b0, 14'h000, 0, 1'b0, 32'h5444_4350, "-");
+    $display("first transfer after reset: %0d clk_ahb wait cycles", max_wait);
+    max_wait = 0;
+
     run_vectors(vectors);
     $display("max wait %0d clk_ahb cycles, %0d with the ring", max_wait, max_wait_ring);
     check(max_wait <= 12, $sformatf("wait of %0d cycles", max_wait));
     test_irq_and_cfg();
     test_ahb_reset();
+    test_ahb_reset_phases(9.259);
+    test_ahb_reset_phases(3.472);
     test_core_reset();
 
     $display("host_if: %0d passed, %0d failed", passed, failed);
