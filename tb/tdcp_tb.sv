@@ -1964,17 +1964,21 @@ module tdcp_tb;
   task automatic pulse_ahb_reset_during(logic [13:0] address, int delay, int length, logic [31:0] marker);
     logic [31:0] result;
     int status;
+    realtime reset_time;
     fork
       host.transfer(1'b0, address, '0, 3'd2, result, status);
       begin
         repeat (delay + 1) @(negedge clk_ahb);
         rst_ahb_n = 1'b0;
+        reset_time = $realtime;
         repeat (2) @(negedge clk_core);
         check(!irq && ahb_readyout && !ahb_resp, "AHB reset: slave or irq not idle at once");
       end
     join
     check(status == 2 || status == 0, $sformatf("AHB reset at cycle %0d of an access: status %0d", delay, status));
-    repeat (length - 1) @(negedge clk_ahb);
+    // the reset ends on a clk_ahb falling edge, so the write that follows is seen by a rising edge
+    while ($realtime < reset_time + length * ahb_period_ns - 1.0)
+      @(negedge clk_ahb);
     rst_ahb_n = 1'b1;
     check(ahb_readyout, "AHB reset: readyout low when the reset ends");
     host.transfer(1'b1, REG_CHI2_THRESHOLD, marker, 3'd2, result, status, 1);
