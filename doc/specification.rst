@@ -533,7 +533,8 @@ Clocks, resets and crossings
      -
    * - ``clk_ahb``
      - 18.518
-     - four-phase handshake with held address and data; interrupt through ``sync_2ff``
+     - four-phase handshake with held address and data; the core side's ready level and the
+       interrupt through ``sync_2ff``
    * - ``clk_adc``
      - 37.037
      - Gray-pointer FIFO into ``clk_core``
