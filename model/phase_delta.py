@@ -78,7 +78,8 @@ class PhaseDelta:
         entries = []
         for channel, snap in enumerate(snaps):
             prev = self.ring.get((prev_slot, channel), [0, 0, 0, 0])
-            prev_phase = prev[0] | (prev[1] << 32)
+            # a slot outside the ring mask may hold anything, so its phase counts as 0
+            prev_phase = (prev[0] | (prev[1] << 32)) if prev_masked else 0
             prev_ok = prev_masked and (prev[3] >> 28) == ((previous >> 4) & 0xF) \
                 and (prev[3] >> 22) & 1
             delta, fits = phase_delta(snap["phase"], prev_phase)

@@ -168,10 +168,11 @@ module dma_stream
       status <= status + 16'd1;
   end
 
-  // protocol checks
+  // protocol checks start in the second cycle out of reset, because a reset held low from
+  // power-up clears nothing before the first clock edge
   /* verilator lint_off SYNCASYNCNET */
   buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && buffer_count == 2'(BUFFER_DEPTH)));
+    $past(rst_n) |-> !(push && buffer_count == 2'(BUFFER_DEPTH)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -85,6 +85,6 @@ module loop_prompt_writer
   end
 
   // records are paced by the arbiter, so a header never meets a second word
-  assert property (@(posedge clk) disable iff (!rst_n) !(valid && record && second));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(valid && record && second));
 
 endmodule

@@ -321,11 +321,13 @@ module phase_delta
   assign fits = &b_diff_hi[31:15] || !(|b_diff_hi[31:15]);
   assign delta_ok = samples_ok && b_track_ok && b_prev_ok && fits;
 
+  // a previous slot not written since reset counts as phase 0, so the entry never carries the
+  // ring's power-up contents
   always_ff @(posedge clk) begin
     c_phase <= b_phase;
-    c_word2 <= b_diff_lo;
+    c_word2 <= prev_in_mask ? b_diff_lo : b_phase[31:0];
     c_word3 <= {epoch[7:4], delta_ok, b_track_ok, samples_ok, b_system, b_aided, b_enabled,
-                6'b0, b_diff_hi[15:0]};
+                6'b0, prev_in_mask ? b_diff_hi[15:0] : b_phase[47:32]};
   end
 
   // ring port 0, reads on launch and writes from stage c
@@ -439,13 +441,14 @@ module phase_delta
   assign events.epoch_invalid = epoch_invalid;
   assign events.fifo_drop = 1'b0;
 
-  // protocol checks
+  // protocol checks start in the second cycle out of reset, because a reset held low from
+  // power-up clears nothing before the first clock edge
   /* verilator lint_off SYNCASYNCNET */
   buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && fifo_wr == {~fifo_rd[2], fifo_rd[1:0]}));
+    $past(rst_n) |-> !(push && fifo_wr == {~fifo_rd[2], fifo_rd[1:0]}));
 
   host_overlap: assert property (@(posedge clk) disable iff (!rst_n)
-    !(ring_rd_req && (read_pending || host_flight1 || host_flight2)));
+    $past(rst_n) |-> !(ring_rd_req && (read_pending || host_flight1 || host_flight2)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -18,21 +18,24 @@ module sample_fifo (
   endfunction
 
   // write side
-  logic       write_rst_n;
   logic [3:0] capture;
   logic       write_run;
   logic [3:0] write_bin;
   logic [3:0] write_gray;
   logic [3:0] entry [8];
 
-  assign write_rst_n = adc_rst_n && core_rst_adc_n;
-
   always_ff @(posedge clk_adc) begin
     capture <= {adc_i, adc_q};
   end
 
-  always_ff @(posedge clk_adc or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  // the adc reset clears the write side at once, and the core reset's adc copy clears it on the
+  // clock edge, on which that copy is also asserted
+  always_ff @(posedge clk_adc or negedge adc_rst_n) begin
+    if (!adc_rst_n) begin
+      write_run <= 1'b0;
+      write_bin <= '0;
+      write_gray <= '0;
+    end else if (!core_rst_adc_n) begin
       write_run <= 1'b0;
       write_bin <= '0;
       write_gray <= '0;
@@ -46,12 +49,11 @@ module sample_fifo (
   end
 
   always_ff @(posedge clk_adc) begin
-    if (write_run)
+    if (write_run && core_rst_adc_n)
       entry[write_bin[2:0]] <= capture;
   end
 
   // read side
-  logic       read_rst_n;
   logic       run_sync;
   logic [3:0] write_gray_sync;
   logic       reset_seen;
@@ -59,8 +61,6 @@ module sample_fifo (
   logic [3:0] read_bin;
   logic [3:0] read_gray;
   logic       pop;
-
-  assign read_rst_n = core_rst_n && adc_rst_core_n;
 
   // not cleared by the core reset, so a short core reset still waits for the write side to restart
   sync_2ff #(.WIDTH(5)) u_write_sync (
@@ -71,8 +71,10 @@ module sample_fifo (
   );
 
   // the read side opens only after it has seen the write side held and then running again
-  always_ff @(posedge clk_core or negedge read_rst_n) begin
-    if (!read_rst_n)
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n)
+      reset_seen <= 1'b0;
+    else if (!adc_rst_core_n)
       reset_seen <= 1'b0;
     else if (!run_sync)
       reset_seen <= 1'b1;
@@ -81,8 +83,12 @@ module sample_fifo (
   assign read_open = reset_seen && run_sync;
   assign pop = read_open && (read_gray != write_gray_sync);
 
-  always_ff @(posedge clk_core or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_bin <= '0;
+      read_gray <= '0;
+      out_valid <= 1'b0;
+    end else if (!adc_rst_core_n) begin
       read_bin <= '0;
       read_gray <= '0;
       out_valid <= 1'b0;

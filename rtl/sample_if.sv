@@ -19,7 +19,6 @@ module sample_if
   logic        out_valid;
   logic [1:0]  out_i;
   logic [1:0]  out_q;
-  logic        read_rst_n;
   logic [15:0] sample_count;
   logic [15:0] count_next;
 
@@ -37,10 +36,8 @@ module sample_if
     .out_q          (out_q)
   );
 
-  assign read_rst_n = core_rst_n && adc_rst_core_n;
-
   // samples delivered since the core left reset, counted at the group stage because a sample
-  // that an adc reset clears there in its first cycle never reaches a channel
+  // that an adc reset stops there in its first cycle never reaches a channel
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n)
       sample_count <= '0;
@@ -57,8 +54,10 @@ module sample_if
     (* keep *) logic [1:0] group_q;
     (* keep *) logic [15:0] group_time;
 
-    always_ff @(posedge clk_core or negedge read_rst_n) begin
-      if (!read_rst_n)
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n)
+        group_valid <= 1'b0;
+      else if (!adc_rst_core_n)
         group_valid <= 1'b0;
       else
         group_valid <= out_valid;
@@ -70,7 +69,9 @@ module sample_if
       group_time <= count_next;
     end
 
-    assign smp_valid[g] = group_valid;
+    // the adc reset's core copy clears the stage on the next edge, so it also holds back a
+    // sample already in the stage in its first cycle
+    assign smp_valid[g] = group_valid && adc_rst_core_n;
     assign smp_i[g] = group_i;
     assign smp_q[g] = group_q;
     assign smp_time[g] = group_time;

@@ -83,6 +83,7 @@ module solver
   } tag_t;
 
   state_t state;
+  logic   solution_q;
 
   // epoch cycle counter, cycle 0 is the snap_en cycle
   logic [15:0] cycle_q;
@@ -313,11 +314,15 @@ module solver
   logic [7:0][15:0]   ring_weight;
   logic [N-1:0]       mask_q;
   logic [N-1:0]       system_q;
+  logic [2**CH_W-1:0] system_flags;
   logic [4:0]         used_count_q;
   logic signed [35:0] worst_y_q;
 
   tag_t tag_next;
   tag_t tags [TAGS];
+
+  // indexed by any channel number, with 0 past the last channel
+  assign system_flags = (2 ** CH_W)'(system_q);
 
   // a beat is paired with the los words of the solver's own channel count; a beat that names
   // another channel is not used, so its delta never meets the wrong line of sight
@@ -340,7 +345,7 @@ module solver
       tag_next.valid = 1'b1;
       tag_next.last = 1'b1;
       tag_next.used = 1'b1;
-      tag_next.system = system_q[worst_ch_q];
+      tag_next.system = system_flags[worst_ch_q];
       tag_next.negate = 1'b1;
       tag_next.inject = 1'b1;
       tag_next.ch = worst_ch_q;
@@ -383,6 +388,8 @@ module solver
   logic signed [35:0]      engine_a;
   logic signed [35:0]      engine_b;
   logic                    residual_mode;
+  logic signed [31:0]      scale_a;
+  logic signed [35:0]      scale_b;
 
   // lane 3 only ever multiplies by a weight, a line-of-sight component or n - N, so its booth
   // operand is 18 bits wide
@@ -798,8 +805,6 @@ module solver
   localparam int AID_MW = 31;
 
   logic [4:0]            scale_step_q;
-  logic signed [31:0]    scale_a;
-  logic signed [35:0]    scale_b;
   logic signed [35:0]    recip_gps;
   logic signed [35:0]    recip_bds;
   logic signed [28:0]    aid_velocity_q [3];
@@ -826,12 +831,28 @@ module solver
       5'd2: scale_a = filtered[1];
       5'd3: scale_a = filtered[2];
       5'd5: scale_b = recip_bds;
-      5'd7, 5'd8, 5'd9: begin
-        scale_a = 32'(aid_velocity_q[2'(scale_step_q - 5'd7)]);
+      5'd7: begin
+        scale_a = 32'(aid_velocity_q[0]);
         scale_b = 36'sd3;
       end
-      5'd10, 5'd11, 5'd12: begin
-        scale_a = 32'(aid_velocity_q[2'(scale_step_q - 5'd10)]);
+      5'd8: begin
+        scale_a = 32'(aid_velocity_q[1]);
+        scale_b = 36'sd3;
+      end
+      5'd9: begin
+        scale_a = 32'(aid_velocity_q[2]);
+        scale_b = 36'sd3;
+      end
+      5'd10: begin
+        scale_a = 32'(aid_velocity_q[0]);
+        scale_b = -36'sd1;
+      end
+      5'd11: begin
+        scale_a = 32'(aid_velocity_q[1]);
+        scale_b = -36'sd1;
+      end
+      5'd12: begin
+        scale_a = 32'(aid_velocity_q[2]);
         scale_b = -36'sd1;
       end
       default: ;
@@ -878,7 +899,7 @@ module solver
     .single     (aid_single),
     .triple     (aid_triple_q),
     .negative   (aid_negative_q),
-    .drift_term (aid_drift_q[system_q[aid_ch_q[2]]]),
+    .drift_term (aid_drift_q[system_flags[aid_ch_q[2]]]),
     .rate       (front_rdata0),
     .aid_rate   (aid_bus_rate)
   );
@@ -904,7 +925,6 @@ module solver
 
   // sequencer
   logic [15:0] solve_cycles_q;
-  logic        solution_q;
   logic [3:0]  record_step_q;
   logic        record_push_q;
   logic [SOL_AW:0] fifo_used;
@@ -935,6 +955,7 @@ module solver
       replay_req <= 1'b0;
       solve_done <= 1'b0;
       solution_q <= 1'b0;
+      solve_cycles_q <= '0;
       aid_step_q <= '0;
       scale_step_q <= '0;
       record_step_q <= '0;
@@ -1046,7 +1067,7 @@ module solver
 
         S_EXCLUDE: begin
           if (tags[17].valid && tags[17].last) begin
-            mask_q[worst_ch_q] <= 1'b0;
+            mask_q[worst_ch_q[CH_BITS-1:0]] <= 1'b0;
             used_count_q <= used_count_q - 5'd1;
             second_q <= 1'b1;
             state <= S_SOLVE;

@@ -55,17 +55,13 @@ module solver_engine
   end
 
   // register file with the constants above the working set
-  logic [NUM_REGS-1:0][FW-1:0] regs;
+  localparam int SPARE = 2 ** REG_W - NUM_REGS - NUM_CONSTS;
 
-  function automatic logic [FW-1:0] read_reg(input logic [REG_W-1:0] index);
-    case (int'(index))
-      NUM_REGS: read_reg = CONST_TWO;
-      NUM_REGS + 1: read_reg = CONST_K1;
-      NUM_REGS + 2: read_reg = CONST_K2;
-      NUM_REGS + 3: read_reg = CONST_KA;
-      default: read_reg = (int'(index) < NUM_REGS) ? regs[index] : '0;
-    endcase
-  endfunction
+  logic [NUM_REGS-1:0][FW-1:0] regs;
+  logic [2**REG_W-1:0][FW-1:0] operands;
+
+  // every index of a source field names an entry, and the unused ones read 0
+  assign operands = {{SPARE{FW'(0)}}, CONST_KA, CONST_K2, CONST_K1, CONST_TWO, regs};
 
   // multiply, on the shared lane
   logic [FW-1:0]          mul_op_a;
@@ -75,8 +71,8 @@ module solver_engine
   logic [3:0][EXP_W-1:0]  mul_exp_q;
   logic [3:0]             mul_zero_q;
 
-  assign mul_op_a = read_reg(word_q.mul.src_a);
-  assign mul_op_b = read_reg(word_q.mul.src_b);
+  assign mul_op_a = operands[word_q.mul.src_a];
+  assign mul_op_b = operands[word_q.mul.src_b];
   assign mul_a = mul_op_a[FW-1:EXP_W];
   assign mul_b = mul_op_b[FW-1:EXP_W];
 
@@ -123,8 +119,8 @@ module solver_engine
   solver_fadd u_fadd (
     .clk      (clk),
     .subtract (word_q.add.subtract),
-    .a        (read_reg(word_q.add.src_a)),
-    .b        (read_reg(word_q.add.src_b)),
+    .a        (operands[word_q.add.src_a]),
+    .b        (operands[word_q.add.src_b]),
     .result   (add_result)
   );
 
@@ -157,7 +153,7 @@ module solver_engine
   logic [FW-1:0] seed_result;
   logic          seed_valid;
 
-  assign misc_op = read_reg(word_q.misc.src);
+  assign misc_op = operands[word_q.misc.src];
   assign seed_valid = (word_q.misc.kind == 2'd2);
   assign seed_result = {1'b0, seed_value(misc_op[FW-3 -: 8]), 25'd0,
                         EXP_W'(-misc_op[EXP_W-1:0] - EXP_W'(2 * MANT - 3))};
@@ -175,6 +171,9 @@ module solver_engine
   logic [EXP_W-1:0]        cvt_exp_q;
   logic [CVT_W-1:0]        cvt_shifted;
   logic [FW-1:0]           cvt_result;
+  logic [2**REG_W-1:0][CVT_W-1:0] source_table;
+
+  assign source_table = {{(2 ** REG_W - NUM_CVT){CVT_W'(0)}}, sources};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -191,7 +190,7 @@ module solver_engine
 
   always_ff @(posedge clk) begin
     cvt_dst_q <= {cvt_dst_q[0], word_q.misc.dst};
-    cvt_value_q <= sources[word_q.misc.src];
+    cvt_value_q <= source_table[word_q.misc.src];
     cvt_offset_q <= word_q.misc.shift;
     cvt_value2_q <= cvt_value_q;
     cvt_count_q <= cvt_count;

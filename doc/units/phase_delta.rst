@@ -99,7 +99,10 @@ Formats and validity
 The phase is 64 bits of cycles with 32 fraction bits. The delta is the 64-bit difference
 modulo 2^64, taken as two's complement, and it fits when bits 63 to 47 are all equal. The
 stored and streamed delta is always the low 48 bits of the difference, also when it is not
-valid. A delta is valid when all of these hold:
+valid. When the previous slot's ring mask bit is clear, the previous phase is taken as 0 and the
+delta equals the phase. Such a slot has not been written since reset, and after power-up its
+SRAM words can hold any value, which would otherwise reach the entry and the stream. A delta is
+valid when all of these hold:
 
 * the epoch's sample count is in range,
 * the snapshot's ``track_ok`` is set,

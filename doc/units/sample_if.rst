@@ -42,8 +42,8 @@ six core cycles after the ``clk_adc`` edge that wrote it. The per-group register
 its own group.
 
 ``smp_time`` counts the samples delivered at the group stage since the core left reset. The
-count is taken there rather than at the pop, because a sample that an ADC reset clears in the
-group registers in its first cycle never reaches a channel.
+count is taken there rather than at the pop, because a sample that an ADC reset holds back in
+the group registers in its first cycle never reaches a channel.
 
 Resets
 ------
@@ -56,12 +56,20 @@ Resets
    * - ``adc_rst_n``
      - Clears the write pointer and the running flag at once.
    * - ``core_rst_adc_n``
-     - Holds the write side exactly as ``adc_rst_n`` does, so the write pointer stays at 0 while
-       the core is in reset.
+     - Clears the write pointer and the running flag at the next ``clk_adc`` edge and blocks the
+       entry write in its first cycle, so the write pointer stays at 0 while the core is in
+       reset.
    * - ``adc_rst_core_n``
-     - Clears the read side, the output register, the group registers and the synchronizer.
+     - Clears the synchronizer at once, and the read side, the output register and the group
+       registers at the next ``clk_core`` edge. ``smp_valid`` is gated with it, so a sample
+       already in the group registers is held back from its first cycle.
    * - ``core_rst_n``
-     - Clears the read side, the output register, the group registers and ``smp_time``.
+     - Clears the read side, the output register, the group registers and ``smp_time`` at once.
+
+Each register has a single asynchronous reset, that of its own clock domain. The other domain's
+reset arrives through ``reset_sync`` with synchronous assertion, so it is used as a synchronous
+clear. A reset formed as the AND of two reset registers of one clock could pulse when one rises
+as the other falls, so no such reset is used.
 
 The read side opens only after it has seen the write side's running flag low and then high
 again since its own reset, and it holds its read pointer at 0 while the flag is low. This keeps

@@ -240,6 +240,12 @@ The outputs of the microprogram are fixed-point values (``fix`` with its shift):
 places the operations on one multiply lane, the adder and one lane for convert, seed and
 fixed-point operations, and allocates 19 working registers. The program is 209 cycles long.
 
+The engine reads its operands from a 32-entry table that holds the 19 working registers, the
+four constants and zeros above them, so every value of a 5-bit source field names an entry. The
+convert operation reads the 21 integer sources from a table padded to 32 entries with zeros in
+the same way. The scheduler never reads a working register before the program has written it in
+the same solve, so the registers have no reset.
+
 Aid filter and scaling
 ----------------------
 
