@@ -352,7 +352,8 @@ The first accepted epoch after reset is number 0 and is written to slot 0; epoch
 ``e mod 16`` and tag ``e[7:4]``. After acceptance the unit reads each channel's snapshot through
 a pipelined multiplexer tree and the previous entry from the ring's port 0 at slot
 ``(e - 1) mod 16``, forms ``delta = phase - previous phase`` (64 bits), writes the new entry, and
-streams the channel to the solver. A delta is valid when all of these hold:
+streams the channel to the solver. When the previous slot's bit is clear in the ring mask, the
+previous phase counts as 0, so an entry never depends on what the SRAM held before reset. A delta is valid when all of these hold:
 
 * the epoch is valid,
 * the snapshot's ``track_ok`` is set,
