@@ -2,8 +2,8 @@
 """Bit-accurate reference of the tdcp solver.
 
 Run with --rom to write the solve microprogram, --vectors to write the unit
-bench cases and --accuracy to compare the solve with exact weighted least
-squares.
+bench cases, --accuracy to compare the solve with exact weighted least
+squares and --aid-sweep to compare the aided rates with the exact scaling.
 """
 
 import argparse
@@ -23,6 +23,11 @@ CVT_W = 76
 FIX_W = 36
 AID_SHIFT = 5
 RECIP_SHIFT = 48
+# below SHORT_EPOCH samples the reciprocal is taken of N << RECIP_PRESCALE, so that rn keeps 31 bits
+# or more over the whole aided range, and N below MIN_SAMPLES is taken as MIN_SAMPLES
+SHORT_EPOCH = 8192
+MIN_SAMPLES = 1024
+RECIP_PRESCALE = 4
 
 # unit latencies, cycles from issue to the first cycle the result can be read
 LAT_MUL = 5
@@ -162,6 +167,9 @@ CVT_SOURCES = [
 
 # fixed-point results, in destination order
 FIX_TARGETS = ["vel0", "vel1", "vel2", "drift", "rn", "rnb"]
+
+# epoch lengths of the aid scaling cases, from 38 us to 4.85 ms
+AID_SAMPLES = [1024, 6750, 8191, 8192, 16383, 27000, 131071]
 
 
 def build_ops():
@@ -412,10 +420,19 @@ def residual(h, weight, y, system, vel, drift):
     return weight * r2
 
 
+def short_epoch(samples):
+    return samples < SHORT_EPOCH
+
+
+def recip_source(samples):
+    samples = max(samples, MIN_SAMPLES)
+    return samples << RECIP_PRESCALE if short_epoch(samples) else samples
+
+
 def solve(acc, cfg):
     sources = [acc[name] for name in CVT_SOURCES[:19]]
     sources.append(max(cfg["pivot_floor"], 1))
-    sources.append(cfg["samples_expected"])
+    sources.append(recip_source(cfg["samples_expected"]))
     return run_program(sources)
 
 
@@ -491,18 +508,28 @@ def run_epoch(cfg, front_valid, los, ep, deltas, integrity, labels=None):
     return out
 
 
-def recip_operand(value):
-    return value if 0 <= value < 1 << 35 else (1 << 35) - 1
-
-
-def scale_aid(filtered, fixed):
+def scale_aid(filtered, fixed, samples):
     """Scaled velocity and drift terms from the filtered solution and the integer reciprocals."""
-    rn = recip_operand(fixed[FIX_TARGETS.index("rn")])
-    rnb = recip_operand(fixed[FIX_TARGETS.index("rnb")])
-    velocity = [(value * rn) >> (RECIP_SHIFT - 10) for value in filtered[0:3]]
-    drift_gps = ((filtered[3] * rn) >> 16) & ((1 << 48) - 1)
-    drift_bds = ((filtered[3] * rnb) >> 16) & ((1 << 48) - 1)
+    rn = fixed[FIX_TARGETS.index("rn")]
+    rnb = fixed[FIX_TARGETS.index("rnb")]
+    prescale = RECIP_PRESCALE if short_epoch(samples) else 0
+    velocity = [(value * rn) >> (RECIP_SHIFT - 10 - prescale) for value in filtered[0:3]]
+    drift_gps = ((filtered[3] * rn) >> (16 - prescale)) & ((1 << 48) - 1)
+    drift_bds = ((filtered[3] * rnb) >> (16 - prescale)) & ((1 << 48) - 1)
     return velocity, drift_gps, drift_bds
+
+
+def aid_exact(h, rate, filtered, system, samples):
+    """The aided rate of the scaling formula in 2^-32 cycle per sample, as an exact fraction."""
+    coeff = BDS_RATIO if system else Fraction(1)
+    motion = Fraction(sum(c * v for c, v in zip(h, filtered[0:3])), 1 << 22) + coeff * filtered[3]
+    return rate + motion * Fraction(1 << 16, samples)
+
+
+def aid_error(got, exact):
+    """Distance of a written aided rate from the exact one, modulo 2^32."""
+    diff = (got - exact + (1 << 31)) % (1 << 32) - (1 << 31)
+    return abs(diff)
 
 
 def aid_rate(h, rate, velocity, drift):
@@ -536,12 +563,44 @@ def solve_and_aid(aid_filter, cfg, front_valid, los, ep, deltas, integrity, labe
     mode, filtered = aid_filter.step(out)
     out["filter"] = mode
     out["filtered"] = filtered
+    out["aid_error"] = 0
     if mode and cfg["aid_en"]:
-        velocity, drift_gps, drift_bds = scale_aid(filtered, out["fixed"])
+        samples = cfg["samples_expected"]
+        velocity, drift_gps, drift_bds = scale_aid(filtered, out["fixed"], samples)
         for ch in range(len(deltas)):
             h, weight, pred, rate = los_fields(los[ch])
-            out["aids"].append((ch, aid_rate(h, rate, velocity, drift_bds if deltas[ch][2] else drift_gps)))
+            system = deltas[ch][2]
+            written = aid_rate(h, rate, velocity, drift_bds if system else drift_gps)
+            out["aids"].append((ch, written))
+            if samples >= MIN_SAMPLES:
+                exact = aid_exact(h, rate, filtered, system, samples)
+                out["aid_error"] = max(out["aid_error"], aid_error(written, exact))
     return out
+
+
+def aid_sweep(count, seed):
+    """Worst distance from the exact aided rate over random epoch lengths, motions and geometries."""
+    rng = random.Random(seed)
+    worst = (0, None)
+    for index in range(count):
+        samples = AID_SAMPLES[index] if index < len(AID_SAMPLES) else rng.randint(MIN_SAMPLES, (1 << 17) - 1)
+        # a solve of zero sums still forms the reciprocals of N
+        _, fixed = run_program([0] * 19 + [1, recip_source(samples)])
+        # velocities over the full range, drifts whose aided rate stays within half a cycle per sample
+        limit = min(1 << 31, samples << 15)
+        filtered = [rng.randint(-(1 << 31), (1 << 31) - 1) for _ in range(3)]
+        filtered.append(rng.randint(-limit, limit - 1))
+        h = tuple(rng.randint(-(1 << 15), (1 << 15) - 1) for _ in range(3))
+        velocity, drift_gps, drift_bds = scale_aid(filtered, fixed, samples)
+        for system, drift in ((0, drift_gps), (1, drift_bds)):
+            rate = rng.randint(0, (1 << 32) - 1)
+            written = aid_rate(h, rate, velocity, drift)
+            error = aid_error(written, aid_exact(h, rate, filtered, system, samples))
+            if error > worst[0]:
+                worst = (error, samples)
+    print("aid scaling, %d epoch lengths: worst error %.3f units of 2^-32 cycle per sample at N = %d"
+          % (count, float(worst[0]), worst[1]))
+    return worst[0]
 
 
 # exact weighted least squares of the same integer inputs
@@ -725,6 +784,10 @@ def scenario(seed, channels):
         los, deltas = fresh(speed=1000, drift=20, noise=0.02)
         epoch(dict(cfg, chi2_threshold=rng.choice([0, 0x100000, 0xFFFFFFFF])), los_next=los, deltas=deltas,
               gaps=rng.randint(0, 2))
+    # aid scaling over the aided range of epoch lengths
+    for samples in AID_SAMPLES:
+        los, deltas = fresh(speed=4000, drift=40)
+        epoch(dict(cfg, samples_expected=samples), los_next=los, deltas=deltas)
     return steps
 
 
@@ -733,6 +796,7 @@ def write_vectors(path, command, steps, channels, integrity):
     back = [[0] * 4 for _ in range(channels)]
     commit = False
     aid_filter = AidFilter()
+    worst_aid = 0
     lines = ["# generated by %s" % command]
     for step in steps:
         if step["los"] is not None:
@@ -767,7 +831,9 @@ def write_vectors(path, command, steps, channels, integrity):
         for ch, rate in out["aids"]:
             lines.append("aid %x %x" % (ch, rate))
         lines.append("end")
+        worst_aid = max(worst_aid, out["aid_error"])
     Path(path).write_text("\n".join(lines) + "\n")
+    print("%s: worst aided rate error %.3f units" % (Path(path).name, float(worst_aid)))
 
 
 # microprogram rom
@@ -894,6 +960,7 @@ if __name__ == "__main__":
     parser.add_argument("--accuracy", type=int, default=0)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", action="store_true")
+    parser.add_argument("--aid-sweep", type=int, default=0)
     args = parser.parse_args()
     root = Path(__file__).resolve().parent.parent
     if args.rom:
@@ -906,6 +973,8 @@ if __name__ == "__main__":
         steps = scenario(args.seed, tdcp_params.num_channels())
         for revision, integrity in (("base", False), ("final", True)):
             write_vectors(root / "tests" / "cases" / ("solver_%s.txt" % revision), command, steps, tdcp_params.num_channels(), integrity)
+    if args.aid_sweep:
+        aid_sweep(args.aid_sweep, args.seed)
     if args.accuracy:
         accuracy(args.accuracy, args.seed, 500, 10)
         accuracy(args.accuracy, args.seed + 1, 5000, 60)

@@ -190,6 +190,8 @@ module solver
   // epoch parameters
   logic [15:0]        epoch_q;
   logic signed [17:0] samples_diff_q;
+  logic               short_epoch_q;
+  logic [20:0]        recip_source_q;
   logic               aid_en_q;
   logic               integrity_q;
   logic               stream_en_q;
@@ -737,6 +739,22 @@ module solver
     assign square_q = '0;
   end
 
+  // below 8,192 samples the reciprocal is taken of 16 N, so that rn keeps at least 31 bits, and the
+  // scaling shifts by 4 less; an epoch length below 1,024 is scaled as 1,024
+  logic        short_epoch;
+  logic [20:0] recip_source;
+
+  assign short_epoch = cfg.samples_expected < 17'd8192;
+
+  always_comb begin
+    if (cfg.samples_expected < 17'd1024)
+      recip_source = 21'd16384;
+    else if (short_epoch)
+      recip_source = {cfg.samples_expected, 4'd0};
+    else
+      recip_source = 21'(cfg.samples_expected);
+  end
+
   // solve engine
   logic [NUM_CVT-1:0][CVT_W-1:0] sources;
   logic engine_start;
@@ -756,7 +774,7 @@ module solver
     sources[17] = CVT_W'($signed(yw_total[0]));
     sources[18] = CVT_W'($signed(yw_total[1]));
     sources[19] = (cfg.pivot_floor == 32'd0) ? CVT_W'(1) : CVT_W'(cfg.pivot_floor);
-    sources[20] = CVT_W'(cfg.samples_expected);
+    sources[20] = CVT_W'(recip_source_q);
   end
 
   solver_engine u_engine (
@@ -800,28 +818,26 @@ module solver
       filter_valid_q <= solution_q;
   end
 
-  // aid scaling on lane 0: v' = (x_f rn) >> 38, d' = (d_f rn) >> 16 modulo 2^48, then 3 v' and -v'
-  // for the radix-8 aid multipliers
-  localparam int AID_MW = 31;
+  // aid scaling on lane 0: v' = (x_f rn) >> 38, d' = (d_f rn) >> 16 modulo 2^48, both shifted by 4
+  // less for a short epoch, then 3 v' and -v' for the radix-8 aid multipliers
+  localparam int AID_MW = 34;
 
-  logic [4:0]            scale_step_q;
-  logic signed [35:0]    recip_gps;
-  logic signed [35:0]    recip_bds;
-  logic signed [28:0]    aid_velocity_q [3];
+  logic [4:0]             scale_step_q;
+  logic signed [35:0]     recip_gps;
+  logic signed [35:0]     recip_bds;
+  logic signed [31:0]     scaled_velocity;
+  logic [47:0]            scaled_drift;
+  logic signed [31:0]     aid_velocity_q [3];
   logic [2:0][AID_MW-1:0] aid_single;
   logic [2:0][AID_MW-1:0] aid_triple_q;
   logic [2:0][AID_MW-1:0] aid_negative_q;
-  logic [47:0]           aid_drift_q [2];
+  logic [47:0]            aid_drift_q [2];
 
-  function automatic logic signed [35:0] recip_operand(input logic [FIX_W-1:0] value);
-    if (value[FIX_W-1:35] == '0)
-      recip_operand = 36'(value);
-    else
-      recip_operand = {1'b0, {35{1'b1}}};
-  endfunction
-
-  assign recip_gps = recip_operand(fixed[4]);
-  assign recip_bds = recip_operand(fixed[5]);
+  // the reciprocals are positive and at most 2^35 - 1 after the fixed-point saturation
+  assign recip_gps = fixed[4];
+  assign recip_bds = fixed[5];
+  assign scaled_velocity = short_epoch_q ? product_q[0][65:34] : product_q[0][69:38];
+  assign scaled_drift = short_epoch_q ? product_q[0][59:12] : product_q[0][63:16];
 
   always_comb begin
     scale_a = filtered[3];
@@ -832,27 +848,27 @@ module solver
       5'd3: scale_a = filtered[2];
       5'd5: scale_b = recip_bds;
       5'd7: begin
-        scale_a = 32'(aid_velocity_q[0]);
+        scale_a = aid_velocity_q[0];
         scale_b = 36'sd3;
       end
       5'd8: begin
-        scale_a = 32'(aid_velocity_q[1]);
+        scale_a = aid_velocity_q[1];
         scale_b = 36'sd3;
       end
       5'd9: begin
-        scale_a = 32'(aid_velocity_q[2]);
+        scale_a = aid_velocity_q[2];
         scale_b = 36'sd3;
       end
       5'd10: begin
-        scale_a = 32'(aid_velocity_q[0]);
+        scale_a = aid_velocity_q[0];
         scale_b = -36'sd1;
       end
       5'd11: begin
-        scale_a = 32'(aid_velocity_q[1]);
+        scale_a = aid_velocity_q[1];
         scale_b = -36'sd1;
       end
       5'd12: begin
-        scale_a = 32'(aid_velocity_q[2]);
+        scale_a = aid_velocity_q[2];
         scale_b = -36'sd1;
       end
       default: ;
@@ -862,11 +878,11 @@ module solver
   always_ff @(posedge clk) begin
     if (state == S_SCALE) begin
       case (scale_step_q)
-        5'd6: aid_velocity_q[0] <= product_q[0][66:38];
-        5'd7: aid_velocity_q[1] <= product_q[0][66:38];
-        5'd8: aid_velocity_q[2] <= product_q[0][66:38];
-        5'd9: aid_drift_q[0] <= product_q[0][63:16];
-        5'd10: aid_drift_q[1] <= product_q[0][63:16];
+        5'd6: aid_velocity_q[0] <= scaled_velocity;
+        5'd7: aid_velocity_q[1] <= scaled_velocity;
+        5'd8: aid_velocity_q[2] <= scaled_velocity;
+        5'd9: aid_drift_q[0] <= scaled_drift;
+        5'd10: aid_drift_q[1] <= scaled_drift;
         5'd12: aid_triple_q[0] <= product_q[0][AID_MW-1:0];
         5'd13: aid_triple_q[1] <= product_q[0][AID_MW-1:0];
         5'd14: aid_triple_q[2] <= product_q[0][AID_MW-1:0];
@@ -944,6 +960,8 @@ module solver
       state <= S_IDLE;
       epoch_q <= '0;
       samples_diff_q <= '0;
+      short_epoch_q <= 1'b0;
+      recip_source_q <= '0;
       aid_en_q <= 1'b0;
       integrity_q <= 1'b0;
       stream_en_q <= 1'b0;
@@ -986,6 +1004,8 @@ module solver
           if (ep_start) begin
             epoch_q <= ep_number;
             samples_diff_q <= ep_samples_diff;
+            short_epoch_q <= short_epoch;
+            recip_source_q <= recip_source;
             aid_en_q <= cfg.aid_en;
             integrity_q <= tdcp_rev_pkg::INTEGRITY & cfg.integrity_en;
             stream_en_q <= cfg.solution_stream_en;

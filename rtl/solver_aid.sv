@@ -1,5 +1,5 @@
 module solver_aid #(
-  parameter int MW = 31
+  parameter int MW = 34
 ) (
   input  logic                 clk,
   input  logic [2:0][15:0]     los_h,
@@ -26,7 +26,8 @@ module solver_aid #(
   endfunction
 
   // booth radix-8 on the los component; the top digit is -1, 0 or 1 and takes the stored -v,
-  // so that no row is left with a lone negation bit
+  // so that no row is left with a lone negation bit; bits above 47 of the upper rows are dropped,
+  // because the sum is only needed modulo 2^48
   logic [ROWS-1:0][W-1:0] rows;
 
   always_comb begin
@@ -35,6 +36,7 @@ module solver_aid #(
     logic [2:0]    magnitude;
     logic          negate;
     logic [MW-1:0] multiple;
+    logic [W-1:0]  placed;
     rows = '0;
     for (int term = 0; term < 3; term++) begin
       h_ext = {{2{los_h[term][15]}}, los_h[term], 1'b0};
@@ -61,7 +63,8 @@ module solver_aid #(
           if (negate)
             multiple = ~multiple;
         end
-        rows[term*DIGITS+digit][3*digit +: MW] = {~multiple[MW-1], multiple[MW-2:0]};
+        placed = W'({~multiple[MW-1], multiple[MW-2:0]}) << (3 * digit);
+        rows[term*DIGITS+digit] = rows[term*DIGITS+digit] | placed;
         if (digit < DIGITS - 1)
           rows[term*DIGITS+digit+1][3*digit] = negate;
       end

@@ -20,7 +20,8 @@ saturates at 0xFFFF. When the commit bit is set in that cycle, the LOS buffers s
 bit sets and the commit bit clears. A ``los_commit`` pulse in the same cycle leaves the commit bit set
 for the next strobe.
 
-``ep_start`` latches the epoch number, ``n - N``, and the solver, aiding, integrity and record
+``ep_start`` latches the epoch number, ``n - N``, the reciprocal source ``N_r`` and the
+short-epoch bit (both described under aid scaling), and the solver, aiding, integrity and record
 enables, and clears every sum. The sequencer then runs these states.
 
 .. list-table::
@@ -230,13 +231,14 @@ The outputs of the microprogram are fixed-point values (``fix`` with its shift):
      - ``sat_32(fix(x_3, 8))``
      - cycles per epoch, 16 fraction bits
    * - ``rn``
-     - ``fix(R_N, 48)``, with ``R_N`` the refined reciprocal of ``cvt(N, 0)``
+     - ``fix(R_N, 48)``, with ``R_N`` the refined reciprocal of ``cvt(N_r, 0)``
      - 2^-48 per sample
    * - ``rnb``
      - ``fix(R_N * KA, 48)``
      - as ``rn``
 
-``N`` is ``cfg.samples_expected``, read while the microprogram runs. The scheduler in the model
+``N_r`` is derived from ``N = cfg.samples_expected`` at ``ep_start``, as given under aid scaling. The
+scheduler in the model
 places the operations on one multiply lane, the adder and one lane for convert, seed and
 fixed-point operations, and allocates 19 working registers. The program is 209 cycles long.
 
@@ -278,7 +280,10 @@ of the receiver's motion. An epoch mark that the phase-delta unit drops never re
 and leaves the filter as it is. The update takes two cycles: the lower 18 bits with their carries
 in the finish state, the upper 19 bits in the next cycle.
 
-The scale state then forms, on lane 0, one product per cycle:
+The scale state then forms, on lane 0, one product per cycle. An epoch is short when ``N`` is
+below 8,192. The reciprocal is then taken of ``N_r = 16 N``, so that ``rn`` keeps at least 31 bits
+over the whole aided range, and the product shifts ``p`` below are 4 smaller. Otherwise
+``N_r = N``. An ``N`` below 1,024 is scaled as 1,024.
 
 .. list-table::
    :header-rows: 1
@@ -287,21 +292,46 @@ The scale state then forms, on lane 0, one product per cycle:
      - formed as
      - format
    * - ``v'_i``
-     - ``floor(x_f,i * rn / 2^38)``, 29 bits
+     - ``floor(x_f,i * rn / 2^p)``, ``p`` = 38, or 34 in a short epoch, 32 bits
      - 2^-32 cycle per sample per raw ``h`` unit, 16 fraction bits
    * - ``d'_gps``, ``d'_bds``
-     - ``floor(x_f,3 * rn / 2^16)`` and ``floor(x_f,3 * rnb / 2^16)``, both modulo 2^48
+     - ``floor(x_f,3 * rn / 2^p)`` and ``floor(x_f,3 * rnb / 2^p)``, ``p`` = 16, or 12 in a short
+       epoch, both modulo 2^48
      - 2^-32 cycle per sample, 16 fraction bits
    * - ``3 v'_i`` and ``-v'_i``
-     - ``v'_i * 3`` and ``v'_i * -1``, 31 bits
+     - ``v'_i * 3`` and ``v'_i * -1``, 34 bits
      - as ``v'_i``
 
-``rn`` and ``rnb`` enter the multiplier as 36-bit operands, clamped to 2^35 - 1, which they reach
-only when ``N`` is below 16,384. Aiding is therefore specified for ``SAMPLES_EXPECTED`` from 16,384
-to 131,071, and a smaller ``N`` gives aided rates that are too small. ``d'`` is kept modulo 2^48
-because the aided rate is taken modulo 2^32 after the division by 2^16. Products leave lane 0 five
-cycles after issue. The scale state issues in steps 1 to 5 and 7 to 12, writes the results in
-steps 6 to 17, and moves to aid after step 17.
+.. list-table:: Reciprocal ranges
+   :header-rows: 1
+
+   * - ``N``
+     - ``N_r``
+     - ``rn``
+   * - 1,024 to 8,191
+     - ``16 N``
+     - 2^44 / N, from 2^31 to 2^34
+   * - 8,192 to 131,071
+     - ``N``
+     - 2^48 / N, from 2^31 to 2^35 - 1
+
+``rn`` and ``rnb`` are positive and, after the fixed-point saturation, at most 2^35 - 1, so they
+enter the multiplier as 36-bit operands unchanged. ``v'_i`` fits 32 bits because ``rn`` is at most
+2^34 in a short epoch. ``d'`` is kept modulo 2^48 because the aided rate is taken modulo 2^32 after
+the division by 2^16. Products leave lane 0 five cycles after issue. The scale state issues in
+steps 1 to 5 and 7 to 12, writes the results in steps 6 to 17, and moves to aid after step 17. The
+product field for ``v'_i`` and ``d'`` is selected by the latched short-epoch bit, one multiplexer
+level behind the product register.
+
+The written rate differs from ``f + (sum h_i x_f,i / 2^22 + a x_f,3) * 2^16 / N`` (in 2^-32 cycle
+per sample, with ``a`` = 1 or ``a_bds``) by the final rounding (0.5 units), the floor of each ``v'_i``
+(``sum |h_i| / 2^16``, below 1.5 units) and the error of the reciprocals. ``rn`` is within 2.2 and
+``rnb`` within 3.2 units of their exact values for every ``N`` of the aided range. Because both
+keep at least 31 bits, this term stays below 1.1 units for any aided rate within half a cycle per
+sample. ``python3 model/solver.py --aid-sweep 20000 --seed 3`` draws random epoch lengths, 16-bit
+line-of-sight components, filtered velocities over the full 32-bit range and filtered drifts up to
+that limit, and saw at most 1.8 units. The unit
+bench compares every aided rate with the formula and fails above 4 units.
 
 Accuracy
 --------

@@ -107,6 +107,42 @@ module tb_solver;
   int filter_updates;
   int filter_clears;
 
+  // line-of-sight mirror and filtered solution for the aided-rate formula
+  localparam real AID_LIMIT = 4.0;
+  localparam real BDS_RATIO = 1561098.0 / 1575420.0;
+
+  logic [31:0] los_front [256];
+  logic [31:0] los_back [256];
+  logic        commit_seen;
+  int          filtered_now [4];
+  int          formula_checks;
+  real         worst_formula;
+
+  function automatic real aid_formula(input int ch, input logic system);
+    real motion;
+    motion = $itor($signed(los_front[4*ch][31:16])) * $itor(filtered_now[0])
+             + $itor($signed(los_front[4*ch][15:0])) * $itor(filtered_now[1])
+             + $itor($signed(los_front[4*ch+1][31:16])) * $itor(filtered_now[2]);
+    motion = motion / 4194304.0 + (system ? BDS_RATIO : 1.0) * $itor(filtered_now[3]);
+    return $itor($signed(los_front[4*ch+3])) + motion * 65536.0 / $itor(cfg.samples_expected);
+  endfunction
+
+  task automatic check_formula(input int ch, input logic system, input logic [31:0] got);
+    real error;
+    error = $itor(got) - aid_formula(ch, system);
+    error = error - 4294967296.0 * $floor(error / 4294967296.0 + 0.5);
+    error = error < 0.0 ? -error : error;
+    checks++;
+    formula_checks++;
+    if (error > worst_formula)
+      worst_formula = error;
+    if (error > AID_LIMIT) begin
+      errors++;
+      $display("epoch %0d: aid rate of channel %0d is %.2f units from the formula at N = %0d", epochs, ch, error,
+               cfg.samples_expected);
+    end
+  endtask
+
   task automatic check(input string what, input longint got, input longint want);
     checks++;
     if (got != want) begin
@@ -178,6 +214,9 @@ module tb_solver;
     los_wr_data = '0;
     los_commit = 1'b0;
     fifo_hold = 0;
+    commit_seen = 1'b0;
+    formula_checks = 0;
+    worst_formula = 0.0;
     errors = 0;
     checks = 0;
     epochs = 0;
@@ -204,11 +243,13 @@ module tb_solver;
           los_wr_valid = 1'b1;
           los_wr_addr = 8'(field[0]);
           los_wr_data = 32'(field[1]);
+          los_back[8'(field[0])] = 32'(field[1]);
           @(negedge clk);
           los_wr_valid = 1'b0;
           @(negedge clk);
         end
         "commit": begin
+          commit_seen = 1'b1;
           los_commit = 1'b1;
           @(negedge clk);
           los_commit = 1'b0;
@@ -248,6 +289,15 @@ module tb_solver;
           replay_events = 0;
           wptr_before = sol_wptr;
           drops_before = int'(status.sol_drops);
+          if (commit_seen) begin
+            for (int index = 0; index < 256; index++) begin
+              logic [31:0] word;
+              word = los_front[index];
+              los_front[index] = los_back[index];
+              los_back[index] = word;
+            end
+            commit_seen = 1'b0;
+          end
           @(negedge clk);
           snap_en = 1'b1;
           @(negedge clk);
@@ -313,14 +363,19 @@ module tb_solver;
           endcase
           check("filter valid", longint'(dut.filter_valid_q), longint'(field[0] != 0));
           if (field[0] != 0)
-            for (int index = 0; index < 4; index++)
+            for (int index = 0; index < 4; index++) begin
               check("filtered", longint'($unsigned(dut.filtered[index])), longint'(field[1 + index]));
+              filtered_now[index] = int'(field[1 + index]);
+            end
         end
         "aid": begin
           code = $fscanf(fd, "%h %h", field[0], field[1]);
           if (field[11] < aid_seen_ch.size()) begin
             check("aid channel", aid_seen_ch[field[11]], field[0]);
             check("aid rate", aid_seen_rate[field[11]], 32'(field[1]));
+            if (cfg.samples_expected >= 17'd1024)
+              check_formula(int'(aid_seen_ch[field[11]]), systems[aid_seen_ch[field[11]]],
+                            32'(aid_seen_rate[field[11]]));
           end
           field[11]++;
         end
@@ -339,6 +394,8 @@ module tb_solver;
       errors++;
     if (filter_loads < 2 || filter_reloads == 0 || filter_updates == 0 || filter_clears == 0)
       errors++;
+    $display("aided rates against the scaling formula: %0d, worst %.3f units of 2^-32 cycle per sample",
+             formula_checks, worst_formula);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
       $error("solver bench failed");
