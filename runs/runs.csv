@@ -42,3 +42,4 @@ scan-shift-short-base,2026-12-22,6982275-dirty,base,scan-shift,,,,,,,,chain repo
 four-state-1-base,2026-12-22,6982275-dirty,base,four-state,,,,,,,,no unknown control output after power-up and each reset; 4229 clk_core cycles checked
 four-state-1-final,2026-12-22,6982275-dirty,final,four-state,,,,,,,,no unknown control output after power-up and each reset; 4229 clk_core cycles checked
 four-state-unreset-base,2026-12-22,6982275-dirty,base,four-state,,,,,,,,record stream's space count without reset in an RTL copy; dma_valid unknown from 3120.6 ns; exits 1 as intended
+signoff-full-1-base,2026-12-22,6982275,base,signoff,0.532,,0.123,,0,1405502,,20 checks pass; drc lvs ir power routing electrical equiv rtl crossings pass; bench clocks sdc structure fail
