@@ -16,9 +16,9 @@ module tdcp_tb;
   logic clk_core = 1'b0;
   logic clk_ahb = 1'b0;
   logic clk_adc = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_adc_n = 1'b0;
-  logic rst_ahb_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_adc_n = 1'b1;
+  logic rst_ahb_n = 1'b1;
 
   // design ports
   logic [1:0] adc_i;
@@ -247,6 +247,7 @@ module tdcp_tb;
   bit ch_aid_allowed [N];
   int ch_armed_epoch [N];
   longint ch_lock_index [N];
+  longint ch_start_index [N];
   int ch_satellite [N];
   logic [31:0] ch_carr_rate [N];
 
@@ -565,6 +566,7 @@ module tdcp_tb;
       ch_armed_epoch[channel] = epochs_accepted;
       ch_seen_aided[channel] = 0;
       ch_lock_index[channel] = start_index + longint'(lock_threshold) * 27000 + 2000;
+      ch_start_index[channel] = start_index;
     end
     check(source.index - j0 < first, "arm: channels armed after their start");
   endtask
@@ -699,9 +701,25 @@ module tdcp_tb;
 
   // expectations of the test for the epoch being checked
   bit expect_tracking [N];
-  real truth_tolerance = 0.0;
   bit check_truth = 0;
   bit expect_aided = 0;
+
+  // rate noise of a tracking channel
+  // the FLL's gain of 0.41 on a cross-product discriminator at about 52 dB-Hz (amplitude 0.12
+  // against unit noise, 2-bit samples) leaves about 6 Hz rms in the loop integrator, and an aided
+  // channel stays below that. The truth bounds carry this noise over the epoch through the WLS.
+  localparam real RATE_NOISE_HZ = 6.0;
+  localparam real NOISE_SIGMAS = 5.0;
+
+  // each FLL update keeps 1 - 27000 / 2^16 of the integrator's error at the default shift, and the
+  // first dump after arming makes none
+  function automatic real integrator_noise(longint updates);
+    real keep;
+    keep = 1.0 - 27000.0 / 65536.0;
+    if (updates <= 0)
+      return 0.0;
+    return RATE_NOISE_HZ * $sqrt(1.0 - keep ** (2.0 * real'(updates)));
+  endfunction
 
   task automatic read_results();
     host.read(REG_EPOCH, reg_epoch);
@@ -902,12 +920,23 @@ module tdcp_tb;
             $sformatf("epoch %0d: drift is %0.6f, model %0.6f", e, xs[3], model.x[3]));
       if (check_truth) begin
         longint middle;
+        real truth [4];
+        real spread [4];
+        real bound [4];
         middle = (mark_start_index + mark_end_index) / 2;
         for (int i = 0; i < 3; i++)
-          check(magnitude(xs[i] - velocity_at(i, middle)) <= truth_tolerance,
-                $sformatf("epoch %0d: velocity %0d is %0.3f m/s, truth %0.3f", e, i, xs[i], velocity_at(i, middle)));
-        check(magnitude(xs[3] - drift_at(middle) * real'(samples_expected) / FS) <= truth_tolerance * 0.01,
-              $sformatf("epoch %0d: drift %0.4f cycles, truth %0.4f", e, xs[3], drift_at(middle) * real'(samples_expected) / FS));
+          truth[i] = velocity_at(i, middle);
+        truth[3] = drift_at(middle) * real'(samples_expected) / FS;
+        model.spread(spread);
+        for (int i = 0; i < 4; i++)
+          bound[i] = NOISE_SIGMAS * RATE_NOISE_HZ * real'(samples_expected) / FS * spread[i];
+        if (verbose)
+          note($sformatf("epoch %0d: truth bounds %0.3f %0.3f %0.3f m/s, %0.4f cycles", e, bound[0], bound[1], bound[2], bound[3]));
+        for (int i = 0; i < 3; i++)
+          check(magnitude(xs[i] - truth[i]) <= bound[i],
+                $sformatf("epoch %0d: velocity %0d is %0.3f m/s, truth %0.3f, bound %0.3f", e, i, xs[i], truth[i], bound[i]));
+        check(magnitude(xs[3] - truth[3]) <= bound[3],
+              $sformatf("epoch %0d: drift %0.4f cycles, truth %0.4f, bound %0.4f", e, xs[3], truth[3], bound[3]));
       end
       for (int i = 0; i < 4; i++) begin
         last_vel[i] = reg_vel[i];
@@ -1044,12 +1073,16 @@ module tdcp_tb;
                         sext32(front_f[k]), exact - sreal32(front_f[k]) - drift_term, drift_term));
 
         // the first aid after arming must not step the NCO, so it may differ from the loop integrator
-        // by no more than the proportional term of a 0.25-cycle error and about 6 Hz
+        // by no more than the proportional term of a 0.25-cycle error, about 6 Hz, and the noise that
+        // the FLL has left in the integrator
         if (!ch_seen_aided[k]) begin
           longint step;
           longint step_limit;
+          longint updates;
           step = sext32(aid_rate) - sext32(loop_int);
-          step_limit = ((longint'(16384) * 256) >>> loop_gains[4:0]) + 1000;
+          updates = (source.index - ch_start_index[k]) / 27000 - 1;
+          step_limit = ((longint'(16384) * 256) >>> loop_gains[4:0]) + 1000
+                       + longint'(NOISE_SIGMAS * integrator_noise(updates) * TWO32 / FS);
           check(step <= step_limit && step >= -step_limit,
                 $sformatf("channel %0d: first aid %0d against LOOP_INT %0d", k, sext32(aid_rate), sext32(loop_int)));
           first_aid_checks++;
@@ -1121,6 +1154,10 @@ module tdcp_tb;
   // reset, clocks and the first accesses
   task automatic power_up();
     logic [31:0] version;
+
+    // every reset pin falls before the first clock edge, so the asynchronous resets act at once
+    // from any start state
+    #1;
     rst_core_n = 1'b0;
     rst_adc_n = 1'b0;
     rst_ahb_n = 1'b0;
@@ -1483,7 +1520,6 @@ module tdcp_tb;
     set_motion(12.0, -7.5, 0.4, 180.0);
     start_tracking(N, 1, 2, 1, controls);
     check_truth = 1;
-    truth_tolerance = 1.5;
     expect_aided = 1;
     host_epoch(1);
     host_epoch(1);
@@ -1523,7 +1559,6 @@ module tdcp_tb;
     set_motion(-3.0, 4.0, 0.0, -150.0);
     start_tracking(N, 1, 1, 1, controls, 6750);
     check_truth = 1;
-    truth_tolerance = 1.5;
     expect_aided = 1;
     finish_epochs(2);
     check_all_locked();
@@ -2043,7 +2078,6 @@ module tdcp_tb;
     set_motion(1.5, -2.0, 0.3, 90.0);
     start_tracking(N, 1, 1, 1, controls, 6750);
     check_truth = 1;
-    truth_tolerance = 3.0;
     expect_aided = 1;
     finish_epochs(3);
     check(solved_epochs >= 2, "reset_core: no solution before the reset");
@@ -2117,7 +2151,6 @@ module tdcp_tb;
     set_motion(-0.5, 2.5, 0.1, 45.0);
     start_tracking(N, 1, 1, 1, controls, 6750);
     check_truth = 1;
-    truth_tolerance = 3.0;
     expect_aided = 1;
     finish_epochs(3);
     check(solved_epochs >= 2, "reset_adc: no solution before the outage");
@@ -2213,6 +2246,7 @@ module tdcp_tb;
       ch_aid_allowed[k] = 0;
       ch_armed_epoch[k] = 0;
       ch_lock_index[k] = 0;
+      ch_start_index[k] = 0;
       ch_seen_aided[k] = 0;
       ch_satellite[k] = k;
       ch_carr_rate[k] = '0;

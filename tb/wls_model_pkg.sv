@@ -116,6 +116,54 @@ package wls_model_pkg;
       end
     endfunction
 
+    // standard deviation of each unknown for one cycle of delta noise on every used channel
+    function void spread(output real sigma [4]);
+      real inverse [4][4];
+      real work [4][8];
+      real weighted [4][4];
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 4; j++) begin
+          work[i][j] = normal[i][j];
+          work[i][j + 4] = (i == j) ? 1.0 : 0.0;
+          weighted[i][j] = 0.0;
+        end
+
+      // gauss-jordan, the normal matrix being positive definite
+      for (int i = 0; i < 4; i++) begin
+        real scale;
+        scale = (work[i][i] != 0.0) ? 1.0 / work[i][i] : 0.0;
+        for (int j = 0; j < 8; j++)
+          work[i][j] *= scale;
+        for (int r = 0; r < 4; r++) begin
+          real factor;
+          if (r == i)
+            continue;
+          factor = work[r][i];
+          for (int j = 0; j < 8; j++)
+            work[r][j] -= factor * work[i][j];
+        end
+      end
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 4; j++)
+          inverse[i][j] = work[i][j + 4];
+
+      for (int k = 0; k < channels; k++) begin
+        if (!used[k])
+          continue;
+        for (int i = 0; i < 4; i++)
+          for (int j = 0; j < 4; j++)
+            weighted[i][j] += w[k] * w[k] * row(k, i) * row(k, j);
+      end
+      for (int i = 0; i < 4; i++) begin
+        real variance;
+        variance = 0.0;
+        for (int m = 0; m < 4; m++)
+          for (int n = 0; n < 4; n++)
+            variance += inverse[i][m] * weighted[m][n] * inverse[n][i];
+        sigma[i] = $sqrt(variance);
+      end
+    endfunction
+
     function void residuals();
       chi2 = 0.0;
       for (int k = 0; k < channels; k++) begin
