@@ -10,9 +10,8 @@ by the first synthesis, and R23 and R24 by the testbench. Testbench runs are nam
 ``+test`` argument and flow runs by the name under which they are recorded (for example
 ``route-6``).
 
-Of the testbench's eight runs, ``regs``, ``workload``, ``integrity`` and ``epochs`` pass in both
-revisions. ``dynamics``, ``reset_core`` and ``reset_adc`` fail on the aid scaling of R23, and
-``reset_ahb`` fails on R10. A row whose covering run fails stays open until that run passes.
+All eight runs of the testbench pass in both revisions, on seeds 1 to 30 from random start
+states (commit 6bf09df). A row whose covering run fails stays open until that run passes.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +92,7 @@ revisions. ``dynamics``, ``reset_core`` and ``reset_adc`` fail on the aid scalin
        at the first aid write and loses lock at once. ``dynamics`` runs a 1 m/s step and a
        2 m/s2 ramp with lock held and every prompt record within the lock test
        (``|I| >= 2|Q|``). ``workload`` and ``dynamics`` check each channel's first aid write
-       against its ``LOOP_INT``. ``dynamics`` does not pass yet (R23).
+       against its ``LOOP_INT``.
    * - R7
      - The deltas contain each satellite's own motion (up to 800 m/s), which four unknowns cannot
        absorb. A 20-satellite sky gave a 249 m/s velocity error and failed the chi-square test in
@@ -128,8 +127,10 @@ revisions. ``dynamics``, ``reset_core`` and ``reset_adc`` fail on the aid scalin
        synchronized copy resets the core side of the handshake, so an access in flight completes
        without an acknowledge.
      - ``reset_ahb`` pulses ``rst_ahb_n`` during an access and makes a transfer in the first
-       cycle after each reset. It does not pass yet. A write in the first cycle after a one-cycle
-       ``rst_ahb_n`` pulse is lost, and a fix is under way.
+       cycle after each reset. The host interface's unit bench sweeps pulses of one to three AHB
+       cycles at 16 phases, at 54 and 144 MHz, each followed by a write in the first cycle after
+       the reset. The AHB side now raises a request only once the core side reports ready
+       through a synchronizer.
    * - R11
      - Loop state, LOS buffers and ring entries survive reset and channel enable in the SRAMs, so
        a channel enabled after reset started from random or stale locked state and took part in
@@ -265,10 +266,10 @@ revisions. ``dynamics``, ``reset_core`` and ``reset_adc`` fail on the aid scalin
        away from the nominal rate by 0.824 of what the aid formula gives, because the aid scaling
        was not exact for short epochs.
      - high
-     - Open. The scaling is being made exact for every ``SAMPLES_EXPECTED`` from 1,024 to
-       131,071, as the specification states (section Solver, Aiding).
-     - ``dynamics``, ``reset_core`` and ``reset_adc``, which run 0.25 ms epochs and fail until
-       the fix is in.
+     - Below 8,192 samples the reciprocal is taken of 16 N and the product shifts drop by four,
+       so the scaling is exact for every ``SAMPLES_EXPECTED`` from 1,024 to 131,071.
+     - ``dynamics``, ``reset_core`` and ``reset_adc``, which run 0.25 ms epochs, and the solver's
+       unit bench at seven epoch lengths from 1,024 to 131,071 samples.
    * - R24
      - In a nearly flat geometry the solution was 1.24e-3 m/s from the exact weighted
        least-squares solution, against the 2^-10 m/s that the specification stated for every
