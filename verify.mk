@@ -4,9 +4,9 @@ REVS := base final
 
 .PHONY: bench mutants early ci
 
-# the testbench on the RTL, through the sign-off command
+# the testbench on the RTL, with coverage and mutants, through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-$(REV)
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench-$(REV)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --only mutants --out $(SIGNOFF_OUT)/mutants-$(REV)
