@@ -43,3 +43,11 @@ four-state-1-base,2026-12-22,6982275-dirty,base,four-state,,,,,,,,no unknown con
 four-state-1-final,2026-12-22,6982275-dirty,final,four-state,,,,,,,,no unknown control output after power-up and each reset; 4229 clk_core cycles checked
 four-state-unreset-base,2026-12-22,6982275-dirty,base,four-state,,,,,,,,record stream's space count without reset in an RTL copy; dma_valid unknown from 3120.6 ns; exits 1 as intended
 signoff-full-1-base,2026-12-22,6982275,base,signoff,0.532,,0.123,,0,1405502,,20 checks pass; drc lvs ir power routing electrical equiv rtl crossings pass; bench clocks sdc structure fail
+clock-report-old-base,2026-12-22,f88e542-dirty,base,clock-report,,,,,,,,routed base of route-6 extracted with the SPEF read back; clock pin slew at typical 693.7 ps; 164 pins over 150 ps; exits 1
+route-7-base,2026-12-22,f88e542-dirty,base,final,0.689,0.000,0.136,202,0,1437201,60.0,SRAM clock pins on branches of their own beside the read registers' leaf
+route-7-final,2026-12-22,f88e542-dirty,final,final,0.359,0.000,0.141,356,0,1483584,62.0,SRAM clock pins on branches of their own beside the read registers' leaf
+density-0.62-final,2026-12-22,f88e542-dirty,final,global-route,0.504,0.000,0.150,528,,1472727,61.5,placement density 0.62 against 0.66; overflow rose from 356; not kept
+clock-report-1-base,2026-12-22,f88e542-dirty,base,clock-report,,,,,,,,clock pin slew at typical 116.7 ps; 0 pins over; SRAM clocks 0.16 to 0.75 ns after the register mean at ss
+clock-report-1-final,2026-12-22,f88e542-dirty,final,clock-report,,,,,,,,clock pin slew at typical 113.1 ps; 0 pins over; SRAM clocks 0.16 to 0.80 ns after the register mean at ss
+signoff-layout-1-base,2026-12-22,f88e542-dirty,base,signoff,0.780,,0.137,,0,,,8 of 8 layout checks pass; clock slew 117.96 ps at typical
+signoff-layout-1-final,2026-12-22,f88e542-dirty,final,signoff,0.442,,0.126,,0,,,7 of 8 pass; antenna fails on two met4 nets into los_1.u_sram din0; clock slew 111.64 ps

@@ -3,8 +3,9 @@ source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
-define_corners slow fast
-foreach corner {slow fast} {
+set typical_lib $pdk_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+define_corners slow fast typical
+foreach corner {slow fast typical} {
   read_liberty -corner $corner [set ${corner}_lib]
   foreach lib $sram_libs { read_liberty -corner $corner $lib }
 }
@@ -15,7 +16,11 @@ read_sdc constraints/tdcp_func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+  # extraction alone leaves the timer without wire loads, so the SPEF is written and read back
   extract_parasitics -ext_model_file $rcx_rules
+  set spef [file join [file dirname $::env(CHECK_DEF)] clock_report.spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
@@ -82,6 +87,28 @@ foreach inst [[ord::get_db_block] getInsts] {
       }
     }
   }
+}
+
+# clock pin slew at the typical corner
+# report_slews prints each pin as "name ^ min:max v min:max" in ns.
+set slew_limit 0.150
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  sta::redirect_string_begin
+  report_slews -corner typical -digits 4 $pin
+  set line [sta::redirect_string_end]
+  if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $line -> rise fall]} continue
+  lappend slews [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews { if {[lindex $entry 0] > $slew_limit} { incr over } }
+set line [format "clock pin slew at typical: %d pins, worst %.1f ps at %s, %d over %.0f ps" [llength $slews] \
+  [expr {[lindex $slews 0 0] * 1e3}] [lindex $slews 0 1] $over [expr {$slew_limit * 1e3}]]
+if {$over} { append line "  FAIL"; incr failed }
+puts $line
+foreach entry $slews {
+  if {[string match *u_sram/* [lindex $entry 1]]} { puts [format "%-24s slew %.1f ps" [lindex $entry 1] [expr {[lindex $entry 0] * 1e3}]] }
 }
 
 puts "clocks: $failed failed"
