@@ -132,11 +132,11 @@ $(BUILD)/final/tdcp.gds: $(BUILD)/final/tdcp.odb flow/gds_merge.py $(SRAM_LEFS)
 	  -rd gds_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)" \
 	  -rd def_file=$(@D)/tdcp.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
 
-# the README's picture of the final revision
+# the README's picture of the base revision
 layout-picture: doc/layout.png
 
-doc/layout.png: build/final/final/tdcp.def flow/picture.tcl $(SRAM_LEFS)
-	QT_QPA_PLATFORM=offscreen STAGE_IN=$< STAGE_OUT=$@ PICTURE_RESOLUTION=5.0 openroad -threads 4 -no_splash -exit flow/picture.tcl > build/final/final/picture.log 2>&1
+doc/layout.png: build/base/final/tdcp.def flow/picture.tcl $(SRAM_LEFS)
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$< STAGE_OUT=$@ PICTURE_RESOLUTION=5.0 openroad -threads 4 -no_splash -exit flow/picture.tcl > build/base/final/picture.log 2>&1
 
 # own reports on a layout
 REPORT_DEF ?= $(BUILD)/final/tdcp.def
