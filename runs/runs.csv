@@ -51,3 +51,5 @@ clock-report-1-base,2026-12-22,f88e542-dirty,base,clock-report,,,,,,,,clock pin 
 clock-report-1-final,2026-12-22,f88e542-dirty,final,clock-report,,,,,,,,clock pin slew at typical 113.1 ps; 0 pins over; SRAM clocks 0.16 to 0.80 ns after the register mean at ss
 signoff-layout-1-base,2026-12-22,f88e542-dirty,base,signoff,0.780,,0.137,,0,,,8 of 8 layout checks pass; clock slew 117.96 ps at typical
 signoff-layout-1-final,2026-12-22,f88e542-dirty,final,signoff,0.442,,0.126,,0,,,7 of 8 pass; antenna fails on two met4 nets into los_1.u_sram din0; clock slew 111.64 ps
+route-8-base,2026-12-22,7962375,base,final,0.530,0.000,0.140,539,0,1444403,60.3,rebuilt from the RTL with the host ready handshake, start-state fixes and exact aid scaling
+route-8-final,2026-12-22,7962375,final,final,0.640,0.000,0.135,428,0,1493541,62.4,rebuilt from the same RTL; outlines and 171 pins identical
