@@ -1,0 +1,103 @@
+# wakarusa-tdcp
+
+wakarusa-tdcp is the time-differenced carrier tracking block of a GNSS velocity receiver. It tracks
+GPS L1 C/A and BeiDou B1I signals from 2-bit I/Q samples at 27 MS/s, differences every channel's
+carrier phase between 1 ms epochs, solves velocity and receiver clock drift by weighted least
+squares once per epoch, and aids every channel's carrier rate within the same epoch. It runs at
+108 MHz on sky130hd as one flat block with ten SRAM macros, in two revisions from one source tree:
+`base`, and `final`, which adds integrity monitoring (residuals, a chi-square test, exclusion of the
+worst channel and one re-solve). The block is built with `NUM_CHANNELS` = 8.
+
+<img src="doc/layout.png" width="300" alt="routed layout of the base revision">
+
+The layout shows the two SRAM columns on the west and east edges and the standard-cell spine
+between them, with the ADC pins on the west edge and every other pin on the south edge.
+
+## Status
+
+The design is **not signed off**. Both revisions are synthesized, placed, routed and streamed to GDS
+in the same outline with identical pins. The last whole run of the sign-off command on the base
+revision passed every layout and logic check, DRC and LVS included, and failed on items that have
+since been fixed or that stay open in `signoff/pending`. The figures below name their run in
+`runs/runs.csv` and the commit it was made at.
+
+| target | specification | base | final | run |
+|---|---|---|---|---|
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 at 9.259 ns | +0.530 ns | +0.640 ns | route-8 (flow, extracted), a84f9a4 |
+| setup, sign-off | slack >= 0, every mode and corner | +0.780 ns | +0.442 ns | signoff-layout-1, f88e542 |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.137 ns | +0.126 ns | signoff-layout-1 |
+| clock-pin slew at tt | at most 150 ps | 118 ps | 112 ps | signoff-layout-1 |
+| static IR drop per rail, 8 mW per SRAM | at most 3% | 0.07% | not run | signoff-full-1, 6982275 |
+| DRC and LVS of the GDS | clean | clean | not run | signoff-full-1 |
+| router DRC, antennas | 0 | 0, 0 | 0, 2 nets (sign-off's antenna check) | route-8, signoff-layout-1 |
+| utilization over the placeable spine, placed | final 58%, base near 54% | 56.1% | 57.9% | spine-984 |
+| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.3 x 2,465.3 um, 5.44 mm2, aspect 1.12 | same outline and pins | route-8 |
+| cells | about 81,000 base, 88,000 final | 105,687 synthesized, 119,087 placed | about 107,900 synthesized | signoff-full-1, route-8 |
+| epoch strobe to last aided-rate write | at most 1,000 cycles | 312 | 373 | testbench workload, 6bf09df |
+| testbench on the RTL | every run passes | 8 of 8 | 8 of 8 | seeds 1 to 30, 6bf09df |
+| coverage of lines and branches | 90% | pass | not run | func-base, 6bf09df |
+| mutants caught | 26 of 30, and 14 of 20 in control | 17 of 30, 16 of 20 | not run | func-base, 6bf09df |
+
+Open items, each also in `signoff/pending` where the sign-off command judges it:
+
+- Mutants: 17 of 30 are caught in the draw over all modules. Nine survivors sit in the loop
+  engine's discriminators and filters, which the testbench sees only through lock and tracking.
+- The final revision's sign-off antenna check refuses two met4 nets into `los_1`'s data inputs
+  (ratios 9,338.8 and 2,883.1 against 400), while the flow's own antenna check passes them.
+- Global routing ends with 430 to 540 tracks over the routing reserve, all on edges with free
+  tracks; detailed routing is clean.
+- The block has more cells than planned. At the smallest accepted channel count, 8, the base
+  revision synthesizes to about 106,000 cells, because the loop engine and the solver are fully
+  pipelined datapaths of about 24,000 and 50,000 cells (the specification's Sizing section).
+- RTL freeze has not been declared, so the outline is not frozen yet.
+- The hand-off views LEF, Liberty and SPEF are not produced yet.
+
+## Using the repository
+
+The test command is `make ci`, which `.ci/run` calls. For both revisions it runs the testbench,
+coverage and mutants through the sign-off command, lays the revision out through routing, holds
+the placed layout to the floorplan and scan targets, runs the sign-off command's early check,
+holds the routed layout to the flow's slack, DRC and antenna results, proves the last netlist
+equal to the RTL, shifts a pattern through every scan chain, and runs a four-state simulation of
+each reset; last it compares the two revisions' outlines and pins.
+
+| command | what it does |
+|---|---|
+| `make REV=base synth` | synthesis of one revision into `build/base/synth/` |
+| `make REV=base place` | floorplan, power grid, scan, placement |
+| `make REV=base final` | timing repair, clock tree, routing, fill, ECO, final database, DEF, netlist and GDS |
+| `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision, about 45 minutes |
+| `make REV=base picture` | the layout picture |
+| `make REV=base check-floorplan` | floorplan, pin, macro and scan targets on the placed design |
+| `make REV=base bench` | the testbench, coverage and mutants through the sign-off command |
+| `make REV=base equivalence` | the last netlist of the flow against the RTL |
+| `make REV=base scan-shift` | a pattern through every scan chain of the stitched netlist |
+| `make REV=base four-state` | no unknown control output after each reset |
+| `make ci` | all of the above that continuous integration runs, for both revisions |
+
+`build/` holds every output and is never committed. Outputs are kept per revision.
+
+The block is one flat level, so flat timing across a hierarchy has nothing to join, and no script
+is written for it; the sign-off command times the flat layout.
+
+Tools needed: the `signoff` command installed on the machine, which is the project's sign-off (only
+SIGNOFF PASS signs a revision off), and the synthesis, layout, simulation and equivalence tools that
+`tools/README.rst` names with their versions and the steps they run. OpenROAD, KLayout, Verilator
+and the sky130 process kit with its SRAM macros are used where they lie.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file; `tdcp_rev_base_pkg.sv` and `tdcp_rev_final_pkg.sv` select the revision |
+| `tb/` | the self-checking top-level testbench and the SRAM simulation models |
+| `tests/` | unit benches and the test inputs that the project writes (`tests/cases/`) |
+| `model/` | reference models in Python, bit-accurate for the loop engine, phase-delta unit and solver, and the closed-loop aiding model |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | the layout stages as OpenROAD Tcl, with their settings |
+| `tools/` | the tool layer: synthesis script, make include, tool notes |
+| `scripts/` | floorplan, clock, outline and CI checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `designs/` | the design description of each revision |
+| `doc/` | specification, interface, unit chapters, design review, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
