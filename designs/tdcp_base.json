@@ -98,7 +98,8 @@
       "+test=epochs",
       "+test=reset_core",
       "+test=reset_adc",
-      "+test=reset_ahb"
+      "+test=reset_ahb",
+      "+test=loops"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,10 @@ module record_sink #(
   int unsigned prompt_per_channel [CHANNELS];
   int unsigned prompt_locked [CHANNELS];
 
+  // prompt records kept for the loop checks, header and data word
+  bit keep_prompts = 0;
+  logic [63:0] prompt_log [$];
+
   // dump count sequence over all prompt records
   bit sequence_valid = 0;
   int first_count = -1;
@@ -55,6 +59,7 @@ module record_sink #(
   function automatic void flush();
     words.delete();
     solutions.delete();
+    prompt_log.delete();
     pending = 1'b0;
     restart_sequence();
   endfunction
@@ -77,6 +82,8 @@ module record_sink #(
         prompt_per_channel[channel]++;
         if (words[0][8])
           prompt_locked[channel]++;
+        if (keep_prompts)
+          prompt_log.push_back({words[0], words[1]});
         if (verbose)
           $display("[%0t] prompt channel %0d locked %0d count %0d I %0d Q %0d", $time, channel, words[0][8], count,
                    signed'(words[1][31:16]), signed'(words[1][15:0]));

@@ -1125,6 +1125,29 @@ module tdcp_tb;
     end
   endtask
 
+  // irq must stay low while no interrupt is enabled, in every cycle and after every reset
+  bit irq_quiet = 0;
+
+  always @(posedge irq)
+    if (irq_quiet)
+      check(0, "irq rose with no interrupt enabled");
+
+  task automatic quiet_irq();
+    irq_quiet = 1;
+    check(!irq, "irq high with no interrupt enabled");
+  endtask
+
+  // the enables reach irq through the synchronizer, so the quiet check resumes some cycles after a clear
+  task automatic set_irq_enable(logic [31:0] value);
+    if (value != 0)
+      irq_quiet = 0;
+    host.write_word(REG_IRQ_ENABLE, value);
+    if (value == 0) begin
+      wait_cycles(20);
+      quiet_irq();
+    end
+  endtask
+
   // reset values of the global registers
   task automatic check_reset_values_body();
     host.read_expect(REG_ID, ID_VALUE, '1, "ID");
@@ -1162,6 +1185,7 @@ module tdcp_tb;
     rst_adc_n = 1'b0;
     rst_ahb_n = 1'b0;
     wait_cycles(20);
+    quiet_irq();
     @(negedge clk_adc);
     rst_adc_n = 1'b1;
     @(negedge clk_ahb);
@@ -1259,9 +1283,9 @@ module tdcp_tb;
     host.write_word(REG_CONTROL, 32'hFFFF_FFFF);
     host.read_expect(REG_CONTROL, final_rev ? 32'h1F : 32'h1B, '1, "CONTROL all ones");
     host.write_word(REG_CONTROL, 32'h0);
-    host.write_word(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    set_irq_enable(32'hFFFF_FFFF);
     host.read_expect(REG_IRQ_ENABLE, 32'h1F, '1, "IRQ_ENABLE all ones");
-    host.write_word(REG_IRQ_ENABLE, 32'h0);
+    set_irq_enable(32'h0);
     host.write_word(REG_SAMPLES_EXPECTED, 32'hFFFF_FFFF);
     host.read_expect(REG_SAMPLES_EXPECTED, 32'h1FFFF, '1, "SAMPLES_EXPECTED all ones");
     host.write_word(REG_SAMPLES_EXPECTED, 32'd27000);
@@ -1421,14 +1445,14 @@ module tdcp_tb;
     host.read(REG_IRQ_STATUS, value);
     check(value[1] && !value[0], $sformatf("IRQ_STATUS 0x%02h after epochs without solution", value));
     check(!irq, "irq high with every enable clear");
-    host.write_word(REG_IRQ_ENABLE, 32'h2);
+    set_irq_enable(32'h2);
     wait_cycles(30);
     check(irq, "irq low with a pending enabled event");
     host.write_word(REG_IRQ_STATUS, 32'h2);
     wait_cycles(30);
     check(!irq, "irq high after the event was cleared");
     host.read_expect(REG_IRQ_STATUS, 32'h0, 32'h2, "IRQ_STATUS after the clear");
-    host.write_word(REG_IRQ_ENABLE, 32'h0);
+    set_irq_enable(32'h0);
   endtask
 
   // one process runs the long host tasks, so that their bodies are built once and not at every call
@@ -1898,7 +1922,7 @@ module tdcp_tb;
     // IRQ_STATUS clears swept across a dropped mark, one cycle apart near it: an event at or after the
     // clear leaves the bit set
     host.write_word(REG_IRQ_STATUS, 32'h1F);
-    host.write_word(REG_IRQ_ENABLE, 32'h4);
+    set_irq_enable(32'h4);
     for (int offset = -24; offset <= 12; offset += (offset < -12 || offset >= 0) ? 6 : 1) begin
       longint accepted_cycle;
       longint dropped_cycle;
@@ -1929,7 +1953,7 @@ module tdcp_tb;
         check(!irq_status[2], $sformatf("clear issued %0d cycles after a dropped mark left bit 2 set", issue_cycle - dropped_cycle));
       host.write_word(REG_IRQ_STATUS, 32'h4);
     end
-    host.write_word(REG_IRQ_ENABLE, 32'h0);
+    set_irq_enable(32'h0);
 
     // both FIFOs fill while the stream is held, then drain whole and in order
     timebase_on = 0;
@@ -1948,13 +1972,17 @@ module tdcp_tb;
     set_samples(375, 2);
     mark_period = 1500;
     set_control(CTL_SOLVER | CTL_SOLUTION_REC | CTL_PROMPT_REC);
-    run_fixed_rates(100, 32'hFFFF_0000, 0);
+    // the start lies far enough ahead that every channel is armed before it, so all of them dump and the
+    // prompt FIFO fills as well
+    run_fixed_rates(1000, 32'hFFFF_0000, 0);
     timebase_on = 1;
     next_mark = cycle_count() + 500;
-    for (int wait_round = 0; wait_round < 10; wait_round++) begin
-      wait_cycles(10000);
+    for (int wait_round = 0; wait_round < 50; wait_round++) begin
+      logic [31:0] prompt_value;
+      wait_cycles(4000);
       host.read(REG_SOL_DROPS, value);
-      if (value != 0)
+      host.read(REG_PROMPT_DROPS, prompt_value);
+      if (value != 0 && prompt_value != 0)
         break;
     end
     timebase_on = 0;
@@ -1976,6 +2004,7 @@ module tdcp_tb;
       host.read(REG_IRQ_STATUS, irq_status);
       check(sol_drops > 0, $sformatf("fill: %0d solution and %0d prompt records dropped, %0d dumps",
                                      sol_drops, prompt_drops, 16'(dumps_after - dumps_before)));
+      check(prompt_drops > 0, $sformatf("fill: no prompt record dropped in %0d dumps", 16'(dumps_after - dumps_before)));
       check(irq_status[4], $sformatf("fill: IRQ_STATUS 0x%02h", irq_status));
       sink.hold_low = 0;
       sink.ready_percent = 100;
@@ -2030,7 +2059,7 @@ module tdcp_tb;
     set_control(CTL_SOLVER | CTL_SOLUTION_REC | CTL_PROMPT_REC);
     sink.ready_percent = 50;
     run_fixed_rates(200, 32'hFFFF_0000);
-    host.write_word(REG_IRQ_ENABLE, 32'h02);
+    set_irq_enable(32'h02);
     timebase_on = 1;
     next_mark = cycle_count() + 2000;
     wait_cycles(9000);
@@ -2050,6 +2079,23 @@ module tdcp_tb;
     check(int'(value) >= epoch_before + 2, $sformatf("EPOCH %0d after AHB resets, %0d before", value, epoch_before));
     check(sink.solution_records >= 4 && sink.prompt_records > 0, "stream stopped over AHB resets");
     timebase_on = 0;
+
+    // both resets at once with irq high: the core clears the enables, so irq must not come back when
+    // the AHB reset ends. The AHB pulse holds no rising edge, so a synchronizer stage that the reset
+    // missed still holds the old level then.
+    wait_cycles(2000);
+    check(irq, "irq low before the joint reset");
+    @(posedge clk_ahb);
+    #2.0;
+    rst_core_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    @(negedge clk_ahb);
+    rst_ahb_n = 1'b1;
+    quiet_irq();
+    repeat (20) @(negedge clk_ahb);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (20) @(negedge clk_ahb);
   endtask
 
   task automatic core_reset_in_access();
@@ -2213,6 +2259,482 @@ module tdcp_tb;
     check(last_code == SOL_OK, $sformatf("reset_adc: code %0d after the channels were rearmed", last_code));
   endtask
 
+  // loop engine responses against the discriminator and filter formulas
+
+  // shifts of 8 make LOOP_PROP equal to ep, the FLL term equal to ef and the DLL proportional term
+  // equal to ed, while the integral shifts keep their terms visible but small
+  localparam int PLL_KP = 8;
+  localparam int PLL_KI = 12;
+  localparam int FLL_KF = 8;
+  localparam int DLL_KP = 8;
+  localparam int DLL_KI = 16;
+  localparam int LOOP_THRESHOLD = 2;
+  localparam int LOOP_MIN_AMP = 12000;
+  localparam int LOOP_CHANNELS = 4;
+  localparam int LOOP_DUMPS = 3;
+  localparam real LOOP_AMPLITUDE = 1.5;
+  localparam real CORDIC_ERROR = 2.0;
+
+  // code periods of 6,750 samples, a quarter of the nominal, so that three dumps fit in the run
+  localparam int LOOP_PERIOD = 6750;
+
+  // the dump with E - Lt past 2^19 needs a code period of about 2.4 ms
+  localparam int STRONG_PERIOD = 66000;
+  localparam real STRONG_AMPLITUDE = 6.0;
+
+  // cross-correlation with the other strong satellites and the noise move E and Lt by a few
+  // percent, which puts ed up to about 0.085 chip off the code offset
+  localparam real DLL_TOLERANCE = 0.125 * TWO16;
+
+  bit loop_beidou [LOOP_CHANNELS] = '{0, 0, 1, 1};
+  int loop_prn [LOOP_CHANNELS] = '{3, 17, 6, 21};
+  real loop_offset_hz [LOOP_CHANNELS] = '{700.0, 10.0, -600.0, -20.0};
+  real loop_phase [LOOP_CHANNELS] = '{0.05, 0.02, -0.2, -0.03};
+  real loop_code_offset [LOOP_CHANNELS] = '{0.25, -0.3, -0.25, 0.3};
+
+  function automatic longint gain_term(longint error, int shift);
+    return (error * 256) >>> shift;
+  endfunction
+
+  function automatic real angle_units(real y, real x);
+    if (x == 0.0 && y == 0.0)
+      return 0.0;
+    return $atan2(y, x) / (2.0 * PI) * TWO16;
+  endfunction
+
+  // range of the true PLL angle over the sums that a record stands for, each 16 values wide
+  function automatic void pll_range(int in_phase, int quadrature, output real low, output real high);
+    low = 1.0e9;
+    high = -1.0e9;
+    for (int corner = 0; corner < 4; corner++) begin
+      longint ip;
+      longint qp;
+      real angle;
+      ip = 16 * longint'(in_phase) + (corner[0] ? 15 : 0);
+      qp = 16 * longint'(quadrature) + (corner[1] ? 15 : 0);
+      if (in_phase < 0) begin
+        ip = -ip;
+        qp = -qp;
+      end
+      angle = angle_units(real'(qp), real'(ip));
+      if (angle < low)
+        low = angle;
+      if (angle > high)
+        high = angle;
+    end
+  endfunction
+
+  function automatic int norm_shift(longint ip, longint qp);
+    for (int shift = 0; shift < 8; shift++)
+      if ((ip >>> shift) >= -2048 && (ip >>> shift) <= 2047 && (qp >>> shift) >= -2048 && (qp >>> shift) <= 2047)
+        return shift;
+    return 8;
+  endfunction
+
+  // range of the true FLL angle over the sums behind two records and the normalizations they allow
+  function automatic void fll_range(int previous_i, int previous_q, int current_i, int current_q,
+                                    output real low, output real high);
+    longint raw [4][2];
+    int shift_low [2];
+    int shift_high [2];
+    int values [4];
+    low = 1.0e9;
+    high = -1.0e9;
+    values = '{previous_i, previous_q, current_i, current_q};
+    for (int m = 0; m < 4; m++) begin
+      raw[m][0] = 16 * longint'(values[m]);
+      raw[m][1] = raw[m][0] + 15;
+    end
+    for (int v = 0; v < 2; v++) begin
+      shift_low[v] = 8;
+      shift_high[v] = 0;
+      for (int corner = 0; corner < 4; corner++) begin
+        int shift;
+        shift = norm_shift(raw[2 * v][corner[0]], raw[2 * v + 1][corner[1]]);
+        if (shift < shift_low[v])
+          shift_low[v] = shift;
+        if (shift > shift_high[v])
+          shift_high[v] = shift;
+      end
+    end
+    for (int previous_shift = shift_low[0]; previous_shift <= shift_high[0]; previous_shift++)
+      for (int current_shift = shift_low[1]; current_shift <= shift_high[1]; current_shift++)
+        for (int corner = 0; corner < 16; corner++) begin
+          longint pi;
+          longint pq;
+          longint ci;
+          longint cq;
+          longint dot_product;
+          longint cross_product;
+          real angle;
+          pi = raw[0][corner[0]] >>> previous_shift;
+          pq = raw[1][corner[1]] >>> previous_shift;
+          ci = raw[2][corner[2]] >>> current_shift;
+          cq = raw[3][corner[3]] >>> current_shift;
+          dot_product = pi * ci + pq * cq;
+          cross_product = pi * cq - pq * ci;
+          if (dot_product < 0) begin
+            dot_product = -dot_product;
+            cross_product = -cross_product;
+          end
+          angle = angle_units(real'(cross_product), real'(dot_product));
+          if (angle < low)
+            low = angle;
+          if (angle > high)
+            high = angle;
+        end
+  endfunction
+
+  function automatic void magnitude_range(longint value, output longint smallest, output longint largest);
+    if (value >= 0) begin
+      smallest = value;
+      largest = value + 15;
+    end else if (value + 15 < 0) begin
+      smallest = -(value + 15);
+      largest = -value;
+    end else begin
+      smallest = 0;
+      largest = (-value > value + 15) ? -value : value + 15;
+    end
+  endfunction
+
+  // lock states as a set, bit 16 * locked + count
+  function automatic logic [31:0] lock_step(logic [31:0] states, bit can_good, bit can_bad, int threshold);
+    logic [31:0] next;
+    next = '0;
+    for (int state = 0; state < 32; state++) begin
+      if (!states[state])
+        continue;
+      for (int good = 0; good < 2; good++) begin
+        int count;
+        bit locked;
+        if ((good == 1 && !can_good) || (good == 0 && !can_bad))
+          continue;
+        count = state % 16;
+        locked = state >= 16;
+        count = (good == 1) ? ((count < 15) ? count + 1 : 15) : ((count > 2) ? count - 2 : 0);
+        if (count == 0)
+          locked = 0;
+        else if (count >= threshold)
+          locked = 1;
+        next[16 * int'(locked) + count] = 1'b1;
+      end
+    end
+    return next;
+  endfunction
+
+  // the DLL's two terms together grow with ed, so one ed gives the observed step
+  function automatic bit dll_error(longint step, output longint error);
+    longint guess;
+    guess = step - gain_term(step, DLL_KI);
+    error = 0;
+    for (longint candidate = guess - 4; candidate <= guess + 4; candidate++)
+      if (candidate + gain_term(candidate, DLL_KI) == step) begin
+        error = candidate;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic test_loops();
+    logic [31:0] gains;
+    logic [31:0] dumps_before;
+    logic [31:0] dumps_after;
+    logic [31:0] drops;
+    logic [31:0] carr_rate [LOOP_CHANNELS];
+    logic [31:0] code_written [LOOP_CHANNELS];
+    logic [31:0] code_int [LOOP_CHANNELS];
+    logic [31:0] loop_int_before [LOOP_CHANNELS];
+    logic [31:0] lock_states [LOOP_CHANNELS];
+    real true_code [LOOP_CHANNELS];
+    real local_code [LOOP_CHANNELS];
+    real code_offset [LOOP_CHANNELS];
+    longint starts [LOOP_CHANNELS];
+    int previous_i [LOOP_CHANNELS];
+    int previous_q [LOOP_CHANNELS];
+    int dumps_seen [LOOP_CHANNELS];
+    int records_taken;
+    int fll_checked;
+    int fll_dominant;
+    int dll_negative;
+    int lock_changes;
+    real worst_code;
+    longint now;
+
+    calibrate(core_release_index - 2, N);
+    gains = 32'(PLL_KP) | (32'(PLL_KI) << 5) | (32'(FLL_KF) << 10) | (32'(DLL_KP) << 15) | (32'(DLL_KI) << 20)
+            | (32'(LOOP_THRESHOLD) << 25);
+    host.write_word(REG_LOOP_GAINS, gains);
+    loop_gains = gains;
+    lock_threshold = LOOP_THRESHOLD;
+    host.write_word(REG_LOCK_MIN_AMP, 32'(LOOP_MIN_AMP));
+    wait_cycles(200);
+    host.read(REG_DUMPS, dumps_before);
+    sink.ready_percent = 100;
+    sink.keep_prompts = 1;
+    set_control(CTL_PROMPT_REC);
+
+    // one strong satellite per channel, each with its own carrier and code offsets
+    @(negedge clk_adc);
+    now = source.index + 1;
+    for (int c = 0; c < LOOP_CHANNELS; c++) begin
+      real chips;
+      real carrier_if;
+      chips = loop_beidou[c] ? real'(BDS_LENGTH) : real'(GPS_LENGTH);
+      starts[c] = now - j0 + 400 + 150 * c;
+      code_written[c] = 32'(longint'($floor(chips / real'(LOOP_PERIOD) * TWO32 + 0.5)));
+      true_code[c] = real'(longint'(code_written[c])) / TWO32;
+      carrier_if = loop_beidou[c] ? if_bds : if_gps;
+      carr_rate[c] = 32'(longint'($floor(carrier_if / FS * TWO32 + 0.5)));
+      source.place(c, loop_beidou[c], loop_prn[c], LOOP_AMPLITUDE, sreal32(carr_rate[c]) / TWO32 + loop_offset_hz[c] / FS,
+                   0.0, true_code[c], 0.0, starts[c] + j0, loop_phase[c], 0, 32'h0);
+      source.code_phase[c] += loop_code_offset[c];
+      if (source.code_phase[c] < 0.0)
+        source.code_phase[c] += chips;
+      else if (source.code_phase[c] >= chips)
+        source.code_phase[c] -= chips;
+      local_code[c] = true_code[c];
+      code_offset[c] = loop_code_offset[c];
+      code_int[c] = code_written[c];
+      loop_int_before[c] = carr_rate[c];
+      lock_states[c] = 32'h1;
+      dumps_seen[c] = 0;
+    end
+    source.mode = 2;
+    for (int c = 0; c < LOOP_CHANNELS; c++) begin
+      host.write_word(ch_addr(c, CH_START), 32'(starts[c] & 16'hFFFF));
+      host.write_word(ch_addr(c, CH_CARR_RATE), carr_rate[c]);
+      host.write_word(ch_addr(c, CH_CODE_RATE), code_written[c]);
+      write_ctrl(c, 1, loop_beidou[c], loop_prn[c], 0);
+    end
+    check(source.index - j0 < starts[0], "loops: channels armed after their start");
+
+    // each record, then the channel's registers once its update has landed
+    records_taken = 0;
+    fll_checked = 0;
+    fll_dominant = 0;
+    dll_negative = 0;
+    lock_changes = 0;
+    worst_code = 0.0;
+    while (records_taken < LOOP_CHANNELS * LOOP_DUMPS) begin
+      logic [63:0] record;
+      logic [31:0] loop_prop;
+      logic [31:0] loop_int;
+      logic [31:0] code_rate;
+      logic [31:0] status;
+      logic [31:0] next_states;
+      logic [15:0] allowed;
+      int waited;
+      int channel;
+      int dump;
+      int in_phase;
+      int quadrature;
+      bit locked;
+      bit can_good;
+      bit can_bad;
+      longint ep;
+      longint fll;
+      longint integral;
+      longint ed;
+      longint i_small;
+      longint i_large;
+      longint q_small;
+      longint q_large;
+      real low;
+      real high;
+      real period;
+      real slip;
+      real expected;
+
+      waited = 0;
+      while (sink.prompt_log.size() == 0 && waited < 12 * LOOP_PERIOD) begin
+        wait_cycles(50);
+        waited += 50;
+      end
+      if (sink.prompt_log.size() == 0) begin
+        check(0, $sformatf("loops: no prompt record after %0d of them", records_taken));
+        break;
+      end
+      record = sink.prompt_log.pop_front();
+      records_taken++;
+      channel = int'(record[52:48]);
+      if (channel >= LOOP_CHANNELS) begin
+        check(0, $sformatf("loops: prompt record of idle channel %0d", channel));
+        continue;
+      end
+      dump = dumps_seen[channel];
+      dumps_seen[channel]++;
+      in_phase = int'(signed'(record[31:16]));
+      quadrature = int'(signed'(record[15:0]));
+      locked = record[40];
+      wait_cycles(60);
+      host.read(ch_addr(channel, CH_LOOP_PROP), loop_prop);
+      host.read(ch_addr(channel, CH_LOOP_INT), loop_int);
+      host.read(ch_addr(channel, CH_CODE_RATE), code_rate);
+      host.read(ch_addr(channel, CH_STATUS), status);
+      if (verbose)
+        note($sformatf("loops: channel %0d dump %0d I %0d Q %0d LOOP_PROP %0d LOOP_INT step %0d CODE_RATE step %0d STATUS 0x%02h",
+                       channel, dump, in_phase, quadrature, sext32(loop_prop), sext32(loop_int - loop_int_before[channel]),
+                       sext32(code_rate - code_int[channel]), status[7:0]));
+      check(status[1:0] == 2'b11 && !status[4],
+            $sformatf("loops: channel %0d STATUS 0x%02h after dump %0d", channel, status[7:0], dump));
+
+      // prompt phase of the first dump from the satellite's own offsets
+      if (dump == 0) begin
+        real measured;
+        real difference;
+        measured = $atan2(real'(quadrature), real'(in_phase)) / (2.0 * PI);
+        expected = loop_phase[channel] + loop_offset_hz[channel] / FS * real'(LOOP_PERIOD - 1) / 2.0;
+        difference = measured - expected;
+        difference -= $floor(difference + 0.5);
+        check(magnitude(difference) < 0.04,
+              $sformatf("loops: channel %0d first prompt at %0.3f cycle, satellite gives %0.3f", channel, measured, expected));
+      end
+
+      // PLL: LOOP_PROP is g(ep, 8) = ep
+      ep = sext32(loop_prop);
+      pll_range(in_phase, quadrature, low, high);
+      check(real'(ep) >= low - CORDIC_ERROR && real'(ep) <= high + CORDIC_ERROR,
+            $sformatf("loops: channel %0d dump %0d LOOP_PROP %0d, prompt (%0d, %0d) gives ep %0.1f to %0.1f", channel, dump,
+                      ep, in_phase, quadrature, low, high));
+
+      // FLL: the rest of the integrator step is g(ef, 8) = ef
+      integral = gain_term(ep, PLL_KI);
+      fll = sext32(loop_int - loop_int_before[channel]) - integral;
+      if (dump == 0)
+        check(fll == 0, $sformatf("loops: channel %0d FLL term %0d on the first dump", channel, fll));
+      else begin
+        fll_range(previous_i[channel], previous_q[channel], in_phase, quadrature, low, high);
+        check(real'(fll) >= low - CORDIC_ERROR && real'(fll) <= high + CORDIC_ERROR,
+              $sformatf("loops: channel %0d dump %0d FLL term %0d, prompts (%0d, %0d) and (%0d, %0d) give ef %0.1f to %0.1f",
+                        channel, dump, fll, previous_i[channel], previous_q[channel], in_phase, quadrature, low, high));
+        fll_checked++;
+        if ((fll < 0 ? -fll : fll) > 4 * (integral < 0 ? -integral : integral))
+          fll_dominant++;
+      end
+      loop_int_before[channel] = loop_int;
+      previous_i[channel] = in_phase;
+      previous_q[channel] = quadrature;
+
+      // DLL: ed from the code rate step, against the code offset over this code period
+      if (!dll_error(sext32(code_rate - code_int[channel]), ed))
+        check(0, $sformatf("loops: channel %0d dump %0d CODE_RATE 0x%08h fits no ed from code_int 0x%08h", channel, dump,
+                           code_rate, code_int[channel]));
+      period = (loop_beidou[channel] ? real'(BDS_LENGTH) : real'(GPS_LENGTH)) / local_code[channel];
+      slip = (true_code[channel] - local_code[channel]) * period;
+      expected = (code_offset[channel] + slip / 2.0) * TWO16;
+      check(ed >= -32768 && ed <= 32768 && magnitude(real'(ed) - expected) <= DLL_TOLERANCE,
+            $sformatf("loops: channel %0d dump %0d ed %0d, code offset gives %0.0f", channel, dump, ed, expected));
+      if (verbose)
+        note($sformatf("loops: channel %0d dump %0d ed %0d expected %0.0f", channel, dump, ed, expected));
+      if (magnitude(real'(ed) - expected) > worst_code)
+        worst_code = magnitude(real'(ed) - expected);
+      if (ed < 0)
+        dll_negative++;
+      code_offset[channel] += slip;
+      code_int[channel] = code_int[channel] + 32'(gain_term(ed, DLL_KI));
+      local_code[channel] = real'(longint'(code_rate)) / TWO32;
+
+      // lock: every count the record's rounding allows
+      magnitude_range(16 * longint'(in_phase), i_small, i_large);
+      magnitude_range(16 * longint'(quadrature), q_small, q_large);
+      can_good = i_large >= 2 * q_small && i_large + q_large >= LOOP_MIN_AMP;
+      can_bad = i_small < 2 * q_large || i_small + q_small < LOOP_MIN_AMP;
+      next_states = lock_step(lock_states[channel], can_good, can_bad, LOOP_THRESHOLD);
+      allowed = locked ? next_states[31:16] : next_states[15:0];
+      check(allowed != 0, $sformatf("loops: channel %0d dump %0d locked %0d, lock states 0x%08h allow 0x%08h", channel, dump,
+                                    locked, lock_states[channel], next_states));
+      check(status[2] == locked, $sformatf("loops: channel %0d STATUS locked %0d, record %0d", channel, status[2], locked));
+      if ((lock_states[channel][31:16] != 0) != locked)
+        lock_changes++;
+      lock_states[channel] = (allowed == 0) ? next_states : (locked ? {allowed, 16'h0} : {16'h0, allowed});
+    end
+
+    // one dump with E - Lt past 2^19: a lone satellite far above the noise, a carrier offset of 45 degrees
+    // so that both components count in E, half a chip of code offset so that Lt is near 0, and a code
+    // period long enough for E while every sum stays within 20 bits
+    disable_all();
+    wait_cycles(400);
+    records_taken += sink.prompt_log.size();
+    sink.prompt_log.delete();
+    begin
+      logic [63:0] record;
+      logic [31:0] loop_prop;
+      logic [31:0] code_rate;
+      logic [31:0] strong_code;
+      longint strong_start;
+      longint ed;
+      longint ep;
+      longint i_small;
+      longint i_large;
+      longint q_small;
+      longint q_large;
+      int waited;
+      real low;
+      real high;
+      strong_code = 32'(longint'($floor(real'(GPS_LENGTH) / real'(STRONG_PERIOD) * TWO32 + 0.5)));
+      @(negedge clk_adc);
+      source.clear_all();
+      strong_start = source.index + 1 - j0 + 400;
+      source.place(0, 0, loop_prn[0], STRONG_AMPLITUDE, sreal32(carr_rate[0]) / TWO32, 0.0, real'(longint'(strong_code)) / TWO32,
+                   0.0, strong_start + j0, 0.125, 0, 32'h0);
+      source.code_phase[0] += 0.5;
+      if (source.code_phase[0] >= real'(GPS_LENGTH))
+        source.code_phase[0] -= real'(GPS_LENGTH);
+      host.write_word(ch_addr(LOOP_CHANNELS, CH_START), 32'(strong_start & 16'hFFFF));
+      host.write_word(ch_addr(LOOP_CHANNELS, CH_CARR_RATE), carr_rate[0]);
+      host.write_word(ch_addr(LOOP_CHANNELS, CH_CODE_RATE), strong_code);
+      write_ctrl(LOOP_CHANNELS, 1, 0, loop_prn[0], 0);
+      waited = 0;
+      while (sink.prompt_log.size() == 0 && waited < 6 * STRONG_PERIOD) begin
+        wait_cycles(200);
+        waited += 200;
+      end
+      if (sink.prompt_log.size() == 0)
+        check(0, "loops: no prompt record of the strong satellite");
+      else begin
+        record = sink.prompt_log.pop_front();
+        records_taken++;
+        wait_cycles(60);
+        host.read(ch_addr(LOOP_CHANNELS, CH_LOOP_PROP), loop_prop);
+        host.read(ch_addr(LOOP_CHANNELS, CH_CODE_RATE), code_rate);
+        check(int'(record[52:48]) == LOOP_CHANNELS, $sformatf("loops: strong record of channel %0d", record[52:48]));
+        ep = sext32(loop_prop);
+        pll_range(int'(signed'(record[31:16])), int'(signed'(record[15:0])), low, high);
+        check(real'(ep) >= low - CORDIC_ERROR && real'(ep) <= high + CORDIC_ERROR,
+              $sformatf("loops: strong dump LOOP_PROP %0d, prompt gives ep %0.1f to %0.1f", ep, low, high));
+        if (!dll_error(sext32(code_rate - strong_code), ed))
+          check(0, $sformatf("loops: strong dump CODE_RATE 0x%08h fits no ed", code_rate));
+        check(ed <= 32768 && real'(ed) >= 0.5 * TWO16 - DLL_TOLERANCE,
+              $sformatf("loops: strong dump ed %0d, half a chip of code offset gives 32768", ed));
+
+        // the prompt sees half of the early correlation, so its magnitude shows how far E reached
+        magnitude_range(16 * longint'(signed'(record[31:16])), i_small, i_large);
+        magnitude_range(16 * longint'(signed'(record[15:0])), q_small, q_large);
+        note($sformatf("loops: strong dump ed %0d, early magnitude about %0d", ed,
+                       2 * ((i_small > q_small) ? i_small + q_small / 2 : q_small + i_small / 2)));
+      end
+    end
+
+    // every dump gave one record, numbered in sequence
+    disable_all();
+    wait_cycles(400);
+    host.read(REG_DUMPS, dumps_after);
+    host.read(REG_PROMPT_DROPS, drops);
+    check(drops == 0, $sformatf("loops: %0d prompt records dropped", drops));
+    check(int'(16'(dumps_after - dumps_before)) == records_taken + sink.prompt_log.size(),
+          $sformatf("loops: %0d dumps, %0d records", 16'(dumps_after - dumps_before), records_taken + sink.prompt_log.size()));
+    check(sink.first_count == int'((dumps_before + 1) & 255) && sink.last_count == int'(dumps_after & 255) && sink.count_breaks == 0,
+          $sformatf("loops: record counts %0d to %0d with %0d breaks, DUMPS %0d to %0d", sink.first_count, sink.last_count,
+                    sink.count_breaks, dumps_before[15:0], dumps_after[15:0]));
+    for (int c = 0; c < LOOP_CHANNELS; c++)
+      check(dumps_seen[c] >= LOOP_DUMPS - 1, $sformatf("loops: channel %0d gave %0d records", c, dumps_seen[c]));
+    check(fll_checked >= 8 && fll_dominant >= 4 && dll_negative >= 4 && lock_changes >= 2,
+          $sformatf("loops: %0d FLL checks, %0d with the FLL term dominant, %0d negative ed, %0d lock changes", fll_checked,
+                    fll_dominant, dll_negative, lock_changes));
+    note($sformatf("loops: %0d records, %0d lock changes, largest code error %0.0f", records_taken, lock_changes, worst_code));
+  endtask
+
   task automatic run_test();
     case (test)
       "regs": test_regs();
@@ -2223,6 +2745,7 @@ module tdcp_tb;
       "reset_ahb": test_reset_ahb();
       "reset_core": test_reset_core();
       "reset_adc": test_reset_adc();
+      "loops": test_loops();
       default: check(0, $sformatf("unknown test %s", test));
     endcase
   endtask
