@@ -10,8 +10,8 @@ by the first synthesis, and R23 and R24 by the testbench. Testbench runs are nam
 ``+test`` argument and flow runs by the name under which they are recorded (for example
 ``route-6``).
 
-All eight runs of the testbench pass in both revisions, on seeds 1 to 30 from random start
-states (commit 6bf09df). A row whose covering run fails stays open until that run passes.
+All nine runs of the testbench pass in both revisions, on seeds 1 to 10 from random start
+states (commit 44381a8). A row whose covering run fails stays open until that run passes.
 
 .. list-table::
    :header-rows: 1
