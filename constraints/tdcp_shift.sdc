@@ -21,3 +21,8 @@ set_input_delay {*}$core_clock -max 2.0 [get_ports rst_core_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$adc_clock -max 2.0 [get_ports rst_adc_n]
 set_input_delay {*}$adc_clock -min 0.0 [get_ports rst_adc_n]
+
+# in shift the ADC pins are timed like the other ports, from the mean clock arrival, because the
+# tester drives them on the shift clock and no ADC clock comes with the data
+set_input_delay {*}$adc_clock -max 14.8 [get_ports {adc_i[*] adc_q[*]}]
+set_input_delay {*}$adc_clock -min 0.0 [get_ports {adc_i[*] adc_q[*]}]
