@@ -78,6 +78,10 @@ set clock_max_skew 0.15
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set sram_clock_pins {clk0 clk1}
+# An SRAM input's 0.06 um2 of gate area carries at most 24 um2 of met4 side wall at the ratio of
+# 400, which is 15 um of the 0.8 um thick layer.
+set sram_input_reach 15.0
+set sram_input_buffer sky130_fd_sc_hd__buf_2
 
 # routing
 set layer_adjustments {met1 0.35 met2 0.25 met3 0.1 met4 0.1}

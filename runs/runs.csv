@@ -51,5 +51,13 @@ clock-report-1-base,2026-12-22,f88e542-dirty,base,clock-report,,,,,,,,clock pin 
 clock-report-1-final,2026-12-22,f88e542-dirty,final,clock-report,,,,,,,,clock pin slew at typical 113.1 ps; 0 pins over; SRAM clocks 0.16 to 0.80 ns after the register mean at ss
 signoff-layout-1-base,2026-12-22,f88e542-dirty,base,signoff,0.780,,0.137,,0,,,8 of 8 layout checks pass; clock slew 117.96 ps at typical
 signoff-layout-1-final,2026-12-22,f88e542-dirty,final,signoff,0.442,,0.126,,0,,,7 of 8 pass; antenna fails on two met4 nets into los_1.u_sram din0; clock slew 111.64 ps
-route-8-base,2026-12-22,7962375,base,final,0.530,0.000,0.140,539,0,1444403,60.3,rebuilt from the RTL with the host ready handshake, start-state fixes and exact aid scaling
+route-8-base,2026-12-22,7962375,base,final,0.530,0.000,0.140,539,0,1444403,60.3,rebuilt from the RTL with the host ready handshake and start-state fixes and exact aid scaling
 route-8-final,2026-12-22,7962375,final,final,0.640,0.000,0.135,428,0,1493541,62.4,rebuilt from the same RTL; outlines and 171 pins identical
+ant-1-base,2026-12-22,9fa67cf-dirty,base,final,0.225,0.000,0.142,612,0,1452581,60.7,438 SRAM inputs buffered where the driver lay over 15 um away; flow checks pass
+ant-1-final,2026-12-22,9fa67cf-dirty,final,final,0.669,0.000,0.138,493,0,1491234,62.3,439 SRAM inputs buffered where the driver lay over 15 um away; flow checks pass
+signoff-ant-1-base,2026-12-22,9fa67cf-dirty,base,signoff,0.148,,0.137,,0,,,antenna routing slack electrical pass; antenna 0 nets against 2 before
+signoff-ant-1-final,2026-12-22,9fa67cf-dirty,final,signoff,0.787,,0.112,,0,,,antenna 0 nets; fails only on the stale pending row; routing slack electrical pass
+ant-2-base,2026-12-22,9e4e54c-dirty,base,final,0.399,0.000,0.140,631,0,1459821,61.0,451 SRAM inputs buffered where any pin of the net lies over 15 um away; 50 edge-strip inputs out of reach; kept
+ant-2-final,2026-12-22,9e4e54c-dirty,final,final,0.565,0.000,0.140,497,0,1491567,62.3,454 SRAM inputs buffered by the same rule; 50 out of reach; kept
+signoff-ant-2-base,2026-12-22,9e4e54c-dirty,base,signoff,0.673,,0.128,,0,,,antenna routing slack electrical pass; longest met4 into a buffered SRAM input 11.6 um
+signoff-ant-2-final,2026-12-22,9e4e54c-dirty,final,signoff,0.626,,0.128,,0,,,antenna 0 nets; fails only on the stale pending row tdcp-final:antenna:nets; routing slack electrical pass
