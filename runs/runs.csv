@@ -61,3 +61,4 @@ ant-2-base,2026-12-22,9e4e54c-dirty,base,final,0.399,0.000,0.140,631,0,1459821,6
 ant-2-final,2026-12-22,9e4e54c-dirty,final,final,0.565,0.000,0.140,497,0,1491567,62.3,454 SRAM inputs buffered by the same rule; 50 out of reach; kept
 signoff-ant-2-base,2026-12-22,9e4e54c-dirty,base,signoff,0.673,,0.128,,0,,,antenna routing slack electrical pass; longest met4 into a buffered SRAM input 11.6 um
 signoff-ant-2-final,2026-12-22,9e4e54c-dirty,final,signoff,0.626,,0.128,,0,,,antenna 0 nets; fails only on the stale pending row tdcp-final:antenna:nets; routing slack electrical pass
+signoff-full-2-base,2026-12-22,a84f9a4,base,signoff,0.541,,0.137,538,0,1444403,,bench coverage gatesim slack clocks lvs ir power routing pass; drc 0 markers; antenna 2 nets and sdc shift adc fail; run ended before its verdict
