@@ -16,35 +16,40 @@ between them, with the ADC pins on the west edge and every other pin on the sout
 ## Status
 
 The design is **not signed off**. Both revisions are synthesized, placed, routed and streamed to GDS
-in the same outline with identical pins. The last whole run of the sign-off command on the base
-revision passed every layout and logic check, DRC and LVS included, and failed on items that have
-since been fixed or that stay open in `signoff/pending`. The figures below name their run in
-`runs/runs.csv` and the commit it was made at.
+in the same outline with identical pins. The whole sign-off command has run twice on the base
+revision: every layout and logic check passed across the two runs, DRC and LVS included, and the
+items the second run still found (two antenna nets and one shift-mode port budget) were fixed and
+checked again by the command's own checks. A whole run of each revision on the current layout, and
+SIGNOFF PASS, are still to come. The figures below name their run in `runs/runs.csv`, whose row
+gives the commit.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 at 9.259 ns | +0.530 ns | +0.640 ns | route-8 (flow, extracted), a84f9a4 |
-| setup, sign-off | slack >= 0, every mode and corner | +0.780 ns | +0.442 ns | signoff-layout-1, f88e542 |
-| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.137 ns | +0.126 ns | signoff-layout-1 |
-| clock-pin slew at tt | at most 150 ps | 118 ps | 112 ps | signoff-layout-1 |
-| static IR drop per rail, 8 mW per SRAM | at most 3% | 0.07% | not run | signoff-full-1, 6982275 |
-| DRC and LVS of the GDS | clean | clean | not run | signoff-full-1 |
-| router DRC, antennas | 0 | 0, 0 | 0, 2 nets (sign-off's antenna check) | route-8, signoff-layout-1 |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.673 ns | +0.626 ns | signoff-ant-2 |
+| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.128 ns | +0.128 ns | signoff-ant-2 |
+| slew, capacitance, fanout | kit and SDC limits | pass | pass | signoff-ant-2 |
+| antenna, routing (router DRC, opens, shorts) | none | pass | pass | signoff-ant-2 |
+| clock-pin slew at tt, port-register skew | at most 150 ps; within 2% or 300 ps | 118 ps, pass | 112 ps, pass | signoff-full-2, signoff-layout-1 |
+| static IR drop per rail, 8 mW per SRAM | at most 3% | 0.07% | not run | signoff-full-1 |
+| DRC and LVS of the GDS | clean | clean | not run | signoff-full-1, signoff-full-2 |
 | utilization over the placeable spine, placed | final 58%, base near 54% | 56.1% | 57.9% | spine-984 |
-| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.3 x 2,465.3 um, 5.44 mm2, aspect 1.12 | same outline and pins | route-8 |
+| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.3 x 2,465.3 um, 5.44 mm2, aspect 1.12 | same outline and 171 pins | route-8 |
 | cells | about 81,000 base, 88,000 final | 105,687 synthesized, 119,087 placed | about 107,900 synthesized | signoff-full-1, route-8 |
-| epoch strobe to last aided-rate write | at most 1,000 cycles | 312 | 373 | testbench workload, 6bf09df |
-| testbench on the RTL | every run passes | 8 of 8 | 8 of 8 | seeds 1 to 30, 6bf09df |
-| coverage of lines and branches | 90% | pass | not run | func-base, 6bf09df |
-| mutants caught | 26 of 30, and 14 of 20 in control | 17 of 30, 16 of 20 | not run | func-base, 6bf09df |
+| epoch strobe to last aided-rate write | at most 1,000 cycles | 312 | 373 | testbench workload |
+| testbench on the RTL | every run passes | 9 of 9 | 9 of 9 | seeds 1 to 10, random starts |
+| coverage of lines and branches | 90% | pass | not run | signoff-full-2 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 19 of 20 | not run | mutant run of the loops bench |
+| equivalence, scan shift, four-state resets | pass | pass | pass | equivalence-1, scan-shift-1, four-state-1 |
 
 Open items, each also in `signoff/pending` where the sign-off command judges it:
 
-- Mutants: 17 of 30 are caught in the draw over all modules. Nine survivors sit in the loop
-  engine's discriminators and filters, which the testbench sees only through lock and tracking.
-- The final revision's sign-off antenna check refuses two met4 nets into `los_1`'s data inputs
-  (ratios 9,338.8 and 2,883.1 against 400), while the flow's own antenna check passes them.
-- Global routing ends with 430 to 540 tracks over the routing reserve, all on edges with free
+- Mutants: 25 of 30 are caught in the draw over all modules, one short of the bar. The survivors
+  are a low bit of the DLL divider inside the noise tolerance, a normalizer node and an aid-filter
+  bit of the solver whose effects stay under the aid check's 4 units, and the read-capture enables
+  of two SRAM wrappers after writes, which no output sees.
+- No whole sign-off run has yet covered the layouts with the SRAM input buffers, and none has run
+  on the final revision; DRC, LVS, IR drop and power of those layouts are therefore unchecked.
+- Global routing ends with 500 to 630 tracks over the routing reserve, all on edges with free
   tracks; detailed routing is clean.
 - The block has more cells than planned. At the smallest accepted channel count, 8, the base
   revision synthesizes to about 106,000 cells, because the loop engine and the solver are fully
