@@ -62,4 +62,4 @@ ant-2-final,2026-12-22,9e4e54c-dirty,final,final,0.565,0.000,0.140,497,0,1491567
 signoff-ant-2-base,2026-12-22,9e4e54c-dirty,base,signoff,0.673,,0.128,,0,,,antenna routing slack electrical pass; longest met4 into a buffered SRAM input 11.6 um
 signoff-ant-2-final,2026-12-22,9e4e54c-dirty,final,signoff,0.626,,0.128,,0,,,antenna 0 nets; fails only on the stale pending row tdcp-final:antenna:nets; routing slack electrical pass
 signoff-full-2-base,2026-12-22,a84f9a4,base,signoff,0.541,,0.137,538,0,1444403,,bench coverage gatesim slack clocks lvs ir power routing pass; drc 0 markers; antenna 2 nets and sdc shift adc fail; run ended before its verdict
-ci-1,2026-12-22,9bf9fa1,both,ci,0.399,,0.140,,0,,,make ci in a fresh clone with an empty HOME: 17 passed and 0 failed in 26 minutes; flow final wns 0.565
+ci-1,2026-12-22,d1d6761,both,ci,0.399,,0.140,,0,,,make ci in a fresh clone with an empty HOME: 17 passed and 0 failed in 26 minutes; flow final wns 0.565
