@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
-# usage: tests/unit/loop_engine/run.sh [verilator|poppy] [seed]
+# usage: tests/unit/loop_engine/run.sh [seed]
+# SIM_RUN, when set, names another simulator's command that takes a file list and runs top tb
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-simulator=${1:-verilator}
-seed=${2:-1}
+seed=${1:-1}
 out=build/loop_engine/sim
 
 mkdir -p "$out"
 python3 model/loop_engine.py --count 20000
-if [ "$simulator" = poppy ]; then
-  poppy sim -f tests/unit/loop_engine/files.f --top tb --seed "$seed"
+if [ -n "${SIM_RUN:-}" ]; then
+  $SIM_RUN tests/unit/loop_engine/files.f
 else
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb \
     --Mdir "$out" -f tests/unit/loop_engine/files.f -o tb_loop_engine > "$out/build.log"
