@@ -22,7 +22,7 @@ SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_com
 FLOW := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan cts route eco final layout-picture \
-	clock-report outline-report compare-outline signoff-slack clean
+	clock-report outline-report compare-outline signoff-slack views signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -132,6 +132,25 @@ $(BUILD)/final/tdcp.gds: $(BUILD)/final/tdcp.odb flow/gds_merge.py $(SRAM_LEFS)
 	  -rd gds_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)" \
 	  -rd def_file=$(@D)/tdcp.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
 
+# hand-off views: abstract, a timing model and parasitics for each corner, and the SDC, beside the
+# GDS and netlist of the final stage
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_DIR := build/views/$(REV)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tdcp_$(corner).lib) $(VIEW_DIR)/tdcp.gds $(VIEW_DIR)/tdcp.v
+
+$(VIEW_DIR)/tdcp_%.lib: $(BUILD)/final/tdcp.odb flow/views.tcl flow/settings.tcl $(SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/views.tcl,$(@D)/views_$*.log)
+
+$(VIEW_DIR)/tdcp.lef $(VIEW_DIR)/tdcp_func.sdc: $(VIEW_DIR)/tdcp_ss_100C_1v60.lib
+
+$(VIEW_DIR)/tdcp.gds: $(BUILD)/final/tdcp.gds
+	cp $< $@
+
+$(VIEW_DIR)/tdcp.v: $(BUILD)/final/tdcp.v
+	cp $< $@
+
 # the README's picture of the base revision
 layout-picture: doc/layout.png
 
@@ -153,6 +172,10 @@ compare-outline: build/base/final/tdcp.def build/final/final/tdcp.def
 # slack and electrical limits of the routed layout, each run in its own folder
 signoff-slack: $(BUILD)/final/tdcp.gds
 	signoff run signoff/tdcp.toml -D rev=$(REV) --only slack,electrical --out build/signoff-$(REV)-slack
+
+# both revisions from RTL to GDS, the whole sign-off command and the own checks, outside CI
+signoff:
+	sh scripts/signoff.sh base final
 
 # bench, sign-off and continuous integration
 include verify.mk
