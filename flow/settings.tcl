@@ -90,6 +90,15 @@ set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
+# hand-off views
+# each corner's parasitics come from the kit's extraction rules for that corner, with the kit's
+# resistance of each cut in ohms, since the technology LEF gives none
+set view_rc_rules [dict create \
+  ss_100C_1v60 $pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  tt_025C_1v80 $pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  ff_n40C_1v95 $pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # scan
 set scan_core_chains 14
 set scan_domains {clk_core clk_ahb clk_adc}

@@ -18,7 +18,10 @@ rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # parasitics and timing model
-extract_parasitics -ext_model_file $rcx_rules
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file [dict get $view_rc_rules $corner]
 write_spef $out_dir/tdcp_$corner.spef
 read_spef $out_dir/tdcp_$corner.spef
 write_timing_model -library_name tdcp_$corner -cell_name tdcp $::env(STAGE_OUT)
