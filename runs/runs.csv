@@ -63,3 +63,8 @@ signoff-ant-2-base,2026-12-22,9e4e54c-dirty,base,signoff,0.673,,0.128,,0,,,anten
 signoff-ant-2-final,2026-12-22,9e4e54c-dirty,final,signoff,0.626,,0.128,,0,,,antenna 0 nets; fails only on the stale pending row tdcp-final:antenna:nets; routing slack electrical pass
 signoff-full-2-base,2026-12-22,a84f9a4,base,signoff,0.541,,0.137,538,0,1444403,,bench coverage gatesim slack clocks lvs ir power routing pass; drc 0 markers; antenna 2 nets and sdc shift adc fail; run ended before its verdict
 ci-1,2026-12-22,d1d6761,both,ci,0.399,,0.140,,0,,,make ci in a fresh clone with an empty HOME: 17 passed and 0 failed in 26 minutes; flow final wns 0.565
+gr-t1-base,2026-12-22,eddef51-dirty,base,global_route,0.545,0.000,0.150,174,,,,placement routes aimed at 90% of the tracks
+gr-t2-base,2026-12-22,eddef51-dirty,base,global_route,0.564,0.000,0.150,382,,,,placement density 0.60
+gr-t5-base,2026-12-22,eddef51-dirty,base,global_route,0.451,0.000,0.150,168,,,,density 0.60 and routes aimed at 90%
+route-9-base,2026-12-22,72177a2,base,final,0.569,0.000,0.143,174,0,1452444,60.7,routes aimed at 90% of the tracks in placement; router DRC and antennas 0
+route-9-final,2026-12-22,72177a2,final,final,0.817,0.000,0.139,246,0,1496258,62.5,routes aimed at 90% of the tracks in placement; router DRC and antennas 0

@@ -1,0 +1,95 @@
+Global-route overflow at the loop engine's buses
+================================================
+
+The layouts of commit d1d6761 routed clean in detail, but global routing ended with 624 tracks
+(base) and 494 tracks (final) over the routing reserve that the layer adjustments keep for
+detailed routing (met1 0.35, met2 0.25, met3 and met4 0.1). Every such edge still had free
+tracks, so detailed routing could finish, but the flow's rule is no overflow before detailed
+routing.
+
+Cause
+-----
+
+In the base revision the overflow sat in the upper middle of the spine, 1,000 to 1,200 um
+across and 1,200 to 1,800 um up, on the horizontal layers. The nets there are the channels'
+snapshot records, integrator and aid values and dump records on their way to the phase-delta
+unit's snapshot multiplexer and the loop engine's dump multiplexer, with the clock leaves and the
+repair buffers among them. The global placer already weighed routes, but aimed at filling the
+tracks completely, and its own estimate ended with the worst 1% of its bins at 1.14 times that
+target. The router's report:
+
+::
+
+   GRT-9010 614 gcell edges exceed the adjusted capacity by 631 tracks; all have free tracks.
+   GRT-9011 Tightest area (1048.8, 1186.8) (1076.4, 1214.4) um: 109% of what detailed routing can fill
+
+Trials
+------
+
+Each trial started from the same scan-swapped placement of the base revision and ran the
+committed stages up to global routing. Slack is at global routing on placement-based estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - overflow, first route
+     - overflow, after repair
+     - WNS (ns)
+   * - density 0.66, routes aimed at 100% of the tracks (as before)
+     - 631
+     - 624
+     - 0.463
+   * - density 0.60
+     - 273
+     - 382
+     - 0.564
+   * - density 0.66, routes aimed at 90% of the tracks
+     - 195
+     - 174
+     - 0.545
+   * - density 0.60, routes aimed at 90%
+     - 188
+     - 168
+     - 0.451
+
+More congestion rounds in the router (200 in place of its early end) left the third row's
+overflow unchanged at 174, so the rest is set by the placement, not by the router's effort.
+
+Fix
+---
+
+The global placer now swells cells wherever its route estimate exceeds 90% of the tracks
+(commit 72177a2). A lower density gained nothing more and cost 0.1 ns, so it stays at 0.66.
+Both revisions were laid out again from synthesis. Overflow is counted after the repair at
+global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - overflow before
+     - overflow after
+     - flow WNS before (ns)
+     - flow WNS after (ns)
+     - router DRC, antennas
+   * - base
+     - 624
+     - 174
+     - 0.399
+     - 0.569
+     - 0, 0
+   * - final
+     - 494
+     - 246
+     - 0.565
+     - 0.817
+     - 0, 0
+
+Still open
+----------
+
+The rest of the overflow, 174 and 246 tracks, is still above zero. In the final revision most of
+it has moved to the vertical layers of the spine and to the spine's west edge beside the LOS
+buffers, where the solver's line-of-sight reads and aid buses meet the macros' pins. Detailed
+routing of both revisions is clean.
