@@ -16,11 +16,17 @@ read_sdc constraints/tdcp_func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
-  # extraction alone leaves the timer without wire loads, so the SPEF is written and read back
-  extract_parasitics -ext_model_file $rcx_rules
-  set spef [file join [file dirname $::env(CHECK_DEF)] clock_report.spef]
-  write_spef $spef
-  read_spef $spef
+  # each corner takes the kit's extraction rules for it, as sign-off does, and extraction alone
+  # leaves the timer without wire loads, so each SPEF is written and read back
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95 typical tt_025C_1v80} {
+    extract_parasitics -ext_model_file [dict get $view_rc_rules $name]
+    set spef [file join [file dirname $::env(CHECK_DEF)] clock_report_$name.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }
