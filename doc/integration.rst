@@ -26,13 +26,13 @@ spine between them.
    * - spine (placeable area)
      - 984 um wide between the macro columns
    * - utilization over the spine
-     - 57.9% (final) and 56.1% (base) after placement, 62.5% and 60.6% after routing
+     - 58.3% (final) and 56.5% (base) after placement, 62.5% and 60.7% after routing
    * - macro orientation
      - west column MY, east column R0
 
 The final layouts of the two revisions have the same die, the same 1,095 rows and the same
-171 pins (Layout report scripts on bad inputs, section Outline comparison). The outline is fixed
-at RTL freeze, which has not been declared yet.
+171 pins (Layout report scripts on bad inputs, section Outline comparison). The outline, pins and
+layers are frozen with the RTL (specification, section RTL freeze).
 
 Clocks
 ------
@@ -263,37 +263,45 @@ chain 15 holds 51 (Scan shift through the stitched netlists).
 Views
 -----
 
-All views are delivered for both revisions. The flow writes the layout views of each revision
-under ``build/<rev>/final/``.
+``make REV=base views`` (or ``REV=final``) writes the hand-off views of a revision under
+``build/views/<rev>/`` from the routed database of ``make REV=<rev> final``. None of them is
+committed, since every one is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
-     - status
    * - GDS
+     - ``tdcp.gds``
      - full layout with the SRAM macros merged
-     - produced (``tdcp.gds``), not yet checked by DRC or LVS
-   * - DEF
-     - routed layout with the outline, rows, pins and power grid
-     - produced (``tdcp.def``)
    * - LEF
-     - abstract with the outline, pins, met5 supply straps and routing obstructions
-     - not yet produced
+     - ``tdcp.lef``
+     - abstract with the outline, the signal pins with their antenna data, the met5 supply
+       straps as ``VPWR`` and ``VGND`` pins, and every layer that the block uses blocked over its
+       whole area
    * - Liberty
-     - timing model of the ports in ``func`` and ``shift`` at ss, tt and ff
-     - not yet produced
+     - ``tdcp_ss_100C_1v60.lib``, ``tdcp_tt_025C_1v80.lib``, ``tdcp_ff_n40C_1v95.lib``
+     - timing model of the ports in ``func``, one file for each corner
    * - netlist
+     - ``tdcp.v``
      - Verilog of the routed block with scan chains and clock tree
-     - produced (``tdcp.v``)
    * - SPEF
-     - parasitics extracted from the routed block, one file per corner
-     - not yet produced
+     - ``tdcp_<corner>.spef``
+     - parasitics of the routed block for each corner
    * - SDC
-     - the block's constraints, one file for each of ``func`` and ``shift`` with a common file
-       that both read
-     - produced (``tdcp_func.sdc``, ``tdcp_shift.sdc``, ``tdcp_common.sdc``)
+     - ``tdcp_func.sdc``
+     - the ``func`` constraints as timed, with the port budgets' reference pins resolved. The
+       source SDC of both modes is in ``constraints/``.
 
-The produced views come from layouts that have not passed sign-off, and they are not released
-until the block is signed off after RTL freeze.
+Each timing model is written in a session of its own, with only that corner's cell library
+loaded, because with several corners loaded the fast model takes the slow clock-to-output and
+hides hold misses at the top. The parasitics of each corner come from the kit's extraction rules
+for it (maximum at ss, nominal at tt, minimum at ff), as in sign-off. The models leave the ports'
+driving cell out, so that the top's own drivers are counted once. Path exceptions with
+``-through`` or ``-to`` points (the reset bounds and the crossings) are left out of the models,
+which makes them tighter than the block. The SRAMs have a typical view only, so the SRAM arcs
+inside the ss and ff models rest on that view with a 10% derate and are estimates.
+
+The views come from layouts that have not passed sign-off yet.

@@ -675,9 +675,38 @@ Utilization
 
 Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
 the spine's rows. It is measured after detailed placement and before timing repair. The final
-revision places at 57.9% and the base at 56.1% (run ``spine-984``), inside the floorplan check's
+revision places at 58.3% and the base at 56.5% (run ``place-10``), inside the floorplan check's
 ranges of 55 to 60% (final) and 50 to 58% (base). Timing repair, the clock tree and the hold ECO
-raise it to 62.5% and 60.6% in the routed layouts (run ``route-6``), below the 74% at which a
-comparable block failed to route (Design review, R1). Global routing still leaves 225 (base) and
-308 (final) tracks of overflow on gcell edges that have free tracks, and detailed routing ends
-with no violation.
+raise it to 62.5% and 60.7% in the routed layouts (run ``route-9``), below the 74% at which a
+comparable block failed to route (Design review, R1). Global placement swells cells where its
+route estimate passes 90% of the tracks. Global routing still leaves 174 (base) and 246 (final)
+tracks over the routing reserve, all on gcell edges that have free tracks, and detailed routing
+ends with no violation (run ``route-overflow``).
+
+RTL freeze
+----------
+
+The RTL of both revisions is frozen at commit 44381a8. From then on an RTL change needs a reason
+from a sign-off report, a design-review finding or a failing test, and its commit records that
+reason. The outline, the pins and the routing layers are frozen with the RTL, so the final
+revision changes only the inside of the block.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,207.30 um wide and 2,465.28 um high, 5,441,613 um2, aspect 1.117
+   * - core
+     - 2,187.30 x 2,445.28 um, about 10 um inside each die edge
+   * - spine rows
+     - 898 rows of 984 um, 2,394,587 um2
+   * - pins
+     - 171, as listed in Chip integration, section Pins
+   * - layers
+     - met1 to met4 for signals, met4 and met5 for the power grid, met5 straps as supply pins
+
+The cell area that fixed the outline was measured on the placed layouts of commit 72177a2 (run
+``place-10``): 1,395,795 um2 in the final revision, which is 58.3% of the spine's rows, and
+1,351,784 um2 (56.5%) in the base.

@@ -68,3 +68,5 @@ gr-t2-base,2026-12-22,eddef51-dirty,base,global_route,0.564,0.000,0.150,382,,,,p
 gr-t5-base,2026-12-22,eddef51-dirty,base,global_route,0.451,0.000,0.150,168,,,,density 0.60 and routes aimed at 90%
 route-9-base,2026-12-22,72177a2,base,final,0.569,0.000,0.143,174,0,1452444,60.7,routes aimed at 90% of the tracks in placement; router DRC and antennas 0
 route-9-final,2026-12-22,72177a2,final,final,0.817,0.000,0.139,246,0,1496258,62.5,routes aimed at 90% of the tracks in placement; router DRC and antennas 0
+place-10-base,2026-12-22,72177a2,base,place,-0.708,-2.294,0.231,,,1351784,56.5,placed cell area that fixed the outline; 80 floorplan checks pass
+place-10-final,2026-12-22,72177a2,final,place,-0.787,-40.559,0.060,,,1395795,58.3,placed cell area that fixed the outline; 80 floorplan checks pass
