@@ -8,6 +8,7 @@ include tools/tools.mk
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+PYTHON_EXE ?= python3
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT_BUILD_DIR)/$(sram)_TT_1p8V_25C.lib)
@@ -22,7 +23,7 @@ SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_com
 FLOW := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan cts route eco final layout-picture \
-	clock-report outline-report compare-outline signoff-slack views signoff clean
+	clock-report outline-report compare-outline signoff-slack views signoff congestion-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -150,6 +151,12 @@ $(VIEW_DIR)/tdcp.gds: $(BUILD)/final/tdcp.gds
 
 $(VIEW_DIR)/tdcp.v: $(BUILD)/final/tdcp.v
 	cp $< $@
+
+# the gcell edges over the routing reserve after global routing, committed for each revision
+congestion-picture: doc/congestion_$(REV).png
+
+doc/congestion_$(REV).png: $(BUILD)/final/tdcp.def $(BUILD)/route/9_global_route.odb scripts/congestion_picture.py $(SRAM_LEFS)
+	$(PYTHON_EXE) scripts/congestion_picture.py $(BUILD)/final/tdcp.def $(SRAM_LEFS) -- $(BUILD)/route/9_congestion_repair.rpt $@
 
 # the README's picture of the base revision
 layout-picture: doc/layout.png

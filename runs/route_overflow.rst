@@ -93,3 +93,12 @@ The rest of the overflow, 174 and 246 tracks, is still above zero. In the final 
 it has moved to the vertical layers of the spine and to the spine's west edge beside the LOS
 buffers, where the solver's line-of-sight reads and aid buses meet the macros' pins. Detailed
 routing of both revisions is clean.
+
+The pictures ``doc/congestion_base.png`` and ``doc/congestion_final.png`` (``make REV=base
+congestion-picture``, from ``scripts/congestion_picture.py``) mark each gcell edge that the
+router's congestion report lists after the repair, darker for two and three tracks over. The
+report lists 159 edges with 169 tracks (base) and 221 edges with 234 tracks (final), a few less
+than the router's totals. In the base revision the edges gather in the upper middle of the spine.
+In the final revision they gather at the spine's ends of the channels below ``los_0``, ``ring_1``
+and ``ring_3``, where the SRAM data wires leave the channels, and around the solver's register
+table.
