@@ -62,12 +62,13 @@ synchronized. No clock needs a phase relation to another at the block boundary. 
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
 
 The block's clock trees are built. The table gives the mean delay from each clock pin to the
-block's registers on the extracted routed layouts, at ss_100C_1v60 and ff_n40C_1v95. At the slow
-corner the port registers lie within 0.12 ns of their clock's mean, the ``clk_core`` registers
-spread from 1.865 to 2.535 ns in the final revision and from 2.045 to 2.386 ns in the base, and
-the SRAM clock pins come 0.07 to 0.36 ns after the ``clk_core`` mean (Layout report scripts on bad
-inputs, section Clock report). The two revisions differ, so the chip's clock tree is balanced for
-the revision that it holds.
+block's registers on the routed layouts of commit 72177a2, extracted with the kit's rules for each
+corner. At the slow corner the port registers lie within 0.11 ns of their clock's mean, the
+``clk_core`` registers spread from 3.735 to 4.073 ns in the base revision and from 3.794 to
+4.084 ns in the final one, and the SRAM clock pins come 0.10 to 0.81 ns after the ``clk_core``
+mean (``make REV=base clock-report``). The two revisions differ, so the chip's clock tree is
+balanced for the revision that it holds, and the Liberty models of section Views give the same
+latencies to the top.
 
 .. list-table:: Mean clock latency (ns)
    :header-rows: 1
@@ -78,20 +79,20 @@ the revision that it holds.
      - final, ss
      - final, ff
    * - ``clk_core``
-     - 2.198
-     - 0.843
-     - 2.078
-     - 0.801
+     - 3.874
+     - 1.426
+     - 3.938
+     - 1.453
    * - ``clk_ahb``
-     - 0.947
-     - 0.362
-     - 0.760
-     - 0.296
+     - 1.704
+     - 0.625
+     - 1.752
+     - 0.635
    * - ``clk_adc``
-     - 0.753
-     - 0.291
-     - 0.936
-     - 0.362
+     - 1.114
+     - 0.432
+     - 1.161
+     - 0.447
 
 Resets
 ------
