@@ -37,6 +37,9 @@ module signal_source #(
   int code_periods [MAX_SATELLITES];
   logic [31:0] data_bits [MAX_SATELLITES];
 
+  // the last 65,536 samples, sign and magnitude of I then Q, indexed by the low bits of index
+  logic [3:0] history [65536];
+
   real cosine [TABLE_SIZE];
   real sine [TABLE_SIZE];
   real noise [NOISE_SIZE];
@@ -182,6 +185,7 @@ module signal_source #(
       next_i = quantize(sum_i);
       next_q = quantize(sum_q);
     end
+    history[16'(index)] = {next_i, next_q};
     adc_i <= next_i;
     adc_q <= next_q;
   end

@@ -295,6 +295,7 @@ module tdcp_tb;
   bit aid_loaded = 0;
   bit ch_seen_aided [N];
   int first_aid_checks = 0;
+  int aid_checks = 0;
 
   // LOS tables: back is being written, pending is committed, front is in use
   logic [15:0] back_hx [N];
@@ -315,6 +316,13 @@ module tdcp_tb;
   logic [15:0] front_w [N];
   logic [31:0] front_p [N];
   logic [31:0] front_f [N];
+
+  // reference x velocity taken out of the predictions, in units of VEL_X
+  longint x_reference = 0;
+  longint back_reference = 0;
+  longint pend_reference = 0;
+  longint front_reference = 0;
+  longint reference_accumulator = 0;
 
   // smallest LDL pivot of the back table in the units of PIVOT_FLOOR, every weighted channel used
   wls_model geometry = new(N);
@@ -356,6 +364,9 @@ module tdcp_tb;
   longint j0 = 0;
   real if_gps = 4.092e6;
   real if_bds = 4.092e6 - (1575.42e6 - 1561.098e6);
+
+  // m/s per unit of each velocity component, which the host sets through the LOS scale
+  real velocity_unit [3] = '{1.0, 1.0, 1.0};
 
   function automatic real sat_frequency(int k);
     return sat_beidou[k] ? F_B1 : F_L1;
@@ -576,9 +587,19 @@ module tdcp_tb;
     longint middle;
     longint end_index;
     real epoch_seconds;
+    longint reference_filtered;
     epoch_seconds = real'(samples_expected) / FS;
     middle = epoch_start_index + samples_expected / 2;
     end_index = epoch_start_index + samples_expected;
+
+    // the nominal rates carry the aid filter's response to the reference, so that the aided rates
+    // follow the motion alone
+    back_reference = x_reference;
+    if (aid_loaded)
+      reference_filtered = (reference_accumulator + x_reference - (reference_accumulator >>> AID_SHIFT)) >>> AID_SHIFT;
+    else
+      reference_filtered = x_reference;
+
     for (int channel = 0; channel < N; channel++) begin
       back_hx[channel] = '0;
       back_hy[channel] = '0;
@@ -591,17 +612,20 @@ module tdcp_tb;
       int channel;
       real scale;
       real advance;
+      real reference_rate;
       channel = ch_satellite[k];
       scale = epoch_seconds * sat_frequency(k) / LIGHT * TWO22;
-      back_hx[channel] = 16'(longint'($floor(unit(k, 0) * scale + 0.5)));
-      back_hy[channel] = 16'(longint'($floor(unit(k, 1) * scale + 0.5)));
-      back_hz[channel] = 16'(longint'($floor(unit(k, 2) * scale + 0.5)));
+      back_hx[channel] = 16'(longint'($floor(unit(k, 0) * scale * velocity_unit[0] + 0.5)));
+      back_hy[channel] = 16'(longint'($floor(unit(k, 1) * scale * velocity_unit[1] + 0.5)));
+      back_hz[channel] = 16'(longint'($floor(unit(k, 2) * scale * velocity_unit[2] + 0.5)));
       if (sat_flat[k])
-        back_hz[channel] = 16'(longint'($floor($sin(0.5) * scale + 0.5)) + sat_tilt[k]);
+        back_hz[channel] = 16'(longint'($floor($sin(0.5) * scale * velocity_unit[2] + 0.5)) + sat_tilt[k]);
       back_w[channel] = 16'(longint'(sat_weight[k]));
-      advance = real'(samples_expected) * (sat_if(k) + sat_only(k, middle)) / FS + sat_bias[k];
+      advance = real'(samples_expected) * (sat_if(k) + sat_only(k, middle)) / FS + sat_bias[k]
+                + real'($signed(back_hx[channel])) * real'(x_reference) / TWO16 / TWO22;
       back_p[channel] = 32'(longint'($floor(advance * TWO16 + 0.5)));
-      back_f[channel] = 32'(longint'($floor((sat_if(k) + sat_only(k, end_index)) / FS * TWO32 + 0.5)));
+      reference_rate = real'($signed(back_hx[channel])) * real'(reference_filtered) / 64.0 / real'(samples_expected);
+      back_f[channel] = 32'(longint'($floor((sat_if(k) + sat_only(k, end_index)) / FS * TWO32 + reference_rate + 0.5)));
     end
     for (int channel = 0; channel < N; channel++) begin
       host.write_word(los_addr(channel, 0), {back_hx[channel], back_hy[channel]});
@@ -622,6 +646,7 @@ module tdcp_tb;
       pend_p[channel] = back_p[channel];
       pend_f[channel] = back_f[channel];
     end
+    pend_reference = back_reference;
   endtask
 
   // host side of an accepted mark: the committed table becomes the front
@@ -643,6 +668,7 @@ module tdcp_tb;
         front_p[channel] = pend_p[channel];
         front_f[channel] = pend_f[channel];
       end
+      front_reference = pend_reference;
     end
   endfunction
 
@@ -925,7 +951,8 @@ module tdcp_tb;
         real bound [4];
         middle = (mark_start_index + mark_end_index) / 2;
         for (int i = 0; i < 3; i++)
-          truth[i] = velocity_at(i, middle);
+          truth[i] = velocity_at(i, middle) / velocity_unit[i];
+        truth[0] -= real'(front_reference) / TWO16;
         truth[3] = drift_at(middle) * real'(samples_expected) / FS;
         model.spread(spread);
         for (int i = 0; i < 4; i++)
@@ -952,6 +979,10 @@ module tdcp_tb;
           aid_accumulator[i] = x <<< AID_SHIFT;
         aid_filtered[i] = aid_accumulator[i] >>> AID_SHIFT;
       end
+      if (aid_loaded)
+        reference_accumulator = reference_accumulator + front_reference - (reference_accumulator >>> AID_SHIFT);
+      else
+        reference_accumulator = front_reference <<< AID_SHIFT;
       aid_loaded = 1;
 
       // cycle bounds
@@ -1055,22 +1086,30 @@ module tdcp_tb;
               $sformatf("channel %0d: CARR_INC 0x%08h, LOOP_PROP 0x%08h, %s 0x%08h", k, carr_inc, loop_prop,
                         status[3] ? "AID_RATE" : "LOOP_INT", status[3] ? aid_rate : loop_int));
       if (solved && status[3] && status_again[3]) begin
+        real h [3];
         real exact;
         real drift_term;
         real difference;
+        real limit;
+        h[0] = sreal32({{16{front_hx[k][15]}}, front_hx[k]});
+        h[1] = sreal32({{16{front_hy[k][15]}}, front_hy[k]});
+        h[2] = sreal32({{16{front_hz[k][15]}}, front_hz[k]});
         drift_term = (ch_beidou[k] ? A_BDS : 1.0) * real'(aid_filtered[3]) * TWO16 / real'(samples_expected);
         exact = sreal32(front_f[k]) + drift_term;
-        exact += sreal32({{16{front_hx[k][15]}}, front_hx[k]}) * real'(aid_filtered[0]) / 64.0 / real'(samples_expected);
-        exact += sreal32({{16{front_hy[k][15]}}, front_hy[k]}) * real'(aid_filtered[1]) / 64.0 / real'(samples_expected);
-        exact += sreal32({{16{front_hz[k][15]}}, front_hz[k]}) * real'(aid_filtered[2]) / 64.0 / real'(samples_expected);
+        for (int i = 0; i < 3; i++)
+          exact += h[i] * real'(aid_filtered[i]) / 64.0 / real'(samples_expected);
         difference = sreal32(aid_rate) - exact;
         if (difference > TWO32 / 2.0)
           difference -= TWO32;
         if (difference < -TWO32 / 2.0)
           difference += TWO32;
-        check(magnitude(difference) <= 4.0,
-              $sformatf("channel %0d: AID_RATE %0d, formula %0.2f (nominal %0d, velocity %0.2f, drift %0.2f)", k, sext32(aid_rate), exact,
-                        sext32(front_f[k]), exact - sreal32(front_f[k]) - drift_term, drift_term));
+
+        // the final rounding, the floor of each scaled velocity and the reciprocals
+        limit = 0.5 + (magnitude(h[0]) + magnitude(h[1]) + magnitude(h[2])) / TWO16 + 1.1;
+        aid_checks++;
+        check(magnitude(difference) <= limit,
+              $sformatf("channel %0d: AID_RATE %0d, formula %0.2f, limit %0.2f (nominal %0d, velocity %0.2f, drift %0.2f)", k,
+                        sext32(aid_rate), exact, limit, sext32(front_f[k]), exact - sreal32(front_f[k]) - drift_term, drift_term));
 
         // the first aid after arming must not step the NCO, so it may differ from the loop integrator
         // by no more than the proportional term of a 0.25-cycle error, about 6 Hz, and the noise that
@@ -1626,6 +1665,34 @@ module tdcp_tb;
     host_epoch(1);
     check_truth = 1;
     finish_epochs(3);
+
+    // short epochs, with an x unit coarse enough to bring the largest hx near full scale; the epoch
+    // in flight keeps 6750 samples and gives no solution
+    change_motion(-2.0, 4.0, 0.0, 0.0, 0.0, 0.0, -150.0, 0.0);
+    set_samples(2048, 2);
+    mark_period = 4 * samples_expected;
+    begin
+      real largest;
+      largest = 0.0;
+      for (int k = 0; k < sat_count; k++)
+        if (magnitude(unit(k, 0)) * sat_frequency(k) > largest)
+          largest = magnitude(unit(k, 0)) * sat_frequency(k);
+      velocity_unit[0] = 30000.0 / (real'(samples_expected) / FS * largest / LIGHT * TWO22);
+    end
+    check_truth = 0;
+    host_epoch(1);
+    check_truth = 1;
+    check(last_code == SOL_SAMPLES, $sformatf("dynamics: code %0d for the epoch before the short ones", last_code));
+    aid_checks = 0;
+    finish_epochs(2);
+
+    // the predictions take out a reference x velocity that steps every epoch, so that the solution's
+    // x velocity sweeps some 10,000 units while the aided rates follow the motion
+    for (int i = 0; i < 24; i++) begin
+      x_reference += 400;
+      host_epoch(1);
+    end
+    check(aid_checks >= 24 * N, $sformatf("dynamics: %0d aided rates checked in short epochs", aid_checks));
     check(sink.phase_violations == 0, $sformatf("dynamics: %0d prompt records beyond the lock test", sink.phase_violations));
     check(sink.phase_checked >= 2 * N, $sformatf("dynamics: %0d prompt records checked", sink.phase_checked));
     check(solved_epochs >= 7, $sformatf("dynamics: only %0d epochs solved", solved_epochs));
@@ -2286,6 +2353,13 @@ module tdcp_tb;
   // percent, which puts ed up to about 0.085 chip off the code offset
   localparam real DLL_TOLERANCE = 0.125 * TWO16;
 
+  // first dumps on noise alone, four rounds over every channel
+  localparam int NOISE_PERIOD = 2048;
+  localparam int NOISE_ROUNDS = 4;
+
+  localparam int CARRIER_COS [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
+  localparam int CARRIER_SIN [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
+
   bit loop_beidou [LOOP_CHANNELS] = '{0, 0, 1, 1};
   int loop_prn [LOOP_CHANNELS] = '{3, 17, 6, 21};
   real loop_offset_hz [LOOP_CHANNELS] = '{700.0, 10.0, -600.0, -20.0};
@@ -2396,6 +2470,71 @@ module tdcp_tb;
       smallest = 0;
       largest = (-value > value + 15) ? -value : value + 15;
     end
+  endfunction
+
+  // the six sums of the first code period of a channel on constant rates, ie qe ip qp il ql, from
+  // the source's history starting at the channel's start sample
+  function automatic bit first_dump(longint start_index, bit beidou, int prn, logic [31:0] carr_inc,
+                                    logic [31:0] code_rate, output longint sums [6]);
+    logic [2045:0] chips;
+    int length;
+    int chip;
+    logic previous;
+    logic [31:0] phase;
+    logic [31:0] fraction;
+    chips = code(beidou, prn);
+    length = code_length(beidou);
+    chip = 0;
+    previous = chips[0];
+    phase = '0;
+    fraction = '0;
+    for (int m = 0; m < 6; m++)
+      sums[m] = 0;
+    for (longint offset = 0; offset < 65536; offset++) begin
+      logic [3:0] bits;
+      logic [32:0] fraction_sum;
+      logic replica [3];
+      int in_phase;
+      int quadrature;
+      int octant;
+      int wiped_i;
+      int wiped_q;
+      bits = source.history[16'(start_index + offset)];
+      in_phase = bits[2] ? 3 : 1;
+      quadrature = bits[0] ? 3 : 1;
+      if (bits[3])
+        in_phase = -in_phase;
+      if (bits[1])
+        quadrature = -quadrature;
+      octant = int'(phase[31:29]);
+      wiped_i = in_phase * CARRIER_COS[octant] + quadrature * CARRIER_SIN[octant];
+      wiped_q = quadrature * CARRIER_COS[octant] - in_phase * CARRIER_SIN[octant];
+      replica[0] = fraction[31] ? chips[(chip + 1) % length] : chips[chip];
+      replica[1] = chips[chip];
+      replica[2] = fraction[31] ? chips[chip] : previous;
+      for (int m = 0; m < 3; m++) begin
+        sums[2 * m] += replica[m] ? -wiped_i : wiped_i;
+        sums[2 * m + 1] += replica[m] ? -wiped_q : wiped_q;
+      end
+      phase += carr_inc;
+      fraction_sum = {1'b0, fraction} + {1'b0, code_rate};
+      fraction = fraction_sum[31:0];
+      if (fraction_sum[32]) begin
+        if (chip == length - 1)
+          return 1;
+        previous = chips[chip];
+        chip++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic longint envelope(longint in_phase, longint quadrature);
+    longint a;
+    longint b;
+    a = in_phase < 0 ? -in_phase : in_phase;
+    b = quadrature < 0 ? -quadrature : quadrature;
+    return (a > b) ? a + b / 2 : b + a / 2;
   endfunction
 
   // lock states as a set, bit 16 * locked + count
@@ -2713,6 +2852,91 @@ module tdcp_tb;
         magnitude_range(16 * longint'(signed'(record[15:0])), q_small, q_large);
         note($sformatf("loops: strong dump ed %0d, early magnitude about %0d", ed,
                        2 * ((i_small > q_small) ? i_small + q_small / 2 : q_small + i_small / 2)));
+      end
+    end
+
+    // first dumps of channels armed on noise alone, against the correlator sums and the discriminator
+    // formulas; E + Lt stays in the hundreds, where the low bits of the DLL divider's denominator count
+    disable_all();
+    wait_cycles(400);
+    records_taken += sink.prompt_log.size();
+    sink.prompt_log.delete();
+    source.clear_all();
+    for (int round = 0; round < NOISE_ROUNDS; round++) begin
+      longint noise_start [N];
+      logic [31:0] noise_carrier [N];
+      logic [31:0] noise_code [N];
+      logic [31:0] loop_prop [N];
+      logic [31:0] code_rate [N];
+      bit beidou [N];
+      int prn [N];
+      int waited;
+      @(negedge clk_adc);
+      now = source.index + 1;
+      for (int c = 0; c < N; c++) begin
+        beidou[c] = (c + round) % 2 == 1;
+        prn[c] = 1 + (5 * c + 3 * round) % 30;
+        noise_start[c] = now - j0 + 400 + 37 * c;
+        noise_carrier[c] = 32'h0C00_0000 + 32'h0123_4567 * 32'(c + N * round);
+        noise_code[c] = 32'(longint'($floor(real'(code_length(beidou[c])) / real'(NOISE_PERIOD) * TWO32)) - 4099 * c);
+        host.write_word(ch_addr(c, CH_START), 32'(noise_start[c] & 16'hFFFF));
+        host.write_word(ch_addr(c, CH_CARR_RATE), noise_carrier[c]);
+        host.write_word(ch_addr(c, CH_CODE_RATE), noise_code[c]);
+        write_ctrl(c, 1, beidou[c], prn[c], 0);
+        check(source.index - j0 < noise_start[c], $sformatf("loops: noise channel %0d armed after its start", c));
+      end
+
+      waited = 0;
+      while (sink.prompt_log.size() < N && waited < 8 * NOISE_PERIOD) begin
+        wait_cycles(50);
+        waited += 50;
+      end
+      wait_cycles(60);
+      for (int c = 0; c < N; c++) begin
+        host.read(ch_addr(c, CH_LOOP_PROP), loop_prop[c]);
+        host.read(ch_addr(c, CH_CODE_RATE), code_rate[c]);
+      end
+      disable_all();
+      check(sink.prompt_log.size() == N, $sformatf("loops: %0d records of noise channels, expected %0d", sink.prompt_log.size(), N));
+
+      while (sink.prompt_log.size() > 0) begin
+        logic [63:0] record;
+        longint sums [6];
+        longint early;
+        longint late;
+        longint quotient;
+        longint ed;
+        longint step;
+        longint sign;
+        real angle;
+        int c;
+        record = sink.prompt_log.pop_front();
+        records_taken++;
+        c = int'(record[52:48]);
+        if (c >= N || !first_dump(noise_start[c] + j0, beidou[c], prn[c], noise_carrier[c], noise_code[c], sums)) begin
+          check(0, $sformatf("loops: noise record of channel %0d without a code epoch", c));
+          continue;
+        end
+        check(record[31:16] == 16'(sums[2] >>> 4) && record[15:0] == 16'(sums[3] >>> 4),
+              $sformatf("loops: noise channel %0d prompt (%0d, %0d), sums give (%0d, %0d)", c, signed'(record[31:16]),
+                        signed'(record[15:0]), sums[2], sums[3]));
+
+        // PLL within the CORDIC error of the exact angle
+        sign = (sums[2] < 0) ? -1 : 1;
+        angle = angle_units(real'(sums[3] * sign), real'(sums[2] * sign));
+        check(magnitude(real'(sext32(loop_prop[c])) - angle) <= CORDIC_ERROR,
+              $sformatf("loops: noise channel %0d LOOP_PROP %0d, prompt (%0d, %0d) gives ep %0.1f", c, sext32(loop_prop[c]),
+                        sums[2], sums[3], angle));
+
+        // DLL exactly, rounded toward zero
+        early = envelope(sums[0], sums[1]);
+        late = envelope(sums[4], sums[5]);
+        quotient = (early + late == 0) ? 0 : ((early > late ? early - late : late - early) * 32768) / (early + late);
+        ed = (early < late) ? -quotient : quotient;
+        step = gain_term(ed, DLL_KI) + gain_term(ed, DLL_KP);
+        check(code_rate[c] == noise_code[c] + 32'(step),
+              $sformatf("loops: noise channel %0d CODE_RATE step %0d, expected %0d from E %0d, Lt %0d and ed %0d", c,
+                        sext32(code_rate[c] - noise_code[c]), step, early, late, ed));
       end
     end
 
