@@ -78,7 +78,12 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make REV=base equivalence` | the last netlist of the flow against the RTL |
 | `make REV=base scan-shift` | a pattern through every scan chain of the stitched netlist |
 | `make REV=base four-state` | no unknown control output after each reset |
+| `make REV=base views` | the hand-off views: LEF abstract, Liberty and SPEF for each corner, SDC, netlist and GDS, in `build/views/base/` |
+| `make REV=base clock-report` | clock latency and skew at the port registers and SRAM clock pins, and clock-pin slew |
+| `make REV=base outline-report` | outline, aspect ratio and utilization over the spine |
+| `make REV=base congestion-picture` | the gcell edges over the routing reserve after global routing, as `doc/congestion_base.png` |
 | `make ci` | all of the above that continuous integration runs, for both revisions |
+| `make signoff` | both revisions from scratch to GDS, the own reports, the views, and the whole sign-off command for each; about two hours, outside CI |
 
 `build/` holds every output and is never committed. Outputs are kept per revision.
 
