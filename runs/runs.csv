@@ -72,3 +72,4 @@ place-10-base,2026-12-22,72177a2,base,place,-0.708,-2.294,0.231,,,1351784,56.5,p
 place-10-final,2026-12-22,72177a2,final,place,-0.787,-40.559,0.060,,,1395795,58.3,placed cell area that fixed the outline; 80 floorplan checks pass
 clock-report-3-base,2026-12-22,0fe44db,base,clocks,,,,,,,,clk_core mean 3.874 ns at ss with the kit's rules per corner; port registers within 0.075 ns; worst clock-pin slew 129.1 ps at tt
 clock-report-3-final,2026-12-22,0fe44db,final,clocks,,,,,,,,clk_core mean 3.938 ns at ss; port registers within 0.106 ns; worst clock-pin slew 122.6 ps at tt
+release-1-base,2026-12-22,72177a2,base,signoff,0.708,,0.103,,0,1406443,,make signoff from a clean clone: SIGNOFF OPEN; 27 checks pass incl. drc lvs ir gatesim equiv timing; mutants open at 25 of 30
