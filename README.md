@@ -15,47 +15,49 @@ between them, with the ADC pins on the west edge and every other pin on the sout
 
 ## Status
 
-The design is **not signed off**. Both revisions are synthesized, placed, routed and streamed to GDS
-in the same outline with identical pins. The whole sign-off command has run twice on the base
-revision: every layout and logic check passed across the two runs, DRC and LVS included, and the
-items the second run still found (two antenna nets and one shift-mode port budget) were fixed and
-checked again by the command's own checks. A whole run of each revision on the current layout, and
-SIGNOFF PASS, are still to come. The figures below name their run in `runs/runs.csv`, whose row
-gives the commit.
+The design is **not signed off yet**. Both revisions are synthesized, placed, routed and streamed
+to GDS in the same frozen outline with identical pins, and the RTL is frozen (specification,
+section RTL freeze). `make signoff` has run from a clean clone: the whole sign-off command gave
+SIGNOFF OPEN on the base revision, with every layout, timing and logic check passing and only the
+mutant score open, which the testbench has since raised above its bar in both revisions. The
+whole run of both revisions on the current commit is in progress, so neither revision has SIGNOFF
+PASS yet. The figures below name their run in `runs/runs.csv`, whose row gives the commit.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.673 ns | +0.626 ns | signoff-ant-2 |
-| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.128 ns | +0.128 ns | signoff-ant-2 |
-| slew, capacitance, fanout | kit and SDC limits | pass | pass | signoff-ant-2 |
-| antenna, routing (router DRC, opens, shorts) | none | pass | pass | signoff-ant-2 |
-| clock-pin slew at tt, port-register skew | at most 150 ps; within 2% or 300 ps | 118 ps, pass | 112 ps, pass | signoff-full-2, signoff-layout-1 |
-| static IR drop per rail, 8 mW per SRAM | at most 3% | 0.07% | not run | signoff-full-1 |
-| DRC and LVS of the GDS | clean | clean | not run | signoff-full-1, signoff-full-2 |
-| utilization over the placeable spine, placed | final 58%, base near 54% | 56.1% | 57.9% | spine-984 |
-| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.3 x 2,465.3 um, 5.44 mm2, aspect 1.12 | same outline and 171 pins | route-8 |
-| cells | about 81,000 base, 88,000 final | 105,687 synthesized, 119,087 placed | about 107,900 synthesized | signoff-full-1, route-8 |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.708 ns | +0.817 ns (flow) | release-1, route-9 |
+| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.103 ns | +0.139 ns (flow) | release-1, route-9 |
+| slew, capacitance, fanout | kit and SDC limits | pass | not run | release-1 |
+| antenna, routing (router DRC, opens, shorts) | none | pass | 0 and 0 (flow) | release-1, route-9 |
+| clock-pin slew at tt, port-register skew at ss | at most 150 ps; within 0.5 ns for clk_core | 129.1 ps, 0.075 ns | 122.6 ps, 0.106 ns | release-1, clock-report-3 |
+| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.070% | not run | release-1 |
+| DRC and LVS of the GDS | clean | clean | not run | release-1 |
+| utilization over the placeable spine, placed | final 58%, base near 54% | 56.5% | 58.3% | place-10 |
+| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.117 | same outline and 171 pins | place-10, release-1 |
+| cells | about 81,000 base, 88,000 final | 105,891 synthesized, 119,113 placed | about 107,900 synthesized | release-1 |
 | epoch strobe to last aided-rate write | at most 1,000 cycles | 312 | 373 | testbench workload |
-| testbench on the RTL | every run passes | 9 of 9 | 9 of 9 | seeds 1 to 10, random starts |
-| coverage of lines and branches | 90% | pass | not run | signoff-full-2 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 19 of 20 | not run | mutant run of the loops bench |
-| equivalence, scan shift, four-state resets | pass | pass | pass | equivalence-1, scan-shift-1, four-state-1 |
+| testbench on the RTL | every run passes | 9 of 9 | 9 of 9 | seeds 1 to 5, random starts |
+| coverage of lines and branches | 90% | 95.0% and 90.9% | pass | release-1, bench of dcd51af |
+| mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | bench of dcd51af |
+| scan shift through all 16 chains, four-state resets | pass | pass | pass | release-1 |
+| equivalence of the routed netlist with the RTL | pass | pass | pass | release-1 (sign-off), ci-1 |
 
-Open items, each also in `signoff/pending` where the sign-off command judges it:
+Open items:
 
-- Mutants: 25 of 30 are caught in the draw over all modules, one short of the bar. The survivors
-  are a low bit of the DLL divider inside the noise tolerance, a normalizer node and an aid-filter
-  bit of the solver whose effects stay under the aid check's 4 units, and the read-capture enables
-  of two SRAM wrappers after writes, which no output sees.
-- No whole sign-off run has yet covered the layouts with the SRAM input buffers, and none has run
-  on the final revision; DRC, LVS, IR drop and power of those layouts are therefore unchecked.
-- Global routing ends with 500 to 630 tracks over the routing reserve, all on edges with free
-  tracks; detailed routing is clean.
+- The whole sign-off run of both revisions on the current commit (`make signoff`) is still to
+  give its verdict; the final revision has not yet been through DRC, LVS, IR drop and power.
+- Global routing ends with 174 (base) and 246 (final) tracks over the routing reserve, all on
+  gcell edges with free tracks (`doc/congestion_base.png`, `doc/congestion_final.png`); detailed
+  routing is clean. The rest of the overflow sits where the channels' buses meet the loop engine
+  and where the SRAM data wires leave the macro channels (run record Global-route overflow at the
+  loop engine's buses).
+- Mutants that survive: the normalizer node of the solver's adder, which no normalized operand
+  can reach; the read-capture enables of two SRAM wrappers after writes, which no output sees;
+  in the final revision's draw, bit 8 of the adder's lower sum register, whose error stays inside
+  the solver's stated accuracy; and one control mutant that holds the solve engine busy.
 - The block has more cells than planned. At the smallest accepted channel count, 8, the base
   revision synthesizes to about 106,000 cells, because the loop engine and the solver are fully
   pipelined datapaths of about 24,000 and 50,000 cells (the specification's Sizing section).
-- RTL freeze has not been declared, so the outline is not frozen yet.
-- The hand-off views LEF, Liberty and SPEF are not produced yet.
 
 ## Using the repository
 
