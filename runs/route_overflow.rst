@@ -86,6 +86,13 @@ global routing.
      - 0.817
      - 0, 0
 
+A later trial on the final revision put soft placement blockages 30 um deep into the spine at
+the spine's end of every macro channel, where the final revision's overflow gathers. Overflow
+rose from 246 to 284 tracks and the slack at global routing fell to 0.452 ns, so it was dropped.
+The tightest gcell, (496.8, 993.6) to (524.4, 1021.2) um, straddles the edge of ``los_0`` at
+its lower corner, where the macro covers part of the gcell, so the cells beside it are not what
+fills it.
+
 Still open
 ----------
 

@@ -73,3 +73,4 @@ place-10-final,2026-12-22,72177a2,final,place,-0.787,-40.559,0.060,,,1395795,58.
 clock-report-3-base,2026-12-22,0fe44db,base,clocks,,,,,,,,clk_core mean 3.874 ns at ss with the kit's rules per corner; port registers within 0.075 ns; worst clock-pin slew 129.1 ps at tt
 clock-report-3-final,2026-12-22,0fe44db,final,clocks,,,,,,,,clk_core mean 3.938 ns at ss; port registers within 0.106 ns; worst clock-pin slew 122.6 ps at tt
 release-1-base,2026-12-22,72177a2,base,signoff,0.708,,0.103,,0,1406443,,make signoff from a clean clone: SIGNOFF OPEN; 27 checks pass incl. drc lvs ir gatesim equiv timing; mutants open at 25 of 30
+gr-t6-final,2026-12-22,5bf467e-dirty,final,global_route,0.452,0.000,0.150,284,,,,soft blockages 30 um deep at the spine end of each macro channel; worse than 246; dropped
