@@ -195,7 +195,10 @@ met5 straps at the west and east edges of the block.
 The limit on static IR drop is 3% per rail, measured from the block's met5 straps, with 8 mW for
 each SRAM. That SRAM power is an estimate on a typical-only model. The drop in the chip grid up
 to the straps adds to the drop inside the block, so the two must be shared out against the
-chip's limit. The block's supply current is not yet measured.
+chip's limit. On the testbench's sustained workload at tt_025C_1v80 the base revision draws
+291.4 mW, about 162 mA at 1.8 V, of which 130.7 mW is counted in the SRAMs, and its static drop
+is 0.070% (1.25 mV) on each rail (run ``release-1``). The final revision's figures are still to
+come from its sign-off run.
 
 Port timing
 -----------
