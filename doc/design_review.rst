@@ -32,10 +32,10 @@ states (commit 44381a8). A row whose covering run fails stays open until that ru
        is measured over the spine alone. The core grows to about 1,972 x 2,443 um. R21 later put
        rows for repair buffers in the channels, and R22 widened the spine to 984 um.
      - Floorplan check, 80 of 80 on the placed layouts of both revisions, with utilization over
-       the spine at 56.1% (base) and 57.9% (final) (``spine-984``) and the strip and channel
+       the spine at 56.5% (base) and 58.3% (final) (``place-10``) and the strip and channel
        blockages in place. Both revisions route with no router or antenna violation
-       (``route-6``). Global routing still leaves 225 (base) and 308 (final) tracks of overflow,
-       so a route without overflow has not been reached.
+       (``route-9``). Global routing still leaves 174 (base) and 246 (final) tracks over the
+       routing reserve, so a route without overflow has not been reached.
    * - R2
      - With the macro columns flush to the core edge, the port 1 address and select pins of
        each macro faced the edge with about 10 um of room. No kit cell meets their 0.04 ns
