@@ -308,4 +308,5 @@ driving cell out, so that the top's own drivers are counted once. Path exception
 which makes them tighter than the block. The SRAMs have a typical view only, so the SRAM arcs
 inside the ss and ff models rest on that view with a 10% derate and are estimates.
 
-The views come from layouts that have not passed sign-off yet.
+The views come from the layouts of commit 050c72b, which passed the whole sign-off command in both
+revisions (run release-2).

@@ -74,3 +74,7 @@ clock-report-3-base,2026-12-22,0fe44db,base,clocks,,,,,,,,clk_core mean 3.874 ns
 clock-report-3-final,2026-12-22,0fe44db,final,clocks,,,,,,,,clk_core mean 3.938 ns at ss; port registers within 0.106 ns; worst clock-pin slew 122.6 ps at tt
 release-1-base,2026-12-22,72177a2,base,signoff,0.708,,0.103,,0,1406443,,make signoff from a clean clone: SIGNOFF OPEN; 27 checks pass incl. drc lvs ir gatesim equiv timing; mutants open at 25 of 30
 gr-t6-final,2026-12-22,5bf467e-dirty,final,global_route,0.452,0.000,0.150,284,,,,soft blockages 30 um deep at the spine end of each macro channel; worse than 246; dropped
+release-2-base,2026-12-22,050c72b,base,signoff,0.708,,0.103,,0,1406443,,make signoff from a clean clone: SIGNOFF PASS 28 checks
+release-2-final,2026-12-22,050c72b,final,signoff,0.789,,0.136,,0,1450300,,make signoff from a clean clone: SIGNOFF PASS 28 checks
+gr-t7-final,2026-12-22,050c72b-dirty,final,global_route,0.412,0.000,,220,,,,placer route target 0.8 in place of 0.9: overflow 246 to 220 but WNS 0.558 to 0.412; not taken
+gr-t8-final,2026-12-22,050c72b-dirty,final,detail_place,,,,,,,,hard blockage one gcell wide along both spine edges: detailed placement failed (DPL-0033 taps under the blockage); not taken

@@ -15,30 +15,29 @@ between them, with the ADC pins on the west edge and every other pin on the sout
 
 ## Status
 
-The design is **not signed off yet**. Both revisions are synthesized, placed, routed and streamed
-to GDS in the same frozen outline with identical pins, and the RTL is frozen (specification,
-section RTL freeze). `make signoff` has run from a clean clone: the whole sign-off command gave
-SIGNOFF OPEN on the base revision, with every layout, timing and logic check passing and only the
-mutant score open, which the testbench has since raised above its bar in both revisions. The
-whole run of both revisions on the current commit is in progress, so neither revision has SIGNOFF
-PASS yet. The figures below name their run in `runs/runs.csv`, whose row gives the commit.
+Both revisions are **signed off**: `make signoff` in a clean clone of commit 050c72b rebuilt both
+from the RTL to GDS in the same frozen outline with identical pins, passed the own reports, and
+the whole sign-off command gave SIGNOFF PASS on `tdcp-base` and on `tdcp-final` (28 checks each;
+excerpts in `runs/signoff_release_2.rst`). The RTL is frozen (specification, section RTL freeze).
+Global-route overflow is still open (below). The figures below name their run in
+`runs/runs.csv`, whose row gives the commit.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.708 ns | +0.817 ns (flow) | release-1, route-9 |
-| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.103 ns | +0.139 ns (flow) | release-1, route-9 |
-| slew, capacitance, fanout | kit and SDC limits | pass | not run | release-1 |
-| antenna, routing (router DRC, opens, shorts) | none | pass | 0 and 0 (flow) | release-1, route-9 |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.708 ns | +0.789 ns | release-2 |
+| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.103 ns | +0.136 ns | release-2 |
+| slew, capacitance, fanout | kit and SDC limits | pass | pass | release-2 |
+| antenna, routing (router DRC, opens, shorts) | none | pass | pass | release-2 |
 | clock-pin slew at tt, port-register skew at ss | at most 150 ps; within 0.5 ns for clk_core | 129.1 ps, 0.075 ns | 122.6 ps, 0.106 ns | release-1, clock-report-3 |
-| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.070% | not run | release-1 |
-| DRC and LVS of the GDS | clean | clean | not run | release-1 |
+| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.070% | 0.070% | release-2 |
+| DRC and LVS of the GDS | clean | clean | clean | release-2 |
 | utilization over the placeable spine, placed | final 58%, base near 54% | 56.5% | 58.3% | place-10 |
 | outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.117 | same outline and 171 pins | place-10, release-1 |
 | cells | about 81,000 base, 88,000 final | 105,891 synthesized, 119,113 placed | about 107,900 synthesized | release-1 |
 | epoch strobe to last aided-rate write | at most 1,000 cycles | 312 | 373 | testbench workload |
 | testbench on the RTL | every run passes | 9 of 9 | 9 of 9 | seeds 1 to 5, random starts |
-| coverage of lines and branches | 90% | 95.0% and 90.9% | pass | release-1, bench of dcd51af |
-| mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | bench of dcd51af |
+| coverage of lines and branches | 90% | 95.0% and 90.9% (release-1) | 97.7% and 95.4% | release-1, release-2 |
+| mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | release-2 |
 | scan shift through all 16 chains, four-state resets | pass | pass | pass | release-1 |
 | equivalence of the routed netlist with the RTL | pass | pass | pass | release-1 (sign-off), ci-1 |
 
