@@ -78,3 +78,4 @@ release-2-base,2026-12-22,050c72b,base,signoff,0.708,,0.103,,0,1406443,,make sig
 release-2-final,2026-12-22,050c72b,final,signoff,0.789,,0.136,,0,1450300,,make signoff from a clean clone: SIGNOFF PASS 28 checks
 gr-t7-final,2026-12-22,050c72b-dirty,final,global_route,0.412,0.000,,220,,,,placer route target 0.8 in place of 0.9: overflow 246 to 220 but WNS 0.558 to 0.412; not taken
 gr-t8-final,2026-12-22,050c72b-dirty,final,detail_place,,,,,,,,hard blockage one gcell wide along both spine edges: detailed placement failed (DPL-0033 taps under the blockage); not taken
+ci-2,2026-12-22,050c72b,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed, 0 failed
