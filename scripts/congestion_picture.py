@@ -48,11 +48,13 @@ if die is None or not macros:
 edges = []
 text = open(report_path).read()
 for block in text.split("violation type:")[1:]:
-    usage = re.search(r"capacity:(\d+) usage:(\d+)", block)
+    # the router's own count of tracks over the reserve; usage against capacity can read lower
+    # where the count comes from a single layer
+    over = re.search(r"congestion:(\d+)", block)
     box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", block)
-    if not usage or not box:
+    if not over or not box or int(over.group(1)) < 1:
         sys.exit(f"{report_path}: unparsed entry: {block[:80]!r}")
-    over = int(usage.group(2)) - int(usage.group(1))
+    over = int(over.group(1))
     edges.append(([float(value) for value in box.groups()], over))
 
 # die, macros and one layer per overflow level
