@@ -29,7 +29,9 @@ proc place_column {names orient x} {
   foreach name [lreverse $names] {
     set inst [find_macro $name]
     set height [microns [[$inst getMaster] getHeight]]
-    set top [expr {$top + $::macro_channel + $height}]
+    set gap $::macro_channel
+    if {[dict exists $::channel_extra $name]} { set gap [expr {$gap + [dict get $::channel_extra $name]}] }
+    set top [expr {$top + $gap + $height}]
     set top [expr {round(($top - $::macro_grid_offset) / $::macro_grid_pitch) * $::macro_grid_pitch + $::macro_grid_offset}]
     set y [expr {round(($top - $height) * 200) / 200.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -39,8 +41,15 @@ proc place_column {names orient x} {
 
 set west_x [expr {$core_llx + $column_inset}]
 set east_x [expr {$core_urx - $column_inset - $east_width}]
-place_column $west_column $west_orient $west_x
-place_column $east_column $east_orient $east_x
+
+# Each column then steps out from the spine's rows to the nearest line of the 6.9 um grid, on which
+# global routing's gcells lie. With the spine's rows starting at the macro edge, the gcell column
+# that held it was mostly macro, and the wires that leave the channels and turn along the spine's
+# edge overflowed there.
+set west_macro_x [expr {floor(($west_x + $west_width) / $macro_grid_pitch) * $macro_grid_pitch - $west_width}]
+set east_macro_x [expr {ceil($east_x / $macro_grid_pitch) * $macro_grid_pitch}]
+place_column $west_column $west_orient $west_macro_x
+place_column $east_column $east_orient $east_macro_x
 
 # spine rows
 # Rows are kept only between the columns, since the channels and edge strips take no cells.
@@ -83,8 +92,8 @@ proc channel_rows {names x1 x2} {
 set spine_rows [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] [$row getOrient] }]
 set site_master [[lindex [$block getRows] 0] getSite]
 set channel_row_count 0
-channel_rows $west_column $west_x $spine_llx
-channel_rows $east_column $spine_urx [expr {$east_x + $east_width}]
+channel_rows $west_column $west_macro_x $spine_llx
+channel_rows $east_column $spine_urx [expr {$east_macro_x + $east_width}]
 
 # blockages
 # The edge strips are routing-only. The channels are soft, so global placement leaves their rows
@@ -104,10 +113,10 @@ proc block_column {names x1 x2} {
   block_area $x1 $edge $x2 $::core_ury 1
 }
 
-block_area $core_llx $core_lly $west_x $core_ury
-block_column $west_column $west_x $spine_llx
-block_area [expr {$east_x + $east_width}] $core_lly $core_urx $core_ury
-block_column $east_column $spine_urx [expr {$east_x + $east_width}]
+block_area $core_llx $core_lly $west_macro_x $core_ury
+block_column $west_column $west_macro_x $spine_llx
+block_area [expr {$east_macro_x + $east_width}] $core_lly $core_urx $core_ury
+block_column $east_column $spine_urx [expr {$east_macro_x + $east_width}]
 
 # pins
 proc ports_of {patterns} {
@@ -119,9 +128,7 @@ proc ports_of {patterns} {
 }
 
 set west_names [ports_of $west_pins]
-set channel_bottom [microns [[[find_macro [lindex $west_pin_channel 1]] getBBox] yMax]]
-set channel_top [microns [[[find_macro [lindex $west_pin_channel 0]] getBBox] yMin]]
-set y [expr {($channel_bottom + $channel_top) / 2 - ([llength $west_names] - 1) * $pin_pitch / 2}]
+set y [expr {$west_pin_centre - ([llength $west_names] - 1) * $pin_pitch / 2}]
 foreach name $west_names {
   place_pin -pin_name $name -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
   set y [expr {$y + $pin_pitch}]

@@ -20,6 +20,7 @@ repair_design
 set row_boxes [lmap row [$block getRows] { $row getBBox }]
 set buffer_width [[[ord::get_db] findMaster $sram_input_buffer] getWidth]
 set buffered 0
+set sram_input_buffers {}
 set unreached {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -57,6 +58,7 @@ foreach inst [$block getInsts] {
       -location [list [microns $buffer_x] [microns [$box yMin]]] \
       -buffer_name ${label}_input -net_name ${label}_input_net]
     set_dont_touch $buffer
+    lappend sram_input_buffers [get_full_name $buffer]
     incr buffered
   }
 }
@@ -69,6 +71,12 @@ repair_timing -setup
 hold_test_inputs
 detailed_placement
 check_placement
+
+# The SRAM input buffers stay beside their pins from here on. Repair after the clock tree placed
+# the die again and moved most of them into the spine, which left the long wire on the SRAM pin.
+foreach name $sram_input_buffers {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout} -digits 3 > $out_dir/7_setup.rpt

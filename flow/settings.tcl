@@ -32,6 +32,10 @@ set core_margin 10.0
 set spine_width 984.0
 set column_inset 20.0
 set macro_channel 60.0
+# Two channels carry both a port 0 data field and a port 1 data field, about 106 nets, and
+# overflowed global routing where they meet the spine: each is two gcell rows taller than the rest,
+# taken from the spare height at the north end of its column.
+set channel_extra {los_0 13.8 ring_1 13.8}
 set channel_row_clearance 10.0
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
@@ -49,6 +53,9 @@ set pin_pitch 4.14
 set pin_group_gap 20.0
 set west_pin_channel {loopst_b los_0}
 set west_pins {adc_i* adc_q* clk_adc rst_adc_n}
+# The pins are frozen: the ADC pins stay centred where the channel between loopst_b and los_0 was
+# centred when they were fixed, which the taller channel below los_0 no longer is.
+set west_pin_centre 1409.75
 set south_pin_groups {
   {dma_valid dma_last dma_data* dma_ready}
   {epoch_mark}
@@ -62,8 +69,13 @@ set south_pin_groups {
 # power grid
 set rail_width 0.48
 set strap4_width 1.6
-set strap4_pitch 27.14
-set strap4_offset 13.57
+# Every met1 rail meets each met4 strap in a stack of vias whose pads take met2 and met3 tracks,
+# so a gcell column with a strap lost about a third of its routing. At a pitch of 27.14 um most
+# of global routing's overflow lay in such columns while static IR drop was 0.07%, so the straps
+# stand four times as far apart, and the offset keeps them off the gcell columns at the spine's
+# edges, where the channel buses turn.
+set strap4_pitch 108.56
+set strap4_offset 40.71
 set strap5_width 1.6
 set strap5_pitch 27.6
 set strap5_offset 13.8

@@ -57,7 +57,17 @@ foreach {side names orient} [list west $west_column $west_orient east $east_colu
   check "$side column" [expr {![llength $missing]}] "[expr {[llength $names] - [llength $missing]}] of [llength $names] macros present"
   if {[llength $missing]} continue
 
-  set previous_bottom ""
+  # each column steps out from the spine's rows, which start column_inset and a macro width from
+  # the core edge, to the nearest line of the routing grid
+  set width [microns [[[dict get $macros [lindex $names 0]] getMaster] getWidth]]
+  if {$side eq "west"} {
+    set spine_edge [expr {$core_llx + $column_inset + $width}]
+    set wanted_inset [expr {floor($spine_edge / $macro_grid_pitch) * $macro_grid_pitch - $width - $core_llx}]
+  } else {
+    set spine_edge [expr {$core_urx - $column_inset - $width}]
+    set wanted_inset [expr {$core_urx - ceil($spine_edge / $macro_grid_pitch) * $macro_grid_pitch - $width}]
+  }
+  set previous ""
   foreach name $names {
     set inst [dict get $macros $name]
     lassign [box_of $name] llx lly urx ury
@@ -67,14 +77,19 @@ foreach {side names orient} [list west $west_column $west_orient east $east_colu
     } else {
       set inset [expr {$core_urx - $urx}]
     }
-    check "inset $name" [near $inset $column_inset 0.5] "[format %.2f $inset] um from the $side core edge"
+    check "inset $name" [near $inset $wanted_inset 0.5] \
+      "[format %.2f $inset] um from the $side core edge, wanted [format %.2f $wanted_inset]"
     set grid_offset [expr {fmod($ury - $macro_grid_offset, $macro_grid_pitch)}]
     check "top edge $name" [expr {$grid_offset < 0.01 || $grid_offset > $macro_grid_pitch - 0.01}] \
       "top at [format %.3f $ury] um, [format %.3f [expr {$ury - $macro_grid_offset}]] um over the grid origin"
-    if {$previous_bottom ne ""} {
+    if {$previous ne ""} {
       set channel [expr {$previous_bottom - $ury}]
-      check "channel above $name" [near $channel $macro_channel [expr {$macro_grid_pitch / 2 + 0.01}]] "[format %.2f $channel] um"
+      set wanted $macro_channel
+      if {[dict exists $channel_extra $previous]} { set wanted [expr {$wanted + [dict get $channel_extra $previous]}] }
+      check "channel above $name" [near $channel $wanted [expr {$macro_grid_pitch / 2 + 0.01}]] \
+        "[format %.2f $channel] um, wanted [format %.2f $wanted]"
     }
+    set previous $name
     set previous_bottom $lly
   }
 }
