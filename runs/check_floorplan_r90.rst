@@ -16,3 +16,21 @@ checks.
 The check exits 1 and make stops. The channel blockages still pass, because they were made for the
 macro's intended place, and the overlap of the turned macro with ``ring_1`` shows as the negative
 channel.
+
+Stepped-out columns and taller channels
+---------------------------------------
+
+With commit 54971b5 the check holds each column to its stepped-out inset and the channels below
+``los_0`` and ``ring_1`` to 73.8 um. Run on the base revision's placed DEF of the previous
+floorplan (commit e201b9b, columns 20 um from the core edges, all channels 60 um), it fails as it
+should:
+
+::
+
+  FAIL  inset loopst_a: 20.00 um from the west core edge, wanted 13.80
+  FAIL  channel above los_1: 57.90 um, wanted 73.80
+  FAIL  inset prompt_fifo: 20.00 um from the east core edge, wanted 16.56
+  FAIL  channel above ring_2: 59.56 um, wanted 73.80
+  floorplan: 68 passed, 12 failed
+
+On a trial layout of the new floorplan (the global-route trial t15) all 80 checks pass.

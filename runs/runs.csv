@@ -79,3 +79,32 @@ release-2-final,2026-12-22,050c72b,final,signoff,0.789,,0.136,,0,1450300,,make s
 gr-t7-final,2026-12-22,050c72b-dirty,final,global_route,0.412,0.000,,220,,,,placer route target 0.8 in place of 0.9: overflow 246 to 220 but WNS 0.558 to 0.412; not taken
 gr-t8-final,2026-12-22,050c72b-dirty,final,detail_place,,,,,,,,hard blockage one gcell wide along both spine edges: detailed placement failed (DPL-0033 taps under the blockage); not taken
 ci-2,2026-12-22,050c72b,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed, 0 failed
+gr-base-3,2026-12-22,e201b9b,base,global_route,0.545,0.000,0.150,174,,1448881,60.5,committed flow rebuilt on a new machine: same overflow as route-9
+gr-final-3,2026-12-22,e201b9b,final,global_route,0.558,0.000,0.150,246,,1494100,62.4,committed flow rebuilt on a new machine: same overflow as route-9
+gr-t9-final,2026-12-22,e201b9b-dirty,final,global_route,0.478,0.000,0.150,117,,1490537,62.2,met4 straps at 54.28 um per net in place of 27.14
+gr-t10-base,2026-12-22,e201b9b-dirty,base,global_route,0.477,0.000,0.150,27,,1451955,60.6,t9 and placer route target 0.8
+gr-t10-final,2026-12-22,e201b9b-dirty,final,global_route,0.346,0.000,0.150,84,,1491066,62.3,t9 and placer route target 0.8
+gr-t11-base,2026-12-22,e201b9b-dirty,base,global_route,0.626,0.000,0.150,12,,1457205,60.9,t10 and the channels below los_0 and ring_1 13.8 um taller
+gr-t11-final,2026-12-22,e201b9b-dirty,final,global_route,0.444,0.000,0.150,18,,1494218,62.4,t10 and the channels below los_0 and ring_1 13.8 um taller; 278 SRAM input buffers moved into the spine after the tree
+gr-t12-base,2026-12-22,e201b9b-dirty,base,global_route,0.090,0.000,0.150,6,,1445374,60.4,t11 and the SRAM input buffers fixed beside their pins
+gr-t12-final,2026-12-22,e201b9b-dirty,final,global_route,0.511,0.000,0.150,7,,1502687,62.8,t11 and the SRAM input buffers fixed beside their pins
+gr-t13-base,2026-12-22,e201b9b-dirty,base,global_route,0.313,0.000,0.150,33,,1448379,60.3,t12 and columns stepped out to the gcell grid: west mouth cleared but more single tracks in the spine
+gr-t13-final,2026-12-22,e201b9b-dirty,final,global_route,0.768,0.000,0.150,19,,1496807,62.3,t12 and columns stepped out to the gcell grid: west mouth cleared but more single tracks in the spine
+gr-t14-base,2026-12-22,e201b9b-dirty,base,global_route,0.310,0.000,0.150,10,,1458720,60.7,t13 and met4 straps at 108.56 um per net
+gr-t14-final,2026-12-22,e201b9b-dirty,final,global_route,0.328,0.000,0.150,10,,1495521,62.3,t13 and met4 straps at 108.56 um per net
+gr-t15-base,2026-12-22,e201b9b-dirty,base,global_route,0.462,0.000,0.150,10,,1445410,60.2,t14 and strap offset 40.71 um: no strap in the gcell columns at the spine's edges
+gr-t15-final,2026-12-22,e201b9b-dirty,final,global_route,0.566,0.000,0.150,7,,1500485,62.5,t14 and strap offset 40.71 um: no strap in the gcell columns at the spine's edges
+gr-t16-base,2026-12-22,e201b9b-dirty,base,global_route,0.479,0.000,0.150,7,,1474758,61.4,t15 and placer route target 0.75: taken (commit 54971b5)
+gr-t16-final,2026-12-22,e201b9b-dirty,final,global_route,0.265,0.000,0.150,1,,1487467,61.9,t15 and placer route target 0.75: taken (commit 54971b5)
+gr-t17-base,2026-12-22,e201b9b-dirty,base,global_route,0.182,0.000,0.150,7,,1445224,60.2,t15 and placement density 0.62: not taken
+gr-t17-final,2026-12-22,e201b9b-dirty,final,global_route,0.148,0.000,0.150,16,,1494975,62.2,t15 and placement density 0.62: not taken
+gr-t18-base,2026-12-22,e201b9b-dirty,base,global_route,,,,10,,,,t15 with 200 congestion rounds in the router: unchanged
+gr-t18-final,2026-12-22,e201b9b-dirty,final,global_route,,,,7,,,,t15 with 200 congestion rounds in the router: unchanged
+gr-t19-base,2026-12-22,54971b5-dirty,base,global_route,0.482,0.000,0.150,10,,1461226,60.8,channel below ring_1 20.7 um taller in place of 13.8: not taken
+gr-t19-final,2026-12-22,54971b5-dirty,final,global_route,0.478,0.000,0.150,8,,1501523,62.5,channel below ring_1 20.7 um taller in place of 13.8: not taken
+gr-t20-base,2026-12-22,54971b5-dirty,base,global_route,0.295,0.000,0.150,4,,1454685,60.6,east column one more gcell out (gap 10.58 um): ring_1 mouth still one track over; not taken
+gr-t20-final,2026-12-22,54971b5-dirty,final,global_route,0.560,0.000,0.143,6,,1496941,62.3,east column one more gcell out (gap 10.58 um): ring_1 mouth still one track over; not taken
+gr-t21-base,2026-12-22,54971b5-dirty,base,global_route,0.337,0.000,0.150,15,,1465430,61.0,global route of release-3's clock-tree database with no timing priority for nets: worse than 8; not taken
+gr-t21-final,2026-12-22,54971b5-dirty,final,global_route,0.545,0.000,0.150,5,,1489833,62.0,global route of release-3's clock-tree database with no timing priority for nets: worse than 4; not taken
+gr-t22-base,2026-12-22,54971b5-dirty,base,global_route,0.457,0.000,0.150,16,,1451924,60.4,517 SRAM wrapper read registers started at their channel mouths before legalization: 12 tracks at the east edge; not taken
+gr-t22-final,2026-12-22,54971b5-dirty,final,global_route,0.315,0.000,0.150,32,,1483618,61.8,517 SRAM wrapper read registers started at their channel mouths before legalization: 21 tracks at the east edge; not taken
