@@ -62,13 +62,13 @@ synchronized. No clock needs a phase relation to another at the block boundary. 
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
 
 The block's clock trees are built. The table gives the mean delay from each clock pin to the
-block's registers on the routed layouts of commit 72177a2, extracted with the kit's rules for each
-corner. At the slow corner the port registers lie within 0.11 ns of their clock's mean, the
-``clk_core`` registers spread from 3.735 to 4.073 ns in the base revision and from 3.794 to
-4.084 ns in the final one, and the SRAM clock pins come 0.10 to 0.81 ns after the ``clk_core``
-mean (``make REV=base clock-report``). The two revisions differ, so the chip's clock tree is
-balanced for the revision that it holds, and the Liberty models of section Views give the same
-latencies to the top.
+block's registers on the routed layouts of commit 54971b5 (run ``release-3``), extracted with the
+kit's rules for each corner. At the slow corner the port registers lie within 0.11 ns of their
+clock's mean, the ``clk_core`` registers spread from 3.922 to 4.288 ns in the base revision and
+from 3.706 to 3.963 ns in the final one, and the SRAM clock pins come 0.08 to 0.68 ns after the
+``clk_core`` mean (``make REV=base clock-report``). The two revisions differ, so the chip's clock
+tree is balanced for the revision that it holds, and the Liberty models of section Views give the
+same latencies to the top.
 
 .. list-table:: Mean clock latency (ns)
    :header-rows: 1
@@ -79,20 +79,20 @@ latencies to the top.
      - final, ss
      - final, ff
    * - ``clk_core``
-     - 3.874
-     - 1.426
-     - 3.938
-     - 1.453
+     - 4.101
+     - 1.505
+     - 3.827
+     - 1.428
    * - ``clk_ahb``
-     - 1.704
-     - 0.625
-     - 1.752
-     - 0.635
+     - 1.937
+     - 0.700
+     - 1.721
+     - 0.639
    * - ``clk_adc``
-     - 1.114
-     - 0.432
-     - 1.161
-     - 0.447
+     - 1.160
+     - 0.444
+     - 1.385
+     - 0.527
 
 Resets
 ------
@@ -196,9 +196,9 @@ The limit on static IR drop is 3% per rail, measured from the block's met5 strap
 each SRAM. That SRAM power is an estimate on a typical-only model. The drop in the chip grid up
 to the straps adds to the drop inside the block, so the two must be shared out against the
 chip's limit. On the testbench's sustained workload at tt_025C_1v80 the base revision draws
-291.4 mW, about 162 mA at 1.8 V, of which 130.7 mW is counted in the SRAMs, and its static drop
-is 0.070% (1.25 mV) on each rail (run ``release-1``). The final revision's figures are still to
-come from its sign-off run.
+297.8 mW and the final 294.8 mW, about 165 mA at 1.8 V, of which 130.7 mW is counted in the
+SRAMs. The static drop inside the block is at most 0.084% (1.51 mV) in the base revision and
+0.138% (2.49 mV) in the final, on ``VGND`` (run ``release-3``).
 
 Port timing
 -----------

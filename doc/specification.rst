@@ -574,9 +574,9 @@ apart from the repair buffers in the macro channels. Both revisions share the ou
    * - spine
      - 984 um wide, 898 rows
    * - edge strips
-     - 20 um, routing only
+     - 13.80 um (west) and 16.56 um (east), routing only
    * - channels
-     - about 60 um, 197 rows for repair buffers
+     - about 60 um, 73.8 um below ``los_0`` and ``ring_1``, 197 rows for repair buffers
 
 Sizes
 ~~~~~
@@ -617,12 +617,23 @@ face the spine and port 1's address and select pins face the strip (Design revie
 are stacked from the south edge about 60 um apart. Each top edge is then moved to the nearest point
 0.8 um above a multiple of 6.9 um from the die origin, because columns at other offsets overflowed
 at the SRAM pins in routing. The channels between macros come to 57.90 um in the west column and
-59.56 um in the east. The west column is shorter, and its spare height of 164.56 um lies above
-``loopst_a``.
+59.56 um in the east, apart from the channels below ``los_0`` (71.70 um) and ``ring_1``
+(73.36 um). These two carry a port 0 data field of the macro above and a port 1 data field of the
+macro below, about 106 nets, and overflowed global routing where they meet the spine; their extra
+two gcell rows come from the spare height at each column's north end, 150.76 um above
+``loopst_a`` and 46.38 um above ``prompt_fifo``.
 
-The floorplan check holds each inset to 20 um within 0.5 um, each top edge to the grid within
-0.01 um and each channel between macros to 60 um within half the 6.9 um grid. It passes all 80 of
-its checks on the placed layouts of both revisions.
+The spine's rows start 20 um and a macro width from each core edge, at 510.14 and 1,493.62 um.
+Each column then steps out from them to the next multiple of 6.9 um, the gcell grid of global
+routing: the west column's east edge stands at 503.70 um and the east column's west edge at
+1,497.30 um, which leaves routing-only gaps of 6.44 and 3.68 um beside the spine. With the rows
+starting at the macro edge, the gcell column there was mostly macro, and the wires leaving the
+channels overflowed it (run ``route-overflow``, second round). The edge strips narrow to 13.80 um
+(west) and 16.56 um (east), from the 20 um of Design review, R2.
+
+The floorplan check holds each inset to that stepped-out position within 0.5 um, each top edge to
+the grid within 0.01 um and each channel between macros to 60 um, or 73.8 um below ``los_0`` and
+``ring_1``, within half the 6.9 um grid.
 
 Strips and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -632,17 +643,19 @@ carry routing only. Each channel, between macros and at both ends of a column, h
 macro's width, kept 10 um clear of the macro edges, under a soft blockage. Global placement keeps
 logic out of these rows, and timing repair puts the buffers of the SRAM data pins there (Design
 review, R21). The channels were planned as routing-only (Design review, R1). They now hold 197
-rows and 301,328 um2 beside the spine's 2,394,587 um2, and utilization still counts the spine's
-rows alone.
+rows and 304,032 um2 beside the spine's 2,402,209 um2, and utilization still counts the spine's
+rows alone. The buffers that placement puts beside the SRAM input pins are fixed there, since
+repair after the clock tree otherwise placed them again in the spine.
 
 Pins
 ~~~~
 
 The six ADC pins (``adc_i``, ``adc_q``, ``clk_adc``, ``rst_adc_n``) are on met3 on the west edge,
-centred on the channel between ``loopst_b`` and ``los_0``, so that they reach the sample interface
-at the spine's west edge. The other 163 signal pins are on met2 on the south edge at a 4.14 um
-pitch, grouped by interface and centred on the spine (Chip integration, section Pins). The north
-and east edges have no pins. The supply pins are the met5 straps of the power grid.
+in the channel between ``loopst_b`` and ``los_0``, so that they reach the sample interface at the
+spine's west edge. They are centred at 1,409.75 um, the middle of that channel when the pins were
+frozen; the taller channel below ``los_0`` has since moved the channel up by 13.8 um. The other
+163 signal pins are on met2 on the south edge at a 4.14 um pitch, grouped by interface and
+centred on the spine (Chip integration, section Pins). The north and east edges have no pins. The supply pins are the met5 straps of the power grid.
 
 Power grid
 ~~~~~~~~~~
@@ -661,7 +674,7 @@ Power grid
    * - met4
      - north-south straps over the spine, strips and channels, broken at each macro
      - 1.6
-     - 27.14
+     - 108.56
    * - met5
      - east-west straps across the whole die, 88 per net, the supply pins
      - 1.6
@@ -670,18 +683,26 @@ Power grid
 ``VPWR`` and ``VGND`` straps alternate, half a pitch apart. Vias join met1 to met4 and met4 to
 met5, and each SRAM's met4 supply ring is joined to the met5 straps that cross it.
 
+Every met1 rail meets each met4 strap in a stack of vias whose 1.6 um pads take met2 and met3
+tracks. With the straps at 27.14 um per net, about half of the gcell columns held a strap and most
+of global routing's overflow lay in them, while static IR drop was 0.07% of the supply. The
+straps now stand four times as far apart, and an offset of 40.71 um keeps them off the gcell
+columns at the spine's edges, where the channel buses turn.
+
 Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
 the spine's rows. It is measured after detailed placement and before timing repair. The final
-revision places at 58.3% and the base at 56.5% (run ``place-10``), inside the floorplan check's
-ranges of 55 to 60% (final) and 50 to 58% (base). Timing repair, the clock tree and the hold ECO
-raise it to 62.5% and 60.7% in the routed layouts (run ``route-9``), below the 74% at which a
-comparable block failed to route (Design review, R1). Global placement swells cells where its
-route estimate passes 90% of the tracks. Global routing still leaves 174 (base) and 246 (final)
-tracks over the routing reserve, all on gcell edges that have free tracks, and detailed routing
-ends with no violation (run ``route-overflow``).
+revision places at 58.1% and the base at 56.3% of the 2,402,209 um2 of rows (run ``release-3``;
+58.3% and 56.5% of the 2,394,587 um2 that the rows had before the columns stepped out, run
+``place-10``), inside the floorplan check's ranges of 55 to 60% (final) and 50 to 58% (base).
+Timing repair, the clock tree and the hold ECO raise it to 62.1% and 61.0% in the routed layouts
+(run ``release-3``), below the 74% at which a comparable block failed to route (Design review,
+R1). Global placement swells cells where its route estimate passes 75% of the tracks. Global
+routing leaves 8 (base) and 4 (final) tracks over the routing reserve, single tracks on gcell
+edges that still have free tracks, and detailed routing ends with no violation (run
+``route-overflow``); the target of no overflow is not yet met.
 
 RTL freeze
 ----------
@@ -701,7 +722,8 @@ revision changes only the inside of the block.
    * - core
      - 2,187.30 x 2,445.28 um, about 10 um inside each die edge
    * - spine rows
-     - 898 rows of 984 um, 2,394,587 um2
+     - 898 rows of 983.48 um, 2,402,209 um2 (2,394,587 um2 until the columns stepped out, when
+       tap insertion shortened 743 rows beside the macros by four sites)
    * - pins
      - 171, as listed in Chip integration, section Pins
    * - layers

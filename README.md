@@ -15,41 +15,43 @@ between them, with the ADC pins on the west edge and every other pin on the sout
 
 ## Status
 
-Both revisions are **signed off**: `make signoff` in a clean clone of commit 050c72b rebuilt both
+Both revisions are **signed off**: `make signoff` in a clean clone of commit 54971b5 rebuilt both
 from the RTL to GDS in the same frozen outline with identical pins, passed the own reports, and
 the whole sign-off command gave SIGNOFF PASS on `tdcp-base` and on `tdcp-final` (28 checks each;
-excerpts in `runs/signoff_release_2.rst`). The RTL is frozen (specification, section RTL freeze).
-Global-route overflow is still open (below). The figures below name their run in
-`runs/runs.csv`, whose row gives the commit.
+excerpts in `runs/signoff_release_3.rst`). The RTL is frozen (specification, section RTL freeze).
+Global-route overflow is down to a few tracks but not yet zero (below). The figures below name
+their run in `runs/runs.csv`, whose row gives the commit.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.708 ns | +0.789 ns | release-2 |
-| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.103 ns | +0.136 ns | release-2 |
-| slew, capacitance, fanout | kit and SDC limits | pass | pass | release-2 |
-| antenna, routing (router DRC, opens, shorts) | none | pass | pass | release-2 |
-| clock-pin slew at tt, port-register skew at ss | at most 150 ps; within 0.5 ns for clk_core | 129.1 ps, 0.075 ns | 122.6 ps, 0.106 ns | release-1, clock-report-3 |
-| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.070% | 0.070% | release-2 |
-| DRC and LVS of the GDS | clean | clean | clean | release-2 |
-| utilization over the placeable spine, placed | final 58%, base near 54% | 56.5% | 58.3% | place-10 |
-| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.117 | same outline and 171 pins | place-10, release-1 |
-| cells | about 81,000 base, 88,000 final | 105,891 synthesized, 119,113 placed | about 107,900 synthesized | release-1 |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.510 ns | +0.811 ns | release-3 |
+| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.133 ns | +0.134 ns | release-3 |
+| slew, capacitance, fanout | kit and SDC limits | pass | pass | release-3 |
+| antenna, routing (router DRC, opens, shorts) | none | pass | pass | release-3 |
+| global route before detailed routing | no overflow | 8 tracks over | 4 tracks over | release-3 |
+| clock-pin slew at tt, port-register skew at ss | at most 150 ps; within 0.5 ns for clk_core | 107.0 ps, 0.105 ns | 135.3 ps, 0.077 ns | release-3 (clock report) |
+| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.084% | 0.138% | release-3 |
+| DRC and LVS of the GDS | clean | clean | clean | release-3 |
+| utilization over the placeable spine, placed | final 58%, base near 54% | 56.3% | 58.1% | release-3 (56.5% and 58.3% at place-10, which fixed the outline) |
+| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.117 | same outline and 171 pins | place-10, release-3 |
+| cells | about 81,000 base, 88,000 final | 105,891 synthesized, 121,074 placed | 108,822 synthesized, 120,019 placed | release-3 |
 | epoch strobe to last aided-rate write | at most 1,000 cycles | 312 | 373 | testbench workload |
 | testbench on the RTL | every run passes | 9 of 9 | 9 of 9 | seeds 1 to 5, random starts |
-| coverage of lines and branches | 90% | 95.0% and 90.9% (release-1) | 97.7% and 95.4% | release-1, release-2 |
-| mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | release-2 |
-| scan shift through all 16 chains, four-state resets | pass | pass | pass | release-1 |
-| equivalence of the routed netlist with the RTL | pass | pass | pass | release-1 (sign-off), ci-1 |
+| coverage of lines and branches | 90% | 95.5% and 92.0% | 97.7% and 95.4% | release-3 |
+| mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | release-3 |
+| scan shift through all 16 chains, four-state resets | pass | pass | pass | release-3 |
+| equivalence of the routed netlist with the RTL | pass | pass | pass | release-3 (sign-off), ci-2 |
 
 Open items:
 
-- The whole sign-off run of both revisions on the current commit (`make signoff`) is still to
-  give its verdict; the final revision has not yet been through DRC, LVS, IR drop and power.
-- Global routing ends with 174 (base) and 246 (final) tracks over the routing reserve, all on
-  gcell edges with free tracks (`doc/congestion_base.png`, `doc/congestion_final.png`); detailed
-  routing is clean. The rest of the overflow sits where the channels' buses meet the loop engine
-  and where the SRAM data wires leave the macro channels (run record Global-route overflow at the
-  loop engine's buses).
+- Global routing ends with 8 (base) and 4 (final) tracks over the routing reserve, each a single
+  track on a gcell edge that still has free tracks (`doc/congestion_base.png`,
+  `doc/congestion_final.png`); detailed routing is clean. The target is no overflow. Sparser met4
+  straps, two taller macro channels, columns stepped out to the gcell grid, fixed SRAM input
+  buffers and a stricter route target in placement took it down from 174 and 246; the edge that
+  stays in every trial is at the mouth of `ring_1`'s channel, where the read data of `ring_2` and
+  `ring_3` run north along the spine's east edge (run record Global-route overflow at the loop
+  engine's buses).
 - Mutants that survive: the normalizer node of the solver's adder, which no normalized operand
   can reach; the read-capture enables of two SRAM wrappers after writes, which no output sees;
   in the final revision's draw, bit 8 of the adder's lower sum register, whose error stays inside
@@ -72,7 +74,7 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make REV=base synth` | synthesis of one revision into `build/base/synth/` |
 | `make REV=base place` | floorplan, power grid, scan, placement |
 | `make REV=base final` | timing repair, clock tree, routing, fill, ECO, final database, DEF, netlist and GDS |
-| `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision, about 45 minutes |
+| `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision, about 70 minutes |
 | `make REV=base picture` | the layout picture |
 | `make REV=base check-floorplan` | floorplan, pin, macro and scan targets on the placed design |
 | `make REV=base bench` | the testbench, coverage and mutants through the sign-off command |
