@@ -110,3 +110,4 @@ gr-t22-base,2026-12-22,54971b5-dirty,base,global_route,0.457,0.000,0.150,16,,145
 gr-t22-final,2026-12-22,54971b5-dirty,final,global_route,0.315,0.000,0.150,32,,1483618,61.8,517 SRAM wrapper read registers started at their channel mouths before legalization: 21 tracks at the east edge; not taken
 release-3-base,2026-12-22,54971b5,base,signoff,0.510,,0.133,8,0,1420270,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; utilization placed over 2402209 um2 of spine rows
 release-3-final,2026-12-22,54971b5,final,signoff,0.811,,0.134,4,0,1445554,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; utilization placed over 2402209 um2 of spine rows
+ci-3,2026-12-22,a0965c5,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed, 0 failed (21:44 to 22:16)

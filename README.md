@@ -40,7 +40,7 @@ their run in `runs/runs.csv`, whose row gives the commit.
 | coverage of lines and branches | 90% | 95.5% and 92.0% | 97.7% and 95.4% | release-3 |
 | mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | release-3 |
 | scan shift through all 16 chains, four-state resets | pass | pass | pass | release-3 |
-| equivalence of the routed netlist with the RTL | pass | pass | pass | release-3 (sign-off), ci-2 |
+| equivalence of the routed netlist with the RTL | pass | pass | pass | release-3 (sign-off), ci-3 |
 
 Open items:
 
