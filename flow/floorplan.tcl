@@ -45,9 +45,10 @@ set east_x [expr {$core_urx - $column_inset - $east_width}]
 # Each column then steps out from the spine's rows to the nearest line of the 6.9 um grid, on which
 # global routing's gcells lie. With the spine's rows starting at the macro edge, the gcell column
 # that held it was mostly macro, and the wires that leave the channels and turn along the spine's
-# edge overflowed there.
+# edge overflowed there. The east column steps one gcell further, east_corridor, for the ring's
+# buses along the spine's east edge.
 set west_macro_x [expr {floor(($west_x + $west_width) / $macro_grid_pitch) * $macro_grid_pitch - $west_width}]
-set east_macro_x [expr {ceil($east_x / $macro_grid_pitch) * $macro_grid_pitch}]
+set east_macro_x [expr {ceil($east_x / $macro_grid_pitch) * $macro_grid_pitch + $east_corridor}]
 place_column $west_column $west_orient $west_macro_x
 place_column $east_column $east_orient $east_macro_x
 

@@ -37,6 +37,11 @@ set macro_channel 60.0
 # taken from the spare height at the north end of its column.
 set channel_extra {los_0 13.8 ring_1 13.8}
 set channel_row_clearance 10.0
+# The ring's four macros feed one 128-bit entry to the phase-delta unit, so their read and write
+# buses run north and south along the spine's east edge, the only way past the east column. The
+# east column stands this much further out than its grid step, so that the corridor has one more
+# gcell column that holds no cells.
+set east_corridor 6.9
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
 set west_column {loopst_a loopst_b los_0 los_1 sol_fifo}
@@ -70,12 +75,14 @@ set south_pin_groups {
 set rail_width 0.48
 set strap4_width 1.6
 # Every met1 rail meets each met4 strap in a stack of vias whose pads take met2 and met3 tracks,
-# so a gcell column with a strap lost about a third of its routing. At a pitch of 27.14 um most
-# of global routing's overflow lay in such columns while static IR drop was 0.07%, so the straps
-# stand four times as far apart, and the offset keeps them off the gcell columns at the spine's
-# edges, where the channel buses turn.
-set strap4_pitch 108.56
-set strap4_offset 40.71
+# so a gcell column with a strap lost a third to a half of its routing both ways. At 27.14 um per
+# net most of global routing's overflow lay in such columns, and at 108.56 um the last tracks over
+# still sat in or beside them, while static IR drop was at most 0.14% of the 3% allowed. The
+# straps stand 427.8 um apart for each net, 62 gcells, so that the two nets' straps, 31 gcells
+# apart, each lie inside one gcell column and never straddle two. The offset puts the spine's four
+# straps 170 um from its edges, where the channel buses turn.
+set strap4_pitch 427.8
+set strap4_offset 27.95
 set strap5_width 1.6
 set strap5_pitch 27.6
 set strap5_offset 13.8

@@ -65,7 +65,7 @@ foreach {side names orient} [list west $west_column $west_orient east $east_colu
     set wanted_inset [expr {floor($spine_edge / $macro_grid_pitch) * $macro_grid_pitch - $width - $core_llx}]
   } else {
     set spine_edge [expr {$core_urx - $column_inset - $width}]
-    set wanted_inset [expr {$core_urx - ceil($spine_edge / $macro_grid_pitch) * $macro_grid_pitch - $width}]
+    set wanted_inset [expr {$core_urx - ceil($spine_edge / $macro_grid_pitch) * $macro_grid_pitch - $east_corridor - $width}]
   }
   set previous ""
   foreach name $names {
