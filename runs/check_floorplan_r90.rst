@@ -34,3 +34,22 @@ should:
   floorplan: 68 passed, 12 failed
 
 On a trial layout of the new floorplan (the global-route trial t15) all 80 checks pass.
+
+East column one gcell further out
+---------------------------------
+
+With commit 44883ef the check holds the east column 6.9 um further out, at 9.66 um from the east
+core edge as the check finds that edge (the floorplan's core edge lies 0.34 um further east, and
+the tolerance is 0.5 um). Run on a placed DEF of the final revision from the floorplan before commit
+54971b5 (columns 20 um from the core edges, all channels 60 um), it fails on every inset and on
+the two channels, as it should:
+
+::
+
+  FAIL  inset prompt_fifo: 20.00 um from the east core edge, wanted 9.66
+  FAIL  channel above ring_2: 59.56 um, wanted 73.80
+  FAIL  inset ring_3: 20.00 um from the east core edge, wanted 9.66
+  floorplan: 68 passed, 12 failed
+
+On the placed final revision of trial t28, the layout that commit 44883ef builds, all 80 checks
+pass.

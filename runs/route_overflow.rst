@@ -217,28 +217,155 @@ Three more trials on that commit aimed at the last tracks, and none was taken:
 In t20 the edge at the mouth of ``ring_1``'s channel stayed one track over. In t22 the registers
 packed at the east edge added to the crowding there (21 of the final revision's 32 tracks).
 
+Third round
+-----------
+
+Global routing of ``release-3`` ended with 8 tracks over the reserve in the base revision and 4 in
+the final, each one track on one gcell edge. Read from that run's global routes (the guides of
+``9_global_route.odb``, counted per gcell column across a horizontal line):
+
+* At the mouth of ``ring_1``'s channel (y 1,041.9 um, final revision), the fourteen gcell columns
+  of the spine's east 100 um carried 16 to 19 vertical routes each, against 7 to 14 in the columns
+  from x 1,200 to 1,400 um. The nets there are the ring's buses: ``ring_2`` and ``ring_3`` read
+  data on their way north to their wrapper registers beside the phase-delta unit (x 1,400 to
+  1,480 um, y 1,290 to 1,470 um), ``ring_1``'s write data, address and selects, and repair buffers
+  on them, all between the channels and cells at the spine's east edge, so that no route could
+  leave that band without a detour.
+* In the solver's registers near the south-east corner (y 186 um, trial t24 below), columns with a
+  met4 strap carried 8 to 10 vertical routes, their neighbours 15 to 18. Of the 14 edges over in
+  ``release-3`` and t24, 9 lay in or beside a strap's column, horizontal ones among them: the via
+  stacks at every rail take met3 tracks as well as met2.
+* Among the channel units (y 1,450 to 2,000 um), horizontal demand peaks at 13 to 14 routes per
+  gcell row from x 1,035 to 1,180 um and falls to about 9 at x 680 and 10 at x 1,300 um (t33).
+  A strap column there has a horizontal capacity of 12 to 13 tracks against 15 to 16 elsewhere.
+
+Trials, each from synthesis with the committed flow of commit e385803 plus the change, at the
+committed eight threads, so that each result is the one a clean build gives; a rerun of the
+unchanged flow gave ``release-3``'s 8 tracks again. Overflow is counted after the repair at global
+routing, from the router's congestion report (runs ``gr-t23`` to ``gr-t37`` in ``runs.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - base
+     - final
+     - WNS base / final (ns)
+   * - t23
+     - placer route target 70% in place of 75%
+     -
+     - 44
+     - \- / 0.224
+   * - t24
+     - no met4 strap within 100 um of the spine's east edge
+     - 6
+     - 4
+     - 0.276 / 0.397
+   * - t25
+     - t24 with the straps at 217.12 um per net
+     - 6
+     - 5
+     - 0.519 / 0.507
+   * - t26
+     - straps at 434.24 um per net, four in the spine, none within 166 um of its edges
+     - 1
+     - 3
+     - -0.089 / 0.586
+   * - t27
+     - straps at 427.8 um per net, each inside one gcell column, 170 um from the spine's edges
+     - 7
+     - 3
+     - 0.338 / 0.482
+   * - t28
+     - t27 with the east column one gcell (6.9 um) further out
+     - 1
+     - 1
+     - 0.582 / 0.396
+   * - t29
+     - t27 with the east column two gcells further out
+     - 4
+     - 2
+     - 0.235 / 0.659
+   * - t30
+     - t28 with the spine's east 100 um beside the ring held to half its area in global placement
+     - 0
+     - 2
+     - 0.045 / 0.421
+   * - t31
+     - t30 with the west column one gcell further out
+     - 4
+     - 2
+     - 0.408 / 0.613
+   * - t32
+     - t30 with the channel below ``los_0`` 20.7 um taller
+     - 6
+     - 2
+     - 0.291 / 0.297
+   * - t33
+     - t30 with the band held to 65%
+     - 6
+     - 5
+     - 0.250 / 0.084
+   * - t34
+     - t28 with the straps in two pairs 69 um apart, at 645 and 714 um and at 1,280 and 1,349 um
+     - 3
+     - 1
+     - -0.054 / 0.561
+   * - t35
+     - t34 with the band of t30
+     - 2
+     - 7
+     - 0.486 / 0.299
+   * - t36
+     - t30 with the band beside ``ring_1`` and ``ring_2`` only
+     - 1
+     - 2
+     - 0.405 / 0.544
+   * - t37
+     - t28 with the phase-delta unit's and the ring wrappers' registers in a placement region beside
+       ``ring_1`` and ``ring_2``
+     - 40
+     - 94
+     - 0.676 / 0.375
+
+In t26 one strap straddled two gcell columns and a reset recovery path missed at global routing;
+t27 centres each strap in a column. The band of t30 cleared the mouth of ``ring_1``'s channel in
+both revisions (mean vertical demand in the east band fell from 14.9 to 14.1 routes a column, in
+the columns to its west it rose from 10.6 to 11.4), but the final revision then overflowed by two
+tracks at the mouth of the channel below ``los_0``, in the gcell row that holds the macro's lower
+edge and is more than half macro; t31 to t33 and t35 and t36 moved the last tracks elsewhere
+without clearing them. In t34 the horizontal overflow beside the straps went away, and the mouth
+of ``ring_1``'s channel stayed. On t30's final database, three rounds of incremental routing that
+rerouted the 14 nets of the edge over left it two tracks over. A placement region for the
+phase-delta unit (t37) left its logic gates behind and raised the overflow twenty-fold.
+
+Commit 44883ef takes t28: the straps of t27 and the east column one gcell further out. The band of
+t30, though it cleared the base revision, is not taken: it moved the overflow in the final revision
+rather than removing it, and cut the base revision's slack at global routing to +0.045 ns.
+
 Still open
 ----------
 
-Global routing of ``release-3`` still ends with 8 (base) and 4 (final) tracks over the routing
-reserve, so the target of a global route without overflow is not met, although every edge has
-free tracks and detailed routing is clean. The listed edges:
+Built from a clean clone of commit 44883ef at eight threads (run ``release-4``), global routing
+ends as in t28: one track over the reserve in each revision, against 8 and 4 in ``release-3``.
+Detailed routing of both ends with no violation. The two edges:
 
-* base: five horizontal edges among the channel units in the upper middle of the spine (x 800 to
-  970 um, y 1,587 to 1,801 um), two vertical edges at the spine's east edge beside the bottom of
-  ``ring_3`` (y 89.7 um) and one at the mouth of ``ring_1``'s channel (y 1,035 um);
-* final: two vertical edges at the mouth of ``ring_1``'s channel and two inside the spine at
-  y 207 um.
+* base: a vertical edge in the cell-free gcell column beside ``ring_1`` (x 1,497.3 um), in the row
+  that holds the macro's lower edge at the mouth of its channel (y 1,035 um); the east 100 um of
+  the spine still carry 16 to 18 vertical routes per gcell column there, against 8 to 14 further
+  west;
+* final: a horizontal edge in the gcell column of the ``VGND`` strap at 893.67 um (y 1,048.8 um),
+  whose capacity is 13 tracks against 15 to 16 beside it.
 
-The edge at ``ring_1``'s mouth is in every trial. There the read data of ``ring_2`` and
-``ring_3`` run north along the spine's east edge to their wrapper registers, which global
-placement puts beside ``ring_1`` near the phase-delta unit (``ring_3.p0_rdata[28]`` at y
-1,093 um, 600 um above its macro), and meet the wires leaving ``ring_1``'s own channel. The plan
-puts the wrapper registers at their macro's mouth; started there (t22) they crowded the edge
-further, so the next step would be a placement of the phase-delta unit's ring logic itself, which
-has not been tried.
+So the target of a global route without overflow is still not met. Every trial of this round
+left the last tracks in one of four places: the mouth of ``ring_1``'s channel, the mouth of the
+channel below ``los_0`` (where the gcell row at the macro's lower edge is more than half macro),
+the solver's registers near the south-east corner, and strap columns among the channel units.
+Each change that cleared one of them moved tracks to another, and single tracks came and went
+between placements of equal quality. Not tried: putting each macro's lower edge, where its 68 port
+0 data pins lie, on the gcell grid in place of its upper edge, which holds 32.
 
 The pictures ``doc/congestion_base.png`` and ``doc/congestion_final.png`` (``make REV=base
-congestion-picture``, from ``scripts/congestion_picture.py``, on ``release-3``'s layouts) mark each
-gcell edge that the router's congestion report lists after the repair, darker for two and three
-tracks over. The report's counts now equal the router's totals, 8 and 4 tracks.
+congestion-picture``, from ``scripts/congestion_picture.py``, on ``release-4``'s layouts) mark each
+gcell edge that the router's congestion report lists after the repair.

@@ -111,3 +111,33 @@ gr-t22-final,2026-12-22,54971b5-dirty,final,global_route,0.315,0.000,0.150,32,,1
 release-3-base,2026-12-22,54971b5,base,signoff,0.510,,0.133,8,0,1420270,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; utilization placed over 2402209 um2 of spine rows
 release-3-final,2026-12-22,54971b5,final,signoff,0.811,,0.134,4,0,1445554,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; utilization placed over 2402209 um2 of spine rows
 ci-3,2026-12-22,a0965c5,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed, 0 failed (21:44 to 22:16)
+gr-t23-final,2026-12-23,e385803-dirty,final,global_route,0.224,0.000,0.150,44,,1494742,62.2,placer route target 70% of the tracks: 44 tracks; not taken
+gr-rerun-base,2026-12-23,e385803-dirty,base,global_route,0.304,0.000,0.150,8,,1463691,60.9,committed flow rerun at eight threads from synthesis: 8 tracks as in release-3
+gr-t24-base,2026-12-23,e385803-dirty,base,global_route,0.276,0.000,0.150,6,,1451694,60.4,no met4 strap within 100 um of the spine's east edge: 6 tracks; not taken
+gr-t24-final,2026-12-23,e385803-dirty,final,global_route,0.397,0.000,0.150,4,,1496557,62.3,no met4 strap within 100 um of the spine's east edge: ring_1 mouth cleared but 4 tracks in the solver; not taken
+gr-t25-base,2026-12-23,e385803-dirty,base,global_route,0.519,0.000,0.150,6,,1464948,61.0,t24 with met4 straps at 217.12 um per net: 6 tracks; not taken
+gr-t25-final,2026-12-23,e385803-dirty,final,global_route,0.507,0.000,0.150,5,,1492648,62.1,t24 with met4 straps at 217.12 um per net: 5 tracks; not taken
+gr-t26-base,2026-12-23,e385803-dirty,base,global_route,-0.089,-0.089,0.150,1,,1448744,60.3,met4 straps at 434.24 um per net (four in the spine): 1 track but recovery slack -0.089 ns; not taken
+gr-t26-final,2026-12-23,e385803-dirty,final,global_route,0.586,0.000,0.150,3,,1514421,63.0,met4 straps at 434.24 um per net (four in the spine): 3 tracks; one strap straddled two gcell columns; not taken
+gr-t27-base,2026-12-23,e385803-dirty,base,global_route,0.338,0.000,0.150,7,,1456214,60.6,met4 straps at 427.8 um per net each inside one gcell column: 7 tracks; kept with t28
+gr-t27-final,2026-12-23,e385803-dirty,final,global_route,0.482,0.000,0.150,3,,1507680,62.8,met4 straps at 427.8 um per net each inside one gcell column: 3 tracks; kept with t28
+gr-t28-base,2026-12-23,e385803-dirty,base,global_route,0.582,0.000,0.150,1,,1465926,61.0,t27 with the east column one gcell further out: 1 track at ring_1's mouth; taken in 44883ef
+gr-t28-final,2026-12-23,e385803-dirty,final,global_route,0.396,0.000,0.150,1,,1497994,62.4,t27 with the east column one gcell further out: 1 track beside a strap; taken in 44883ef
+gr-t29-base,2026-12-23,e385803-dirty,base,global_route,0.235,0.000,0.150,4,,1451659,60.4,t27 with the east column two gcells further out: 4 tracks; not taken
+gr-t29-final,2026-12-23,e385803-dirty,final,global_route,0.659,0.000,0.150,2,,1495434,62.3,t27 with the east column two gcells further out: 2 tracks; not taken
+gr-t30-base,2026-12-23,e385803-dirty,base,global_route,0.045,0.000,0.150,0,,1439125,59.9,t28 with the spine's east 100 um beside the ring held to 50% cells in global placement: no overflow; not taken
+gr-t30-final,2026-12-23,e385803-dirty,final,global_route,0.421,0.000,0.150,2,,1502889,62.6,t28 with the spine's east 100 um beside the ring held to 50% cells in global placement: 2 tracks at los_0's mouth; not taken
+gr-t31-base,2026-12-23,e385803-dirty,base,global_route,0.408,0.000,0.150,4,,1447262,60.2,t30 with the west column one gcell further out: 4 tracks; not taken
+gr-t31-final,2026-12-23,e385803-dirty,final,global_route,0.613,0.000,0.150,2,,1495698,62.3,t30 with the west column one gcell further out: 2 tracks; not taken
+gr-t32-base,2026-12-23,e385803-dirty,base,global_route,0.291,0.000,0.150,6,,1449413,60.3,t30 with the channel below los_0 20.7 um taller: 6 tracks; not taken
+gr-t32-final,2026-12-23,e385803-dirty,final,global_route,0.297,0.000,0.150,2,,1490678,62.1,t30 with the channel below los_0 20.7 um taller: 2 tracks; not taken
+gr-t33-base,2026-12-23,e385803-dirty,base,global_route,0.250,0.000,0.111,6,,1441435,60.0,t30 with the band held to 65%: 6 tracks; not taken
+gr-t33-final,2026-12-23,e385803-dirty,final,global_route,0.084,0.000,0.150,5,,1495619,62.3,t30 with the band held to 65%: 5 tracks; not taken
+gr-t34-base,2026-12-23,e385803-dirty,base,global_route,-0.054,-0.054,0.150,3,,1452099,60.4,t28 with the straps in two pairs 69 um apart (645 and 714 um; 1280 and 1349 um): 3 tracks at ring_1's mouth and recovery slack -0.054 ns; not taken
+gr-t34-final,2026-12-23,e385803-dirty,final,global_route,0.561,0.000,0.150,1,,1504083,62.6,t28 with the straps in two pairs 69 um apart (645 and 714 um; 1280 and 1349 um): 1 track at ring_1's mouth; not taken
+gr-t35-base,2026-12-23,e385803-dirty,base,global_route,0.486,0.000,0.150,2,,1443229,60.1,t34 with the band of t30: 2 tracks; not taken
+gr-t35-final,2026-12-23,e385803-dirty,final,global_route,0.299,0.000,0.150,7,,1501905,62.5,t34 with the band of t30: 7 tracks; not taken
+gr-t36-base,2026-12-23,e385803-dirty,base,global_route,0.405,0.000,0.150,1,,1452831,60.5,t30 with the band beside ring_1 and ring_2 only: 1 track beside a strap; not taken
+gr-t36-final,2026-12-23,e385803-dirty,final,global_route,0.544,0.000,0.150,2,,1505919,62.7,t30 with the band beside ring_1 and ring_2 only: 2 tracks; not taken
+gr-t37-base,2026-12-23,e385803-dirty,base,global_route,0.676,0.000,0.150,40,,1452903,60.5,t28 with the phase-delta unit's and ring wrappers' registers in a region beside ring_1 and ring_2: 40 tracks; not taken
+gr-t37-final,2026-12-23,e385803-dirty,final,global_route,0.375,0.000,0.133,94,,1502136,62.5,t28 with the phase-delta unit's and ring wrappers' registers in a region beside ring_1 and ring_2: 94 tracks; not taken
