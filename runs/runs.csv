@@ -141,3 +141,6 @@ gr-t36-base,2026-12-23,e385803-dirty,base,global_route,0.405,0.000,0.150,1,,1452
 gr-t36-final,2026-12-23,e385803-dirty,final,global_route,0.544,0.000,0.150,2,,1505919,62.7,t30 with the band beside ring_1 and ring_2 only: 2 tracks; not taken
 gr-t37-base,2026-12-23,e385803-dirty,base,global_route,0.676,0.000,0.150,40,,1452903,60.5,t28 with the phase-delta unit's and ring wrappers' registers in a region beside ring_1 and ring_2: 40 tracks; not taken
 gr-t37-final,2026-12-23,e385803-dirty,final,global_route,0.375,0.000,0.133,94,,1502136,62.5,t28 with the phase-delta unit's and ring wrappers' registers in a region beside ring_1 and ring_2: 94 tracks; not taken
+release-4-base,2026-12-23,44883ef,base,signoff,0.777,,0.119,1,0,1422403,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; IR drop 0.920%; utilization placed over 2402209 um2 of spine rows
+release-4-final,2026-12-23,44883ef,final,signoff,0.576,,0.132,1,0,1454187,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; IR drop 0.757%; utilization placed over 2402209 um2 of spine rows
+ci-4,2026-12-23,44883ef,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed, 0 failed (00:33 to 00:58)
