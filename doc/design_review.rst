@@ -33,9 +33,9 @@ states (commit 44381a8). A row whose covering run fails stays open until that ru
        rows for repair buffers in the channels, and R22 widened the spine to 984 um.
      - Floorplan check, 80 of 80 on the placed layouts of both revisions, with utilization over
        the spine at 56.3% (base) and 58.1% (final) and the strip and channel blockages in place
-       (``release-3``). Both revisions route with no router or antenna violation
-       (``release-3``). Global routing leaves 8 (base) and 4 (final) tracks over the routing
-       reserve, down from 174 and 246 (``route-overflow``), so a route without overflow has not
+       (``release-4``). Both revisions route with no router or antenna violation
+       (``release-4``). Global routing leaves one track over the routing reserve in each
+       revision, down from 174 and 246 (``route-overflow``), so a route without overflow has not
        been reached.
    * - R2
      - With the macro columns flush to the core edge, the port 1 address and select pins of
@@ -44,12 +44,13 @@ states (commit 44381a8). A row whose covering run fails stays open until that ru
      - medium
      - A 20 um routing strip between each column and the core edge, the west column in MY and
        the east column in R0, and a macro pin exception that puts the SDC's transition limit
-       in place of 0.04 ns. The strips later narrowed to 13.80 um (west) and 16.56 um (east)
-       when the columns stepped out to the gcell grid (specification, Macro columns); with the
-       die's 10 um margin the port 1 pins keep about 24 and 27 um of room.
+       in place of 0.04 ns. The strips later narrowed to 13.80 um (west) and 16.90 um (east)
+       when the columns stepped out to the gcell grid, and the east strip to 10.00 um when that
+       column stepped one gcell further (specification, Macro columns); with the die's 10 um
+       margin the port 1 pins keep about 24 and 20 um of room.
      - Floorplan check of orientations, insets and top edges, 80 of 80. Both revisions route with
        no router or antenna violation, and sign-off's electrical check passes 19 of 19 on both
-       routed revisions with the narrower strips (``release-3``).
+       routed revisions with the narrower strips (``release-4``).
    * - R3
      - Once the LOS read, the products, a scaling multiply and the nominal rate were counted, the
        9-cycle aiding path needed 10 to 12 stages, and a 16-row reduction left 0.45 ns for wire

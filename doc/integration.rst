@@ -26,7 +26,7 @@ spine between them.
    * - spine (placeable area)
      - 984 um wide between the macro columns
    * - utilization over the spine
-     - 58.3% (final) and 56.5% (base) after placement, 62.5% and 60.7% after routing
+     - 58.1% (final) and 56.3% (base) after placement, 62.4% and 61.1% after routing
    * - macro orientation
      - west column MY, east column R0
 
@@ -62,10 +62,10 @@ synchronized. No clock needs a phase relation to another at the block boundary. 
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
 
 The block's clock trees are built. The table gives the mean delay from each clock pin to the
-block's registers on the routed layouts of commit 54971b5 (run ``release-3``), extracted with the
-kit's rules for each corner. At the slow corner the port registers lie within 0.11 ns of their
-clock's mean, the ``clk_core`` registers spread from 3.922 to 4.288 ns in the base revision and
-from 3.706 to 3.963 ns in the final one, and the SRAM clock pins come 0.08 to 0.68 ns after the
+block's registers on the routed layouts of commit 44883ef (run ``release-4``), extracted with the
+kit's rules for each corner. At the slow corner the port registers lie within 0.05 ns of their
+clock's mean, the ``clk_core`` registers spread from 4.011 to 4.264 ns in the base revision and
+from 3.638 to 3.865 ns in the final one, and the SRAM clock pins come 0.17 to 0.85 ns after the
 ``clk_core`` mean (``make REV=base clock-report``). The two revisions differ, so the chip's clock
 tree is balanced for the revision that it holds, and the Liberty models of section Views give the
 same latencies to the top.
@@ -79,20 +79,20 @@ same latencies to the top.
      - final, ss
      - final, ff
    * - ``clk_core``
-     - 4.101
-     - 1.505
-     - 3.827
-     - 1.428
+     - 4.130
+     - 1.528
+     - 3.749
+     - 1.392
    * - ``clk_ahb``
-     - 1.937
-     - 0.700
-     - 1.721
-     - 0.639
+     - 1.920
+     - 0.706
+     - 1.693
+     - 0.632
    * - ``clk_adc``
-     - 1.160
-     - 0.444
-     - 1.385
-     - 0.527
+     - 1.229
+     - 0.471
+     - 1.374
+     - 0.523
 
 Resets
 ------
@@ -196,9 +196,11 @@ The limit on static IR drop is 3% per rail, measured from the block's met5 strap
 each SRAM. That SRAM power is an estimate on a typical-only model. The drop in the chip grid up
 to the straps adds to the drop inside the block, so the two must be shared out against the
 chip's limit. On the testbench's sustained workload at tt_025C_1v80 the base revision draws
-297.8 mW and the final 294.8 mW, about 165 mA at 1.8 V, of which 130.7 mW is counted in the
-SRAMs. The static drop inside the block is at most 0.084% (1.51 mV) in the base revision and
-0.138% (2.49 mV) in the final, on ``VGND`` (run ``release-3``).
+294.5 mW and the final 301.2 mW, about 165 mA at 1.8 V, of which 130.7 mW is counted in the
+SRAMs. The static drop inside the block is at most 0.920% (16.55 mV) in the base revision and
+0.757% (13.63 mV) in the final, at the ends of the met1 rails beside the macro columns, which run
+up to 386 um to a met4 strap of their own net; the average drop is 1.5 mV (run ``release-4``).
+That leaves about 2% of the supply for the chip's grid up to the block's met5 straps.
 
 Port timing
 -----------
@@ -308,5 +310,5 @@ driving cell out, so that the top's own drivers are counted once. Path exception
 which makes them tighter than the block. The SRAMs have a typical view only, so the SRAM arcs
 inside the ss and ff models rest on that view with a 10% derate and are estimates.
 
-The views come from the layouts of commit 050c72b, which passed the whole sign-off command in both
-revisions (run release-2).
+``make signoff`` writes the views again with each release. The current ones come from the layouts
+of commit 44883ef, which passed the whole sign-off command in both revisions (run release-4).

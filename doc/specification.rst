@@ -574,7 +574,7 @@ apart from the repair buffers in the macro channels. Both revisions share the ou
    * - spine
      - 984 um wide, 898 rows
    * - edge strips
-     - 13.80 um (west) and 16.56 um (east), routing only
+     - 13.80 um (west) and 10.00 um (east), routing only
    * - channels
      - about 60 um, 73.8 um below ``los_0`` and ``ring_1``, 197 rows for repair buffers
 
@@ -625,11 +625,16 @@ two gcell rows come from the spare height at each column's north end, 150.76 um 
 
 The spine's rows start 20 um and a macro width from each core edge, at 510.14 and 1,493.62 um.
 Each column then steps out from them to the next multiple of 6.9 um, the gcell grid of global
-routing: the west column's east edge stands at 503.70 um and the east column's west edge at
-1,497.30 um, which leaves routing-only gaps of 6.44 and 3.68 um beside the spine. With the rows
-starting at the macro edge, the gcell column there was mostly macro, and the wires leaving the
-channels overflowed it (run ``route-overflow``, second round). The edge strips narrow to 13.80 um
-(west) and 16.56 um (east), from the 20 um of Design review, R2.
+routing: the west column's east edge stands at 503.70 um, which leaves a routing-only gap of
+6.44 um beside the spine. With the rows starting at the macro edge, the gcell column there was
+mostly macro, and the wires leaving the channels overflowed it (run ``route-overflow``, second
+round). The east column steps one gcell further, to 1,504.20 um, a gap of 10.58 um. The ring's
+four macros each hold 32 bits of one 128-bit entry, so the read and write buses of all four run
+north and south along the spine's east edge to the phase-delta unit, the only way past the east
+column, and the east 100 um of the spine carried 16 to 19 vertical routes per gcell column against
+7 to 14 further west; the extra gcell column holds no cells (run ``route-overflow``, third round).
+The edge strips narrow to 13.80 um (west) and 10.00 um (east), from the 20 um of Design review,
+R2.
 
 The floorplan check holds each inset to that stepped-out position within 0.5 um, each top edge to
 the grid within 0.01 um and each channel between macros to 60 um, or 73.8 um below ``los_0`` and
@@ -674,7 +679,7 @@ Power grid
    * - met4
      - north-south straps over the spine, strips and channels, broken at each macro
      - 1.6
-     - 108.56
+     - 427.8
    * - met5
      - east-west straps across the whole die, 88 per net, the supply pins
      - 1.6
@@ -684,25 +689,30 @@ Power grid
 met5, and each SRAM's met4 supply ring is joined to the met5 straps that cross it.
 
 Every met1 rail meets each met4 strap in a stack of vias whose 1.6 um pads take met2 and met3
-tracks. With the straps at 27.14 um per net, about half of the gcell columns held a strap and most
-of global routing's overflow lay in them, while static IR drop was 0.07% of the supply. The
-straps now stand four times as far apart, and an offset of 40.71 um keeps them off the gcell
-columns at the spine's edges, where the channel buses turn.
+tracks, so a gcell column with a strap has a third to a half less routing both ways. With the
+straps at 27.14 um per net, about half of the gcell columns held a strap and most of global
+routing's overflow lay in them, while static IR drop was 0.07% of the supply; at 108.56 um per net
+the last tracks over still lay in or beside a strap's column (run ``route-overflow``, second and
+third rounds). The straps now stand 427.8 um apart for each net, 62 gcells, with the two nets
+31 gcells apart, so that each strap lies inside one gcell column. The spine holds four, ``VPWR``
+at 679.77 and 1,107.57 um and ``VGND`` at 893.67 and 1,321.47 um, about 170 um from its edges,
+where the channel buses turn. A met1 rail beside a macro then runs up to 386 um from the spine's
+edge to a strap of its own net; the channels' rows are fed by the straps that cross them as well.
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
 the spine's rows. It is measured after detailed placement and before timing repair. The final
-revision places at 58.1% and the base at 56.3% of the 2,402,209 um2 of rows (run ``release-3``;
+revision places at 58.1% and the base at 56.3% of the 2,402,209 um2 of rows (run ``release-4``;
 58.3% and 56.5% of the 2,394,587 um2 that the rows had before the columns stepped out, run
 ``place-10``), inside the floorplan check's ranges of 55 to 60% (final) and 50 to 58% (base).
-Timing repair, the clock tree and the hold ECO raise it to 62.1% and 61.0% in the routed layouts
-(run ``release-3``), below the 74% at which a comparable block failed to route (Design review,
+Timing repair, the clock tree and the hold ECO raise it to 62.4% and 61.1% in the routed layouts
+(run ``release-4``), below the 74% at which a comparable block failed to route (Design review,
 R1). Global placement swells cells where its route estimate passes 75% of the tracks. Global
-routing leaves 8 (base) and 4 (final) tracks over the routing reserve, single tracks on gcell
-edges that still have free tracks, and detailed routing ends with no violation (run
-``route-overflow``); the target of no overflow is not yet met.
+routing leaves one track over the routing reserve in each revision, on gcell edges that still
+have free tracks, and detailed routing ends with no violation (run ``route-overflow``, third
+round); the target of no overflow is not yet met.
 
 RTL freeze
 ----------
