@@ -100,7 +100,7 @@ $(BUILD)/cts/8_cts.odb: $(BUILD)/place/7_repair_timing.odb flow/clock_tree.tcl $
 # routing
 route: $(BUILD)/route/11_fill.odb
 
-$(BUILD)/route/9_global_route.odb: $(BUILD)/cts/8_cts.odb flow/global_route.tcl $(FLOW) $(SDC)
+$(BUILD)/route/9_global_route.odb: $(BUILD)/cts/8_cts.odb flow/global_route.tcl $(FLOW) $(SDC) $(LAYOUT_HOOKS)
 	@mkdir -p $(@D)
 	STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/global_route.tcl,$(@D)/9_global_route.log)
 
@@ -156,7 +156,7 @@ $(VIEW_DIR)/tdcp.v: $(BUILD)/final/tdcp.v
 congestion-picture: doc/congestion_$(REV).png
 
 doc/congestion_$(REV).png: $(BUILD)/final/tdcp.def $(BUILD)/route/9_global_route.odb scripts/congestion_picture.py $(SRAM_LEFS)
-	$(PYTHON_EXE) scripts/congestion_picture.py $(BUILD)/final/tdcp.def $(SRAM_LEFS) -- $(BUILD)/route/9_congestion_repair.rpt $@
+	$(PYTHON_EXE) scripts/congestion_picture.py $(BUILD)/final/tdcp.def $(SRAM_LEFS) -- $(BUILD)/route/9_congestion_final.rpt $@
 
 # the README's picture of the base revision
 layout-picture: doc/layout.png

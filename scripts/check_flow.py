@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Holds a routed revision to the flow's own limits: setup and hold slack, router DRC, antennas and
-electrical violators, unless signoff/pending lists the item under the revision's flow key."""
+"""Holds a routed revision to the flow's own limits: setup and hold slack, router DRC, antennas,
+electrical violators and global-route overflow, unless signoff/pending lists the item under the
+revision's flow key."""
 
 import pathlib
 import re
@@ -52,6 +53,27 @@ electrical = [line for line in need(folder / "electrical.rpt").splitlines() if l
 if electrical:
     failures.append(("electrical", f"{len(electrical)} lines of slew, capacitance or fanout violators"))
 
+# global routing's overflow after its last route, as the routing stage wrote it
+overflow_tracks = None
+overflow_edges = None
+edge_lines = 0
+for line in need(folder.parent / "route" / "9_overflow.rpt").splitlines():
+    words = line.split()
+    if len(words) == 2 and words[0] == "overflow_tracks" and words[1].isdigit():
+        overflow_tracks = int(words[1])
+    elif len(words) == 2 and words[0] == "overflow_edges" and words[1].isdigit():
+        overflow_edges = int(words[1])
+    elif len(words) == 7 and words[0] == "edge" and words[1] in ("Vertical", "Horizontal"):
+        edge_lines += 1
+    else:
+        print(f"9_overflow.rpt: unparsed line: {line!r}")
+        sys.exit(1)
+if overflow_tracks is None or overflow_edges is None or edge_lines != overflow_edges:
+    print("9_overflow.rpt: no track count, no edge count, or edge lines that do not match it")
+    sys.exit(1)
+if overflow_tracks > 0:
+    failures.append(("overflow", f"global routing {overflow_tracks} tracks over on {overflow_edges} gcell edges"))
+
 status = 0
 for item, text in failures:
     if item in pending:
@@ -60,5 +82,6 @@ for item, text in failures:
         print(f"FAIL {rev} {item}: {text}")
         status = 1
 print(f"flow {rev}: wns {summary['wns_ns']} ns, hold {summary['hold_ns']} ns, "
-      f"{len(drc)} drc lines, {len(antennas)} antenna lines, {len(electrical)} electrical lines")
+      f"{len(drc)} drc lines, {len(antennas)} antenna lines, {len(electrical)} electrical lines, "
+      f"{overflow_tracks} tracks of global-route overflow")
 sys.exit(status)
