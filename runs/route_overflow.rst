@@ -344,8 +344,8 @@ Commit 44883ef takes t28: the straps of t27 and the east column one gcell furthe
 t30, though it cleared the base revision, is not taken: it moved the overflow in the final revision
 rather than removing it, and cut the base revision's slack at global routing to +0.045 ns.
 
-Still open
-----------
+State after the third round
+---------------------------
 
 Built from a clean clone of commit 44883ef at eight threads (run ``release-4``), global routing
 ends as in t28: one track over the reserve in each revision, against 8 and 4 in ``release-3``.
@@ -358,7 +358,7 @@ Detailed routing of both ends with no violation. The two edges:
 * final: a horizontal edge in the gcell column of the ``VGND`` strap at 893.67 um (y 1,048.8 um),
   whose capacity is 13 tracks against 15 to 16 beside it.
 
-So the target of a global route without overflow is still not met. Every trial of this round
+So the target of a global route without overflow was still not met. Every trial of this round
 left the last tracks in one of four places: the mouth of ``ring_1``'s channel, the mouth of the
 channel below ``los_0`` (where the gcell row at the macro's lower edge is more than half macro),
 the solver's registers near the south-east corner, and strap columns among the channel units.
@@ -367,5 +367,112 @@ between placements of equal quality. Not tried: putting each macro's lower edge,
 0 data pins lie, on the gcell grid in place of its upper edge, which holds 32.
 
 The pictures ``doc/congestion_base.png`` and ``doc/congestion_final.png`` (``make REV=base
-congestion-picture``, from ``scripts/congestion_picture.py``, on ``release-4``'s layouts) mark each
-gcell edge that the router's congestion report lists after the repair.
+congestion-picture``, from ``scripts/congestion_picture.py``, on ``release-4``'s layouts) marked
+each gcell edge that the router's congestion report listed after the repair. They were removed
+with the fourth round, whose layouts have no such edge; commit 54f77b8 holds them.
+
+Fourth round: the last track is a layer's
+-----------------------------------------
+
+Both edges of ``release-4`` were read again from that run's global routes, counting the routes
+that cross each edge by layer (the guides of ``9_global_route.odb``):
+
+* base, the vertical edge at y 1,041.9 um in the gcell column x 1,497.3 to 1,504.2 um: 12 routes
+  on met2 and 6 on met4, 18 in all; the router's report gave capacity 18 and usage 18, one track
+  over, and its table by layer put the track on met2;
+* final, the horizontal edge at x 897.0 um in the row y 1,048.8 to 1,055.7 um: 6 routes on met1
+  and 7 on met3, 13 in all; the report gave capacity 13 and usage 13, one track over, on met3.
+
+Each edge was full in the router's plan in two dimensions, where its rounds of rerouting work,
+and one track over on one layer after layers were assigned, while the other layer of the same
+direction had a free track. That fits with more rounds of the router (t18) having changed
+nothing. The third round's incremental reroute of an edge's 14 nets on t30 was read from the
+router's report file, which an incremental route that ends without overflow leaves as it was
+(below), so that result does not stand.
+
+Trials, at the committed eight threads, from synthesis with the flow of commit d94a84b (the
+layout of 44883ef) plus the change, or the global routing stage alone on ``release-4``'s clock-tree
+databases (t41 and the layer repair). Overflow is counted after the repair at global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - base
+     - final
+     - WNS base / final (ns)
+   * - t38
+     - the west column's lower macro edges, where the 68 port 0 data pins lie, 0.8 um below a
+       gcell line, in place of the upper edges 0.8 um above one
+     - 3
+     - 3
+     - 0.253 / 0.583
+   * - t39
+     - t38 with the band of t30
+     - 7
+     - 5
+     - 0.388 / 0.526
+   * - t40
+     - the straps of t34 with adjustments of 4/15 on met2 and 1/7 on met4
+     - 4
+     - 6
+     - 0.027 / 0.505
+   * - t41
+     - adjustments of 4/15 on met2 and 1/7 on met4, which leave whole tracks of a gcell's 15 and 7
+     - 3
+     - 3
+     - 0.689 / 0.664
+   * - seed 2
+     - the global placer's seed 2 in place of 1
+     - 3
+     - 0
+     - 0.267 / 0.341
+   * - seed 3
+     - the global placer's seed 3 in place of 1
+     - 4
+     - 13
+     - 0.291 / 0.500
+
+The seeds were drawn to measure how far equal placements scatter, not to choose one: from 0 to 13
+tracks. In t41 the report's capacity and usage agreed with its count (usage one over capacity),
+but the lower capacity left more edges over, and it stayed worse on the seeds' placements too (5
+and 10 in the base, 6 and 13 in the final). In t38 the lower edges moved the tracks to the mouths
+of the west channels.
+
+Layer repair
+~~~~~~~~~~~~
+
+The global routing stage now moves, after the repair and its route, one net at a time that
+crosses an edge over capacity to the other layer of its direction (from met2 to met3 and met4,
+from met1 to met2 to met4, from met4 to met1 to met3, from met3 to met1 and met2), routes it again,
+and keeps the move only if the overflow falls (commit 68aae00; the layout tool's trial and
+net-layer commands are wrapped in ``tools/layout_hooks.tcl``). Long nets go up first, short nets
+down. The router stores its congestion markers in the database and an incremental route that
+ends without overflow stores none, leaving the earlier markers and report in place, so the stage
+clears them before each route and counts overflow only from markers the route stored. Its result
+goes to ``route/9_overflow.rpt``, which the flow check (``scripts/check_flow.py``) now holds to
+zero.
+
+On ``release-4``'s clock-tree databases (runs ``gr-lr-base`` and ``gr-lr-final``):
+
+* base: the first move, ``net43819`` from met2 up, left the track; the second, ``net49170`` from
+  met2 up, ended with no overflow;
+* final: ``net46168`` from met1 up left it; ``net46184`` from met1 up ended with no overflow.
+
+Slack at global routing was +0.582 ns (base) and +0.396 ns (final). On the seeds' placements the
+repair took the base revision from 3 and 4 tracks to none, and the final revision of seed 3 from 13
+to 2, which lie at the lower corner of ``los_0``, where both horizontal layers of the edge are
+full and a change of layer cannot help.
+
+The flow check was run on four inputs made from ``release-4``'s base reports: with the stage's
+result of ``gr-lr-base`` it passed; with the result of the stage without hooks (one track over)
+it failed; an edge line with a field missing and a missing ``9_overflow.rpt`` each stopped it
+with exit 1:
+
+::
+
+   flow base: wns 0.764 ns, hold 0.122 ns, 0 drc lines, 0 antenna lines, 0 electrical lines, 0 tracks of global-route overflow
+   FAIL base overflow: global routing 1 tracks over on 1 gcell edges
+   9_overflow.rpt: unparsed line: 'edge Vertical 1497.3 1035.0 1504.2 1041.9'
+   missing /tmp/cf/none/route/9_overflow.rpt

@@ -78,7 +78,7 @@ release-2-base,2026-12-22,050c72b,base,signoff,0.708,,0.103,,0,1406443,,make sig
 release-2-final,2026-12-22,050c72b,final,signoff,0.789,,0.136,,0,1450300,,make signoff from a clean clone: SIGNOFF PASS 28 checks
 gr-t7-final,2026-12-22,050c72b-dirty,final,global_route,0.412,0.000,,220,,,,placer route target 0.8 in place of 0.9: overflow 246 to 220 but WNS 0.558 to 0.412; not taken
 gr-t8-final,2026-12-22,050c72b-dirty,final,detail_place,,,,,,,,hard blockage one gcell wide along both spine edges: detailed placement failed (DPL-0033 taps under the blockage); not taken
-ci-2,2026-12-22,050c72b,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed, 0 failed
+ci-2,2026-12-22,050c72b,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed
 gr-base-3,2026-12-22,e201b9b,base,global_route,0.545,0.000,0.150,174,,1448881,60.5,committed flow rebuilt on a new machine: same overflow as route-9
 gr-final-3,2026-12-22,e201b9b,final,global_route,0.558,0.000,0.150,246,,1494100,62.4,committed flow rebuilt on a new machine: same overflow as route-9
 gr-t9-final,2026-12-22,e201b9b-dirty,final,global_route,0.478,0.000,0.150,117,,1490537,62.2,met4 straps at 54.28 um per net in place of 27.14
@@ -110,7 +110,7 @@ gr-t22-base,2026-12-22,54971b5-dirty,base,global_route,0.457,0.000,0.150,16,,145
 gr-t22-final,2026-12-22,54971b5-dirty,final,global_route,0.315,0.000,0.150,32,,1483618,61.8,517 SRAM wrapper read registers started at their channel mouths before legalization: 21 tracks at the east edge; not taken
 release-3-base,2026-12-22,54971b5,base,signoff,0.510,,0.133,8,0,1420270,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; utilization placed over 2402209 um2 of spine rows
 release-3-final,2026-12-22,54971b5,final,signoff,0.811,,0.134,4,0,1445554,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; utilization placed over 2402209 um2 of spine rows
-ci-3,2026-12-22,a0965c5,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed, 0 failed (21:44 to 22:16)
+ci-3,2026-12-22,a0965c5,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed (21:44 to 22:16)
 gr-t23-final,2026-12-23,e385803-dirty,final,global_route,0.224,0.000,0.150,44,,1494742,62.2,placer route target 70% of the tracks: 44 tracks; not taken
 gr-rerun-base,2026-12-23,e385803-dirty,base,global_route,0.304,0.000,0.150,8,,1463691,60.9,committed flow rerun at eight threads from synthesis: 8 tracks as in release-3
 gr-t24-base,2026-12-23,e385803-dirty,base,global_route,0.276,0.000,0.150,6,,1451694,60.4,no met4 strap within 100 um of the spine's east edge: 6 tracks; not taken
@@ -143,4 +143,22 @@ gr-t37-base,2026-12-23,e385803-dirty,base,global_route,0.676,0.000,0.150,40,,145
 gr-t37-final,2026-12-23,e385803-dirty,final,global_route,0.375,0.000,0.133,94,,1502136,62.5,t28 with the phase-delta unit's and ring wrappers' registers in a region beside ring_1 and ring_2: 94 tracks; not taken
 release-4-base,2026-12-23,44883ef,base,signoff,0.777,,0.119,1,0,1422403,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; IR drop 0.920%; utilization placed over 2402209 um2 of spine rows
 release-4-final,2026-12-23,44883ef,final,signoff,0.576,,0.132,1,0,1454187,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; router DRC 0; IR drop 0.757%; utilization placed over 2402209 um2 of spine rows
-ci-4,2026-12-23,44883ef,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed, 0 failed (00:33 to 00:58)
+ci-4,2026-12-23,44883ef,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed (00:33 to 00:58)
+gr-t38-base,2026-12-23,d94a84b-dirty,base,global_route,0.253,0.000,0.150,3,,1454960,60.6,west column's lower macro edges 0.8 um below a gcell line in place of the upper edges 0.8 um above: 3 tracks (ring_1's mouth and strap columns); not taken
+gr-t38-final,2026-12-23,d94a84b-dirty,final,global_route,0.583,0.000,0.150,3,,1500047,62.4,west column's lower macro edges 0.8 um below a gcell line: 3 tracks (ring_1's mouth and los_1's channel); not taken
+gr-t39-base,2026-12-23,d94a84b-dirty,base,global_route,0.388,0.000,0.150,7,,1454586,60.6,t38 with the east band of t30: 7 tracks (los_0's mouth); not taken
+gr-t39-final,2026-12-23,d94a84b-dirty,final,global_route,0.526,0.000,0.144,5,,1494860,62.2,t38 with the east band of t30: 5 tracks (los_0's mouth); not taken
+gr-t40-base,2026-12-23,d94a84b-dirty,base,global_route,0.027,0.000,0.150,4,,1452079,60.4,straps of t34 with adjustments of 4/15 on met2 and 1/7 on met4: 4 tracks; not taken
+gr-t40-final,2026-12-23,d94a84b-dirty,final,global_route,0.505,0.000,0.150,6,,1502744,62.6,straps of t34 with adjustments of 4/15 on met2 and 1/7 on met4: 6 tracks; not taken
+gr-t41-base,2026-12-23,44883ef,base,global_route,0.689,0.000,0.150,3,,1469940,61.2,global routing stage alone on release-4's tree with adjustments of 4/15 on met2 and 1/7 on met4: 3 tracks (1 before); not taken
+gr-t41-final,2026-12-23,44883ef,final,global_route,0.664,0.000,0.150,3,,1498077,62.4,global routing stage alone on release-4's tree with adjustments of 4/15 on met2 and 1/7 on met4: 3 tracks (1 before); not taken
+gr-seed2-base,2026-12-23,d94a84b-dirty,base,global_route,0.267,0.000,0.150,3,,1437894,59.9,committed flow with the global placer's seed 2 in place of 1: 3 tracks; with the adjustments of t41 5
+gr-seed2-final,2026-12-23,d94a84b-dirty,final,global_route,0.341,0.000,0.150,0,,1512350,63.0,committed flow with the global placer's seed 2 in place of 1: no overflow; with the adjustments of t41 6
+gr-seed3-base,2026-12-23,d94a84b-dirty,base,global_route,0.291,0.000,0.150,4,,1443255,60.1,committed flow with the global placer's seed 3 in place of 1: 4 tracks; with the adjustments of t41 10
+gr-seed3-final,2026-12-23,d94a84b-dirty,final,global_route,0.500,0.000,0.150,13,,1504748,62.6,committed flow with the global placer's seed 3 in place of 1: 13 tracks; with the adjustments of t41 13
+gr-lr-base,2026-12-23,68aae00,base,global_route,0.582,0.000,0.150,0,,1465932,61.0,global routing stage with layer repair alone on release-4's tree: 1 track before the repair; none after 2 moves tried
+gr-lr-final,2026-12-23,68aae00,final,global_route,0.396,0.000,0.150,0,,1497994,62.4,global routing stage with layer repair alone on release-4's tree: 1 track before the repair; none after 2 moves tried
+gr-lr-seed2-base,2026-12-23,d94a84b-dirty,base,global_route,0.267,0.000,0.150,0,,1437913,59.9,layer repair on the tree of gr-seed2-base: 3 tracks to none in 7 moves tried
+gr-lr-seed3-base,2026-12-23,d94a84b-dirty,base,global_route,0.291,0.000,0.150,0,,1443252,60.1,layer repair on the tree of gr-seed3-base: 4 tracks to none in 16 moves tried
+gr-lr-seed3-final,2026-12-23,d94a84b-dirty,final,global_route,0.500,0.000,0.150,2,,1504763,62.6,layer repair on the tree of gr-seed3-final: 13 tracks to 2 in 60 moves tried; the 2 lie at los_0's lower corner where both horizontal layers are full
+ci-5,2026-12-23,68aae00,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed; the flow check read no global-route overflow in either revision (04:20 to 04:47)
