@@ -33,10 +33,10 @@ states (commit 44381a8). A row whose covering run fails stays open until that ru
        rows for repair buffers in the channels, and R22 widened the spine to 984 um.
      - Floorplan check, 80 of 80 on the placed layouts of both revisions, with utilization over
        the spine at 56.3% (base) and 58.1% (final) and the strip and channel blockages in place
-       (``release-4``). Both revisions route with no router or antenna violation
-       (``release-4``). Global routing leaves one track over the routing reserve in each
-       revision, down from 174 and 246 (``route-overflow``), so a route without overflow has not
-       been reached.
+       (``ci-5``). Both revisions route with no router or antenna violation
+       (``release-5``). Global routing ends with no overflow in either revision, down from 174
+       and 246 tracks, the last track of each moved to the free layer of its edge by the
+       routing stage's layer repair (``route-overflow``, fourth round).
    * - R2
      - With the macro columns flush to the core edge, the port 1 address and select pins of
        each macro faced the edge with about 10 um of room. No kit cell meets their 0.04 ns
@@ -50,7 +50,7 @@ states (commit 44381a8). A row whose covering run fails stays open until that ru
        margin the port 1 pins keep about 24 and 20 um of room.
      - Floorplan check of orientations, insets and top edges, 80 of 80. Both revisions route with
        no router or antenna violation, and sign-off's electrical check passes 19 of 19 on both
-       routed revisions with the narrower strips (``release-4``).
+       routed revisions with the narrower strips (``release-5``).
    * - R3
      - Once the LOS read, the products, a scaling multiply and the nominal rate were counted, the
        9-cycle aiding path needed 10 to 12 stages, and a 16-row reduction left 0.45 ns for wire

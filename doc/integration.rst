@@ -62,10 +62,10 @@ synchronized. No clock needs a phase relation to another at the block boundary. 
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
 
 The block's clock trees are built. The table gives the mean delay from each clock pin to the
-block's registers on the routed layouts of commit 44883ef (run ``release-4``), extracted with the
+block's registers on the routed layouts of commit 68aae00 (run ``release-5``), extracted with the
 kit's rules for each corner. At the slow corner the port registers lie within 0.05 ns of their
-clock's mean, the ``clk_core`` registers spread from 4.011 to 4.264 ns in the base revision and
-from 3.638 to 3.865 ns in the final one, and the SRAM clock pins come 0.17 to 0.85 ns after the
+clock's mean, the ``clk_core`` registers spread from 4.010 to 4.268 ns in the base revision and
+from 3.623 to 3.842 ns in the final one, and the SRAM clock pins come 0.17 to 0.86 ns after the
 ``clk_core`` mean (``make REV=base clock-report``). The two revisions differ, so the chip's clock
 tree is balanced for the revision that it holds, and the Liberty models of section Views give the
 same latencies to the top.
@@ -79,18 +79,18 @@ same latencies to the top.
      - final, ss
      - final, ff
    * - ``clk_core``
-     - 4.130
-     - 1.528
-     - 3.749
-     - 1.392
+     - 4.133
+     - 1.529
+     - 3.731
+     - 1.386
    * - ``clk_ahb``
-     - 1.920
+     - 1.915
      - 0.706
-     - 1.693
-     - 0.632
+     - 1.699
+     - 0.633
    * - ``clk_adc``
-     - 1.229
-     - 0.471
+     - 1.243
+     - 0.477
      - 1.374
      - 0.523
 
@@ -197,9 +197,9 @@ each SRAM. That SRAM power is an estimate on a typical-only model. The drop in t
 to the straps adds to the drop inside the block, so the two must be shared out against the
 chip's limit. On the testbench's sustained workload at tt_025C_1v80 the base revision draws
 294.5 mW and the final 301.2 mW, about 165 mA at 1.8 V, of which 130.7 mW is counted in the
-SRAMs. The static drop inside the block is at most 0.920% (16.55 mV) in the base revision and
+SRAMs. The static drop inside the block is at most 0.921% (16.57 mV) in the base revision and
 0.757% (13.63 mV) in the final, at the ends of the met1 rails beside the macro columns, which run
-up to 386 um to a met4 strap of their own net; the average drop is 1.5 mV (run ``release-4``).
+up to 386 um to a met4 strap of their own net; the average drop is 1.5 mV (run ``release-5``).
 That leaves about 2% of the supply for the chip's grid up to the block's met5 straps.
 
 Port timing
@@ -311,4 +311,4 @@ which makes them tighter than the block. The SRAMs have a typical view only, so 
 inside the ss and ff models rest on that view with a 10% derate and are estimates.
 
 ``make signoff`` writes the views again with each release. The current ones come from the layouts
-of commit 44883ef, which passed the whole sign-off command in both revisions (run release-4).
+of commit 68aae00, which passed the whole sign-off command in both revisions (run release-5).

@@ -704,15 +704,16 @@ Utilization
 
 Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
 the spine's rows. It is measured after detailed placement and before timing repair. The final
-revision places at 58.1% and the base at 56.3% of the 2,402,209 um2 of rows (run ``release-4``;
+revision places at 58.1% and the base at 56.3% of the 2,402,209 um2 of rows (run ``release-5``;
 58.3% and 56.5% of the 2,394,587 um2 that the rows had before the columns stepped out, run
 ``place-10``), inside the floorplan check's ranges of 55 to 60% (final) and 50 to 58% (base).
 Timing repair, the clock tree and the hold ECO raise it to 62.4% and 61.1% in the routed layouts
-(run ``release-4``), below the 74% at which a comparable block failed to route (Design review,
+(run ``release-5``), below the 74% at which a comparable block failed to route (Design review,
 R1). Global placement swells cells where its route estimate passes 75% of the tracks. Global
-routing leaves one track over the routing reserve in each revision, on gcell edges that still
-have free tracks, and detailed routing ends with no violation (run ``route-overflow``, third
-round); the target of no overflow is not yet met.
+routing ends with no overflow in either revision: its route after the timing repair leaves one
+track over the routing reserve in each, on one layer of a gcell edge whose other layer in that
+direction has a free track, and the stage's layer repair moves a net across to that layer (run
+``route-overflow``, fourth round). Detailed routing ends with no violation.
 
 RTL freeze
 ----------

@@ -162,3 +162,5 @@ gr-lr-seed2-base,2026-12-23,d94a84b-dirty,base,global_route,0.267,0.000,0.150,0,
 gr-lr-seed3-base,2026-12-23,d94a84b-dirty,base,global_route,0.291,0.000,0.150,0,,1443252,60.1,layer repair on the tree of gr-seed3-base: 4 tracks to none in 16 moves tried
 gr-lr-seed3-final,2026-12-23,d94a84b-dirty,final,global_route,0.500,0.000,0.150,2,,1504763,62.6,layer repair on the tree of gr-seed3-final: 13 tracks to 2 in 60 moves tried; the 2 lie at los_0's lower corner where both horizontal layers are full
 ci-5,2026-12-23,68aae00,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed; the flow check read no global-route overflow in either revision (04:20 to 04:47)
+release-5-base,2026-12-23,68aae00,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.921%; utilization placed over 2402209 um2
+release-5-final,2026-12-23,68aae00,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.757%; utilization placed over 2402209 um2

@@ -10,53 +10,52 @@ worst channel and one re-solve). The block is built with `NUM_CHANNELS` = 8.
 
 <img src="doc/layout.png" width="300" alt="routed layout of the base revision">
 
-The layout shows the two SRAM columns on the west and east edges and the standard-cell spine
-between them, with the ADC pins on the west edge and every other pin on the south edge.
+The layout (base revision, run release-5, `make layout-picture`) shows the two SRAM columns on the
+west and east edges and the standard-cell spine between them, with the ADC pins on the west edge
+and every other pin on the south edge.
 
 ## Status
 
-Both revisions are **signed off**: `make signoff` in a clean clone of commit 44883ef rebuilt both
+Both revisions are **signed off**: `make signoff` in a clean clone of commit 68aae00 rebuilt both
 from the RTL to GDS in the same frozen outline with identical pins, passed the own reports, and
 the whole sign-off command gave SIGNOFF PASS on `tdcp-base` and on `tdcp-final` (28 checks each;
-excerpts in `runs/signoff_release_4.rst`). The RTL is frozen (specification, section RTL freeze).
-Global-route overflow is down to one track in each revision but not yet zero (below). The figures below name
-their run in `runs/runs.csv`, whose row gives the commit.
+excerpts in `runs/signoff_release_5.rst`). Global routing ends without overflow in both, and
+detailed routing without violation. The RTL is frozen (specification, section RTL freeze). The
+figures below name their run in `runs/runs.csv`, whose row gives the commit.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.777 ns | +0.576 ns | release-4 |
-| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.119 ns | +0.132 ns | release-4 |
-| slew, capacitance, fanout | kit and SDC limits | pass | pass | release-4 |
-| antenna, routing (router DRC, opens, shorts) | none | pass | pass | release-4 |
-| global route before detailed routing | no overflow | 1 track over | 1 track over | release-4 |
-| clock-pin slew at tt, port-register skew at ss | at most 150 ps; within 0.5 ns for clk_core | 108.1 ps, 0.029 ns | 108.3 ps, 0.043 ns | release-4 (clock report) |
-| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.920% | 0.757% | release-4 |
-| DRC and LVS of the GDS | clean | clean | clean | release-4 |
-| utilization over the placeable spine, placed | final 58%, base near 54% | 56.3% | 58.1% | release-4 (56.5% and 58.3% at place-10, which fixed the outline) |
-| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.117 | same outline and 171 pins | place-10, release-4 |
-| cells | about 81,000 base, 88,000 final | 105,891 synthesized, 118,707 placed | 108,822 synthesized, 121,550 placed | release-4 |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.788 ns | +0.576 ns | release-5 |
+| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.120 ns | +0.134 ns | release-5 |
+| slew, capacitance, fanout | kit and SDC limits | pass | pass | release-5 |
+| antenna, routing (router DRC, opens, shorts) | none | pass | pass | release-5 |
+| global route before detailed routing | no overflow | none | none | release-5, ci-5 |
+| clock-pin slew at tt, port-register skew at ss | at most 150 ps; within 0.5 ns for clk_core | 108.3 ps, 0.037 ns | 108.5 ps, 0.041 ns | release-5 (clock report) |
+| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.921% | 0.757% | release-5 |
+| DRC and LVS of the GDS | clean | clean | clean | release-5 |
+| utilization over the placeable spine, placed | final 58%, base near 54% | 56.3% | 58.1% | release-5, ci-5 (56.5% and 58.3% at place-10, which fixed the outline) |
+| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.117 | same outline and 171 pins | place-10, release-5 |
+| cells | about 81,000 base, 88,000 final | 105,891 synthesized, 118,667 placed | 108,822 synthesized, 121,562 placed | release-5 |
 | epoch strobe to last aided-rate write | at most 1,000 cycles | 312 | 373 | testbench workload |
 | testbench on the RTL | every run passes | 9 of 9 | 9 of 9 | seeds 1 to 5, random starts |
-| coverage of lines and branches | 90% | 95.5% and 92.0% | 97.7% and 95.4% | release-4 |
-| mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | release-4 |
-| scan shift through all 16 chains, four-state resets | pass | pass | pass | release-4 |
-| equivalence of the routed netlist with the RTL | pass | pass | pass | release-4 (sign-off), ci-4 |
+| coverage of lines and branches | 90% | 95.5% and 92.0% | 97.7% and 95.4% | release-5 |
+| mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | release-5 |
+| scan shift through all 16 chains, four-state resets | pass | pass | pass | release-5 |
+| equivalence of the routed netlist with the RTL | pass | pass | pass | release-5 (sign-off), ci-5 |
 
 Open items:
 
-- Global routing ends with one track over the routing reserve in each revision, on a gcell edge
-  that still has free tracks (`doc/congestion_base.png`, `doc/congestion_final.png`); detailed
-  routing is clean. The target is no overflow. Sparser met4 straps, each inside one gcell column,
-  a cell-free gcell column beside the east macro column, two taller macro channels, columns
-  stepped out to the gcell grid, fixed SRAM input buffers and a stricter route target in placement
-  took it down from 174 and 246 tracks. In the base revision the last track is at the mouth of
-  `ring_1`'s channel, where the ring's buses run along the spine's east edge; in the final it is
-  beside a strap among the channel units. Changes that cleared one of these moved a track
-  elsewhere (run record Global-route overflow at the loop engine's buses, third round).
-- The sparser straps raised static IR drop from 0.084% and 0.138% to 0.920% (base) and 0.757%
-  (final), at the spine's edges, far from the nearest strap. It passes the 3% limit, but leaves
-  less of the budget for the chip's drop to the block's met5 straps (Chip integration, section
-  Power).
+- The sparser straps, taken for global routing, raised static IR drop from 0.084% and 0.138% to
+  0.921% (base) and 0.757% (final), at the spine's edges, far from the nearest strap. It passes
+  the 3% limit, but leaves less of the budget for the chip's drop to the block's met5 straps (Chip
+  integration, section Power).
+- The route after the timing repair still ends one track over in each revision, on one layer of a
+  gcell edge whose other layer has a free track; the routing stage's layer repair moves one net
+  across and clears it (run record Global-route overflow at the loop engine's buses, fourth round).
+  The repair needs the layout tool's trial and per-net layer commands, wrapped in
+  `tools/layout_hooks.tcl`; a layout tool without them leaves the track, and the flow check then
+  fails. On other placements of equal quality (placer seeds 2 and 3) the repair cleared 3 and 4
+  tracks but left 2 of 13 at a macro corner where both layers were full.
 - Mutants that survive: the normalizer node of the solver's adder, which no normalized operand
   can reach; the read-capture enables of two SRAM wrappers after writes, which no output sees;
   in the final revision's draw, bit 8 of the adder's lower sum register, whose error stays inside
@@ -89,7 +88,7 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make REV=base views` | the hand-off views: LEF abstract, Liberty and SPEF for each corner, SDC, netlist and GDS, in `build/views/base/` |
 | `make REV=base clock-report` | clock latency and skew at the port registers and SRAM clock pins, and clock-pin slew |
 | `make REV=base outline-report` | outline, aspect ratio and utilization over the spine |
-| `make REV=base congestion-picture` | the gcell edges over the routing reserve after global routing, as `doc/congestion_base.png` |
+| `make REV=base congestion-picture` | the gcell edges that global routing leaves over the routing reserve, as `doc/congestion_base.png` (none in the signed-off layouts, so none is committed) |
 | `make ci` | all of the above that continuous integration runs, for both revisions |
 | `make signoff` | both revisions from scratch to GDS, the own reports, the views, and the whole sign-off command for each; about two hours, outside CI |
 
@@ -113,7 +112,7 @@ and the sky130 process kit with its SRAM macros are used where they lie.
 | `model/` | reference models in Python, bit-accurate for the loop engine, phase-delta unit and solver, and the closed-loop aiding model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout stages as OpenROAD Tcl, with their settings |
-| `tools/` | the tool layer: synthesis script, make include, tool notes |
+| `tools/` | the tool layer: synthesis script, make include, layout tool hooks, tool notes |
 | `scripts/` | floorplan, clock, outline and CI checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `designs/` | the design description of each revision |
