@@ -93,3 +93,14 @@ load_ff = 20
 [[goal]]
 figure = "bench_solve_cycles"
 max = 1000
+
+# the same bound over every run of the bench, so that epochs with an exclusion and a second solve count
+[[goal]]
+figure = "bench_max_solve_cycles"
+max = 1000
+
+# outline frozen at RTL freeze: 2,207.30 x 2,465.28 um, which places the final revision at 58% of the spine
+[[goal]]
+figure = "die_area_um2"
+min = 5441000
+max = 5442200
