@@ -4,6 +4,9 @@ LAYOUT_THREADS := 8
 # $(call synthesize,out_dir,rtl_files)
 synthesize = gatesyn --run-record $(1)/record.json tools/synth.tcl $(SYNTH_THREADS) $(1) $(2) > $(1)/synth.log 2>&1
 
+# $(call synthesize_units,out_dir,rtl_files): the same synthesis with each module kept as a group
+synthesize_units = gatesyn tools/synth_units.tcl $(SYNTH_THREADS) $(1) $(2) > $(1)/synth.log 2>&1
+
 # $(call layout_stage,script,log)
 layout_stage = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
