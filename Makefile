@@ -22,7 +22,7 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES) rtl/tdcp_rev_%,$(wildcard rtl/*.sv))
 SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_common.sdc
 FLOW := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan place picture check-floorplan cts route eco final layout-picture \
+.PHONY: all synth units floorplan place picture check-floorplan cts route eco final layout-picture \
 	clock-report outline-report compare-outline signoff-slack views signoff congestion-picture clean
 .DELETE_ON_ERROR:
 
@@ -46,6 +46,14 @@ synth: $(BUILD)/synth/tdcp.v
 $(BUILD)/synth/tdcp.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl $(SRAM_LIBS)
 	@mkdir -p $(@D)
 	$(call synthesize,$(@D),$(RTL))
+
+# cells by unit, from the same synthesis with each module kept as a group of cells
+units: $(BUILD)/units/units.v
+	python3 scripts/unit_cells.py $<
+
+$(BUILD)/units/units.v: $(RTL) $(SDC) tools/synth_units.tcl tools/tools.mk flow/settings.tcl $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	$(call synthesize_units,$(@D),$(RTL))
 
 # floorplan and power grid
 floorplan: $(BUILD)/floorplan/2_pdn.odb

@@ -69,40 +69,82 @@ Every SRAM is instantiated through ``sram_256x32`` or ``sram_512x32``, every clo
 Sizing
 ------
 
-``NUM_CHANNELS`` in ``tdcp_pkg`` sets the size. It is accepted from 8 to 24, and is set to the
-value whose base revision comes nearest 81,000 cells. Channels are grouped by four
-(``GROUP_SIZE``) for the sample repeaters and the multiplexer trees.
+``NUM_CHANNELS`` in ``tdcp_pkg`` sets the size. It is accepted from 8 to 24. Channels are grouped
+by four (``GROUP_SIZE``) for the sample repeaters and the multiplexer trees. The plan put the base
+revision at about 81,000 cells and the final at about 88,000, with ``NUM_CHANNELS`` set to the
+count that comes nearest. Every accepted count is larger, so ``NUM_CHANNELS`` is 8, the smallest
+(Design review, R22). The planned size is therefore the one measured at 8 channels:
 
-The first synthesis of the complete RTL, at the slow corner with registers kept, gave these
-counts (run ``synth-size`` in runs/):
-
-.. list-table::
+.. list-table:: Size at 8 channels (run ``release-5``)
    :header-rows: 1
 
-   * - ``NUM_CHANNELS``
-     - base cells
-     - final cells
-     - standard-cell area, final (mm2)
-   * - 20
-     - 142,262
-     - 144,150
-     - 1.87
-   * - 8
-     - 102,982
-     - 104,926
-     - 1.14
+   * - figure
+     - base
+     - final
+     - final less base
+   * - cells after synthesis, SRAMs left out
+     - 105,891
+     - 108,822
+     - 2,931 (2.8%)
+   * - cells placed and routed, with taps, scan, clock tree and repair buffers, without fill
+     - 118,667
+     - 121,562
+     - 2,895 (2.4%)
+   * - standard-cell area (um2)
+     - 1,422,250
+     - 1,454,230
+     - 31,980 (2.2%)
 
-A channel takes about 3,300 cells, and the loop engine and the solver together about 73,000,
-three times the plan's allowance, mostly in fully pipelined datapaths and their operand delay
-registers. Even the smallest accepted channel count stays above 81,000, so ``NUM_CHANNELS`` is 8,
-the nearest (Design review, R22). The final revision adds about 2% of cells, not the planned 8%,
-because the integrity pass reuses the solver's multipliers and solve engine.
+The synthesis that keeps each module as a group of cells (``make units``, run ``units-1``) splits
+the synthesized cells by unit. A unit's count includes its SRAM wrappers. Logic is optimized across
+the borders in that run, as in the flat one, so the totals are equal and a few hundred cells can
+move between neighbouring units from one revision to the other.
 
-The synthesized area at 8 channels is close to the plan's 1.09 mm2, but the layout adds to it.
+.. list-table:: Synthesized cells by unit (run ``units-1``)
+   :header-rows: 1
+
+   * - unit
+     - base
+     - final
+   * - solver, with the LOS buffers and the solution FIFO
+     - 51,024
+     - 53,572
+   * - loop engine, with its state memories and the prompt FIFO
+     - 25,344
+     - 25,099
+   * - eight channels
+     - 23,915
+     - 24,607
+   * - phase-delta unit, with the four rings
+     - 2,722
+     - 2,691
+   * - host interface
+     - 1,539
+     - 1,550
+   * - record stream
+     - 473
+     - 480
+   * - sample interface
+     - 268
+     - 259
+   * - reset synchronizers and the top's buffers
+     - 606
+     - 564
+   * - total
+     - 105,891
+     - 108,822
+
+A channel takes about 3,000 cells. The first synthesis gave 39,280 more cells at 20 channels than
+at 8 (142,262 against 102,982 for the base, run ``synth-size``), about 3,300 a channel with the
+sample repeaters and multiplexer trees. The solver and the loop engine take nearly three quarters
+of the block, mostly in fully pipelined datapaths and their operand delay
+registers. The final revision's share is given in section Integrity monitoring.
+
 Synthesis keeps 1.0 ns of extra setup margin on ``clk_core`` (run ``synth-margin``), every flop
-becomes a scan flop, and taps are added, so the final revision places at about 1.4 mm2. The
-spine is therefore 984 um wide rather than the planned 770 um (section Floorplan). The netlists
-of the routed layouts have 105,697 cells (base) and 107,752 (final) (run ``route-6``).
+becomes a scan flop, and taps, the clock tree and the repair buffers are added in the layout, so
+the final revision's cells take 1.40 mm2 when placed and 1.45 mm2 when routed, against the plan's
+1.09 mm2. The spine is therefore 984 um
+wide rather than the planned 770 um (section Floorplan).
 
 Sample interface
 ----------------
@@ -416,6 +458,13 @@ squared, 16 fraction bits, saturating), and compares it with ``CHI2_THRESHOLD``.
 fails with six or more used channels, the channel with the largest ``w r^2`` (the lowest index on
 a tie) is excluded: its terms are taken out of ``A`` and ``b``, and the system is solved once
 more without a second test. When it fails with five, no solution is formed.
+
+The integrity monitor adds 2,931 cells (2.8%) to the synthesized base revision and 2,895 (2.4%)
+to the placed one, where the plan allowed 7,000 (81,000 to 88,000). The replay, residuals and
+chi-square run on the solver's own multipliers and solve engine, so the revision adds only the
+residual datapath (the ``g . x`` sum, the weighted square and the chi-square sum), the
+worst-channel search, and the exclusion and second-solve control.
+Nearly all of the difference lies in the solver (2,548 cells, section Sizing).
 
 Aiding
 ~~~~~~

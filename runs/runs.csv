@@ -164,3 +164,4 @@ gr-lr-seed3-final,2026-12-23,d94a84b-dirty,final,global_route,0.500,0.000,0.150,
 ci-5,2026-12-23,68aae00,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed; the flow check read no global-route overflow in either revision (04:20 to 04:47)
 release-5-base,2026-12-23,68aae00,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.921%; utilization placed over 2402209 um2
 release-5-final,2026-12-23,68aae00,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.757%; utilization placed over 2402209 um2
+units-1,2026-12-23,3a4c4b7,both,synth,,,,,,,,make units: synthesis with each module kept as a group of cells and optimized across borders; totals equal the flat synthesis (105891 base; 108822 final); solver 51024 / 53572; loop engine 25344 / 25099; channels 23915 / 24607
