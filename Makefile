@@ -133,18 +133,26 @@ $(BUILD)/final/tdcp.gds: $(BUILD)/final/tdcp.odb flow/gds_merge.py $(SRAM_LEFS)
 	  -rd gds_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)" \
 	  -rd def_file=$(@D)/tdcp.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
 
-# hand-off views: abstract, a timing model and parasitics for each corner, and the SDC, beside the
-# GDS and netlist of the final stage
+# hand-off views: abstract, a functional timing model and parasitics for each corner, shift-mode
+# models at the slow and fast corners, and both SDCs, beside the GDS and netlist of the final stage
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SHIFT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 VIEW_DIR := build/views/$(REV)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tdcp_$(corner).lib) \
+  $(foreach corner,$(SHIFT_CORNERS),$(VIEW_DIR)/tdcp_shift_$(corner).lib)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tdcp_$(corner).lib) $(VIEW_DIR)/tdcp.gds $(VIEW_DIR)/tdcp.v
+views: $(VIEW_LIBS) $(VIEW_DIR)/tdcp.gds $(VIEW_DIR)/tdcp.v
 
 $(VIEW_DIR)/tdcp_%.lib: $(BUILD)/final/tdcp.odb flow/views.tcl flow/settings.tcl $(SDC)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/views.tcl,$(@D)/views_$*.log)
+	VIEW_MODE=func VIEW_CORNER=$* STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/views.tcl,$(@D)/views_$*.log)
+
+# the shift sessions read the functional session's parasitics of their corner
+$(VIEW_DIR)/tdcp_shift_%.lib: $(BUILD)/final/tdcp.odb $(VIEW_DIR)/tdcp_%.lib flow/views.tcl flow/settings.tcl $(SDC)
+	VIEW_MODE=shift VIEW_CORNER=$* STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/views.tcl,$(@D)/views_shift_$*.log)
 
 $(VIEW_DIR)/tdcp.lef $(VIEW_DIR)/tdcp_func.sdc: $(VIEW_DIR)/tdcp_ss_100C_1v60.lib
+$(VIEW_DIR)/tdcp_shift.sdc: $(VIEW_DIR)/tdcp_shift_ss_100C_1v60.lib
 
 $(VIEW_DIR)/tdcp.gds: $(BUILD)/final/tdcp.gds
 	cp $< $@
