@@ -23,7 +23,7 @@ SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_com
 FLOW := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan cts route eco final layout-picture \
-	clock-report outline-report compare-outline signoff-slack views signoff congestion-picture clean
+	clock-report outline-report compare-outline signoff-slack views model-check signoff congestion-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -159,6 +159,31 @@ $(VIEW_DIR)/tdcp.gds: $(BUILD)/final/tdcp.gds
 
 $(VIEW_DIR)/tdcp.v: $(BUILD)/final/tdcp.v
 	cp $< $@
+
+# each timing model in a wrapper against the flat routed block, with the same parasitics and SDC, at
+# the slow and fast corners of both modes; MODEL_VIEW_DIR can name other models to check.
+# Nothing of the layout is rebuilt from here: the sessions wait on the parasitics, which have no rule
+# of their own, and on the models of another folder.
+MODEL_CASES := $(foreach mode,func shift,$(foreach corner,$(SHIFT_CORNERS),$(mode)_$(corner)))
+MODEL_SPEFS := $(foreach corner,$(SHIFT_CORNERS),$(VIEW_DIR)/tdcp_$(corner).spef)
+FLAT_CHECK_DIR := build/model_check/$(REV)
+MODEL_VIEW_DIR ?= $(VIEW_DIR)
+MODEL_CHECK_DIR ?= $(FLAT_CHECK_DIR)
+MODEL_CHECK_TABLE ?= doc/generated/model_check_$(REV).rst
+check_case = VIEW_DIR=$(VIEW_DIR) MODEL_DIR=$(MODEL_VIEW_DIR) CHECK_MODE=$(firstword $(subst _, ,$(1))) \
+  CHECK_CORNER=$(patsubst shift_%,%,$(patsubst func_%,%,$(1))) CHECK_OUT=$(2)
+
+model-check: $(foreach case,$(MODEL_CASES),$(FLAT_CHECK_DIR)/flat_$(case).txt $(MODEL_CHECK_DIR)/model_$(case).txt)
+	python3 scripts/model_check.py $(REV) $(FLAT_CHECK_DIR) $(MODEL_CHECK_DIR) $(MODEL_CHECK_TABLE)
+
+$(FLAT_CHECK_DIR)/flat_%.txt: $(MODEL_SPEFS) scripts/model_check.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call check_case,$*,$@) CHECK_SIDE=flat sta -threads 1 -no_splash -exit scripts/model_check.tcl > $@.log 2>&1
+
+$(MODEL_CHECK_DIR)/model_%.txt: $(MODEL_SPEFS) $(if $(filter $(VIEW_DIR),$(MODEL_VIEW_DIR)),,$(wildcard $(MODEL_VIEW_DIR)/*.lib)) \
+  scripts/model_check.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call check_case,$*,$@) CHECK_SIDE=model sta -threads 1 -no_splash -exit scripts/model_check.tcl > $@.log 2>&1
 
 # the gcell edges over the routing reserve after global routing, committed for each revision
 congestion-picture: doc/congestion_$(REV).png

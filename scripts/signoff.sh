@@ -34,6 +34,7 @@ for rev in "$@"; do
   step scan-$rev make REV=$rev scan-shift
   step four-state-$rev make REV=$rev four-state
   step views-$rev make REV=$rev views
+  step model-check-$rev make -j4 REV=$rev model-check
 done
 step pins python3 scripts/compare_outline.py build/base/final/tdcp.def build/final/final/tdcp.def
 
