@@ -23,7 +23,7 @@ SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_com
 FLOW := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan cts route eco final layout-picture \
-	clock-report outline-report compare-outline signoff-slack views model-check signoff congestion-picture clean
+	clock-report outline-report compare-outline signoff-slack views model-check abstract-check signoff congestion-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,6 +184,11 @@ $(MODEL_CHECK_DIR)/model_%.txt: $(MODEL_SPEFS) $(if $(filter $(VIEW_DIR),$(MODEL
   scripts/model_check.tcl $(SDC)
 	@mkdir -p $(@D)
 	$(call check_case,$*,$@) CHECK_SIDE=model sta -threads 1 -no_splash -exit scripts/model_check.tcl > $@.log 2>&1
+
+# the abstracts against their routed layouts and against each other
+abstract-check:
+	python3 scripts/check_abstract.py build/views/base/tdcp.lef build/base/final/tdcp.def \
+	  build/views/final/tdcp.lef build/final/final/tdcp.def
 
 # the gcell edges over the routing reserve after global routing, committed for each revision
 congestion-picture: doc/congestion_$(REV).png

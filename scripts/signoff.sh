@@ -37,6 +37,7 @@ for rev in "$@"; do
   step model-check-$rev make -j4 REV=$rev model-check
 done
 step pins python3 scripts/compare_outline.py build/base/final/tdcp.def build/final/final/tdcp.def
+step abstract make abstract-check
 
 # one whole sign-off run at a time, since each takes most of the memory
 for rev in "$@"; do
