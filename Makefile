@@ -23,7 +23,7 @@ SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_com
 FLOW := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan cts route eco final layout-picture \
-	clock-report outline-report compare-outline signoff-slack views model-check abstract-check signoff congestion-picture clean
+	clock-report outline-report compare-outline signoff-slack views model-check abstract-check pin-table signoff congestion-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -189,6 +189,10 @@ $(MODEL_CHECK_DIR)/model_%.txt: $(MODEL_SPEFS) $(if $(filter $(VIEW_DIR),$(MODEL
 abstract-check:
 	python3 scripts/check_abstract.py build/views/base/tdcp.lef build/base/final/tdcp.def \
 	  build/views/final/tdcp.lef build/final/final/tdcp.def
+
+# pins of the routed layouts, with their clock domains from the constraints
+pin-table:
+	python3 scripts/pin_table.py build/base/final/tdcp.def build/final/final/tdcp.def doc/generated/pins.rst
 
 # the gcell edges over the routing reserve after global routing, committed for each revision
 congestion-picture: doc/congestion_$(REV).png
