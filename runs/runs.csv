@@ -164,3 +164,5 @@ gr-lr-seed3-final,2026-12-23,d94a84b-dirty,final,global_route,0.500,0.000,0.150,
 ci-5,2026-12-23,68aae00,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed; the flow check read no global-route overflow in either revision (04:20 to 04:47)
 release-5-base,2026-12-23,68aae00,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.921%; utilization placed over 2402209 um2
 release-5-final,2026-12-23,68aae00,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.757%; utilization placed over 2402209 um2
+views-1-base,2026-12-23,d6f4998,base,views,,,,,,,,views from the release-5 layout: functional models at ss tt ff and shift models at ss ff; model check 0 faults at 20 ps (largest 9.6 ps; resets not judged and up to 3.8 ns looser); abstract check 0 faults with met1 to met4 covered and the met5 supply pins open
+views-1-final,2026-12-23,d6f4998,final,views,,,,,,,,views from the release-5 layout: functional models at ss tt ff and shift models at ss ff; model check 0 faults at 20 ps (largest 10.3 ps; resets not judged and up to 3.4 ns looser); abstract check 0 faults and identical to the base abstract
