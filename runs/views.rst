@@ -145,7 +145,7 @@ met5 stripes each across the block.
 Bad inputs
 ----------
 
-Both checks were run on copies of good inputs with one fault each, and each script exited 1.
+Each check was run on inputs with one known fault, and each script exited 1.
 
 Model check with the setup arc of ``dma_ready`` deleted from the base revision's functional ss
 model:

@@ -18,7 +18,8 @@ GROUPS = [
     ("scan", r"scan_(en|mode|in\[\d+\]|out\[\d+\])"),
     ("resets", r"rst_(core|ahb|adc)_n"),
 ]
-# the resets are bounded by set_max_delay -ignore_clock_latency, which no Liberty arc can hold
+# The resets' bounds ignore the clock latency, which no arc referred to a clock pin can hold, so
+# they are listed without a verdict.
 UNJUDGED = {"resets"}
 CHECKS = {"input": ("setup", "hold"), "output": ("clock to output, max", "clock to output, min")}
 UNTIMED = {"INF", "case", "open"}
