@@ -23,7 +23,8 @@ SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_com
 FLOW := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth units floorplan place picture check-floorplan cts route eco final layout-picture \
-	clock-report outline-report compare-outline signoff-slack views signoff congestion-picture clean
+	clock-report outline-report compare-outline signoff-slack views model-check abstract-check pin-table signoff \
+	congestion-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -141,24 +142,66 @@ $(BUILD)/final/tdcp.gds: $(BUILD)/final/tdcp.odb flow/gds_merge.py $(SRAM_LEFS)
 	  -rd gds_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)" \
 	  -rd def_file=$(@D)/tdcp.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
 
-# hand-off views: abstract, a timing model and parasitics for each corner, and the SDC, beside the
-# GDS and netlist of the final stage
+# hand-off views: abstract, a functional timing model and parasitics for each corner, shift-mode
+# models at the slow and fast corners, and both SDCs, beside the GDS and netlist of the final stage
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SHIFT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 VIEW_DIR := build/views/$(REV)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tdcp_$(corner).lib) \
+  $(foreach corner,$(SHIFT_CORNERS),$(VIEW_DIR)/tdcp_shift_$(corner).lib)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tdcp_$(corner).lib) $(VIEW_DIR)/tdcp.gds $(VIEW_DIR)/tdcp.v
+views: $(VIEW_LIBS) $(VIEW_DIR)/tdcp.gds $(VIEW_DIR)/tdcp.v
 
 $(VIEW_DIR)/tdcp_%.lib: $(BUILD)/final/tdcp.odb flow/views.tcl flow/settings.tcl $(SDC)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/views.tcl,$(@D)/views_$*.log)
+	VIEW_MODE=func VIEW_CORNER=$* STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/views.tcl,$(@D)/views_$*.log)
+
+# the shift sessions read the functional session's parasitics of their corner
+$(VIEW_DIR)/tdcp_shift_%.lib: $(BUILD)/final/tdcp.odb $(VIEW_DIR)/tdcp_%.lib flow/views.tcl flow/settings.tcl $(SDC)
+	VIEW_MODE=shift VIEW_CORNER=$* STAGE_IN=$< STAGE_OUT=$@ $(call layout_stage,flow/views.tcl,$(@D)/views_shift_$*.log)
 
 $(VIEW_DIR)/tdcp.lef $(VIEW_DIR)/tdcp_func.sdc: $(VIEW_DIR)/tdcp_ss_100C_1v60.lib
+$(VIEW_DIR)/tdcp_shift.sdc: $(VIEW_DIR)/tdcp_shift_ss_100C_1v60.lib
 
 $(VIEW_DIR)/tdcp.gds: $(BUILD)/final/tdcp.gds
 	cp $< $@
 
 $(VIEW_DIR)/tdcp.v: $(BUILD)/final/tdcp.v
 	cp $< $@
+
+# each timing model in a wrapper against the flat routed block, with the same parasitics and SDC, at
+# the slow and fast corners of both modes; MODEL_VIEW_DIR can name other models to check.
+# Nothing of the layout is rebuilt from here: the sessions wait on the parasitics, which have no rule
+# of their own, and on the models of another folder.
+MODEL_CASES := $(foreach mode,func shift,$(foreach corner,$(SHIFT_CORNERS),$(mode)_$(corner)))
+MODEL_SPEFS := $(foreach corner,$(SHIFT_CORNERS),$(VIEW_DIR)/tdcp_$(corner).spef)
+FLAT_CHECK_DIR := build/model_check/$(REV)
+MODEL_VIEW_DIR ?= $(VIEW_DIR)
+MODEL_CHECK_DIR ?= $(FLAT_CHECK_DIR)
+MODEL_CHECK_TABLE ?= doc/generated/model_check_$(REV).rst
+check_case = VIEW_DIR=$(VIEW_DIR) MODEL_DIR=$(MODEL_VIEW_DIR) CHECK_MODE=$(firstword $(subst _, ,$(1))) \
+  CHECK_CORNER=$(patsubst shift_%,%,$(patsubst func_%,%,$(1))) CHECK_OUT=$(2)
+
+model-check: $(foreach case,$(MODEL_CASES),$(FLAT_CHECK_DIR)/flat_$(case).txt $(MODEL_CHECK_DIR)/model_$(case).txt)
+	python3 scripts/model_check.py $(REV) $(FLAT_CHECK_DIR) $(MODEL_CHECK_DIR) $(MODEL_CHECK_TABLE)
+
+$(FLAT_CHECK_DIR)/flat_%.txt: $(MODEL_SPEFS) scripts/model_check.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call check_case,$*,$@) CHECK_SIDE=flat sta -threads 1 -no_splash -exit scripts/model_check.tcl > $@.log 2>&1
+
+$(MODEL_CHECK_DIR)/model_%.txt: $(MODEL_SPEFS) $(if $(filter $(VIEW_DIR),$(MODEL_VIEW_DIR)),,$(wildcard $(MODEL_VIEW_DIR)/*.lib)) \
+  scripts/model_check.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call check_case,$*,$@) CHECK_SIDE=model sta -threads 1 -no_splash -exit scripts/model_check.tcl > $@.log 2>&1
+
+# the abstracts against their routed layouts and against each other
+abstract-check:
+	python3 scripts/check_abstract.py build/views/base/tdcp.lef build/base/final/tdcp.def \
+	  build/views/final/tdcp.lef build/final/final/tdcp.def
+
+# pins of the routed layouts, with their clock domains from the constraints
+pin-table:
+	python3 scripts/pin_table.py build/base/final/tdcp.def build/final/final/tdcp.def doc/generated/pins.rst
 
 # the gcell edges over the routing reserve after global routing, committed for each revision
 congestion-picture: doc/congestion_$(REV).png

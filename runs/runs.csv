@@ -165,3 +165,5 @@ ci-5,2026-12-23,68aae00,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HO
 release-5-base,2026-12-23,68aae00,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.921%; utilization placed over 2402209 um2
 release-5-final,2026-12-23,68aae00,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.757%; utilization placed over 2402209 um2
 units-1,2026-12-23,3a4c4b7,both,synth,,,,,,,,make units: synthesis with each module kept as a group of cells and optimized across borders; totals equal the flat synthesis (105891 base; 108822 final); solver 51024 / 53572; loop engine 25344 / 25099; channels 23915 / 24607
+views-1-base,2026-12-23,d6f4998,base,views,,,,,,,,views from the release-5 layout: functional models at ss tt ff and shift models at ss ff; model check 0 faults at 20 ps (largest 9.6 ps; resets not judged and up to 3.8 ns looser); abstract check 0 faults with met1 to met4 covered and the met5 supply pins open
+views-1-final,2026-12-23,d6f4998,final,views,,,,,,,,views from the release-5 layout: functional models at ss tt ff and shift models at ss ff; model check 0 faults at 20 ps (largest 10.3 ps; resets not judged and up to 3.4 ns looser); abstract check 0 faults and identical to the base abstract
