@@ -38,6 +38,7 @@ for rev in "$@"; do
 done
 step pins python3 scripts/compare_outline.py build/base/final/tdcp.def build/final/final/tdcp.def
 step abstract make abstract-check
+step pin-table make pin-table
 
 # one whole sign-off run at a time, since each takes most of the memory
 for rev in "$@"; do
