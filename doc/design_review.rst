@@ -143,9 +143,10 @@ states (commit 44381a8). A row whose covering run fails stays open until that ru
      - A fresh flag per channel selects the initial state word, a delta counts only after lock
        since enable, a front-valid bit gates the solve, and a mask marks the ring slots written
        since reset.
-     - ``reset_core``, with a core reset in mid-tracking and a channel reassigned, which does not
-       pass yet (R23). ``epochs`` sees solution code 6 (front buffer not valid) before the first
-       LOS commit. Sign-off's gate-level runs from random SRAM contents have not passed yet.
+     - ``reset_core``, with a core reset in mid-tracking and a channel reassigned, which passes
+       since R23 was fixed. ``epochs`` sees solution code 6 (front buffer not valid) before the
+       first LOS commit. Sign-off's gate-level runs from random SRAM contents pass on both
+       revisions (``release-5``).
    * - R12
      - With the ADC in reset or its clock stopped for 3 ms, the second and third epochs gave zero
        deltas that counted as valid. An epoch mark 500 cycles after the last scaled the velocity

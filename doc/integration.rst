@@ -5,8 +5,9 @@ Chip integration
 and ``final``) that share the outline, the pins and the routing layers. The outline, pins and
 layers are frozen at base sign-off, so the final revision changes only the inside of the block.
 The ports and registers are given in the Interface chapter, and the floorplan with the
-derivation of its sizes in the specification, section Floorplan. Both revisions have been routed
-and streamed to GDS in the outline below. Neither has passed sign-off yet.
+derivation of its sizes in the specification, section Floorplan. Both revisions are routed and
+streamed to GDS in the outline below, and both passed the whole sign-off command on the layouts
+of commit 68aae00 (run ``release-5``).
 
 Outline
 -------
@@ -125,10 +126,61 @@ release, to avoid leaving part of the block out of reset.
 No release order is required. Transfers on AHB-Lite get an ERROR response until the core side
 has left reset, which is four ``clk_ahb`` edges after ``rst_core_n`` rises. Samples and epoch
 marks that arrive before the core leaves reset are ignored. The host can poll ``ID`` until it
-reads 0x54444350 to find the end of the reset. The effect of each reset alone is given in the
+reads 0x54444350 to find the end of the reset. At power-up the resets can be released in any
+order once all three clocks run. The usual order is ``rst_ahb_n`` with the AHB fabric, then
+``rst_core_n`` and ``rst_adc_n``.
+
+Each reset alone acts at the ports as follows. The effect on the registers inside is given in the
 Interface chapter, section Resets.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset asserted alone
+     - ports
+   * - ``rst_core_n``
+     - ``dma_valid`` and ``dma_last`` fall at once, and records in flight are dropped. ``irq``
+       falls on the third ``clk_ahb`` edge, since the interrupt status clears. Once the reset
+       reaches the AHB side, two ``clk_ahb`` edges after the pin, a transfer in progress or a new
+       one ends with a two-cycle ERROR response. ``adc_i``, ``adc_q``, ``epoch_mark`` and
+       ``dma_ready`` are ignored.
+   * - ``rst_adc_n``
+     - No output changes. ``adc_i`` and ``adc_q`` are ignored, and the epoch in progress is
+       reported with invalid deltas.
+   * - ``rst_ahb_n``
+     - ``ahb_readyout`` rises, ``ahb_resp`` reads OKAY, ``ahb_rdata`` reads zero and ``irq``
+       falls at once. The record stream and the core keep running.
+
 In scan mode each reset follows its pin.
+
+Crossings
+---------
+
+Every crossing between the three clocks lies inside the block, and none leaves it. Each input
+port is sampled only by registers of the clock that its budget names (section Port timing), and
+each output comes from a register of that clock, so the chip needs no synchronizer at the
+block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - scheme
+   * - ``clk_adc``, ``clk_core``
+     - sample FIFO write pointer (Gray) and run flag
+     - two-flop synchronizer; the FIFO words are read only once the pointer shows them written
+   * - ``clk_ahb``, ``clk_core``
+     - register request, with address, direction and write data held
+     - request level through a two-flop synchronizer; the held words are taken after it
+   * - ``clk_core``, ``clk_ahb``
+     - acknowledge, core ready and interrupt level, with read data and error flag held
+     - two-flop synchronizers; the held words are taken after the acknowledge
+   * - pins, each domain
+     - ``rst_core_n``, ``rst_adc_n``, ``rst_ahb_n``
+     - asserted at once (or in two edges where a reset enters another domain) and released
+       through two-flop synchronizers
 
 Pins
 ----
@@ -211,7 +263,7 @@ the period). The ADC budget counts from ``clk_adc`` at its pin, because the ADC 
 with the clock that it sends, and the time left inside also covers the insertion delay of
 ``clk_adc``. The other budgets count from the mean clock arrival at the block's
 registers, so the chip must balance its clock tree to the block's registers with the insertion
-delay of section Clocks until the Liberty model gives it.
+delay of section Clocks, which the timing models of section Views carry.
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +311,51 @@ Both must be held low in functional operation. In scan mode the resets follow th
 ``scan_en`` enables all clock gates through their test inputs. Shift runs at 25 MHz, and the tester
 drives all three clock pins.
 
-There are 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 13 are on
-``clk_core``, chain 14 on ``clk_ahb`` and chain 15 on ``clk_adc``. No chain crosses a clock
+There are 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``. No chain crosses a clock
 domain, so each clock can be pulsed alone in capture. The chains are stitched in the layout, so
-``scan_out`` reads 0 in the RTL and only the netlist shifts. Chains 0 to 13 hold about
-1,790 flops each in the base revision and about 1,850 in the final one, chain 14 holds 108 and
-chain 15 holds 51 (Scan shift through the stitched netlists).
+``scan_out`` reads 0 in the RTL and only the netlist shifts. The lengths below are those of the
+layouts of run ``release-5`` (``place/scan_chains.rpt``); the chains are stitched by location, so
+they can change by a few flops with each layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops, base
+     - flops, final
+   * - 0 to 13
+     - ``clk_core``
+     - 1,792 or 1,793 each
+     - 1,852 or 1,853 each
+   * - 14
+     - ``clk_ahb``
+     - 110
+     - 110
+   * - 15
+     - ``clk_adc``
+     - 51
+     - 51
+
+During shift the tester holds ``scan_mode`` and ``scan_en`` high and the three resets high
+(inactive), since in scan mode each reset pin drives its domain's flops directly. The other
+inputs may change, because no flop takes them while ``scan_en`` is high, and the outputs other
+than ``scan_out`` toggle with the chains' contents.
+
+What the chip provides
+----------------------
+
+- ``clk_core``, ``clk_ahb`` and ``clk_adc`` at the frequencies of section Clocks, running while a
+  reset is asserted and for at least four edges after its release.
+- ``epoch_mark`` synchronous to ``clk_core``, within the budget of section Port timing, from the
+  timebase that ``clk_core`` also drives. The block does not synchronize it.
+- ``rst_ahb_n`` released synchronously to ``clk_ahb``.
+- ``scan_mode`` and ``scan_en`` held low in functional operation, and the three resets held high
+  during shift.
+- The port budgets of section Port timing, with the chip's clock tree balanced to the insertion
+  delay of section Clocks at each corner.
+- No routing over the block on any layer, and the supply joined to the met5 straps at the west and
+  east edges, with the IR-drop share of section Power.
 
 Views
 -----
@@ -285,11 +376,14 @@ committed, since every one is rebuilt from the repository.
    * - LEF
      - ``tdcp.lef``
      - abstract with the outline, the signal pins with their antenna data, the met5 supply
-       straps as ``VPWR`` and ``VGND`` pins, and every layer that the block uses blocked over its
-       whole area
-   * - Liberty
+       straps as ``VPWR`` and ``VGND`` pins, and met1 to met4 (with li1 and the wells) blocked
+       over the whole area. met5 carries no obstruction, so the top's grid can reach the straps.
+   * - Liberty, functional mode
      - ``tdcp_ss_100C_1v60.lib``, ``tdcp_tt_025C_1v80.lib``, ``tdcp_ff_n40C_1v95.lib``
      - timing model of the ports in ``func``, one file for each corner
+   * - Liberty, shift mode
+     - ``tdcp_shift_ss_100C_1v60.lib``, ``tdcp_shift_ff_n40C_1v95.lib``
+     - timing model of the ports in ``shift``, for timing scan shift through the block
    * - netlist
      - ``tdcp.v``
      - Verilog of the routed block with scan chains and clock tree
@@ -297,18 +391,48 @@ committed, since every one is rebuilt from the repository.
      - ``tdcp_<corner>.spef``
      - parasitics of the routed block for each corner
    * - SDC
-     - ``tdcp_func.sdc``
-     - the ``func`` constraints as timed, with the port budgets' reference pins resolved. The
+     - ``tdcp_func.sdc``, ``tdcp_shift.sdc``
+     - the constraints of each mode as timed, with the port budgets' reference pins resolved. The
        source SDC of both modes is in ``constraints/``.
 
 Each timing model is written in a session of its own, with only that corner's cell library
 loaded, because with several corners loaded the fast model takes the slow clock-to-output and
 hides hold misses at the top. The parasitics of each corner come from the kit's extraction rules
-for it (maximum at ss, nominal at tt, minimum at ff), as in sign-off. The models leave the ports'
-driving cell out, so that the top's own drivers are counted once. Path exceptions with
-``-through`` or ``-to`` points (the reset bounds and the crossings) are left out of the models,
-which makes them tighter than the block. The SRAMs have a typical view only, so the SRAM arcs
-inside the ss and ff models rest on that view with a 10% derate and are estimates.
+for it (maximum at ss, nominal at tt, minimum at ff), as in sign-off, and the shift model of a
+corner reads the functional session's parasitics. The models leave the ports' driving cell out,
+so that the top's own drivers are counted once. The SRAMs have a typical view only, so the SRAM
+arcs inside the ss and ff models rest on that view with a 10% derate and are estimates.
 
-``make signoff`` writes the views again with each release. The current ones come from the layouts
-of commit 68aae00, which passed the whole sign-off command in both revisions (run release-5).
+The models cannot hold the bounds on the reset ports. ``rst_core_n`` and ``rst_adc_n`` are
+bounded by a maximum delay that ignores the clock latency, and ``rst_ahb_n`` (and ``rst_adc_n`` in
+shift) by bounds to a named clock. A setup arc that refers to the clock pin cannot express either,
+so the models read these ports up to 3.8 ns looser than the block. The top must take the reset
+budgets from the block's SDC (section Port timing), not from the models.
+
+``make REV=<rev> model-check`` times each model at ss and ff in both modes against the flat routed
+block with the same parasitics and SDC, port by port, and fails if a port's worst setup, hold or
+clock-to-output slack differs by more than 20 ps. The inputs agree within 2 ps. The outputs differ
+by up to about 10 ps at ss, because the SDC's 20 fF load falls between two points of the model's
+tables and is interpolated. The tolerance is twice that error and well below the 50 ps hold
+uncertainty. The tables below are generated by the check in the release run, for each revision;
+the reset rows are listed and not judged.
+
+.. include:: generated/model_check_base.rst
+
+.. include:: generated/model_check_final.rst
+
+``make abstract-check`` compares each abstract with its routed DEF (size, and each pin's name,
+direction, layer and shapes) and the two revisions' abstracts with each other, and checks that
+met1 to met4 are blocked over the whole block and every met5 supply shape is open.
+
+``make signoff`` writes the views again with each release and runs both checks.
+
+Pin table
+~~~~~~~~~
+
+The table is generated from the routed DEF of both revisions by ``make pin-table``, which stops if
+the revisions' pins or dies differ. The clock domain is the clock that the functional SDC sets the
+port's delay against. ``rst_core_n`` and ``rst_adc_n`` take the clock of their shift-mode delay and
+are asserted asynchronously.
+
+.. include:: generated/pins.rst
