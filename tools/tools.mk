@@ -20,6 +20,9 @@ netlist_from_layout = laypnr -threads $(CHECK_THREADS) -no_splash -exit -log $(2
 # four-state simulation of module tb, taking a file list after -f
 simulate = poppy sim --threads $(CHECK_THREADS) --top tb -nospecify
 
+# four-state simulation of the top module named first, then files and plusargs
+simulate_top = poppy sim --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps --top
+
 # procedures over the layout tool's own commands, which the global routing stage sources
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
