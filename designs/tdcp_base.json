@@ -82,6 +82,7 @@
       "tb/tdcp_tb_pkg.sv",
       "tb/gnss_code_pkg.sv",
       "tb/wls_model_pkg.sv",
+      "tb/solver_ref_pkg.sv",
       "tb/ahb_master.sv",
       "tb/signal_source.sv",
       "tb/record_sink.sv",

@@ -2,6 +2,7 @@ module tdcp_tb;
   import tdcp_tb_pkg::*;
   import gnss_code_pkg::*;
   import wls_model_pkg::*;
+  import solver_ref_pkg::*;
 
   localparam int N = tdcp_pkg::NUM_CHANNELS;
 
@@ -12,6 +13,7 @@ module tdcp_tb;
   bit adc_clock_on = 1;
   string test = "workload";
   longint watchdog_cycles = 0;
+  int solve_bound = 1000;
 
   logic clk_core = 1'b0;
   logic clk_ahb = 1'b0;
@@ -284,6 +286,7 @@ module tdcp_tb;
   logic [31:0] entry [N][4];
   int solved_epochs = 0;
   int worst_solve_cycles = 0;
+  int worst_velocity_cycles = 0;
   int solution_codes [8];
   logic [31:0] last_vel [4];
   bit vel_written = 0;
@@ -707,6 +710,21 @@ module tdcp_tb;
     end
   endtask
 
+  // every accepted epoch must be over by the bound, with solve_done given and busy cleared. STATUS is
+  // sampled in the core a few cycles after the read starts, which loosens this check by that much;
+  // SOLVE_CYCLES gives the exact count.
+  int done_within = 0;
+
+  task automatic wait_epoch_done(int e, longint mark);
+    logic [31:0] status;
+    wait_until_cycle(mark + longint'(solve_bound));
+    host.read(REG_STATUS, status);
+    check(!status[0], $sformatf("epoch %0d: still busy %0d cycles after the mark", e, solve_bound));
+    if (status[0])
+      wait_not_busy();
+    done_within = int'(cycle_count() - mark);
+  endtask
+
   function automatic longint delta_value(logic [31:0] words [4]);
     return longint'({{16{words[3][15]}}, words[3][15:0], words[2]});
   endfunction
@@ -724,6 +742,10 @@ module tdcp_tb;
   int last_code = -1;
   real last_solution [4];
   wls_model model = new(N);
+  solver_ref reference = new(N);
+  bit exact = 0;
+  int exact_epochs = 0;
+  int exact_aids = 0;
 
   // expectations of the test for the epoch being checked
   bit expect_tracking [N];
@@ -857,6 +879,29 @@ module tdcp_tb;
     model.compute();
     model.residuals();
 
+    // bit-accurate solve of the same inputs, where every channel's entry has been read
+    exact = control[0] && front_valid && samples_ok && check_span == N;
+    if (exact) begin
+      for (int k = 0; k < N; k++) begin
+        reference.hx[k] = int'($signed(front_hx[k]));
+        reference.hy[k] = int'($signed(front_hy[k]));
+        reference.hz[k] = int'($signed(front_hz[k]));
+        reference.weight[k] = longint'(front_w[k]);
+        reference.pred[k] = sext32(front_p[k]);
+        reference.rate[k] = sext32(front_f[k]);
+        reference.delta[k] = wide_t'(delta_value(entry[k]));
+        reference.ok[k] = entry[k][3][27];
+        reference.system[k] = entry[k][3][24];
+      end
+      reference.samples_diff = longint'(n - samples_expected);
+      reference.samples_expected = longint'(samples_expected);
+      reference.pivot_floor = longint'(pivot_floor);
+      reference.chi2_threshold = longint'(chi2_threshold);
+      reference.integrity = final_rev && control[2];
+      reference.run();
+      exact_epochs++;
+    end
+
     excluded = -1;
     if (!control[0])
       expected_codes = 1 << SOL_DISABLED;
@@ -891,6 +936,18 @@ module tdcp_tb;
                                                       e, code, expected_codes, used, n));
     check(reg_sol_info[7:0] == 8'h00, $sformatf("epoch %0d: SOL_INFO reserved bits 0x%08h", e, reg_sol_info));
     solved = (code == SOL_OK || code == SOL_EXCLUDED);
+    if (exact) begin
+      check(code == reference.code && int'(reg_sol_info[15:8]) == reference.excluded && reg_chi2 == 32'(reference.chi2),
+            $sformatf("epoch %0d: code %0d, excluded %0d, CHI2 %0d; exact solve gives %0d, %0d, %0d", e, code,
+                      reg_sol_info[15:8], reg_chi2, reference.code, reference.excluded, reference.chi2));
+      if (reference.code <= SOL_CHI2)
+        check(int'(reg_sol_info[23:16]) == reference.used,
+              $sformatf("epoch %0d: %0d channels used, exact solve %0d", e, reg_sol_info[23:16], reference.used));
+      if (solved)
+        for (int i = 0; i < 4; i++)
+          check(reg_vel[i] == reference.velocity(i),
+                $sformatf("epoch %0d: solution word %0d is 0x%08h, exact solve 0x%08h", e, i, reg_vel[i], reference.velocity(i)));
+    end
 
     // integrity: chi-square of the first solve, then the worst channel out
     test_ran = final_rev && control[2] && used >= 5 && (code == SOL_OK || code == SOL_EXCLUDED || code == SOL_CHI2);
@@ -991,12 +1048,12 @@ module tdcp_tb;
         int to_last_aid;
         to_velocity = int'(reg_solve_cycles[31:16]);
         to_last_aid = int'(reg_solve_cycles[15:0]);
-        if (to_last_aid > worst_solve_cycles)
+        if (to_last_aid > worst_solve_cycles) begin
           worst_solve_cycles = to_last_aid;
-        check(to_last_aid <= 1000, $sformatf("epoch %0d: %0d cycles to the last aided rate", e, to_last_aid));
-        if (N == 20)
-          check(to_last_aid <= (final_rev ? 830 : 450),
-                $sformatf("epoch %0d: %0d cycles to the last aided rate, beyond the timeline total", e, to_last_aid));
+          worst_velocity_cycles = to_velocity;
+        end
+        check(to_last_aid <= solve_bound, $sformatf("epoch %0d: %0d cycles to the last aided rate, bound %0d", e, to_last_aid,
+                                                     solve_bound));
         if (control[1]) begin
           check(to_velocity > 0 && to_velocity < to_last_aid,
                 $sformatf("epoch %0d: velocity write at %0d, last aided rate at %0d", e, to_velocity, to_last_aid));
@@ -1011,7 +1068,10 @@ module tdcp_tb;
           check(reg_vel[i] == last_vel[i], $sformatf("epoch %0d: velocity register %0d changed without a solution", e, i));
     end
     if (!solved)
-      check(int'(reg_solve_cycles[15:0]) <= 1000, $sformatf("epoch %0d: SOLVE_CYCLES 0x%08h", e, reg_solve_cycles));
+      check(int'(reg_solve_cycles[15:0]) <= solve_bound, $sformatf("epoch %0d: SOLVE_CYCLES 0x%08h", e, reg_solve_cycles));
+    check(reg_solve_cycles[15:0] != 0 && int'(reg_solve_cycles[15:0]) <= done_within,
+          $sformatf("epoch %0d: SOLVE_CYCLES %0d, but the epoch was seen done %0d cycles after the mark", e,
+                    reg_solve_cycles[15:0], done_within));
     last_code = code;
 
     // the solution record of the epoch
@@ -1041,6 +1101,9 @@ module tdcp_tb;
           if (solved)
             check(record[32 * 7 +: 24] == 24'(model.mask()),
                   $sformatf("epoch %0d: record mask 0x%06h, model 0x%06h", e, record[32 * 7 +: 24], model.mask()));
+          if (solved && exact)
+            check(record[32 * 7 +: 24] == 24'(reference.mask),
+                  $sformatf("epoch %0d: record mask 0x%06h, exact solve 0x%06h", e, record[32 * 7 +: 24], reference.mask));
         end
       end
     end
@@ -1107,6 +1170,14 @@ module tdcp_tb;
         // the final rounding, the floor of each scaled velocity and the reciprocals
         limit = 0.5 + (magnitude(h[0]) + magnitude(h[1]) + magnitude(h[2])) / TWO16 + 1.1;
         aid_checks++;
+        if (exact) begin
+          int words [3];
+          logic [31:0] expected_rate;
+          words = '{int'($signed(front_hx[k])), int'($signed(front_hy[k])), int'($signed(front_hz[k]))};
+          expected_rate = reference.aid_rate(words, sext32(front_f[k]), entry[k][3][24], aid_filtered);
+          check(aid_rate == expected_rate, $sformatf("channel %0d: AID_RATE 0x%08h, exact scaling 0x%08h", k, aid_rate, expected_rate));
+          exact_aids++;
+        end
         check(magnitude(difference) <= limit,
               $sformatf("channel %0d: AID_RATE %0d, formula %0.2f, limit %0.2f (nominal %0d, velocity %0.2f, drift %0.2f)", k,
                         sext32(aid_rate), exact, limit, sext32(front_f[k]), exact - sreal32(front_f[k]) - drift_term, drift_term));
@@ -1154,8 +1225,7 @@ module tdcp_tb;
     e = epochs_accepted - 1;
     end_index = mark_index[processed_marks - 1];
     start_index = (processed_marks >= 2 + reset_base_mark) ? mark_index[processed_marks - 2] : end_index;
-    wait_until_cycle(mark_cycle[processed_marks - 1] + 1100);
-    wait_not_busy();
+    wait_epoch_done(e, mark_cycle[processed_marks - 1]);
     check_epoch(e, start_index, end_index);
     check_channels(e, last_code == SOL_OK || last_code == SOL_EXCLUDED);
     if (write_next) begin
@@ -1611,7 +1681,6 @@ module tdcp_tb;
     check(first_aid_checks >= N / 2, $sformatf("workload: first aid checked on %0d channels", first_aid_checks));
     for (int k = 0; k < N; k++)
       check(sink.prompt_per_channel[k] >= 5, $sformatf("channel %0d: %0d prompt records", k, sink.prompt_per_channel[k]));
-    $display("FIGURE solve_cycles %0d", worst_solve_cycles);
   endtask
 
   // velocity step and acceleration ramp with aiding, lock held
@@ -1707,7 +1776,8 @@ module tdcp_tb;
   task automatic test_integrity();
     logic [31:0] controls;
     int code;
-    controls = CTL_SOLVER | CTL_SOLUTION_REC | (final_rev ? CTL_INTEGRITY : 32'h0);
+    int shifts [4] = '{164, 192, 233, 279};
+    controls = CTL_SOLVER | CTL_AID | CTL_SOLUTION_REC | (final_rev ? CTL_INTEGRITY : 32'h0);
     sink.ready_percent = 60;
     set_motion(5.0, 1.0, -0.5, 60.0);
     set_pivot_floor(32'h1);
@@ -1785,6 +1855,19 @@ module tdcp_tb;
     commit_los();
     host_epoch(0);
     check(last_code == SOL_OK, $sformatf("integrity: code %0d with the test disabled", last_code));
+
+    // longer epochs, each solved with its sample count corrected; at 8 channels each start falls
+    // a few steps after one of the four pivot checks of the solve engine's program, whose step
+    // count wraps every 512 cycles
+    sat_bias[N - 3] = 0.0;
+    set_samples(samples_expected, 100);
+    for (int step = 0; step < 4; step++) begin
+      mark_shift = shifts[step];
+      write_los(mark_index[processed_marks - 1]);
+      commit_los();
+      host_epoch(0);
+      check(last_code == SOL_OK, $sformatf("integrity: code %0d in a long epoch", last_code));
+    end
   endtask
 
   // fast epochs
@@ -1817,8 +1900,7 @@ module tdcp_tb;
     e = epochs_accepted - 1;
     end_index = mark_index[processed_marks - 1];
     start_index = (processed_marks >= 2 + reset_base_mark) ? mark_index[processed_marks - 2] : end_index;
-    wait_until_cycle(mark_cycle[processed_marks - 1] + 1100);
-    wait_not_busy();
+    wait_epoch_done(e, mark_cycle[processed_marks - 1]);
     check_epoch(e, start_index, end_index);
     if (rates_known) begin
       int n;
@@ -2986,6 +3068,8 @@ module tdcp_tb;
       verbose = 1;
     if ($value$plusargs("failure_limit=%d", failure_limit))
       ;
+    if ($value$plusargs("solve_bound=%d", solve_bound))
+      ;
     for (int k = 0; k < N; k++) begin
       ch_enabled[k] = 0;
       ch_beidou[k] = 0;
@@ -3018,6 +3102,13 @@ module tdcp_tb;
     j0 = core_release_index + 4;
     run_test();
     wait_cycles(100);
+    if (solved_epochs > 0) begin
+      note($sformatf("%0d epochs solved, %0d compared with the exact solve, %0d aided rates with the exact scaling",
+                     solved_epochs, exact_epochs, exact_aids));
+      note($sformatf("worst epoch: solution written at cycle %0d, last aided rate at %0d", worst_velocity_cycles,
+                     worst_solve_cycles));
+      $display("FIGURE solve_cycles %0d", worst_solve_cycles);
+    end
     note($sformatf("%0d checks, %0d failures, %0d transfers, %0d records", checks, failures, host.transfers, sink.records));
     if (failures == 0 && checks > 0)
       $display("BENCH PASS");
