@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/tdcp.toml
 SIGNOFF_OUT := build/signoff
 REVS := base final
 
-.PHONY: bench mutants early ci
+.PHONY: bench mutants early solve-bound ci
 
 # the testbench on the RTL, with coverage and mutants, through the sign-off command
 bench:
@@ -14,6 +14,21 @@ mutants:
 # constraints and taps on the placed layout
 early: $(BUILD)/place/tdcp_placed.def
 	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --early $< --out $(SIGNOFF_OUT)/early-$(REV)
+
+# the testbench at 20 and 24 channels, from a copy of the package, against the solve bound; every
+# size runs before the target fails, so that all figures are printed
+SOLVE_BOUND ?= 1000
+SOLVE_CHANNELS ?= 20 24
+
+solve-bound:
+	@status=0; \
+	for rev in $(REVS); do \
+	  for channels in $(SOLVE_CHANNELS); do \
+	    SIM_RUN="$(simulate_top)" sh tests/solve_bound/run.sh build/solve_bound/$$rev-$$channels $$rev $$channels \
+	      $(SOLVE_BOUND) || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # every check of continuous integration, for both revisions
 ci:

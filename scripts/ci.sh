@@ -26,6 +26,7 @@ done
 for rev in "$@"; do
   step bench-$rev make REV=$rev bench
 done
+step solve-bound make REVS="$*" solve-bound
 wait
 
 for rev in "$@"; do
