@@ -466,39 +466,45 @@ and the last aided rate written.
 Epoch timeline
 --------------
 
-All counts start at the cycle of ``snap_en``. The budgets are for the planned 20 channels; the
-built 8 channels take less, and the solver's unit bench measures them.
+All counts start at the cycle of ``snap_en`` and end with the last aided-rate write.
+``SOLVE_CYCLES`` gives, for every epoch, the cycle of the solution write in its upper half and
+that of the last aided rate in its lower half. At most 1,000 cycles are allowed at 20 channels,
+in both revisions.
 
-.. list-table::
+The delta stream with the normal equations and the residual pass grow with the channel count,
+as do the aided rates at one channel every second cycle. The solve, the exclusion of the worst
+channel, the aid scaling (18 cycles) and the 9-cycle write path do not.
+
+.. list-table:: Worst epoch measured, in ``clk_core`` cycles
    :header-rows: 1
 
-   * - step
-     - base, 20 channels
-     - final, 20 channels
-   * - snapshot of every carrier phase
-     - 1
-     - 1
-   * - delta stream paced by the solver, with the normal equations (4 or 5 cycles a channel)
-     - at most 128
-     - at most 128
-   * - LDL solve with four reciprocals
-     - at most 250
-     - at most 250
-   * - replay, residuals, chi-square and worst channel
-     -
-     - at most 110
-   * - removal of the worst channel and the second solve
-     -
-     - at most 270
-   * - aid scaling (18), aided rates one channel every second cycle, 9-cycle path
-     - 18 + 40 + 9
-     - 18 + 40 + 9
-   * - total
-     - at most 450
-     - at most 830
+   * - channels
+     - base
+     - final, no exclusion
+     - final, exclusion and second solve
+     - run
+   * - 8 (built)
+     - 312
+     - 373
+     - 612
+     - ``bench-solve``
+   * - 20
+     - 384
+     - 493
+     - 732
+     - ``solve-bound``
+   * - 24
+     - 408
+     - 533
+     - 772
+     - ``solve-bound``
 
-The bound is 1,000 cycles. ``SOLVE_CYCLES`` reports the count of every epoch. At 8 channels the
-solver's unit bench measured at most 313 cycles for the base and 608 for the final revision.
+Between the measured sizes the base revision adds 6 cycles a channel and the final revision 10. At
+that rate the final revision with an exclusion would stay within the bound up to 46 channels,
+beyond the 32 that the 5-bit channel field allows. The solution is written 41 cycles before the
+last aided rate at 8 channels, 65 at 20 and 73 at 24. The testbench fails any accepted epoch that
+is still busy 1,000 cycles after its mark, and ``make solve-bound`` repeats the workload and
+integrity runs at 20 and 24 channels against the same bound.
 
 Host interface
 --------------

@@ -164,3 +164,7 @@ gr-lr-seed3-final,2026-12-23,d94a84b-dirty,final,global_route,0.500,0.000,0.150,
 ci-5,2026-12-23,68aae00,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed; the flow check read no global-route overflow in either revision (04:20 to 04:47)
 release-5-base,2026-12-23,68aae00,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.921%; utilization placed over 2402209 um2
 release-5-final,2026-12-23,68aae00,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.757%; utilization placed over 2402209 um2
+bench-solve-base,2026-12-23,19244f1,base,bench,,,,,,,,sign-off command's bench and coverage and mutants groups on 4 cores: mutants 27 of 30; control 20 of 20; lines 95.5%; branches 92.0%; bench_max_solve_cycles 312 (960 s)
+bench-solve-final,2026-12-23,19244f1,final,bench,,,,,,,,sign-off command's bench and coverage and mutants groups on 4 cores: mutants 27 of 30; control 20 of 20; lines 97.7%; branches 95.4%; bench_max_solve_cycles 612 with an exclusion (914 s)
+solve-bound-base,2026-12-23,f9d74bf,base,solve_bound,,,,,,,,make solve-bound in four states: 384 cycles at 20 channels and 408 at 24 in the workload and integrity runs alike; bound 1000
+solve-bound-final,2026-12-23,f9d74bf,final,solve_bound,,,,,,,,make solve-bound in four states: 493 (workload) and 732 (integrity with an exclusion) cycles at 20 channels; 533 and 772 at 24; bound 1000
