@@ -167,3 +167,7 @@ release-5-final,2026-12-23,68aae00,final,signoff,0.576,,0.134,0,0,1454230,58.1,m
 units-1,2026-12-23,3a4c4b7,both,synth,,,,,,,,make units: synthesis with each module kept as a group of cells and optimized across borders; totals equal the flat synthesis (105891 base; 108822 final); solver 51024 / 53572; loop engine 25344 / 25099; channels 23915 / 24607
 views-1-base,2026-12-23,d6f4998,base,views,,,,,,,,views from the release-5 layout: functional models at ss tt ff and shift models at ss ff; model check 0 faults at 20 ps (largest 9.6 ps; resets not judged and up to 3.8 ns looser); abstract check 0 faults with met1 to met4 covered and the met5 supply pins open
 views-1-final,2026-12-23,d6f4998,final,views,,,,,,,,views from the release-5 layout: functional models at ss tt ff and shift models at ss ff; model check 0 faults at 20 ps (largest 10.3 ps; resets not judged and up to 3.4 ns looser); abstract check 0 faults and identical to the base abstract
+bench-solve-base,2026-12-23,19244f1,base,bench,,,,,,,,sign-off command's bench and coverage and mutants groups on 4 cores: mutants 27 of 30; control 20 of 20; lines 95.5%; branches 92.0%; bench_max_solve_cycles 312 (960 s)
+bench-solve-final,2026-12-23,19244f1,final,bench,,,,,,,,sign-off command's bench and coverage and mutants groups on 4 cores: mutants 27 of 30; control 20 of 20; lines 97.7%; branches 95.4%; bench_max_solve_cycles 612 with an exclusion (914 s)
+solve-bound-base,2026-12-23,f9d74bf,base,solve_bound,,,,,,,,make solve-bound in four states: 384 cycles at 20 channels and 408 at 24 in the workload and integrity runs alike; bound 1000
+solve-bound-final,2026-12-23,f9d74bf,final,solve_bound,,,,,,,,make solve-bound in four states: 493 (workload) and 732 (integrity with an exclusion) cycles at 20 channels; 533 and 772 at 24; bound 1000
