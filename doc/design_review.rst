@@ -1,17 +1,19 @@
 Design review
 =============
 
-The plan of ``tdcp`` was reviewed against its requirements by reviewers who had no part in it.
-Each fault below was shown with a concrete case, and the specification carries the fix unless
-the row says otherwise. R1 to R13 come from the review of the first plan, R14 to R18 from the
-review of the specification, R19 from the later change of the aiding path, and R20 from the
-closed-loop model. R21 was found by sign-off's electrical check on the first routed layouts, R22
-by the first synthesis, and R23 and R24 by the testbench. Testbench runs are named by their
+The plan of ``tdcp`` was reviewed against its requirements by reviewers who had no part in it. Each
+fault below was shown with a concrete case, and the specification carries the fix unless the row
+says otherwise. R1 to R13 come from the review of the first plan, R14 to R18 from the review of the
+specification, R19 from the later change of the aiding path, and R20 from the closed-loop model.
+R21 was found by sign-off's electrical check on the first routed layouts, R22 by the first
+synthesis, and R23 and R24 by the testbench. R25 to R31 were found by reading the design, its runs
+and its documents after the fifth sign-off run (commit 7506699). Testbench runs are named by their
 ``+test`` argument and flow runs by the name under which they are recorded (for example
 ``route-6``).
 
 All nine runs of the testbench pass in both revisions, on seeds 1 to 10 from random start
-states (commit 44381a8). A row whose covering run fails stays open until that run passes.
+states (commit 44381a8), and again through the sign-off command after the exact comparison was
+added (``bench-solve``). A row whose covering run fails stays open until that run passes.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +287,69 @@ states (commit 44381a8). A row whose covering run fails stays open until that ru
        geometry (section Solver, Solve).
      - ``integrity``, whose pivot-floor cases set the floor just above and just below the
        smallest pivot of a tilted geometry.
+   * - R25
+     - The 1,000-cycle bound at 20 channels rested on per-step estimates (450 and 830 cycles). Only
+       8 channels had been simulated, and only the workload run, which never excludes a channel,
+       printed the solve figure, so the sign-off limit never saw the final revision's exclusion
+       and second solve (608 cycles in the solver's unit bench). The integrity run did not aid,
+       so its count stopped at the solution write.
+     - medium
+     - Every run that forms a solution prints its worst epoch, and the integrity run aids.
+       ``make solve-bound`` runs the workload and integrity runs of both revisions at 20 and 24
+       channels against the bound. No schedule change was needed. The specification gives the
+       measured figures (section Epoch timeline).
+     - ``bench_max_solve_cycles`` in every sign-off run (612 for the final revision at 8
+       channels, ``bench-solve``), and ``make solve-bound`` in CI (732 and 772 cycles for the
+       final revision with an exclusion at 20 and 24 channels, ``solve-bound``).
+   * - R26
+     - A control mutant that holds the solve engine busy after its last program step survived
+       in both revisions. An epoch was judged after up to 200 polls of ``STATUS`` with no time
+       limit, and no run checked that each accepted epoch ends with a solution and the aided
+       rates.
+     - medium
+     - Each accepted epoch must read idle 1,000 cycles after its mark, with a non-zero
+       ``SOLVE_CYCLES`` no later than that read. The integrity run ends with four longer epochs,
+       which move the solve start against the engine's step count.
+     - Every tracking run. The control mutants caught rose from 19 to 20 of 20 in both
+       revisions (``bench-solve``).
+   * - R27
+     - In the final revision, bit 8 of the solver adder's lower sum register stuck at 0
+       survived, because the testbench accepted solutions within 1/1024 m/s of a real-valued
+       model although the solver is bit-accurate to its model.
+     - medium
+     - A bit-accurate reference in the testbench checks the solution code, channels used,
+       excluded channel, ``CHI2``, the four solution words, the record's channel mask and every
+       ``AID_RATE`` exactly. The fast epochs of ``epochs`` read only part of the ring and keep
+       the range checks, as the run record says.
+     - ``workload``, ``dynamics``, ``integrity`` and the reset runs. The mutant is caught, and
+       the final revision's mutants caught rose from 26 to 27 of 30 (``bench-solve``).
+   * - R28
+     - The read-capture enable of the ``los_0`` and ``ring_1`` wrappers, armed by writes as well
+       as reads, survived as a mutant in both revisions.
+     - low
+     - None in the RTL. No output can see the change. With the testbench's SRAM model the extra
+       capture reloads the word that ``p0_rdata`` already holds, with the kit's model it lands on
+       the edge at which the phase-delta unit's first stage takes the read, and the solver reads
+       only port 0 of the front LOS buffer, which no write reaches.
+     - None. Both stay listed as surviving mutants (run record Solve bound at 20 and 24
+       channels).
+   * - R29
+     - No run record named a path, so a reader could not tell what limits the slack of either
+       revision or what the next trial would be.
+     - low
+     - ``scripts/worst_paths.py`` tables the worst setup path at ss and the worst hold path at
+       ff of each mode from the sign-off reports, with logic depth and the clock arrival at both
+       ends, and the ten worst setup endpoints by unit. The release records carry the tables
+       and say what limits each path.
+     - The records of runs ``release-5`` and ``release-1.0``.
+   * - R31
+     - The chip integration notes still said that neither revision had passed sign-off, and the
+       specification's Sizing section gave the first synthesis and the plan's 81,000 cells in
+       place of the measured size.
+     - low
+     - The notes give the latest sign-off run, the crossings, each reset's effect at the ports,
+       the scan chains and held pins, what the chip provides, the views with their checks and
+       the generated pin table. Sizing gives the synthesized and placed cells of both revisions
+       at 8 channels with the split by unit (``make units``), and the final revision's section
+       carries its share.
+     - ``units-1`` and the release run ``release-1.0``.

@@ -27,6 +27,8 @@ for rev in "$@"; do
 done
 wait
 
+step solve-bound make REVS="$*" solve-bound
+
 for rev in "$@"; do
   step layout-$rev make REV=$rev final
   step outline-$rev make REV=$rev outline-report
