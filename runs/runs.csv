@@ -164,3 +164,29 @@ gr-lr-seed3-final,2026-12-23,d94a84b-dirty,final,global_route,0.500,0.000,0.150,
 ci-5,2026-12-23,68aae00,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 17 steps passed; 0 failed; the flow check read no global-route overflow in either revision (04:20 to 04:47)
 release-5-base,2026-12-23,68aae00,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.921%; utilization placed over 2402209 um2
 release-5-final,2026-12-23,68aae00,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone: SIGNOFF PASS 28 checks; global route without overflow after layer repair (1 track before); router DRC 0; IR drop 0.757%; utilization placed over 2402209 um2
+clock-t0-base,2026-12-23,72e7a8f,base,global_route,0.582,0.000,0.150,0,,1465932,61.0,none: clock tree stage and global route of the release-5 flow on its placement; reports equal release-5; clk_core at ss 3.995 to 4.263 ns (mean 4.131) by the global-route estimate; overflow before layer repair 1
+clock-t0-final,2026-12-23,72e7a8f,final,global_route,0.396,0.000,0.150,0,,1497994,62.4,none: clock tree stage and global route of the release-5 flow on its placement; reports equal release-5; clk_core at ss 3.652 to 3.931 ns (mean 3.774) by the global-route estimate; overflow before layer repair 1
+clock-t1-base,2026-12-23,72e7a8f-dirty,base,global_route,0.144,0.000,0.150,3,,1449520,60.3,clock tree slew aim 0.2 ns at the registers; clk_core at ss 3.815 to 4.178 ns (mean 4.005) by the global-route estimate; overflow before layer repair 7
+clock-t1-final,2026-12-23,72e7a8f-dirty,final,global_route,0.561,0.000,0.150,0,,1486854,61.9,clock tree slew aim 0.2 ns at the registers; clk_core at ss 4.058 to 4.353 ns (mean 4.198) by the global-route estimate; overflow before layer repair 4
+clock-t4-base,2026-12-23,72e7a8f-dirty,base,global_route,0.371,0.000,0.150,1,,1463665,60.9,clock tree leaves of 16 sinks at most; clk_core at ss 4.133 to 4.500 ns (mean 4.334) by the global-route estimate; overflow before layer repair 4
+clock-t4-final,2026-12-23,72e7a8f-dirty,final,global_route,0.481,0.000,0.150,0,,1486693,61.9,clock tree leaves of 16 sinks at most; clk_core at ss 4.146 to 4.469 ns (mean 4.308) by the global-route estimate; overflow before layer repair 2
+clock-t6-base,2026-12-23,72e7a8f-dirty,base,global_route,0.058,0.000,0.150,1,,1454929,60.6,clkbuf_16 alone in the clock buffer list; clk_core at ss 4.274 to 4.517 ns (mean 4.388) by the global-route estimate; overflow before layer repair 2
+clock-t6-final,2026-12-23,72e7a8f-dirty,final,global_route,0.562,0.000,0.150,0,,1492145,62.1,clkbuf_16 alone in the clock buffer list; clk_core at ss 4.190 to 4.557 ns (mean 4.376) by the global-route estimate; overflow before layer repair 0
+clock-t2-base,2026-12-23,72e7a8f-dirty,base,global_route,0.438,0.000,0.150,0,,1465531,61.0,non-default rule on the clock root; clk_core at ss 3.929 to 4.192 ns (mean 4.068) by the global-route estimate; overflow before layer repair 6
+clock-t2-final,2026-12-23,72e7a8f-dirty,final,global_route,0.657,0.000,0.150,0,,1498356,62.4,non-default rule on the clock root; clk_core at ss 3.576 to 3.868 ns (mean 3.704) by the global-route estimate; overflow before layer repair 3
+clock-t7-base,2026-12-23,72e7a8f-dirty,base,global_route,0.493,0.000,0.150,1,,1457052,60.7,clk_core first branch cell taken out before the repairs; clk_core at ss 3.735 to 4.056 ns (mean 3.872) by the global-route estimate; overflow before layer repair 6
+clock-t7-final,2026-12-23,72e7a8f-dirty,final,global_route,0.818,0.000,0.150,0,,1498651,62.4,clk_core first branch cell taken out before the repairs; clk_core at ss 3.441 to 3.715 ns (mean 3.579) by the global-route estimate; overflow before layer repair 0
+clock-t8-base,2026-12-23,72e7a8f-dirty,base,global_route,0.640,0.000,0.150,0,,1471711,61.3,clk_core first branch cell taken out after the repairs; clk_core at ss 3.754 to 4.008 ns (mean 3.877) by the global-route estimate; overflow before layer repair 4
+clock-t8-final,2026-12-23,72e7a8f-dirty,final,global_route,0.678,0.000,0.150,0,,1501670,62.5,clk_core first branch cell taken out after the repairs; clk_core at ss 3.465 to 3.746 ns (mean 3.595) by the global-route estimate; overflow before layer repair 4
+clock-t9-base,2026-12-23,72e7a8f-dirty,base,global_route,0.200,0.000,0.150,2,,1453162,60.5,clk_core first branch cell taken out between setup and hold repair; clk_core at ss 3.742 to 4.025 ns (mean 3.879) by the global-route estimate; overflow before layer repair 5
+clock-t9-final,2026-12-23,72e7a8f-dirty,final,global_route,0.571,0.000,0.150,0,,1499670,62.4,clk_core first branch cell taken out between setup and hold repair; clk_core at ss 3.458 to 3.724 ns (mean 3.588) by the global-route estimate; overflow before layer repair 3
+clock-t9b-base,2026-12-23,72e7a8f-dirty,base,global_route,0.517,0.000,0.150,0,,1467225,61.1,as t9 with the tree stage hold margin at 0.151 ns; clk_core at ss 3.729 to 4.012 ns (mean 3.874) by the global-route estimate; overflow before layer repair 4
+clock-t9b-final,2026-12-23,72e7a8f-dirty,final,global_route,0.683,0.000,0.150,0,,1502292,62.5,as t9 with the tree stage hold margin at 0.151 ns; clk_core at ss 3.464 to 3.747 ns (mean 3.605) by the global-route estimate; overflow before layer repair 2
+clock-n1-base,2026-12-23,72e7a8f-dirty,base,global_route,0.176,0.000,0.150,1,,1451560,60.4,release-5 flow with the tree stage hold margin at 0.151 ns; clk_core at ss 3.996 to 4.289 ns (mean 4.141) by the global-route estimate; overflow before layer repair 5
+clock-n1-final,2026-12-23,72e7a8f-dirty,final,global_route,0.306,0.000,0.150,0,,1497716,62.3,release-5 flow with the tree stage hold margin at 0.151 ns; clk_core at ss 3.660 to 3.906 ns (mean 3.775) by the global-route estimate; overflow before layer repair 1
+clock-n2-base,2026-12-23,72e7a8f-dirty,base,global_route,0.610,0.000,0.150,0,,1470738,61.2,release-5 flow with the tree stage hold margin at 0.152 ns; clk_core at ss 3.981 to 4.257 ns (mean 4.129) by the global-route estimate; overflow before layer repair 4
+clock-n2-final,2026-12-23,72e7a8f-dirty,final,global_route,0.660,0.000,0.150,0,,1498098,62.4,release-5 flow with the tree stage hold margin at 0.152 ns; clk_core at ss 3.640 to 3.914 ns (mean 3.772) by the global-route estimate; overflow before layer repair 1
+clock-t10-base,2026-12-23,72e7a8f-dirty,base,global_route,0.451,0.000,0.150,0,,1467417,61.1,clk_core first branch cell taken out after the repairs and hold repaired again; clk_core at ss 3.737 to 4.029 ns (mean 3.865) by the global-route estimate; overflow before layer repair 2
+clock-t10-final,2026-12-23,72e7a8f-dirty,final,global_route,0.545,0.000,0.150,0,,1501583,62.5,clk_core first branch cell taken out after the repairs and hold repaired again; clk_core at ss 3.461 to 3.730 ns (mean 3.587) by the global-route estimate; overflow before layer repair 0
+clock-t10-signoff-base,2026-12-23,72e7a8f-dirty,base,signoff,0.720,,0.130,0,0,,,t10 taken through detailed routing and the final stage; sign-off --only slack electrical clocks passes; clk_core at ss 3.758 to 3.979 ns (mean 3.861) by the clock report; port registers within 0.089 ns of the mean at sign-off
+clock-t10-signoff-final,2026-12-23,72e7a8f-dirty,final,signoff,0.798,,0.131,0,0,,,t10 taken through detailed routing and the final stage; sign-off --only slack electrical clocks passes; clk_core at ss 3.419 to 3.658 ns (mean 3.533) by the clock report; port registers within 0.068 ns of the mean at sign-off
