@@ -342,6 +342,21 @@ added (``bench-solve``). A row whose covering run fails stays open until that ru
        ends, and the ten worst setup endpoints by unit. The release records carry the tables
        and say what limits each path.
      - The records of runs ``release-5`` and ``release-1.0``.
+   * - R30
+     - At ss the ``clk_core`` registers sit 4.0 to 4.3 ns behind the clock pin in the base revision
+       and 3.6 to 3.8 ns in the final one, 40 to 45% of the period, and the two revisions differ
+       by 0.4 ns although one replaces the other in the same outline.
+     - low
+     - None in the layout. The delay is set by cell delay, not wire: every register is 8 to 10
+       clock buffers deep, each loaded to 0.35 to 0.64 ns, and the root drives a single 1,100 to
+       1,400 um wire to one buffer before the first branch. The revisions differ because the tree
+       builder clusters each placement differently (bigger leaves and longer upper nets in the
+       base), not by a setting. Removing the first branch buffer saved 0.17 to 0.27 ns in both
+       revisions, but cost 0.068 ns of base setup at sign-off, within the flow's run-to-run
+       spread, so the current trees stay. No trial brought both revisions to one latency without
+       a cost. The integration notes give each revision's latency at each corner.
+     - Run record Clock tree latency of clk_core (``clock-t0`` to ``clock-t10``); ``make clock-report``
+       in every release run.
    * - R31
      - The chip integration notes still said that neither revision had passed sign-off, and the
        specification's Sizing section gave the first synthesis and the plan's 81,000 cells in
