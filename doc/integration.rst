@@ -6,8 +6,8 @@ and ``final``) that share the outline, the pins and the routing layers. The outl
 layers are frozen at base sign-off, so the final revision changes only the inside of the block.
 The ports and registers are given in the Interface chapter, and the floorplan with the
 derivation of its sizes in the specification, section Floorplan. Both revisions are routed and
-streamed to GDS in the outline below, and both passed the whole sign-off command on the layouts
-of commit 68aae00 (run ``release-5``).
+streamed to GDS in the outline below. Release 1.0 is built from commit 073f619 (run
+``release-1.0``), whose layouts equal those of commit 68aae00 (run ``release-5``).
 
 Outline
 -------
@@ -62,38 +62,63 @@ The three clocks are asynchronous to each other, and all crossings inside the bl
 synchronized. No clock needs a phase relation to another at the block boundary. The chip must
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
 
-The block's clock trees are built. The table gives the mean delay from each clock pin to the
-block's registers on the routed layouts of commit 68aae00 (run ``release-5``), extracted with the
-kit's rules for each corner. At the slow corner the port registers lie within 0.05 ns of their
-clock's mean, the ``clk_core`` registers spread from 4.010 to 4.268 ns in the base revision and
-from 3.623 to 3.842 ns in the final one, and the SRAM clock pins come 0.17 to 0.86 ns after the
-``clk_core`` mean (``make REV=base clock-report``). The two revisions differ, so the chip's clock
-tree is balanced for the revision that it holds, and the Liberty models of section Views give the
-same latencies to the top.
+The block's clock trees are built. The tables give the delay from each clock pin to the block's
+registers on the routed layouts of the release run (``release-1.0``, the same layouts as
+``release-5``), extracted with the kit's rules for each corner (``make REV=<rev> clock-report``).
+The port registers lie within 0.05 ns of their clock's mean at every corner, and no clock pin's
+slew at tt passes 150 ps (worst 108.5 ps). The SRAM clock pins come after the ``clk_core``
+register mean by 0.17 to 0.86 ns at ss, 0.08 to 0.47 ns at tt and 0.04 to 0.30 ns at ff, in both
+revisions. The SRAMs have a typical timing view only, so their clock-pin figures at ss and ff are
+estimates.
 
-.. list-table:: Mean clock latency (ns)
+.. list-table:: ``clk_core`` register latency, min, mean and max (ns)
+   :header-rows: 1
+
+   * - corner
+     - base
+     - final
+   * - ss_100C_1v60
+     - 4.010, 4.133, 4.268
+     - 3.623, 3.731, 3.842
+   * - tt_025C_1v80
+     - 2.222, 2.302, 2.378
+     - 2.002, 2.083, 2.142
+   * - ff_n40C_1v95
+     - 1.459, 1.529, 1.580
+     - 1.323, 1.386, 1.426
+
+.. list-table:: Mean latency of the other clocks (ns)
    :header-rows: 1
 
    * - clock
      - base, ss
+     - base, tt
      - base, ff
      - final, ss
+     - final, tt
      - final, ff
-   * - ``clk_core``
-     - 4.133
-     - 1.529
-     - 3.731
-     - 1.386
    * - ``clk_ahb``
      - 1.915
+     - 1.065
      - 0.706
      - 1.699
+     - 0.951
      - 0.633
    * - ``clk_adc``
      - 1.243
+     - 0.707
      - 0.477
      - 1.374
+     - 0.777
      - 0.523
+
+The ``clk_core`` latency is set by cell delay. Every register is 8 to 10 clock buffers behind the
+pin, and the root drives a single wire of 1,100 to 1,400 um to the first branch. The final
+revision's tree is 0.4 ns faster at ss because the tree builder clustered its placement into
+smaller leaves with shorter upper nets, not because of a setting (run record Clock tree latency
+of clk_core). No trial brought the two revisions to one latency without a cost in slack, so the
+chip's clock tree is balanced for the revision that it holds, and the timing models of section
+Views give each revision's latency to the top.
 
 Resets
 ------
