@@ -197,3 +197,4 @@ clock-t10-base,2026-12-23,72e7a8f-dirty,base,global_route,0.451,0.000,0.150,0,,1
 clock-t10-final,2026-12-23,72e7a8f-dirty,final,global_route,0.545,0.000,0.150,0,,1501583,62.5,clk_core first branch cell taken out after the repairs and hold repaired again; clk_core at ss 3.461 to 3.730 ns (mean 3.587) by the global-route estimate; overflow before layer repair 0
 clock-t10-signoff-base,2026-12-23,72e7a8f-dirty,base,signoff,0.720,,0.130,0,0,,,t10 taken through detailed routing and the final stage; sign-off --only slack electrical clocks passes; clk_core at ss 3.758 to 3.979 ns (mean 3.861) by the clock report; port registers within 0.089 ns of the mean at sign-off
 clock-t10-signoff-final,2026-12-23,72e7a8f-dirty,final,signoff,0.798,,0.131,0,0,,,t10 taken through detailed routing and the final stage; sign-off --only slack electrical clocks passes; clk_core at ss 3.419 to 3.658 ns (mean 3.533) by the clock report; port registers within 0.068 ns of the mean at sign-off
+ci-6,2026-12-23,073f619,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 18 steps passed; 0 failed; the flow check read no global-route overflow in either revision (09:45 to 10:07)

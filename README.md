@@ -10,45 +10,63 @@ worst channel and one re-solve). The block is built with `NUM_CHANNELS` = 8.
 
 <img src="doc/layout.png" width="300" alt="routed layout of the base revision">
 
-The layout (base revision, run release-5, `make layout-picture`) shows the two SRAM columns on the
-west and east edges and the standard-cell spine between them, with the ADC pins on the west edge
-and every other pin on the south edge.
+The layout (base revision, `make layout-picture`) shows the two SRAM columns on the west and east
+edges and the standard-cell spine between them, with the ADC pins on the west edge and every other
+pin on the south edge.
 
 ## Status
 
-Both revisions are **signed off**: `make signoff` in a clean clone of commit 68aae00 rebuilt both
-from the RTL to GDS in the same frozen outline with identical pins, passed the own reports, and
-the whole sign-off command gave SIGNOFF PASS on `tdcp-base` and on `tdcp-final` (28 checks each;
-excerpts in `runs/signoff_release_5.rst`). Global routing ends without overflow in both, and
-detailed routing without violation. The RTL is frozen (specification, section RTL freeze). The
-figures below name their run in `runs/runs.csv`, whose row gives the commit.
+**Release 1.0** of both revisions is built from commit 073f619. In a clean clone of that commit,
+`make signoff` rebuilt both revisions from the RTL to GDS in the same frozen outline with identical
+pins, built every hand-off view and passed the own checks (20 of 20), and the whole sign-off
+command with `--release` gave SIGNOFF PASS on `tdcp-base` and on `tdcp-final` (run release-1.0,
+`runs/signoff_release_1_0.rst`). CI (`.ci/run`) passed 18 of 18 steps on the same commit in
+another clean clone with an empty HOME (run ci-6). The layouts equal those of run release-5
+(commit 68aae00), since the flow did not change. The RTL is frozen (specification, section RTL
+freeze). The figures below name their run in `runs/runs.csv`, whose row gives the commit.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.788 ns | +0.576 ns | release-5 |
-| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.120 ns | +0.134 ns | release-5 |
-| slew, capacitance, fanout | kit and SDC limits | pass | pass | release-5 |
-| antenna, routing (router DRC, opens, shorts) | none | pass | pass | release-5 |
-| global route before detailed routing | no overflow | none | none | release-5, ci-5 |
-| clock-pin slew at tt, port-register skew at ss | at most 150 ps; within 0.5 ns for clk_core | 108.3 ps, 0.037 ns | 108.5 ps, 0.041 ns | release-5 (clock report) |
-| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.921% | 0.757% | release-5 |
-| DRC and LVS of the GDS | clean | clean | clean | release-5 |
-| utilization over the placeable spine, placed | final 58%, base near 54% | 56.3% | 58.1% | release-5, ci-5 (56.5% and 58.3% at place-10, which fixed the outline) |
-| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.117 | same outline and 171 pins | place-10, release-5 |
-| cells | about 81,000 base, 88,000 final | 105,891 synthesized, 118,667 placed | 108,822 synthesized, 121,562 placed | release-5 |
-| epoch strobe to last aided-rate write | at most 1,000 cycles | 312 | 373 | testbench workload |
-| testbench on the RTL | every run passes | 9 of 9 | 9 of 9 | seeds 1 to 5, random starts |
-| coverage of lines and branches | 90% | 95.5% and 92.0% | 97.7% and 95.4% | release-5 |
-| mutants caught | 85% of all, 70% in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | release-5 |
-| scan shift through all 16 chains, four-state resets | pass | pass | pass | release-5 |
-| equivalence of the routed netlist with the RTL | pass | pass | pass | release-5 (sign-off), ci-5 |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.788 ns | +0.576 ns | release-1.0 |
+| hold at ss, tt and ff, 50 ps uncertainty, sign-off | slack >= 0 | +0.120 ns | +0.134 ns | release-1.0 |
+| slew, capacitance, fanout | kit and SDC limits | pass | pass | release-1.0 |
+| antenna, routing (router DRC, opens, shorts) | none | pass | pass | release-1.0 |
+| global route before detailed routing | no overflow | none | none | release-1.0, ci-6 |
+| clock-pin slew at tt, port-register skew at ss | at most 150 ps; within 0.5 ns for clk_core | 108.3 ps, 0.037 ns | 108.5 ps, 0.041 ns | release-1.0 (clock report) |
+| static IR drop per rail, 8 mW per SRAM (estimate) | at most 3% | 0.921% | 0.757% | release-1.0 |
+| DRC and LVS of the GDS | clean | clean | clean | release-1.0 |
+| utilization over the placeable spine, placed | final 58%, base near 54% | 56.3% | 58.1% | release-1.0, ci-6 (56.5% and 58.3% at place-10, which fixed the outline) |
+| outline | rectangle, aspect 1 to 1.4, under 7 mm2 | 2,207.30 x 2,465.28 um, 5.44 mm2, aspect 1.117 | same outline and 171 pins | place-10, release-1.0 |
+| cells | about 81,000 base, 88,000 final | 105,891 synthesized, 118,667 placed | 108,822 synthesized, 121,562 placed | release-1.0, units-1 |
+| epoch strobe to last aided-rate write, 20 channels | at most 1,000 cycles | 384 (408 at 24) | 732 with an exclusion and second solve (772 at 24) | solve-bound |
+| the same at 8 channels, every testbench run | at most 1,000 cycles | 312 | 612 with an exclusion, 373 without | release-1.0 |
+| testbench on the RTL, exact solve comparison | every run passes | 9 of 9 | 9 of 9 | release-1.0 |
+| coverage of lines and branches | 90% | 95.5% and 92.0% | 97.7% and 95.4% | release-1.0 |
+| mutants caught | 85% of all, 70% in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | release-1.0 |
+| scan shift through all 16 chains, four-state resets | pass | pass | pass | release-1.0 |
+| equivalence of the routed netlist with the RTL | pass | pass | pass | release-1.0 (sign-off), ci-6 |
+| timing models against the flat block, ss and ff, both modes | within 20 ps | 10 ps at most | 10 ps at most | release-1.0 (model check) |
+| abstract against the routed DEF and between revisions | pins and size equal, met5 supply pins open | pass | pass, equal to base | release-1.0 (abstract check) |
+
+Closed in this release: the solve bound measured at 20 and 24 channels in both revisions, the
+testbench's exact comparison and completion check (run record Solve bound at 20 and 24 channels),
+the shift-mode timing models, the model and abstract checks and the generated pin table (run record
+Hand-off views), the worst paths in the release records, and the integration notes.
 
 Open items:
 
 - The sparser straps, taken for global routing, raised static IR drop from 0.084% and 0.138% to
   0.921% (base) and 0.757% (final), at the spine's edges, far from the nearest strap. It passes
-  the 3% limit, but leaves less of the budget for the chip's drop to the block's met5 straps (Chip
-  integration, section Power).
+  the 3% limit, but leaves about 2% of the supply for the chip's drop to the block's met5 straps
+  (Chip integration, section Power).
+- `clk_core` reaches the registers 4.0 to 4.3 ns after the pin at ss in the base revision and 3.6
+  to 3.8 ns in the final one, so the chip balances its tree for the revision that it holds.
+  Removing the tree's first branch buffer saved 0.17 to 0.27 ns in both, but cost 0.068 ns of base
+  setup in one run, within the flow's run-to-run spread, and was not taken (run record Clock tree
+  latency of clk_core). Deciding it needs several runs to sign-off.
+- The timing models cannot hold the bounds on the reset ports and read them up to 3.8 ns looser
+  than the block, so the top takes the reset budgets from the block's SDC. The tt models are not
+  compared with the block.
 - The route after the timing repair still ends one track over in each revision, on one layer of a
   gcell edge whose other layer has a free track; the routing stage's layer repair moves one net
   across and clears it (run record Global-route overflow at the loop engine's buses, fourth round).
@@ -56,18 +74,18 @@ Open items:
   `tools/layout_hooks.tcl`; a layout tool without them leaves the track, and the flow check then
   fails. On other placements of equal quality (placer seeds 2 and 3) the repair cleared 3 and 4
   tracks but left 2 of 13 at a macro corner where both layers were full.
-- Mutants that survive: the normalizer node of the solver's adder, which no normalized operand
-  can reach; the read-capture enables of two SRAM wrappers after writes, which no output sees;
-  in the final revision's draw, bit 8 of the adder's lower sum register, whose error stays inside
-  the solver's stated accuracy; and one control mutant that holds the solve engine busy.
+- Mutants that survive in both revisions: the normalizer node of the solver's adder, which no run
+  reaches, and the read-capture enables of the `los_0` and `ring_1` wrappers after writes, which no
+  output sees (design review, R28).
 - The block has more cells than planned. At the smallest accepted channel count, 8, the base
-  revision synthesizes to about 106,000 cells, because the loop engine and the solver are fully
-  pipelined datapaths of about 24,000 and 50,000 cells (the specification's Sizing section).
+  revision synthesizes to 105,891 cells, because the solver and the loop engine are fully
+  pipelined datapaths of about 51,000 and 25,000 cells (the specification's Sizing section).
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. For both revisions it runs the testbench,
-coverage and mutants through the sign-off command, lays the revision out through routing, holds
+coverage and mutants through the sign-off command, runs the workload and integrity runs at 20 and
+24 channels against the solve bound, lays the revision out through routing, holds
 the placed layout to the floorplan and scan targets, runs the sign-off command's early check,
 holds the routed layout to the flow's slack, DRC and antenna results, proves the last netlist
 equal to the RTL, shifts a pattern through every scan chain, and runs a four-state simulation of
@@ -76,6 +94,7 @@ each reset; last it compares the two revisions' outlines and pins.
 | command | what it does |
 |---|---|
 | `make REV=base synth` | synthesis of one revision into `build/base/synth/` |
+| `make REV=base units` | the synthesized cells of each unit |
 | `make REV=base place` | floorplan, power grid, scan, placement |
 | `make REV=base final` | timing repair, clock tree, routing, fill, ECO, final database, DEF, netlist and GDS |
 | `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision, about 70 minutes |
@@ -85,12 +104,16 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make REV=base equivalence` | the last netlist of the flow against the RTL |
 | `make REV=base scan-shift` | a pattern through every scan chain of the stitched netlist |
 | `make REV=base four-state` | no unknown control output after each reset |
-| `make REV=base views` | the hand-off views: LEF abstract, Liberty and SPEF for each corner, SDC, netlist and GDS, in `build/views/base/` |
+| `make REV=base views` | the hand-off views: LEF abstract, Liberty for each corner in the functional mode and at ss and ff in shift, SPEF for each corner, SDC of both modes, netlist and GDS, in `build/views/base/` |
+| `make REV=base model-check` | each timing model at ss and ff in both modes against the flat routed block, port by port |
+| `make abstract-check` | both abstracts against their routed DEF and each other |
+| `make pin-table` | the pin table of the integration notes, from the routed DEF |
+| `make solve-bound` | the testbench's workload and integrity runs at 20 and 24 channels against the 1,000-cycle bound |
 | `make REV=base clock-report` | clock latency and skew at the port registers and SRAM clock pins, and clock-pin slew |
 | `make REV=base outline-report` | outline, aspect ratio and utilization over the spine |
 | `make REV=base congestion-picture` | the gcell edges that global routing leaves over the routing reserve, as `doc/congestion_base.png` (none in the signed-off layouts, so none is committed) |
 | `make ci` | all of the above that continuous integration runs, for both revisions |
-| `make signoff` | both revisions from scratch to GDS, the own reports, the views, and the whole sign-off command for each; about two hours, outside CI |
+| `make signoff` | both revisions from scratch to GDS, the own reports, the views and their checks, and the whole sign-off command for each (`SIGNOFF_FLAGS=--release` for a release); about three hours, outside CI |
 
 `build/` holds every output and is never committed. Outputs are kept per revision.
 
