@@ -198,3 +198,5 @@ clock-t10-final,2026-12-23,72e7a8f-dirty,final,global_route,0.545,0.000,0.150,0,
 clock-t10-signoff-base,2026-12-23,72e7a8f-dirty,base,signoff,0.720,,0.130,0,0,,,t10 taken through detailed routing and the final stage; sign-off --only slack electrical clocks passes; clk_core at ss 3.758 to 3.979 ns (mean 3.861) by the clock report; port registers within 0.089 ns of the mean at sign-off
 clock-t10-signoff-final,2026-12-23,72e7a8f-dirty,final,signoff,0.798,,0.131,0,0,,,t10 taken through detailed routing and the final stage; sign-off --only slack electrical clocks passes; clk_core at ss 3.419 to 3.658 ns (mean 3.533) by the clock report; port registers within 0.068 ns of the mean at sign-off
 ci-6,2026-12-23,073f619,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 18 steps passed; 0 failed; the flow check read no global-route overflow in either revision (09:45 to 10:07)
+release-1.0-base,2026-12-23,073f619,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.921%; mutants 27 of 30 and control 20 of 20
+release-1.0-final,2026-12-23,073f619,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.757%; mutants 27 of 30 and control 20 of 20; bench_max_solve_cycles 612

@@ -18,9 +18,11 @@ pin on the south edge.
 
 **Release 1.0** of both revisions is built from commit 073f619. In a clean clone of that commit,
 `make signoff` rebuilt both revisions from the RTL to GDS in the same frozen outline with identical
-pins, built every hand-off view and passed the own checks (20 of 20), and the whole sign-off
-command with `--release` gave SIGNOFF PASS on `tdcp-base` and on `tdcp-final` (run release-1.0,
-`runs/signoff_release_1_0.rst`). CI (`.ci/run`) passed 18 of 18 steps on the same commit in
+pins, built every hand-off view and passed the own checks (18 of 18). The sign-off command refuses
+`--release` and `--record` in one run, so the record was written first by `--record` runs of the
+bench and power groups (figures unchanged), and the whole sign-off command with `--release` then
+gave SIGNOFF PASS on `tdcp-base` and on `tdcp-final`, 29 checks each, on the same build (run
+release-1.0, `runs/signoff_release_1_0.rst`). CI (`.ci/run`) passed 18 of 18 steps on the same commit in
 another clean clone with an empty HOME (run ci-6). The layouts equal those of run release-5
 (commit 68aae00), since the flow did not change. The RTL is frozen (specification, section RTL
 freeze). The figures below name their run in `runs/runs.csv`, whose row gives the commit.
