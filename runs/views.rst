@@ -168,7 +168,7 @@ supply pins:
 
 ::
 
-  FAIL /var/cache/tdcp-release/tdcp/build/views/base/tdcp.lef: met5 obstruction (0.0, 0.0, 2207.3, 2465.28) covers VPWR at (2205.7, 2328.48, 2207.3, 2330.08)
+  FAIL build/views/base/tdcp.lef: met5 obstruction (0.0, 0.0, 2207.3, 2465.28) covers VPWR at (2205.7, 2328.48, 2207.3, 2330.08)
   abstract check: 1 faults
 
 Abstract check with the ``dma_ready`` pin of the base abstract moved up by 0.1 um, against the

@@ -99,7 +99,7 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make REV=base units` | the synthesized cells of each unit |
 | `make REV=base place` | floorplan, power grid, scan, placement |
 | `make REV=base final` | timing repair, clock tree, routing, fill, ECO, final database, DEF, netlist and GDS |
-| `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision, about 70 minutes |
+| `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision (63 and 61 minutes for base and final with `--release` in run release-1.0) |
 | `make REV=base picture` | the layout picture |
 | `make REV=base check-floorplan` | floorplan, pin, macro and scan targets on the placed design |
 | `make REV=base bench` | the testbench, coverage and mutants through the sign-off command |
@@ -115,7 +115,7 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make REV=base outline-report` | outline, aspect ratio and utilization over the spine |
 | `make REV=base congestion-picture` | the gcell edges that global routing leaves over the routing reserve, as `doc/congestion_base.png` (none in the signed-off layouts, so none is committed) |
 | `make ci` | all of the above that continuous integration runs, for both revisions |
-| `make signoff` | both revisions from scratch to GDS, the own reports, the views and their checks, and the whole sign-off command for each (`SIGNOFF_FLAGS=--release` for a release); about three hours, outside CI |
+| `make signoff` | both revisions from scratch to GDS, the own reports, the views and their checks, and the whole sign-off command for each (`SIGNOFF_FLAGS=--release` for a release), outside CI; in run release-1.0 the layouts, own checks and views took 36 minutes and the sign-off command about an hour a revision |
 
 `build/` holds every output and is never committed. Outputs are kept per revision.
 
