@@ -22,7 +22,7 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES) rtl/tdcp_rev_%,$(wildcard rtl/*.sv))
 SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_common.sdc
 FLOW := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth units floorplan place picture check-floorplan cts route eco final layout-picture \
+.PHONY: all synth units function-cells floorplan place picture check-floorplan cts route eco final layout-picture \
 	clock-report outline-report compare-outline signoff-slack views model-check abstract-check pin-table signoff \
 	congestion-picture clean
 .DELETE_ON_ERROR:
@@ -51,6 +51,12 @@ $(BUILD)/synth/tdcp.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/setting
 # cells by unit, from the same synthesis with each module kept as a group of cells
 units: $(BUILD)/units/units.v
 	python3 scripts/unit_cells.py $<
+
+# cells, area and flops of each function of the solver and the loop engine, both revisions
+function-cells:
+	$(MAKE) REV=base build/base/units/units.v
+	$(MAKE) REV=final build/final/units/units.v
+	python3 scripts/function_cells.py build/base/units/units.v build/final/units/units.v
 
 $(BUILD)/units/units.v: $(RTL) $(SDC) tools/synth_units.tcl tools/tools.mk flow/settings.tcl $(SRAM_LIBS)
 	@mkdir -p $(@D)
