@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/tdcp.toml
 SIGNOFF_OUT := build/signoff
 REVS := base final
 
-.PHONY: bench mutants early solve-bound ci
+.PHONY: bench mutants early solve-bound busy ci
 
 # the testbench on the RTL, with coverage and mutants, through the sign-off command
 bench:
@@ -28,6 +28,21 @@ solve-bound:
 	      $(SOLVE_BOUND) || status=1; \
 	  done; \
 	done; \
+	exit $$status
+
+# busy cycles of each function of the solver and the loop engine in every accepted epoch, from the
+# workload and integrity runs at 20 channels with a probe bound into the block
+BUSY_CHANNELS ?= 20
+BUSY_TESTS := workload integrity
+
+busy:
+	@status=0; \
+	for rev in $(REVS); do \
+	  SIM_RUN="$(simulate_top)" sh tests/busy/run.sh build/busy/$$rev-$(BUSY_CHANNELS) $$rev $(BUSY_CHANNELS) \
+	    $(BUSY_TESTS) || status=1; \
+	done; \
+	python3 scripts/busy_table.py $(foreach rev,$(REVS),$(foreach test,$(BUSY_TESTS),\
+	  $(rev)-$(test)=build/busy/$(rev)-$(BUSY_CHANNELS)/$(test).log)) || status=1; \
 	exit $$status
 
 # every check of continuous integration, for both revisions
