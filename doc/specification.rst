@@ -140,6 +140,109 @@ sample repeaters and multiplexer trees. The solver and the loop engine take near
 of the block, mostly in fully pipelined datapaths and their operand delay
 registers. The final revision's share is given in section Integrity monitoring.
 
+Run ``area-split-1`` splits the solver and the loop engine by function (run record Cells and busy
+cycles by function in the solver and the loop engine). Each flop goes with its submodule or its
+register name, and each other cell of a module's own level with the nearest register that its
+output reaches. Cells whose nearest registers belong to two functions are not attributed: 624 of
+the solver's (633 in the final revision) and 90 of the loop engine's (84). Busy cycles are the most
+``clk_core`` cycles in any accepted epoch at 20 channels, out of 108,000, in which a function takes
+or holds an operand. A row that joins several functions gives the busiest of them, and the final
+revision's figures include the epoch with an exclusion and a second solve. The loop engine takes a
+dump in 20 cycles of an epoch at 20 channels, one for each channel.
+
+.. list-table:: Solver by function (run ``area-split-1``, cells at 8 channels)
+   :header-rows: 1
+
+   * - function
+     - cells, base
+     - cells, final
+     - busy cycles, base
+     - busy cycles, final
+   * - four multiplier lanes
+     - 17,686
+     - 17,686
+     - 156
+     - 258
+   * - solve engine: adder, register file, normalization, conversions, microprogram
+     - 11,546
+     - 11,356
+     - 212
+     - 424
+   * - normal-equation sums
+     - 9,032
+     - 8,969
+     - 86
+     - 94
+   * - operand delay registers: observation, LOS stage registers, tag pipeline
+     - 1,557
+     - 1,655
+     - 100
+     - 224
+   * - residual pipeline
+     - absent
+     - 2,193
+     - absent
+     - 100
+   * - aid filters, scaling, dot product and bus
+     - 8,796
+     - 9,162
+     - 47
+     - 47
+   * - sequencer, LOS buffer control, records and status
+     - 1,585
+     - 1,720
+     - 392
+     - 740
+   * - SRAM wrappers and cells not attributed
+     - 822
+     - 831
+     - 88
+     - 130
+
+.. list-table:: Loop engine by function (run ``area-split-1``, cells at 8 channels)
+   :header-rows: 1
+
+   * - function
+     - cells, base
+     - cells, final
+     - busy cycles, base
+     - busy cycles, final
+   * - two CORDICs, PLL and FLL
+     - 11,708
+     - 11,690
+     - 460
+     - 460
+   * - DLL divider
+     - 2,900
+     - 2,891
+     - 440
+     - 440
+   * - other discriminator logic and lock detector
+     - 4,307
+     - 4,110
+     - 460
+     - 460
+   * - loop filters
+     - 1,584
+     - 1,577
+     - 120
+     - 120
+   * - delay lines
+     - 2,650
+     - 2,650
+     - 560
+     - 560
+   * - arbiter, dump multiplexer and prompt writer
+     - 2,007
+     - 1,998
+     - 60
+     - 60
+   * - SRAM wrappers and cells not attributed
+     - 188
+     - 183
+     - 80
+     - 80
+
 Synthesis keeps 1.0 ns of extra setup margin on ``clk_core`` (run ``synth-margin``), every flop
 becomes a scan flop, and taps, the clock tree and the repair buffers are added in the layout, so
 the final revision's cells take 1.40 mm2 when placed and 1.45 mm2 when routed, against the plan's

@@ -200,3 +200,4 @@ clock-t10-signoff-final,2026-12-23,72e7a8f-dirty,final,signoff,0.798,,0.131,0,0,
 ci-6,2026-12-23,073f619,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 18 steps passed; 0 failed; the flow check read no global-route overflow in either revision (09:45 to 10:07)
 release-1.0-base,2026-12-23,073f619,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.921%; mutants 27 of 30 and control 20 of 20
 release-1.0-final,2026-12-23,073f619,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.757%; mutants 27 of 30 and control 20 of 20; bench_max_solve_cycles 612
+area-split-1,2026-12-23,230b5b3,both,area_split,,,,,,,,make function-cells and make busy: solver 51024 / 53572 cells with 624 / 633 unattributed; loop engine 25344 / 25099 with 90 / 84; at 20 channels the loop engine takes 20 dumps an epoch and the solver is busy 392 (base) and 740 (final; exclusion) cycles of 108000

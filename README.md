@@ -97,6 +97,7 @@ each reset; last it compares the two revisions' outlines and pins.
 |---|---|
 | `make REV=base synth` | synthesis of one revision into `build/base/synth/` |
 | `make REV=base units` | the synthesized cells of each unit |
+| `make function-cells` | the synthesized cells, cell area and flops of each function of the solver and the loop engine, both revisions |
 | `make REV=base place` | floorplan, power grid, scan, placement |
 | `make REV=base final` | timing repair, clock tree, routing, fill, ECO, final database, DEF, netlist and GDS |
 | `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision, about 70 minutes |
@@ -111,6 +112,7 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make abstract-check` | both abstracts against their routed DEF and each other |
 | `make pin-table` | the pin table of the integration notes, from the routed DEF |
 | `make solve-bound` | the testbench's workload and integrity runs at 20 and 24 channels against the 1,000-cycle bound |
+| `make busy` | the busy cycles of each function of the solver and the loop engine in every accepted epoch of the workload and integrity runs at 20 channels, both revisions |
 | `make REV=base clock-report` | clock latency and skew at the port registers and SRAM clock pins, and clock-pin slew |
 | `make REV=base outline-report` | outline, aspect ratio and utilization over the spine |
 | `make REV=base congestion-picture` | the gcell edges that global routing leaves over the routing reserve, as `doc/congestion_base.png` (none in the signed-off layouts, so none is committed) |
