@@ -40,13 +40,13 @@ rules, or when no cell of a unit matched a function. A function whose rules matc
 printed as absent, as the residual pipeline is in the base revision. A reworked unit therefore
 needs its new or renamed submodules and registers added to the table before the script runs.
 
-The unattributed share is 624 cells in the base revision's solver and 633 in the final one
-(1.2% of its cells, 0.7% of its area), and 90 and 84 in the loop engine (0.4% and 0.2%). In the
-final revision, 169 of the solver's 633 are the saturation of the solution words (``vel_fix``,
-``drift_fix``), which feed both the aid filters and the operands of lane 0. A further 61 lie
-between the aid dot product and lane 0, and 60 between lanes 0 and 1. In the loop engine, 79 are
-shared by the lock detector and the discriminators. No cell reached only other units or the
-block's ports, and none drove nothing.
+The unattributed share is 624 cells in the base revision's solver and 633 in the final one (1.2% of
+its cells, 0.7% of its area), and 90 and 84 in the loop engine (0.4% of its cells and 0.2% of its
+area). In the final revision, 169 of the solver's 633 are the saturation of the solution words
+(``vel_fix``, ``drift_fix``), which feed both the aid filters and the operands of lane 0. A further
+61 lie between the aid dot product and lane 0, and 60 between lanes 0 and 1. In the loop engine, 79
+of the 84 reach the lock detector and the discriminators at the same depth. No cell reached only
+other units or the block's ports, and none drove nothing.
 
 Because the cone decides, some rows hold logic that their name does not suggest:
 

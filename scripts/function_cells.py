@@ -85,7 +85,7 @@ FUNCTIONS = [
 UNIT_TOPS = {"solver": SOLVER, "loop engine": LOOP}
 
 CELL_PREFIX = "sky130_fd_sc_hd__"
-SHARED = "reaches two functions at the same depth"
+TIED = "reaches two functions at the same depth"
 OUTSIDE = "reaches only other units or the block's ports"
 UNLOADED = "drives nothing"
 
@@ -414,7 +414,7 @@ def attribute(design, rules, liberty):
         elif len(own) == 1 and len(groups) == 1:
             functions.append((unit_of[index], next(iter(own))[1], "cone"))
         elif len(groups) > 1:
-            functions.append((unit_of[index], SHARED, "none"))
+            functions.append((unit_of[index], TIED, "none"))
         else:
             functions.append((unit_of[index], OUTSIDE, "none"))
     return functions, flop
@@ -432,25 +432,25 @@ def measure(path, liberty, rules):
     by_cone = defaultdict(int)
     cone_levels = defaultdict(int)
     unknown = set()
-    for (path_, name, master, _, _), function, is_flop in zip(design.cells, functions, flops):
+    for (level, _, master, _, _), function, is_flop in zip(design.cells, functions, flops):
         if function is None or not master.startswith(CELL_PREFIX):
             continue
-        unit, name_, how = function
+        unit, function_name, how = function
         info = liberty.get(master)
         if info is None or info["area"] is None:
             unknown.add(master)
             continue
-        row = table[(unit, name_)]
+        row = table[(unit, function_name)]
         row[0] += 1
         row[1] += info["area"]
         row[2] += int(is_flop)
         if how == "cone":
             by_cone[unit] += 1
-            cone_levels[(unit, path_, name_)] += 1
+            cone_levels[(unit, level, function_name)] += 1
     if unknown:
         fail(f"{path}: cells without an area in the Liberty file: {', '.join(sorted(unknown))}")
     for unit in UNIT_TOPS:
-        if not any(u == unit and n not in (SHARED, OUTSIDE, UNLOADED) for u, n in table):
+        if not any(u == unit and n not in (TIED, OUTSIDE, UNLOADED) for u, n in table):
             fail(f"{path}: no cell of the {unit} matched a function")
     return table, by_cone, cone_levels
 
@@ -474,12 +474,12 @@ def main():
     for unit in UNIT_TOPS:
         print(f"{unit}")
         print(header)
-        names = [function for u, function, _, _ in FUNCTIONS if u == unit] + [SHARED, OUTSIDE, UNLOADED]
+        names = [function for u, function, _, _ in FUNCTIONS if u == unit] + [TIED, OUTSIDE, UNLOADED]
         for name in names:
             line = f"{name:{width}}"
             for table, _, _ in results:
                 row = table.get((unit, name))
-                if row is None and name in (SHARED, OUTSIDE, UNLOADED):
+                if row is None and name in (TIED, OUTSIDE, UNLOADED):
                     row = [0, 0.0, 0]
                 line += f"  {'absent':>12}  {'':>10}  {'':>6}" if row is None else f"  {row[0]:12,}  {row[1]:10,.0f}  {row[2]:6,}"
             print(line)
