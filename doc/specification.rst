@@ -243,6 +243,71 @@ dump in 20 cycles of an epoch at 20 channels, one for each channel.
      - 80
      - 80
 
+Area for more channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements plan 20 channels. A channel costs 3,345 synthesized cells and 42,770 um2 of placed
+cell area with its scan flops and its share of the sample repeaters and multiplexer trees: the base
+revision of release 1.0 built at 12 channels placed 171,080 um2 more than at 8, at 63.4% of the
+spine (run ``place-12ch``). The final revision at 8 channels places 1,395,683 um2, 58.1% of the
+spine, so 20 channels at 58% need about 513,000 um2 back from the rest of the block. That is 57%
+of the 902,000 um2 that the solver and the loop engine take when placed (532,228 and 266,038 um2
+synthesized in the base revision, and 16,653 flops that scan enlarges by 6.26 um2 each), or about
+40,100 of their 76,072 synthesized cells.
+
+The first round of rework takes area from what the busy figures above show idle for most of the
+epoch, and keeps every result exact. The units' chapters give the schedules and the reasons each
+change is exact.
+
+.. list-table:: First round, base revision, synthesized cells
+   :header-rows: 1
+
+   * - part
+     - change
+     - release 1.0
+     - estimate
+   * - solver multipliers
+     - two lanes in place of four, one 36 x 36 and one with an 18-bit Booth operand; 7 cycles a
+       channel for the sums and 4 for the replay
+     - 16,101
+     - 6,900
+   * - normal-equation sums
+     - sums held in place behind one adder per lane, read by the conversions through the same
+       multiplexers
+     - 8,373
+     - 2,300
+   * - aid filters
+     - one adder for the four, once an epoch
+     - 1,551
+     - 650
+   * - solver module logic
+     - tags carried only as deep as they are read
+     - 7,068
+     - 6,300
+   * - loop engine CORDICs
+     - two iterations a cycle, the rotation directions in place of an angle register
+     - 11,708
+     - 8,600 to 9,800
+   * - DLL divider
+     - two quotient bits a cycle
+     - 2,900
+     - 2,500
+   * - loop engine operand delays
+     - 18 cycles from the take to the update in place of 28, the dump's rates and state word b
+       read late
+     - 2,650
+     - 580
+
+Solve engine, aid unit and the rest stay as they are in this round. The solver is expected at
+33,000 cells and the loop engine at 19,500 to 20,500, together about 26,000 cells and 300,000 um2
+placed less, the cost of seven channels. The first round therefore reaches about 15 channels at
+58% in the final revision, not 20 (Design review, R32). What remains idle is the aid unit's
+partial-product rows, which work every second cycle, the solve engine's four 32-entry operand
+read multiplexers, which serve about 210 cycles an epoch, and the solver's module logic.
+
+``NUM_CHANNELS`` is set after the first round from a placement: the largest count at which the
+final revision places at no more than 58% of the spine, with the base near 54%.
+
 Synthesis keeps 1.0 ns of extra setup margin on ``clk_core`` (run ``synth-margin``), every flop
 becomes a scan flop, and taps, the clock tree and the repair buffers are added in the layout, so
 the final revision's cells take 1.40 mm2 when placed and 1.45 mm2 when routed, against the plan's

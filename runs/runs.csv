@@ -201,3 +201,4 @@ ci-6,2026-12-23,073f619,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HO
 release-1.0-base,2026-12-23,073f619,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.921%; mutants 27 of 30 and control 20 of 20
 release-1.0-final,2026-12-23,073f619,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.757%; mutants 27 of 30 and control 20 of 20; bench_max_solve_cycles 612
 area-split-1,2026-12-23,230b5b3,both,area_split,,,,,,,,make function-cells and make busy: solver 51024 / 53572 cells with 624 / 633 unattributed; loop engine 25344 / 25099 with 90 / 84; at 20 channels the loop engine takes 20 dumps an epoch and the solver is busy 392 (base) and 740 (final; exclusion) cycles of 108000
+place-12ch-base,2026-12-23,4b3f45e-dirty,base,place,-0.608,-42.924,0.243,,,1522541,63.4,release 1.0 RTL with NUM_CHANNELS 12 in the package: 119269 synthesized cells; 13378 cells and 171080 um2 placed more than release-5 at 8 channels (3345 cells and 42770 um2 a channel)
