@@ -441,7 +441,7 @@ Solve
 ~~~~~
 
 The solver accumulates ``A = sum w g g^T`` and ``b = sum w g y`` with ``g = (hx, hy, hz, a)``
-on four pipelined multipliers, at most 5 cycles per channel, and solves ``A x = b`` by LDL
+on two pipelined multipliers, 7 cycles per channel, and solves ``A x = b`` by LDL
 decomposition with four reciprocals. A pivot below ``PIVOT_FLOOR`` gives no solution. The
 solution ``x = (vx, vy, vz, d)`` is held with 16 fraction bits. It agrees with the exact
 weighted least-squares solution of the same integer inputs within 2^-10 m/s and 2^-12 cycles for

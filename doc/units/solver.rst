@@ -4,9 +4,11 @@ Solver
 The solver takes each epoch's delta stream, forms the weighted normal equations as exact integer
 sums, solves them in a small floating-point engine that runs a fixed microprogram, and writes an
 aided carrier rate to every channel. In the final revision it also replays the stream, forms the
-residuals and the chi-square, and can exclude one channel and solve again. The unit holds three
-pipelined 36 x 36 multipliers and one 36 x 18, one floating-point adder, a reciprocal seed table,
-the aid filter, a dot-product unit for the aided rates and the writer side of ``sol_fifo``.
+residuals and the chi-square, and can exclude one channel and solve again. The unit holds two
+pipelined multipliers (lane W, 36 x 36, and lane N, 36 x 18), two sum adders that update the
+normal-equation sums in place, one floating-point adder, a reciprocal seed table, the aid filter
+with one adder for its four accumulators, a dot-product unit for the aided rates and the writer
+side of ``sol_fifo``.
 
 ``model/solver.py`` is the bit-accurate reference. It also generates ``solver_pkg`` (float format
 constants, microprogram word layout, seed table) and ``solver_program`` (the microprogram ROM) with
@@ -38,23 +40,24 @@ enables, and clears every sum. The sequencer then runs these states.
      - ``dlt_ready`` is held high and the stream is discarded
      - finish after the ``dlt_last`` beat
    * - accumulate
-     - one channel per 4-cycle slot into the normal-equation sums
+     - one channel per 7-cycle slot into the normal-equation sums
      - accumulate flush after the ``dlt_last`` beat
    * - accumulate flush
-     - waits 17 cycles after the last slot start for the sums to settle
+     - waits 20 cycles after the last slot start for the sums to settle
      - finish with code 2 when fewer than four channels are used, else solve
    * - solve
      - runs the microprogram (214 cycles plus 4 of start-up)
      - replay when integrity applies to the first solve, else finish
    * - replay
-     - pulses ``replay_req`` once, then takes the replayed stream into the residual pipeline
+     - pulses ``replay_req`` once, then takes the replayed stream into the residual pipeline, one
+       channel per 4-cycle slot
      - residual flush after the ``dlt_last`` beat
    * - residual flush
-     - waits 23 cycles after the last slot start for the chi-square
+     - waits 25 cycles after the last slot start for the chi-square
      - finish when the test passes or five channels are used, else exclude
    * - exclude
      - fetches the worst channel's LOS words and runs it through the accumulation pipeline with
-       its terms subtracted
+       its terms subtracted, then waits 20 cycles after its slot start
      - solve, marked as the second solve
    * - finish
      - writes the status, pulses ``events.solution`` or ``events.no_solution``, and starts the aid
@@ -135,6 +138,40 @@ float domain.
    * - ``yg``, ``yb``
      - ``w y``
      - 58
+
+Each sum is one register of its own width, 931 bits in all, and is changed only by the adder of
+the lane whose products it takes. The number of a sum is its source number in the convert
+operation (section Solve).
+
+.. list-table::
+   :header-rows: 1
+
+   * - adder
+     - sums
+     - lower part
+     - upper part
+   * - W
+     - ``ahh00``, ``ahh01``, ``ahh02``, ``bh_i``, ``yg``, ``yb``
+     - 37 bits
+     - 36 bits
+   * - N
+     - ``ahh11``, ``ahh12``, ``ahh22``, ``swg_i``, ``swb_i``, ``wg``, ``wb``
+     - 27 bits
+     - 27 bits
+
+An adder takes one operand per cycle with the number of its sum. It registers the operand,
+inverted for a subtraction, and in the next cycle reads the lower part of the sum through its
+read multiplexer, adds the operand and a carry in (1 for a subtraction) and writes the part back,
+keeping the carry. In the cycle after, it does the same for the upper part with that carry.
+A sum narrower than the lower part (``wg``, ``wb``) has no upper write. Every sum takes one
+operand per channel, at a fixed offset of the slot, so a sum is never read while its own update
+is still in the adder. The operand is the lane's product sign-extended to the adder's width, or
+the weight for ``wg`` and ``wb``, and only the sum's own bits are written, so the result is the
+exact sum modulo 2^width as before.
+
+During the solve the two read multiplexers are addressed by the convert operation's source field
+instead, and the selected sum, sign-extended, is the convert operand. ``PIVOT_FLOOR`` and
+``N_r`` join them there as sources 19 and 20.
 
 Float format
 ------------
@@ -277,8 +314,10 @@ The filter changes only in the finish state of an epoch that had ``ep_start``:
 
 The filter is updated also when aiding is disabled, because the solution is still a valid sample
 of the receiver's motion. An epoch mark that the phase-delta unit drops never reaches the solver
-and leaves the filter as it is. The update takes two cycles: the lower 18 bits with their carries
-in the finish state, the upper 19 bits in the next cycle.
+and leaves the filter as it is. The four accumulators share one adder and are updated in the
+order ``vx``, ``vy``, ``vz``, ``d``. Accumulator i adds its lower 18 bits with their carries i
+cycles after the finish state and its upper 19 bits one cycle later, so each filtered value is
+ready in the scale step that first reads it. A load writes all four in the finish state.
 
 The scale state then forms, on lane 0, one product per cycle. An epoch is short when ``N`` is
 below 8,192. The reciprocal is then taken of ``N_r = 16 N``, so that ``rn`` keeps at least 31 bits
@@ -363,70 +402,136 @@ the test. A failed pivot in the second solve gives code 3 with the exclusion sti
 Pipelines
 ---------
 
-A channel's beat is taken in the last cycle of a 4-cycle slot, and its slot starts in the next
-cycle (offset 0). ``dlt_ready`` is high only in that last cycle, once the channel's four LOS words
-have been read (words 0 and 1 in the slot before, words 2 and 3 one cycle later). The lanes are
-used at offsets that differ modulo 4, so slots never collide.
+A channel's beat is taken in the last cycle of its slot, and the slot starts in the next cycle
+(offset 0). The accumulation and the exclusion use 7-cycle slots, the replay 4-cycle slots, and
+the slot phase starts again at the first slot of each pass. ``dlt_ready`` is high only in the
+last cycle, once the channel's four LOS words have been read (words 0 and 1 in the last cycle of
+the slot before, words 2 and 3 one cycle later). Each lane issues at offsets that differ modulo
+the slot length, so slots never collide.
 
 Every lane takes its operands in cycle 0, registers them, forms the Booth radix-4 partial
 products and reduces them by three carry-save levels in cycle 1, reduces them to two rows by
 three more levels in cycle 2, and adds them in cycle 3 in parts of at most 24 bits, each part for
 a carry in of 0 and of 1. In cycle 4 the carries select the parts, which takes two multiplexer
-levels, and the product is registered by its consumer or used by the solve engine. The sign
-extension of each partial product is replaced by its inverted sign bit and one constant row, and
-each row's negation bit sits in the empty low bits of the next row. Lane 3 multiplies only by a
-weight, a line-of-sight component or ``n - N``, so its Booth operand is 18 bits and its product
-54 bits.
+levels, and the product is registered in the lane's product register or used by the solve
+engine. The sign extension of each partial product is replaced by its inverted sign bit and one
+constant row, and each row's negation bit sits in the empty low bits of the next row. Lane W
+multiplies two 36-bit operands and serves the solve engine, the aid scaling, the residual square
+and the drift term. Lane N multiplies only by a weight, a line-of-sight component or ``n - N``,
+so its Booth operand is 18 bits and its product 54 bits.
 
-A sum takes at most one operand every four cycles. It registers the operand, inverted for a
-subtraction, and adds it in parts of at most 32 bits, one part per cycle with the carry
-registered between parts: two parts for the 54-, 58- and 38-bit sums, three for the 73-bit
-``bh_i``, and one for ``wg`` and ``wb``. The float adder inverts the subtrahend behind its align
-shifter, adds the two 20-bit halves in the next stage, the upper half for both carries, and
-selects the upper half in front of the leading-sign count.
+The 14 products of a channel are split seven to a lane. ``w h_i y`` is formed as
+``(w h_i) y`` on lane W, 33 x 36 bits, and ``w h_i h_j`` as ``(w h_i) h_j``. Both are exact
+integer products, as in the model.
 
 .. list-table:: Accumulation slot
    :header-rows: 1
 
    * - offset
-     - work
+     - lane W
+     - lane N
+     - other work
    * - 0
-     - lanes 0 to 2 ``w h_i``, lane 3 ``(n - N) rate``
-   * - 1, 2
-     - ``delta - pred * 2^16``, lower and upper half
-   * - 5, 6
-     - ``w h_i`` registered and summed into ``sw``, ``w`` into ``wg`` or ``wb``, ``y_full`` over two cycles
-   * - 6
-     - lanes ``w hx hx``, ``w hx hy``, ``w hx hz``, ``w hy hy``
+     -
+     - ``(n - N) rate``
+     -
+   * - 1 to 3
+     -
+     - ``w h_i``
+     - ``delta - pred * 2^16`` at 1 and 2
+   * - 5
+     -
+     -
+     - ``w`` into ``wg`` or ``wb`` (adder N), ``y_full`` in two steps at 5 and 6
+   * - 6 to 8
+     -
+     -
+     - ``w h_i`` registered and into ``sw`` (adder N)
    * - 7
-     - ``y`` saturated; lanes ``w hy hz``, ``w hz hz``
-   * - 9
-     - lanes ``w h_i y``, ``w y``
-   * - 11, 12, 14
-     - products enter the sums (operand registered, then one part per cycle)
-   * - 17
-     - last sums settled but the third part of ``bh_i``, which settles at 18, before the microprogram
-       reads it
+     - ``(w hx) hx``
+     -
+     - ``y`` saturated
+   * - 8
+     - ``w y``
+     -
+     -
+   * - 9 to 11
+     - ``(w h_i) y``
+     -
+     -
+   * - 11 to 13
+     - ``(w hx) hy``, ``(w hx) hz`` at 12 and 13
+     - ``(w hy) hy``, ``(w hy) hz``, ``(w hz) hz``
+     -
+   * - 12 to 18
+     -
+     -
+     - products into their sums, ``w y`` at 13, ``w h_i y`` at 14 to 16
+   * - 20
+     -
+     -
+     - last sums settled, the microprogram may read them
+
+``h`` and ``w`` are held in stage a for offsets 0 to 6 and in stage b for offsets 7 to 13. Each
+``w h_i`` register is written at offset 6 to 8 and read until offset 13, and ``y`` from offset 8
+to 11, so every operand register is written again only after its last read.
 
 .. list-table:: Residual slot
    :header-rows: 1
 
    * - offset
-     - work
-   * - 0, 1
-     - lanes ``h_i v_i`` and ``(n - N) rate``, then ``C d``
+     - lane W
+     - lane N
+     - other work
+   * - 0
+     - ``hx vx``
+     - ``(n - N) rate``
+     -
+   * - 1
+     - ``C d``
+     - ``hy vy``
+     -
+   * - 2
+     -
+     - ``hz vz``
+     -
    * - 5 to 7
-     - ``gsum`` compressed and added, ``y`` formed as above
-   * - 8, 9
+     -
+     -
+     - ``hx vx`` registered, then ``8 hx vx + 8 hy vy + C d`` and ``8 hz vz`` compressed to two
+       rows, ``y`` formed as above
+   * - 7, 8
+     -
+     -
+     - ``gsum`` added in two halves
+   * - 9, 10
+     -
+     -
      - ``r`` and its saturation
-   * - 10
-     - lane ``r r``
-   * - 15
+   * - 11
+     - ``r r``
+     -
+     -
+   * - 16
+     -
+     -
      - ``r2``
-   * - 17
-     - lane ``w r2``
-   * - 22
+   * - 19
+     -
+     - ``w r2``
+     -
+   * - 24
+     -
+     -
      - chi-square and worst channel updated
+
+The replay reads the weight of ``w r2`` from an 8-entry ring written at offset 0, and the worst
+channel's ``y`` from an 8-entry ring written at offset 9. The channel number of the chi-square
+stage is counted there, because the replay takes every channel in order.
+
+The tag that follows each channel through the pipelines holds its valid, last, used, system and
+subtract bits, and in the final revision the ring index, each only up to the last offset that
+reads it.
 
 Each aided rate follows a 9-cycle path, counted from the cycle in which the LOS address register
 presents words 0 and 1 of channel k. Word 3 (the nominal rate) is read on port 0 in the next
@@ -469,8 +574,10 @@ system reported for it in the epoch's stream.
 Cycle budget
 ------------
 
-Counted from the ``snap_en`` cycle in the unit bench at 8 channels, with the stream offered at
-once and ``ep_start`` four cycles after ``snap_en``:
+The figures below are estimates from the slot schedules. They are counted from the ``snap_en``
+cycle in the unit bench at 8 channels, with the stream offered at once and ``ep_start`` four
+cycles after ``snap_en``, and taken from the release 1.0 counts with the new slot lengths and
+flush waits.
 
 .. list-table::
    :header-rows: 1
@@ -479,32 +586,116 @@ once and ``ep_start`` four cycles after ``snap_en``:
      - base
      - final
    * - stream and sums (8 slots, prefetch, flush)
-     - 57
-     - 57
+     - 87
+     - 87
    * - solve
      - 213
      - 213
    * - replay and residuals
      -
-     - 57
+     - 59
    * - exclusion and second solve
      -
-     - 239
+     - 245
    * - finish, filter and scaling
      - 19
      - 19
    * - aided rates (16 + 9, less the overlap of the first issue)
      - 23
      - 23
-   * - worst ``SOLVE_CYCLES`` seen
-     - 313
-     - 608
+   * - worst ``SOLVE_CYCLES``
+     - 342
+     - 646
 
-The stream and the replay each take 4 cycles per channel and about 25 more, and the aided rates
-2 cycles per channel and 9 more, so at 20 channels the worst epochs come to about 390 and 735
-cycles, within the 430 and 780 of the epoch timeline. The 18 cycles of filtering and scaling
-stand before the aided rates in the timeline. The residual pass takes 57 cycles at 8 channels and
-stays within 80 up to 13 channels, and about 105 at 20.
+The stream takes 7 cycles per channel, the replay 4 and the aided rates 2, so the base revision
+adds 9 cycles a channel and the final revision 13.
+
+.. list-table:: Worst epoch, estimated, in ``clk_core`` cycles
+   :header-rows: 1
+
+   * - channels
+     - base
+     - final, no exclusion
+     - final, exclusion and second solve
+   * - 8
+     - 342
+     - 401
+     - 646
+   * - 20
+     - 450
+     - 557
+     - 802
+   * - 24
+     - 486
+     - 609
+     - 854
+
+Area
+----
+
+The solver was 50,826 synthesized cells in the base revision at release 1.0 (hierarchical
+synthesis, SRAM wrappers left out), of which the four multipliers and the seventeen sums took
+more than half. Two lanes now do the work of four, the sums are plain registers behind two
+adders, the convert operation reads the sums through the adders' multiplexers instead of a
+21-entry table of its own, the four aid filters share one adder, and the tag pipeline carries
+each field only as deep as it is read. The estimates count a flop with enable as one cell.
+
+.. list-table:: Base revision, synthesized
+   :header-rows: 1
+
+   * - part
+     - release 1.0 cells
+     - release 1.0 um2
+     - release 1.0 flops
+     - estimate cells
+     - estimate flops
+   * - multiplier lanes
+     - 16,101
+     - 170,948
+     - 2,773
+     - 6,900
+     - 1,231
+   * - normal-equation sums
+     - 8,373
+     - 91,457
+     - 1,940
+     - 2,300
+     - 1,140
+   * - solve engine
+     - 11,371
+     - 112,624
+     - 1,870
+     - 10,500
+     - 1,870
+   * - aid unit
+     - 6,362
+     - 53,955
+     - 521
+     - 6,362
+     - 521
+   * - aid filters
+     - 1,551
+     - 14,295
+     - 160
+     - 650
+     - 155
+   * - solver module logic
+     - 7,068
+     - 88,949
+     - 2,163
+     - 6,300
+     - 1,900
+   * - solver
+     - 50,826
+     - 532,228
+     - 9,427
+     - 33,000
+     - 6,800
+
+That is about 35% fewer cells, 28% fewer flops and about 185,000 um2 less before scan. The aid unit
+issues a write every second cycle, so its partial-product rows idle half the time. Sharing them
+is left for a later round, because the 9-cycle path from the scaled velocity register to the
+carrier-rate register has the least slack of the unit.
 
 Status and records
 ------------------
