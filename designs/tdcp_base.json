@@ -27,7 +27,6 @@
     "rtl/sample_fifo.sv",
     "rtl/sample_if.sv",
     "rtl/solver.sv",
-    "rtl/solver_acc.sv",
     "rtl/solver_aid.sv",
     "rtl/solver_csa.sv",
     "rtl/solver_engine.sv",
@@ -36,6 +35,7 @@
     "rtl/solver_mul.sv",
     "rtl/solver_norm.sv",
     "rtl/solver_program.sv",
+    "rtl/solver_sum_lane.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_512x32.sv",
     "rtl/sync_2ff.sv",

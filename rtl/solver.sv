@@ -51,7 +51,10 @@ module solver
 
   localparam int N = NUM_CHANNELS;
   localparam int CH_BITS = $clog2(N);
-  localparam int TAGS = 24;
+  localparam int TAGS = tdcp_rev_pkg::INTEGRITY ? 26 : 20;
+  localparam int USED_TAGS = tdcp_rev_pkg::INTEGRITY ? 25 : 19;
+  localparam int SYSTEM_TAGS = 14;
+  localparam int NEGATE_TAGS = 19;
   localparam logic [26:0] DRIFT_GPS = 27'd33554432;
   localparam logic [26:0] DRIFT_BDS = 27'd33249392;
 
@@ -71,16 +74,6 @@ module solver
     S_RECORD,
     S_DONE
   } state_t;
-
-  typedef struct packed {
-    logic           valid;
-    logic           last;
-    logic           used;
-    logic           system;
-    logic           negate;
-    logic           inject;
-    logic [CH_W-1:0] ch;
-  } tag_t;
 
   state_t state;
   logic   solution_q;
@@ -198,14 +191,27 @@ module solver
   logic [7:0]         code_q;
   logic               second_q;
 
-  // slot phase, one channel start per four cycles
-  logic [1:0] phase_q;
+  // slot phase: 7-cycle slots for the sums, 4-cycle slots for the residuals; each pass starts in
+  // the last phase, so that its first los read goes out at once
+  logic [2:0] phase_q;
+  logic       phase_end;
+  logic       residual_mode;
+  logic       start_stream;
+  logic       start_exclude;
+
+  assign phase_end = residual_mode ? (phase_q == 3'd3) : (phase_q == 3'd6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       phase_q <= '0;
+    else if (start_stream)
+      phase_q <= (state == S_SOLVE) ? 3'd3 : 3'd6;
+    else if (start_exclude)
+      phase_q <= 3'd6;
+    else if (phase_end)
+      phase_q <= '0;
     else
-      phase_q <= phase_q + 2'd1;
+      phase_q <= phase_q + 3'd1;
   end
 
   // prefetch of the next channel's los words
@@ -224,15 +230,12 @@ module solver
   logic [CH_W-1:0] worst_ch_q;
 
   assign stream_mode = (state == S_ACC) || (state == S_REPLAY);
-  assign dlt_ready = (state == S_DRAIN) || (stream_mode && phase_q == 2'd3 && fetch_ready_q);
-  assign beat = stream_mode && phase_q == 2'd3 && fetch_ready_q && dlt_valid;
-  assign inject = (state == S_EXCLUDE) && phase_q == 2'd3 && fetch_ready_q;
+  assign dlt_ready = (state == S_DRAIN) || (stream_mode && phase_end && fetch_ready_q);
+  assign beat = stream_mode && phase_end && fetch_ready_q && dlt_valid;
+  assign inject = (state == S_EXCLUDE) && phase_end && fetch_ready_q;
   assign take = beat | inject;
   assign fetch_need_next = beat ? ~dlt_last : (inject ? 1'b0 : fetch_need_q);
   assign fetch_ch_next = beat ? fetch_ch_q + 1'b1 : fetch_ch_q;
-
-  logic start_stream;
-  logic start_exclude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,12 +253,12 @@ module solver
         fetch_ch_q <= worst_ch_q;
         fetch_ready_q <= 1'b0;
       end else begin
-        if (phase_q == 2'd3) begin
+        if (phase_end) begin
           fetch_need_q <= 1'b0;
           fetch_ch_q <= fetch_ch_next;
           fetch_active_q <= fetch_need_next;
         end
-        if (phase_q == 2'd2 && fetch_active_q) begin
+        if (phase_q == 3'd2 && fetch_active_q) begin
           fetch_ready_q <= 1'b1;
           fetch_active_q <= 1'b0;
         end
@@ -266,7 +269,7 @@ module solver
   end
 
   always_ff @(posedge clk) begin
-    if (phase_q == 2'd2 && fetch_active_q) begin
+    if (phase_q == 3'd2 && fetch_active_q) begin
       fetch_word0_q <= front_rdata0;
       fetch_word1_q <= front_rdata1;
     end
@@ -285,12 +288,12 @@ module solver
     read1_en = 1'b0;
     read0_addr = read0_addr_q;
     read1_addr = read1_addr_q;
-    if (phase_q == 2'd3 && fetch_need_next && (stream_mode || state == S_EXCLUDE)) begin
+    if (phase_end && fetch_need_next && (stream_mode || state == S_EXCLUDE)) begin
       read0_en = 1'b1;
       read1_en = 1'b1;
       read0_addr = LOS_AW'({fetch_ch_next, 2'd0});
       read1_addr = LOS_AW'({fetch_ch_next, 2'd1});
-    end else if (phase_q == 2'd0 && fetch_active_q) begin
+    end else if (phase_q == 3'd0 && fetch_active_q) begin
       read0_en = 1'b1;
       read1_en = 1'b1;
       read0_addr = LOS_AW'({fetch_ch_q, 2'd2});
@@ -313,15 +316,12 @@ module solver
   logic signed [31:0] stage_a_rate;
   logic signed [DELTA_W-1:0] stage_a_delta;
   logic signed [15:0] stage_b_h [3];
-  logic [7:0][15:0]   ring_weight;
+  logic [15:0]        stage_b_weight;
   logic [N-1:0]       mask_q;
   logic [N-1:0]       system_q;
   logic [2**CH_W-1:0] system_flags;
   logic [4:0]         used_count_q;
   logic signed [35:0] worst_y_q;
-
-  tag_t tag_next;
-  tag_t tags [TAGS];
 
   // indexed by any channel number, with 0 past the last channel
   assign system_flags = (2 ** CH_W)'(system_q);
@@ -332,36 +332,43 @@ module solver
 
   assign stream_match = (dlt_ch == fetch_ch_q);
 
+  // tags, each field only as deep as it is read
+  logic                   valid_next;
+  logic                   used_next;
+  logic                   system_next;
+  logic [TAGS-1:0]        tag_valid;
+  logic [TAGS-1:0]        tag_last;
+  logic [USED_TAGS-1:0]   tag_used;
+  logic [SYSTEM_TAGS-1:0] tag_system;
+  logic [NEGATE_TAGS-1:0] tag_negate;
+
+  assign valid_next = take;
+
   always_comb begin
-    tag_next = '0;
+    used_next = 1'b1;
+    system_next = system_flags[worst_ch_q];
     if (beat) begin
-      tag_next.valid = 1'b1;
-      tag_next.last = dlt_last;
-      tag_next.system = dlt_system;
-      tag_next.ch = fetch_ch_q;
+      system_next = dlt_system;
       if (state == S_ACC)
-        tag_next.used = stream_match && dlt_ok && fetch_word1_q[15:0] != 16'd0;
+        used_next = stream_match && dlt_ok && fetch_word1_q[15:0] != 16'd0;
       else
-        tag_next.used = stream_match && mask_q[fetch_ch_q[CH_BITS-1:0]];
-    end else if (inject) begin
-      tag_next.valid = 1'b1;
-      tag_next.last = 1'b1;
-      tag_next.used = 1'b1;
-      tag_next.system = system_flags[worst_ch_q];
-      tag_next.negate = 1'b1;
-      tag_next.inject = 1'b1;
-      tag_next.ch = worst_ch_q;
+        used_next = stream_match && mask_q[fetch_ch_q[CH_BITS-1:0]];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int offset = 0; offset < TAGS; offset++)
-        tags[offset] <= '0;
+      tag_valid <= '0;
+      tag_last <= '0;
+      tag_used <= '0;
+      tag_system <= '0;
+      tag_negate <= '0;
     end else begin
-      tags[0] <= tag_next;
-      for (int offset = 1; offset < TAGS; offset++)
-        tags[offset] <= tags[offset-1];
+      tag_valid <= {tag_valid[TAGS-2:0], valid_next};
+      tag_last <= {tag_last[TAGS-2:0], inject || (beat && dlt_last)};
+      tag_used <= {tag_used[USED_TAGS-2:0], take && used_next};
+      tag_system <= {tag_system[SYSTEM_TAGS-2:0], take && system_next};
+      tag_negate <= {tag_negate[NEGATE_TAGS-2:0], inject};
     end
   end
 
@@ -375,48 +382,43 @@ module solver
       stage_a_rate <= front_rdata1;
       stage_a_delta <= dlt_delta;
     end
-    if (phase_q == 2'd3) begin
+    if (phase_end) begin
       stage_b_h <= stage_a_h;
+      stage_b_weight <= stage_a_weight;
     end
-    if (tags[0].valid)
-      ring_weight[tags[0].ch[2:0]] <= stage_a_weight;
   end
 
-  // the four multipliers
-  logic signed [3:0][35:0] lane_a;
-  logic signed [3:0][35:0] lane_b;
-  logic signed [3:0][71:0] lane_product;
-  logic signed [3:0][71:0] product_q;
-  logic signed [35:0]      engine_a;
-  logic signed [35:0]      engine_b;
-  logic                    residual_mode;
-  logic signed [31:0]      scale_a;
-  logic signed [35:0]      scale_b;
-
-  // lane 3 only ever multiplies by a weight, a line-of-sight component or n - N, so its booth
-  // operand is 18 bits wide
-  for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-    solver_mul u_mul (
-      .clk     (clk),
-      .a       (lane_a[lane]),
-      .b       (lane_b[lane]),
-      .product (lane_product[lane])
-    );
-  end
-
+  // lane W, 36 x 36, and lane N, 36 x 18
+  logic signed [35:0] wide_a;
+  logic signed [35:0] wide_b;
+  logic signed [71:0] wide_product;
+  logic signed [71:0] wide_q;
+  logic signed [35:0] narrow_a;
+  logic signed [17:0] narrow_b;
   logic signed [53:0] narrow_product;
+  logic signed [53:0] narrow_q;
+  logic signed [35:0] engine_a;
+  logic signed [35:0] engine_b;
+  logic signed [31:0] scale_a;
+  logic signed [35:0] scale_b;
+
+  solver_mul u_mul_wide (
+    .clk     (clk),
+    .a       (wide_a),
+    .b       (wide_b),
+    .product (wide_product)
+  );
 
   solver_mul #(.B_W(18)) u_mul_narrow (
     .clk     (clk),
-    .a       (lane_a[3]),
-    .b       (lane_b[3][17:0]),
+    .a       (narrow_a),
+    .b       (narrow_b),
     .product (narrow_product)
   );
 
-  assign lane_product[3] = 72'(narrow_product);
-
   always_ff @(posedge clk) begin
-    product_q <= lane_product;
+    wide_q <= wide_product;
+    narrow_q <= narrow_product;
   end
 
   logic signed [31:0] vel_fix [3];
@@ -426,6 +428,7 @@ module solver
   logic signed [35:0] y_q;
   logic signed [35:0] residual_q;
   logic signed [35:0] square_q;
+  logic [15:0]        ring_weight_read;
 
   function automatic logic signed [31:0] saturate32(input logic [FIX_W-1:0] value);
     if (value[FIX_W-1:31] == {(FIX_W - 31){value[FIX_W-1]}})
@@ -442,68 +445,83 @@ module solver
 
   assign residual_mode = (state == S_REPLAY) || (state == S_RES_FLUSH);
 
+  // a lane's offsets differ modulo the slot length, so at most one tag below selects its operands
   always_comb begin
-    lane_a = '0;
-    lane_b = '0;
+    wide_a = '0;
+    wide_b = '0;
+    narrow_a = '0;
+    narrow_b = '0;
     if (state == S_SOLVE) begin
-      lane_a[0] = engine_a;
-      lane_b[0] = engine_b;
+      wide_a = engine_a;
+      wide_b = engine_b;
     end else if (state == S_SCALE) begin
-      lane_a[0] = 36'(scale_a);
-      lane_b[0] = scale_b;
+      wide_a = 36'(scale_a);
+      wide_b = scale_b;
     end else if (residual_mode) begin
-      if (tags[0].valid) begin
-        for (int index = 0; index < 3; index++) begin
-          lane_a[index] = 36'(stage_a_h[index]);
-          lane_b[index] = 36'(vel_fix[index]);
-        end
-        lane_a[3] = 36'(stage_a_rate);
-        lane_b[3] = 36'(samples_diff_q);
+      if (tag_valid[0]) begin
+        wide_a = 36'(stage_a_h[0]);
+        wide_b = 36'(vel_fix[0]);
+        narrow_a = 36'(stage_a_rate);
+        narrow_b = samples_diff_q;
       end
-      if (tags[1].valid) begin
-        lane_a[0] = tags[1].system ? 36'(DRIFT_BDS) : 36'(DRIFT_GPS);
-        lane_b[0] = 36'(drift_fix);
+      if (tag_valid[1]) begin
+        wide_a = tag_system[1] ? 36'(DRIFT_BDS) : 36'(DRIFT_GPS);
+        wide_b = 36'(drift_fix);
+        narrow_a = 36'(vel_fix[1]);
+        narrow_b = 18'(stage_a_h[1]);
       end
-      if (tags[10].valid) begin
-        lane_a[1] = residual_q;
-        lane_b[1] = residual_q;
+      if (tag_valid[2]) begin
+        narrow_a = 36'(vel_fix[2]);
+        narrow_b = 18'(stage_a_h[2]);
       end
-      if (tags[17].valid) begin
-        lane_a[2] = 36'(ring_weight[tags[17].ch[2:0]]);
-        lane_b[2] = square_q;
+      if (tag_valid[11]) begin
+        wide_a = residual_q;
+        wide_b = residual_q;
+      end
+      if (tag_valid[19]) begin
+        narrow_a = square_q;
+        narrow_b = {2'b00, ring_weight_read};
       end
     end else begin
-      if (tags[0].valid) begin
-        for (int index = 0; index < 3; index++) begin
-          lane_a[index] = 36'(stage_a_weight);
-          lane_b[index] = 36'(stage_a_h[index]);
+      if (tag_valid[0]) begin
+        narrow_a = 36'(stage_a_rate);
+        narrow_b = samples_diff_q;
+      end
+      for (int index = 0; index < 3; index++) begin
+        if (tag_valid[1 + index]) begin
+          narrow_a = 36'(stage_a_h[index]);
+          narrow_b = {2'b00, stage_a_weight};
         end
-        lane_a[3] = 36'(stage_a_rate);
-        lane_b[3] = 36'(samples_diff_q);
       end
-      if (tags[6].valid) begin
-        lane_a[0] = 36'(wh_q[0]);
-        lane_b[0] = 36'(stage_b_h[0]);
-        lane_a[1] = 36'(wh_q[0]);
-        lane_b[1] = 36'(stage_b_h[1]);
-        lane_a[2] = 36'(wh_q[0]);
-        lane_b[2] = 36'(stage_b_h[2]);
-        lane_a[3] = 36'(wh_q[1]);
-        lane_b[3] = 36'(stage_b_h[1]);
+      if (tag_valid[7]) begin
+        wide_a = 36'(wh_q[0]);
+        wide_b = 36'(stage_b_h[0]);
       end
-      if (tags[7].valid) begin
-        lane_a[0] = 36'(wh_q[1]);
-        lane_b[0] = 36'(stage_b_h[2]);
-        lane_a[1] = 36'(wh_q[2]);
-        lane_b[1] = 36'(stage_b_h[2]);
+      if (tag_valid[8]) begin
+        wide_a = y_q;
+        wide_b = 36'(stage_b_weight);
       end
-      if (tags[9].valid) begin
-        for (int index = 0; index < 3; index++) begin
-          lane_a[index] = 36'(wh_q[index]);
-          lane_b[index] = y_q;
+      for (int index = 0; index < 3; index++) begin
+        if (tag_valid[9 + index]) begin
+          wide_a = 36'(wh_q[index]);
+          wide_b = y_q;
         end
-        lane_a[3] = y_q;
-        lane_b[3] = 36'(ring_weight[tags[9].ch[2:0]]);
+      end
+      if (tag_valid[11]) begin
+        narrow_a = 36'(wh_q[1]);
+        narrow_b = 18'(stage_b_h[1]);
+      end
+      if (tag_valid[12]) begin
+        wide_a = 36'(wh_q[0]);
+        wide_b = 36'(stage_b_h[1]);
+        narrow_a = 36'(wh_q[1]);
+        narrow_b = 18'(stage_b_h[2]);
+      end
+      if (tag_valid[13]) begin
+        wide_a = 36'(wh_q[0]);
+        wide_b = 36'(stage_b_h[2]);
+        narrow_a = 36'(wh_q[2]);
+        narrow_b = 18'(stage_b_h[2]);
       end
     end
   end
@@ -520,26 +538,26 @@ module solver
   logic [26:0]        y_low;
   logic signed [51:0] rate_term;
 
-  assign rate_term = product_q[3][51:0];
+  assign rate_term = narrow_q[51:0];
   assign y_low = {1'b0, y_first_q[25:0]} + {1'b0, ~rate_term[25:0]} + 27'd1;
 
   always_ff @(posedge clk) begin
-    if (tags[1].valid)
+    if (tag_valid[1])
       {y_first_carry_q, y_first_low_q} <= {1'b0, stage_a_delta[33:16]} + {1'b0, ~stage_a_pred[17:0]} + 19'd1;
-    if (tags[2].valid)
+    if (tag_valid[2])
       y_first_q <= {18'($signed(stage_a_delta[47:34])) + {{4{~stage_a_pred[31]}}, ~stage_a_pred[31:18]}
                     + 18'(y_first_carry_q),
                     y_first_low_q, stage_a_delta[15:0]};
-    if (tags[5].valid) begin
+    if (tag_valid[5]) begin
       y_low_q <= y_low[25:0];
       y_borrow_q <= y_low[26];
       y_high_a_q <= y_first_q[51:26];
       y_high_b_q <= ~rate_term[51:26];
     end
-    if (tags[6].valid)
+    if (tag_valid[6])
       y_full_q <= {y_high_a_q + y_high_b_q + 26'(y_borrow_q), y_low_q};
-    if (tags[7].valid) begin
-      if (tags[7].inject)
+    if (tag_valid[7]) begin
+      if (tag_negate[7])
         y_q <= worst_y_q;
       else if (y_full_q[51:43] != {9{y_full_q[51]}})
         y_q <= {y_full_q[51], {35{~y_full_q[51]}}};
@@ -548,22 +566,36 @@ module solver
     end
   end
 
-  // normal equation sums
+  // normal equation sums, each changed by the adder of the lane whose products it takes; the
+  // sum numbers are the convert operation's source numbers
+  localparam logic [4:0] SUM_YG = 5'd17;
+  localparam logic [4:0] SUM_YB = 5'd18;
+  localparam logic [4:0] SUM_WG = 5'd12;
+  localparam logic [4:0] SUM_WB = 5'd13;
+  localparam logic [4:0] SUM_SWG = 5'd6;
+  localparam logic [4:0] SUM_SWB = 5'd9;
+
   logic              acc_clear;
   logic              acc_clear_q;
-  logic [5:0][53:0]  ahh_total;
-  logic [1:0][2:0][37:0] sw_total;
-  logic [1:0][21:0]  w_total;
-  logic [2:0][72:0]  bh_total;
-  logic [1:0][57:0]  yw_total;
   logic              accumulating;
+  logic              wide_sum_en;
+  logic              wide_sum_negate;
+  logic [4:0]        wide_sum_index;
+  logic              narrow_sum_en;
+  logic              narrow_sum_negate;
+  logic [4:0]        narrow_sum_index;
+  logic [53:0]       narrow_sum_value;
+  logic [4:0]        cvt_source;
+  logic [72:0]       wide_read;
+  logic [53:0]       narrow_read;
+  logic [CVT_W-1:0]  cvt_value;
 
   assign accumulating = !residual_mode;
 
   always_ff @(posedge clk) begin
-    if (tags[5].valid)
-      for (int index = 0; index < 3; index++)
-        wh_q[index] <= product_q[index][32:0];
+    for (int index = 0; index < 3; index++)
+      if (tag_valid[6 + index])
+        wh_q[index] <= narrow_q[32:0];
   end
 
   // the sums clear one cycle after ep_start, long before the first product arrives
@@ -574,71 +606,104 @@ module solver
       acc_clear_q <= acc_clear;
   end
 
-  for (genvar index = 0; index < 6; index++) begin : g_ahh
-    localparam int LANE = (index < 4) ? index : index - 4;
-    localparam int OFFSET = (index < 4) ? 11 : 12;
-    solver_acc #(.W(54)) u_acc (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .clear  (acc_clear_q),
-      .en     (accumulating && tags[OFFSET].valid && tags[OFFSET].used),
-      .negate (tags[OFFSET].negate),
-      .value  (product_q[LANE][53:0]),
-      .total  (ahh_total[index])
-    );
-  end
-
-  for (genvar system = 0; system < 2; system++) begin : g_system
-    for (genvar index = 0; index < 3; index++) begin : g_sw
-      solver_acc #(.W(38)) u_acc (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .clear  (acc_clear_q),
-        .en     (accumulating && tags[5].valid && tags[5].used && tags[5].system == system[0]),
-        .negate (tags[5].negate),
-        .value  (product_q[index][37:0]),
-        .total  (sw_total[system][index])
-      );
+  // lane W products reach the sums at offsets 12 to 18
+  always_comb begin
+    wide_sum_en = 1'b0;
+    wide_sum_negate = 1'b0;
+    wide_sum_index = '0;
+    for (int offset = 12; offset <= 18; offset++) begin
+      if (tag_valid[offset]) begin
+        wide_sum_en = accumulating && tag_used[offset];
+        wide_sum_negate = tag_negate[offset];
+      end
     end
-
-    solver_acc #(.W(22)) u_weight (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .clear  (acc_clear_q),
-      .en     (accumulating && tags[5].valid && tags[5].used && tags[5].system == system[0]),
-      .negate (tags[5].negate),
-      .value  (22'(ring_weight[tags[5].ch[2:0]])),
-      .total  (w_total[system])
-    );
-
-    solver_acc #(.W(58)) u_yw (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .clear  (acc_clear_q),
-      .en     (accumulating && tags[14].valid && tags[14].used && tags[14].system == system[0]),
-      .negate (tags[14].negate),
-      .value  (product_q[3][57:0]),
-      .total  (yw_total[system])
-    );
+    if (tag_valid[13])
+      wide_sum_index = tag_system[13] ? SUM_YB : SUM_YG;
+    else if (tag_valid[14])
+      wide_sum_index = 5'd14;
+    else if (tag_valid[15])
+      wide_sum_index = 5'd15;
+    else if (tag_valid[16])
+      wide_sum_index = 5'd16;
+    else if (tag_valid[17])
+      wide_sum_index = 5'd1;
+    else if (tag_valid[18])
+      wide_sum_index = 5'd2;
   end
 
-  for (genvar index = 0; index < 3; index++) begin : g_bh
-    solver_acc #(.W(73)) u_acc (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .clear  (acc_clear_q),
-      .en     (accumulating && tags[14].valid && tags[14].used),
-      .negate (tags[14].negate),
-      .value  (73'($signed(product_q[index]))),
-      .total  (bh_total[index])
-    );
+  // lane N products and the weight reach the sums at offsets 5 to 8 and 16 to 18
+  always_comb begin
+    narrow_sum_en = 1'b0;
+    narrow_sum_negate = 1'b0;
+    narrow_sum_index = '0;
+    narrow_sum_value = narrow_q;
+    for (int offset = 5; offset <= 18; offset++) begin
+      if (tag_valid[offset] && (offset <= 8 || offset >= 16)) begin
+        narrow_sum_en = accumulating && tag_used[offset];
+        narrow_sum_negate = tag_negate[offset];
+      end
+    end
+    if (tag_valid[5]) begin
+      narrow_sum_index = tag_system[5] ? SUM_WB : SUM_WG;
+      narrow_sum_value = 54'(stage_a_weight);
+    end else if (tag_valid[6]) begin
+      narrow_sum_index = tag_system[6] ? SUM_SWB : SUM_SWG;
+    end else if (tag_valid[7]) begin
+      narrow_sum_index = tag_system[7] ? SUM_SWB + 5'd1 : SUM_SWG + 5'd1;
+    end else if (tag_valid[8]) begin
+      narrow_sum_index = tag_system[8] ? SUM_SWB + 5'd2 : SUM_SWG + 5'd2;
+    end else if (tag_valid[16]) begin
+      narrow_sum_index = 5'd3;
+    end else if (tag_valid[17]) begin
+      narrow_sum_index = 5'd4;
+    end else if (tag_valid[18]) begin
+      narrow_sum_index = 5'd5;
+    end
   end
+
+  solver_sum_lane #(
+    .W       (73),
+    .LOW     (37),
+    .SUMS    (8),
+    .WIDTHS  ({8'd54, 8'd54, 8'd54, 8'd73, 8'd73, 8'd73, 8'd58, 8'd58}),
+    .SOURCES ({5'd0, 5'd1, 5'd2, 5'd14, 5'd15, 5'd16, SUM_YG, SUM_YB})
+  ) u_sums_wide (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (acc_clear_q),
+    .en         (wide_sum_en),
+    .negate     (wide_sum_negate),
+    .index      (wide_sum_index),
+    .value      (73'(wide_q)),
+    .read_index (cvt_source),
+    .read_value (wide_read)
+  );
+
+  solver_sum_lane #(
+    .W       (54),
+    .LOW     (27),
+    .SUMS    (11),
+    .WIDTHS  ({8'd54, 8'd54, 8'd54, 8'd38, 8'd38, 8'd38, 8'd38, 8'd38, 8'd38, 8'd22, 8'd22}),
+    .SOURCES ({5'd3, 5'd4, 5'd5, SUM_SWG, SUM_SWG + 5'd1, SUM_SWG + 5'd2, SUM_SWB, SUM_SWB + 5'd1,
+               SUM_SWB + 5'd2, SUM_WG, SUM_WB})
+  ) u_sums_narrow (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (acc_clear_q),
+    .en         (narrow_sum_en),
+    .negate     (narrow_sum_negate),
+    .index      (narrow_sum_index),
+    .value      (narrow_sum_value),
+    .read_index (cvt_source),
+    .read_value (narrow_read)
+  );
 
   // residuals and chi-square, final revision only
   logic [31:0]     chi2_q;
   logic            chi2_fail;
 
   if (tdcp_rev_pkg::INTEGRITY) begin : g_integrity
+    logic signed [47:0] hv_q;
     logic [1:0][61:0] partial;
     logic [1:0][61:0] partial_q;
     logic [1:0][61:0] sum_rows;
@@ -650,53 +715,80 @@ module solver
     logic signed [61:0] gsum_q;
     logic signed [45:0] residual_full_q;
     logic [7:0][35:0] ring_y;
+    logic [7:0][15:0] ring_weight;
+    logic [2:0]       ring_y_ch_q;
+    logic [2:0]       ring_weight_ch_q;
+    logic [CH_W-1:0]  chi2_ch_q;
     logic [52:0]      weighted;
     logic [52:0]      worst_value_q;
     logic             worst_seen_q;
     logic             new_worst;
     logic [32:0]      chi2_sum;
 
+    // the replay takes every channel in order, so each stage that needs the channel counts it
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_y_ch_q <= '0;
+        ring_weight_ch_q <= '0;
+        chi2_ch_q <= '0;
+      end else if (start_stream) begin
+        ring_y_ch_q <= '0;
+        ring_weight_ch_q <= '0;
+        chi2_ch_q <= '0;
+      end else begin
+        ring_y_ch_q <= ring_y_ch_q + 3'(tag_valid[9]);
+        ring_weight_ch_q <= ring_weight_ch_q + 3'(tag_valid[19]);
+        chi2_ch_q <= chi2_ch_q + CH_W'(tag_valid[24]);
+      end
+    end
+
+    assign ring_weight_read = ring_weight[ring_weight_ch_q];
+
     solver_csa #(.W(62), .ROWS(3), .LEVELS(1), .OUT_ROWS(2)) u_hv (
-      .in  ({62'($signed(product_q[0][47:0])), 62'($signed(product_q[1][47:0])), 62'($signed(product_q[2][47:0]))}),
+      .in  ({62'(hv_q) << 3, 62'($signed(narrow_q[47:0])) << 3, 62'($signed(wide_q[58:0]))}),
       .out (partial)
     );
 
     solver_csa #(.W(62), .ROWS(3), .LEVELS(1), .OUT_ROWS(2)) u_gx (
-      .in  ({partial_q[0] << 3, partial_q[1] << 3, 62'($signed(product_q[0][58:0]))}),
+      .in  ({partial_q[0], partial_q[1], 62'($signed(narrow_q[47:0])) << 3}),
       .out (sum_rows)
     );
 
     assign sum_low = {1'b0, sum_rows[0][30:0]} + {1'b0, sum_rows[1][30:0]};
-    assign weighted = product_q[2][52:0];
+    assign weighted = narrow_q[52:0];
     assign chi2_sum = {1'b0, chi2_q} + {1'b0, weighted[31:0]};
-    assign new_worst = residual_mode && tags[22].valid && tags[22].used && (!worst_seen_q || weighted > worst_value_q);
+    assign new_worst = residual_mode && tag_valid[24] && tag_used[24] && (!worst_seen_q || weighted > worst_value_q);
 
     always_ff @(posedge clk) begin
-      if (tags[5].valid)
+      if (beat)
+        ring_weight[fetch_ch_q[2:0]] <= fetch_word1_q[15:0];
+      if (tag_valid[5])
+        hv_q <= wide_q[47:0];
+      if (tag_valid[6])
         partial_q <= partial;
-      if (tags[6].valid) begin
+      if (tag_valid[7]) begin
         sum_low_q <= sum_low[30:0];
         sum_carry_q <= sum_low[31];
         sum_high_a_q <= sum_rows[0][61:31];
         sum_high_b_q <= sum_rows[1][61:31];
       end
-      if (tags[7].valid)
+      if (tag_valid[8])
         gsum_q <= {sum_high_a_q + sum_high_b_q + 31'(sum_carry_q), sum_low_q};
-      if (tags[8].valid) begin
+      if (tag_valid[9]) begin
         residual_full_q <= 46'(y_q) - 46'($signed(gsum_q[61:17]));
-        ring_y[tags[8].ch[2:0]] <= y_q;
+        ring_y[ring_y_ch_q] <= y_q;
       end
-      if (tags[9].valid) begin
+      if (tag_valid[10]) begin
         if (residual_full_q[45:35] != {11{residual_full_q[45]}})
           residual_q <= {residual_full_q[45], {35{~residual_full_q[45]}}};
         else
           residual_q <= residual_full_q[35:0];
       end
-      if (tags[15].valid) begin
-        if (product_q[1][71:67] != 5'd0)
+      if (tag_valid[16]) begin
+        if (wide_q[71:67] != 5'd0)
           square_q <= {1'b0, {35{1'b1}}};
         else
-          square_q <= {1'b0, product_q[1][66:32]};
+          square_q <= {1'b0, wide_q[66:32]};
       end
     end
 
@@ -711,14 +803,14 @@ module solver
         worst_value_q <= '0;
         worst_ch_q <= '0;
         worst_seen_q <= 1'b0;
-      end else if (residual_mode && tags[22].valid && tags[22].used) begin
+      end else if (residual_mode && tag_valid[24] && tag_used[24]) begin
         if (weighted[52:32] != '0 || chi2_sum[32])
           chi2_q <= 32'hFFFF_FFFF;
         else
           chi2_q <= chi2_sum[31:0];
         if (new_worst) begin
           worst_value_q <= weighted;
-          worst_ch_q <= tags[22].ch;
+          worst_ch_q <= chi2_ch_q;
           worst_seen_q <= 1'b1;
         end
       end
@@ -726,7 +818,7 @@ module solver
 
     always_ff @(posedge clk) begin
       if (new_worst)
-        worst_y_q <= ring_y[tags[22].ch[2:0]];
+        worst_y_q <= ring_y[chi2_ch_q[2:0]];
     end
 
     assign chi2_fail = chi2_q > cfg.chi2_threshold;
@@ -737,6 +829,7 @@ module solver
     assign worst_y_q = '0;
     assign residual_q = '0;
     assign square_q = '0;
+    assign ring_weight_read = '0;
   end
 
   // below 8,192 samples the reciprocal is taken of 16 N, so that rn keeps at least 31 bits, and the
@@ -756,25 +849,18 @@ module solver
   end
 
   // solve engine
-  logic [NUM_CVT-1:0][CVT_W-1:0] sources;
   logic engine_start;
   logic engine_done;
   logic engine_fail;
 
+  // convert sources: the sums through the adders' read multiplexers, which return 0 for a number
+  // that is not theirs, then the pivot floor and N_r
   always_comb begin
-    for (int index = 0; index < 6; index++)
-      sources[index] = CVT_W'($signed(ahh_total[index]));
-    for (int index = 0; index < 3; index++) begin
-      sources[6 + index] = CVT_W'($signed(sw_total[0][index]));
-      sources[9 + index] = CVT_W'($signed(sw_total[1][index]));
-      sources[14 + index] = CVT_W'($signed(bh_total[index]));
-    end
-    sources[12] = CVT_W'($signed(w_total[0]));
-    sources[13] = CVT_W'($signed(w_total[1]));
-    sources[17] = CVT_W'($signed(yw_total[0]));
-    sources[18] = CVT_W'($signed(yw_total[1]));
-    sources[19] = (cfg.pivot_floor == 32'd0) ? CVT_W'(1) : CVT_W'(cfg.pivot_floor);
-    sources[20] = CVT_W'(recip_source_q);
+    cvt_value = CVT_W'($signed(wide_read)) | CVT_W'($signed(narrow_read));
+    if (cvt_source == 5'd19)
+      cvt_value = (cfg.pivot_floor == 32'd0) ? CVT_W'(1) : CVT_W'(cfg.pivot_floor);
+    else if (cvt_source == 5'd20)
+      cvt_value = CVT_W'(recip_source_q);
   end
 
   solver_engine u_engine (
@@ -784,32 +870,29 @@ module solver
     .busy        (),
     .done        (engine_done),
     .fail        (engine_fail),
-    .sources     (sources),
+    .cvt_source  (cvt_source),
+    .cvt_value   (cvt_value),
     .fixed       (fixed),
     .mul_a       (engine_a),
     .mul_b       (engine_b),
-    .mul_product (lane_product[0])
+    .mul_product (wide_product)
   );
 
   // aid filter, updated in the finish state of every epoch with a solution
   logic               filter_valid_q;
   logic               filter_start;
-  logic signed [31:0] filter_in [4];
-  logic signed [31:0] filtered [4];
+  logic signed [3:0][31:0] filtered;
 
   assign filter_start = (state == S_FINISH) && solution_q;
-  assign filter_in = '{vel_fix[0], vel_fix[1], vel_fix[2], drift_fix};
 
-  for (genvar index = 0; index < 4; index++) begin : g_filter
-    solver_filter u_filter (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .start    (filter_start),
-      .load     (!filter_valid_q),
-      .value    (filter_in[index]),
-      .filtered (filtered[index])
-    );
-  end
+  solver_filter u_filter (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (filter_start),
+    .load     (!filter_valid_q),
+    .values   ({drift_fix, vel_fix[2], vel_fix[1], vel_fix[0]}),
+    .filtered (filtered)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -836,8 +919,8 @@ module solver
   // the reciprocals are positive and at most 2^35 - 1 after the fixed-point saturation
   assign recip_gps = fixed[4];
   assign recip_bds = fixed[5];
-  assign scaled_velocity = short_epoch_q ? product_q[0][65:34] : product_q[0][69:38];
-  assign scaled_drift = short_epoch_q ? product_q[0][59:12] : product_q[0][63:16];
+  assign scaled_velocity = short_epoch_q ? wide_q[65:34] : wide_q[69:38];
+  assign scaled_drift = short_epoch_q ? wide_q[59:12] : wide_q[63:16];
 
   always_comb begin
     scale_a = filtered[3];
@@ -883,12 +966,12 @@ module solver
         5'd8: aid_velocity_q[2] <= scaled_velocity;
         5'd9: aid_drift_q[0] <= scaled_drift;
         5'd10: aid_drift_q[1] <= scaled_drift;
-        5'd12: aid_triple_q[0] <= product_q[0][AID_MW-1:0];
-        5'd13: aid_triple_q[1] <= product_q[0][AID_MW-1:0];
-        5'd14: aid_triple_q[2] <= product_q[0][AID_MW-1:0];
-        5'd15: aid_negative_q[0] <= product_q[0][AID_MW-1:0];
-        5'd16: aid_negative_q[1] <= product_q[0][AID_MW-1:0];
-        5'd17: aid_negative_q[2] <= product_q[0][AID_MW-1:0];
+        5'd12: aid_triple_q[0] <= wide_q[AID_MW-1:0];
+        5'd13: aid_triple_q[1] <= wide_q[AID_MW-1:0];
+        5'd14: aid_triple_q[2] <= wide_q[AID_MW-1:0];
+        5'd15: aid_negative_q[0] <= wide_q[AID_MW-1:0];
+        5'd16: aid_negative_q[1] <= wide_q[AID_MW-1:0];
+        5'd17: aid_negative_q[2] <= wide_q[AID_MW-1:0];
         default: ;
       endcase
     end
@@ -949,10 +1032,10 @@ module solver
   assign start_stream = (state == S_IDLE && ep_start && cfg.solver_en && front_valid && ep_samples_ok)
                         || (state == S_SOLVE && engine_done && !engine_fail && integrity_q && !second_q
                             && used_count_q >= 5'd5);
-  assign start_exclude = (state == S_RES_FLUSH) && tags[TAGS-1].valid && tags[TAGS-1].last && chi2_fail
+  assign start_exclude = (state == S_RES_FLUSH) && tag_valid[TAGS-1] && tag_last[TAGS-1] && chi2_fail
                          && used_count_q >= 5'd6;
-  assign engine_start = (state == S_ACC_FLUSH && tags[17].valid && tags[17].last && used_count_q >= 5'd4)
-                        || (state == S_EXCLUDE && tags[17].valid && tags[17].last);
+  assign engine_start = (state == S_ACC_FLUSH && tag_valid[19] && tag_last[19] && used_count_q >= 5'd4)
+                        || (state == S_EXCLUDE && tag_valid[19] && tag_last[19]);
   assign fifo_used = sol_wptr - sol_rptr;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -994,9 +1077,9 @@ module solver
       end
 
       if (beat && state == S_ACC) begin
-        mask_q[fetch_ch_q[CH_BITS-1:0]] <= tag_next.used;
+        mask_q[fetch_ch_q[CH_BITS-1:0]] <= used_next;
         system_q[fetch_ch_q[CH_BITS-1:0]] <= dlt_system;
-        used_count_q <= used_count_q + 5'(tag_next.used);
+        used_count_q <= used_count_q + 5'(used_next);
       end
 
       case (state)
@@ -1040,7 +1123,7 @@ module solver
         end
 
         S_ACC_FLUSH: begin
-          if (tags[17].valid && tags[17].last) begin
+          if (tag_valid[19] && tag_last[19]) begin
             if (used_count_q < 5'd4) begin
               code_q <= 8'd2;
               state <= S_FINISH;
@@ -1072,7 +1155,7 @@ module solver
         end
 
         S_RES_FLUSH: begin
-          if (tags[TAGS-1].valid && tags[TAGS-1].last) begin
+          if (tag_valid[TAGS-1] && tag_last[TAGS-1]) begin
             if (!chi2_fail) begin
               solution_q <= 1'b1;
               state <= S_FINISH;
@@ -1086,7 +1169,7 @@ module solver
         end
 
         S_EXCLUDE: begin
-          if (tags[17].valid && tags[17].last) begin
+          if (tag_valid[19] && tag_last[19]) begin
             mask_q[worst_ch_q[CH_BITS-1:0]] <= 1'b0;
             used_count_q <= used_count_q - 5'd1;
             second_q <= 1'b1;

@@ -7,7 +7,8 @@ module solver_engine
   output logic                             busy,
   output logic                             done,
   output logic                             fail,
-  input  logic [NUM_CVT-1:0][CVT_W-1:0]    sources,
+  output logic [REG_W-1:0]                 cvt_source,
+  input  logic [CVT_W-1:0]                 cvt_value,
   output logic [NUM_FIX-1:0][FIX_W-1:0]    fixed,
   output logic signed [MANT-1:0]           mul_a,
   output logic signed [MANT-1:0]           mul_b,
@@ -171,9 +172,9 @@ module solver_engine
   logic [EXP_W-1:0]        cvt_exp_q;
   logic [CVT_W-1:0]        cvt_shifted;
   logic [FW-1:0]           cvt_result;
-  logic [2**REG_W-1:0][CVT_W-1:0] source_table;
 
-  assign source_table = {{(2 ** REG_W - NUM_CVT){CVT_W'(0)}}, sources};
+  // the solver returns the source selected by cvt_source in the same cycle, 0 above the last one
+  assign cvt_source = word_q.misc.src;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -190,7 +191,7 @@ module solver_engine
 
   always_ff @(posedge clk) begin
     cvt_dst_q <= {cvt_dst_q[0], word_q.misc.dst};
-    cvt_value_q <= source_table[word_q.misc.src];
+    cvt_value_q <= cvt_value;
     cvt_offset_q <= word_q.misc.shift;
     cvt_value2_q <= cvt_value_q;
     cvt_count_q <= cvt_count;

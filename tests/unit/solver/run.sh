@@ -11,7 +11,7 @@ for revision in $revisions; do
     tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
     rtl/tdcp_pkg.sv rtl/tdcp_rev_${revision}_pkg.sv rtl/solver_pkg.sv rtl/solver_program.sv \
     rtl/solver_csa.sv rtl/solver_mul.sv rtl/solver_norm.sv rtl/solver_fadd.sv rtl/solver_engine.sv \
-    rtl/solver_acc.sv rtl/solver_aid.sv rtl/solver_filter.sv rtl/solver.sv rtl/sram_256x32.sv \
+    rtl/solver_sum_lane.sv rtl/solver_aid.sv rtl/solver_filter.sv rtl/solver.sv rtl/sram_256x32.sv \
     tests/unit/solver/tb_solver.sv > $build/$revision/build.log 2>&1 || { tail -30 $build/$revision/build.log; exit 1; }
   echo "== $revision"
   $build/$revision/tb_solver +cases=tests/cases/solver_$revision.txt
