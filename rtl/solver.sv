@@ -714,10 +714,11 @@ module solver
     logic [30:0]      sum_high_b_q;
     logic signed [61:0] gsum_q;
     logic signed [45:0] residual_full_q;
-    logic [7:0][35:0] ring_y;
-    logic [7:0][15:0] ring_weight;
-    logic [2:0]       ring_y_ch_q;
-    logic [2:0]       ring_weight_ch_q;
+    logic [3:0][35:0] ring_y;
+    logic [3:0][15:0] ring_weight;
+    logic [1:0]       ring_y_ch_q;
+    logic [1:0]       ring_write_ch_q;
+    logic [1:0]       ring_weight_ch_q;
     logic [CH_W-1:0]  chi2_ch_q;
     logic [52:0]      weighted;
     logic [52:0]      worst_value_q;
@@ -725,19 +726,23 @@ module solver
     logic             new_worst;
     logic [32:0]      chi2_sum;
 
-    // the replay takes every channel in order, so each stage that needs the channel counts it
+    // the replay takes every channel in order, so each stage that needs the channel counts it; a
+    // ring entry is written again four slots later, at or after its last read
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        ring_write_ch_q <= '0;
         ring_y_ch_q <= '0;
         ring_weight_ch_q <= '0;
         chi2_ch_q <= '0;
       end else if (start_stream) begin
+        ring_write_ch_q <= '0;
         ring_y_ch_q <= '0;
         ring_weight_ch_q <= '0;
         chi2_ch_q <= '0;
       end else begin
-        ring_y_ch_q <= ring_y_ch_q + 3'(tag_valid[9]);
-        ring_weight_ch_q <= ring_weight_ch_q + 3'(tag_valid[19]);
+        ring_write_ch_q <= ring_write_ch_q + 2'(tag_valid[3]);
+        ring_y_ch_q <= ring_y_ch_q + 2'(tag_valid[9]);
+        ring_weight_ch_q <= ring_weight_ch_q + 2'(tag_valid[19]);
         chi2_ch_q <= chi2_ch_q + CH_W'(tag_valid[24]);
       end
     end
@@ -760,8 +765,8 @@ module solver
     assign new_worst = residual_mode && tag_valid[24] && tag_used[24] && (!worst_seen_q || weighted > worst_value_q);
 
     always_ff @(posedge clk) begin
-      if (beat)
-        ring_weight[fetch_ch_q[2:0]] <= fetch_word1_q[15:0];
+      if (tag_valid[3])
+        ring_weight[ring_write_ch_q] <= stage_a_weight;
       if (tag_valid[5])
         hv_q <= wide_q[47:0];
       if (tag_valid[6])
@@ -818,7 +823,7 @@ module solver
 
     always_ff @(posedge clk) begin
       if (new_worst)
-        worst_y_q <= ring_y[chi2_ch_q[2:0]];
+        worst_y_q <= ring_y[chi2_ch_q[1:0]];
     end
 
     assign chi2_fail = chi2_q > cfg.chi2_threshold;
