@@ -99,6 +99,47 @@ module tb_solver;
   end
 
   int errors;
+  int schedule_faults;
+
+  // the slot schedule: one operand source per lane and per sum adder in every cycle, and no
+  // convert while either adder still writes a sum
+  function automatic int ones(input logic [31:0] bits);
+    return $countones(bits);
+  endfunction
+
+  function automatic int max_ones(input int a, input int b, input int c, input int d);
+    int most;
+    most = a > b ? a : b;
+    most = most > c ? most : c;
+    return most > d ? most : d;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      logic [31:0] valid;
+      logic        adders_busy;
+      int          lane_sources;
+      valid = 32'(dut.tag_valid);
+      if (dut.residual_mode)
+        lane_sources = max_ones(ones({valid[11], valid[1], valid[0]}), ones({valid[19], valid[2:0]}), 0, 0);
+      else
+        lane_sources = max_ones(ones(valid[13:7]), ones({valid[13:11], valid[3:0]}), ones(valid[18:12]),
+                                ones({valid[18:16], valid[8:5]}));
+      adders_busy = dut.u_sums_wide.low_en_q || dut.u_sums_wide.high_en_q
+                    || dut.u_sums_narrow.low_en_q || dut.u_sums_narrow.high_en_q;
+      if (lane_sources > 1) begin
+        schedule_faults++;
+        if (schedule_faults <= 5)
+          $display("%t: two slots drive one lane or adder, tags %b", $time, valid);
+      end
+      if (dut.u_engine.word_q.misc.kind == 2'd1 && adders_busy) begin
+        schedule_faults++;
+        if (schedule_faults <= 5)
+          $display("%t: convert of source %0d while a sum adder is busy", $time, dut.u_engine.word_q.misc.src);
+      end
+    end
+  end
+
   int checks;
   int epochs;
   int worst_cycles;
@@ -396,6 +437,9 @@ module tb_solver;
       errors++;
     $display("aided rates against the scaling formula: %0d, worst %.3f units of 2^-32 cycle per sample",
              formula_checks, worst_formula);
+    $display("schedule faults: %0d", schedule_faults);
+    if (schedule_faults != 0)
+      errors++;
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
       $error("solver bench failed");
