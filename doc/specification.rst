@@ -415,7 +415,9 @@ Solver
 ------
 
 The solver forms the weighted normal equations of each epoch from the delta stream and the front
-LOS buffer, solves them, and writes every channel's aided rate.
+LOS buffer, solves them, and writes every channel's aided rate. It synthesizes to 35,312 cells in
+the base revision and 38,575 in the final, without the LOS buffers and the solution FIFO (run
+``solver-area-1``), against 50,826 and 53,374 at release 1.0 (run ``solver-area-0``).
 
 Observation
 ~~~~~~~~~~~
@@ -441,9 +443,9 @@ Solve
 ~~~~~
 
 The solver accumulates ``A = sum w g g^T`` and ``b = sum w g y`` with ``g = (hx, hy, hz, a)``
-on two pipelined multipliers, 7 cycles per channel, and solves ``A x = b`` by LDL
-decomposition with four reciprocals. A pivot below ``PIVOT_FLOOR`` gives no solution. The
-solution ``x = (vx, vy, vz, d)`` is held with 16 fraction bits. It agrees with the exact
+on two pipelined multipliers, 7 cycles per channel, into exact integer sums, and solves
+``A x = b`` by LDL decomposition with four reciprocals. A pivot below ``PIVOT_FLOOR`` gives no
+solution. The solution ``x = (vx, vy, vz, d)`` is held with 16 fraction bits. It agrees with the exact
 weighted least-squares solution of the same integer inputs within 2^-10 m/s and 2^-12 cycles for
 geometries whose smallest LDL pivot is at least 1/4096 of the largest diagonal entry of ``A``. A
 worse-conditioned geometry loses accuracy in proportion, because the solve carries a 36-bit
@@ -464,7 +466,10 @@ to the placed one, where the plan allowed 7,000 (81,000 to 88,000). The replay, 
 chi-square run on the solver's own multipliers and solve engine, so the revision adds only the
 residual datapath (the ``g . x`` sum, the weighted square and the chi-square sum), the
 worst-channel search, and the exclusion and second-solve control.
-Nearly all of the difference lies in the solver (2,548 cells, section Sizing).
+Nearly all of the difference lies in the solver (2,548 cells, section Sizing). With the solver's
+two multiplier lanes the final revision synthesizes to 2,800 cells (3.1%) more than the base
+(run ``solver-area-1``). The solver's own difference is 3,263 cells, because the base revision no
+longer keeps the weight ring that only the replay reads.
 
 Aiding
 ~~~~~~
@@ -520,9 +525,9 @@ All counts start at the cycle of ``snap_en`` and end with the last aided-rate wr
 that of the last aided rate in its lower half. At most 1,000 cycles are allowed at 20 channels,
 in both revisions.
 
-The delta stream with the normal equations and the residual pass grow with the channel count,
-as do the aided rates at one channel every second cycle. The solve, the exclusion of the worst
-channel, the aid scaling (18 cycles) and the 9-cycle write path do not.
+The delta stream with the normal equations (7 cycles a channel), the residual pass (4) and the
+aided rates (2) grow with the channel count. The solve, the exclusion of the worst channel, the
+aid scaling (18 cycles) and the 9-cycle write path do not.
 
 .. list-table:: Worst epoch measured, in ``clk_core`` cycles
    :header-rows: 1
@@ -533,26 +538,26 @@ channel, the aid scaling (18 cycles) and the 9-cycle write path do not.
      - final, exclusion and second solve
      - run
    * - 8 (built)
-     - 312
-     - 373
-     - 612
-     - ``bench-solve``
+     - 335
+     - 398
+     - 639
+     - ``solver-bench-8``
    * - 20
-     - 384
-     - 493
-     - 732
-     - ``solve-bound``
+     - 443
+     - 554
+     - 795
+     - ``solver-solve-bound``
    * - 24
-     - 408
-     - 533
-     - 772
-     - ``solve-bound``
+     - 479
+     - 606
+     - 847
+     - ``solver-solve-bound``
 
-Between the measured sizes the base revision adds 6 cycles a channel and the final revision 10. At
-that rate the final revision with an exclusion would stay within the bound up to 46 channels,
-beyond the 32 that the 5-bit channel field allows. The solution is written 41 cycles before the
-last aided rate at 8 channels, 65 at 20 and 73 at 24. The testbench fails any accepted epoch that
-is still busy 1,000 cycles after its mark, and ``make solve-bound`` repeats the workload and
+Between the measured sizes the base revision adds 9 cycles a channel and the final revision 13.
+At that rate the final revision with an exclusion stays within the bound up to 35 channels,
+beyond the 24 that ``NUM_CHANNELS`` accepts. The solution is written 41 cycles before the last
+aided rate at 8 channels, 65 at 20 and 73 at 24. The testbench fails any accepted epoch that is
+still busy 1,000 cycles after its mark, and ``make solve-bound`` repeats the workload and
 integrity runs at 20 and 24 channels against the same bound.
 
 Host interface

@@ -200,3 +200,10 @@ clock-t10-signoff-final,2026-12-23,72e7a8f-dirty,final,signoff,0.798,,0.131,0,0,
 ci-6,2026-12-23,073f619,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 18 steps passed; 0 failed; the flow check read no global-route overflow in either revision (09:45 to 10:07)
 release-1.0-base,2026-12-23,073f619,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.921%; mutants 27 of 30 and control 20 of 20
 release-1.0-final,2026-12-23,073f619,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.757%; mutants 27 of 30 and control 20 of 20; bench_max_solve_cycles 612
+solver-area-0,2026-12-23,c6adb53,both,synth,,,,,,,,make units on release 1.0 counted by part: solver without SRAM wrappers 50826 cells 532228 um2 9427 flops (base); 53374 cells 570516 um2 10270 flops (final); totals 105891 / 108822
+solver-area-1,2026-12-23,d4d8283-dirty,both,synth,,,,,,,,make units with two multiplier lanes and sums in place: solver 35312 cells 370356 um2 6769 flops (base); 38575 cells 407309 um2 7546 flops (final); totals 90852 / 93652; clk_core met with 0.14 / 0.17 ns to spare; documents uncommitted
+solver-unit-1,2026-12-23,d4d8283,both,unit,,,,,,,,tests/unit/solver: 1504 (base) and 1472 (final) checks passed; no schedule fault; worst SOLVE_CYCLES 336 and 636 with an exclusion
+solver-bench-8,2026-12-23,d4d8283-dirty,both,bench,,,,,,,,locked testbench in the simulator at 8 channels: 8 of 9 runs pass in each revision; loops fails with the same 48 errors as on release 1.0; worst 335 (base); 398 and 639 with an exclusion (final)
+solver-solve-bound,2026-12-23,d4d8283-dirty,both,solve_bound,,,,,,,,make solve-bound: base 443 cycles at 20 channels and 479 at 24; final 554 and 795 with an exclusion at 20; 606 and 847 at 24; bound 1000
+solver-bench-base,2026-12-23,d4d8283-dirty,base,bench,,,,,,,,make bench: sign-off command's design bench coverage and mutants groups passed and lock was N/A with no lock file here; mutants 27 of 30; control 20 of 20; lines 95.8%; branches 92.3%; bench_max_solve_cycles 335
+solver-bench-final,2026-12-23,d4d8283-dirty,final,bench,,,,,,,,make bench: sign-off command's design bench coverage and mutants groups passed and lock was N/A with no lock file here; mutants 27 of 30; control 20 of 20; lines 97.8%; branches 95.7%; bench_max_solve_cycles 639 with an exclusion

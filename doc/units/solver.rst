@@ -43,7 +43,8 @@ enables, and clears every sum. The sequencer then runs these states.
      - one channel per 7-cycle slot into the normal-equation sums
      - accumulate flush after the ``dlt_last`` beat
    * - accumulate flush
-     - waits 20 cycles after the last slot start for the sums to settle
+     - waits 19 cycles after the last slot start, so that the sums have settled when the
+       microprogram first reads them
      - finish with code 2 when fewer than four channels are used, else solve
    * - solve
      - runs the microprogram (214 cycles plus 4 of start-up)
@@ -57,7 +58,7 @@ enables, and clears every sum. The sequencer then runs these states.
      - finish when the test passes or five channels are used, else exclude
    * - exclude
      - fetches the worst channel's LOS words and runs it through the accumulation pipeline with
-       its terms subtracted, then waits 20 cycles after its slot start
+       its terms subtracted, then waits 19 cycles after its slot start
      - solve, marked as the second solve
    * - finish
      - writes the status, pulses ``events.solution`` or ``events.no_solution``, and starts the aid
@@ -169,8 +170,9 @@ is still in the adder. The operand is the lane's product sign-extended to the ad
 the weight for ``wg`` and ``wb``, and only the sum's own bits are written, so the result is the
 exact sum modulo 2^width as before.
 
-During the solve the two read multiplexers are addressed by the convert operation's source field
-instead, and the selected sum, sign-extended, is the convert operand. ``PIVOT_FLOOR`` and
+While an adder is idle, its read multiplexers are addressed by the convert operation's source
+field instead, and the selected sum, sign-extended, is the convert operand. The microprogram
+reads only after the last update has left both adders. ``PIVOT_FLOOR`` and
 ``N_r`` join them there as sources 19 and 20.
 
 Float format
@@ -281,9 +283,12 @@ fixed-point operations, and allocates 19 working registers. The program is 209 c
 
 The engine reads its operands from a 32-entry table that holds the 19 working registers, the
 four constants and zeros above them, so every value of a 5-bit source field names an entry. The
-convert operation reads the 21 integer sources from a table padded to 32 entries with zeros in
-the same way. The scheduler never reads a working register before the program has written it in
-the same solve, so the registers have no reset.
+convert operation names its integer source by the same field. Sources 0 to 18 are the sums,
+which the solver reads through the sum adders' multiplexers (section Normal-equation sums), 19
+is the pivot floor and 20 is ``N_r``, and every other number reads 0. Each source is
+sign-extended from its own width (22, 38, 54, 58 or 73 bits, 32 for the pivot floor and 21 for
+``N_r``, both positive) to the 76 bits of the convert. The scheduler never reads a working
+register before the program has written it in the same solve, so the registers have no reset.
 
 Aid filter and scaling
 ----------------------
@@ -319,7 +324,7 @@ order ``vx``, ``vy``, ``vz``, ``d``. Accumulator i adds its lower 18 bits with t
 cycles after the finish state and its upper 19 bits one cycle later, so each filtered value is
 ready in the scale step that first reads it. A load writes all four in the finish state.
 
-The scale state then forms, on lane 0, one product per cycle. An epoch is short when ``N`` is
+The scale state then forms, on lane W, one product per cycle. An epoch is short when ``N`` is
 below 8,192. The reciprocal is then taken of ``N_r = 16 N``, so that ``rn`` keeps at least 31 bits
 over the whole aided range, and the product shifts ``p`` below are 4 smaller. Otherwise
 ``N_r = N``. An ``N`` below 1,024 is scaled as 1,024.
@@ -357,7 +362,7 @@ over the whole aided range, and the product shifts ``p`` below are 4 smaller. Ot
 ``rn`` and ``rnb`` are positive and, after the fixed-point saturation, at most 2^35 - 1, so they
 enter the multiplier as 36-bit operands unchanged. ``v'_i`` fits 32 bits because ``rn`` is at most
 2^34 in a short epoch. ``d'`` is kept modulo 2^48 because the aided rate is taken modulo 2^32 after
-the division by 2^16. Products leave lane 0 five cycles after issue. The scale state issues in
+the division by 2^16. Products leave lane W five cycles after issue. The scale state issues in
 steps 1 to 5 and 7 to 12, writes the results in steps 6 to 17, and moves to aid after step 17. The
 product field for ``v'_i`` and ``d'`` is selected by the latched short-epoch bit, one multiplexer
 level behind the product register.
@@ -467,10 +472,14 @@ integer products, as in the model.
      -
      -
      - products into their sums, ``w y`` at 13, ``w h_i y`` at 14 to 16
+   * - 19
+     -
+     -
+     - microprogram started, its first read two cycles later
    * - 20
      -
      -
-     - last sums settled, the microprogram may read them
+     - upper parts of the last sums written
 
 ``h`` and ``w`` are held in stage a for offsets 0 to 6 and in stage b for offsets 7 to 13. Each
 ``w h_i`` register is written at offset 6 to 8 and read until offset 13, and ``y`` from offset 8
@@ -525,13 +534,22 @@ to 11, so every operand register is written again only after its last read.
      -
      - chi-square and worst channel updated
 
-The replay reads the weight of ``w r2`` from an 8-entry ring written at offset 0, and the worst
-channel's ``y`` from an 8-entry ring written at offset 9. The channel number of the chi-square
-stage is counted there, because the replay takes every channel in order.
+The replay reads the weight of ``w r2`` from a 4-entry ring written at offset 3, and the worst
+channel's ``y`` from a 4-entry ring written at offset 9. Four slots later, the earliest that the
+same entry can be written again, is offset 19 (at the end of the cycle that reads the weight)
+and offset 25 (after the chi-square stage at 24). Each stage that needs the channel counts the
+replay's slots from the start of the pass, because the replay takes every channel in order.
 
 The tag that follows each channel through the pipelines holds its valid, last, used, system and
-subtract bits, and in the final revision the ring index, each only up to the last offset that
-reads it.
+subtract bits, each only up to the last offset that reads it. A channel that is not used keeps
+its slot, and its zero used bit disables the sum writes.
+
+The sums are read by the microprogram only after the last update has left both adders. The
+flush waits for offset 19, and the engine reads its first source two cycles after its start, at
+offset 21, when the upper parts written at offset 20 have settled. The first convert of each sum
+in the present program comes later still. A program that read the last sums earlier, or a
+shorter flush, would read a half-written sum. The unit bench fails on that and on two slots that
+drive one lane or one adder in the same cycle.
 
 Each aided rate follows a 9-cycle path, counted from the cycle in which the LOS address register
 presents words 0 and 1 of channel k. Word 3 (the nominal rate) is read on port 0 in the next
@@ -574,128 +592,204 @@ system reported for it in the epoch's stream.
 Cycle budget
 ------------
 
-The figures below are estimates from the slot schedules. They are counted from the ``snap_en``
-cycle in the unit bench at 8 channels, with the stream offered at once and ``ep_start`` four
-cycles after ``snap_en``, and taken from the release 1.0 counts with the new slot lengths and
-flush waits.
+The stream takes 7 cycles per channel, the replay 4 and the aided rates 2. The rest does not
+grow with the channel count: the solve (213 cycles from the start of the microprogram to the
+finish state), the finish state with filtering and scaling (19), the 9-cycle write path, the
+prefetch of the first channel and the flush waits. The exclusion and second solve take about 245
+cycles.
 
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - base
-     - final
-   * - stream and sums (8 slots, prefetch, flush)
-     - 87
-     - 87
-   * - solve
-     - 213
-     - 213
-   * - replay and residuals
-     -
-     - 59
-   * - exclusion and second solve
-     -
-     - 245
-   * - finish, filter and scaling
-     - 19
-     - 19
-   * - aided rates (16 + 9, less the overlap of the first issue)
-     - 23
-     - 23
-   * - worst ``SOLVE_CYCLES``
-     - 342
-     - 646
-
-The stream takes 7 cycles per channel, the replay 4 and the aided rates 2, so the base revision
-adds 9 cycles a channel and the final revision 13.
-
-.. list-table:: Worst epoch, estimated, in ``clk_core`` cycles
+.. list-table:: Worst ``SOLVE_CYCLES`` measured, counted from ``snap_en``
    :header-rows: 1
 
    * - channels
+     - bench
      - base
      - final, no exclusion
      - final, exclusion and second solve
+     - run
    * - 8
-     - 342
-     - 401
-     - 646
+     - unit bench
+     - 336
+     -
+     - 636
+     - ``solver-unit-1``
+   * - 8
+     - top-level bench
+     - 335
+     - 398
+     - 639
+     - ``solver-bench-8``
    * - 20
-     - 450
-     - 557
-     - 802
+     - top-level bench
+     - 443
+     - 554
+     - 795
+     - ``solver-solve-bound``
    * - 24
-     - 486
-     - 609
-     - 854
+     - top-level bench
+     - 479
+     - 606
+     - 847
+     - ``solver-solve-bound``
+
+Between 20 and 24 channels the base revision adds 9 cycles a channel and the final revision 13,
+as the slot lengths give. The unit bench offers the stream at once and raises ``ep_start`` four
+cycles after ``snap_en``, and its final-revision figure is an epoch with an exclusion.
 
 Area
 ----
 
-The solver was 50,826 synthesized cells in the base revision at release 1.0 (hierarchical
-synthesis, SRAM wrappers left out), of which the four multipliers and the seventeen sums took
-more than half. Two lanes now do the work of four, the sums are plain registers behind two
-adders, the convert operation reads the sums through the adders' multiplexers instead of a
-21-entry table of its own, the four aid filters share one adder, and the tag pipeline carries
-each field only as deep as it is read. The estimates count a flop with enable as one cell.
+At release 1.0 the four multipliers and the seventeen sums took more than half of the solver.
+Two lanes now do the work of four, the sums are plain registers behind two adders, the convert
+operation reads the sums through the adders' multiplexers instead of a 21-entry table of its
+own, the four aid filters share one adder, and the tag pipeline carries each field only as deep
+as it is read. The channel's line-of-sight words and weight stay in stage b for the second half
+of the accumulation slot, because both LOS ports either read or hold the next channel's words
+then.
 
-.. list-table:: Base revision, synthesized
+The figures are from hierarchical synthesis (``make units``), counting the solver without its
+SRAM wrappers, with the area before scan. Run ``solver-area-0`` synthesized release 1.0 and run
+``solver-area-1`` this design. Synthesis met ``clk_core`` in both revisions.
+
+.. list-table:: Base revision
    :header-rows: 1
 
    * - part
-     - release 1.0 cells
-     - release 1.0 um2
-     - release 1.0 flops
-     - estimate cells
-     - estimate flops
+     - cells, 1.0
+     - cells
+     - um2, 1.0
+     - um2
+     - flops, 1.0
+     - flops
    * - multiplier lanes
      - 16,101
+     - 7,162
      - 170,948
+     - 76,020
      - 2,773
-     - 6,900
      - 1,231
    * - normal-equation sums
      - 8,373
+     - 3,897
      - 91,457
+     - 42,419
      - 1,940
-     - 2,300
-     - 1,140
+     - 1,149
    * - solve engine
      - 11,371
+     - 10,685
      - 112,624
+     - 108,283
      - 1,870
-     - 10,500
      - 1,870
    * - aid unit
      - 6,362
+     - 6,208
      - 53,955
+     - 53,511
      - 521
-     - 6,362
      - 521
    * - aid filters
      - 1,551
+     - 960
      - 14,295
+     - 9,766
      - 160
-     - 650
-     - 155
+     - 157
    * - solver module logic
      - 7,068
+     - 6,400
      - 88,949
+     - 80,358
      - 2,163
-     - 6,300
-     - 1,900
+     - 1,841
    * - solver
      - 50,826
+     - 35,312
      - 532,228
+     - 370,356
      - 9,427
-     - 33,000
-     - 6,800
+     - 6,769
 
-That is about 35% fewer cells, 28% fewer flops and about 185,000 um2 less before scan. The aid unit
-issues a write every second cycle, so its partial-product rows idle half the time. Sharing them
-is left for a later round, because the 9-cycle path from the scaled velocity register to the
-carrier-rate register has the least slack of the unit.
+.. list-table:: Final revision
+   :header-rows: 1
+
+   * - part
+     - cells, 1.0
+     - cells
+     - um2, 1.0
+     - um2
+     - flops, 1.0
+     - flops
+   * - multiplier lanes
+     - 16,083
+     - 7,335
+     - 171,643
+     - 76,981
+     - 2,773
+     - 1,231
+   * - normal-equation sums
+     - 8,283
+     - 3,929
+     - 90,968
+     - 42,170
+     - 1,940
+     - 1,149
+   * - solve engine
+     - 11,240
+     - 10,794
+     - 112,285
+     - 107,830
+     - 1,870
+     - 1,870
+   * - aid unit
+     - 6,709
+     - 6,607
+     - 55,657
+     - 55,138
+     - 521
+     - 521
+   * - aid filters
+     - 1,602
+     - 987
+     - 14,581
+     - 10,052
+     - 160
+     - 157
+   * - solver module logic
+     - 9,457
+     - 8,923
+     - 125,380
+     - 115,139
+     - 3,006
+     - 2,618
+   * - solver
+     - 53,374
+     - 38,575
+     - 570,516
+     - 407,309
+     - 10,270
+     - 7,546
+
+The base revision's solver is 30% smaller in cells and area and has 28% fewer flops. The final
+revision's has 28% fewer cells, 29% less area and 27% fewer flops. The final revision keeps the
+weight ring of the replay, which the base revision no longer needs, so the revisions now differ
+by 3,263 solver cells. Logic is optimized across the module borders, so a part's count can move
+by about a hundred cells from one revision to the other without a change to it.
+
+Half of the solver's release 1.0 area, the share that twenty channels ask of it, is not reached:
+the base revision has shed about 15,500 of the 25,400 cells that half would be. What remains is
+led by the solve engine (about 10,700 cells, with a 19-entry register file read through five
+32-entry multiplexers), the aid unit and the operand registers of the aid scaling (about 390
+flops). Narrowing the engine's multiplexers needs the program generator to
+bind each operand port to fewer registers, which changes the microprogram and was left out of
+this round.
+
+The aid unit issues a write every second cycle, so its partial-product rows idle half the time.
+They stay unshared, because splitting the rows over two cycles needs either a tenth cycle on the
+path from the scaled velocity register to the carrier-rate register or a deeper reduction in its
+fourth cycle. In run ``solver-area-0`` the final revision's latest path ended in that
+unit's first reduction stage, with 0.09 ns to spare.
 
 Status and records
 ------------------
