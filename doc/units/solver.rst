@@ -168,12 +168,12 @@ A sum narrower than the lower part (``wg``, ``wb``) has no upper write. Every su
 operand per channel, at a fixed offset of the slot, so a sum is never read while its own update
 is still in the adder. The operand is the lane's product sign-extended to the adder's width, or
 the weight for ``wg`` and ``wb``, and only the sum's own bits are written, so the result is the
-exact sum modulo 2^width as before.
+exact sum modulo 2^width, as in the model.
 
 While an adder is idle, its read multiplexers are addressed by the convert operation's source
-field instead, and the selected sum, sign-extended, is the convert operand. The microprogram
-reads only after the last update has left both adders. ``PIVOT_FLOOR`` and
-``N_r`` join them there as sources 19 and 20.
+field instead, and the selected sum, sign-extended, is the convert operand. ``PIVOT_FLOOR`` and
+``N_r`` join the sums there as sources 19 and 20. The microprogram reads only after the last
+update has left both adders (section Pipelines).
 
 Float format
 ------------
