@@ -4,9 +4,11 @@ Solver
 The solver takes each epoch's delta stream, forms the weighted normal equations as exact integer
 sums, solves them in a small floating-point engine that runs a fixed microprogram, and writes an
 aided carrier rate to every channel. In the final revision it also replays the stream, forms the
-residuals and the chi-square, and can exclude one channel and solve again. The unit holds three
-pipelined 36 x 36 multipliers and one 36 x 18, one floating-point adder, a reciprocal seed table,
-the aid filter, a dot-product unit for the aided rates and the writer side of ``sol_fifo``.
+residuals and the chi-square, and can exclude one channel and solve again. The unit holds two
+pipelined multipliers (lane W, 36 x 36, and lane N, 36 x 18), two sum adders that update the
+normal-equation sums in place, one floating-point adder, a reciprocal seed table, the aid filter
+with one adder for its four accumulators, a dot-product unit for the aided rates and the writer
+side of ``sol_fifo``.
 
 ``model/solver.py`` is the bit-accurate reference. It also generates ``solver_pkg`` (float format
 constants, microprogram word layout, seed table) and ``solver_program`` (the microprogram ROM) with
@@ -38,23 +40,25 @@ enables, and clears every sum. The sequencer then runs these states.
      - ``dlt_ready`` is held high and the stream is discarded
      - finish after the ``dlt_last`` beat
    * - accumulate
-     - one channel per 4-cycle slot into the normal-equation sums
+     - one channel per 7-cycle slot into the normal-equation sums
      - accumulate flush after the ``dlt_last`` beat
    * - accumulate flush
-     - waits 17 cycles after the last slot start for the sums to settle
+     - waits 19 cycles after the last slot start, so that the sums have settled when the
+       microprogram first reads them
      - finish with code 2 when fewer than four channels are used, else solve
    * - solve
      - runs the microprogram (214 cycles plus 4 of start-up)
      - replay when integrity applies to the first solve, else finish
    * - replay
-     - pulses ``replay_req`` once, then takes the replayed stream into the residual pipeline
+     - pulses ``replay_req`` once, then takes the replayed stream into the residual pipeline, one
+       channel per 4-cycle slot
      - residual flush after the ``dlt_last`` beat
    * - residual flush
-     - waits 23 cycles after the last slot start for the chi-square
+     - waits 25 cycles after the last slot start for the chi-square
      - finish when the test passes or five channels are used, else exclude
    * - exclude
      - fetches the worst channel's LOS words and runs it through the accumulation pipeline with
-       its terms subtracted
+       its terms subtracted, then waits 19 cycles after its slot start
      - solve, marked as the second solve
    * - finish
      - writes the status, pulses ``events.solution`` or ``events.no_solution``, and starts the aid
@@ -135,6 +139,41 @@ float domain.
    * - ``yg``, ``yb``
      - ``w y``
      - 58
+
+Each sum is one register of its own width, 931 bits in all, and is changed only by the adder of
+the lane whose products it takes. The number of a sum is its source number in the convert
+operation (section Solve).
+
+.. list-table::
+   :header-rows: 1
+
+   * - adder
+     - sums
+     - lower part
+     - upper part
+   * - W
+     - ``ahh00``, ``ahh01``, ``ahh02``, ``bh_i``, ``yg``, ``yb``
+     - 37 bits
+     - 36 bits
+   * - N
+     - ``ahh11``, ``ahh12``, ``ahh22``, ``swg_i``, ``swb_i``, ``wg``, ``wb``
+     - 27 bits
+     - 27 bits
+
+An adder takes one operand per cycle with the number of its sum. It registers the operand,
+inverted for a subtraction, and in the next cycle reads the lower part of the sum through its
+read multiplexer, adds the operand and a carry in (1 for a subtraction) and writes the part back,
+keeping the carry. In the cycle after, it does the same for the upper part with that carry.
+A sum narrower than the lower part (``wg``, ``wb``) has no upper write. Every sum takes one
+operand per channel, at a fixed offset of the slot, so a sum is never read while its own update
+is still in the adder. The operand is the lane's product sign-extended to the adder's width, or
+the weight for ``wg`` and ``wb``, and only the sum's own bits are written, so the result is the
+exact sum modulo 2^width, as in the model.
+
+While an adder is idle, its read multiplexers are addressed by the convert operation's source
+field instead, and the selected sum, sign-extended, is the convert operand. ``PIVOT_FLOOR`` and
+``N_r`` join the sums there as sources 19 and 20. The microprogram reads only after the last
+update has left both adders (section Pipelines).
 
 Float format
 ------------
@@ -244,9 +283,12 @@ fixed-point operations, and allocates 19 working registers. The program is 209 c
 
 The engine reads its operands from a 32-entry table that holds the 19 working registers, the
 four constants and zeros above them, so every value of a 5-bit source field names an entry. The
-convert operation reads the 21 integer sources from a table padded to 32 entries with zeros in
-the same way. The scheduler never reads a working register before the program has written it in
-the same solve, so the registers have no reset.
+convert operation names its integer source by the same field. Sources 0 to 18 are the sums,
+which the solver reads through the sum adders' multiplexers (section Normal-equation sums), 19
+is the pivot floor and 20 is ``N_r``, and every other number reads 0. Each source is
+sign-extended from its own width (22, 38, 54, 58 or 73 bits, 32 for the pivot floor and 21 for
+``N_r``, both positive) to the 76 bits of the convert. The scheduler never reads a working
+register before the program has written it in the same solve, so the registers have no reset.
 
 Aid filter and scaling
 ----------------------
@@ -277,10 +319,12 @@ The filter changes only in the finish state of an epoch that had ``ep_start``:
 
 The filter is updated also when aiding is disabled, because the solution is still a valid sample
 of the receiver's motion. An epoch mark that the phase-delta unit drops never reaches the solver
-and leaves the filter as it is. The update takes two cycles: the lower 18 bits with their carries
-in the finish state, the upper 19 bits in the next cycle.
+and leaves the filter as it is. The four accumulators share one adder and are updated in the
+order ``vx``, ``vy``, ``vz``, ``d``. Accumulator i adds its lower 18 bits with their carries i
+cycles after the finish state and its upper 19 bits one cycle later, so each filtered value is
+ready in the scale step that first reads it. A load writes all four in the finish state.
 
-The scale state then forms, on lane 0, one product per cycle. An epoch is short when ``N`` is
+The scale state then forms, on lane W, one product per cycle. An epoch is short when ``N`` is
 below 8,192. The reciprocal is then taken of ``N_r = 16 N``, so that ``rn`` keeps at least 31 bits
 over the whole aided range, and the product shifts ``p`` below are 4 smaller. Otherwise
 ``N_r = N``. An ``N`` below 1,024 is scaled as 1,024.
@@ -318,7 +362,7 @@ over the whole aided range, and the product shifts ``p`` below are 4 smaller. Ot
 ``rn`` and ``rnb`` are positive and, after the fixed-point saturation, at most 2^35 - 1, so they
 enter the multiplier as 36-bit operands unchanged. ``v'_i`` fits 32 bits because ``rn`` is at most
 2^34 in a short epoch. ``d'`` is kept modulo 2^48 because the aided rate is taken modulo 2^32 after
-the division by 2^16. Products leave lane 0 five cycles after issue. The scale state issues in
+the division by 2^16. Products leave lane W five cycles after issue. The scale state issues in
 steps 1 to 5 and 7 to 12, writes the results in steps 6 to 17, and moves to aid after step 17. The
 product field for ``v'_i`` and ``d'`` is selected by the latched short-epoch bit, one multiplexer
 level behind the product register.
@@ -363,70 +407,149 @@ the test. A failed pivot in the second solve gives code 3 with the exclusion sti
 Pipelines
 ---------
 
-A channel's beat is taken in the last cycle of a 4-cycle slot, and its slot starts in the next
-cycle (offset 0). ``dlt_ready`` is high only in that last cycle, once the channel's four LOS words
-have been read (words 0 and 1 in the slot before, words 2 and 3 one cycle later). The lanes are
-used at offsets that differ modulo 4, so slots never collide.
+A channel's beat is taken in the last cycle of its slot, and the slot starts in the next cycle
+(offset 0). The accumulation and the exclusion use 7-cycle slots, the replay 4-cycle slots, and
+the slot phase starts again at the first slot of each pass. ``dlt_ready`` is high only in the
+last cycle, once the channel's four LOS words have been read (words 0 and 1 in the last cycle of
+the slot before, words 2 and 3 one cycle later). Each lane issues at offsets that differ modulo
+the slot length, so slots never collide.
 
 Every lane takes its operands in cycle 0, registers them, forms the Booth radix-4 partial
 products and reduces them by three carry-save levels in cycle 1, reduces them to two rows by
 three more levels in cycle 2, and adds them in cycle 3 in parts of at most 24 bits, each part for
 a carry in of 0 and of 1. In cycle 4 the carries select the parts, which takes two multiplexer
-levels, and the product is registered by its consumer or used by the solve engine. The sign
-extension of each partial product is replaced by its inverted sign bit and one constant row, and
-each row's negation bit sits in the empty low bits of the next row. Lane 3 multiplies only by a
-weight, a line-of-sight component or ``n - N``, so its Booth operand is 18 bits and its product
-54 bits.
+levels, and the product is registered in the lane's product register or used by the solve
+engine. The sign extension of each partial product is replaced by its inverted sign bit and one
+constant row, and each row's negation bit sits in the empty low bits of the next row. Lane W
+multiplies two 36-bit operands and serves the solve engine, the aid scaling, the residual square
+and the drift term. Lane N multiplies only by a weight, a line-of-sight component or ``n - N``,
+so its Booth operand is 18 bits and its product 54 bits.
 
-A sum takes at most one operand every four cycles. It registers the operand, inverted for a
-subtraction, and adds it in parts of at most 32 bits, one part per cycle with the carry
-registered between parts: two parts for the 54-, 58- and 38-bit sums, three for the 73-bit
-``bh_i``, and one for ``wg`` and ``wb``. The float adder inverts the subtrahend behind its align
-shifter, adds the two 20-bit halves in the next stage, the upper half for both carries, and
-selects the upper half in front of the leading-sign count.
+The 14 products of a channel are split seven to a lane. ``w h_i y`` is formed as
+``(w h_i) y`` on lane W, 33 x 36 bits, and ``w h_i h_j`` as ``(w h_i) h_j``. Both are exact
+integer products, as in the model.
 
 .. list-table:: Accumulation slot
    :header-rows: 1
 
    * - offset
-     - work
+     - lane W
+     - lane N
+     - other work
    * - 0
-     - lanes 0 to 2 ``w h_i``, lane 3 ``(n - N) rate``
-   * - 1, 2
-     - ``delta - pred * 2^16``, lower and upper half
-   * - 5, 6
-     - ``w h_i`` registered and summed into ``sw``, ``w`` into ``wg`` or ``wb``, ``y_full`` over two cycles
-   * - 6
-     - lanes ``w hx hx``, ``w hx hy``, ``w hx hz``, ``w hy hy``
+     -
+     - ``(n - N) rate``
+     -
+   * - 1 to 3
+     -
+     - ``w h_i``
+     - ``delta - pred * 2^16`` at 1 and 2
+   * - 5
+     -
+     -
+     - ``w`` into ``wg`` or ``wb`` (adder N), ``y_full`` in two steps at 5 and 6
+   * - 6 to 8
+     -
+     -
+     - ``w h_i`` registered and into ``sw`` (adder N)
    * - 7
-     - ``y`` saturated; lanes ``w hy hz``, ``w hz hz``
-   * - 9
-     - lanes ``w h_i y``, ``w y``
-   * - 11, 12, 14
-     - products enter the sums (operand registered, then one part per cycle)
-   * - 17
-     - last sums settled but the third part of ``bh_i``, which settles at 18, before the microprogram
-       reads it
+     - ``(w hx) hx``
+     -
+     - ``y`` saturated
+   * - 8
+     - ``w y``
+     -
+     -
+   * - 9 to 11
+     - ``(w h_i) y``
+     -
+     -
+   * - 11 to 13
+     - ``(w hx) hy``, ``(w hx) hz`` at 12 and 13
+     - ``(w hy) hy``, ``(w hy) hz``, ``(w hz) hz``
+     -
+   * - 12 to 18
+     -
+     -
+     - products into their sums, ``w y`` at 13, ``w h_i y`` at 14 to 16
+   * - 19
+     -
+     -
+     - microprogram started, its first read two cycles later
+   * - 20
+     -
+     -
+     - upper parts of the last sums written
+
+``h`` and ``w`` are held in stage a for offsets 0 to 6 and in stage b for offsets 7 to 13. Each
+``w h_i`` register is written at offset 6 to 8 and read until offset 13, and ``y`` from offset 8
+to 11, so every operand register is written again only after its last read.
 
 .. list-table:: Residual slot
    :header-rows: 1
 
    * - offset
-     - work
-   * - 0, 1
-     - lanes ``h_i v_i`` and ``(n - N) rate``, then ``C d``
+     - lane W
+     - lane N
+     - other work
+   * - 0
+     - ``hx vx``
+     - ``(n - N) rate``
+     -
+   * - 1
+     - ``C d``
+     - ``hy vy``
+     -
+   * - 2
+     -
+     - ``hz vz``
+     -
    * - 5 to 7
-     - ``gsum`` compressed and added, ``y`` formed as above
-   * - 8, 9
+     -
+     -
+     - ``hx vx`` registered, then ``8 hx vx + 8 hy vy + C d`` and ``8 hz vz`` compressed to two
+       rows, ``y`` formed as above
+   * - 7, 8
+     -
+     -
+     - ``gsum`` added in two halves
+   * - 9, 10
+     -
+     -
      - ``r`` and its saturation
-   * - 10
-     - lane ``r r``
-   * - 15
+   * - 11
+     - ``r r``
+     -
+     -
+   * - 16
+     -
+     -
      - ``r2``
-   * - 17
-     - lane ``w r2``
-   * - 22
+   * - 19
+     -
+     - ``w r2``
+     -
+   * - 24
+     -
+     -
      - chi-square and worst channel updated
+
+The replay reads the weight of ``w r2`` from a 4-entry ring written at offset 3, and the worst
+channel's ``y`` from a 4-entry ring written at offset 9. Four slots later, the earliest that the
+same entry can be written again, is offset 19 (at the end of the cycle that reads the weight)
+and offset 25 (after the chi-square stage at 24). Each stage that needs the channel counts the
+replay's slots from the start of the pass, because the replay takes every channel in order.
+
+The tag that follows each channel through the pipelines holds its valid, last, used, system and
+subtract bits, each only up to the last offset that reads it. A channel that is not used keeps
+its slot, and its zero used bit disables the sum writes.
+
+The sums are read by the microprogram only after the last update has left both adders. The
+flush waits for offset 19, and the engine reads its first source two cycles after its start, at
+offset 21, when the upper parts written at offset 20 have settled. The first convert of each sum
+in the present program comes later still. A program that read the last sums earlier, or a
+shorter flush, would read a half-written sum. The unit bench fails on that and on two slots that
+drive one lane or one adder in the same cycle.
 
 Each aided rate follows a 9-cycle path, counted from the cycle in which the LOS address register
 presents words 0 and 1 of channel k. Word 3 (the nominal rate) is read on port 0 in the next
@@ -469,42 +592,204 @@ system reported for it in the epoch's stream.
 Cycle budget
 ------------
 
-Counted from the ``snap_en`` cycle in the unit bench at 8 channels, with the stream offered at
-once and ``ep_start`` four cycles after ``snap_en``:
+The stream takes 7 cycles per channel, the replay 4 and the aided rates 2. The rest does not
+grow with the channel count: the solve (213 cycles from the start of the microprogram to the
+finish state), the finish state with filtering and scaling (19), the 9-cycle write path, the
+prefetch of the first channel and the flush waits. The exclusion and second solve take about 245
+cycles.
 
-.. list-table::
+.. list-table:: Worst ``SOLVE_CYCLES`` measured, counted from ``snap_en``
    :header-rows: 1
 
-   * - step
+   * - channels
+     - bench
      - base
-     - final
-   * - stream and sums (8 slots, prefetch, flush)
-     - 57
-     - 57
-   * - solve
-     - 213
-     - 213
-   * - replay and residuals
+     - final, no exclusion
+     - final, exclusion and second solve
+     - run
+   * - 8
+     - unit bench
+     - 336
      -
-     - 57
-   * - exclusion and second solve
-     -
-     - 239
-   * - finish, filter and scaling
-     - 19
-     - 19
-   * - aided rates (16 + 9, less the overlap of the first issue)
-     - 23
-     - 23
-   * - worst ``SOLVE_CYCLES`` seen
-     - 313
-     - 608
+     - 636
+     - ``solver-unit-1``
+   * - 8
+     - top-level bench
+     - 335
+     - 398
+     - 639
+     - ``solver-bench-8``
+   * - 20
+     - top-level bench
+     - 443
+     - 554
+     - 795
+     - ``solver-solve-bound``
+   * - 24
+     - top-level bench
+     - 479
+     - 606
+     - 847
+     - ``solver-solve-bound``
 
-The stream and the replay each take 4 cycles per channel and about 25 more, and the aided rates
-2 cycles per channel and 9 more, so at 20 channels the worst epochs come to about 390 and 735
-cycles, within the 430 and 780 of the epoch timeline. The 18 cycles of filtering and scaling
-stand before the aided rates in the timeline. The residual pass takes 57 cycles at 8 channels and
-stays within 80 up to 13 channels, and about 105 at 20.
+Between 20 and 24 channels the base revision adds 9 cycles a channel and the final revision 13,
+as the slot lengths give. The unit bench offers the stream at once and raises ``ep_start`` four
+cycles after ``snap_en``, and its final-revision figure is an epoch with an exclusion.
+
+Area
+----
+
+At release 1.0 the four multipliers and the seventeen sums took more than half of the solver.
+Two lanes now do the work of four, the sums are plain registers behind two adders, the convert
+operation reads the sums through the adders' multiplexers instead of a 21-entry table of its
+own, the four aid filters share one adder, and the tag pipeline carries each field only as deep
+as it is read. The channel's line-of-sight words and weight stay in stage b for the second half
+of the accumulation slot, because both LOS ports either read or hold the next channel's words
+then.
+
+The figures are from hierarchical synthesis (``make units``), counting the solver without its
+SRAM wrappers, with the area before scan. Run ``solver-area-0`` synthesized release 1.0 and run
+``solver-area-1`` this design. Synthesis met ``clk_core`` in both revisions.
+
+.. list-table:: Base revision
+   :header-rows: 1
+
+   * - part
+     - cells, 1.0
+     - cells
+     - um2, 1.0
+     - um2
+     - flops, 1.0
+     - flops
+   * - multiplier lanes
+     - 16,101
+     - 7,162
+     - 170,948
+     - 76,020
+     - 2,773
+     - 1,231
+   * - normal-equation sums
+     - 8,373
+     - 3,897
+     - 91,457
+     - 42,419
+     - 1,940
+     - 1,149
+   * - solve engine
+     - 11,371
+     - 10,685
+     - 112,624
+     - 108,283
+     - 1,870
+     - 1,870
+   * - aid unit
+     - 6,362
+     - 6,208
+     - 53,955
+     - 53,511
+     - 521
+     - 521
+   * - aid filters
+     - 1,551
+     - 960
+     - 14,295
+     - 9,766
+     - 160
+     - 157
+   * - solver module logic
+     - 7,068
+     - 6,400
+     - 88,949
+     - 80,358
+     - 2,163
+     - 1,841
+   * - solver
+     - 50,826
+     - 35,312
+     - 532,228
+     - 370,356
+     - 9,427
+     - 6,769
+
+.. list-table:: Final revision
+   :header-rows: 1
+
+   * - part
+     - cells, 1.0
+     - cells
+     - um2, 1.0
+     - um2
+     - flops, 1.0
+     - flops
+   * - multiplier lanes
+     - 16,083
+     - 7,335
+     - 171,643
+     - 76,981
+     - 2,773
+     - 1,231
+   * - normal-equation sums
+     - 8,283
+     - 3,929
+     - 90,968
+     - 42,170
+     - 1,940
+     - 1,149
+   * - solve engine
+     - 11,240
+     - 10,794
+     - 112,285
+     - 107,830
+     - 1,870
+     - 1,870
+   * - aid unit
+     - 6,709
+     - 6,607
+     - 55,657
+     - 55,138
+     - 521
+     - 521
+   * - aid filters
+     - 1,602
+     - 987
+     - 14,581
+     - 10,052
+     - 160
+     - 157
+   * - solver module logic
+     - 9,457
+     - 8,923
+     - 125,380
+     - 115,139
+     - 3,006
+     - 2,618
+   * - solver
+     - 53,374
+     - 38,575
+     - 570,516
+     - 407,309
+     - 10,270
+     - 7,546
+
+The base revision's solver is 30% smaller in cells and area and has 28% fewer flops. The final
+revision's has 28% fewer cells, 29% less area and 27% fewer flops. The final revision keeps the
+weight ring of the replay, which the base revision no longer needs, so the revisions now differ
+by 3,263 solver cells. Logic is optimized across the module borders, so a part's count can move
+by about a hundred cells from one revision to the other without a change to it.
+
+Half of the solver's release 1.0 area, the share that twenty channels ask of it, is not reached:
+the base revision has shed about 15,500 of the 25,400 cells that half would be. What remains is
+led by the solve engine (about 10,700 cells, with a 19-entry register file read through five
+32-entry multiplexers), the aid unit and the operand registers of the aid scaling (about 390
+flops). Narrowing the engine's multiplexers needs the program generator to
+bind each operand port to fewer registers, which changes the microprogram and was left out of
+this round.
+
+The aid unit issues a write every second cycle, so its partial-product rows idle half the time.
+They stay unshared, because splitting the rows over two cycles needs either a tenth cycle on the
+path from the scaled velocity register to the carrier-rate register or a deeper reduction in its
+fourth cycle. In run ``solver-area-0`` the final revision's latest path ended in that
+unit's first reduction stage, with 0.09 ns to spare.
 
 Status and records
 ------------------
