@@ -7,7 +7,10 @@ says otherwise. R1 to R13 come from the review of the first plan, R14 to R18 fro
 specification, R19 from the later change of the aiding path, and R20 from the closed-loop model.
 R21 was found by sign-off's electrical check on the first routed layouts, R22 by the first
 synthesis, and R23 and R24 by the testbench. R25 to R31 were found by reading the design, its runs
-and its documents after the fifth sign-off run (commit 7506699). Testbench runs are named by their
+and its documents after the fifth sign-off run (commit 7506699). R32 to R38 come from the review
+of the plan to recover area in the solver and the loop engine for more channels, by a reviewer
+with no part in it, who worked cases through the plan against release 1.0's RTL and reference
+model and then read the RTL that followed. Testbench runs are named by their
 ``+test`` argument and flow runs by the name under which they are recorded (for example
 ``route-6``).
 
@@ -368,3 +371,67 @@ added (``bench-solve``). A row whose covering run fails stays open until that ru
        at 8 channels with the split by unit (``make units``), and the final revision's section
        carries its share.
      - ``units-1`` and the release run ``release-1.0``.
+   * - R32
+     - The first round of the area plan sheds about 26% of the solver's and loop engine's cells,
+       not the half that 20 channels need, and its CORDIC estimate of 3,000 cells each was low,
+       because two iterations a cycle keep all 29 additions of ``x`` and ``y``.
+     - high
+     - None in this round. The plan and the units' chapters state the shortfall, the CORDIC came
+       to 4,340 and 4,285 cells, and ``NUM_CHANNELS`` is set from a placement to the largest count
+       at which the final revision places at no more than 58% of the spine (specification,
+       section Sizing). What stays idle most of the epoch is listed there for the next round.
+     - Runs ``solver-area-1``, ``loop-area-1`` and ``place-15ch``.
+   * - R33
+     - Stages merged by the plan could break the rule of one carry-propagate add or one 16 x 16
+       reduction a stage: the FLL's two 12 x 12 products with the dot and cross sums in one
+       cycle, the CORDIC's leading one with its scaling, and each sum's read-modify-write of up to
+       37 bits behind an 8- or 11-way read multiplexer, which the engine's conversions now share.
+     - medium
+     - Kept where synthesis meets the clock with the scan and layout margins, and the worst stages
+       are named in the units' chapters with their slack.
+     - Runs ``loop-area-1`` (loop stages 0.90 ns or more) and ``solver-area-1`` (clock met by
+       0.14 and 0.17 ns); sign-off slack on the layouts.
+   * - R34
+     - The new schedules rest on structural arguments that no bench checked: a channel's dump
+       register and state words must not change between the take and the late reads 13 cycles
+       on, no two solver slots may drive one lane or sum adder in a cycle, and no conversion may
+       read a sum while its adder still writes. The first conversion meets the adders' last write
+       with no cycle to spare.
+     - medium
+     - The loop engine asserts that a taken channel's ``dump_pending`` stays low for 13 cycles.
+       The solver's unit bench fails on a doubly driven lane or adder and on an early conversion.
+       Each check was seen to fail on a bad input in both simulators where it runs.
+     - Run records Loop engine area, first pass, and Solver area recovery.
+   * - R35
+     - The loop update now lands 18 cycles after the take instead of 28, and the aided rates a few
+       cycles later than before, so a closed-loop run no longer reproduces release 1.0's phases
+       and solutions cycle for cycle, and the windows in which a gain change or a re-armed channel
+       meets an update in flight change.
+     - low
+     - The arithmetic of every dump and every epoch is unchanged, and the bench compares each
+       solution, ``CHI2`` and aided rate exactly against the reference computed from the block's
+       own ring entries. The units' chapters state the new windows.
+     - Every run of the locked bench at 8 channels and ``make solve-bound`` at 20 and 24.
+   * - R36
+     - The weight enters new paths (the wide lane's ``w y``, the narrow lane's Booth operand and
+       the sums' adder), where a sign extension would go wrong only for weights of 32,768 and
+       more, and the four aid filters now update in sequence, which must also happen in an epoch
+       without aiding.
+     - medium
+     - The weight is zero-extended on every path, and the filter sequence has a counter of its own
+       outside the scaling state.
+     - tests/unit/solver (weights up to 65,535, an epoch without aiding before an aided one) and
+       the locked bench (weights up to 40,000).
+   * - R37
+     - The CORDIC holds ``x`` without a sign beside a signed ``y``, which in an unsigned
+       expression turns an arithmetic shift of ``y`` into a logical one.
+     - low
+     - None needed: the RTL forms the sums in a signed context.
+     - tests/unit/loop_engine (negative ``y`` at every magnitude).
+   * - R38
+     - The plans' documents disagreed with themselves: the divider's cycle table, the ``fresh`` bit
+       on only one multiplexer tree, lane 0 named where the wide lane was meant, the conversions'
+       own source table, and release 1.0's figures for the timeline and the integrity monitor.
+     - low
+     - The units' chapters and the specification were brought to what is built.
+     - Reading the chapters against the RTL.
