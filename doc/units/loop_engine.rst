@@ -5,7 +5,7 @@ The loop engine closes the carrier and code loops of every channel. It takes one
 from the channels, runs the PLL, FLL and DLL discriminators, the lock detector and the loop
 filters, writes the channel's new state word, and broadcasts the loop update. When prompt
 records are enabled it also writes a two-word record per dump into the prompt FIFO. The engine
-is a single pipeline without stalls, 28 cycles from the take to the loop update.
+is a single pipeline without stalls, 18 cycles from the take to the loop update.
 
 .. list-table:: Modules
    :header-rows: 1
@@ -13,7 +13,9 @@ is a single pipeline without stalls, 28 cycles from the take to the loop update.
    * - module
      - function
    * - ``loop_engine``
-     - pipeline control, operand delays, loop filters, state write, update bus
+     - pipeline control, operand delays, loop filters, state writes, update bus, and the two
+       instances of ``chan_mux`` (``u_dump_mux`` for the correlator sums, ``u_late_mux`` for the
+       rates and flags)
    * - ``loop_arbiter``
      - round-robin choice among the pending channels
    * - ``loop_pll``
@@ -23,9 +25,9 @@ is a single pipeline without stalls, 28 cycles from the take to the loop update.
    * - ``loop_dll``
      - early and late magnitudes and the normalized discriminator
    * - ``loop_cordic``
-     - pipelined atan2 in vectoring mode
+     - pipelined atan2 in vectoring mode, two iterations per cycle
    * - ``loop_divider``
-     - pipelined restoring divider
+     - pipelined restoring divider, two quotient bits per cycle
    * - ``loop_lock``
      - lock test and lock count
    * - ``loop_prompt_writer``
@@ -38,9 +40,10 @@ Pipeline
 
 Cycle 0 is the cycle in which ``dump_take`` is high. The arbiter chooses the channel in cycle -1
 from ``dump_pending`` and registers the choice, so ``dump_take``, ``dump_take_ch``, the
-multiplexer select and the read of both state words on port 1 all come from one register in
-cycle 0. The dump leaves ``chan_mux`` and the state words leave the SRAM wrappers in registers
-in cycle 2, where the datapath starts.
+multiplexer select and the read of state word a on port 1 all come from one register in cycle 0.
+The six correlator sums leave ``u_dump_mux`` and word a leaves its SRAM wrapper in registers in
+cycle 2, where the datapath starts. The table gives the work done in each cycle, whose results
+are registered at its end.
 
 .. list-table::
    :header-rows: 1
@@ -51,60 +54,73 @@ in cycle 2, where the datapath starts.
    * - -1
      - round-robin choice, registered as the take
    * - 0
-     - ``dump_take``, multiplexer select, state word read
+     - ``dump_take``, select of ``u_dump_mux``, read of word a
    * - 2
-     - fresh select of the state word, PLL fold, 12-bit normalization of the prompt, absolute
-       values of the early, late and prompt sums
+     - fresh select of word a, PLL fold, 12-bit normalization of the prompt, absolute values of
+       the early, late and prompt sums
    * - 3
-     - PLL CORDIC leading one, FLL products, DLL maximum and minimum, lock sum and dominance
+     - PLL CORDIC leading one and scaling, FLL dot and cross products, DLL maximum and minimum
+       with ``E`` and ``Lt``, lock sum and dominance
    * - 4
-     - PLL CORDIC scaling, FLL dot and cross, DLL magnitudes ``E`` and ``Lt``, lock amplitude
-       test
+     - PLL CORDIC iterations 0 and 1, FLL fold, ``|E - Lt|`` and ``E + Lt``, lock amplitude test
    * - 5
-     - PLL CORDIC step 0, FLL fold, ``|E - Lt|`` and ``E + Lt``, lock count
+     - PLL iterations 2 and 3, FLL CORDIC leading one and scaling, DLL quotient bits 15 and 14,
+       lock count
    * - 6
-     - prompt record decision, ``DUMPS`` count, FLL CORDIC leading one, DLL divider step for
-       quotient bit 15
+     - prompt record decision, ``DUMPS`` count, word a written on port 0, PLL iterations 4 and
+       5, FLL iterations 0 and 1, DLL quotient bits 13 and 12
    * - 7, 8
      - record header and second word on port 0 of ``prompt_fifo``
    * - 9
      - ``prompt_wptr`` covers the new record
-   * - 21
-     - ``ep`` registered, PLL integral term formed
-   * - 22
-     - ``loop_int + g(ep, pll_ki_shift)``, DLL quotient registered
-   * - 23
-     - ``ed`` registered, DLL integral term formed
-   * - 24
-     - ``ef`` registered, FLL term formed, ``code_int'`` and the DLL proportional term formed
-   * - 25
-     - ``loop_int'``, ``loop_prop`` and ``code_rate`` formed
-   * - 26
-     - results registered, both state words written on port 0
-   * - 27
+   * - 10
+     - PLL iterations 12 and 13 with the partial angle of directions 0 to 11
+   * - 11
+     - PLL iteration 14 and the angle, DLL quotient bits 1 and 0
+   * - 12
+     - ``ep`` registered, FLL iterations 12 and 13 with the partial angle
+   * - 13
+     - FLL iteration 14 and the angle, sign of ``ed``, read of word b, select of ``u_late_mux``
+   * - 14
+     - ``ef`` and ``ed`` registered, the four gain terms formed
+   * - 15
+     - word b and the dump's ``loop_int``, ``code_rate``, ``aided`` and ``fresh`` registered,
+       fresh select of word b, ``loop_int'``, ``loop_prop``, ``code_int'`` and ``code_rate``
+       formed
+   * - 16
+     - results registered, word b written on port 0
+   * - 17
      - first bus register stage
-   * - 28
+   * - 18
      - ``lup_valid`` and the update fields, from the second bus register stage
 
-The operands that the filters need late (the dump's ``loop_int``, the code integrator, the
-normalized prompt and the lock state) are carried in delay lines beside the discriminators. A
-new dump can enter in every cycle. The next dump of the same channel arrives a code period
-later, so the state word read never meets a pending write for the same channel and no
-forwarding is needed.
+The engine is 18 cycles from the take to the loop update. Each operand that a late stage needs is
+carried only from where it is formed to where it is used, or read again where it is used:
 
-Arbiter
-~~~~~~~
+* ``loop_int``, ``code_rate``, ``aided`` and ``fresh`` of the dump are taken a second time, through
+  ``u_late_mux`` selected in cycle 13, so the dump register is read twice.
+* Word b (the code integrator) is read on its own port-1 enable and address in cycle 13, and word
+  a is written in cycle 6, as soon as the lock count is known. The two state memories therefore
+  have an address of their own on each port.
+* The normalized prompt is carried from cycle 3 to 6 and the lock state from 6 to 16 (``locked``
+  only), the prompt word of the record from 2 to 6, ``ep`` from 12 to 15, and the channel index
+  and valid bit to each stage that writes.
 
-The request vector is ``dump_pending`` with the channel of the current take masked, because its
-pending bit clears only in the next cycle. The arbiter grants the lowest requesting channel
-above the last granted one, and the lowest requesting channel overall when there is none above
-it.
+Reads late in the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While prompt records are enabled, the cycle after each take is left without a take, because
-port 0 of ``prompt_fifo`` takes one word per cycle and each record has two. The engine then
-serves one dump every second cycle, 40 cycles for 20 channels at once. The enable is sampled at
-the choice and travels with the dump, so a record is formed only for dumps taken while the
-enable was set.
+A channel's dump register and its ``dump_pending`` bit change only at a code epoch of that
+channel. A code epoch needs a whole code, at least 1,023 chips, and the code NCO moves at most
+one chip per sample and one sample per cycle. Arming a channel restarts its chip index at 0, so
+the first epoch after arming is also a whole code away. The dump register therefore holds from
+the take until long after cycle 13, and the second read returns the values of the first.
+
+The same spacing means that a channel is taken again only after its writes of cycles 6 and 16,
+so neither state word is read while a write of the same channel is in flight, and no forwarding
+is needed. ``loop_engine`` asserts the condition that both arguments rest on: in each of the 13
+cycles after a take, the channel's ``dump_pending`` is low. A new dump raises the bit, so the
+assertion fails on a dump register that changes before the late read, and on any take of the
+same channel before cycle 15. Both simulators check it in every bench.
 
 Discriminators
 --------------
@@ -127,18 +143,21 @@ Number formats
      - 12 bits signed per component
    * - ``dot``, ``cross``
      - 25 bits signed
-   * - CORDIC ``x``, ``y``
+   * - CORDIC ``x``
+     - 21 bits unsigned
+   * - CORDIC ``y``
      - 22 bits signed
    * - CORDIC ``z``
-     - 20 bits signed, 2^-20 cycle
+     - 20 bits, 2^-20 cycle, modulo 2^20
    * - filter terms and results
      - 32 bits, two's complement, sums wrap modulo 2^32
 
 CORDIC
 ~~~~~~
 
-``loop_cordic`` computes ``atan2(y, x)`` for ``x >= 0`` in 18 cycles. The PLL instance takes a
-20-bit ``x`` and the FLL instance a 24-bit ``x``, each with a ``y`` one bit wider and signed.
+``loop_cordic`` computes ``atan2(y, x)`` for ``x >= 0`` in 9 cycles from its input register.
+The PLL instance takes a 20-bit ``x`` and the FLL instance a 24-bit ``x``, each with a ``y`` one
+bit wider and signed.
 
 1. When ``x`` and ``y`` are both 0 the result is 0.
 2. ``m = x | (y >= 0 ? y : ~y)``, and ``p`` is the position of the highest one of ``m`` (0 when
@@ -148,13 +167,30 @@ CORDIC
    (``x`` is ``|ip|`` or ``|dot|``), so it lies within 90 degrees of the x axis, inside the
    99.9 degrees that the iterations can reach.
 4. ``z`` starts at 8, half a unit of the result.
-5. Iterations ``i = 0`` to 15, one per cycle, with ``d = +1`` when ``y >= 0`` and ``d = -1``
-   otherwise:
+5. Iterations ``i = 0`` to 15, with ``d = +1`` when ``y >= 0`` and ``d = -1`` otherwise:
    ``x' = x + d (y >>> i)``, ``y' = y - d (x >>> i)``, ``z' = z + d A(i)``.
    Shifts are arithmetic.
 6. The result is ``z >>> 4``, so it is rounded to the nearest 2^-16 cycle, halves upward.
 
 The gain of the iterations is not removed because only the angle is used.
+
+The first cycle finds the leading one and scales both components. Each of the next seven cycles
+runs two iterations on ``x`` and ``y``, the second taking its direction from the ``y`` that the
+first produced. The last cycle forms ``y`` after iteration 14 only, because iteration 15 needs
+nothing but its direction, and no later value of ``x`` or ``y`` is used.
+
+``z`` is never held per stage. Each stage carries the direction bits ``b(i)`` (1 when
+``d = +1``), and the angle is their sum
+
+``z = 8 + sum d(i) A(i) = (8 - sum A(i)) + sum b(i) 2 A(i)  (mod 2^20)``
+
+with ``8 - sum A(i) = 757660`` modulo 2^20. Beside iterations 12 and 13 the constant and the
+terms of ``b(0)`` to ``b(11)`` are added as three table sums of four bits each, and the last cycle
+adds the terms of ``b(12)`` to ``b(15)``, which are below 256 together. The result is forced to 0
+when both inputs were 0.
+
+``x`` never decreases (``d (y >>> i)`` is never negative) and stays below 2^21, so it is held
+in 21 bits without a sign. ``y`` stays within 22 signed bits.
 
 .. list-table:: ``A(i) = round(atan(2^-i) / 2 pi * 2^20)``
    :header-rows: 1
@@ -215,15 +251,17 @@ The current prompt is normalized by the least right shift ``s`` from 0 to 8 for 
 ``ip >>> s`` and ``qp >>> s`` lie in -2048 to 2047. The shift rounds toward minus infinity. The
 normalized prompt is stored in the state word for the next dump. When the previous prompt is
 not valid, the previous components are replaced by 0, so ``dot`` and ``cross`` are 0 and
-``ef`` is 0. The fold into the right half-plane uses ``sgn(0) = +1`` as in the PLL.
+``ef`` is 0. Each of ``dot`` and ``cross`` is formed from its two products in one cycle, as one
+sum of partial products, and fits 25 signed bits exactly. The fold into the right half-plane uses ``sgn(0) = +1`` as in the PLL.
 
 DLL
 ~~~
 
 ``E`` and ``Lt`` follow the specification, with ``min/2`` truncated. The numerator
 ``N = |E - Lt|`` and the denominator ``D = E + Lt`` enter ``loop_divider``, which gives
-``q = floor(N * 2^15 / D)`` in 16 cycles. The first step sets quotient bit 15 when ``N >= D``,
-and each later step doubles the remainder and subtracts ``D`` when it fits. A denominator of 0
+``q = floor(N * 2^15 / D)`` in 8 cycles. The first step sets quotient bit 15 when ``N >= D``,
+and each later step doubles the remainder and subtracts ``D`` when it fits. Each cycle runs two
+steps, the second on the remainder that the first left, and the last cycle keeps no remainder. A denominator of 0
 is replaced by 1 (the numerator is then 0 too), so ``q`` is 0. ``ed`` is ``-q`` when
 ``E < Lt`` and ``q`` otherwise, which is the quotient rounded toward zero.
 
@@ -238,8 +276,9 @@ Loop filters
 ------------
 
 ``g(e, s)`` sign-extends ``e * 256`` to 32 bits and shifts it right arithmetically by ``s``, so
-it rounds toward minus infinity. The sums are formed in this order, each in its own cycle, and
-wrap modulo 2^32 without saturation:
+it rounds toward minus infinity. A term fits in 25 signed bits and is held in 25 bits. The sums
+wrap modulo 2^32 without saturation, so the order of their terms does not change the result.
+Each sum of three terms is formed in one cycle:
 
 * ``loop_int' = (loop_int + g(ep, pll_ki_shift)) + g(ef, fll_kf_shift)``
 * ``loop_prop = g(ep, pll_kp_shift)``
@@ -255,7 +294,8 @@ flight can reach those dumps in part.
 State word
 ----------
 
-Both words are written on port 0 in cycle 26 at the channel's address.
+Word a is written on port 0 of ``loopst_a`` in cycle 6 and word b on port 0 of ``loopst_b`` in
+cycle 16, each at the channel's address.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +328,63 @@ A record that does not fit is dropped. ``PROMPT_DROPS`` then increments up to 65
 ``DUMPS`` counts every dump in cycle 6 and wraps. The record header carries bits [7:0] of
 ``DUMPS`` after this dump is counted, so the first dump after reset carries 1, and ``locked``
 after this dump's update.
+
+Area
+----
+
+The engine was built at 25,246 cells, 266,038 um2 and 7,226 registers in release 1.0 (base
+revision, eight channels, synthesis with each module kept). The table gives the figures of each
+part and what the current structure is expected to take.
+
+.. list-table:: Cells, area (um2) and registers, base revision
+   :header-rows: 1
+
+   * - part
+     - release 1.0
+     - expected
+   * - ``u_pll.u_cordic``
+     - 5,855, 52,107, 1,046
+     - 3,000, 27,000, 450
+   * - ``u_fll.u_cordic``
+     - 5,853, 52,447, 1,054
+     - 3,000, 27,000, 460
+   * - ``u_dll.u_divider``
+     - 2,900, 28,474, 766
+     - 2,500, 21,000, 370
+   * - rest of ``u_dll``
+     - 1,152, 10,849, 274
+     - 1,050, 9,800, 230
+   * - rest of ``u_fll``
+     - 2,738, 22,444, 243
+     - 2,600, 21,000, 150
+   * - operand delays and update bus
+     - 2,650, 52,815, 2,617
+     - 580, 11,600, 570
+   * - ``u_dump_mux`` and ``u_late_mux``
+     - 1,530, 20,671, 563
+     - 1,600, 21,500, 560
+   * - gain terms, sums and selects
+     - 1,694, 15,965, 369
+     - 1,500, 14,000, 230
+   * - lock, prompt writer, arbiter, PLL fold
+     - 874, 10,264, 294
+     - 874, 10,264, 294
+   * - total
+     - 25,246, 266,038, 7,226
+     - 16,700, 163,000, 3,300
+
+Every change keeps each result equal to release 1.0 for every input:
+
+* The CORDIC runs the same iterations on the same widths. Taking two per cycle only removes the
+  register between them. The angle is the same integer sum of ``+A(i)`` and ``-A(i)`` modulo 2^20,
+  which does not depend on the order of its terms. ``x`` and ``y`` after iteration 15 and ``x``
+  after iteration 14 were never used, and ``x`` is never negative, so its sign bit was always 0.
+* The divider runs the same restoring steps in the same order, two per cycle.
+* ``dot`` and ``cross`` are exact integers in both forms.
+* The filter sums wrap modulo 2^32, so forming three terms at once gives the old result.
+* The dump fields and word b read late equal those read at the take, as argued under Reads late
+  in the pipeline, and the assertion there stops any bench that breaks the argument.
+* Word a is written earlier with the same value. Its next read comes at the channel's next take.
 
 Default gains
 -------------
