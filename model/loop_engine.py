@@ -59,15 +59,31 @@ def cordic_atan2(x, y, in_width):
 
     # vectoring iterations, z starts at half an output unit so the final shift rounds
     z = 1 << (CORDIC_GUARD - 1)
+    ups = 0
     for i in range(CORDIC_STEPS):
         if y >= 0:
             x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_TABLE[i]
+            ups |= 1 << i
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_TABLE[i]
-        assert -(1 << (CORDIC_WIDTH - 1)) <= x < (1 << (CORDIC_WIDTH - 1))
+        assert 0 <= x < (1 << (CORDIC_WIDTH - 1))
         assert -(1 << (CORDIC_WIDTH - 1)) <= y < (1 << (CORDIC_WIDTH - 1))
+        # the engine holds y before iteration i + 1 in 22 - i signed bits
+        assert -(1 << (21 - i)) <= y < (1 << (21 - i))
         assert -(1 << (CORDIC_ANGLE_WIDTH - 1)) <= z < (1 << (CORDIC_ANGLE_WIDTH - 1))
+
+    # the engine sums the table over the directions instead of holding z
+    assert (z - cordic_angle_from_directions(ups)) % (1 << CORDIC_ANGLE_WIDTH) == 0
     return z >> CORDIC_GUARD
+
+
+def cordic_angle_from_directions(ups):
+    """z = 8 + sum d(i) A(i) as (8 - sum A(i)) + sum over d(i) = +1 of 2 A(i), modulo 2^20."""
+    z = (1 << (CORDIC_GUARD - 1)) - sum(CORDIC_TABLE)
+    for i in range(CORDIC_STEPS):
+        if ups >> i & 1:
+            z += 2 * CORDIC_TABLE[i]
+    return z % (1 << CORDIC_ANGLE_WIDTH)
 
 
 def normalize12(i, q):

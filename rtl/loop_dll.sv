@@ -12,10 +12,6 @@ module loop_dll (
   logic [19:0] abs_qe;
   logic [19:0] abs_il;
   logic [19:0] abs_ql;
-  logic [19:0] early_max;
-  logic [19:0] early_min;
-  logic [19:0] late_max;
-  logic [19:0] late_min;
   logic [19:0] early;
   logic [19:0] late;
   logic [20:0] early_less;
@@ -38,27 +34,16 @@ module loop_dll (
     abs_ql <= magnitude(ql);
   end
 
-  // max and min of each pair
+  // max plus half the min of each pair
   always_ff @(posedge clk) begin
-    if (abs_ie >= abs_qe) begin
-      early_max <= abs_ie;
-      early_min <= abs_qe;
-    end else begin
-      early_max <= abs_qe;
-      early_min <= abs_ie;
-    end
-    if (abs_il >= abs_ql) begin
-      late_max <= abs_il;
-      late_min <= abs_ql;
-    end else begin
-      late_max <= abs_ql;
-      late_min <= abs_il;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    early <= early_max + (early_min >> 1);
-    late <= late_max + (late_min >> 1);
+    if (abs_ie >= abs_qe)
+      early <= abs_ie + (abs_qe >> 1);
+    else
+      early <= abs_qe + (abs_ie >> 1);
+    if (abs_il >= abs_ql)
+      late <= abs_il + (abs_ql >> 1);
+    else
+      late <= abs_ql + (abs_il >> 1);
   end
 
   // |E - L| over E + L; a zero denominator becomes 1 so the quotient is 0
@@ -81,7 +66,7 @@ module loop_dll (
     .quot (quot)
   );
 
-  loop_delay #(.WIDTH(1), .DEPTH(16)) u_sign_delay (
+  loop_delay #(.WIDTH(1), .DEPTH(8)) u_sign_delay (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (negative),

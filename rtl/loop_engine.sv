@@ -19,10 +19,10 @@ module loop_engine
   output logic                      lup_locked,
 
   output logic [1:0]                loopst_p0_en,
-  output logic [LOOPST_AW-1:0]      loopst_p0_addr,
+  output logic [1:0][LOOPST_AW-1:0] loopst_p0_addr,
   output logic [1:0][31:0]          loopst_p0_wdata,
   output logic [1:0]                loopst_p1_en,
-  output logic [LOOPST_AW-1:0]      loopst_p1_addr,
+  output logic [1:0][LOOPST_AW-1:0] loopst_p1_addr,
   input  logic [1:0][31:0]          loopst_p1_rdata,
 
   output logic                      prompt_p0_en,
@@ -36,56 +36,66 @@ module loop_engine
 );
 
   typedef struct packed {
-    logic            valid;
-    logic            record;
-    logic            aided;
-    logic [CH_W-1:0] ch;
-  } tag_t;
+    logic signed [ACC_W-1:0] ie;
+    logic signed [ACC_W-1:0] qe;
+    logic signed [ACC_W-1:0] ip;
+    logic signed [ACC_W-1:0] qp;
+    logic signed [ACC_W-1:0] il;
+    logic signed [ACC_W-1:0] ql;
+    logic                    fresh;
+  } sums_t;
 
-  logic            take;
-  logic [CH_W-1:0] take_ch;
-  logic            take_record;
-  dump_t           dump;
-  tag_t            tag_2;
-  tag_t            tag_6;
-  logic            valid_26;
-  logic            aided_26;
-  logic [CH_W-1:0] ch_26;
+  typedef struct packed {
+    logic signed [31:0] loop_int;
+    logic [31:0]        code_rate;
+    logic               aided;
+    logic               fresh;
+  } rates_t;
+
+  logic                  take;
+  logic [CH_W-1:0]       take_ch;
+  logic                  take_record;
+  sums_t [NUM_CHANNELS-1:0] sums_in;
+  rates_t [NUM_CHANNELS-1:0] rates_in;
+  sums_t                 dump;
+  rates_t                rates_15;
+  logic                  valid_6;
+  logic                  record_6;
+  logic [CH_W-1:0]       ch_6;
+  logic                  valid_13;
+  logic [CH_W-1:0]       ch_13;
+  logic                  valid_16;
+  logic [CH_W-1:0]       ch_16;
 
   logic [31:0]        state_a;
   logic [31:0]        state_b;
   logic [31:0]        prompt_word_6;
   logic signed [11:0] cur_i;
   logic signed [11:0] cur_q;
-  logic [23:0]        cur_25;
+  logic [23:0]        cur_6;
   logic [3:0]         count_6;
   logic               locked_6;
-  logic [4:0]         lock_25;
+  logic               locked_16;
   logic signed [15:0] ep;
-  logic signed [15:0] ep_25;
+  logic signed [15:0] ep_14;
+  logic signed [15:0] ep_15;
   logic signed [15:0] ef;
   logic signed [16:0] ed;
-  logic signed [16:0] ed_24;
-  logic [31:0]        loop_int_22;
-  logic [31:0]        code_int_24;
-  logic [31:0]        pll_int_23;
-  logic [31:0]        pll_int_25;
-  logic [31:0]        code_int_25;
-  logic [31:0]        pll_ki_term;
-  logic [31:0]        fll_term;
-  logic [31:0]        dll_ki_term;
-  logic [31:0]        dll_kp_term;
-  logic [31:0]        loop_int_26;
-  logic [31:0]        loop_prop_26;
-  logic [31:0]        code_int_26;
-  logic [31:0]        code_rate_26;
-  logic [31:0]        state_a_26;
+  logic signed [24:0] pll_ki_term;
+  logic signed [24:0] fll_term;
+  logic signed [24:0] dll_ki_term;
+  logic signed [24:0] dll_kp_term;
+  logic [31:0]        loop_int_16;
+  logic [31:0]        loop_prop_16;
+  logic [31:0]        code_int_16;
+  logic [31:0]        code_rate_16;
+  logic               aided_16;
   logic               record_drop;
 
-  // g(e, s) = (e * 256) >>> s
-  function automatic logic [31:0] gain(input logic signed [16:0] error, input logic [4:0] shift);
-    logic signed [31:0] scaled;
-    scaled = {{7{error[16]}}, error, 8'h00};
+  // g(e, s) = (e * 256) >>> s, which always fits 25 bits
+  function automatic logic signed [24:0] gain(input logic signed [16:0] error, input logic [4:0] shift);
+    logic signed [24:0] scaled;
+    scaled = {error, 8'h00};
     return scaled >>> shift;
   endfunction
 
@@ -102,41 +112,59 @@ module loop_engine
 
   assign dump_take = take;
   assign dump_take_ch = take_ch;
-  assign loopst_p1_en = {2{take}};
-  assign loopst_p1_addr = LOOPST_AW'(take_ch);
 
-  // dump and state word in cycle 2
+  // a channel's dump register holds for a whole code after its take, so the rates are read late
+  for (genvar k = 0; k < NUM_CHANNELS; k++) begin : g_fields
+    assign sums_in[k] = '{
+      ie:    dump_rec[k].ie,
+      qe:    dump_rec[k].qe,
+      ip:    dump_rec[k].ip,
+      qp:    dump_rec[k].qp,
+      il:    dump_rec[k].il,
+      ql:    dump_rec[k].ql,
+      fresh: dump_rec[k].fresh
+    };
+    assign rates_in[k] = '{
+      loop_int:  dump_rec[k].loop_int,
+      code_rate: dump_rec[k].code_rate,
+      aided:     dump_rec[k].aided,
+      fresh:     dump_rec[k].fresh
+    };
+  end
+
+
+  // correlator sums and word a in cycle 2
   chan_mux #(
-    .WIDTH ($bits(dump_t)),
+    .WIDTH ($bits(sums_t)),
     .N     (NUM_CHANNELS),
     .GROUP (GROUP_SIZE),
     .SEL_W (CH_W)
   ) u_dump_mux (
     .clk (clk),
     .sel (take_ch),
-    .in  (dump_rec),
+    .in  (sums_in),
     .out (dump)
   );
 
-  loop_delay #(.WIDTH(1), .DEPTH(2), .RESET(1'b1)) u_take_valid (
+  assign loopst_p1_en[0] = take;
+  assign loopst_p1_addr[0] = LOOPST_AW'(take_ch);
+
+  loop_delay #(.WIDTH(1), .DEPTH(6), .RESET(1'b1)) u_valid_6 (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (take),
-    .q     (tag_2.valid)
+    .q     (valid_6)
   );
 
-  loop_delay #(.WIDTH(CH_W + 1), .DEPTH(2)) u_take_tag (
+  loop_delay #(.WIDTH(CH_W + 1), .DEPTH(6)) u_tag_6 (
     .clk   (clk),
     .rst_n (rst_n),
     .d     ({take_record, take_ch}),
-    .q     ({tag_2.record, tag_2.ch})
+    .q     ({record_6, ch_6})
   );
-
-  assign tag_2.aided = dump.aided;
 
   // a fresh dump starts from the initial state word
   assign state_a = dump.fresh ? 32'd0 : loopst_p1_rdata[0];
-  assign state_b = dump.fresh ? dump.code_rate : loopst_p1_rdata[1];
 
   // discriminators
   loop_pll u_pll (
@@ -182,21 +210,7 @@ module loop_engine
     .locked_next (locked_6)
   );
 
-  // prompt record, cycle 6
-  loop_delay #(.WIDTH($bits(tag_t) - 1), .DEPTH(4)) u_tag_6 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({tag_2.record, tag_2.aided, tag_2.ch}),
-    .q     ({tag_6.record, tag_6.aided, tag_6.ch})
-  );
-
-  loop_delay #(.WIDTH(1), .DEPTH(4), .RESET(1'b1)) u_valid_6 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (tag_2.valid),
-    .q     (tag_6.valid)
-  );
-
+  // prompt record and word a, cycle 6
   loop_delay #(.WIDTH(32), .DEPTH(4)) u_prompt_word (
     .clk   (clk),
     .rst_n (rst_n),
@@ -207,9 +221,9 @@ module loop_engine
   loop_prompt_writer u_prompt_writer (
     .clk             (clk),
     .rst_n           (rst_n),
-    .valid           (tag_6.valid),
-    .record          (tag_6.record),
-    .ch              (tag_6.ch),
+    .valid           (valid_6),
+    .record          (record_6),
+    .ch              (ch_6),
     .locked          (locked_6),
     .prompt_word     (prompt_word_6),
     .prompt_p0_en    (prompt_p0_en),
@@ -224,90 +238,108 @@ module loop_engine
 
   assign events = '{fifo_drop: record_drop, default: 1'b0};
 
-  // operands held for the filters
-  loop_delay #(.WIDTH(32), .DEPTH(20)) u_loop_int (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (dump.loop_int),
-    .q     (loop_int_22)
-  );
-
-  loop_delay #(.WIDTH(32), .DEPTH(22)) u_code_int (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (state_b),
-    .q     (code_int_24)
-  );
-
-  loop_delay #(.WIDTH(24), .DEPTH(22)) u_cur (
+  loop_delay #(.WIDTH(24), .DEPTH(3)) u_cur (
     .clk   (clk),
     .rst_n (rst_n),
     .d     ({cur_q, cur_i}),
-    .q     (cur_25)
+    .q     (cur_6)
   );
 
-  loop_delay #(.WIDTH(5), .DEPTH(19)) u_lock_state (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({locked_6, count_6}),
-    .q     (lock_25)
-  );
-
-  // carrier filter, ep in cycle 21 and ef in cycle 24
-  always_ff @(posedge clk) begin
-    pll_ki_term <= gain(17'(ep), cfg.pll_ki_shift);
-    pll_int_23 <= loop_int_22 + pll_ki_term;
+  // no new dump of the channel from the take to the late read in cycle 13
+  for (genvar k = 1; k <= 6; k++) begin : g_hold_early
+    assert property (@(posedge clk) disable iff (!rst_n) $past(take, k) |-> !dump_pending[$past(take_ch, k)]);
   end
 
-  loop_delay #(.WIDTH(32), .DEPTH(2)) u_pll_int (
+  for (genvar k = 1; k <= 7; k++) begin : g_hold_late
+    assert property (@(posedge clk) disable iff (!rst_n) $past(valid_6, k) |-> !dump_pending[$past(ch_6, k)]);
+  end
+
+  assign loopst_p0_en[0] = valid_6;
+  assign loopst_p0_addr[0] = LOOPST_AW'(ch_6);
+  assign loopst_p0_wdata[0] = {2'b00, 1'b1, locked_6, count_6, cur_6};
+
+  // word b and the rates read again, cycle 13
+  loop_delay #(.WIDTH(1), .DEPTH(7), .RESET(1'b1)) u_valid_13 (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (pll_int_23),
-    .q     (pll_int_25)
+    .d     (valid_6),
+    .q     (valid_13)
   );
 
-  loop_delay #(.WIDTH(16), .DEPTH(4)) u_ep (
+  loop_delay #(.WIDTH(CH_W), .DEPTH(7)) u_ch_13 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ch_6),
+    .q     (ch_13)
+  );
+
+  assign loopst_p1_en[1] = valid_13;
+  assign loopst_p1_addr[1] = LOOPST_AW'(ch_13);
+
+  chan_mux #(
+    .WIDTH ($bits(rates_t)),
+    .N     (NUM_CHANNELS),
+    .GROUP (GROUP_SIZE),
+    .SEL_W (CH_W)
+  ) u_late_mux (
+    .clk (clk),
+    .sel (ch_13),
+    .in  (rates_in),
+    .out (rates_15)
+  );
+
+  // filter terms, ep in cycle 12 and ef and ed in cycle 14
+  loop_delay #(.WIDTH(16), .DEPTH(2)) u_ep_14 (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (ep),
-    .q     (ep_25)
+    .q     (ep_14)
   );
 
   always_ff @(posedge clk) begin
+    ep_15 <= ep_14;
+    pll_ki_term <= gain(17'(ep_14), cfg.pll_ki_shift);
     fll_term <= gain(17'(ef), cfg.fll_kf_shift);
-    loop_int_26 <= pll_int_25 + fll_term;
-    loop_prop_26 <= gain(17'(ep_25), cfg.pll_kp_shift);
-  end
-
-  // code filter, ed in cycle 23
-  always_ff @(posedge clk) begin
     dll_ki_term <= gain(ed, cfg.dll_ki_shift);
-    ed_24 <= ed;
-    code_int_25 <= code_int_24 + dll_ki_term;
-    dll_kp_term <= gain(ed_24, cfg.dll_kp_shift);
-    code_int_26 <= code_int_25;
-    code_rate_26 <= code_int_25 + dll_kp_term;
-    state_a_26 <= {2'b00, 1'b1, lock_25, cur_25};
+    dll_kp_term <= gain(ed, cfg.dll_kp_shift);
   end
 
-  loop_delay #(.WIDTH(CH_W + 1), .DEPTH(20)) u_tag_26 (
+  // sums wrap modulo 2^32, so three terms at once give the same result as two steps
+  assign state_b = rates_15.fresh ? rates_15.code_rate : loopst_p1_rdata[1];
+
+  always_ff @(posedge clk) begin
+    loop_int_16 <= rates_15.loop_int + 32'(pll_ki_term) + 32'(fll_term);
+    loop_prop_16 <= 32'(gain(17'(ep_15), cfg.pll_kp_shift));
+    code_int_16 <= state_b + 32'(dll_ki_term);
+    code_rate_16 <= state_b + 32'(dll_ki_term) + 32'(dll_kp_term);
+    aided_16 <= rates_15.aided;
+  end
+
+  loop_delay #(.WIDTH(1), .DEPTH(3), .RESET(1'b1)) u_valid_16 (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({tag_6.aided, tag_6.ch}),
-    .q     ({aided_26, ch_26})
+    .d     (valid_13),
+    .q     (valid_16)
   );
 
-  loop_delay #(.WIDTH(1), .DEPTH(20), .RESET(1'b1)) u_valid_26 (
+  loop_delay #(.WIDTH(CH_W), .DEPTH(3)) u_ch_16 (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (tag_6.valid),
-    .q     (valid_26)
+    .d     (ch_13),
+    .q     (ch_16)
   );
 
-  // state word write, cycle 26
-  assign loopst_p0_en = {2{valid_26}};
-  assign loopst_p0_addr = LOOPST_AW'(ch_26);
-  assign loopst_p0_wdata = {code_int_26, state_a_26};
+  loop_delay #(.WIDTH(1), .DEPTH(10)) u_locked_16 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (locked_6),
+    .q     (locked_16)
+  );
+
+  // word b write, cycle 16
+  assign loopst_p0_en[1] = valid_16;
+  assign loopst_p0_addr[1] = LOOPST_AW'(ch_16);
+  assign loopst_p0_wdata[1] = code_int_16;
 
   // loop update bus, two register stages
   typedef struct packed {
@@ -320,39 +352,39 @@ module loop_engine
     logic            locked;
   } update_t;
 
-  update_t update_26;
-  update_t update_28;
+  update_t update_16;
+  update_t update_18;
 
-  assign update_26 = '{
-    valid:     valid_26,
-    ch:        ch_26,
-    int_we:    ~aided_26,
-    loop_int:  loop_int_26,
-    loop_prop: loop_prop_26,
-    code_rate: code_rate_26,
-    locked:    state_a_26[28]
+  assign update_16 = '{
+    valid:     valid_16,
+    ch:        ch_16,
+    int_we:    ~aided_16,
+    loop_int:  loop_int_16,
+    loop_prop: loop_prop_16,
+    code_rate: code_rate_16,
+    locked:    locked_16
   };
 
   loop_delay #(.WIDTH($bits(update_t) - 1), .DEPTH(2)) u_update_bus (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (update_26[$bits(update_t)-2:0]),
-    .q     (update_28[$bits(update_t)-2:0])
+    .d     (update_16[$bits(update_t)-2:0]),
+    .q     (update_18[$bits(update_t)-2:0])
   );
 
   loop_delay #(.WIDTH(1), .DEPTH(2), .RESET(1'b1)) u_update_valid (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (update_26.valid),
-    .q     (update_28.valid)
+    .d     (update_16.valid),
+    .q     (update_18.valid)
   );
 
-  assign lup_valid = update_28.valid;
-  assign lup_ch = update_28.ch;
-  assign lup_int_we = update_28.int_we;
-  assign lup_int = update_28.loop_int;
-  assign lup_prop = update_28.loop_prop;
-  assign lup_code_rate = update_28.code_rate;
-  assign lup_locked = update_28.locked;
+  assign lup_valid = update_18.valid;
+  assign lup_ch = update_18.ch;
+  assign lup_int_we = update_18.int_we;
+  assign lup_int = update_18.loop_int;
+  assign lup_prop = update_18.loop_prop;
+  assign lup_code_rate = update_18.code_rate;
+  assign lup_locked = update_18.locked;
 
 endmodule

@@ -49,13 +49,11 @@ module loop_fll (
     last_q <= prev_valid ? prev_q : 12'sd0;
   end
 
-  // products
-  always_ff @(posedge clk) begin
-    prod_ii <= last_i * cur_i;
-    prod_qq <= last_q * cur_q;
-    prod_iq <= last_i * cur_q;
-    prod_qi <= last_q * cur_i;
-  end
+  // each sum of two products is one reduction
+  assign prod_ii = last_i * cur_i;
+  assign prod_qq = last_q * cur_q;
+  assign prod_iq = last_i * cur_q;
+  assign prod_qi = last_q * cur_i;
 
   always_ff @(posedge clk) begin
     dot_product <= 25'(prod_ii) + 25'(prod_qq);

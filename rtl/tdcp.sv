@@ -189,10 +189,10 @@ module tdcp
   logic [31:0] prompt_p1_rdata;
 
   logic [1:0]  loopst_p0_en;
-  logic [LOOPST_AW-1:0] loopst_p0_addr;
+  logic [1:0][LOOPST_AW-1:0] loopst_p0_addr;
   logic [1:0][31:0] loopst_p0_wdata;
   logic [1:0]  loopst_p1_en;
-  logic [LOOPST_AW-1:0] loopst_p1_addr;
+  logic [1:0][LOOPST_AW-1:0] loopst_p1_addr;
   logic [1:0][31:0] loopst_p1_rdata;
 
   logic [1:0]  los_p0_en;
@@ -500,11 +500,11 @@ module tdcp
     .clk      (clk_core),
     .p0_en    (loopst_p0_en[0]),
     .p0_we    (loopst_p0_en[0]),
-    .p0_addr  (loopst_p0_addr),
+    .p0_addr  (loopst_p0_addr[0]),
     .p0_wdata (loopst_p0_wdata[0]),
     .p0_rdata (),
     .p1_en    (loopst_p1_en[0]),
-    .p1_addr  (loopst_p1_addr),
+    .p1_addr  (loopst_p1_addr[0]),
     .p1_rdata (loopst_p1_rdata[0])
   );
 
@@ -512,11 +512,11 @@ module tdcp
     .clk      (clk_core),
     .p0_en    (loopst_p0_en[1]),
     .p0_we    (loopst_p0_en[1]),
-    .p0_addr  (loopst_p0_addr),
+    .p0_addr  (loopst_p0_addr[1]),
     .p0_wdata (loopst_p0_wdata[1]),
     .p0_rdata (),
     .p1_en    (loopst_p1_en[1]),
-    .p1_addr  (loopst_p1_addr),
+    .p1_addr  (loopst_p1_addr[1]),
     .p1_rdata (loopst_p1_rdata[1])
   );
 

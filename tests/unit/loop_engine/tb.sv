@@ -3,7 +3,9 @@ module tb;
 
   localparam int N = NUM_CHANNELS;
   localparam int LINES_MAX = 4096;
-  localparam int LATENCY = 28;
+  localparam int LATENCY = 18;
+  localparam int WORD_A_CYCLE = 6;
+  localparam int WORD_B_CYCLE = 16;
   localparam int STALL_FIRST = 24;
   localparam int STALL_LAST = 39;
   localparam int FIFO_RECORDS = (1 << PROMPT_AW) / PROMPT_WORDS;
@@ -26,10 +28,10 @@ module tb;
   logic [31:0] lup_code_rate;
   logic lup_locked;
   logic [1:0] loopst_p0_en;
-  logic [LOOPST_AW-1:0] loopst_p0_addr;
+  logic [1:0][LOOPST_AW-1:0] loopst_p0_addr;
   logic [1:0][31:0] loopst_p0_wdata;
   logic [1:0] loopst_p1_en;
-  logic [LOOPST_AW-1:0] loopst_p1_addr;
+  logic [1:0][LOOPST_AW-1:0] loopst_p1_addr;
   logic [1:0][31:0] loopst_p1_rdata;
   logic prompt_p0_en;
   logic [PROMPT_AW-1:0] prompt_p0_addr;
@@ -77,11 +79,11 @@ module tb;
     .clk      (clk),
     .p0_en    (loopst_p0_en[0]),
     .p0_we    (loopst_p0_en[0]),
-    .p0_addr  (loopst_p0_addr),
+    .p0_addr  (loopst_p0_addr[0]),
     .p0_wdata (loopst_p0_wdata[0]),
     .p0_rdata (),
     .p1_en    (loopst_p1_en[0]),
-    .p1_addr  (loopst_p1_addr),
+    .p1_addr  (loopst_p1_addr[0]),
     .p1_rdata (loopst_p1_rdata[0])
   );
 
@@ -89,11 +91,11 @@ module tb;
     .clk      (clk),
     .p0_en    (loopst_p0_en[1]),
     .p0_we    (loopst_p0_en[1]),
-    .p0_addr  (loopst_p0_addr),
+    .p0_addr  (loopst_p0_addr[1]),
     .p0_wdata (loopst_p0_wdata[1]),
     .p0_rdata (),
     .p1_en    (loopst_p1_en[1]),
-    .p1_addr  (loopst_p1_addr),
+    .p1_addr  (loopst_p1_addr[1]),
     .p1_rdata (loopst_p1_rdata[1])
   );
 
@@ -159,6 +161,8 @@ module tb;
 
   // loop updates and state writes
   int updates_this_round;
+  int words_a_this_round;
+  int words_b_this_round;
   int updates_total;
   logic [N-1:0] updated;
   typedef struct {
@@ -197,13 +201,22 @@ module tb;
         });
       end
     end
-    if (loopst_p0_en != 2'b00) begin
-      automatic logic [255:0] expect_word = line_of(round_index, int'(loopst_p0_addr))[255:0];
-      check(loopst_p0_en == 2'b11, "state words written apart");
+    // word a is written in cycle 6 and word b in cycle 16, each at its own address
+    if (loopst_p0_en[0]) begin
+      automatic logic [255:0] expect_word = line_of(round_index, int'(loopst_p0_addr[0]))[255:0];
+      check(cycle - take_cycle[loopst_p0_addr[0]] == WORD_A_CYCLE,
+            $sformatf("channel %0d word a %0d cycles after the take", loopst_p0_addr[0], cycle - take_cycle[loopst_p0_addr[0]]));
       check(loopst_p0_wdata[0] == expect_word[95:64],
-            $sformatf("round %0d ch %0d state a %h expected %h", round_index, loopst_p0_addr, loopst_p0_wdata[0], expect_word[95:64]));
+            $sformatf("round %0d ch %0d state a %h expected %h", round_index, loopst_p0_addr[0], loopst_p0_wdata[0], expect_word[95:64]));
+      words_a_this_round <= words_a_this_round + 1;
+    end
+    if (loopst_p0_en[1]) begin
+      automatic logic [255:0] expect_word = line_of(round_index, int'(loopst_p0_addr[1]))[255:0];
+      check(cycle - take_cycle[loopst_p0_addr[1]] == WORD_B_CYCLE,
+            $sformatf("channel %0d word b %0d cycles after the take", loopst_p0_addr[1], cycle - take_cycle[loopst_p0_addr[1]]));
       check(loopst_p0_wdata[1] == expect_word[63:32],
-            $sformatf("round %0d ch %0d state b %h expected %h", round_index, loopst_p0_addr, loopst_p0_wdata[1], expect_word[63:32]));
+            $sformatf("round %0d ch %0d state b %h expected %h", round_index, loopst_p0_addr[1], loopst_p0_wdata[1], expect_word[63:32]));
+      words_b_this_round <= words_b_this_round + 1;
     end
   end
 
@@ -283,6 +296,8 @@ module tb;
 
     updated = '0;
     updates_this_round = 0;
+    words_a_this_round = 0;
+    words_b_this_round = 0;
     takes_this_round = 0;
     round_index = round_number;
     for (int t = 0; t <= spread; t++) begin
@@ -298,6 +313,8 @@ module tb;
       waited++;
     end
     check(updates_this_round == N, $sformatf("round %0d: %0d updates", round_number, updates_this_round));
+    check(words_a_this_round == N && words_b_this_round == N,
+          $sformatf("round %0d: %0d writes of word a, %0d of word b", round_number, words_a_this_round, words_b_this_round));
     repeat (4) @(negedge clk);
   endtask
 
