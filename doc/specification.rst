@@ -304,12 +304,17 @@ the channel is locked, and cleared when lock drops or the channel is armed.
 Loop engine
 -----------
 
-The loop engine takes one dump per cycle, chosen round-robin among the pending channels, and
-reads its state word on port 1 of ``loopst_a`` and ``loopst_b`` at the address of the channel.
-The dump arrives through a pipelined multiplexer tree: one register stage for each group of
-four channels and one at the engine. For a ``fresh`` dump the engine uses the initial state word
-instead of the stored one. It writes the new state word on port 0 at the last stage, broadcasts
-the loop update, and pushes a prompt record when prompt records are enabled.
+The loop engine takes one dump per cycle, chosen round-robin among the pending channels, in a
+pipeline of 18 cycles from the take to the loop update. The dump arrives through a pipelined
+multiplexer tree: one register stage for each group of four channels and one at the engine. The
+correlator sums are taken at the take, and ``loop_int``, ``code_rate``, ``aided`` and ``fresh``
+are taken again through a second tree where the filters need them, which is exact because a
+channel's dump register holds for at least a whole code (1,023 samples) after its take. State
+word a is read on port 1 of ``loopst_a`` at the take and written on port 0 as soon as the lock
+count is known, and word b is read on port 1 of ``loopst_b`` where the code filter needs it and
+written on port 0 at the last stage, each memory at its own address. For a ``fresh`` dump the
+engine uses the initial state word instead of the stored one. The engine broadcasts the loop
+update and pushes a prompt record when prompt records are enabled.
 
 State word
 ~~~~~~~~~~

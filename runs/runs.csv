@@ -200,3 +200,7 @@ clock-t10-signoff-final,2026-12-23,72e7a8f-dirty,final,signoff,0.798,,0.131,0,0,
 ci-6,2026-12-23,073f619,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 18 steps passed; 0 failed; the flow check read no global-route overflow in either revision (09:45 to 10:07)
 release-1.0-base,2026-12-23,073f619,base,signoff,0.788,,0.120,0,0,1422250,56.3,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.921%; mutants 27 of 30 and control 20 of 20
 release-1.0-final,2026-12-23,073f619,final,signoff,0.576,,0.134,0,0,1454230,58.1,make signoff from a clean clone then signoff run --release: SIGNOFF PASS 29 checks; record written first by --only bench and power (figures unchanged); layouts equal to release-5; IR drop 0.757%; mutants 27 of 30 and control 20 of 20; bench_max_solve_cycles 612
+loop-area-0-base,2026-12-23,c6adb53,base,synth,,,,,,,,make units with modules kept: loop engine 25246 cells 266038 um2 7226 registers; block 105901 cells met by 0.17 ns
+loop-area-0-final,2026-12-23,c6adb53,final,synth,,,,,,,,make units with modules kept: loop engine 25000 cells 264462 um2 7226 registers; block 108832 cells met by 0.09 ns
+loop-area-1-base,2026-12-23,ed20a5e,base,synth,,,,,,,,make units with modules kept: loop engine 20579 cells 175328 um2 3091 registers; block 100586 cells met by 0.20 ns; 18 cycles take to update
+loop-area-1-final,2026-12-23,ed20a5e,final,synth,,,,,,,,make units with modules kept: loop engine 20589 cells 174532 um2 3091 registers; block 104147 cells met by 0.12 ns; 18 cycles take to update

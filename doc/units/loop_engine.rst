@@ -14,8 +14,8 @@ is a single pipeline without stalls, 18 cycles from the take to the loop update.
      - function
    * - ``loop_engine``
      - pipeline control, operand delays, loop filters, state writes, update bus, and the two
-       instances of ``chan_mux`` (``u_dump_mux`` for the correlator sums, ``u_late_mux`` for the
-       rates and flags)
+       instances of ``chan_mux``: ``u_dump_mux`` for the six correlator sums and ``fresh``,
+       ``u_late_mux`` for ``loop_int``, ``code_rate``, ``aided`` and ``fresh``
    * - ``loop_arbiter``
      - round-robin choice among the pending channels
    * - ``loop_pll``
@@ -41,8 +41,8 @@ Pipeline
 Cycle 0 is the cycle in which ``dump_take`` is high. The arbiter chooses the channel in cycle -1
 from ``dump_pending`` and registers the choice, so ``dump_take``, ``dump_take_ch``, the
 multiplexer select and the read of state word a on port 1 all come from one register in cycle 0.
-The six correlator sums leave ``u_dump_mux`` and word a leaves its SRAM wrapper in registers in
-cycle 2, where the datapath starts. The table gives the work done in each cycle, whose results
+The six correlator sums and the dump's ``fresh`` bit leave ``u_dump_mux`` and word a leaves its
+SRAM wrapper in registers in cycle 2, where the datapath starts. The table gives the work done in each cycle, whose results
 are registered at its end.
 
 .. list-table::
@@ -76,9 +76,10 @@ are registered at its end.
    * - 10
      - PLL iterations 12 and 13 with the partial angle of directions 0 to 11
    * - 11
-     - PLL iteration 14 and the angle, DLL quotient bits 1 and 0
+     - PLL iteration 14 and the angle
    * - 12
-     - ``ep`` registered, FLL iterations 12 and 13 with the partial angle
+     - ``ep`` registered, FLL iterations 12 and 13 with the partial angle, DLL quotient bits 1
+       and 0
    * - 13
      - FLL iteration 14 and the angle, sign of ``ed``, read of word b, select of ``u_late_mux``
    * - 14
@@ -94,7 +95,9 @@ are registered at its end.
    * - 18
      - ``lup_valid`` and the update fields, from the second bus register stage
 
-The engine is 18 cycles from the take to the loop update. Each operand that a late stage needs is
+The engine is 18 cycles from the take to the loop update (28 in release 1.0). The DLL divider
+takes cycles 5 to 12, two quotient bits in each, and the sign of ``ed``, registered with the
+numerator in cycle 4, is carried beside it for 8 cycles. Each operand that a late stage needs is
 carried only from where it is formed to where it is used, or read again where it is used:
 
 * ``loop_int``, ``code_rate``, ``aided`` and ``fresh`` of the dump are taken a second time, through
@@ -109,8 +112,8 @@ carried only from where it is formed to where it is used, or read again where it
 Reads late in the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A channel's dump register and its ``dump_pending`` bit change only at a code epoch of that
-channel. A code epoch needs a whole code, at least 1,023 chips, and the code NCO moves at most
+A channel's dump register loads, and its ``dump_pending`` bit rises, only at a code epoch of
+that channel. A code epoch needs a whole code, at least 1,023 chips, and the code NCO moves at most
 one chip per sample and one sample per cycle. Arming a channel restarts its chip index at 0, so
 the first epoch after arming is also a whole code away. The dump register therefore holds from
 the take until long after cycle 13, and the second read returns the values of the first.
@@ -120,7 +123,7 @@ so neither state word is read while a write of the same channel is in flight, an
 is needed. ``loop_engine`` asserts the condition that both arguments rest on: in each of the 13
 cycles after a take, the channel's ``dump_pending`` is low. A new dump raises the bit, so the
 assertion fails on a dump register that changes before the late read, and on any take of the
-same channel before cycle 15. Both simulators check it in every bench.
+same channel before cycle 15. Both simulators check it in every bench that runs the engine.
 
 Discriminators
 --------------
@@ -146,7 +149,7 @@ Number formats
    * - CORDIC ``x``
      - 21 bits unsigned
    * - CORDIC ``y``
-     - 22 bits signed
+     - 22 bits signed, ``23 - i`` bits before iteration ``i >= 1``
    * - CORDIC ``z``
      - 20 bits, 2^-20 cycle, modulo 2^20
    * - filter terms and results
@@ -190,7 +193,18 @@ adds the terms of ``b(12)`` to ``b(15)``, which are below 256 together. The resu
 when both inputs were 0.
 
 ``x`` never decreases (``d (y >>> i)`` is never negative) and stays below 2^21, so it is held
-in 21 bits without a sign. ``y`` stays within 22 signed bits.
+in 21 bits without a sign. The vector's length after scaling is below 2^19 sqrt(2), and the
+iterations multiply it by at most 1.6468 and add less than 2 per iteration in rounding, so ``x``
+stays below 1,221,100.
+
+``y`` before iteration ``i`` (``y(i)``) is formed and held in ``23 - i`` signed bits for
+``i >= 1``, from 22 bits for ``y(1)`` down to 8 bits for ``y(15)``. With ``s = x(i) >> i``,
+``y(i+1) = y(i) - d s`` and ``|y(i+1)| = ||y(i)| - s|``. Iteration 0 leaves
+``|y(1)| <= x(1)``. If ``|y(i)| <= (x(i) >> (i - 1)) + i - 1``, then ``|y(i)| <= 2 s + i``, so
+``|y(i+1)| <= s + i <= (x(i+1) >> i) + i``. With the bound on ``x`` this gives
+``|y(i)| <= (1221100 >> (i - 1)) + i - 1``, which is below ``2^(22 - i)`` for every ``i`` from 1
+to 15. Since the bound holds, a sum formed modulo ``2^(23 - i)`` is the full value, and the
+reference model asserts the width at every iteration.
 
 .. list-table:: ``A(i) = round(atan(2^-i) / 2 pi * 2^20)``
    :header-rows: 1
@@ -232,7 +246,7 @@ in 21 bits without a sign. ``y`` stays within 22 signed bits.
      - 10
      - 5
 
-Against the exact angle the largest error is 1.02 units of 2^-16 cycle, over 200,000 random
+Against the exact angle the largest error is 1.03 units of 2^-16 cycle, over 200,000 random
 inputs of every magnitude per instance and every input with both components below 48. The
 check is part of the reference model.
 
@@ -288,8 +302,10 @@ Each sum of three terms is formed in one cycle:
 ``lup_int_we`` is set when the dump was taken from an unaided channel. ``loop_int'`` is formed
 in either case, and the channel drops it when the bit is clear.
 
-The ``cfg`` fields are read in the cycle in which each is used. Gains changed while dumps are in
-flight can reach those dumps in part.
+The ``cfg`` fields are read in the cycle in which each is used: the lock fields in cycles 4 and
+5, the integral and FLL shifts in cycle 14 and ``pll_kp_shift`` in cycle 15. Gains changed while
+dumps are in flight can reach those dumps in part, within a window of up to 15 cycles after the
+take (25 in release 1.0).
 
 State word
 ----------
@@ -332,59 +348,104 @@ after this dump's update.
 Area
 ----
 
-The engine was built at 25,246 cells, 266,038 um2 and 7,226 registers in release 1.0 (base
-revision, eight channels, synthesis with each module kept). The table gives the figures of each
-part and what the current structure is expected to take.
+Run ``loop-area-1`` synthesized both revisions at eight channels with each module kept and
+counted the engine's cells, area and registers by part. Run ``loop-area-0`` did the same for
+release 1.0. Areas are in um2 and include no scan.
 
-.. list-table:: Cells, area (um2) and registers, base revision
+.. list-table:: Cells, area and registers by part
    :header-rows: 1
 
    * - part
-     - release 1.0
-     - expected
+     - base, release 1.0
+     - base
+     - final, release 1.0
+     - final
    * - ``u_pll.u_cordic``
      - 5,855, 52,107, 1,046
-     - 3,000, 27,000, 450
+     - 4,340, 31,489, 364
+     - 5,819, 52,031, 1,046
+     - 4,491, 32,251, 364
    * - ``u_fll.u_cordic``
      - 5,853, 52,447, 1,054
-     - 3,000, 27,000, 460
+     - 4,285, 30,958, 364
+     - 5,871, 52,346, 1,054
+     - 4,278, 30,895, 364
    * - ``u_dll.u_divider``
      - 2,900, 28,474, 766
-     - 2,500, 21,000, 370
+     - 3,131, 22,678, 366
+     - 2,891, 28,487, 766
+     - 3,103, 22,665, 366
    * - rest of ``u_dll``
      - 1,152, 10,849, 274
-     - 1,050, 9,800, 230
+     - 1,197, 9,634, 188
+     - 1,159, 10,811, 274
+     - 1,194, 9,654, 188
    * - rest of ``u_fll``
      - 2,738, 22,444, 243
-     - 2,600, 21,000, 150
+     - 3,094, 24,714, 147
+     - 2,546, 21,183, 243
+     - 2,841, 22,149, 147
    * - operand delays and update bus
      - 2,650, 52,815, 2,617
-     - 580, 11,600, 570
+     - 554, 11,154, 552
+     - 2,650, 52,817, 2,617
+     - 553, 11,151, 552
    * - ``u_dump_mux`` and ``u_late_mux``
      - 1,530, 20,671, 563
-     - 1,600, 21,500, 560
+     - 1,549, 20,902, 571
+     - 1,531, 20,680, 563
+     - 1,558, 20,970, 571
    * - gain terms, sums and selects
      - 1,694, 15,965, 369
-     - 1,500, 14,000, 230
+     - 1,604, 13,753, 245
+     - 1,679, 15,904, 369
+     - 1,740, 14,774, 245
    * - lock, prompt writer, arbiter, PLL fold
      - 874, 10,264, 294
-     - 874, 10,264, 294
+     - 825, 10,045, 294
+     - 854, 10,200, 294
+     - 831, 10,022, 294
    * - total
      - 25,246, 266,038, 7,226
-     - 16,700, 163,000, 3,300
+     - 20,579, 175,328, 3,091
+     - 25,000, 264,462, 7,226
+     - 20,589, 174,532, 3,091
 
-Every change keeps each result equal to release 1.0 for every input:
+The engine is 18% smaller in cells, 34% in area and 57% in registers. Most of the registers went
+with the CORDIC angle registers, half of the CORDIC and divider stages, and the operand delays. The cell counts
+fall less than the area because the x and y additions all stay, and two of them in one cycle
+are built as faster adders. The rest of ``u_fll``, where the dot and cross products now take one
+cycle, grew by 356 cells in the base revision.
 
-* The CORDIC runs the same iterations on the same widths. Taking two per cycle only removes the
-  register between them. The angle is the same integer sum of ``+A(i)`` and ``-A(i)`` modulo 2^20,
-  which does not depend on the order of its terms. ``x`` and ``y`` after iteration 15 and ``x``
-  after iteration 14 were never used, and ``x`` is never negative, so its sign bit was always 0.
+In the same run, timed without wire loads and with the 1.278 ns of extra setup margin that
+synthesis keeps, the tightest engine stages in the base revision are the dot and cross products (0.90 ns to spare),
+the CORDIC pairs (1.32 ns), the divider pairs (1.36 ns) and the three-term filter sums
+(1.51 ns). The tightest engine stage of release 1.0 in the same report was a single CORDIC
+iteration with 0.72 ns. Synthesis meets ``clk_core`` in both revisions by its layout estimate,
+and its latest path lies outside the engine.
+
+Every change keeps each loop update, state word and record equal to release 1.0 for the same
+dump and state words:
+
+* The CORDIC runs the same iterations. Taking two per cycle only removes the register between
+  them. The angle is the same integer sum of ``+A(i)`` and ``-A(i)`` modulo 2^20, which does not
+  depend on the order of its terms. ``x`` and ``y`` after iteration 15 and ``x`` after iteration
+  14 were never used. ``x`` is never negative, so its sign bit was always 0, and ``y`` is formed
+  only in bits that the bound under CORDIC shows it never leaves.
 * The divider runs the same restoring steps in the same order, two per cycle.
-* ``dot`` and ``cross`` are exact integers in both forms.
+* ``dot`` and ``cross`` are exact integers in both forms, and so are ``E`` and ``Lt``.
 * The filter sums wrap modulo 2^32, so forming three terms at once gives the old result.
 * The dump fields and word b read late equal those read at the take, as argued under Reads late
   in the pipeline, and the assertion there stops any bench that breaks the argument.
 * Word a is written earlier with the same value. Its next read comes at the channel's next take.
+
+Each loop update reaches its channel 10 cycles earlier than in release 1.0, so the NCO takes the
+new rates sooner. A run of the top-level testbench therefore does not repeat release 1.0's
+carrier phases, deltas and solutions cycle for cycle, while its exact checks, which compare
+against references formed from the block's own values, pass as before. An update still in
+flight when its channel is armed and started again clears the new ``fresh`` flag, so the next
+dump of that channel uses the old state words. That was already so in release 1.0, and the
+window is now 18 cycles instead of 28.
 
 Default gains
 -------------

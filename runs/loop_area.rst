@@ -1,0 +1,107 @@
+Loop engine area, first pass
+============================
+
+Release 1.0 was built at 8 channels because the solver and the loop engine take nearly three
+quarters of the block. Run ``loop-area-0`` counted the loop engine of release 1.0 (commit
+``c6adb53``) at 25,246 cells, 266,038 um2 and 7,226 registers in the base revision, from
+``make units`` with each module kept. Two CORDICs of 16 one-iteration stages took 2,100 of the
+registers, each stage holding x, y and a 20-bit angle. The divider had 16 one-bit stages. The
+pipeline was 28 cycles deep, so the dump's ``loop_int``, the code integrator, the normalized
+prompt and the lock state were carried through about 20 register stages, 2,617 registers in all.
+
+Changes
+-------
+
+The pipeline is now 18 cycles from the take to the loop update. The reference manual's Loop
+engine chapter gives the cycles and the argument that each change is exact.
+
+* The CORDIC runs two iterations per cycle. It carries one direction bit per iteration and sums
+  the angle table over those bits at the end, forms ``y`` before iteration ``i`` in ``23 - i``
+  signed bits and holds ``x`` in 21 bits without a sign.
+* The divider forms two quotient bits per cycle. The DLL forms ``E`` and ``Lt`` in the cycle of
+  the comparison, and the FLL forms ``dot`` and ``cross`` in the cycle of the products.
+* ``loop_int``, ``code_rate``, ``aided`` and ``fresh`` are read a second time from the dump
+  registers through a second multiplexer tree in cycle 13, and word b on its own port-1 address
+  in cycle 13. Word a is written in cycle 6 and word b in cycle 16, each memory at its own
+  port-0 address, so ``rtl/tdcp.sv`` wires the two addresses apart.
+* An assertion in ``loop_engine`` holds the condition behind the late reads: in each of the 13
+  cycles after a take, the channel's ``dump_pending`` is low.
+
+Results
+-------
+
+``make units`` at commit ``ed20a5e`` (run ``loop-area-1``), counted by part with a script that
+reads the kept hierarchy and the slow Liberty's cell areas:
+
+.. list-table:: Loop engine, cells, area (um2) and registers
+   :header-rows: 1
+
+   * - revision
+     - release 1.0 (``loop-area-0``)
+     - ``loop-area-1``
+     - change in area
+   * - base
+     - 25,246, 266,038, 7,226
+     - 20,579, 175,328, 3,091
+     - -34%
+   * - final
+     - 25,000, 264,462, 7,226
+     - 20,589, 174,532, 3,091
+     - -34%
+
+The two CORDICs went from 52,100 to 31,000 um2 each and the operand delays from 52,815 to
+11,154 um2. The divider's cells rose from 2,900 to 3,131 while its area fell from 28,474 to
+22,678 um2, because its two steps in one cycle are built as faster adders. The whole block
+synthesized to 100,586 cells (base) and 104,147 (final), against 105,901 and 108,832, and
+synthesis met ``clk_core`` by its layout estimate with the latest path outside the engine::
+
+  loop-area-1 base:  [FLOW-040] 100586 cells, 21121 of them registers, area 3429514.0; the clock
+                     of 9.26 ns is met with 0.20 ns to spare
+  loop-area-1 final: [FLOW-040] 104147 cells, 21964 of them registers, area 3470329.4; the clock
+                     of 9.26 ns is met with 0.12 ns to spare
+
+The engine's stages were also timed in the same synthesis without wire loads, with the 1.278 ns
+of extra setup margin, and compared with release 1.0's engine in the same report (base):
+
+.. list-table:: Slack of the tightest engine stages without wire loads (ns)
+   :header-rows: 1
+
+   * - stage
+     - release 1.0
+     - ``loop-area-1``
+   * - CORDIC iterations (one, then two per cycle)
+     - 0.72
+     - 1.32
+   * - FLL products (then products with dot and cross)
+     - 1.17
+     - 0.90
+   * - divider steps (one, then two per cycle)
+     - 1.36
+     - 1.36
+   * - filter sums (two, then three terms)
+     - 1.73
+     - 1.51
+
+Verification
+------------
+
+* ``tests/unit/loop_engine``: 11,246 checks passed, 0 failed, in Verilator and in the
+  simulator, with the update at 18 cycles, word a at 6 and word b at 16 after the take.
+* The locked testbench through the sign-off command (``--only bench``): 14 of 14 runs passed
+  in both revisions, ``bench_solve_cycles`` 312 (base) and 373 (final) as in release 1.0.
+* ``make solve-bound``: every run passed with release 1.0's figures, 384 and 408 cycles (base, 20
+  and 24 channels), 493 and 533 (final workload), 732 and 772 (final integrity).
+
+The assertion was seen to fail on two bad inputs, copies of the unit bench outside the
+repository. With ``dump_pending`` left high after every 97th cycle's take, Verilator stopped at
+``Assertion failed in tb.dut.g_hold_early[1]`` and the simulator printed
+``rtl/loop_engine.sv:250: [ProcAssertFail] concurrent assertion failed``. With a channel's
+``dump_pending`` raised again 11 cycles after its take, Verilator stopped at
+``Assertion failed in tb.dut.g_hold_late[5]`` and the simulator failed at line 254. With the
+bit raised again 14 cycles after the take, in the last round, neither simulator fired the
+assertion, and only the bench's own checks failed on the extra take.
+
+Not checked: the layout of the new netlist, the equivalence check and the gate-level runs,
+which the next sign-off run covers. The top-level testbench does not repeat release 1.0's
+trace cycle for cycle, because each loop update reaches its channel 10 cycles earlier. The
+unit table of the specification (run ``units-1``) still gives release 1.0's counts.
