@@ -60,6 +60,12 @@ synthesis met ``clk_core`` by its layout estimate with the latest path outside t
   loop-area-1 final: [FLOW-040] 104147 cells, 21964 of them registers, area 3470329.4; the clock
                      of 9.26 ns is met with 0.12 ns to spare
 
+Twelve more channels, for 20, take about 39,600 cells (3,300 each, run ``synth-size``), which
+the solver and the engine, 76,368 cells together in release 1.0's base revision (run
+``units-1``), would have to give up to keep the block near its 8-channel size. This pass removes
+4,667 cells and 90,710 um2 from the engine, 6% of the pair's cells and 34% of the engine's area,
+so it covers about an eighth of that need by cell count. The solver is outside this pass.
+
 The engine's stages were also timed in the same synthesis without wire loads, with the 1.278 ns
 of extra setup margin, and compared with release 1.0's engine in the same report (base):
 
@@ -92,6 +98,40 @@ Verification
 * ``make solve-bound``: every run passed with release 1.0's figures, 384 and 408 cycles (base, 20
   and 24 channels), 493 and 533 (final workload), 732 and 772 (final integrity).
 
+The sign-off command's bench, coverage and mutant checks at commit ``ed20a5e`` (run
+``loop-bench-1``, ``--only lock,design,bench,coverage,mutants`` on 4 cores) passed in both
+revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - lines, branches covered
+     - mutants caught, control
+     - release 1.0
+   * - base
+     - 95.5%, 92.1%
+     - 26 of 30, 20 of 20
+     - 95.5%, 92.0%, 27 of 30
+   * - final
+     - 97.7%, 95.4%
+     - 26 of 30, 20 of 20
+     - 97.7%, 95.4%, 27 of 30
+
+Three survivors are release 1.0's (``solver_norm.sv:31`` and the read captures of ``los_0`` and
+``ring_1``). The new one is in the CORDIC's angle table::
+
+  survivor 3 (all): rtl/loop_cordic.sv:35: bit 4 of the value after 'sum = sum + ZW'(2 *
+  TABLE[first + k]);' stuck at 1 in 'sum + ZW'(2 * TABLE[first + k])', in the logic of
+  u_loop_engine.u_fll.u_cordic.z_partial
+
+It moves ``ef`` by one unit of 2^-16 cycle for some direction patterns. The locked testbench
+checks the FLL term against the range of true angles that the recorded prompts allow, widened by
+the CORDIC error, so it cannot see one unit of ``ef``. The unit bench compares ``loop_int`` exactly: with
+the same change made by hand in a copy of the RTL (pin A of the second addition of the first
+table sum, FLL instance only), it failed at once with
+``FAIL 1585: round 2 ch 6 loop_int 44b2da22 expected 44b2d9a2``.
+
 The assertion was seen to fail on two bad inputs, copies of the unit bench outside the
 repository. With ``dump_pending`` left high after every 97th cycle's take, Verilator stopped at
 ``Assertion failed in tb.dut.g_hold_early[1]`` and the simulator printed
@@ -101,7 +141,7 @@ repository. With ``dump_pending`` left high after every 97th cycle's take, Veril
 bit raised again 14 cycles after the take, in the last round, neither simulator fired the
 assertion, and only the bench's own checks failed on the extra take.
 
-Not checked: the layout of the new netlist, the equivalence check and the gate-level runs,
-which the next sign-off run covers. The top-level testbench does not repeat release 1.0's
+Not checked: the layout of the new netlist, the equivalence check, the gate-level runs and the
+other sign-off groups, which the next whole sign-off run covers. The top-level testbench does not repeat release 1.0's
 trace cycle for cycle, because each loop update reaches its channel 10 cycles earlier. The
 unit table of the specification (run ``units-1``) still gives release 1.0's counts.

@@ -204,3 +204,5 @@ loop-area-0-base,2026-12-23,c6adb53,base,synth,,,,,,,,make units with modules ke
 loop-area-0-final,2026-12-23,c6adb53,final,synth,,,,,,,,make units with modules kept: loop engine 25000 cells 264462 um2 7226 registers; block 108832 cells met by 0.09 ns
 loop-area-1-base,2026-12-23,ed20a5e,base,synth,,,,,,,,make units with modules kept: loop engine 20579 cells 175328 um2 3091 registers; block 100586 cells met by 0.20 ns; 18 cycles take to update
 loop-area-1-final,2026-12-23,ed20a5e,final,synth,,,,,,,,make units with modules kept: loop engine 20589 cells 174532 um2 3091 registers; block 104147 cells met by 0.12 ns; 18 cycles take to update
+loop-bench-1-base,2026-12-23,ed20a5e,base,bench,,,,,,,,signoff --only lock design bench coverage mutants -j 4: lines 95.5% branches 92.1%; mutants 26 of 30 and control 20 of 20; new survivor in the FLL angle table that the unit bench catches; bench_solve_cycles 312
+loop-bench-1-final,2026-12-23,ed20a5e,final,bench,,,,,,,,signoff --only lock design bench coverage mutants -j 4: lines 97.7% branches 95.4%; mutants 26 of 30 and control 20 of 20; same new survivor; bench_max_solve_cycles 612
