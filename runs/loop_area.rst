@@ -125,10 +125,10 @@ Three survivors are release 1.0's (``solver_norm.sv:31`` and the read captures o
   TABLE[first + k]);' stuck at 1 in 'sum + ZW'(2 * TABLE[first + k])', in the logic of
   u_loop_engine.u_fll.u_cordic.z_partial
 
-It moves ``ef`` by one unit of 2^-16 cycle for some direction patterns. The locked testbench
-checks the FLL term against the range of true angles that the recorded prompts allow, widened by
-the CORDIC error, so it cannot see one unit of ``ef``. The unit bench compares ``loop_int`` exactly: with
-the same change made by hand in a copy of the RTL (pin A of the second addition of the first
+It moves ``ef`` by one unit of 2^-16 cycle for some direction patterns. The locked testbench checks
+the FLL term against the range of true angles that the recorded prompts allow, widened by the
+CORDIC error, so it cannot see one unit of ``ef``. The unit bench compares ``loop_int`` exactly:
+with the same change made by hand in a copy of the RTL (pin A of the second addition of the first
 table sum, FLL instance only), it failed at once with
 ``FAIL 1585: round 2 ch 6 loop_int 44b2da22 expected 44b2d9a2``.
 
@@ -142,6 +142,6 @@ bit raised again 14 cycles after the take, in the last round, neither simulator 
 assertion, and only the bench's own checks failed on the extra take.
 
 Not checked: the layout of the new netlist, the equivalence check, the gate-level runs and the
-other sign-off groups, which the next whole sign-off run covers. The top-level testbench does not repeat release 1.0's
-trace cycle for cycle, because each loop update reaches its channel 10 cycles earlier. The
-unit table of the specification (run ``units-1``) still gives release 1.0's counts.
+other sign-off groups, which the next whole sign-off run covers. The top-level testbench does not
+repeat release 1.0's trace cycle for cycle, because each loop update reaches its channel 10 cycles
+earlier. The unit table of the specification (run ``units-1``) still gives release 1.0's counts.

@@ -41,9 +41,9 @@ Pipeline
 Cycle 0 is the cycle in which ``dump_take`` is high. The arbiter chooses the channel in cycle -1
 from ``dump_pending`` and registers the choice, so ``dump_take``, ``dump_take_ch``, the
 multiplexer select and the read of state word a on port 1 all come from one register in cycle 0.
-The six correlator sums and the dump's ``fresh`` bit leave ``u_dump_mux`` and word a leaves its
-SRAM wrapper in registers in cycle 2, where the datapath starts. The table gives the work done in each cycle, whose results
-are registered at its end.
+The six correlator sums and the dump's ``fresh`` bit leave ``u_dump_mux`` and word a leaves its SRAM
+wrapper in registers in cycle 2, where the datapath starts. The table gives the work done in each
+cycle, whose results are registered at its end.
 
 .. list-table::
    :header-rows: 1
@@ -266,18 +266,19 @@ The current prompt is normalized by the least right shift ``s`` from 0 to 8 for 
 normalized prompt is stored in the state word for the next dump. When the previous prompt is
 not valid, the previous components are replaced by 0, so ``dot`` and ``cross`` are 0 and
 ``ef`` is 0. Each of ``dot`` and ``cross`` is formed from its two products in one cycle, as one
-sum of partial products, and fits 25 signed bits exactly. The fold into the right half-plane uses ``sgn(0) = +1`` as in the PLL.
+sum of partial products, and fits 25 signed bits exactly. The fold into the right half-plane
+uses ``sgn(0) = +1`` as in the PLL.
 
 DLL
 ~~~
 
-``E`` and ``Lt`` follow the specification, with ``min/2`` truncated. The numerator
-``N = |E - Lt|`` and the denominator ``D = E + Lt`` enter ``loop_divider``, which gives
-``q = floor(N * 2^15 / D)`` in 8 cycles. The first step sets quotient bit 15 when ``N >= D``,
-and each later step doubles the remainder and subtracts ``D`` when it fits. Each cycle runs two
-steps, the second on the remainder that the first left, and the last cycle keeps no remainder. A denominator of 0
-is replaced by 1 (the numerator is then 0 too), so ``q`` is 0. ``ed`` is ``-q`` when
-``E < Lt`` and ``q`` otherwise, which is the quotient rounded toward zero.
+``E`` and ``Lt`` follow the specification, with ``min/2`` truncated. The numerator ``N = |E - Lt|``
+and the denominator ``D = E + Lt`` enter ``loop_divider``, which gives ``q = floor(N * 2^15 / D)``
+in 8 cycles. The first step sets quotient bit 15 when ``N >= D``, and each later step doubles the
+remainder and subtracts ``D`` when it fits. Each cycle runs two steps, the second on the remainder
+that the first left, and the last cycle keeps no remainder. A denominator of 0 is replaced by 1 (the
+numerator is then 0 too), so ``q`` is 0. ``ed`` is ``-q`` when ``E < Lt`` and ``q`` otherwise, which
+is the quotient rounded toward zero.
 
 Lock detector
 ~~~~~~~~~~~~~
@@ -302,10 +303,10 @@ Each sum of three terms is formed in one cycle:
 ``lup_int_we`` is set when the dump was taken from an unaided channel. ``loop_int'`` is formed
 in either case, and the channel drops it when the bit is clear.
 
-The ``cfg`` fields are read in the cycle in which each is used: the lock fields in cycles 4 and
-5, the integral and FLL shifts in cycle 14 and ``pll_kp_shift`` in cycle 15. Gains changed while
-dumps are in flight can reach those dumps in part, within a window of up to 15 cycles after the
-take (25 in release 1.0).
+The ``cfg`` fields are read in the cycle in which each is used: the lock fields in cycles 4 and 5,
+the integral, FLL and DLL proportional shifts in cycle 14 and ``pll_kp_shift`` in cycle 15. Gains
+changed while dumps are in flight can reach those dumps in part, within a window of up to 15 cycles
+after the take (25 in release 1.0).
 
 State word
 ----------
@@ -412,17 +413,17 @@ release 1.0. Areas are in um2 and include no scan.
      - 20,589, 174,532, 3,091
 
 The engine is 18% smaller in cells, 34% in area and 57% in registers. Most of the registers went
-with the CORDIC angle registers, half of the CORDIC and divider stages, and the operand delays. The cell counts
-fall less than the area because the x and y additions all stay, and two of them in one cycle
-are built as faster adders. The rest of ``u_fll``, where the dot and cross products now take one
-cycle, grew by 356 cells in the base revision.
+with the CORDIC angle registers, half of the CORDIC and divider stages, and the operand delays. The
+cell counts fall less than the area because the x and y additions all stay, and two of them in one
+cycle are built as faster adders. The rest of ``u_fll``, where the dot and cross products now take
+one cycle, grew by 356 cells in the base revision.
 
 In the same run, timed without wire loads and with the 1.278 ns of extra setup margin that
-synthesis keeps, the tightest engine stages in the base revision are the dot and cross products (0.90 ns to spare),
-the CORDIC pairs (1.32 ns), the divider pairs (1.36 ns) and the three-term filter sums
-(1.51 ns). The tightest engine stage of release 1.0 in the same report was a single CORDIC
-iteration with 0.72 ns. Synthesis meets ``clk_core`` in both revisions by its layout estimate,
-and its latest path lies outside the engine.
+synthesis keeps, the tightest engine stages in the base revision are the dot and cross products
+(0.90 ns to spare), the CORDIC pairs (1.32 ns), the divider pairs (1.36 ns) and the three-term
+filter sums (1.51 ns). The tightest engine stage of release 1.0 in the same report was a single
+CORDIC iteration with 0.72 ns. Synthesis meets ``clk_core`` in both revisions by its layout
+estimate, and its latest path lies outside the engine.
 
 Every change keeps each loop update, state word and record equal to release 1.0 for the same
 dump and state words:
