@@ -72,10 +72,12 @@ Sizing
 ``NUM_CHANNELS`` in ``tdcp_pkg`` sets the size. It is accepted from 8 to 24. Channels are grouped
 by four (``GROUP_SIZE``) for the sample repeaters and the multiplexer trees. The plan put the base
 revision at about 81,000 cells and the final at about 88,000, with ``NUM_CHANNELS`` set to the
-count that comes nearest. Every accepted count is larger, so ``NUM_CHANNELS`` is 8, the smallest
-(Design review, R22). The planned size is therefore the one measured at 8 channels:
+count that comes nearest. Every accepted count was larger, so release 1.0 was built at 8, the
+smallest (Design review, R22). The first round of area recovery in the solver and the loop engine
+(section Area for more channels) brought 15 channels into the same outline, and ``NUM_CHANNELS``
+is now 15. Release 1.0 measured:
 
-.. list-table:: Size at 8 channels (run ``release-5``)
+.. list-table:: Size of release 1.0 at 8 channels (run ``release-5``)
    :header-rows: 1
 
    * - figure
@@ -306,7 +308,11 @@ partial-product rows, which work every second cycle, the solve engine's four 32-
 read multiplexers, which serve about 210 cycles an epoch, and the solver's module logic.
 
 ``NUM_CHANNELS`` is set after the first round from a placement: the largest count at which the
-final revision places at no more than 58% of the spine, with the base near 54%.
+final revision places at no more than 58% of the spine, with the base near 54%. After the first
+round the block synthesizes to 85,553 cells (base) and 88,411 (final) at 8 channels, 20,338 and
+20,411 fewer than release 1.0. At 14 channels the final revision placed at 56.4% and the base at
+54.5% (run ``place-14ch``), and at 15 the final placed at 57.9% (run ``place-15ch``), so
+``NUM_CHANNELS`` is 15. A sixteenth channel would take the final revision to about 59.4%.
 
 Synthesis keeps 1.0 ns of extra setup margin on ``clk_core`` (run ``synth-margin``), every flop
 becomes a scan flop, and taps, the clock tree and the repair buffers are added in the layout, so

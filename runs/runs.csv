@@ -215,3 +215,8 @@ loop-area-1-base,2026-12-23,ed20a5e,base,synth,,,,,,,,make units with modules ke
 loop-area-1-final,2026-12-23,ed20a5e,final,synth,,,,,,,,make units with modules kept: loop engine 20589 cells 174532 um2 3091 registers; block 104147 cells met by 0.12 ns; 18 cycles take to update
 loop-bench-1-base,2026-12-23,ed20a5e,base,bench,,,,,,,,signoff --only lock design bench coverage mutants -j 4: lines 95.5% branches 92.1%; mutants 26 of 30 and control 20 of 20; new survivor in the FLL angle table that the unit bench catches; bench_solve_cycles 312
 loop-bench-1-final,2026-12-23,ed20a5e,final,bench,,,,,,,,signoff --only lock design bench coverage mutants -j 4: lines 97.7% branches 95.4%; mutants 26 of 30 and control 20 of 20; same new survivor; bench_max_solve_cycles 612
+units-2-base,2026-12-23,9cf875a,base,units,,,,,,,,make units after the solver's and loop engine's first area round at 8 channels: 85553 synthesized cells (release 1.0 105891)
+units-2-final,2026-12-23,9cf875a,final,units,,,,,,,,make units after the solver's and loop engine's first area round at 8 channels: 88411 synthesized cells (release 1.0 108822)
+place-14ch-base,2026-12-23,9cf875a-dirty,base,place,-0.361,-8.332,-0.096,,,1309612,54.5,NUM_CHANNELS 14 in the package after the first area round: 105922 synthesized cells
+place-14ch-final,2026-12-23,9cf875a-dirty,final,place,-1.019,-102.330,-0.005,,,1355250,56.4,NUM_CHANNELS 14 in the package after the first area round: 109235 synthesized cells
+place-15ch-final,2026-12-23,9cf875a-dirty,final,place,-0.793,-75.522,-0.017,,,1391653,57.9,NUM_CHANNELS 15 in the package after the first area round; 36403 um2 placed more than at 14 channels
