@@ -141,7 +141,22 @@ repository. With ``dump_pending`` left high after every 97th cycle's take, Veril
 bit raised again 14 cycles after the take, in the last round, neither simulator fired the
 assertion, and only the bench's own checks failed on the extra take.
 
-Not checked: the layout of the new netlist, the equivalence check, the gate-level runs and the
-other sign-off groups, which the next whole sign-off run covers. The top-level testbench does not
+Both revisions were also taken through the layout at commit ``aee2794`` (``make final`` with 4
+layout threads, run ``loop-layout-1``) and through the sign-off command's slack and electrical
+checks (``--only slack,electrical``). The electrical check passed in both. The slack check passed
+in the base revision and failed in the final one on a removal path in shift mode, outside the
+engine::
+
+  base:  figures: period_ns=9.259 setup_slack_ns=0.50813 hold_slack_ns=0.14066
+  final: fail removal/shift/ss_100C_1v60: -0.007 ns (at least 0), rst_core_n to
+         u_dma_stream.dma_valid$_DFFE_PP0P_/RESET_B; 4 of 4969 endpoints miss, by 0.016 ns in all
+  final: figures: period_ns=9.259 setup_slack_ns=0.18956 hold_slack_ns=-0.007
+
+The worst setup paths lie in a channel (base, ``carr_inc`` to ``phase_lo``) and in the solver
+(final, ``u_weight``), so every engine path has at least that much slack. Release 1.0 signed off
+with 0.788 ns (base) and 0.576 ns (final). The removal miss is not mended here.
+
+Not checked: the equivalence check, the gate-level runs and the other sign-off groups, which the
+next whole sign-off run covers. The top-level testbench does not
 repeat release 1.0's trace cycle for cycle, because each loop update reaches its channel 10 cycles
 earlier. The unit table of the specification (run ``units-1``) still gives release 1.0's counts.

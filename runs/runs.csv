@@ -206,3 +206,5 @@ loop-area-1-base,2026-12-23,ed20a5e,base,synth,,,,,,,,make units with modules ke
 loop-area-1-final,2026-12-23,ed20a5e,final,synth,,,,,,,,make units with modules kept: loop engine 20589 cells 174532 um2 3091 registers; block 104147 cells met by 0.12 ns; 18 cycles take to update
 loop-bench-1-base,2026-12-23,ed20a5e,base,bench,,,,,,,,signoff --only lock design bench coverage mutants -j 4: lines 95.5% branches 92.1%; mutants 26 of 30 and control 20 of 20; new survivor in the FLL angle table that the unit bench catches; bench_solve_cycles 312
 loop-bench-1-final,2026-12-23,ed20a5e,final,bench,,,,,,,,signoff --only lock design bench coverage mutants -j 4: lines 97.7% branches 95.4%; mutants 26 of 30 and control 20 of 20; same new survivor; bench_max_solve_cycles 612
+loop-layout-1-base,2026-12-23,aee2794,base,signoff,0.508,,0.141,,,1316571,54.8,make final on 4 threads then signoff --only slack electrical: both pass; worst setup path in a channel; area and utilization from the final stage's summary
+loop-layout-1-final,2026-12-23,aee2794,final,signoff,0.190,,-0.007,,,1371118,57.1,make final on 4 threads then signoff --only slack electrical: electrical passes; slack fails on a shift-mode removal from rst_core_n to u_dma_stream.dma_valid by 0.007 ns; worst setup path in the solver
