@@ -220,3 +220,5 @@ units-2-final,2026-12-23,9cf875a,final,units,,,,,,,,make units after the solver'
 place-14ch-base,2026-12-23,9cf875a-dirty,base,place,-0.361,-8.332,-0.096,,,1309612,54.5,NUM_CHANNELS 14 in the package after the first area round: 105922 synthesized cells
 place-14ch-final,2026-12-23,9cf875a-dirty,final,place,-1.019,-102.330,-0.005,,,1355250,56.4,NUM_CHANNELS 14 in the package after the first area round: 109235 synthesized cells
 place-15ch-final,2026-12-23,9cf875a-dirty,final,place,-0.793,-75.522,-0.017,,,1391653,57.9,NUM_CHANNELS 15 in the package after the first area round; 36403 um2 placed more than at 14 channels
+loop-layout-1-base,2026-12-23,aee2794,base,signoff,0.508,,0.141,,,1316571,54.8,make final on 4 threads then signoff --only slack electrical: both pass; worst setup path in a channel; area and utilization from the final stage's summary
+loop-layout-1-final,2026-12-23,aee2794,final,signoff,0.190,,-0.007,,,1371118,57.1,make final on 4 threads then signoff --only slack electrical: electrical passes; slack fails on a shift-mode removal from rst_core_n to u_dma_stream.dma_valid by 0.007 ns; worst setup path in the solver
