@@ -640,15 +640,14 @@ fails with six or more used channels, the channel with the largest ``w r^2`` (th
 a tie) is excluded: its terms are taken out of ``A`` and ``b``, and the system is solved once
 more without a second test. When it fails with five, no solution is formed.
 
-The integrity monitor adds 2,931 cells (2.8%) to the synthesized base revision and 2,895 (2.4%)
-to the placed one, where the plan allowed 7,000 (81,000 to 88,000). The replay, residuals and
-chi-square run on the solver's own multipliers and solve engine, so the revision adds only the
-residual datapath (the ``g . x`` sum, the weighted square and the chi-square sum), the
-worst-channel search, and the exclusion and second-solve control.
-Nearly all of the difference lies in the solver (2,548 cells, section Sizing). With the solver's
-two multiplier lanes the final revision synthesizes to 2,800 cells (3.1%) more than the base
-(run ``solver-area-1``). The solver's own difference is 3,263 cells, because the base revision no
-longer keeps the weight ring that only the replay reads.
+At the built 15 channels the final revision synthesizes to 112,022 cells, 1,752 (1.6%) more
+than the base revision's 110,270, and places 35,128 um2 (2.6%) more, where the plan allowed 7,000
+cells (81,000 to 88,000; run ``layout-15ch``). The replay, residuals and chi-square run on the
+solver's own multiplier lanes and solve engine, so the revision adds only the residual datapath
+(the ``g . x`` sum, the weighted square and the chi-square sum), the replay rings, the
+worst-channel search, and the exclusion and second-solve control. Nearly all of the difference
+lies in the solver, 3,263 cells at 8 channels (run ``solver-area-1``); synthesis optimizes the
+rest of the two revisions differently by a few hundred cells either way.
 
 Aiding
 ~~~~~~
@@ -716,11 +715,16 @@ aid scaling (18 cycles) and the 9-cycle write path do not.
      - final, no exclusion
      - final, exclusion and second solve
      - run
-   * - 8 (built)
+   * - 8
      - 335
      - 398
      - 639
      - ``solver-bench-8``
+   * - 15 (built)
+     - 398
+     - 489
+     - 730
+     - ``solve-15ch``
    * - 20
      - 443
      - 554
@@ -735,7 +739,7 @@ aid scaling (18 cycles) and the 9-cycle write path do not.
 Between the measured sizes the base revision adds 9 cycles a channel and the final revision 13.
 At that rate the final revision with an exclusion stays within the bound up to 35 channels,
 beyond the 24 that ``NUM_CHANNELS`` accepts. The solution is written 41 cycles before the last
-aided rate at 8 channels, 65 at 20 and 73 at 24. The testbench fails any accepted epoch that is
+aided rate at 8 channels, 55 at 15, 65 at 20 and 73 at 24. The testbench fails any accepted epoch that is
 still busy 1,000 cycles after its mark, and ``make solve-bound`` repeats the workload and
 integrity runs at 20 and 24 channels against the same bound.
 

@@ -222,3 +222,7 @@ place-14ch-final,2026-12-23,9cf875a-dirty,final,place,-1.019,-102.330,-0.005,,,1
 place-15ch-final,2026-12-23,9cf875a-dirty,final,place,-0.793,-75.522,-0.017,,,1391653,57.9,NUM_CHANNELS 15 in the package after the first area round; 36403 um2 placed more than at 14 channels
 loop-layout-1-base,2026-12-23,aee2794,base,signoff,0.508,,0.141,,,1316571,54.8,make final on 4 threads then signoff --only slack electrical: both pass; worst setup path in a channel; area and utilization from the final stage's summary
 loop-layout-1-final,2026-12-23,aee2794,final,signoff,0.190,,-0.007,,,1371118,57.1,make final on 4 threads then signoff --only slack electrical: electrical passes; slack fails on a shift-mode removal from rst_core_n to u_dma_stream.dma_valid by 0.007 ns; worst setup path in the solver
+solve-15ch,2026-12-23,c253e84,both,bench,,,,,,,,locked testbench workload and integrity runs at the built 15 channels through tests/solve_bound/run.sh: base 398 cycles; final 489 without and 730 with an exclusion and second solve; all pass
+layout-15ch-base,2026-12-23,f3a6c4d,base,final,0.325,0.000,0.149,0,0,1448279,60.3,make final at NUM_CHANNELS 15: 110270 synthesized and 159907 routed cells; placed at 56.5% of the spine; signoff --only slack and electrical pass with setup +0.398 and hold +0.118 ns
+layout-15ch-final,2026-12-23,f3a6c4d,final,final,0.445,0.000,0.141,0,0,1514676,63.1,make final at NUM_CHANNELS 15: 112022 synthesized and 164920 routed cells; placed at 57.9% of the spine; signoff --only slack and electrical pass with setup +0.415 and hold +0.080 ns; clk_core latency at ss 4.034 to 4.276 ns
+bench-8ch-base,2026-12-23,c253e84-dirty,base,bench,,,,,,,,make bench with NUM_CHANNELS 8 in the package: 14 of 14 runs; lines 95.9% and branches 92.4%; mutants 26 of 30 and control 19 of 20 (survivors: solver_norm node; loop_cordic angle-table sum; los_0 and ring_1 read-capture enables; host_regs start condition in control)
