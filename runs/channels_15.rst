@@ -1,0 +1,146 @@
+Fifteen channels after the first area round
+===========================================
+
+Release 1.0 was built at 8 channels because the solver and the loop engine took nearly three
+quarters of the block. The first round of area recovery (run records Solver area recovery and Loop
+engine area, first pass) shares the solver's multipliers and sum adders and shortens the loop
+engine's pipeline, with every result exact. The block then synthesizes to 85,553 cells (base) and
+88,411 (final) at 8 channels, 20,338 and 20,411 fewer than release 1.0 (runs ``units-2``).
+
+``NUM_CHANNELS`` was set from placements of the flow's own placement stage, with the count
+changed in the package and nothing else:
+
+.. list-table:: Placed cell area over the spine's 2,402,209 um2
+   :header-rows: 1
+
+   * - run
+     - channels
+     - base
+     - final
+   * - ``release-5``
+     - 8, release 1.0
+     - 56.3%
+     - 58.1%
+   * - ``place-12ch``
+     - 12, release 1.0's RTL
+     - 63.4%
+     -
+   * - ``place-14ch``
+     - 14
+     - 54.5%
+     - 56.4%
+   * - ``place-15ch``, ``layout-15ch``
+     - 15
+     - 56.5%
+     - 57.9%
+
+The fifteenth channel added 36,403 um2 to the final revision, so a sixteenth would place it at
+about 59.4%, over the 58% that fixed the outline. ``NUM_CHANNELS`` is 15.
+
+Results
+-------
+
+Both revisions were laid out at 15 channels from commit f3a6c4d (``make final``), and the sign-off
+command's slack and electrical checks ran on each; the final revision also went through the whole
+sign-off command (below).
+
+.. list-table:: Release 1.0 against 15 channels
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, base
+     - release 1.0, final
+     - 15 channels, base
+     - 15 channels, final
+   * - synthesized cells, SRAM wrappers included
+     - 105,891
+     - 108,822
+     - 110,260
+     - 112,012
+   * - solver
+     - 51,024
+     - 53,572
+     - 36,524
+     - 38,854
+   * - loop engine
+     - 25,344
+     - 25,099
+     - 22,019
+     - 21,917
+   * - channels
+     - 23,915 (8)
+     - 24,607 (8)
+     - 45,161 (15)
+     - 44,781 (15)
+   * - placed utilization of the spine
+     - 56.3%
+     - 58.1%
+     - 56.5%
+     - 57.9%
+   * - global-route overflow after the layer repair
+     - none
+     - none
+     - none
+     - none
+   * - setup slack at ss, sign-off
+     - +0.788 ns
+     - +0.576 ns
+     - +0.398 ns
+     - +0.415 ns
+   * - hold slack, sign-off
+     - +0.120 ns
+     - +0.134 ns
+     - +0.118 ns
+     - +0.080 ns
+   * - worst epoch at the built count, cycles
+     - 312
+     - 612
+     - 398
+     - 730
+   * - worst epoch at 20 channels, cycles
+     - 384
+     - 732
+     - 443
+     - 795
+   * - ``clk_core`` latency at ss
+     - 4.0 to 4.3 ns
+     - 3.6 to 3.8 ns
+     - not measured
+     - 4.03 to 4.28 ns
+
+The unit figures come from the synthesis that keeps modules (``make units``), whose totals differ
+from the flat synthesis by a few cells. Slack is from ``signoff run --only slack,electrical``,
+which passed in both revisions (runs ``layout-15ch``). The worst epochs are from the locked
+testbench's workload and integrity runs (runs ``solve-15ch`` and ``solver-solve-bound``).
+
+Testbench
+---------
+
+At 15 channels eight of the nine runs pass in both revisions. The ``epochs`` run fails on
+channels 11 to 14:
+
+::
+
+  [226254000] BENCH ERROR ring 2/11: delta 0x000000000000, rate gives 0x003bffffe3a4
+  [226254000] BENCH ERROR ring 2/12: delta 0x000000000000, rate gives 0xfffaafffe147
+
+The run arms every channel over AHB with a start time 200 samples after one reading of the sample
+counter, and each channel takes four writes of about 12 ``clk_ahb`` cycles. From the twelfth
+channel the start time has passed before it is written, the 16-bit start wraps, and the channel's
+NCO has not moved at the next epochs. Release 1.0's RTL (commit c6adb53) fails the same way at 12,
+16 and 20 channels, and the run passes at 11 channels on the current RTL. The solve-bound runs at 20 and
+24 channels use only the workload and integrity runs, which pass there, so this did not show
+before. The row stands in ``signoff/pending``. Coverage and
+mutants need every run to pass, so they were measured at 8 channels on the same RTL (runs
+``bench-8ch``): lines and branches 95.9% and 92.4% (base), 97.8% and 95.7% (final), mutants 26 of 30
+in both, control 19 of 20. The survivors are the solver adder's normalizer node, the CORDIC's
+angle-table sum (caught by the loop engine's unit bench), the read-capture enables of ``los_0``
+and ``ring_1``, and in control the ``start`` condition that loads the host request's held fields,
+which are stable for the whole request, so no output changes.
+
+Not done
+--------
+
+The base revision's whole sign-off run, its clock report, power and IR drop were not run at 15
+channels. The clock tree was not changed, and ``clk_core`` latency in the final revision rose by
+about 0.4 ns with the larger spread of channels.

@@ -6,7 +6,8 @@ carrier phase between 1 ms epochs, solves velocity and receiver clock drift by w
 squares once per epoch, and aids every channel's carrier rate within the same epoch. It runs at
 108 MHz on sky130hd as one flat block with ten SRAM macros, in two revisions from one source tree:
 `base`, and `final`, which adds integrity monitoring (residuals, a chi-square test, exclusion of the
-worst channel and one re-solve). The block is built with `NUM_CHANNELS` = 8.
+worst channel and one re-solve). The block is built with `NUM_CHANNELS` = 15; release 1.0 was
+built with 8.
 
 <img src="doc/layout.png" width="300" alt="routed layout of the base revision">
 
@@ -15,6 +16,31 @@ edges and the standard-cell spine between them, with the ADC pins on the west ed
 pin on the south edge.
 
 ## Status
+
+**Since release 1.0** (figures from commit f3a6c4d and later, runs named in `runs/runs.csv`). The
+solver and the loop engine were reworked to free area for more channels, with every result that
+the testbench compares exact (run records Solver area recovery and Loop engine area, first pass).
+The block shed about 20,400 synthesized cells at 8 channels, and `NUM_CHANNELS` is now 15, the
+largest count at which the final revision places within 58% of the spine (57.9%, base 56.5%; run
+record Fifteen channels after the first area round). Both revisions lay out in the frozen outline
+with the same pins and no global-route overflow, and pass the sign-off command's slack and
+electrical checks (setup +0.398 / +0.415 ns, hold +0.118 / +0.080 ns, base / final; runs
+layout-15ch). The worst epoch is 398 cycles (base) and 730 (final, with an exclusion) at 15
+channels, and 443 and 795 at 20. This is not a release: the state below is open.
+
+- The requirements plan 20 channels. The first round shed about 26% of the two units' cells,
+  not the half that 20 channels need (design review, R32). A second solver round, which narrows
+  the solve engine's operand reads, waits on branch work and would free about half a channel.
+- The testbench's `epochs` run fails from the twelfth channel: it arms every channel over AHB
+  inside a 200-sample start window that the channels' writes overrun, on release 1.0's RTL as well
+  (`signoff/pending`). Coverage and mutants, which need every run to pass, were measured at 8
+  channels on the same RTL: 95.9% / 92.4% and 97.8% / 95.7% of lines and branches, 26 of 30
+  mutants and 19 of 20 in control in both revisions (runs bench-8ch). No SIGNOFF PASS is possible
+  at 15 channels until that run passes.
+- `clk_core` latency in the final revision rose to 4.03 to 4.28 ns at ss; the clock tree was not
+  reworked.
+- Not yet run at 15 channels: the base revision's whole sign-off, power and IR drop, the views
+  and their checks, and a release from a clean clone.
 
 **Release 1.0** of both revisions is built from commit 073f619. In a clean clone of that commit,
 `make signoff` rebuilt both revisions from the RTL to GDS in the same frozen outline with identical
