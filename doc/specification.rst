@@ -905,6 +905,23 @@ frozen; the taller channel below ``los_0`` has since moved the channel up by 13.
 163 signal pins are on met2 on the south edge at a 4.14 um pitch, grouped by interface and
 centred on the spine (Chip integration, section Pins). The north and east edges have no pins. The supply pins are the met5 straps of the power grid.
 
+Channel groups
+~~~~~~~~~~~~~~
+
+The spine holds the solver in its southern third, next to ``los_0``, ``los_1``, ``sol_fifo`` and the
+south pins, and the loop engine in the north-west beside ``loopst_a`` and ``loopst_b``. The channels
+fill the middle and the north between them, and the phase-delta unit sits at the east edge beside
+the rings. No region or fence is used: the placer arranges the channels by their nets. At 15
+channels (run ``layout-15ch``, base revision) the four groups lie in bands across the spine, the
+first (channels 0 to 3) around y = 1,300 to 1,470 um, the second (4 to 7) further west around 1,110
+to 1,220 um, the fourth (12 to 14) around 1,560 to 1,680 um and the third (8 to 11) around 1,900 um,
+next to the loop engine. Each group's register stage of the sample bus, the dump and late
+multiplexer trees and the snapshot tree is placed at its group, so every bus crosses the spine in
+two register stages whatever the channel count. Each channel's dump registers lean towards the
+loop engine, which spreads a channel's registers over up to 1,200 um of the spine's height. The
+epoch strobe and the rate buses reach all 15 channels from one register within the cycle, and the
+sign-off slack checks pass in both revisions at 15 channels (run ``layout-15ch``).
+
 Power grid
 ~~~~~~~~~~
 
@@ -946,8 +963,10 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
-the spine's rows. It is measured after detailed placement and before timing repair. The final
-revision places at 58.1% and the base at 56.3% of the 2,402,209 um2 of rows (run ``release-5``;
+the spine's rows. It is measured after detailed placement and before timing repair. At 15
+channels the final revision places at 57.9% and the base at 56.5% of the 2,402,209 um2 of rows, and
+routing raises them to 63.1% and 60.3% (run ``layout-15ch``). Release 1.0, at 8 channels, placed
+the final revision at 58.1% and the base at 56.3% (run ``release-5``;
 58.3% and 56.5% of the 2,394,587 um2 that the rows had before the columns stepped out, run
 ``place-10``), inside the floorplan check's ranges of 55 to 60% (final) and 50 to 58% (base).
 Timing repair, the clock tree and the hold ECO raise it to 62.4% and 61.1% in the routed layouts
@@ -963,7 +982,9 @@ RTL freeze
 
 The RTL of both revisions is frozen at commit 44381a8. From then on an RTL change needs a reason
 from a sign-off report, a design-review finding or a failing test, and its commit records that
-reason. The outline, the pins and the routing layers are frozen with the RTL, so the final
+reason. The solver and the loop engine were reopened after release 1.0 to recover area for more
+channels (section Area for more channels), under the same rule that every result the testbench
+compares stays exact. The outline, the pins and the routing layers are frozen with the RTL, so the final
 revision changes only the inside of the block.
 
 .. list-table:: Frozen outline
