@@ -138,6 +138,39 @@ angle-table sum (caught by the loop engine's unit bench), the read-capture enabl
 and ``ring_1``, and in control the ``start`` condition that loads the host request's held fields,
 which are stable for the whole request, so no output changes.
 
+Cells by function at 15 channels
+--------------------------------
+
+``make function-cells`` on the 15-channel netlists (run ``units-3``) gives the solver's engine
+register file with its five read multiplexers at 4,829 cells and 52,539 um2 (base), the aid unit's
+dot product at 6,554 and 55,423, the two multiplier lanes at 8,472 and 87,485 and the sums at
+4,986 and 49,869. In the loop engine the two CORDICs take 8,609 cells and 61,746 um2, and the dump
+and late multiplexer trees 2,988 and 37,418, the part that grows with each channel. The busy-cycle
+probe (``make busy``) still names release 1.0's signals and stops at elaboration on the reworked
+units, so the busy figures of the Sizing section are release 1.0's.
+
+Second solver round, not taken
+------------------------------
+
+A second round moved the reciprocal seed and the fixed-point results onto the adder's first read
+port, which removes the engine's fifth 48-bit read multiplexer, and scheduled conversions and
+products later so that 14 working registers serve in place of 19, with one cycle more in the
+program. It was exact on the unit bench, the testbench at 8 channels, ``make solve-bound`` and the
+sign-off command's bench, coverage and mutants groups, and took 23,635 um2 (base) and 25,788 um2
+(final) from the solver, about half a channel. Synthesis then met ``clk_core`` by 0.03 and 0.02 ns
+only. Laid out at 15 channels, it placed at 55.2% (base) and 57.0% (final), but global routing of
+the final revision ended 12 tracks over the routing reserve after the layer repair, and the flow
+check failed, so it is not part of this state. The route's overflow was not analysed.
+
+Whole sign-off of the final revision
+------------------------------------
+
+A whole sign-off run of the final revision at 15 channels, started while other layouts and slack
+checks ran, was stopped by the machine's out-of-memory killer after 2,324 s. By then lock, design,
+size, structure, grid, placement, equiv, crossings, antenna, parasitics, electrical, slack, corners
+and macros had passed, and bench, coverage and mutants were open on the rows of
+``signoff/pending``. The remaining groups ran afterwards in a run of their own (below).
+
 Not done
 --------
 

@@ -227,3 +227,4 @@ layout-15ch-base,2026-12-23,f3a6c4d,base,final,0.325,0.000,0.149,0,0,1448279,60.
 layout-15ch-final,2026-12-23,f3a6c4d,final,final,0.445,0.000,0.141,0,0,1514676,63.1,make final at NUM_CHANNELS 15: 112022 synthesized and 164920 routed cells; placed at 57.9% of the spine; signoff --only slack and electrical pass with setup +0.415 and hold +0.080 ns; clk_core latency at ss 4.034 to 4.276 ns
 bench-8ch-base,2026-12-23,c253e84-dirty,base,bench,,,,,,,,make bench with NUM_CHANNELS 8 in the package: 14 of 14 runs; lines 95.9% and branches 92.4%; mutants 26 of 30 and control 19 of 20 (survivors: solver_norm node; loop_cordic angle-table sum; los_0 and ring_1 read-capture enables; host_regs start condition in control)
 bench-8ch-final,2026-12-23,c253e84-dirty,final,bench,,,,,,,,make bench with NUM_CHANNELS 8 in the package: 14 of 14 runs; lines 97.8% and branches 95.7%; mutants 26 of 30 and control 19 of 20 (same survivors as base); bench_max_solve_cycles 639
+units-3,2026-12-23,f3a6c4d,both,units,,,,,,,,make units and make function-cells at 15 channels: solver 36524 / 38854 cells; loop engine 22019 / 21917; channels 45161 / 44781; totals 110260 / 112012

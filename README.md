@@ -30,7 +30,9 @@ channels, and 443 and 795 at 20. This is not a release: the state below is open.
 
 - The requirements plan 20 channels. The first round shed about 26% of the two units' cells,
   not the half that 20 channels need (design review, R32). A second solver round, which narrows
-  the solve engine's operand reads, waits on branch work and would free about half a channel.
+  the solve engine's operand reads and would free about half a channel, was exact on every bench
+  but left 12 tracks of global-route overflow in the final revision, so it is not taken (run
+  record Fifteen channels after the first area round).
 - The testbench's `epochs` run fails from the twelfth channel: it arms every channel over AHB
   inside a 200-sample start window that the channels' writes overrun, on release 1.0's RTL as well
   (`signoff/pending`). Coverage and mutants, which need every run to pass, were measured at 8
@@ -39,8 +41,9 @@ channels, and 443 and 795 at 20. This is not a release: the state below is open.
   at 15 channels until that run passes.
 - `clk_core` latency in the final revision rose to 4.03 to 4.28 ns at ss; the clock tree was not
   reworked.
-- Not yet run at 15 channels: the base revision's whole sign-off, power and IR drop, the views
-  and their checks, and a release from a clean clone.
+- Not yet run at 15 channels: the base revision's whole sign-off, its power and IR drop, the
+  views and their checks, and a release from a clean clone. `make busy` still names release 1.0's
+  signals and stops at elaboration, so its figures are release 1.0's.
 
 **Release 1.0** of both revisions is built from commit 073f619. In a clean clone of that commit,
 `make signoff` rebuilt both revisions from the RTL to GDS in the same frozen outline with identical
