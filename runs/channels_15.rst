@@ -169,11 +169,17 @@ A whole sign-off run of the final revision at 15 channels, started while other l
 checks ran, was stopped by the machine's out-of-memory killer after 2,324 s. By then lock, design,
 size, structure, grid, placement, equiv, crossings, antenna, parasitics, electrical, slack, corners
 and macros had passed, and bench, coverage and mutants were open on the rows of
-``signoff/pending``. The remaining groups ran afterwards in a run of their own (below).
+``signoff/pending``. The remaining groups then ran alone in a run of their own (``--only``, run
+``signoff-15ch-final``): rtl, lvs, routing, exceptions, constrained, clocks, sdc, power and ir
+passed, frozen and rebuilt had nothing to judge, and gatesim failed only on the same ``epochs``
+run, on the synthesized and the routed netlist, which now stand in ``signoff/pending`` too. Power
+came to 286 mW (release 1.0: 301.2 mW at 8 channels) and static IR drop to 14.3 mV on ``VPWR``
+(0.79%) and 11.5 mV on ``VGND``, from the grid analysis's own log. DRC, levels, goals, faults and the
+record check had not finished when this record was written, so they are not judged here.
 
 Not done
 --------
 
 The base revision's whole sign-off run, its clock report, power and IR drop were not run at 15
-channels. The clock tree was not changed, and ``clk_core`` latency in the final revision rose by
+channels, and the final revision's DRC was not seen to finish. The clock tree was not changed, and ``clk_core`` latency in the final revision rose by
 about 0.4 ns with the larger spread of channels.

@@ -228,3 +228,4 @@ layout-15ch-final,2026-12-23,f3a6c4d,final,final,0.445,0.000,0.141,0,0,1514676,6
 bench-8ch-base,2026-12-23,c253e84-dirty,base,bench,,,,,,,,make bench with NUM_CHANNELS 8 in the package: 14 of 14 runs; lines 95.9% and branches 92.4%; mutants 26 of 30 and control 19 of 20 (survivors: solver_norm node; loop_cordic angle-table sum; los_0 and ring_1 read-capture enables; host_regs start condition in control)
 bench-8ch-final,2026-12-23,c253e84-dirty,final,bench,,,,,,,,make bench with NUM_CHANNELS 8 in the package: 14 of 14 runs; lines 97.8% and branches 95.7%; mutants 26 of 30 and control 19 of 20 (same survivors as base); bench_max_solve_cycles 639
 units-3,2026-12-23,f3a6c4d,both,units,,,,,,,,make units and make function-cells at 15 channels: solver 36524 / 38854 cells; loop engine 22019 / 21917; channels 45161 / 44781; totals 110260 / 112012
+signoff-15ch-final,2026-12-23,f3a6c4d,final,signoff,,,,,,,,signoff --only the groups left by a whole run stopped by the out-of-memory killer: rtl lvs routing exceptions constrained clocks sdc power ir pass; gatesim fails only on the epochs run (pending); power 286 mW; IR drop 0.79% VPWR; drc levels goals faults record not finished when recorded

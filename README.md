@@ -41,6 +41,8 @@ channels, and 443 and 795 at 20. This is not a release: the state below is open.
   at 15 channels until that run passes.
 - `clk_core` latency in the final revision rose to 4.03 to 4.28 ns at ss; the clock tree was not
   reworked.
+- The final revision's sign-off groups at 15 channels passed apart from the `epochs` rows (power
+  286 mW, IR drop 0.79%, LVS clean; run signoff-15ch-final), but its DRC was not seen to finish.
 - Not yet run at 15 channels: the base revision's whole sign-off, its power and IR drop, the
   views and their checks, and a release from a clean clone. `make busy` still names release 1.0's
   signals and stops at elaboration, so its figures are release 1.0's.
