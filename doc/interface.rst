@@ -88,10 +88,17 @@ AHB-Lite transfers
 A transfer starts in the address phase when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are
 high at a rising edge of ``clk_ahb``. IDLE and BUSY transfers get an OKAY response with no wait.
 Every access is a 32-bit word access: a transfer whose ``ahb_size`` is not 2, or whose address
-is not a multiple of 4, gets an ERROR response and has no effect. Each accepted transfer crosses
-to ``clk_core`` by a four-phase request/acknowledge handshake, so the data phase holds
-``ahb_readyout`` low for about 10 ``clk_ahb`` cycles. Write data is taken in the first cycle of
-the data phase.
+is not a multiple of 4, gets an ERROR response and has no effect. Write data is taken in the
+first cycle of the data phase.
+
+A write to a register of a channel below ``NUM_CHANNELS`` is posted. It gets an OKAY response
+with no wait state while a two-entry queue on the ``clk_ahb`` side has room, and takes effect in
+the core domain some core cycles later. A host can therefore program every channel at one write
+every two or three ``clk_ahb`` cycles. Every other transfer crosses to ``clk_core`` by a
+four-phase request/acknowledge handshake, which starts only once the queue is empty, so its data
+phase holds ``ahb_readyout`` low for about 10 ``clk_ahb`` cycles, and longer behind posted writes.
+Accesses take effect in the order in which they were made, and a read returns the result of
+every write before it.
 
 The OKAY response is one cycle with ``ahb_readyout`` high and ``ahb_resp`` low, with the read data
 on ``ahb_rdata``. The ERROR response takes two cycles, ``ahb_resp`` high with ``ahb_readyout`` low
@@ -104,6 +111,9 @@ A transfer gets an ERROR response in these cases:
 * a write to a read-only region (the ring, the read-only registers),
 * a write to the LOS back buffer while the commit bit is set,
 * the core domain is in reset when the transfer starts, or enters reset before it completes.
+
+A posted write is answered before it takes effect, so it never gets ERROR. One that is still
+queued when the core domain enters reset, or when ``rst_ahb_n`` is asserted, is discarded.
 
 Writes to the read-only global registers are errors, but writes to reserved bits of writable
 registers are ignored, and reserved bits read 0.
@@ -511,4 +521,5 @@ Resets
    * - ``rst_ahb_n``
      - The AHB slave and ``irq`` return to idle at once. The core side of the handshake is reset
        by a synchronized copy. An access that the core has already started completes without an
-       acknowledge, and the first transfer after the reset is served normally.
+       acknowledge, posted writes that it has not started are discarded, and the first transfer
+       after the reset is served normally.

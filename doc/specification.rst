@@ -753,6 +753,14 @@ stable values. The core performs the access (a register, a channel register thro
 bus, a LOS write, or a ring read through the phase-delta unit), returns the read data and an
 error flag, and raises the acknowledge.
 
+Writes to channel registers are posted, because the handshake takes about 12 ``clk_ahb`` cycles
+a transfer and a host arms all channels with four writes each inside a start window of some
+hundred samples. The slave answers such a write with no wait state and queues its address and
+data in a two-entry FIFO with Gray-coded pointers. The core takes queued writes ahead of any
+request, and the slave raises a request only once the queue is empty, so accesses keep their
+order. A channel write has no error case once its channel number is checked on the ``clk_ahb``
+side, which is what allows the early OKAY.
+
 The interrupt status is kept in the core domain. Its masked OR crosses to ``clk_ahb`` through a
 ``sync_2ff`` and is registered onto ``irq``.
 
@@ -777,7 +785,8 @@ Clocks, resets and crossings
      -
    * - ``clk_ahb``
      - 18.518
-     - four-phase handshake with held address and data; the core side's ready level and the
+     - four-phase handshake with held address and data; posted channel writes through a
+       two-entry Gray-pointer FIFO; the core side's ready level and the
        interrupt through ``sync_2ff``
    * - ``clk_adc``
      - 37.037

@@ -1,4 +1,6 @@
-module ahb_slave (
+module ahb_slave
+  import tdcp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_ahb_n,
@@ -23,7 +25,11 @@ module ahb_slave (
   input  logic [31:0] ack_rdata,
   input  logic        ack_error,
   input  logic        core_ready,
-  input  logic        irq_line
+  input  logic        irq_line,
+
+  output logic [1:0]       post_gray,
+  output logic [1:0][40:0] post_entry,
+  input  logic [1:0]       post_read_gray
 );
 
   typedef enum logic [2:0] {
@@ -68,10 +74,38 @@ module ahb_slave (
   // transfer decode
   logic start;
   logic bad_shape;
+  logic core_open;
   logic can_request;
 
   assign start = ahb_sel & ahb_trans[1] & ahb_ready;
   assign bad_shape = (ahb_size != 3'd2) | (ahb_addr[1:0] != 2'd0);
+
+  // posted channel writes
+  // A write to a channel register that exists has no error case, so it is answered OKAY with no
+  // wait and queued for the core in a two-entry FIFO. Every other access waits until the core has
+  // taken the queue, which keeps the order of all accesses.
+  logic        post_data;
+  logic [1:0]  post_bin;
+  logic [1:0]  read_gray_sync;
+  logic [1:0]  read_bin_sync;
+  logic [1:0]  post_used;
+  logic        postable;
+  logic        post_room;
+  logic        post_empty;
+
+  sync_2ff #(.WIDTH(2)) u_post_read_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (post_read_gray),
+    .q     (read_gray_sync)
+  );
+
+  assign read_bin_sync = {read_gray_sync[1], ^read_gray_sync};
+  assign post_used = post_bin - read_bin_sync;
+  assign post_room = post_used == 2'd0 || (post_used == 2'd1 && !post_data);
+  assign post_empty = post_gray == read_gray_sync && !post_data;
+  assign postable = ahb_write && ahb_addr[13:11] == 3'b001 && int'(ahb_addr[10:6]) < NUM_CHANNELS && !bad_shape
+                 && core_open && post_room;
 
   // after rst_ahb_n a request waits for ready to be seen low and then high, because the core side
   // drops ready some cycles after the pin falls and a high level seen first can predate this
@@ -90,7 +124,8 @@ module ahb_slave (
       ready_low_seen <= 1'b1;
   end
 
-  assign can_request = ready_low_seen & ready_sync & ~ack_sync;
+  assign core_open = core_rst_ahb_n & ready_low_seen & ready_sync;
+  assign can_request = core_open & ~ack_sync & post_empty;
 
   // transfer state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,11 +139,12 @@ module ahb_slave (
         IDLE: begin
           ahb_resp <= 1'b0;
           if (start) begin
-            ahb_readyout <= 1'b0;
             if (bad_shape || !core_rst_ahb_n) begin
+              ahb_readyout <= 1'b0;
               ahb_resp <= 1'b1;
               state <= ERROR;
-            end else begin
+            end else if (!postable) begin
+              ahb_readyout <= 1'b0;
               state <= DATA;
             end
           end
@@ -178,6 +214,33 @@ module ahb_slave (
       req_write <= phase_write;
       req_wdata <= ahb_wdata;
     end
+  end
+
+  // the write data of a posted write is queued at the end of its data phase, and a core reset
+  // empties the queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      post_data <= 1'b0;
+    else
+      post_data <= state == IDLE && start && postable;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_bin <= '0;
+      post_gray <= '0;
+    end else if (!core_rst_ahb_n) begin
+      post_bin <= '0;
+      post_gray <= '0;
+    end else if (post_data) begin
+      post_bin <= post_bin + 2'd1;
+      post_gray <= (post_bin + 2'd1) ^ ((post_bin + 2'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_data)
+      post_entry[post_bin[0]] <= {phase_addr[10:2], ahb_wdata};
   end
 
   // interrupt

@@ -57,6 +57,9 @@ module host_if
   logic        ack_error;
   logic        core_ready;
   logic        irq_line;
+  logic [1:0]       post_gray;
+  logic [1:0][40:0] post_entry;
+  logic [1:0]       post_read_gray;
 
   ahb_slave u_ahb_slave (
     .clk            (clk_ahb),
@@ -81,7 +84,10 @@ module host_if
     .ack_rdata      (ack_rdata),
     .ack_error      (ack_error),
     .core_ready     (core_ready),
-    .irq_line       (irq_line)
+    .irq_line       (irq_line),
+    .post_gray      (post_gray),
+    .post_entry     (post_entry),
+    .post_read_gray (post_read_gray)
   );
 
   host_regs u_host_regs (
@@ -97,6 +103,9 @@ module host_if
     .ack_error    (ack_error),
     .ready        (core_ready),
     .irq_line     (irq_line),
+    .post_gray      (post_gray),
+    .post_entry     (post_entry),
+    .post_read_gray (post_read_gray),
     .cfg          (cfg),
     .chw_valid    (chw_valid),
     .chw_ch       (chw_ch),

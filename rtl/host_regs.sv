@@ -15,6 +15,10 @@ module host_regs
   output logic        ready,
   output logic        irq_line,
 
+  input  logic [1:0]       post_gray,
+  input  logic [1:0][40:0] post_entry,
+  output logic [1:0]       post_read_gray,
+
   output cfg_t        cfg,
 
   output logic                        chw_valid,
@@ -127,11 +131,32 @@ module host_regs
       ready <= ahb_rst_n && holdoff == 4'hF;
   end
 
-  assign start = state == IDLE && req_sync && ahb_rst_n && ready;
+  // posted writes from the ahb side's queue go first, though the ahb side raises a request only once
+  // the queue is empty
+  logic [1:0] post_gray_sync;
+  logic [1:0] post_read_bin;
+  logic       post_pending;
+  logic       start_post;
+  logic       posted;
+
+  sync_2ff #(.WIDTH(2)) u_post_sync (
+    .clk   (clk),
+    .rst_n (ahb_rst_n),
+    .d     (post_gray),
+    .q     (post_gray_sync)
+  );
+
+  assign post_pending = post_read_gray != post_gray_sync;
+  assign start_post = state == IDLE && post_pending && ahb_rst_n && ready;
+  assign start = state == IDLE && req_sync && ahb_rst_n && ready && !post_pending;
 
   // access copy, taken while the held values are stable
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start_post) begin
+      addr_q <= {3'b001, post_entry[post_read_bin[0]][40:32]};
+      write_q <= 1'b1;
+      wdata_q <= post_entry[post_read_bin[0]][31:0];
+    end else if (start) begin
       addr_q <= req_addr;
       write_q <= req_write;
       wdata_q <= req_wdata;
@@ -385,7 +410,10 @@ module host_regs
     end else begin
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start_post) begin
+            answer <= 1'b0;
+            state <= DECODE;
+          end else if (start) begin
             answer <= 1'b1;
             state <= DECODE;
           end
@@ -421,6 +449,29 @@ module host_regs
         answer <= 1'b0;
         ack <= 1'b0;
       end
+    end
+  end
+
+  // a posted write leaves the queue once it has been performed, and an ahb reset empties the queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      posted <= 1'b0;
+    else if (start_post)
+      posted <= 1'b1;
+    else if (start)
+      posted <= 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_read_bin <= '0;
+      post_read_gray <= '0;
+    end else if (!ahb_rst_n) begin
+      post_read_bin <= '0;
+      post_read_gray <= '0;
+    end else if (access_end && posted) begin
+      post_read_bin <= post_read_bin + 2'd1;
+      post_read_gray <= (post_read_bin + 2'd1) ^ ((post_read_bin + 2'd1) >> 1);
     end
   end
 

@@ -116,6 +116,16 @@ reason = "the register file's ready level returns to clk_ahb through the AHB sla
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_host_if.u_ahb_slave.post_gray"]
+reason = "the Gray write pointer of the posted-write queue enters clk_core through the register file's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_if.u_host_regs.post_read_gray"]
+reason = "the Gray read pointer of the posted-write queue returns to clk_ahb through the AHB slave's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_host_if.u_host_regs.irq_line"]
 reason = "the interrupt level is registered on clk_ahb behind a two-flop synchronizer"
 
@@ -130,6 +140,12 @@ scheme = "qualified"
 from = ["u_host_if.u_ahb_slave.req_addr", "u_host_if.u_ahb_slave.req_write", "u_host_if.u_ahb_slave.req_wdata"]
 to = ["u_host_if.u_host_regs.addr_q", "u_host_if.u_host_regs.write_q", "u_host_if.u_host_regs.wdata_q"]
 reason = "address, direction and write data are held from the request until the acknowledge, and clk_core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_if.u_ahb_slave.post_entry"]
+to = ["u_host_if.u_host_regs.addr_q", "u_host_if.u_host_regs.wdata_q"]
+reason = "a queued posted write is read on clk_core only once the synchronized Gray write pointer shows it written, and is not rewritten until the synchronized read pointer shows it taken"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,11 +1,12 @@
 Host interface internals
 ========================
 
-``host_if`` is made of two halves joined by a four-phase handshake. ``ahb_slave`` runs on
-``clk_ahb`` and answers the AHB-Lite bus. ``host_regs`` runs on ``clk_core`` and holds the global
-registers, the interrupt status and the access engine that reaches the channels, the LOS back
-buffer and the ring. All crossing signals pass through ``sync_2ff``, except the held address and
-data, which are stable whenever the other side samples them.
+``host_if`` is made of two halves joined by a four-phase handshake and a queue of posted writes.
+``ahb_slave`` runs on ``clk_ahb`` and answers the AHB-Lite bus. ``host_regs`` runs on
+``clk_core`` and holds the global registers, the interrupt status and the access engine that
+reaches the channels, the LOS back buffer and the ring. All crossing signals pass through
+``sync_2ff``, except the held address and data and the queue entries, which are stable whenever
+the other side samples them.
 
 .. list-table:: Signals between the halves
    :header-rows: 1
@@ -46,6 +47,18 @@ data, which are stable whenever the other side samples them.
      - ``clk_core``
      - 1
      - Registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, synchronized into ``clk_ahb``.
+   * - ``post_entry``
+     - ``clk_ahb``
+     - 2 x 41
+     - Queued posted writes, address bits [10:2] and data, no reset.
+   * - ``post_gray``
+     - ``clk_ahb``
+     - 2
+     - Gray-coded write pointer of the queue, synchronized into ``clk_core``.
+   * - ``post_read_gray``
+     - ``clk_core``
+     - 2
+     - Gray-coded read pointer of the queue, synchronized into ``clk_ahb``.
 
 AHB side
 --------
@@ -66,7 +79,8 @@ staging register at that edge, and in the first data-phase cycle they are copied
      - 1
      - 0, or 1 in the second ERROR cycle
      - Accepts a transfer. A wrong size or alignment, or ``core_rst_ahb_n`` low, goes to
-       ``ERROR`` without a request.
+       ``ERROR`` without a request. A write that can be posted stays here and completes at
+       once.
    * - ``DATA``
      - 0
      - 0
@@ -85,7 +99,8 @@ staging register at that edge, and in the first data-phase cycle they are copied
      - 1
      - First ERROR cycle. The second is ``IDLE`` with ``ahb_resp`` still high.
 
-``req`` may rise only when the synchronized ``ack`` is low and the synchronized ``ready`` is high,
+``req`` may rise only when the queue of posted writes is empty, the synchronized ``ack`` is low and
+the synchronized ``ready`` is high,
 and only after ``ready`` has been seen low since ``rst_ahb_n`` was released. The last condition is
 needed because the core side drops ``ready`` some core cycles after the pin falls, so a high level
 sampled just after a short reset can be older than that reset. The synchronizer's own reset value
@@ -93,13 +108,34 @@ is not a sample, so ``ready`` is taken as seen low only from the second ``clk_ah
 the release. In ``DATA``, ``REQUEST`` and ``WAIT``, a low ``core_rst_ahb_n`` ends the transfer
 with ERROR and drops ``req``. ``irq`` is the synchronized ``irq_line`` registered once more.
 
+Posted writes
+~~~~~~~~~~~~~
+
+A write is posted when its address is in the channel region with a channel field below
+``NUM_CHANNELS``, its size and alignment are right, ``core_rst_ahb_n`` and the synchronized
+``ready`` are high, ``ready`` has been seen low since the last ``rst_ahb_n``, and the queue has
+room, counting a write that is in its data phase. The slave then keeps ``ahb_readyout`` high, so
+the data phase is one cycle, and at its end writes address bits [10:2] and ``ahb_wdata`` into the
+entry at the write pointer and advances the pointer. A write that cannot be posted only because
+the queue is full or ``ready`` is low takes the handshake instead, behind the queue.
+
+The write pointer resets with ``rst_ahb_n`` and is cleared while ``core_rst_ahb_n`` is low. The
+read pointer resets with ``core_rst_n`` and is cleared while ``ahb_rst_core_n`` is low, and the
+core-side synchronizer of the write pointer resets with ``ahb_rst_core_n``. After a core reset the
+write pointer is cleared within three ``clk_ahb`` edges and that reaches the core within two more
+core edges, inside the 15-cycle hold-off, so the engine never takes a stale entry. Queued writes
+are lost in either reset, as the Interface chapter states.
+
 Core side
 ---------
 
-The engine starts when it is idle, ``ready`` is high and the synchronized ``req`` is high. At
-that edge it copies the
-held address, direction and write data into ``addr_q``, ``write_q`` and ``wdata_q``, which drive
-the channel, LOS and ring buses directly, so the held registers are read in exactly one cycle.
+The engine starts when it is idle and ``ready`` is high, with a queued posted write if the
+synchronized write pointer differs from the read pointer, or else with the synchronized ``req``.
+At that edge it copies the queue entry, or the held address, direction and write data, into
+``addr_q``, ``write_q`` and ``wdata_q``, which drive the channel, LOS and ring buses directly, so
+the held registers and the entry are read in exactly one cycle. A posted write runs through
+``DECODE`` and ``EXECUTE`` like any channel write, without ``ack``, and advances the read pointer
+at the end of ``EXECUTE``.
 
 .. list-table:: Access pipeline, cycles counted from the start edge
    :header-rows: 1
@@ -232,8 +268,10 @@ set. ``irq_line`` is registered from ``IRQ_STATUS & IRQ_ENABLE`` one cycle later
 Cycle budget
 ------------
 
-Each transfer passes two synchronizers in each direction, and a back-to-back transfer also waits
-for the previous handshake to return to zero. A ring read adds the latency of the phase-delta
+Each handshaken transfer passes two synchronizers in each direction, and a back-to-back transfer
+also waits for the previous handshake to return to zero and for the queue to empty. A queue entry
+is free again about five ``clk_ahb`` cycles after it was written, so two entries keep up with a
+master that writes every two cycles or more. A ring read adds the latency of the phase-delta
 unit. The first transfer after a reset also waits for ``ready``.
 
 .. list-table:: Wait cycles of ``clk_ahb`` measured by the unit bench
@@ -241,6 +279,8 @@ unit. The first transfer after a reset also waits for ``ready``.
 
    * - transfer
      - wait cycles
+   * - posted channel write with room in the queue
+     - 0
    * - register, channel or LOS transfer, pipelined or not
      - at most 8
    * - first transfer after both resets are released at start-up
