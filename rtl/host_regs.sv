@@ -141,7 +141,7 @@ module host_regs
 
   sync_2ff #(.WIDTH(2)) u_post_sync (
     .clk   (clk),
-    .rst_n (ahb_rst_n),
+    .rst_n (rst_n),
     .d     (post_gray),
     .q     (post_gray_sync)
   );

@@ -120,11 +120,16 @@ entry at the write pointer and advances the pointer. A write that cannot be post
 the queue is full or ``ready`` is low takes the handshake instead, behind the queue.
 
 The write pointer resets with ``rst_ahb_n`` and is cleared while ``core_rst_ahb_n`` is low. The
-read pointer resets with ``core_rst_n`` and is cleared while ``ahb_rst_core_n`` is low, and the
-core-side synchronizer of the write pointer resets with ``ahb_rst_core_n``. After a core reset the
+read pointer and the core-side synchronizer of the write pointer reset with ``core_rst_n``, and the
+read pointer is also cleared while ``ahb_rst_core_n`` is low. The synchronizer may show a stale
+write pointer for two core edges after either reset, while ``ready`` is low. After a core reset the
 write pointer is cleared within three ``clk_ahb`` edges and that reaches the core within two more
-core edges, inside the 15-cycle hold-off, so the engine never takes a stale entry. Queued writes
-are lost in either reset, as the Interface chapter states.
+core edges, inside the 15-cycle hold-off. After an AHB reset ``ready`` stays low for at least four
+core cycles after ``ahb_rst_core_n`` rises. The engine therefore never takes a stale entry. Queued
+writes are lost in either reset, as the Interface chapter states.
+
+The synchronizer is not reset by ``ahb_rst_core_n``, because synthesis then treats ``rst_ahb_n``
+as a reset of ``clk_core`` registers and times it against the core clock, which it cannot meet.
 
 Core side
 ---------
