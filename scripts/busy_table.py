@@ -4,11 +4,19 @@
 usage: busy_table.py LABEL=LOG [LABEL=LOG ...]
 
 Each cell gives the most busy cycles in any accepted epoch of the run, then the mean over its
-accepted epochs. The script fails on a log without the probe's lines, on a run with no accepted
-epoch, and on any function that the probe saw busy in no cycle.
+accepted epochs. The functions are the solver's and the loop engine's rows of function_cells.py.
+The script fails on a log without the probe's lines, on a line it cannot read, on a function of
+those rows that a log lacks or one that they lack, on a run with no accepted epoch or with an
+unknown busy condition, and on any function that the probe saw busy in no cycle.
 """
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from function_cells import FUNCTIONS  # noqa: E402
+
+UNITS = ("solver", "loop engine")
 
 
 def fail(message):
@@ -25,19 +33,30 @@ def read_log(label, path):
     for line in lines:
         if not line.startswith("BUSY"):
             continue
-        match = re.fullmatch(r"BUSY epochs solver (\d+) loop (\d+) shortest (\d+) longest (\d+)", line)
+        match = re.fullmatch(r"BUSY epochs solver (\d+) loop (\d+) shortest (\d+) longest (\d+) unknown (\d+)", line)
         if match:
             epochs = tuple(map(int, match.groups()))
             continue
-        match = re.fullmatch(r"BUSY (solver|loop) \| (.+?) \| (\d+|absent) \| (\d+|absent)", line)
+        match = re.fullmatch(r"BUSY (solver|loop engine) \| (.+?) \| (?:(\d+) \| (\d+)|absent \| absent)", line)
         if not match:
             fail(f"{label}: unparsed probe line: {line}")
         unit, name, most, mean = match.groups()
-        parts[(unit, name)] = None if most == "absent" else (int(most), int(mean))
+        if (unit, name) in parts:
+            fail(f"{label}: two probe lines for the {unit}'s {name}")
+        parts[(unit, name)] = None if most is None else (int(most), int(mean))
     if epochs is None or not parts:
         fail(f"{label}: {path} holds no probe lines")
     if epochs[0] == 0 or epochs[1] == 0:
         fail(f"{label}: no accepted epoch ({epochs[0]} for the solver, {epochs[1]} for the loop engine)")
+    if epochs[4]:
+        fail(f"{label}: a busy condition was unknown in {epochs[4]} cycles")
+    expected = [(unit, name) for unit, name, _, _ in FUNCTIONS if unit in UNITS]
+    missing = [f"{unit}: {name}" for unit, name in expected if (unit, name) not in parts]
+    if missing:
+        fail(f"{label}: no probe line for {'; '.join(missing)}")
+    extra = [f"{unit}: {name}" for unit, name in parts if (unit, name) not in expected]
+    if extra:
+        fail(f"{label}: probe lines for functions that function_cells.py does not list: {'; '.join(extra)}")
     idle = [name for (unit, name), value in parts.items() if value is not None and value[0] == 0]
     if idle:
         fail(f"{label}: busy in no cycle: {', '.join(idle)}")
@@ -49,15 +68,7 @@ def main():
         fail("usage: busy_table.py LABEL=LOG [LABEL=LOG ...]")
     runs = [argument.split("=", 1) for argument in sys.argv[1:]]
     results = [read_log(label, path) for label, path in runs]
-    order = []
-    for _, parts in results:
-        for key in parts:
-            if key not in order:
-                order.append(key)
-    for label, (_, parts) in zip([label for label, _ in runs], results):
-        missing = [name for key in order for name in [key[1]] if key not in parts]
-        if missing:
-            fail(f"{label}: no probe line for {', '.join(missing)}")
+    order = [(unit, name) for unit, name, _, _ in FUNCTIONS if unit in UNITS]
 
     width = max(len(name) for _, name in order) + 2
     column = max(14, max(len(label) for label, _ in runs))
@@ -66,8 +77,8 @@ def main():
                   ("epoch length, cycles", lambda e: f"{e[2]:,}" if e[2] == e[3] else f"{e[2]:,}-{e[3]:,}")]
     for title, show in epoch_rows:
         print(f"{title:{width}}" + "".join(f"  {show(epochs):>{column}}" for epochs, _ in results))
-    for unit, title in (("solver", "solver"), ("loop", "loop engine")):
-        print(title)
+    for unit in UNITS:
+        print(unit)
         for key in order:
             if key[0] != unit:
                 continue
