@@ -307,6 +307,11 @@ placed less, the cost of seven channels. The first round therefore reaches about
 partial-product rows, which work every second cycle, the solve engine's four 32-entry operand
 read multiplexers, which serve about 210 cycles an epoch, and the solver's module logic.
 
+The tables above keep the busy cycles of release 1.0. Run ``area-split-2`` counts them again
+after the first round at 20 channels (run record Cells and busy cycles by function in the solver
+and the loop engine, section After the first area round). Both multiplier lanes now take a
+product in every cycle of the accumulation, and each CORDIC is busy for 180 cycles an epoch.
+
 ``NUM_CHANNELS`` is set after the first round from a placement: the largest count at which the
 final revision places at no more than 58% of the spine, with the base near 54%. After the first
 round the block synthesizes to 85,553 cells (base) and 88,411 (final) at 8 channels, 20,338 and

@@ -657,3 +657,378 @@ synthesis on three threads with ``SYNTH_THREADS=3``) prints the cell table, and 
 (102 s on three threads with ``CHECK_THREADS=3``) prints the busy table and fails if any run
 fails or if the probe finds nothing to count. ``BUSY_CHANNELS`` sets another channel count.
 ``function_cells.py --cones`` also lists the cells placed by output cone, by level and function.
+
+After the first area round
+--------------------------
+
+The first area round reworked the solver (two multiplier lanes, sums held in place behind one
+adder per lane, one adder for the four aid filters, 4-entry replay rings) and the loop engine
+(18 cycles from the take to the update, two CORDIC iterations and two quotient bits a cycle, a
+second dump multiplexer read late), as the run records Solver area recovery and Loop engine area,
+first pass describe. The probe still named the four lanes, the seventeen accumulators, the tag
+array and the 28-cycle delay lines, so ``make busy`` stopped at elaboration in every run:
+
+::
+
+  tests/busy/probe.sv:74: error: tags is not declared in the scope that the path reaches
+  tests/busy/probe.sv:103: error: g_filter is not declared in the scope that the path reaches
+  tests/busy/probe.sv:138: error: u_take_valid is not declared in the scope that the path reaches
+
+The probe was written again with one condition for each solver and loop engine row of
+``scripts/function_cells.py``, under the same function names, so that the busy table and the
+cell table of ``make function-cells`` line up. ``busy_table.py`` now takes its rows from that
+script and fails when a log lacks one of them or holds a function that the script does not list.
+Run ``area-split-2`` was made on commit 6286198 with the new probe and table script. The RTL and
+the testbench are those of that commit, and the flow is otherwise as described above.
+
+.. list-table:: What the probe counts as busy in the solver after the first round
+   :header-rows: 1
+
+   * - function
+     - a cycle in which
+   * - multiplier lane W
+     - the solve engine issues a multiply, the scale state issues (steps 1 to 5 and 7 to 12), or
+       a tag stands at an offset that feeds the lane: 0, 1 or 11 in the replay, 7 to 13 in the
+       accumulation and the exclusion
+   * - multiplier lane N
+     - a tag stands at 0 to 2 or 19 in the replay, or at 0 to 3 or 11 to 13 in the accumulation
+       and the exclusion
+   * - floating-point adder, product normalization, conversions, microprogram, register file
+     - as in run ``area-split-1``
+   * - normal-equation sums
+     - either sum adder adds a lower or an upper part (``low_en_q``, ``high_en_q``)
+   * - observation and weighted-row registers
+     - a tag stands at offset 1, 2, 5, 6 or 7, or at 8 outside the replay
+   * - LOS stage registers
+     - a channel is taken, its prefetched LOS words are captured, or stage b is loaded (offset 6
+       outside the replay)
+   * - tag pipeline
+     - any tag is valid
+   * - residual pipeline
+     - any tag is valid in the replay or its flush
+   * - sequencer
+     - the state is not idle
+   * - LOS buffer control and host writes
+     - a registered LOS read enable or a host write
+   * - aid filters
+     - the filter starts in the finish state, or one of the four upper halves is added
+   * - aid scaling, aid dot product, aid sequence and bus
+     - as in run ``area-split-1``
+   * - records and status
+     - the state is finish (status written) or record
+   * - SRAM wrappers
+     - a port of ``los_0``, ``los_1`` or ``sol_fifo`` is enabled
+
+In the loop engine, the valid bits of the take and of the delay lines ``u_valid_6``,
+``u_valid_13``, ``u_valid_16`` and ``u_update_valid`` give each dump's cycle after the take, from
+0 to 18. A function is busy when some dump is in a cycle of its span, taken from the pipeline
+table of the loop engine chapter:
+
+.. list-table:: Spans in the loop engine, in cycles after the take
+   :header-rows: 1
+
+   * - function
+     - span
+   * - arbiter
+     - -1 (a grant)
+   * - dump multiplexers
+     - 0 and 1 (``u_dump_mux``), 13 and 14 (``u_late_mux``)
+   * - PLL CORDIC
+     - 3 to 11
+   * - FLL CORDIC
+     - 5 to 13
+   * - DLL divider
+     - 5 to 12
+   * - other discriminator logic
+     - 2 to 13 (folds, FLL products, DLL magnitudes, the sign of ``ed``)
+   * - lock detector
+     - 2 to 5
+   * - loop filters
+     - 14 and 15
+   * - operand delay lines
+     - 4 to 16 (normalized prompt, ``ep``, ``locked``)
+   * - tag, prompt and update delay lines
+     - 1 to 18
+   * - prompt writer
+     - 6, and 7 when a record is written
+   * - SRAM wrappers
+     - a port of ``loopst_a``, ``loopst_b`` or ``prompt_fifo`` is enabled
+
+Unlike run ``area-split-1``, the CORDICs and the divider are counted over their own stages, and
+the dump multiplexers over their register stages only. Registers that load at every slot
+boundary whether or not a channel is in the slot (stage b, and the residual pipeline's registers
+during the accumulation) are counted only when they hold a channel's work.
+
+Results after the first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make busy`` passed in both revisions in 50 s on four threads. Every run ended with
+``BENCH PASS``, no busy condition was unknown in any cycle, and the epochs were those of run
+``area-split-1``:
+
+::
+
+                                                       base-workload   base-integrity   final-workload  final-integrity
+  accepted epochs (solver, loop engine)                         5, 4           13, 12             5, 4           13, 12
+  epoch length, cycles                                       108,000    27,000-27,233          108,000    27,000-27,233
+  solver
+    multiplier lane W (36 x 36)                            209 (195)        209 (202)        269 (243)        334 (230)
+  loop engine
+    arbiter                                                  20 (20)           20 (5)          20 (20)           20 (5)
+    PLL CORDIC                                             180 (180)         180 (45)        180 (180)         180 (45)
+
+.. list-table:: Busy cycles by function at 20 channels, most in any accepted epoch (run ``area-split-2``)
+   :header-rows: 1
+
+   * - function
+     - base, workload
+     - base, integrity
+     - final, workload
+     - final, integrity
+   * - multiplier lane W (36 x 36)
+     - 209
+     - 209
+     - 269
+     - 334
+   * - multiplier lane N (18-bit Booth operand)
+     - 140
+     - 140
+     - 220
+     - 227
+   * - floating-point adder
+     - 41
+     - 41
+     - 41
+     - 82
+   * - engine register file
+     - 140
+     - 140
+     - 140
+     - 280
+   * - engine product normalization
+     - 58
+     - 58
+     - 58
+     - 116
+   * - engine conversions and fixed results
+     - 27
+     - 27
+     - 27
+     - 54
+   * - microprogram and fetch
+     - 212
+     - 212
+     - 212
+     - 424
+   * - normal-equation sums
+     - 146
+     - 146
+     - 146
+     - 159
+   * - observation and weighted-row registers
+     - 101
+     - 101
+     - 163
+     - 169
+   * - LOS stage registers
+     - 41
+     - 41
+     - 81
+     - 84
+   * - tag pipeline
+     - 153
+     - 153
+     - 261
+     - 287
+   * - residual pipeline
+     - absent
+     - absent
+     - 102
+     - 102
+   * - sequencer and epoch parameters
+     - 451
+     - 451
+     - 562
+     - 803
+   * - LOS buffer control and host writes
+     - 80
+     - 80
+     - 120
+     - 122
+   * - aid filters
+     - 5
+     - 5
+     - 5
+     - 5
+   * - aid scaling
+     - 18
+     - 18
+     - 18
+     - 18
+   * - aid dot product
+     - 44
+     - 44
+     - 44
+     - 44
+   * - aid sequence and bus
+     - 47
+     - 47
+     - 47
+     - 47
+   * - records and status
+     - 11
+     - 11
+     - 11
+     - 11
+   * - SRAM wrappers (los_0, los_1, sol_fifo)
+     - 88
+     - 88
+     - 128
+     - 130
+   * - arbiter
+     - 20
+     - 20
+     - 20
+     - 20
+   * - dump multiplexers
+     - 80
+     - 80
+     - 80
+     - 80
+   * - PLL CORDIC
+     - 180
+     - 180
+     - 180
+     - 180
+   * - FLL CORDIC
+     - 180
+     - 180
+     - 180
+     - 180
+   * - DLL divider
+     - 160
+     - 160
+     - 160
+     - 160
+   * - other discriminator logic
+     - 240
+     - 240
+     - 240
+     - 240
+   * - lock detector
+     - 80
+     - 80
+     - 80
+     - 80
+   * - loop filters
+     - 40
+     - 40
+     - 40
+     - 40
+   * - operand delay lines
+     - 260
+     - 260
+     - 260
+     - 260
+   * - tag, prompt and update delay lines
+     - 360
+     - 360
+     - 360
+     - 360
+   * - prompt writer
+     - 40
+     - 20
+     - 40
+     - 20
+   * - SRAM wrappers (loopst_a, loopst_b, prompt_fifo)
+     - 120
+     - 80
+     - 120
+     - 80
+
+The first twenty rows are the solver's and the last twelve the loop engine's. No row is 0 and
+none fills its epoch. The busiest, the final revision's sequencer with an exclusion, takes 803
+of 27,000 cycles.
+
+The loop engine takes 20 dumps an epoch, one for each channel, and every row is 20 times its
+span: 9 cycles for each CORDIC, 8 for the divider, 18 for the tag and update delay lines. In the
+workload runs, whose means equal the most, no two dumps were in one span in any epoch. The
+prompt writer and the SRAM wrappers take one and two cycles more a dump in the workload runs,
+which write prompt records. In the integrity run's quarter-length epochs the means are a quarter
+of the most.
+
+In the accumulation both lanes take a product in every cycle, seven to a lane in each 7-cycle
+slot, which gives 140 cycles for the stream. Lane W adds the solve engine's 58 multiplies and the
+11 of the aid scaling (209). The final revision's replay adds three products a channel to lane W
+and four to lane N (60 and 80), and the exclusion adds one slot to each lane and a second solve
+to lane W. The sum adders work in 146 cycles, from offset 6 of the first channel to offset 20 of
+the last. In the base revision the tag pipeline runs for 153 cycles (19 slots of 7 and the 20
+offsets of the last channel), and in the final revision the residual pipeline runs for 102 (19
+slots of 4 and 26 offsets). The sequencer lies 8 cycles above the ``SOLVE_CYCLES`` of
+run ``solver-solve-bound`` at 20 channels (443, 554 and 795), as in run ``area-split-1``. The
+solve engine's rows equal those of release 1.0, since its RTL did not change. The aid filters
+are busy for 5 cycles, the start in the finish state and the four upper halves.
+
+.. list-table:: Busiest epoch of the final revision, release 1.0 (``area-split-1``) and now
+   :header-rows: 1
+
+   * - function
+     - release 1.0
+     - after the first round
+   * - multiplier lanes
+     - 258, 124, 103 and 83 (four lanes)
+     - 334 and 227 (two lanes)
+   * - normal-equation sums
+     - 94
+     - 159
+   * - sequencer
+     - 740
+     - 803
+   * - PLL and FLL CORDIC
+     - 400 and 460
+     - 180 and 180
+   * - DLL divider
+     - 440
+     - 160
+   * - operand delay lines
+     - 480
+     - 260
+   * - tag, prompt and update delay lines
+     - 560
+     - 360
+
+Release 1.0 counted the CORDICs and the divider over their discriminators' spans and the sums
+while any of the 17 accumulators held a part, so those rows compare the work, not the
+definitions. The sequencer is longer because the stream now takes 7 cycles a channel instead of
+4.
+
+Bad inputs after the first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input and failed:
+
+* The probe with ``high_step_q`` of the aid filter misspelt ``high_steps_q`` stopped the simulator
+  at elaboration in every run (``tests/busy/probe.sv:107: error: high_steps_q is not declared in
+  the scope that the path reaches``), ``run.sh`` printed ``the testbench failed (exit 1, no
+  verdict)`` for each, the table printed ``busy_table: base-workload:
+  build/busy/base-20/workload.log holds no probe lines``, and ``make busy`` failed.
+* The probe with the aid scaling's condition joined to ``stage_a_weight[0]``, which holds no
+  value until the first take, printed ``BUSY unknown condition: solver 0000x000000000000000
+  loop engine 000000000000`` as an error, and the simulator exited with 1 although the
+  testbench passed. The table then printed ``busy_table: x: a busy condition was unknown in
+  240572 cycles``.
+* ``busy_table.py`` on the final workload log without its aid filters line printed
+  ``busy_table: x: no probe line for solver: aid filters``, and with the aid scaling's most
+  figure removed ``busy_table: x: unparsed probe line: BUSY solver | aid scaling | | 14``.
+
+All exited with status 1 (``make busy`` with 2).
+
+Not checked after the first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The conditions were written from the RTL. They were checked against the schedules of the
+  solver and loop engine chapters and against ``SOLVE_CYCLES``, not against a second count.
+* ``make function-cells`` was not run again, so this run has no cell column. The cells by function
+  after the first round are those of run ``units-3``, at 15 channels.
+* Only 20 channels were run. ``NUM_CHANNELS`` is 15 in the package, and 24 channels were not run.
+  The netlists were not simulated.

@@ -229,3 +229,4 @@ bench-8ch-base,2026-12-23,c253e84-dirty,base,bench,,,,,,,,make bench with NUM_CH
 bench-8ch-final,2026-12-23,c253e84-dirty,final,bench,,,,,,,,make bench with NUM_CHANNELS 8 in the package: 14 of 14 runs; lines 97.8% and branches 95.7%; mutants 26 of 30 and control 19 of 20 (same survivors as base); bench_max_solve_cycles 639
 units-3,2026-12-23,f3a6c4d,both,units,,,,,,,,make units and make function-cells at 15 channels: solver 36524 / 38854 cells; loop engine 22019 / 21917; channels 45161 / 44781; totals 110260 / 112012
 signoff-15ch-final,2026-12-23,f3a6c4d,final,signoff,,,,,,,,signoff --only the groups left by a whole run stopped by the out-of-memory killer: rtl lvs routing exceptions constrained clocks sdc power ir pass; gatesim fails only on the epochs run (pending); power 286 mW; IR drop 0.79% VPWR; drc levels goals faults record not finished when recorded
+area-split-2,2026-12-23,6286198,both,area_split,,,,,,,,make busy at 20 channels run on 6286198 with the probe rewritten for the first area round (RTL and testbench unchanged): lanes W and N busy 209 / 140 cycles (base) and 334 / 227 (final; exclusion); sequencer 451 / 803; each CORDIC 180 and the divider 160 of 108000; 20 dumps an epoch
