@@ -168,14 +168,16 @@ Interface chapter, section Resets.
      - ``dma_valid`` and ``dma_last`` fall at once, and records in flight are dropped. ``irq``
        falls on the third ``clk_ahb`` edge, since the interrupt status clears. Once the reset
        reaches the AHB side, two ``clk_ahb`` edges after the pin, a transfer in progress or a new
-       one ends with a two-cycle ERROR response. ``adc_i``, ``adc_q``, ``epoch_mark`` and
-       ``dma_ready`` are ignored.
+       one ends with a two-cycle ERROR response. Posted channel writes that the core has not
+       yet performed are dropped. ``adc_i``, ``adc_q``, ``epoch_mark`` and ``dma_ready`` are
+       ignored.
    * - ``rst_adc_n``
      - No output changes. ``adc_i`` and ``adc_q`` are ignored, and the epoch in progress is
        reported with invalid deltas.
    * - ``rst_ahb_n``
      - ``ahb_readyout`` rises, ``ahb_resp`` reads OKAY, ``ahb_rdata`` reads zero and ``irq``
-       falls at once. The record stream and the core keep running.
+       falls at once. Posted channel writes that the core has not yet started are dropped. The
+       record stream and the core keep running.
 
 In scan mode each reset follows its pin.
 
@@ -199,9 +201,15 @@ block's pins.
    * - ``clk_ahb``, ``clk_core``
      - register request, with address, direction and write data held
      - request level through a two-flop synchronizer; the held words are taken after it
+   * - ``clk_ahb``, ``clk_core``
+     - posted channel writes, two entries with a Gray write pointer
+     - two-flop synchronizer; an entry is read only once the pointer shows it written
    * - ``clk_core``, ``clk_ahb``
      - acknowledge, core ready and interrupt level, with read data and error flag held
      - two-flop synchronizers; the held words are taken after the acknowledge
+   * - ``clk_core``, ``clk_ahb``
+     - read pointer of the posted writes (Gray)
+     - two-flop synchronizer
    * - pins, each domain
      - ``rst_core_n``, ``rst_adc_n``, ``rst_ahb_n``
      - asserted at once (or in two edges where a reset enters another domain) and released
