@@ -274,19 +274,32 @@ is free again about five ``clk_ahb`` cycles after it was written, so two entries
 master that writes every two cycles or more. A ring read adds the latency of the phase-delta
 unit. The first transfer after a reset also waits for ``ready``.
 
-.. list-table:: Wait cycles of ``clk_ahb`` measured by the unit bench
+.. list-table:: Wait cycles of ``clk_ahb`` at 54 MHz, unit bench, seeds 1 to 5
    :header-rows: 1
 
    * - transfer
      - wait cycles
    * - posted channel write with room in the queue
      - 0
-   * - register, channel or LOS transfer, pipelined or not
-     - at most 8
+   * - register, channel or LOS transfer with the queue empty, pipelined or not
+     - at most 10
+   * - the same behind posted writes
+     - at most 11
+   * - burst of 30 channel writes, one every cycle
+     - 10 writes wait, at most 10 cycles
+   * - burst of 30 channel writes, one every two cycles
+     - 10 writes wait, at most 9 cycles
+   * - burst of 30 channel writes, one every three or four cycles
+     - 0
    * - first transfer after both resets are released at start-up
      - 10
    * - first write after an ``rst_ahb_n`` pulse of one to three cycles
      - at most 11
+   * - first write after ``core_rst_ahb_n`` rises again
+     - at most 12
+
+In the same runs ``chw_valid`` of a posted write follows its OKAY by 5.0 to 7.0 ``clk_core``
+cycles, and by 5.0 to 6.0 when the queue was empty.
 
 Verification
 ------------
@@ -309,3 +322,11 @@ reset and a read back. The part runs once at the specified 54 MHz and once with 
 synchronizers. A monitor checks throughout that ``req`` never rises before ``ahb_rst_core_n`` has
 risen after the last fall of ``rst_ahb_n``. ``run.sh`` builds and runs both revisions and takes
 ``SEED``.
+
+A posted write may take effect after its OKAY, but its ``chw_valid`` must come exactly once, in
+order and with its data, before the next handshaken transfer completes. Directed parts run
+posted writes into an empty and a full queue at one to four cycles a write, mix them with reads,
+LOS and global writes and ERROR cases, and read the values back from a channel stand-in that keeps
+them. Both resets are asserted at 16 phases with posted writes queued, at 54 and 144 MHz, and a
+queued write may then be performed no later than five core edges after ``rst_ahb_n`` falls and
+never after ``rst_core_n`` falls.

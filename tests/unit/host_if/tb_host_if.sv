@@ -154,23 +154,121 @@ module tb;
     return 32'(address) * 32'h2545_F491 + 32'h0123_4567;
   endfunction
 
+  // the channel stand-in keeps written values only where a part asks for it, because the vectors
+  // expect the fixed read data
+  bit          channel_store = 1'b0;
+  logic [31:0] channel_regs [N][16];
+
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < N; k++)
-      chr_data[k] <= channel_value(k, int'(chr_addr));
+      chr_data[k] <= channel_store ? channel_regs[k][chr_addr] : channel_value(k, int'(chr_addr));
   end
 
-  string effects[$];
+  always_ff @(posedge clk_core) begin
+    if (channel_store && chw_valid)
+      channel_regs[chw_ch][chw_addr] <= chw_data;
+  end
+
+  function automatic void clear_channel_regs();
+    for (int k = 0; k < N; k++)
+      for (int offset = 0; offset < 16; offset++)
+        channel_regs[k][offset] = offset <= 10 ? channel_value(k, offset) : 32'h0;
+  endfunction
+
+  string   effects[$];
+  realtime effect_times[$];
+
+  function automatic void note_effect(string effect);
+    effects.push_back(effect);
+    effect_times.push_back($realtime);
+  endfunction
 
   always @(posedge clk_core) begin
     if (chw_valid)
-      effects.push_back($sformatf("chw:%0x:%0x:%08x", chw_ch, chw_addr, chw_data));
+      note_effect($sformatf("chw:%0x:%0x:%08x", chw_ch, chw_addr, chw_data));
     if (los_wr_valid)
-      effects.push_back($sformatf("los:%02x:%08x", los_wr_addr, los_wr_data));
+      note_effect($sformatf("los:%02x:%08x", los_wr_addr, los_wr_data));
     if (los_commit)
-      effects.push_back("commit");
+      note_effect("commit");
     if (ring_rd_req)
-      effects.push_back($sformatf("ring:%03x", ring_rd_addr));
+      note_effect($sformatf("ring:%03x", ring_rd_addr));
   end
+
+  // effects owed by completed transfers, in order. A posted write carries its OKAY time, so that
+  // its latency can be measured, and owes its effect only by the next handshaken completion.
+  string   expected[$];
+  realtime expected_okay[$];
+
+  // entries queued before a reset, which may still be performed up to the deadline but no later
+  string   stale[$];
+  realtime stale_deadline = 0;
+  realtime stale_from = 0;
+  int      stale_taken = 0;
+  int      stale_started_after = 0;
+  real     stale_late = 0.0;
+
+  localparam real CORE_PERIOD = 9.259;
+
+  real post_delay_min = 1.0e9;
+  real post_delay_max = 0.0;
+  real post_delay_low = 1.0e9;
+  real post_delay_high = 0.0;
+  int  posted_count = 0;
+  int  postable_waited = 0;
+
+  function automatic void forget_effects();
+    effects.delete();
+    effect_times.delete();
+    expected.delete();
+    expected_okay.delete();
+    stale.delete();
+  endfunction
+
+  function automatic void match_effects(string what, bit drained);
+    real delay;
+
+    while (stale.size() && effects.size() && effects[0] == stale[0]
+           && effect_times[0] <= stale_deadline) begin
+      // chw_valid comes three core edges after the start, so a later one started after the pin
+      if (effect_times[0] - stale_from > 3 * CORE_PERIOD)
+        stale_started_after++;
+      if ((effect_times[0] - stale_from) / CORE_PERIOD > stale_late)
+        stale_late = (effect_times[0] - stale_from) / CORE_PERIOD;
+      void'(stale.pop_front());
+      void'(effects.pop_front());
+      void'(effect_times.pop_front());
+      stale_taken++;
+    end
+    if ($realtime > stale_deadline)
+      stale.delete();
+
+    while (effects.size() && expected.size()) begin
+      if (effects[0] != expected[0]) begin
+        check(1'b0, $sformatf("%s: effect %s, expected %s", what, effects[0], expected[0]));
+        forget_effects();
+        return;
+      end
+      if (expected_okay[0] > 0) begin
+        delay = (effect_times[0] - expected_okay[0]) / CORE_PERIOD;
+        post_delay_min = delay < post_delay_min ? delay : post_delay_min;
+        post_delay_max = delay > post_delay_max ? delay : post_delay_max;
+        post_delay_low = delay < post_delay_low ? delay : post_delay_low;
+        post_delay_high = delay > post_delay_high ? delay : post_delay_high;
+      end
+      void'(effects.pop_front());
+      void'(effect_times.pop_front());
+      void'(expected.pop_front());
+      void'(expected_okay.pop_front());
+    end
+
+    if (effects.size()) begin
+      check(1'b0, $sformatf("%s: unexpected %s", what, effects[0]));
+      forget_effects();
+    end else if (drained && expected.size()) begin
+      check(1'b0, $sformatf("%s: effect none, expected %s", what, expected[0]));
+      forget_effects();
+    end
+  endfunction
 
   int          ring_delay_min = 0;
   int          ring_delay_max = 30;
@@ -208,14 +306,25 @@ module tb;
     bit          error;
     logic [31:0] rdata;
     string       effect;
+    bit          behind;
   } transfer_t;
+
+  function automatic bit postable(transfer_t t);
+    return t.write && t.size == 3'd2 && t.addr[1:0] == 2'd0 && t.addr[13:11] == 3'b001
+           && int'(t.addr[10:6]) < N;
+  endfunction
 
   logic data_us = 1'b0;
   logic other_ready = 1'b1;
   int   other_wait = 0;
   int   max_wait = 0;
   int   max_wait_ring = 0;
+  int   max_wait_behind = 0;
   bit   random_gaps = 1'b1;
+  int   pace = 1;
+  bit   drain_at_end = 1'b1;
+  int   waits_log[$];
+  bit   resp_log[$];
   bit   check_effects = 1'b1;
   bit   check_responses = 1'b1;
   bit   last_error = 1'b0;
@@ -248,11 +357,23 @@ module tb;
   endtask
 
   task automatic complete(transfer_t t, logic resp, logic [31:0] rdata, bit error_first,
-                          int waits);
+                          int waits, realtime okay_time);
     string what;
+    bit    posted;
+    bit    requested;
     what = $sformatf("%s %04x size %0d", t.write ? "write" : "read", t.addr, t.size);
     last_error = resp;
     last_rdata = rdata;
+    waits_log.push_back(waits);
+    resp_log.push_back(resp);
+
+    // an ERROR in the first data cycle had no request, and a posted write answers at once
+    posted = postable(t) && !resp && waits == 0;
+    requested = !posted && !(resp && waits <= 1);
+    if (posted)
+      posted_count++;
+    else if (postable(t) && !resp)
+      postable_waited++;
     if (resp)
       check(error_first, $sformatf("%s: error response without its first cycle", what));
     if (!check_responses)
@@ -260,21 +381,28 @@ module tb;
     check(resp == t.error, $sformatf("%s: response %0d, expected %0d", what, resp, t.error));
     if (!t.write && !t.error)
       check(rdata == t.rdata, $sformatf("%s: read %08x, expected %08x", what, rdata, t.rdata));
-    if (!t.error && t.effect.substr(0, 3) != "ring")
+    if (!t.error && t.effect.substr(0, 3) != "ring" && !t.behind)
       max_wait = waits > max_wait ? waits : max_wait;
+    if (!t.error && t.effect.substr(0, 3) != "ring" && t.behind)
+      max_wait_behind = waits > max_wait_behind ? waits : max_wait_behind;
     if (!t.error && t.effect.substr(0, 3) == "ring")
       max_wait_ring = waits > max_wait_ring ? waits : max_wait_ring;
     if (check_effects) begin
-      if (t.effect == "-") begin
-        check(effects.size() == 0, $sformatf("%s: unexpected %s", what,
-                                             effects.size() ? effects[0] : ""));
-      end else begin
-        check(effects.size() == 1 && effects[0] == t.effect,
-              $sformatf("%s: effect %s, expected %s", what, effects.size() ? effects[0] : "none",
-                        t.effect));
+      if (t.effect != "-") begin
+        expected.push_back(t.effect);
+        expected_okay.push_back(posted ? okay_time : 0.0);
       end
-      effects.delete();
+      match_effects(what, requested);
     end
+  endtask
+
+  // posted effects owed at the end of a run are awaited here
+  task automatic drain_effects(string what);
+    for (int cycle = 0; cycle < 64 && expected.size() > effects.size(); cycle++) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    match_effects(what, 1'b1);
   endtask
 
   // runs the transfers pipelined, the first address phase from the current cycle
@@ -289,6 +417,8 @@ module tb;
     logic      previous_error_first = 1'b0;
     logic [31:0] rdata;
     int        waits = 0;
+    int        gap = 0;
+    realtime   edge_time;
 
     // the master drives just after a rising edge
     if ($realtime - last_ahb_edge > 2.0) begin
@@ -298,6 +428,7 @@ module tb;
 
     // present: 0 idle, 1 next transfer, 2 other slave, 3 busy
     present = list.size() ? 1 : 0;
+    gap = pace - 1;
     if (present == 1)
       drive_address(list[0]);
     else
@@ -312,10 +443,11 @@ module tb;
         check(ahb_readyout && !ahb_resp, $sformatf("unit not idle outside its data phase (%b %b %s)", ahb_readyout, ahb_resp, dut.u_ahb_slave.state.name()));
 
       @(posedge clk_ahb);
+      edge_time = $realtime;
       #1;
       if (ready) begin
         if (data_active)
-          complete(data, resp, rdata, previous_error_first, waits);
+          complete(data, resp, rdata, previous_error_first, waits, edge_time);
         data_active = 1'b0;
         data_other = 1'b0;
         data_us = 1'b0;
@@ -324,6 +456,9 @@ module tb;
         if (present == 1) begin
           data = list[next];
           next++;
+          if (check_effects)
+            match_effects($sformatf("before %04x", data.addr), 1'b0);
+          data.behind = expected.size() > 0;
           data_active = 1'b1;
           data_us = 1'b1;
           ahb_wdata = data.write ? data.wdata : $urandom;
@@ -343,7 +478,12 @@ module tb;
               3:       present = 3;
               default: present = 1;
             endcase
+          end else if (gap > 0) begin
+            present = 0;
+            gap--;
           end
+          if (present == 1)
+            gap = pace - 1;
         end
         case (present)
           1: drive_address(list[next]);
@@ -374,6 +514,8 @@ module tb;
       end
     end
     drive_idle();
+    if (drain_at_end && check_effects && expected.size())
+      drain_effects("posted writes at the end of a run");
   endtask
 
   function automatic transfer_t make(bit write, logic [13:0] addr, logic [31:0] wdata,
@@ -386,6 +528,7 @@ module tb;
     t.error = error;
     t.rdata = rdata;
     t.effect = effect;
+    t.behind = 1'b0;
     return t;
   endfunction
 
@@ -528,7 +671,7 @@ module tb;
       start_and_wait(t, 12);
       check(!ahb_readyout, "ring read not waiting");
       reset_ahb();
-      effects.delete();
+      forget_effects();
       if (variant == 0) begin
         single(1'b0, 14'h000, 0, 1'b0, 32'h5444_4350, "-");
       end else begin
@@ -559,7 +702,7 @@ module tb;
     // reset at every point of a channel write, which must reach the channel at most once
     for (int cycles = 0; cycles < 14; cycles++) begin
       value = $urandom;
-      effects.delete();
+      forget_effects();
       channel = cycles % NUM_CHANNELS;
       t = make(1'b1, 14'h0800 + 14'h40 * 14'(channel) + 14'h4, value, 1'b0, 0, "-");
       start_and_wait(t, cycles);
@@ -569,7 +712,7 @@ module tb;
       check(effects.size() <= 1, "channel write repeated after ahb reset");
       if (effects.size() == 1)
         check(effects[0] == $sformatf("chw:%0x:1:%08x", channel, value), "orphaned write altered");
-      effects.delete();
+      forget_effects();
     end
     check_effects = 1'b1;
   endtask
@@ -615,7 +758,7 @@ module tb;
 
         // nothing in flight, a write of another value, or a read, cut at some point
         value = $urandom;
-        effects.delete();
+        forget_effects();
         case (phase % 3)
           1: begin
             t = make(1'b1, CHI2_THRESHOLD, ~value, 1'b0, 0, "-");
@@ -679,7 +822,7 @@ module tb;
     ring_delay_max = 30;
 
     // every transfer errs until the ahb side sees the core out of reset, with no effect
-    effects.delete();
+    forget_effects();
     check_effects = 1'b1;
     cycles = 0;
     while (!core_rst_ahb_n) begin
@@ -702,7 +845,7 @@ module tb;
       wait (core_rst_ahb_n);
       repeat (4) @(posedge clk_ahb);
       #1;
-      effects.delete();
+      forget_effects();
       check_effects = 1'b1;
       single(1'b0, CHI2_THRESHOLD, 0, 1'b0, 32'hFFFF_FFFF, "-");
       check_reset_cfg();
@@ -788,6 +931,300 @@ module tb;
     end
   endtask
 
+  // posted channel writes
+  logic [31:0] shadow [N][16];
+  realtime     core_side_rise = 0;
+
+  always @(posedge core_rst_ahb_n)
+    core_side_rise = $realtime;
+
+  function automatic logic [13:0] channel_address(int channel, int offset);
+    return 14'h0800 + 14'(64 * channel + 4 * offset);
+  endfunction
+
+  function automatic transfer_t channel_write(int channel, int offset, logic [31:0] value);
+    string effect;
+    effect = channel < N && offset <= 10 ? $sformatf("chw:%0x:%0x:%08x", channel, offset, value)
+                                         : "-";
+    if (channel < N && offset <= 10)
+      shadow[channel][offset] = value;
+    return make(1'b1, channel_address(channel, offset), value, channel >= N, 0, effect);
+  endfunction
+
+  function automatic transfer_t channel_read(int channel, int offset);
+    return make(1'b0, channel_address(channel, offset), 0, 1'b0, shadow[channel][offset], "-");
+  endfunction
+
+  task automatic start_channel_store();
+    @(posedge clk_core);
+    #1;
+    clear_channel_regs();
+    shadow = channel_regs;
+    channel_store = 1'b1;
+  endtask
+
+  task automatic random_phase();
+    @(posedge clk_ahb);
+    ahb_slip = ($urandom_range(99) + 0.5) * CORE_PERIOD / 100.0;
+    repeat (2) @(posedge clk_ahb);
+    #1;
+  endtask
+
+  task automatic test_posted();
+    transfer_t list[$];
+    transfer_t t;
+    int channel;
+    int offset;
+    int waited;
+    int longest;
+    logic [31:0] value;
+
+    start_channel_store();
+    sv_status.commit_pending = 1'b0;
+    repeat (4) @(posedge clk_core);
+    forget_effects();
+    post_delay_min = 1.0e9;
+    post_delay_max = 0.0;
+
+    // single writes into an empty queue
+    longest = 0;
+    repeat (32) begin
+      random_phase();
+      list.delete();
+      list.push_back(channel_write($urandom_range(N - 1), $urandom_range(15), $urandom));
+      waits_log.delete();
+      run(list);
+      check(waits_log[0] == 0,
+            $sformatf("posted write into an empty queue waited %0d cycles", waits_log[0]));
+      longest = waits_log[0] > longest ? waits_log[0] : longest;
+    end
+    $display("posted write into an empty queue: at most %0d wait cycles, OKAY to chw_valid %.1f to %.1f clk_core cycles",
+             longest, post_delay_min, post_delay_max);
+
+    // reads right behind posted writes, and ordering against los and global writes
+    repeat (16) begin
+      channel = $urandom_range(N - 1);
+      offset = $urandom_range(10);
+      value = $urandom;
+      list.delete();
+      list.push_back(channel_write(channel, offset, $urandom));
+      list.push_back(channel_write(channel, (offset + 1) % 11, $urandom));
+      list.push_back(channel_read(channel, offset));
+      list.push_back(channel_read(channel, (offset + 1) % 11));
+      list.push_back(channel_write(channel, offset, ~value));
+      list.push_back(make(1'b1, 14'h1000 + 14'(16 * channel + 4 * (offset % 4)), value, 1'b0, 0,
+                          $sformatf("los:%02x:%08x", 4 * channel + offset % 4, value)));
+      list.push_back(channel_write((channel + 1) % N, offset, value));
+      list.push_back(make(1'b1, CHI2_THRESHOLD, value, 1'b0, 0, "-"));
+      list.push_back(channel_write(channel, (offset + 1) % 11, value));
+      list.push_back(make(1'b0, CHI2_THRESHOLD, 0, 1'b0, value, "-"));
+      list.push_back(channel_read(channel, offset));
+      list.push_back(channel_read((channel + 1) % N, offset));
+      list.push_back(channel_read(channel, (offset + 1) % 11));
+      random_gaps = $urandom_range(1);
+      run(list);
+      random_gaps = 1'b1;
+    end
+
+    // back-to-back bursts at one write every one to four cycles
+    for (int gap = 1; gap <= 4; gap++) begin
+      random_phase();
+      list.delete();
+      for (int k = 0; k < 30; k++)
+        list.push_back(channel_write(k % N, k % 11, $urandom));
+      waits_log.delete();
+      resp_log.delete();
+      random_gaps = 1'b0;
+      pace = gap;
+      run(list);
+      pace = 1;
+      random_gaps = 1'b1;
+      waited = 0;
+      longest = 0;
+      foreach (waits_log[k]) begin
+        waited += waits_log[k] > 0;
+        longest = waits_log[k] > longest ? waits_log[k] : longest;
+      end
+      check(waits_log[0] == 0 && waits_log[1] == 0,
+            $sformatf("burst every %0d cycles: first two writes waited %0d and %0d cycles", gap,
+                      waits_log[0], waits_log[1]));
+      if (gap == 1)
+        check(waits_log[2] > 0, "third back-to-back write completed with the queue full");
+      if (gap >= 3)
+        check(waited == 0, $sformatf("burst every %0d cycles: %0d writes waited", gap, waited));
+      check(resp_log.sum() with (int'(item)) == 0, "burst write with an ERROR response");
+      $display("posted burst of 30 writes, one every %0d clk_ahb cycles: %0d waited, at most %0d cycles",
+               gap, waited, longest);
+      list.delete();
+      for (int k = 0; k < 30; k++)
+        list.push_back(channel_read(k % N, k % 11));
+      run(list);
+    end
+
+    // channel field out of range, wrong size and alignment, between posted writes
+    repeat (4) begin
+      value = $urandom;
+      list.delete();
+      list.push_back(channel_write(0, 1, value));
+      list.push_back(channel_write(N, 1, ~value));
+      list.push_back(channel_write(1, 2, value + 1));
+      t = make(1'b1, channel_address(2, 3), ~value, 1'b1, 0, "-");
+      t.size = 3'd1;
+      list.push_back(t);
+      list.push_back(make(1'b1, channel_address(3, 4) + 14'd2, value, 1'b1, 0, "-"));
+      list.push_back(channel_write(31, 0, value));
+      list.push_back(channel_write(4, 5, value + 2));
+      t = make(1'b1, channel_address(5, 6), value, 1'b1, 0, "-");
+      t.size = 3'd3;
+      list.push_back(t);
+      list.push_back(make(1'b0, channel_address(N, 0), 0, 1'b1, 0, "-"));
+      list.push_back(channel_read(0, 1));
+      list.push_back(channel_read(1, 2));
+      list.push_back(channel_read(2, 3));
+      list.push_back(channel_read(3, 4));
+      list.push_back(channel_read(4, 5));
+      list.push_back(channel_read(5, 6));
+      random_gaps = $urandom_range(1);
+      run(list);
+      random_gaps = 1'b1;
+    end
+    channel_store = 1'b0;
+  endtask
+
+  // posted writes queued when rst_ahb_n or rst_core_n asserts, at phases against clk_core
+  task automatic test_posted_reset_phases(real half, bit core_reset);
+    transfer_t list[$];
+    realtime offset;
+    realtime reset_time;
+    int bin;
+    int cases = 0;
+    int first_wait = 0;
+    int queued = 0;
+    int performed = 0;
+    int window_okay = 0;
+    int channel;
+    string kind;
+    bit [PHASES-1:0] seen;
+
+    ahb_half = half;
+    kind = core_reset ? "core" : "ahb";
+    stale_late = 0.0;
+    stale_started_after = 0;
+    start_channel_store();
+    for (int length = 1; length <= 3; length++) begin
+      seen = '0;
+      for (int phase = 0; phase < PHASES || (!(&seen) && phase < 4 * PHASES); phase++) begin
+        @(posedge clk_ahb);
+        offset = $realtime - last_core_edge;
+        ahb_slip = (phase + 0.5) * CORE_PERIOD / PHASES - offset;
+        if (ahb_slip <= 0.0)
+          ahb_slip += CORE_PERIOD;
+        repeat (2) @(posedge clk_ahb);
+        #1;
+
+        // two posted writes, the reset up to three cycles after the second OKAY
+        channel = phase % N;
+        forget_effects();
+        list.delete();
+        list.push_back(channel_write(channel, 1, $urandom));
+        list.push_back(channel_write(channel, 2, $urandom));
+        waits_log.delete();
+        random_gaps = 1'b0;
+        drain_at_end = 1'b0;
+        run(list);
+        drain_at_end = 1'b1;
+        check(waits_log.size() == 2 && waits_log[0] == 0 && waits_log[1] == 0,
+              "writes before the reset not posted");
+        repeat ((phase + length) % 4) begin
+          @(posedge clk_ahb);
+          #1;
+        end
+        reset_offset = $realtime - last_core_edge;
+        reset_time = $realtime;
+        match_effects("before the reset", 1'b0);
+        stale = expected;
+        expected.delete();
+        expected_okay.delete();
+        queued += stale.size();
+        stale_taken = 0;
+        stale_from = reset_time;
+        if (core_reset) begin
+          // the engine resets at once, so nothing queued may follow the pin
+          stale_deadline = reset_time;
+          rst_core_n = 1'b0;
+          fork
+            begin
+              #(length * 2.0 * half);
+              rst_core_n = 1'b1;
+            end
+          join_none
+
+          // a write the ahb side takes before it sees the reset is refused or discarded
+          check_effects = 1'b0;
+          check_responses = 1'b0;
+          single(1'b1, channel_address(channel, 3), $urandom, 1'b0, 0, "-");
+          window_okay += !last_error;
+          check_responses = 1'b1;
+          check_effects = 1'b1;
+          if (core_side_rise < reset_time) begin
+            wait (!core_rst_ahb_n);
+            @(posedge core_rst_ahb_n);
+            #1;
+          end
+        end else begin
+          // an access started up to two core edges after the pin still runs to its end
+          stale_deadline = reset_time + 5 * CORE_PERIOD;
+          rst_ahb_n = 1'b0;
+          drive_idle();
+          data_us = 1'b0;
+          other_ready = 1'b1;
+          #1;
+          check(ahb_readyout && !ahb_resp, "unit not idle at once in ahb reset");
+          repeat (length) @(posedge clk_ahb);
+          #1;
+          rst_ahb_n = 1'b1;
+        end
+        bin = int'($floor(reset_offset / (CORE_PERIOD / PHASES))) % PHASES;
+        seen[bin] = 1'b1;
+
+        // the first write after the reset takes the handshake, the next one is posted again
+        list.delete();
+        list.push_back(channel_write(channel, 4, $urandom));
+        list.push_back(channel_write(channel, 5, $urandom));
+        waits_log.delete();
+        run(list);
+        random_gaps = 1'b1;
+        check(waits_log.size() == 2 && waits_log[0] > 0,
+              $sformatf("first write after a %0d-cycle %s reset at phase %0d was posted", length,
+                        kind, bin));
+        check(waits_log.size() == 2 && waits_log[1] == 0,
+              $sformatf("second write after a %0d-cycle %s reset at phase %0d waited", length,
+                        kind, bin));
+        if (waits_log.size())
+          first_wait = waits_log[0] > first_wait ? waits_log[0] : first_wait;
+        performed += stale_taken;
+
+        // the queued writes were performed or dropped whole, the new ones read back
+        shadow[channel][1] = channel_regs[channel][1];
+        shadow[channel][2] = channel_regs[channel][2];
+        list.delete();
+        for (int k = 1; k <= 5; k++)
+          list.push_back(channel_read(channel, k));
+        run(list);
+        cases++;
+      end
+      check(&seen, $sformatf("phases of %0d-cycle %s resets: %b", length,
+                             kind, seen));
+    end
+    ahb_half = 9.259;
+    channel_store = 1'b0;
+    $display("posted writes before a %s reset, clk_ahb %.3f ns: %0d cases, %0d of %0d queued writes performed (%0d started after the pin), the last %.1f clk_core cycles after the pin, first write after the reset waits at most %0d cycles",
+             kind, 2.0 * half, cases, performed, queued, stale_started_after, stale_late, first_wait);
+    if (core_reset)
+      $display("write in the cycle after rst_core_n asserts: OKAY and discarded in %0d of %0d cases",
+               window_okay, cases);
+  endtask
+
   initial begin
     string vectors;
     int seed;
@@ -812,13 +1249,29 @@ module tb;
     max_wait = 0;
 
     run_vectors(vectors);
-    $display("max wait %0d clk_ahb cycles, %0d with the ring", max_wait, max_wait_ring);
+    $display("max wait %0d clk_ahb cycles, %0d behind posted writes, %0d with the ring", max_wait,
+             max_wait_behind, max_wait_ring);
+    $display("vectors: %0d writes posted, %0d channel writes took the handshake, OKAY to chw_valid %.1f to %.1f clk_core cycles",
+             posted_count, postable_waited, post_delay_min, post_delay_max);
     check(max_wait <= 12, $sformatf("wait of %0d cycles", max_wait));
+    check(max_wait_behind <= 12, $sformatf("wait of %0d cycles behind posted writes", max_wait_behind));
     test_irq_and_cfg();
+    test_posted();
     test_ahb_reset();
     test_ahb_reset_phases(9.259);
     test_ahb_reset_phases(3.472);
+    test_posted_reset_phases(9.259, 1'b0);
+    test_posted_reset_phases(3.472, 1'b0);
+    test_posted_reset_phases(9.259, 1'b1);
+    test_posted_reset_phases(3.472, 1'b1);
     test_core_reset();
+
+    // nothing owed or left over at the end
+    repeat (100) @(posedge clk_core);
+    #1;
+    match_effects("end of the bench", 1'b1);
+    $display("%0d writes posted in all, OKAY to chw_valid %.1f to %.1f clk_core cycles",
+             posted_count, post_delay_low, post_delay_high);
 
     $display("host_if: %0d passed, %0d failed", passed, failed);
     if (failed)
