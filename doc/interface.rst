@@ -110,10 +110,14 @@ A transfer gets an ERROR response in these cases:
 * the address is in no region of the map, or names a channel at or above ``NUM_CHANNELS``,
 * a write to a read-only region (the ring, the read-only registers),
 * a write to the LOS back buffer while the commit bit is set,
-* the core domain is in reset when the transfer starts, or enters reset before it completes.
+* the core domain is in reset when the transfer starts, or enters reset before it completes,
+  as seen on ``clk_ahb`` two edges after ``rst_core_n`` falls (a posted write excepted).
 
-A posted write is answered before it takes effect, so it never gets ERROR. One that is still
-queued when the core domain enters reset, or when ``rst_ahb_n`` is asserted, is discarded.
+A posted write is answered before it takes effect, so it never gets ERROR. The AHB side sees a
+core reset two ``clk_ahb`` edges after ``rst_core_n`` falls, so a channel write that starts in
+that time can still be posted. Every posted write that the core has not performed when
+``rst_core_n`` falls is discarded. After ``rst_ahb_n`` falls, the core can still start a queued
+write for two core edges, and discards the rest.
 
 Writes to the read-only global registers are errors, but writes to reserved bits of writable
 registers are ignored, and reserved bits read 0.

@@ -275,8 +275,9 @@ Cycle budget
 
 Each handshaken transfer passes two synchronizers in each direction, and a back-to-back transfer
 also waits for the previous handshake to return to zero and for the queue to empty. A queue entry
-is free again about five ``clk_ahb`` cycles after it was written, so two entries keep up with a
-master that writes every two cycles or more. A ring read adds the latency of the phase-delta
+is free again about six ``clk_ahb`` cycles after it was written, so two entries keep up with a
+master that writes every three cycles or more. A master that writes every cycle or every other
+cycle waits for an entry after its second write. A ring read adds the latency of the phase-delta
 unit. The first transfer after a reset also waits for ``ready``.
 
 .. list-table:: Wait cycles of ``clk_ahb`` at 54 MHz, unit bench, seeds 1 to 5
