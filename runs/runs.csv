@@ -230,3 +230,7 @@ bench-8ch-final,2026-12-23,c253e84-dirty,final,bench,,,,,,,,make bench with NUM_
 units-3,2026-12-23,f3a6c4d,both,units,,,,,,,,make units and make function-cells at 15 channels: solver 36524 / 38854 cells; loop engine 22019 / 21917; channels 45161 / 44781; totals 110260 / 112012
 signoff-15ch-final,2026-12-23,f3a6c4d,final,signoff,,,,,,,,signoff --only the groups left by a whole run stopped by the out-of-memory killer: rtl lvs routing exceptions constrained clocks sdc power ir pass; gatesim fails only on the epochs run (pending); power 286 mW; IR drop 0.79% VPWR; drc levels goals faults record not finished when recorded
 area-split-2,2026-12-23,6286198,both,area_split,,,,,,,,make busy at 20 channels run on 6286198 with the probe rewritten for the first area round (RTL and testbench unchanged): lanes W and N busy 209 / 140 cycles (base) and 334 / 227 (final; exclusion); sequencer 451 / 803; each CORDIC 180 and the divider 160 of 108000; 20 dumps an epoch
+place-posted-base,2026-12-24,fa1c2c5,base,place,-0.891,-39.049,-0.016,,,1354962,56.4,posted channel writes in the host interface: 109901 synthesized cells (synthesis estimate met by 0.09 ns); placed at 56.4% of the spine
+place-posted-final,2026-12-24,fa1c2c5,final,place,-0.595,-9.073,0.126,,,1397246,58.2,posted channel writes in the host interface: 112602 synthesized cells (synthesis estimate met by 0.14 ns); placed at 58.2% of the spine
+bench-posted-base,2026-12-24,fa1c2c5,base,bench,,,,,,,,signoff --only lock design bench coverage mutants at 15 channels: 14 of 14 runs incl. epochs; lines 96.1% branches 92.9%; mutants 25 of 30 (new survivor ahb_slave core_open ready term) and control 19 of 20; bench_solve_cycles 398
+bench-posted-final,2026-12-24,fa1c2c5,final,bench,,,,,,,,signoff --only lock design bench coverage mutants at 15 channels: 14 of 14 runs incl. epochs; lines 98.0% branches 96.1%; mutants 25 of 30 (same survivors as base) and control 19 of 20; bench_max_solve_cycles 730
