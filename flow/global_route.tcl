@@ -150,6 +150,117 @@ proc layer_repair {edges report kept_report log_file} {
   return $edges
 }
 
+# net pulling
+# An edge can stay over after the layer repair where both layers of its direction are full, which
+# happens in the gcell columns of the met4 straps: their via stacks take met2 and met3 tracks. There
+# a net that crosses the edge is taken off it by moving the cells of its smaller side across to the
+# other side, next to the edge, and legalizing them. Within 20 um of the edge no move cleared a
+# track in the final revision at 15 channels, since both sides of a local net are full, so the
+# reach is 300 um, and a moved driver then shortens its crossing net and lengthens its inputs. Nets are tried shortest first, and a move
+# stays only if the overflow falls. Clock buffers and fixed cells are not moved.
+proc pull_net {net edge} {
+  lassign $edge direction x1 y1 x2 y2
+  set near {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { return 0 }
+    set box [$inst getBBox]
+    if {$direction eq "Horizontal"} {
+      set side [expr {([$box xMin] + [$box xMax]) / 2 < [dbu $x2]}]
+    } else {
+      set side [expr {([$box yMin] + [$box yMax]) / 2 < [dbu $y2]}]
+    }
+    if {$side} { lappend near $inst } else { lappend far $inst }
+  }
+  if {[llength $near] == 0 || [llength $far] == 0} { return 0 }
+  if {[llength $near] <= [llength $far]} {
+    set movers $near
+    set to_far 1
+  } else {
+    set movers $far
+    set to_far 0
+  }
+  foreach inst $movers {
+    if {[$inst isFixed] || [$inst isDoNotTouch] || [string match *clkbuf* [[$inst getMaster] getName]]} { return 0 }
+    set box [$inst getBBox]
+    if {$direction eq "Horizontal"} {
+      set distance [expr {min(abs([$box xMin] - [dbu $x2]), abs([$box xMax] - [dbu $x2]))}]
+    } else {
+      set distance [expr {min(abs([$box yMin] - [dbu $y2]), abs([$box yMax] - [dbu $y2]))}]
+    }
+    if {$distance > [dbu $::net_pull_reach]} { return 0 }
+  }
+  foreach inst [lsort -unique $movers] {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$direction eq "Horizontal"} {
+      set x [expr {$to_far ? [dbu $x2] : [dbu $x2] - [$box dx]}]
+    } else {
+      set y [expr {$to_far ? [dbu $y2] : [dbu $y2] - [$box dy]}]
+    }
+    $inst setLocation $x $y
+  }
+  return [llength [lsort -unique $movers]]
+}
+
+proc net_pulling {edges report kept_report log_file} {
+  set log [open $log_file a]
+  set tracks [overflow_tracks $edges]
+  puts $log "net pulling, before: $tracks tracks over on [llength $edges] gcell edges"
+  set tries 0
+  set stuck {}
+  while {$tracks > 0 && $tries < $::net_pull_tries} {
+    set edge ""
+    foreach candidate $edges {
+      if {[lrange $candidate 0 4] ni $stuck} { set edge $candidate; break }
+    }
+    if {$edge eq ""} break
+    set candidates {}
+    foreach name [lindex $edge 6] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lappend candidates [list [net_span $net] $name]
+    }
+    set moved 0
+    foreach candidate [lsort -integer -increasing -index 0 $candidates] {
+      if {$tries >= $::net_pull_tries} break
+      set name [lindex $candidate 1]
+      set net [$::block findNet $name]
+      trial_begin
+      global_route -start_incremental
+      set cells [pull_net $net $edge]
+      if {$cells == 0} {
+        global_route -end_incremental
+        trial_end 0
+        continue
+      }
+      incr tries
+      set legal [expr {![catch {detailed_placement}]}]
+      clear_route_markers
+      global_route -end_incremental -congestion_report_file $report
+      set new_edges [route_overflow $report]
+      set new_tracks [overflow_tracks $new_edges]
+      puts $log "[lrange $edge 0 4]: $name, $cells cells moved, legal $legal: $tracks -> $new_tracks tracks"
+      if {$legal && $new_tracks < $tracks} {
+        trial_end 1
+        if {$new_tracks > 0} { file copy -force $report $kept_report }
+        set edges $new_edges
+        set tracks $new_tracks
+        set moved 1
+        break
+      }
+      trial_end 0
+    }
+    if {!$moved} { lappend stuck [lrange $edge 0 4] }
+  }
+  puts $log "net pulling, after: $tracks tracks over on [llength $edges] gcell edges, $tries moves tried"
+  close $log
+  puts "net pulling: $tracks tracks over after $tries moves tried"
+  return $edges
+}
+
 # first route and its congestion report
 clear_route_markers
 global_route -congestion_report_file $out_dir/9_congestion.rpt -verbose
@@ -177,6 +288,9 @@ if {[llength $overflow]} {
 }
 if {[llength $overflow] && [llength [info commands trial_begin]] && [llength [info commands net_layer_range]]} {
   set overflow [layer_repair $overflow $out_dir/9_congestion_layers.rpt $final_report $out_dir/9_layer_repair.rpt]
+  if {[llength $overflow]} {
+    set overflow [net_pulling $overflow $out_dir/9_congestion_cells.rpt $final_report $out_dir/9_layer_repair.rpt]
+  }
   if {![llength $overflow]} { close [open $final_report w] }
 } elseif {[llength $overflow]} {
   puts "layer repair: not run, since the layout tool has no hooks for trials and net layers"

@@ -106,6 +106,8 @@ set sram_input_buffer sky130_fd_sc_hd__buf_2
 set layer_adjustments {met1 0.35 met2 0.25 met3 0.1 met4 0.1}
 # moves that layer repair after global routing may try
 set layer_repair_tries 60
+set net_pull_tries 40
+set net_pull_reach 300.0
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
