@@ -84,38 +84,6 @@ write_summary $out_dir/8_tree_summary.rpt
 free_test_inputs
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-
-# first branch below the clk_core root
-# The root sits at the pin and drives one long net to a single buffer near the middle of the
-# registers, a whole stage on every register's path. That buffer is taken out after the repairs,
-# the port budgets are taken again from the earlier arrivals, and hold is repaired once more.
-# A root that splits at once is left as built, since its branch buffers differ in delay and
-# taking them out unbalances the tree.
-set root [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
-set root_net [[$root findITerm X] getNet]
-set branches {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend branches [$iterm getInst] }
-}
-set branch [lindex $branches 0]
-if {[llength $branches] == 1 && [[$branch getMaster] getName] in $clock_buffers} {
-  set branch_net [[$branch findITerm X] getNet]
-  foreach load [$branch_net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $root_net
-    }
-  }
-  odb::dbInst_destroy $branch
-  odb::dbNet_destroy $branch_net
-
-  estimate_parasitics -placement
-  read_sdc constraints/tdcp_func.sdc
-  set_propagated_clock [all_clocks]
-  free_test_inputs
-  repair_timing -hold -hold_margin $hold_margin
-}
-
 hold_test_inputs
 detailed_placement
 check_placement
