@@ -430,3 +430,212 @@ tt, since both were dropped. Balancing the four first branches after the cell is
 would remove the 37 ps of added spread at the tree stage, was not tried. The spread between runs
 was sampled with three hold margins only, on the release-5 placements, and the placer's seed was
 not varied. The per-level figures come from one shortest path of each revision.
+
+At 15 channels
+--------------
+
+With ``NUM_CHANNELS`` at 15 both revisions were laid out again from RTL with the unchanged flow
+of commit 1b45ecc (run ``ct15-base0``). Both came out as in run ``layout-15ch``, to the last
+figure of the final stage's summary and of sign-off. The trials ran the clock tree stage and every
+later stage to GDS on the ``7_repair_timing.odb`` of ``ct15-base0``. The stages are
+deterministic, so a trial differs from ``ct15-base0`` only by its change.
+
+The trees no longer share a shape. In the base revision the root at the pin (790.7, 10.9 um)
+still drives a single clkbuf_16 at (899.8, 1,074.4 um), which branches four ways, as at 8
+channels. In the final revision the root (786.6, 95.2 um) drives two clkbuf_16 that stand side
+by side near (980, 965 um), with two and one loads, so there is no single first branch cell.
+
+.. list-table:: Runs at 15 channels
+   :header-rows: 1
+
+   * - run
+     - flow
+   * - ``ct15-base0``
+     - unchanged, commit 1b45ecc
+   * - ``ct15-t10``
+     - every buffer that the root drives is taken out after the tree stage's repairs, the SDC is
+       read again and hold repaired once more, as in t10
+   * - ``ct15-t10s``
+     - as ``ct15-t10``, but only where the root drives a single buffer
+   * - ``ct15-t11``
+     - ``ct15-t10s`` with the non-default rule on the root (``-apply_ndr root_only``)
+   * - ``ct15-n1``, ``ct15-n2``
+     - unchanged, hold margin 0.151 and 0.152 ns at the tree and global routing stages
+   * - ``ct15-t10b``, ``ct15-t10c``
+     - ``ct15-t10``, hold margin 0.151 and 0.152 ns at the tree and global routing stages
+
+``ct15-t10s`` gave the DEF, netlist and reports of ``ct15-t10`` in the base revision and those
+of ``ct15-base0`` in the final revision, byte for byte, so its figures are theirs.
+
+Latency is the clock report's min / mean / max of the ``clk_core`` registers at ss
+(``make clock-report``). Slack is setup / hold in ns. Overflow is in tracks, before and after the
+layer repair of the global routing stage. Sign-off is ``signoff run --only slack,electrical``,
+which passed in every run where it ran.
+
+.. list-table:: Routed layouts at 15 channels
+   :header-rows: 1
+
+   * - run, revision
+     - latency (ns)
+     - tree stage
+     - global routing
+     - final stage
+     - overflow
+     - sign-off
+   * - ``ct15-base0``, base
+     - 3.864 / 3.964 / 4.066
+     - 0.514 / 0.150
+     - 0.296 / 0.150
+     - 0.325 / 0.149
+     - 1 to 0
+     - 0.398 / 0.118
+   * - ``ct15-t10``, base
+     - 3.511 / 3.605 / 3.714
+     - 0.514 / 0.150
+     - 0.300 / 0.150
+     - 0.385 / 0.134
+     - 0 to 0
+     - 0.340 / 0.125
+   * - ``ct15-t11``, base
+     - 3.494 / 3.588 / 3.697
+     - 0.514 / 0.150
+     - 0.422 / 0.150
+     - 0.305 / 0.145
+     - 0 to 0
+     - not run
+   * - ``ct15-base0``, final
+     - 4.034 / 4.169 / 4.276
+     - 0.448 / 0.150
+     - 0.442 / 0.150
+     - 0.445 / 0.141
+     - 3 to 0
+     - 0.415 / 0.080
+   * - ``ct15-t10``, final
+     - 3.722 / 3.952 / 4.180
+     - 0.330 / 0.150
+     - 0.470 / 0.150
+     - 0.458 / 0.139
+     - 4 to 1
+     - 0.535 / 0.075
+   * - ``ct15-t11``, final
+     - 3.982 / 4.136 / 4.253
+     - 0.448 / 0.150
+     - 0.477 / 0.150
+     - 0.439 / 0.145
+     - 4 to 0
+     - not run
+
+In the base revision the change takes 0.35 ns off every register (0.353 at the minimum, 0.359 at
+the mean and 0.352 at the maximum), against 0.20 to 0.27 ns at 8 channels. The spread stays at
+0.20 ns, the port registers lie within 0.043 ns of the mean (0.041 before), and the worst clock
+pin slew at tt is 129.5 ps (128.5 before). Sign-off setup slack fell by 0.058 ns. The worst path
+moved from ``g_channel[0].u_channel.aided`` to ``carr_inc[31]`` (0.398 ns) onto a path from
+``u_host_if.u_host_regs.addr_q[9]`` into the enable of channel 2's ``u_acc_gate``, whose clock
+pin sits early in the tree:
+
+::
+
+  ct15-base0  aided -> carr_inc[31]      reconvergence 0.168  slack 0.398
+  ct15-t10    addr_q[9] -> u_acc_gate    reconvergence 0.064  slack 0.340
+
+In the final revision ``ct15-t10`` took out both buffers under the root. They had different
+loads and delays, and the tree had been balanced with them, so the two halves lost different
+amounts. The earliest register came 0.31 ns earlier but the latest only 0.10 ns, the spread at
+ss grew from 0.24 to 0.46 ns and the port registers moved to 0.147 ns from the mean. The tree
+stage's second hold repair found 1,026 endpoints and added 822 buffers, and the stage ended at
+0.330 ns of setup slack against 0.448 ns. Global routing then ended 1 track over after the layer
+repair, which the flow check fails. Sign-off setup rose to 0.535 ns and hold fell to 0.075 ns.
+
+The non-default rule on the root (``ct15-t11``) took a further 0.017 ns (base) and 0.033 ns
+(final) off the mean and cost 0.080 ns of setup slack at the final stage of the base revision.
+It was not signed off and is not taken.
+
+Spread
+~~~~~~
+
+.. list-table:: Runs with the hold margin moved by 1 and 2 ps: global routing setup slack (ns) and overflow after the layer repair (tracks)
+   :header-rows: 1
+
+   * - run
+     - base
+     - final
+   * - ``ct15-base0``, unchanged, 0.150
+     - 0.296, 0
+     - 0.442, 0
+   * - ``ct15-n1``, unchanged, 0.151
+     - 0.442, 0
+     - 0.508, 1
+   * - ``ct15-n2``, unchanged, 0.152
+     - 0.488, 1
+     - 0.383, 0
+   * - ``ct15-t10``, 0.150
+     - 0.300, 0
+     - 0.470, 1
+   * - ``ct15-t10b``, 0.151
+     - 0.340, 0
+     - 0.504, 2
+   * - ``ct15-t10c``, 0.152
+     - 0.132, 0
+     - 0.392, 2
+
+With every buffer under the root taken out, the final revision overflowed in all three runs,
+near (1,100, 2,150 um) and (1,314, 2,066 um), where the unchanged flow overflowed once in three,
+at the first of these places. The base revision overflowed once in three runs without the change
+and never with it.
+
+The base revision's runs with the hold margin moved were taken on to GDS and signed off. In this
+revision ``ct15-t10`` and ``ct15-t10s`` take out the same buffer.
+
+.. list-table:: Base revision: final stage slack, overflow after the layer repair, sign-off slack (ns) and mean latency at ss (ns)
+   :header-rows: 1
+
+   * - hold margin (ns)
+     - unchanged flow
+     - first branch taken out
+   * - 0.150
+     - ``ct15-base0``: 0.325 / 0.149, 0, sign-off 0.398 / 0.118, mean 3.964
+     - ``ct15-t10``: 0.385 / 0.134, 0, sign-off 0.340 / 0.125, mean 3.605
+   * - 0.151
+     - ``ct15-n1``: 0.515 / 0.145, 0, sign-off 0.534 / 0.135, mean 3.931
+     - ``ct15-t10b``: 0.406 / 0.142, 0, sign-off 0.504 / 0.123, mean 3.601
+   * - 0.152
+     - ``ct15-n2``: 0.403 / 0.146, 1, sign-off 0.488 / 0.135, mean 3.932
+     - ``ct15-t10c``: 0.062 / 0.144, 0, sign-off 0.182 / 0.131, mean 3.602
+
+The latency gain holds in every run, 0.33 to 0.36 ns on the mean. Sign-off setup slack is lower
+with the change in each of the three pairs, by 0.058, 0.030 and 0.306 ns, and ``ct15-t10c`` ends
+below 0.25 ns. Its worst path at the final stage lies inside the loop engine's CORDIC
+(``u_loop_engine.u_pll.u_cordic``, ``g_pair[0].y_q[2]`` to ``g_pair[1].y_q[17]``) with 0.229 ns
+of reconvergence credit, so its two clocks share most of their path and the loss lies in the data
+path, where the repairs ended. Hold stays at 0.12 to 0.14 ns either way. The unchanged
+flow left 1 track over in ``ct15-n2``.
+
+Result
+~~~~~~
+
+The flow is unchanged. At 15 channels a flow change must keep at least 0.25 ns of setup and
+0.05 ns of hold slack at sign-off in both revisions, with margins like those of the unchanged flow.
+
+Taking out the single branch buffer under the root makes the base revision 0.35 ns earlier at
+every register in every run. Over three runs with it and three without, its sign-off setup slack
+averages 0.342 ns against 0.473 ns, and one run of three falls below 0.25 ns, where none does
+without it. The single trial at the flow's own margin (``ct15-t10`` against ``ct15-base0``) cost 0.058 ns
+and would have passed alone. In the final revision the root splits at once, and taking out its
+two buffers unbalanced the tree and left overflow in every run, so the change would only ever
+apply to the base revision at this placement. The non-default rule on the root saves a further
+0.02 to 0.03 ns and is not worth a trial at sign-off.
+
+The revisions' latencies would move apart. The base revision's mean is 0.21 ns ahead of the final
+one's with the unchanged flow (3.964 against 4.169 ns), and would be 0.56 ns ahead with the
+change. Neither variant brings them closer.
+
+Not checked at 15 channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran the slack and electrical groups only. Routing, DRC, LVS, antenna, clocks, power, IR
+drop, equivalence and the bench were not run on the trial layouts, though the flow's own router
+DRC and antenna reports are empty. ``ct15-t11`` and the spread runs of the final revision were
+not signed off. Rebalancing the final revision's tree after its two buffers are taken out was not
+tried. The spread was sampled with the hold margin only, on one placement of each revision, and
+the placer's seed was not varied. Whether a single buffer stands under the root depends on how the
+tree builder clusters a given placement, so the shapes above can change with the RTL.

@@ -229,3 +229,19 @@ bench-8ch-base,2026-12-23,c253e84-dirty,base,bench,,,,,,,,make bench with NUM_CH
 bench-8ch-final,2026-12-23,c253e84-dirty,final,bench,,,,,,,,make bench with NUM_CHANNELS 8 in the package: 14 of 14 runs; lines 97.8% and branches 95.7%; mutants 26 of 30 and control 19 of 20 (same survivors as base); bench_max_solve_cycles 639
 units-3,2026-12-23,f3a6c4d,both,units,,,,,,,,make units and make function-cells at 15 channels: solver 36524 / 38854 cells; loop engine 22019 / 21917; channels 45161 / 44781; totals 110260 / 112012
 signoff-15ch-final,2026-12-23,f3a6c4d,final,signoff,,,,,,,,signoff --only the groups left by a whole run stopped by the out-of-memory killer: rtl lvs routing exceptions constrained clocks sdc power ir pass; gatesim fails only on the epochs run (pending); power 286 mW; IR drop 0.79% VPWR; drc levels goals faults record not finished when recorded
+ct15-base0-base,2026-12-23,1b45ecc,base,final,0.325,0.000,0.149,0,0,1448279,60.3,make final from RTL at NUM_CHANNELS 15 with the unchanged flow as in layout-15ch; signoff --only slack and electrical pass with setup +0.398 and hold +0.118 ns; clk_core at ss 3.864 to 4.066 ns (mean 3.964) by the clock report
+ct15-base0-final,2026-12-23,1b45ecc,final,final,0.445,0.000,0.141,0,0,1514676,63.1,make final from RTL at NUM_CHANNELS 15 with the unchanged flow as in layout-15ch; signoff --only slack and electrical pass with setup +0.415 and hold +0.080 ns; clk_core at ss 4.034 to 4.276 ns (mean 4.169) by the clock report
+ct15-t10-base,2026-12-23,1b45ecc-dirty,base,final,0.385,0.000,0.134,0,0,1452138,60.5,ct15-base0 placement; the single clkbuf_16 under the clk_core root taken out after the tree stage repairs and hold repaired again; signoff --only slack and electrical pass with setup +0.340 and hold +0.125 ns; clk_core at ss 3.511 to 3.714 ns (mean 3.605); not taken
+ct15-t10-final,2026-12-23,1b45ecc-dirty,final,final,0.458,0.000,0.139,1,0,1517214,63.2,ct15-base0 placement; both clkbuf_16 under the clk_core root taken out after the tree stage repairs and hold repaired again; spread at ss 0.46 ns; flow check fails on 1 track of overflow; signoff --only slack and electrical pass with setup +0.535 and hold +0.075 ns; clk_core at ss 3.722 to 4.180 ns (mean 3.952); not taken
+ct15-t10s-base,2026-12-23,1b45ecc-dirty,base,final,0.385,0.000,0.134,0,0,1452138,60.5,as ct15-t10 only where the root drives a single buffer; equal to ct15-t10-base byte for byte; not taken
+ct15-t10s-final,2026-12-23,1b45ecc-dirty,final,final,0.445,0.000,0.141,0,0,1514676,63.1,as ct15-t10 only where the root drives a single buffer; the root drives two so nothing is taken out; equal to ct15-base0-final byte for byte
+ct15-t11-base,2026-12-23,1b45ecc-dirty,base,final,0.305,0.000,0.145,0,0,1453172,60.5,ct15-t10s with a non-default rule on the clock root; clk_core at ss 3.494 to 3.697 ns (mean 3.588); not signed off; not taken
+ct15-t11-final,2026-12-23,1b45ecc-dirty,final,final,0.439,0.000,0.145,0,0,1518320,63.2,ct15-t10s with a non-default rule on the clock root; clk_core at ss 3.982 to 4.253 ns (mean 4.136); overflow before layer repair 4; not signed off; not taken
+ct15-n1-base,2026-12-24,1b45ecc-dirty,base,final,0.515,0.000,0.145,0,0,1451069,60.4,unchanged flow on the ct15-base0 placement with hold margin 0.151 ns at the tree and global routing stages; signoff --only slack and electrical pass with setup +0.534 and hold +0.135 ns; clk_core mean at ss 3.931 ns
+ct15-n2-base,2026-12-24,1b45ecc-dirty,base,final,0.403,0.000,0.146,1,0,1451612,60.4,unchanged flow on the ct15-base0 placement with hold margin 0.152 ns; flow check fails on 1 track of overflow; signoff --only slack and electrical pass with setup +0.488 and hold +0.135 ns; clk_core mean at ss 3.932 ns
+ct15-t10b-base,2026-12-24,1b45ecc-dirty,base,final,0.406,0.000,0.142,0,0,1451369,60.4,ct15-t10 with hold margin 0.151 ns at the tree and global routing stages; signoff --only slack and electrical pass with setup +0.504 and hold +0.123 ns; clk_core mean at ss 3.601 ns
+ct15-t10c-base,2026-12-24,1b45ecc-dirty,base,final,0.062,0.000,0.144,0,0,1460358,60.8,ct15-t10 with hold margin 0.152 ns; signoff --only slack and electrical pass with setup +0.182 and hold +0.131 ns (under 0.25 ns); clk_core mean at ss 3.602 ns
+ct15-n1-final,2026-12-23,1b45ecc-dirty,final,global_route,0.508,0.000,0.151,1,,1509285,62.8,unchanged flow on the ct15-base0 placement with hold margin 0.151 ns; overflow before layer repair 2
+ct15-n2-final,2026-12-23,1b45ecc-dirty,final,global_route,0.383,0.000,0.152,0,,1504793,62.6,unchanged flow on the ct15-base0 placement with hold margin 0.152 ns; overflow before layer repair 2
+ct15-t10b-final,2026-12-23,1b45ecc-dirty,final,global_route,0.504,0.000,0.151,2,,1510751,62.9,ct15-t10 with hold margin 0.151 ns; overflow before layer repair 4
+ct15-t10c-final,2026-12-23,1b45ecc-dirty,final,global_route,0.392,0.000,0.152,2,,1508648,62.8,ct15-t10 with hold margin 0.152 ns; overflow before layer repair 4
