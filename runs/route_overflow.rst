@@ -476,3 +476,38 @@ with exit 1:
    FAIL base overflow: global routing 1 tracks over on 1 gcell edges
    9_overflow.rpt: unparsed line: 'edge Vertical 1497.3 1035.0 1504.2 1041.9'
    missing /tmp/cf/none/route/9_overflow.rpt
+
+Fifth round: net pulling at the met4 strap columns
+--------------------------------------------------
+
+With the posted-write queue at 15 channels (commit 6cba41b), the final revision's first
+global route ended 6 tracks over on 5 edges, and the layer repair left 2 after 55 moves:
+
+::
+
+   edge Horizontal 883.2000 717.6000 890.1000 724.5000 1
+   edge Horizontal 890.1000 738.3000 897.0000 745.2000 1
+
+Both edges lie on the gcell column of a met4 strap (x = 893.55 um), where the via stacks from the
+rails take met2 and met3 tracks, so the edges hold only 7 and 11 horizontal tracks. Eight and
+twelve nets cross them: wide solver buses (``aid_velocity_q``, ``sol_p0_wdata``, ``u_aid``
+stage registers), a clock leaf and some repair buffers' nets. Both horizontal layers are full
+there, so no change of layer helps. The router itself stops with the note that every edge over
+its adjusted capacity still has free tracks; 100 congestion rounds in place of its early end gave
+the same 6 tracks.
+
+Two other repairs were tried on the same clock-tree database and not taken: cutting the edge's
+capacity for a trial route moved the overflow to the neighbouring rows of the same column (7
+tracks, one on each), and moving every cell out of a window two gcells wide and three high around
+each edge cleared nothing, since the long nets still crossed.
+
+The stage now goes on, for the edges that the layer repair leaves, to pull nets off them: for each
+crossing signal net, shortest first, the cells on its smaller side are moved across the edge, next
+to it, and legalized, and the nets are routed again; a move stays only if the overflow falls.
+Limited to cells within 20 um of the edge, nine moves cleared nothing. With a reach of 300 um the
+final revision went from 2 tracks to none in 14 moves: a ``sol_p0_wdata[24]`` buffer moved 80 um
+east to its loads, and a two-cell driver of net ``_030358_`` about 270 um east to its loads.
+Setup at global routing fell from +0.554 to +0.356 ns in that stage, and the final stage of the
+layout ended at +0.539 ns setup and +0.143 ns hold with no router violations (run
+layout-posted-final). The base revision ends its first route with no overflow, so the new step
+does not run there.
