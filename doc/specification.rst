@@ -317,7 +317,9 @@ final revision places at no more than 58% of the spine, with the base near 54%. 
 round the block synthesizes to 85,553 cells (base) and 88,411 (final) at 8 channels, 20,338 and
 20,411 fewer than release 1.0. At 14 channels the final revision placed at 56.4% and the base at
 54.5% (run ``place-14ch``), and at 15 the final placed at 57.9% (run ``place-15ch``), so
-``NUM_CHANNELS`` is 15. A sixteenth channel would take the final revision to about 59.4%.
+``NUM_CHANNELS`` is 15. A sixteenth channel would take the final revision to about 59.4%. The
+posted-write queue of the host interface, added later, took the final revision to 58.2% and left
+the base at 56.4% (run ``place-posted``).
 
 Synthesis keeps 1.0 ns of extra setup margin on ``clk_core`` (run ``synth-margin``), every flop
 becomes a scan flop, and taps, the clock tree and the repair buffers are added in the layout, so
@@ -978,8 +980,8 @@ Utilization
 
 Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
 the spine's rows. It is measured after detailed placement and before timing repair. At 15
-channels the final revision places at 57.9% and the base at 56.5% of the 2,402,209 um2 of rows, and
-routing raises them to 63.1% and 60.3% (run ``layout-15ch``). Release 1.0, at 8 channels, placed
+channels the final revision places at 58.2% and the base at 56.4% of the 2,402,209 um2 of rows, and
+routing raises them to 63.0% and 61.8% (runs ``place-posted`` and ``layout-posted``). Release 1.0, at 8 channels, placed
 the final revision at 58.1% and the base at 56.3% (run ``release-5``;
 58.3% and 56.5% of the 2,394,587 um2 that the rows had before the columns stepped out, run
 ``place-10``), inside the floorplan check's ranges of 55 to 60% (final) and 50 to 58% (base).
@@ -989,7 +991,10 @@ R1). Global placement swells cells where its route estimate passes 75% of the tr
 routing ends with no overflow in either revision: its route after the timing repair leaves one
 track over the routing reserve in each, on one layer of a gcell edge whose other layer in that
 direction has a free track, and the stage's layer repair moves a net across to that layer (run
-``route-overflow``, fourth round). Detailed routing ends with no violation.
+``route-overflow``, fourth round). Where both layers of an edge are full, as in the met4 strap
+columns of the final revision at 15 channels, the stage then moves the cells on the smaller side
+of a crossing net across the edge (run record Global-route overflow at the loop engine's buses,
+fifth round). Detailed routing ends with no violation.
 
 RTL freeze
 ----------
@@ -998,7 +1003,8 @@ The RTL of both revisions is frozen at commit 44381a8. From then on an RTL chang
 from a sign-off report, a design-review finding or a failing test, and its commit records that
 reason. The solver and the loop engine were reopened after release 1.0 to recover area for more
 channels (section Area for more channels), under the same rule that every result the testbench
-compares stays exact. The outline, the pins and the routing layers are frozen with the RTL, so the final
+compares stays exact. The host interface was reopened at 15 channels because the testbench's
+``epochs`` run failed, to post channel writes (section Host interface). The outline, the pins and the routing layers are frozen with the RTL, so the final
 revision changes only the inside of the block.
 
 .. list-table:: Frozen outline

@@ -177,9 +177,87 @@ came to 286 mW (release 1.0: 301.2 mW at 8 channels) and static IR drop to 14.3 
 (0.79%) and 11.5 mV on ``VGND``, from the grid analysis's own log. DRC, levels, goals, faults and the
 record check had not finished when this record was written, so they are not judged here.
 
+Sign-off with posted channel writes
+-----------------------------------
+
+Once the host interface posted channel writes (run record Posted channel writes), the testbench
+passed every run at 15 channels, and both revisions were laid out again from commit ec1c8b3 and
+went through the whole sign-off command with ``--record`` (runs ``signoff-15ch-base`` and
+``signoff-15ch-final``, 2,187 s and 2,464 s). Every check passed but the mutants, which stand in
+``signoff/pending``, so both verdicts are SIGNOFF OPEN:
+
+::
+
+   SIGNOFF OPEN tdcp-base (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN tdcp-final (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Release 1.0 against 15 channels with posted writes
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, base
+     - release 1.0, final
+     - 15 channels, base
+     - 15 channels, final
+   * - synthesized cells (sign-off's count)
+     - 105,891
+     - 108,822
+     - 109,891
+     - 112,592
+   * - solver, loop engine, channels (cells, run ``units-3``, before the queue)
+     - 51,024, 25,344, 23,915
+     - 53,572, 25,099, 24,607
+     - 36,524, 22,019, 45,161
+     - 38,854, 21,917, 44,781
+   * - placed utilization of the spine
+     - 56.3%
+     - 58.1%
+     - 56.4%
+     - 58.2%
+   * - power at tt, workload activity
+     - 294.5 mW
+     - 301.2 mW
+     - 279.8 mW
+     - 285.5 mW
+   * - static IR drop, worst rail
+     - 0.921%
+     - 0.757%
+     - 0.822%
+     - 0.793%
+   * - setup / hold slack, sign-off
+     - +0.788 / +0.120 ns
+     - +0.576 / +0.134 ns
+     - +0.591 / +0.136 ns
+     - +0.426 / +0.138 ns
+   * - worst epoch at the built count, at 20 and at 24 channels (cycles)
+     - 312, 384, 408
+     - 612, 732, 772
+     - 398, 443, 479
+     - 730, 795, 847
+   * - ``clk_core`` latency at ss, clock report
+     - 4.01 to 4.27 ns
+     - 3.62 to 3.84 ns
+     - 4.10 to 4.40 ns
+     - 4.09 to 4.41 ns
+   * - coverage of lines and branches
+     - 95.5%, 92.0%
+     - 97.7%, 95.4%
+     - 96.1%, 92.9%
+     - 98.0%, 96.1%
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+     - 25 of 30, 19 of 20
+     - 25 of 30, 19 of 20
+
+DRC found no marker and LVS passed in both revisions, and the router left no violation. The two
+revisions' ``clk_core`` latencies now lie within 0.01 ns of each other on the mean. That came with
+the larger final placement and not from a change to the tree, which is as before (run record Clock
+tree latency of clk_core, section At 15 channels). The final revision's layout was rebuilt from the
+clock tree stage with the committed flow and gave the same DEF. The own checks passed on both
+layouts (runs ``clock-15ch``, ``views-15ch``, ``checks-15ch``).
+
 Not done
 --------
 
-The base revision's whole sign-off run, its clock report, power and IR drop were not run at 15
-channels, and the final revision's DRC was not seen to finish. The clock tree was not changed, and ``clk_core`` latency in the final revision rose by
-about 0.4 ns with the larger spread of channels.
+Release 1.1 was not made: the mutant check is open, and a release run admits nothing open.

@@ -17,35 +17,63 @@ pin on the south edge.
 
 ## Status
 
-**Since release 1.0** (figures from commit f3a6c4d and later, runs named in `runs/runs.csv`). The
+**Since release 1.0** (figures from commit ec1c8b3, runs named in `runs/runs.csv`). The
 solver and the loop engine were reworked to free area for more channels, with every result that
-the testbench compares exact (run records Solver area recovery and Loop engine area, first pass).
-The block shed about 20,400 synthesized cells at 8 channels, and `NUM_CHANNELS` is now 15, the
-largest count at which the final revision places within 58% of the spine (57.9%, base 56.5%; run
-record Fifteen channels after the first area round). Both revisions lay out in the frozen outline
-with the same pins and no global-route overflow, and pass the sign-off command's slack and
-electrical checks (setup +0.398 / +0.415 ns, hold +0.118 / +0.080 ns, base / final; runs
-layout-15ch). The worst epoch is 398 cycles (base) and 730 (final, with an exclusion) at 15
-channels, and 443 and 795 at 20. This is not a release: the state below is open.
+the testbench compares exact (run records Solver area recovery and Loop engine area, first pass),
+and `NUM_CHANNELS` is now 15 (run record Fifteen channels after the first area round). Writes to
+channel registers are now posted over AHB, so that a host arms all channels inside the testbench's
+start window (run record Posted channel writes). Both revisions were laid out in the frozen outline
+with the same 171 pins and no global-route overflow, and the whole sign-off command ran on each
+(runs signoff-15ch-base and signoff-15ch-final). Every check passed except the mutants, so the
+verdict is SIGNOFF OPEN on both revisions, and release 1.1 is not made.
 
-- The requirements plan 20 channels. The first round shed about 26% of the two units' cells,
-  not the half that 20 channels need (design review, R32). A second solver round, which narrows
-  the solve engine's operand reads and would free about half a channel, was exact on every bench
-  but left 12 tracks of global-route overflow in the final revision, so it is not taken (run
-  record Fifteen channels after the first area round).
-- The testbench's `epochs` run fails from the twelfth channel: it arms every channel over AHB
-  inside a 200-sample start window that the channels' writes overrun, on release 1.0's RTL as well
-  (`signoff/pending`). Coverage and mutants, which need every run to pass, were measured at 8
-  channels on the same RTL: 95.9% / 92.4% and 97.8% / 95.7% of lines and branches, 26 of 30
-  mutants and 19 of 20 in control in both revisions (runs bench-8ch). No SIGNOFF PASS is possible
-  at 15 channels until that run passes.
-- `clk_core` latency in the final revision rose to 4.03 to 4.28 ns at ss; the clock tree was not
-  reworked.
-- The final revision's sign-off groups at 15 channels passed apart from the `epochs` rows (power
-  286 mW, IR drop 0.79%, LVS clean; run signoff-15ch-final), but its DRC was not seen to finish.
-- Not yet run at 15 channels: the base revision's whole sign-off, its power and IR drop, the
-  views and their checks, and a release from a clean clone. `make busy` still names release 1.0's
-  signals and stops at elaboration, so its figures are release 1.0's.
+| target | specification | base | final | run |
+|---|---|---|---|---|
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.591 ns | +0.426 ns | signoff-15ch |
+| hold at ss, tt and ff, sign-off | slack >= 0 | +0.136 ns | +0.138 ns | signoff-15ch |
+| slew, capacitance, fanout; antenna; router DRC, opens, shorts | pass | pass | pass | signoff-15ch |
+| global route before detailed routing | no overflow | none | none, after the net-pulling step | layout-posted |
+| static IR drop, 8 mW per SRAM (estimate) | at most 3% | 0.82% | 0.79% | signoff-15ch |
+| power at tt, workload activity | | 279.8 mW | 285.5 mW | signoff-15ch |
+| DRC and LVS of the GDS | clean | clean | clean | signoff-15ch |
+| placed utilization of the spine | final 58%, base near 54% | 56.4% | 58.2% | place-posted |
+| outline | frozen | 2,207.30 x 2,465.28 um | same outline and 171 pins | compare-outline |
+| synthesized cells | | 109,891 | 112,592 | signoff-15ch |
+| epoch strobe to last aided-rate write | at most 1,000 cycles | 398 at 15, 443 at 20, 479 at 24 | 730 at 15 (exclusion), 795 at 20, 847 at 24 | signoff-15ch, solve-bound |
+| testbench on the RTL and both netlists | every run passes | 9 of 9 | 9 of 9 | signoff-15ch |
+| coverage of lines and branches | 90% | 96.1% and 92.9% | 98.0% and 96.1% | signoff-15ch |
+| mutants caught | 26 of 30, 14 of 20 in control | **25 of 30**, 19 of 20 | **25 of 30**, 19 of 20 | signoff-15ch |
+| `clk_core` latency at ss, clock report | | 4.10 to 4.40 ns | 4.09 to 4.41 ns | clock-15ch |
+| timing models against the flat block; abstract check | within 20 ps; pins and size equal | pass | pass | views-15ch |
+| equivalence, scan shift (16 chains), four-state resets, floorplan targets | pass | pass | pass | checks-15ch |
+
+Open:
+
+- Mutants, 25 of 30 in both revisions against a bar of 26 (`signoff/pending`). Four survivors are
+  those of release 1.0's draw or the first area round: the solver adder's normalizer node and the
+  read-capture enables of two SRAM wrappers, which no output sees (design review, R28), and a bit
+  of the FLL CORDIC's angle-table sum, which the loop engine's unit bench catches. The fifth is new:
+  the AHB slave's synchronized `ready` stuck at 1 where it allows a posted write or a request. The
+  core side gates every access by its own `ready`, so only the wait cycles change, which the locked
+  testbench does not count; the host interface unit bench catches it. The testbench is locked and
+  the design is not changed for a mutant, so this stays open and release 1.1 cannot be made.
+- The requirements plan 20 channels. The first round shed about 26% of the two units' cells, not
+  the half that 20 channels need (design review, R32); a second solver round was exact but
+  overflowed global routing and is not taken (run record Fifteen channels after the first area
+  round).
+- The final revision places at 58.2% of the spine, 0.2 points over the 58% that set the channel
+  count; the posted-write queue added about 100 registers (run record Posted channel writes). It
+  routes with no overflow only after the global routing stage's net-pulling step, which moved
+  three cells by up to 270 um (run record Global-route overflow at the loop engine's buses, fifth
+  round).
+- `clk_core` latency is about 4.1 to 4.4 ns at ss in both revisions. Taking out the tree's first
+  branch buffer saved 0.35 ns in the base revision but lowered setup in three of three pairs of
+  runs, and cannot be applied to the final revision's tree, so it is not taken (run record Clock
+  tree latency of clk_core, section At 15 channels).
+- The testbench's `epochs` run fails at 20 and 24 channels on the LOS writes' timing against its
+  mark period, not on the arming (run record Posted channel writes); it passes at the built 15.
+- The `loops` run fails under the project's simulator on this and earlier RTL and passes under the
+  sign-off command's own simulation; the cause is not known.
 
 **Release 1.0** of both revisions is built from commit 073f619. In a clean clone of that commit,
 `make signoff` rebuilt both revisions from the RTL to GDS in the same frozen outline with identical
@@ -131,7 +159,7 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make function-cells` | the synthesized cells, cell area and flops of each function of the solver and the loop engine, both revisions |
 | `make REV=base place` | floorplan, power grid, scan, placement |
 | `make REV=base final` | timing repair, clock tree, routing, fill, ECO, final database, DEF, netlist and GDS |
-| `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision (63 and 61 minutes for base and final with `--release` in run release-1.0) |
+| `signoff run signoff/tdcp.toml -D rev=base` | the whole sign-off of one revision (37 and 41 minutes for base and final at 15 channels in runs signoff-15ch) |
 | `make REV=base picture` | the layout picture |
 | `make REV=base check-floorplan` | floorplan, pin, macro and scan targets on the placed design |
 | `make REV=base bench` | the testbench, coverage and mutants through the sign-off command |
