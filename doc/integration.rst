@@ -7,7 +7,8 @@ layers are frozen at base sign-off, so the final revision changes only the insid
 The ports and registers are given in the Interface chapter, and the floorplan with the
 derivation of its sizes in the specification, section Floorplan. Both revisions are routed and
 streamed to GDS in the outline below. Release 1.0 is built from commit 073f619 (run
-``release-1.0``), whose layouts equal those of commit 68aae00 (run ``release-5``).
+``release-1.0``) at 8 channels. The figures below are those of the 15-channel layouts of commit
+ec1c8b3 (runs ``signoff-15ch-base`` and ``signoff-15ch-final``), which are not a release.
 
 Outline
 -------
@@ -27,7 +28,7 @@ spine between them.
    * - spine (placeable area)
      - 984 um wide between the macro columns
    * - utilization over the spine
-     - 58.1% (final) and 56.3% (base) after placement, 62.4% and 61.1% after routing
+     - 58.2% (final) and 56.4% (base) after placement, 63.0% and 61.8% after routing
    * - macro orientation
      - west column MY, east column R0
 
@@ -63,13 +64,13 @@ synchronized. No clock needs a phase relation to another at the block boundary. 
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
 
 The block's clock trees are built. The tables give the delay from each clock pin to the block's
-registers on the routed layouts of the release run (``release-1.0``, the same layouts as
-``release-5``), extracted with the kit's rules for each corner (``make REV=<rev> clock-report``).
-The port registers lie within 0.05 ns of their clock's mean at every corner, and no clock pin's
-slew at tt passes 150 ps (worst 108.5 ps). The SRAM clock pins come after the ``clk_core``
-register mean by 0.17 to 0.86 ns at ss, 0.08 to 0.47 ns at tt and 0.04 to 0.30 ns at ff, in both
-revisions. The SRAMs have a typical timing view only, so their clock-pin figures at ss and ff are
-estimates.
+registers on the routed layouts at 15 channels (run ``clock-15ch``, the layouts of sign-off runs
+``signoff-15ch-base`` and ``signoff-15ch-final``), extracted with the kit's rules for each corner
+(``make REV=<rev> clock-report``). The port registers lie within 0.13 ns of their clock's mean at
+every corner, and no clock pin's slew at tt passes 150 ps (worst 129.3 ps). The SRAM clock pins
+come after the ``clk_core`` register mean by 0.08 to 0.76 ns at ss, 0.05 to 0.43 ns at tt and
+0.03 to 0.28 ns at ff. The SRAMs have a typical timing view only, so their clock-pin figures at ss
+and ff are estimates.
 
 .. list-table:: ``clk_core`` register latency, min, mean and max (ns)
    :header-rows: 1
@@ -78,14 +79,14 @@ estimates.
      - base
      - final
    * - ss_100C_1v60
-     - 4.010, 4.133, 4.268
-     - 3.623, 3.731, 3.842
+     - 4.095, 4.246, 4.402
+     - 4.088, 4.236, 4.408
    * - tt_025C_1v80
-     - 2.222, 2.302, 2.378
-     - 2.002, 2.083, 2.142
+     - 2.256, 2.348, 2.409
+     - 2.265, 2.358, 2.448
    * - ff_n40C_1v95
-     - 1.459, 1.529, 1.580
-     - 1.323, 1.386, 1.426
+     - 1.478, 1.551, 1.591
+     - 1.503, 1.570, 1.624
 
 .. list-table:: Mean latency of the other clocks (ns)
    :header-rows: 1
@@ -98,25 +99,25 @@ estimates.
      - final, tt
      - final, ff
    * - ``clk_ahb``
-     - 1.915
-     - 1.065
-     - 0.706
-     - 1.699
-     - 0.951
-     - 0.633
+     - 1.723
+     - 0.957
+     - 0.637
+     - 1.726
+     - 0.962
+     - 0.639
    * - ``clk_adc``
-     - 1.243
-     - 0.707
-     - 0.477
-     - 1.374
-     - 0.777
-     - 0.523
+     - 1.289
+     - 0.733
+     - 0.491
+     - 1.775
+     - 1.001
+     - 0.663
 
 The ``clk_core`` latency is set by cell delay. Every register is 8 to 10 clock buffers behind the
-pin, and the root drives a single wire of 1,100 to 1,400 um to the first branch. The final
-revision's tree is 0.4 ns faster at ss because the tree builder clustered its placement into
-smaller leaves with shorter upper nets, not because of a setting (run record Clock tree latency
-of clk_core). No trial brought the two revisions to one latency without a cost in slack, so the
+pin (run record Clock tree latency of clk_core). At 15 channels the two revisions' means lie
+within 0.02 ns of each other at every corner, which follows from their placements and not from a
+setting, so a later layout of either revision can move it. Taking out the tree's first branch
+buffer saved 0.35 ns in the base revision but cost setup slack, so the tree is as built. The
 chip's clock tree is balanced for the revision that it holds, and the timing models of section
 Views give each revision's latency to the top.
 
@@ -281,11 +282,12 @@ The limit on static IR drop is 3% per rail, measured from the block's met5 strap
 each SRAM. That SRAM power is an estimate on a typical-only model. The drop in the chip grid up
 to the straps adds to the drop inside the block, so the two must be shared out against the
 chip's limit. On the testbench's sustained workload at tt_025C_1v80 the base revision draws
-294.5 mW and the final 301.2 mW, about 165 mA at 1.8 V, of which 130.7 mW is counted in the
-SRAMs. The static drop inside the block is at most 0.921% (16.57 mV) in the base revision and
-0.757% (13.63 mV) in the final, at the ends of the met1 rails beside the macro columns, which run
-up to 386 um to a met4 strap of their own net; the average drop is 1.5 mV (run ``release-5``).
-That leaves about 2% of the supply for the chip's grid up to the block's met5 straps.
+279.8 mW and the final 285.5 mW, about 160 mA at 1.8 V, of which 130.7 mW is counted in the
+SRAMs. The static drop inside the block is at most 0.822% (14.80 mV) in the base revision and
+0.793% (14.28 mV) in the final (runs ``signoff-15ch-base`` and ``signoff-15ch-final``). At 8
+channels it sat at the ends of the met1 rails beside the macro columns, which run up to 386 um to
+a met4 strap of their own net (run ``release-5``); its place at 15 channels was not read. That
+leaves about 2% of the supply for the chip's grid up to the block's met5 straps.
 
 Port timing
 -----------
