@@ -10,7 +10,10 @@ synthesis, and R23 and R24 by the testbench. R25 to R31 were found by reading th
 and its documents after the fifth sign-off run (commit 7506699). R32 to R38 come from the review
 of the plan to recover area in the solver and the loop engine for more channels, by a reviewer
 with no part in it, who worked cases through the plan against release 1.0's RTL and reference
-model and then read the RTL that followed. Testbench runs are named by their
+model and then read the RTL that followed. R39 to R43 come from a review of the posted channel
+writes of the host interface by a reviewer with no part in them, who worked reset, ordering and
+pointer cases through the documents and the RTL and ran the unit bench and a bench of its own with
+reset skew. Testbench runs are named by their
 ``+test`` argument and flow runs by the name under which they are recorded (for example
 ``route-6``).
 
@@ -435,3 +438,43 @@ added (``bench-solve``). A row whose covering run fails stays open until that ru
      - low
      - The units' chapters and the specification were brought to what is built.
      - Reading the chapters against the RTL.
+   * - R39
+     - An AHB reset could make the core perform an old posted write again. ``rst_ahb_n`` cleared
+       the queue's write pointer at once, and where the cleared pointer reached the core through
+       its synchronizer one edge before ``ahb_rst_core_n`` did (reset skew or a late-resolving
+       flop), the core saw an entry with the queue empty and started it while still ready.
+     - high
+     - The write pointer keeps its value over ``rst_ahb_n``, and the core's read pointer follows
+       the synchronized write pointer while ``ready`` is low, which empties the queue without
+       performing it (Host interface internals, section Posted writes).
+     - tests/unit/host_if, reset-skew part (90 cases; it failed on the earlier RTL with one write
+       after the reset).
+   * - R40
+     - The read pointer's clear on an AHB reset had no margin against an access that had just
+       started, and a clear on either reset changes both Gray bits at once.
+     - medium
+     - Removed by the change of R39: no pointer is cleared while the other side may take it, and
+       the read pointer follows the write pointer while ``ready`` is low.
+     - tests/unit/host_if (reset sweeps at 54 and 144 MHz, reset-skew part).
+   * - R41
+     - After a core reset the AHB side must clear its write pointer within the core's hold-off,
+       which holds only while ``clk_ahb`` runs above about 23 MHz, and the documents gave no such
+       limit.
+     - low
+     - Open. At the specified 54 MHz the margin is about 65 ns, and with R39's change a pointer
+       that moves during the hold-off is emptied; a slower ``clk_ahb`` is not supported.
+     - Reasoning only; not simulated below 54 MHz.
+   * - R42
+     - The Gray pointers stay within one write period across the 9.259 ns crossing bound only up
+       to a 108 MHz ``clk_ahb``.
+     - low
+     - None needed at the specified 54 MHz. The unit bench's 144 MHz runs have no wire delay and
+       do not show it.
+     - Constraints (crossing bound), reasoning.
+   * - R43
+     - The documents said a host could post a write every two cycles, that the core can start a
+       queued write for two core edges after ``rst_ahb_n`` (three with a late-resolving flop),
+       and that the synchronizer shows a stale pointer only while ``ready`` is low.
+     - low
+     - The Interface and Host interface internals chapters were corrected.
+     - tests/unit/host_if (burst waits), reading the chapters against the RTL.

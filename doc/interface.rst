@@ -94,7 +94,7 @@ first cycle of the data phase.
 A write to a register of a channel below ``NUM_CHANNELS`` is posted. It gets an OKAY response
 with no wait state while a two-entry queue on the ``clk_ahb`` side has room, and takes effect in
 the core domain some core cycles later. A host can therefore program every channel at one write
-every two or three ``clk_ahb`` cycles. Every other transfer crosses to ``clk_core`` by a
+every three ``clk_ahb`` cycles. Every other transfer crosses to ``clk_core`` by a
 four-phase request/acknowledge handshake, which starts only once the queue is empty, so its data
 phase holds ``ahb_readyout`` low for about 10 ``clk_ahb`` cycles, and longer behind posted writes.
 Accesses take effect in the order in which they were made, and a read returns the result of
@@ -117,7 +117,7 @@ A posted write is answered before it takes effect, so it never gets ERROR. The A
 core reset two ``clk_ahb`` edges after ``rst_core_n`` falls, so a channel write that starts in
 that time can still be posted. Every posted write that the core has not performed when
 ``rst_core_n`` falls is discarded. After ``rst_ahb_n`` falls, the core can still start a queued
-write for two core edges, and discards the rest.
+write for two core edges (three if a synchronizer flop resolves late), and discards the rest.
 
 Writes to the read-only global registers are errors, but writes to reserved bits of writable
 registers are ignored, and reserved bits read 0.
