@@ -509,5 +509,12 @@ final revision went from 2 tracks to none in 14 moves: a ``sol_p0_wdata[24]`` bu
 east to its loads, and a two-cell driver of net ``_030358_`` about 270 um east to its loads.
 Setup at global routing fell from +0.554 to +0.356 ns in that stage, and the final stage of the
 layout ended at +0.539 ns setup and +0.143 ns hold with no router violations (run
-layout-posted-final). The base revision ends its first route with no overflow, so the new step
-does not run there.
+layout-posted-final). In the base revision the layer repair cleared the one track left after the
+timing repair in one move, so the new step did not run there.
+
+With the correction of the posted-write reset race (design review R39), both revisions' routes
+ended one track over at met4 strap columns over the solver engine's registers (runs
+``layout-r39-base`` and ``layout-r39-final``). Neither the layer repair, with up to 200 moves, nor
+net pulling, with up to 80, cleared them: every single move tried at those edges raised the
+overflow. That correction is not in the block, and the strap columns stay the weak point of the
+routing.
