@@ -25,7 +25,8 @@ channel registers are now posted over AHB, so that a host arms all channels insi
 start window (run record Posted channel writes). Both revisions were laid out in the frozen outline
 with the same 171 pins and no global-route overflow, and the whole sign-off command ran on each
 (runs signoff-15ch-base and signoff-15ch-final). Every check passed except the mutants, so the
-verdict is SIGNOFF OPEN on both revisions, and release 1.1 is not made.
+verdict is SIGNOFF OPEN on both revisions, and release 1.1 is not made. CI (`.ci/run`) passed 18
+of 18 steps in a clean clone of commit 8eff91b with an empty HOME (run ci-8).
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
