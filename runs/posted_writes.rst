@@ -40,8 +40,8 @@ each. ``epochs`` now passes, and so do the other runs but ``loops``, which fails
 simulator with 90 errors on the unchanged RTL too (commit 1b45ecc) and passes under the sign-off
 command's own simulation. At 20 and 24 channels ``epochs`` still fails, on the epoch after the
 LOS writes (solution code 6 where 2 is expected, LOS front buffer not yet committed), not on the
-arming; those 80 and 96 LOS writes take the handshake, and their timing against the run's
-4,500-cycle mark period was not analysed further. The testbench runs at the built count.
+arming; those 80 and 96 LOS writes take the handshake. Section Epochs run at 20 and 24 channels
+gives the cause. The testbench runs at the built count.
 
 .. list-table:: Cost, synthesis and placement (run place-posted)
    :header-rows: 1
@@ -102,3 +102,81 @@ columns over the solver engine's registers, which neither the layer repair nor n
 cleared. Global placement now keeps the cells beside each met4 strap at a lower density, and
 setup repair aims 0.2 ns above zero after global routing and in the ECO (run record Global-route
 overflow, sixth round); with that flow the correction is in the block.
+
+Epochs run at 20 and 24 channels
+--------------------------------
+
+The ``epochs`` run was simulated at 16, 20 and 24 channels in both revisions with the
+simulator, on copies of the RTL whose package set ``NUM_CHANNELS`` as the solve-bound script does,
+with a probe module as a second top that prints the epoch marks, the LOS writes and
+``los_commit`` by hierarchical reference (run ``epochs-20ch``, commit a963218). Both revisions
+gave the same cycles and the same errors. Each run took 5 to 7 s.
+
+Within one 4,500-cycle mark period the run does four things in series: it waits 1,000 cycles
+after the mark (its solve bound), reads ``STATUS`` and 12 result registers, reads 5 ring words of
+every channel, and only then writes the 4N LOS words and the commit. Register reads and LOS
+writes took 9 ``clk_ahb`` cycles (18 ``clk_core``) each and ring reads 11 (22), within the
+handshake time that the Interface chapter gives. The first LOS write therefore comes
+1,242 + 110N cycles after the mark, and the commit 1,242 + 182N cycles after it. The commit must
+come before the mark's strobe for the buffers to swap at it, since a commit in the strobe's own
+cycle waits for the next epoch (Interface chapter, section Where requests meet), so the run
+passes up to 17 channels.
+
+.. list-table:: Epochs run, LOS writes against the mark period (clk_core cycles)
+   :header-rows: 1
+
+   * - channels
+     - LOS writes
+     - first write after the mark
+     - commit after the mark
+     - margin to the next mark
+     - result
+   * - 16
+     - 64
+     - 3,002
+     - 4,154
+     - +346
+     - pass
+   * - 20
+     - 80
+     - 3,442
+     - 4,882
+     - -382
+     - 4 failures
+   * - 24
+     - 96
+     - 3,882
+     - 5,610
+     - -1,110
+     - 12 failures
+
+At 20 channels the commit came 382 cycles after the mark, so the swap waited one more epoch and
+the next solution had code 6:
+
+::
+
+   PROBE cycle 25817 mark / 25818 snap_en commit_pending 0 front_valid 0
+   PROBE cycle 26199 los_commit after 80 LOS writes (last write at 26181)
+   PROBE cycle 30318 snap_en commit_pending 1 front_valid 0
+   BENCH ERROR epoch 3: solution code 6, expected mask 0x04 (used 0, 1125 samples)
+
+The core refused no LOS write. It refuses one only while the commit bit is set, and the writes
+stayed 18 cycles apart through the mark. The failure comes from the run's schedule, which fits
+1,125-sample epochs. A host with the 1 ms epoch has about 108,000 cycles, of which 80 LOS writes
+take 1,440.
+
+At 24 channels 8 more failures come from the arming. The run writes its 96 posted arming writes
+every 2 ``clk_ahb`` cycles, so every third one finds the two-entry queue full and takes the
+handshake (11 cycles). Channel 20's control write then lands after its start time of 200 samples,
+and the start compare waits for the counter to wrap, as described above:
+
+::
+
+   BENCH ERROR ring 2/20: delta 0x000000000000, rate gives 0x0068ffffce5f
+
+The host interface unit bench holds the rate that the Interface chapter states: bursts of 30
+posted writes at one every 3 and 4 ``clk_ahb`` cycles wait in no cycle.
+
+Not run: the other eight runs of the testbench at 20 and 24 channels, and 17 and 18 channels by
+simulation, for which the limit of 17 comes from the arithmetic above.
+

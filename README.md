@@ -78,8 +78,11 @@ Open:
   Sixteen channels, section Clock tree). Taking out the tree's first branch buffer lowered setup in
   three of three pairs of runs at 15 channels (run record Clock tree latency of clk_core). The
   chip balances its tree for the revision that it holds.
-- The testbench's `epochs` run fails at 20 and 24 channels on the LOS writes' timing against its
-  mark period, not on the arming (run record Posted channel writes); it passes at the built 16.
+- The testbench's `epochs` run fails at 20 and 24 channels on its own schedule: it writes the LOS
+  table after 1,000 cycles of waiting and 5N ring reads, so the commit reaches the core 382 and
+  1,110 cycles after the next mark, and at 24 channels its arming writes also come too late. The
+  core held back none of its LOS writes, and the schedule fits up to 17 channels (run record Posted channel
+  writes, section Epochs run at 20 and 24 channels). It passes at the built 16.
 - The `loops` run fails under the project's four-state simulator and passes under the sign-off
   command's two-state simulation. The cause is in the locked testbench: it indexes its 65,536-entry
   sample history with a signed size cast, which is negative from sample 98,304 on, so four-state
