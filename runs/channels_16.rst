@@ -139,6 +139,17 @@ the final, and the final revision's route again left two tracks at ``ring_2``'s 
 setting does not make the two trees alike, so it was not taken, and the latency stays as each
 placement gives it.
 
+At the tree's top the two revisions differ by one stage. The base root at the pin drives two
+buffers, while the final root drives a single clkbuf_16 at (894.7, 631.0 um), which drives a
+single one at (1011.1, 1245.8 um) before the first split. A second trial took that first buffer
+out after the tree stage's repairs and repaired hold once more, as the flow change of the run
+record Clock tree latency of clk_core did at 15 channels, on the final revision's placement of
+this commit (run ``clock-16ch-t10s-final``). The registers came 0.20 ns earlier (4.05 to 4.31 ns,
+mean 4.19, against 4.25 to 4.52 ns, mean 4.39), still 0.47 ns after the base revision's mean. The
+final stage read +0.443 / +0.135 ns against +0.130 / +0.131 ns, but the cell area grew by
+17,459 um2 and global routing left one track over at (1,500, 960 um) beside ``ring_2`` after the
+layer repair, which the flow check fails. The trial was not taken.
+
 Sign-off at 16 channels
 -----------------------
 
