@@ -30,8 +30,12 @@ the mouth of each channel between two SRAMs at a lower density, so that both rev
 global-route overflow. Both revisions were laid out in the frozen outline with the same 171 pins,
 and the whole sign-off command ran on each (runs signoff-16ch-base and signoff-16ch-final). Every
 check passed except the mutants, so the verdict is SIGNOFF OPEN on both revisions, and release 1.1
-is not made. CI (`.ci/run`) passed 18 of 18 steps in a clean clone of commit bc02f83 with an empty
-HOME (run ci-11). The commits after it change documents and run records only.
+is not made. The release procedure was then run in a clean clone of commit a963218 with
+`--release` (run release-16ch, run record Release run at 16 channels): it rebuilt both layouts with the same
+figures, passed the own steps, 18 of 18, and gave SIGNOFF FAIL on each revision with 29 checks
+passed, the lock and record checks among them, and the mutant check failed. CI (`.ci/run`) passed
+18 of 18 steps in a clean clone of commit bc02f83 with an empty HOME (run ci-11). The commits after
+it change documents and run records only.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
@@ -76,13 +80,15 @@ Open:
   final, whose tree has one level more. The tree builder sets its clusters from the placement, and
   a fixed cluster size moved the two latencies the other way without making them alike (run record
   Sixteen channels, section Clock tree). Taking out the tree's first branch buffer lowered setup in
-  three of three pairs of runs at 15 channels (run record Clock tree latency of clk_core). The
-  chip balances its tree for the revision that it holds.
+  three of three pairs of runs at 15 channels (run record Clock tree latency of clk_core). At 16
+  channels, taking out the final tree's single buffer under the root brought its registers 0.20 ns
+  earlier, still 0.47 ns after the base, but left one track of global-route overflow (run record
+  Sixteen channels, section Clock tree). The chip balances its tree for the revision that it holds.
 - The testbench's `epochs` run fails at 20 and 24 channels on its own schedule: it writes the LOS
   table after 1,000 cycles of waiting and 5N ring reads, so the commit reaches the core 382 and
   1,110 cycles after the next mark, and at 24 channels its arming writes also come too late. The
-  core held back none of its LOS writes, and the schedule fits up to 17 channels (run record Posted channel
-  writes, section Epochs run at 20 and 24 channels). It passes at the built 16.
+  core held back none of its LOS writes, and the schedule fits up to 17 channels (run record
+  Posted channel writes, section Epochs run at 20 and 24 channels). It passes at the built 16.
 - The `loops` run fails under the project's four-state simulator and passes under the sign-off
   command's two-state simulation. The cause is in the locked testbench: it indexes its 65,536-entry
   sample history with a signed size cast, which is negative from sample 98,304 on, so four-state
@@ -96,7 +102,7 @@ pins, built every hand-off view and passed the own checks (18 of 18). The sign-o
 `--release` and `--record` in one run, so the record was written first by `--record` runs of the
 bench and power groups (figures unchanged), and the whole sign-off command with `--release` then
 gave SIGNOFF PASS on `tdcp-base` and on `tdcp-final`, 29 checks each, on the same build (run
-release-1.0, `runs/signoff_release_1_0.rst`). CI (`.ci/run`) passed 18 of 18 steps on the same commit in
+release-1.0, run record Release 1.0 of both revisions). CI (`.ci/run`) passed 18 of 18 steps on the same commit in
 another clean clone with an empty HOME (run ci-6). The layouts equal those of run release-5
 (commit 68aae00), since the flow did not change. The RTL is frozen (specification, section RTL
 freeze). The figures below name their run in `runs/runs.csv`, whose row gives the commit.
