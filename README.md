@@ -34,8 +34,7 @@ is not made. The release procedure was then run in a clean clone of commit a9632
 `--release` (run release-16ch, run record Release run at 16 channels): it rebuilt both layouts with the same
 figures, passed the own steps, 18 of 18, and gave SIGNOFF FAIL on each revision with 29 checks
 passed, the lock and record checks among them, and the mutant check failed. CI (`.ci/run`) passed
-18 of 18 steps in a clean clone of commit bc02f83 with an empty HOME (run ci-11). The commits after
-it change documents and run records only.
+18 of 18 steps in a clean clone of commit 24ed4af with an empty HOME (run ci-12, 23 minutes).
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
