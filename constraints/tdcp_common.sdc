@@ -55,21 +55,23 @@ set_output_delay {*}$adc_clock -max 2.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$adc_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # clock crossings
-# clk_adc and clk_core are asynchronous. The sample FIFO's Gray pointers, its data and the reset
-# synchronizers cross here, so each path is bounded to one core period of the mode to keep the pointer bits
-# within one capture edge, and has no hold check
+# clk_adc and clk_core are asynchronous. The sample FIFO's Gray write pointer and run flag enter the
+# read side's synchronizer, and its entries are read once that pointer shows them written. Each path
+# is bounded to one core period of the mode, so that the pointer bits reach one capture edge, and
+# has no hold check. No clk_core register feeds a clk_adc register, so that direction has no exception.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
-# the FIFO's read pointer and the core reset's synchronized copy go back to clk_adc, bounded alike
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
-# clk_ahb and clk_core are asynchronous. The host handshake holds address and data while its request
-# is synchronized, so those paths and the request itself are bounded to one core period, with no hold check
+# clk_ahb and clk_core are asynchronous. The request level and the posted-write queue's Gray write
+# pointer enter the register file's synchronizers, and the request's address and data and the queued
+# entries are held until the core side has taken them, so these paths are bounded alike, with no
+# hold check
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 # rst_ahb_n already arrives 9.3 ns after clk_ahb and only asserts the core side's reset_sync, so its
 # crossing is bounded to one AHB period instead
 set_max_delay $reset_crossing_bound -ignore_clock_latency -from [get_ports rst_ahb_n] -to [get_clocks clk_core]
-# read data, acknowledge, status and the core reset's copy go back to clk_ahb, bounded alike
+# the acknowledge and ready levels, the queue's Gray read pointer and the interrupt level enter the
+# AHB slave's synchronizers, and the read data and error flag are held with the acknowledge, so they
+# are bounded alike
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
