@@ -23,7 +23,7 @@ SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_com
 FLOW := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth units function-cells floorplan place picture check-floorplan cts route eco final layout-picture \
-	clock-report outline-report compare-outline signoff-slack views model-check abstract-check pin-table signoff \
+	clock-report check-exceptions outline-report compare-outline signoff-slack views model-check abstract-check pin-table signoff \
 	congestion-picture clean
 .DELETE_ON_ERROR:
 
@@ -226,6 +226,11 @@ REPORT_DEF ?= $(BUILD)/final/tdcp.def
 
 clock-report: $(REPORT_DEF) $(SRAM_LEFS) $(SRAM_LIBS)
 	CHECK_DEF=$(REPORT_DEF) EXTRACT=1 openroad -threads 4 -no_splash -exit scripts/clock_report.tcl
+
+# every timing exception of each mode matches a path of the routed layout
+check-exceptions: $(REPORT_DEF) $(SRAM_LEFS) $(SRAM_LIBS)
+	CHECK_DEF=$(REPORT_DEF) MODE=func openroad -threads 4 -no_splash -exit scripts/check_exceptions.tcl
+	CHECK_DEF=$(REPORT_DEF) MODE=shift openroad -threads 4 -no_splash -exit scripts/check_exceptions.tcl
 
 outline-report: $(REPORT_DEF) $(SRAM_LEFS)
 	CHECK_DEF=$(REPORT_DEF) openroad -threads 4 -no_splash -exit scripts/outline_report.tcl

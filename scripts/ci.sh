@@ -34,6 +34,7 @@ for rev in "$@"; do
   step floorplan-$rev make REV=$rev check-floorplan
   step early-$rev make REV=$rev early
   step flow-$rev python3 scripts/check_flow.py $rev
+  step exceptions-$rev make REV=$rev check-exceptions
   step equivalence-$rev make REV=$rev equivalence
   step scan-$rev make REV=$rev scan-shift
   step four-state-$rev make REV=$rev four-state
