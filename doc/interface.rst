@@ -220,9 +220,9 @@ Global registers
    * - 0x02C
      - ``LOOP_GAINS``
      - RW
-     - 0x0977_222B
-     - [4:0] PLL proportional shift (11), [9:5] PLL integral shift (17), [14:10] FLL shift (8),
-       [19:15] DLL proportional shift (14), [24:20] DLL integral shift (23), [28:25] lock
+     - 0x0947_2A2B
+     - [4:0] PLL proportional shift (11), [9:5] PLL integral shift (17), [14:10] FLL shift (10),
+       [19:15] DLL proportional shift (14), [24:20] DLL integral shift (20), [28:25] lock
        threshold (4).
    * - 0x030
      - ``LOCK_MIN_AMP``

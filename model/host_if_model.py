@@ -16,6 +16,8 @@ Vector lines:
 import argparse
 import random
 import sys
+
+import loop_engine
 import tdcp_params
 
 MASK32 = 0xFFFFFFFF
@@ -63,7 +65,7 @@ RESET_VALUES = {
     REG_SAMPLES_TOLERANCE: 2,
     REG_CHI2_THRESHOLD: 0xFFFFFFFF,
     REG_PIVOT_FLOOR: 0x00010000,
-    REG_LOOP_GAINS: 0x0977222B,
+    REG_LOOP_GAINS: loop_engine.DEFAULT_GAINS,
     REG_LOCK_MIN_AMP: 0,
 }
 

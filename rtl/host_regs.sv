@@ -82,7 +82,7 @@ module host_regs
   localparam logic [4:0] REG_RECORDS = 5'd31;
 
   localparam logic [31:0] BLOCK_ID = 32'h5444_4350;
-  localparam logic [28:0] LOOP_GAINS_RESET = 29'h0977_222B;
+  localparam logic [28:0] LOOP_GAINS_RESET = 29'h0947_2A2B;
 
   typedef enum logic [2:0] {
     IDLE,

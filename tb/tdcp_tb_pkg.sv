@@ -53,7 +53,7 @@ package tdcp_tb_pkg;
 
   // reset values
   localparam logic [31:0] ID_VALUE = 32'h5444_4350;
-  localparam logic [31:0] LOOP_GAINS_RESET = 32'h0977_222B;
+  localparam logic [31:0] LOOP_GAINS_RESET = 32'h0947_2A2B;
   localparam logic [31:0] PIVOT_FLOOR_RESET = 32'h0001_0000;
 
   // solution codes

@@ -899,8 +899,8 @@ module tb;
     check(cfg.samples_expected == 17'd27000 && cfg.samples_tolerance == 8'd2
           && cfg.chi2_threshold == 32'hFFFF_FFFF && cfg.pivot_floor == 32'h0001_0000
           && cfg.lock_min_amp == 16'd0, "cfg words after core reset");
-    check(cfg.pll_kp_shift == 5'd11 && cfg.pll_ki_shift == 5'd17 && cfg.fll_kf_shift == 5'd8
-          && cfg.dll_kp_shift == 5'd14 && cfg.dll_ki_shift == 5'd23 && cfg.lock_threshold == 4'd4,
+    check(cfg.pll_kp_shift == 5'd11 && cfg.pll_ki_shift == 5'd17 && cfg.fll_kf_shift == 5'd10
+          && cfg.dll_kp_shift == 5'd14 && cfg.dll_ki_shift == 5'd20 && cfg.lock_threshold == 4'd4,
           "cfg loop gains after core reset");
   endtask
 
