@@ -578,11 +578,13 @@ With ``g(e, s) = (e * 256) >>> s`` (arithmetic shift, sign-extended to 32 bits):
 * ``code_int' = code_int + g(ed, dll_ki_shift)``
 * ``code_rate = code_int' + g(ed, dll_kp_shift)``
 
-The default shifts give a second-order PLL of about 16 Hz, an FLL assist that removes about 40%
-of the frequency error per epoch, and a second-order DLL of about 2 Hz, at the 1 ms update. The
-shift rounds toward minus infinity, so an integrator does not move for a small positive error
-(up to about 3 degrees of carrier phase and 1/16 chip of code). The loop engine's chapter gives
-the closed-loop figures of its reference model.
+At the reset value of ``LOOP_GAINS`` the loops are equivalent, at the 1 ms update, to a
+second-order PLL of 16.8 Hz noise bandwidth with damping 0.91, an FLL assist that removes 10% of
+the frequency error per epoch, and a second-order DLL of 5.5 Hz noise bandwidth with damping 0.32,
+whose proportional path alone gives 1.6 Hz (run ``loop-gains-reset``). The shift rounds toward
+minus infinity, so an integrator does not move for a small positive error. The loop engine's
+chapter, section Default gains, gives that dead band and the closed-loop figures of its reference
+model.
 
 Phase-delta unit
 ----------------

@@ -452,9 +452,9 @@ Default gains
 -------------
 
 The reset value of ``LOOP_GAINS`` was run in closed loop with the reference model
-(``model/loop_closed_loop.py``) against a GPS L1 C/A signal with a prompt amplitude of 6000,
-an initial code error of 0.25 chip and, where named, noise for 45 dB-Hz. The phase and code
-figures are taken after the first 500 ms of a 3 s run.
+(``model/loop_closed_loop.py``, seed 7, run ``loop-gains-reset``) against a GPS L1 C/A signal
+with a prompt amplitude of 6000, an initial code error of 0.25 chip and, where named, noise for
+45 dB-Hz. The phase and code figures are taken after the first 500 ms of a 3 s run.
 
 .. list-table::
    :header-rows: 1
@@ -495,14 +495,8 @@ figures are taken after the first 500 ms of a 3 s run.
      - 0
      - 0.073
 
-Every case pulls in and stays locked without a slip. The continuous equivalents of the default
-gains are these:
-
-* PLL: noise bandwidth 16.8 Hz with damping 0.91.
-* FLL: 10% of the frequency error is removed per epoch, which is less than the quarter that the
-  specification states. A shift of 8 would remove 41%.
-* DLL: noise bandwidth 5.5 Hz with damping 0.32. The proportional path alone gives 1.6 Hz. A DLL
-  integral shift of 23 would give 2.1 Hz with damping 0.91.
+Every case pulls in and stays locked without a slip. The continuous equivalents of these gains
+are given in the specification, section Loop filters.
 
 Because ``g`` rounds toward minus infinity, an integrator does not move for a small positive
 error. The PLL integrator ignores ``ep`` from 0 to 511 (up to 2.8 degrees), which sets the
