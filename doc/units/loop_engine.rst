@@ -496,7 +496,10 @@ with a prompt amplitude of 6000, an initial code error of 0.25 chip and, where n
      - 0.073
 
 Every case pulls in and stays locked without a slip. The continuous equivalents of these gains
-are given in the specification, section Loop filters.
+are given in the specification, section Loop filters. The loop engine's unit bench runs the three
+45 dB-Hz cases again at the reset value that the RTL holds
+(``model/loop_closed_loop.py --check``) and fails when a case locks later, slips, or ends with a
+larger phase or code error than its row of the table.
 
 Because ``g`` rounds toward minus infinity, an integrator does not move for a small positive
 error. The PLL integrator ignores ``ep`` from 0 to 511 (up to 2.8 degrees), which sets the

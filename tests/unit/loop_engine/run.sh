@@ -9,6 +9,7 @@ out=build/loop_engine/sim
 
 mkdir -p "$out"
 python3 model/loop_engine.py --count 20000
+python3 model/loop_closed_loop.py --check
 if [ -n "${SIM_RUN:-}" ]; then
   $SIM_RUN tests/unit/loop_engine/files.f
 else

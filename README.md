@@ -190,6 +190,7 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make REV=base model-check` | each timing model at ss and ff in both modes against the flat routed block, port by port |
 | `make abstract-check` | both abstracts against their routed DEF and each other |
 | `make pin-table` | the pin table of the integration notes, from the routed DEF |
+| `python3 model/loop_closed_loop.py --check` | the 45 dB-Hz closed-loop cases of the loop engine chapter's Default gains table at the RTL's reset value of `LOOP_GAINS`, held to that table (the loop engine's unit bench runs it too) |
 | `make solve-bound` | the testbench's workload and integrity runs at 20 and 24 channels against the 1,000-cycle bound |
 | `make busy` | the busy cycles of each function of the solver and the loop engine in every accepted epoch of the workload and integrity runs at 20 channels, both revisions |
 | `make REV=base clock-report` | clock latency and skew at the port registers and SRAM clock pins, and clock-pin slew |
