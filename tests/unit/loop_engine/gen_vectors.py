@@ -1,7 +1,11 @@
 """Vectors for the loop engine bench, from the reference model.
 
 Each line holds one round's configuration, one channel's dump and the expected results,
-packed as the bench's field table gives. Lines run round by round, channel 0 first.
+packed as the bench's field table gives. Lines run round by round, channel 0 first. Above the
+configuration, each line has a bit that makes its channel pending in the round, and a bit that
+raises the round's channels in one cycle (read from channel 0's line). The random rounds make
+every channel pending, and the directed rounds that follow them make all channels, one channel of
+each group, or the four channels of one group pending together, with prompt records enabled.
 """
 
 import argparse
@@ -17,6 +21,7 @@ import loop_engine  # noqa: E402
 import tdcp_params  # noqa: E402
 
 NUM_CHANNELS = tdcp_params.num_channels()
+GROUP_SIZE = tdcp_params.group_size()
 ACC_MAX = (1 << 19) - 1
 ACC_MIN = -(1 << 19)
 
@@ -108,6 +113,17 @@ def make_cfg(rng, round_index):
     return cfg
 
 
+def directed_sets(rng):
+    groups = [list(range(first, min(first + GROUP_SIZE, NUM_CHANNELS)))
+              for first in range(0, NUM_CHANNELS, GROUP_SIZE)]
+    sets = []
+    for _ in range(2):
+        sets.append(set(range(NUM_CHANNELS)))
+        sets.append({rng.choice(group) for group in groups})
+        sets.append(set(rng.choice(groups)))
+    return sets
+
+
 def main():
     parser = argparse.ArgumentParser(description="loop engine bench vectors")
     parser.add_argument("--rounds", type=int, default=64)
@@ -119,14 +135,24 @@ def main():
     state = [(0, 0)] * NUM_CHANNELS
     phase = [0.0] * NUM_CHANNELS
     lines = []
-    for round_index in range(args.rounds):
+    pending_sets = [set(range(NUM_CHANNELS))] * args.rounds
+    pending_sets += directed_sets(random.Random(args.seed))
+    for round_index, pending in enumerate(pending_sets):
         cfg = make_cfg(rng, round_index)
-        cfg_word = pack([
-            (5, cfg["pll_kp_shift"]), (5, cfg["pll_ki_shift"]), (5, cfg["fll_kf_shift"]),
-            (5, cfg["dll_kp_shift"]), (5, cfg["dll_ki_shift"]), (4, cfg["lock_threshold"]),
-            (16, cfg["lock_min_amp"]), (1, cfg["record_en"]),
-        ])
+        directed = round_index >= args.rounds
+        if directed:
+            cfg["record_en"] = 1
+        together = int(directed or round_index % 3 == 0)
         for channel in range(NUM_CHANNELS):
+            cfg_word = pack([
+                (1, together), (1, channel in pending),
+                (5, cfg["pll_kp_shift"]), (5, cfg["pll_ki_shift"]), (5, cfg["fll_kf_shift"]),
+                (5, cfg["dll_kp_shift"]), (5, cfg["dll_ki_shift"]), (4, cfg["lock_threshold"]),
+                (16, cfg["lock_min_amp"]), (1, cfg["record_en"]),
+            ])
+            if channel not in pending:
+                lines.append(pack([(64, cfg_word), (192, 0), (256, 0)]))
+                continue
             dump, phase[channel] = make_dump(rng, phase[channel])
             dump["fresh"] = int(round_index == 0 or rng.random() < 0.05)
             result = loop_engine.step(dump, state[channel][0], state[channel][1], cfg)

@@ -139,9 +139,10 @@ module tb;
   int cycle;
   int takes_this_round;
   int back_to_back;
-  int paced_violation;
   logic last_take;
   logic round_record;
+  int round_takes [$];
+  int round_take_cycles [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -151,11 +152,10 @@ module tb;
       dump_pending[dump_take_ch] <= 1'b0;
       take_cycle[dump_take_ch] <= cycle;
       takes_this_round <= takes_this_round + 1;
-      if (last_take) begin
+      round_takes.push_back(int'(dump_take_ch));
+      round_take_cycles.push_back(cycle);
+      if (last_take)
         back_to_back <= back_to_back + 1;
-        if (round_record)
-          paced_violation <= paced_violation + 1;
-      end
     end
   end
 
@@ -265,12 +265,100 @@ module tb;
     end
   end
 
+  // prompt fifo writes against the takes
+  typedef struct {
+    int ch;
+    int round_number;
+    logic locked;
+    logic [7:0] count;
+    logic [31:0] word;
+  } taken_t;
+  taken_t taken_records [$];
+  int takes_total;
+  logic [PROMPT_AW:0] write_head;
+  logic [PROMPT_AW:0] last_wptr;
+  logic [31:0] write_header;
+  int records_written;
+  int records_written_round;
+  int records_unwritten;
+
+  always @(posedge clk) begin
+    if (dump_take) begin
+      automatic logic [255:0] expect_word = line_of(round_index, int'(dump_take_ch))[255:0];
+      takes_total++;
+      if (round_record)
+        taken_records.push_back('{
+          ch: int'(dump_take_ch),
+          round_number: round_index,
+          locked: expect_word[192],
+          count: 8'(takes_total),
+          word: {16'(dump_rec[dump_take_ch].ip >>> 4), 16'(dump_rec[dump_take_ch].qp >>> 4)}
+        });
+    end
+
+    // the pointer covers whole records whose words were written at earlier edges
+    if (rst_n) begin
+      automatic logic [PROMPT_AW:0] unshown = write_head - prompt_wptr;
+      automatic logic [PROMPT_AW:0] advance = prompt_wptr - last_wptr;
+      check(int'(prompt_wptr) % PROMPT_WORDS == 0, $sformatf("prompt_wptr %0d inside a record", prompt_wptr));
+      check(unshown <= (1 << PROMPT_AW), $sformatf("prompt_wptr %0d ahead of the %0d words written", prompt_wptr,
+                                                   write_head));
+      check(advance <= (1 << PROMPT_AW), $sformatf("prompt_wptr from %0d back to %0d", last_wptr, prompt_wptr));
+      last_wptr = prompt_wptr;
+    end
+
+    // records in take order, two words at consecutive addresses, and a gap in the order is a drop
+    if (prompt_p0_en) begin
+      check(prompt_p0_addr == write_head[PROMPT_AW-1:0],
+            $sformatf("prompt word written at %0d, next word is %0d", prompt_p0_addr, write_head[PROMPT_AW-1:0]));
+      if (!write_head[0]) begin
+        write_header = prompt_p0_wdata;
+      end else begin
+        check(write_header[31:24] == REC_PROMPT && write_header[23:21] == 3'b000 && write_header[15:9] == 7'd0,
+              $sformatf("prompt header %h written", write_header));
+        while (taken_records.size() > 0 && (taken_records[0].ch != int'(write_header[20:16])
+               || taken_records[0].count != write_header[7:0])) begin
+          void'(taken_records.pop_front());
+          records_unwritten++;
+        end
+        if (taken_records.size() == 0) begin
+          check(1'b0, $sformatf("record of channel %0d count %0d written, not taken", write_header[20:16],
+                                write_header[7:0]));
+        end else begin
+          check(taken_records[0].locked == write_header[8] && taken_records[0].word == prompt_p0_wdata,
+                $sformatf("record of channel %0d count %0d written as %h %h, expected locked %b and %h",
+                          taken_records[0].ch, taken_records[0].count, write_header, prompt_p0_wdata,
+                          taken_records[0].locked, taken_records[0].word));
+          records_written++;
+          if (taken_records[0].round_number == round_index)
+            records_written_round++;
+          void'(taken_records.pop_front());
+        end
+      end
+      write_head = write_head + 1'b1;
+    end
+  end
+
+  // round-robin after the channel taken last
+  function automatic int next_taken(input logic [N-1:0] waiting, input int previous);
+    for (int step = 1; step <= N; step++)
+      if (waiting[(previous + step) % N])
+        return (previous + step) % N;
+    return -1;
+  endfunction
+
   // stimulus
+  int dumps_expected;
+  int last_taken;
+
   task automatic run_round(input int round_number);
     automatic logic [511:0] first = line_of(round_number, 0);
     automatic int delay [N];
     automatic int spread;
     automatic int waited;
+    automatic logic [N-1:0] raise;
+    automatic int takes_expected;
+    automatic int previous;
 
     cfg = '0;
     cfg.pll_kp_shift = first[448+45:448+41];
@@ -287,10 +375,13 @@ module tb;
     for (int k = 0; k < N; k++) begin
       automatic logic [511:0] line = line_of(round_number, k);
       dump_rec[k] = line[256 +: $bits(dump_t)];
+      raise[k] = line[448+46];
     end
+    takes_expected = $countones(raise);
+    dumps_expected += takes_expected;
 
-    // every third round raises all channels at once, others spread them out
-    spread = (round_number % 3 == 0) ? 0 : $urandom_range(60, 1);
+    // rounds marked in the vectors raise their channels at once, others spread them out
+    spread = first[448+47] ? 0 : $urandom_range(60, 1);
     for (int k = 0; k < N; k++)
       delay[k] = (spread == 0) ? 0 : $urandom_range(spread, 0);
 
@@ -299,22 +390,59 @@ module tb;
     words_a_this_round = 0;
     words_b_this_round = 0;
     takes_this_round = 0;
+    records_written_round = 0;
+    round_takes.delete();
+    round_take_cycles.delete();
     round_index = round_number;
     for (int t = 0; t <= spread; t++) begin
       @(negedge clk);
       for (int k = 0; k < N; k++)
-        if (delay[k] == t)
+        if (raise[k] && delay[k] == t)
           dump_pending[k] = 1'b1;
     end
 
     waited = 0;
-    while (updates_this_round < N && waited < 400) begin
+    while (updates_this_round < takes_expected && waited < 400) begin
       @(negedge clk);
       waited++;
     end
-    check(updates_this_round == N, $sformatf("round %0d: %0d updates", round_number, updates_this_round));
-    check(words_a_this_round == N && words_b_this_round == N,
+    check(updates_this_round == takes_expected, $sformatf("round %0d: %0d updates", round_number, updates_this_round));
+    check(words_a_this_round == takes_expected && words_b_this_round == takes_expected,
           $sformatf("round %0d: %0d writes of word a, %0d of word b", round_number, words_a_this_round, words_b_this_round));
+
+    // channels raised together are taken in consecutive cycles, each once, in round-robin order
+    if (spread == 0) begin
+      check(round_takes.size() == takes_expected, $sformatf("round %0d: %0d takes", round_number, round_takes.size()));
+      previous = last_taken;
+      foreach (round_takes[i]) begin
+        automatic int expected_ch = (previous < 0) ? round_takes[i] : next_taken(raise, previous);
+        check(round_takes[i] == expected_ch,
+              $sformatf("round %0d: take %0d of channel %0d, round-robin gives %0d", round_number, i, round_takes[i],
+                        expected_ch));
+        if (i > 0)
+          check(round_take_cycles[i] == round_take_cycles[i-1] + 1,
+                $sformatf("round %0d: take %0d of channel %0d %0d cycles after the one before", round_number, i,
+                          round_takes[i], round_take_cycles[i] - round_take_cycles[i-1]));
+        if (round_takes[i] >= 0 && round_takes[i] < N)
+          raise[round_takes[i]] = 1'b0;
+        previous = round_takes[i];
+      end
+      check(raise == '0, $sformatf("round %0d: channels %b not taken", round_number, raise));
+    end
+    if (round_takes.size() > 0)
+      last_taken = round_takes[round_takes.size() - 1];
+
+    // every record of the round written and shown, unless the fifo was full during it
+    if (round_record && (round_number < STALL_FIRST || round_number > STALL_LAST + 1)) begin
+      waited = 0;
+      while ((records_written_round < takes_expected || prompt_wptr != write_head) && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(records_written_round == takes_expected && prompt_wptr == write_head,
+            $sformatf("round %0d: %0d of %0d records written, prompt_wptr %0d after %0d words", round_number,
+                      records_written_round, takes_expected, prompt_wptr, write_head));
+    end
     repeat (4) @(negedge clk);
   endtask
 
@@ -338,7 +466,13 @@ module tb;
     failed = 0;
     cycle = 0;
     back_to_back = 0;
-    paced_violation = 0;
+    takes_total = 0;
+    dumps_expected = 0;
+    last_taken = -1;
+    write_head = '0;
+    last_wptr = '0;
+    records_written = 0;
+    records_unwritten = 0;
     dump_pending = '0;
     cfg = '0;
     reader_stall = 1'b0;
@@ -382,14 +516,18 @@ module tb;
       matched++;
     end
     skipped += expected_records.size();
+    records_unwritten += taken_records.size();
     $display("records read %0d, dropped %0d, drop pulses %0d, back-to-back takes %0d", matched, skipped,
              drop_pulses, back_to_back);
+    $display("records written %0d, not written %0d", records_written, records_unwritten);
     check(skipped == expected_drops, $sformatf("%0d records dropped, %0d expected", skipped, expected_drops));
+    check(records_unwritten == expected_drops, $sformatf("%0d records not written, %0d expected", records_unwritten,
+                                                         expected_drops));
+    check(prompt_wptr == write_head, $sformatf("prompt_wptr %0d after %0d words written", prompt_wptr, write_head));
     check(status.prompt_drops == 16'(expected_drops), $sformatf("PROMPT_DROPS %0d", status.prompt_drops));
     check(drop_pulses == expected_drops, $sformatf("%0d drop events", drop_pulses));
-    check(status.dumps == 16'(rounds * N), $sformatf("DUMPS %0d", status.dumps));
+    check(status.dumps == 16'(dumps_expected), $sformatf("DUMPS %0d", status.dumps));
     check(back_to_back > 0, "no back-to-back takes seen");
-    check(paced_violation == 0, "back-to-back takes with prompt records enabled");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
