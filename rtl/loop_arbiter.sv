@@ -19,15 +19,11 @@ module loop_arbiter #(
   logic [N-1:0]    grant;
   logic [N-1:0]    grant_above;
   logic [CH_W-1:0] grant_ch;
-  logic            hold;
 
   // the channel taken in this cycle still shows its pending bit, so it is masked
   assign request = pending & ~taken_q;
   assign upper = request & above_q;
   assign pool = (|upper) ? upper : request;
-
-  // a dump with a prompt record leaves the next cycle free for the record's second word
-  assign hold = take & take_record;
 
   always_comb begin
     grant = '0;
@@ -38,10 +34,6 @@ module loop_arbiter #(
         grant[k] = 1'b1;
         grant_ch = CH_W'(k);
       end
-    end
-    if (hold) begin
-      grant = '0;
-      grant_ch = '0;
     end
   end
 

@@ -57,6 +57,7 @@ module loop_engine
   logic                  take_record;
   sums_t [NUM_CHANNELS-1:0] sums_in;
   rates_t [NUM_CHANNELS-1:0] rates_in;
+  logic [NUM_CHANNELS-1:0][31:0] prompt_in;
   sums_t                 dump;
   rates_t                rates_15;
   logic                  valid_6;
@@ -69,7 +70,8 @@ module loop_engine
 
   logic [31:0]        state_a;
   logic [31:0]        state_b;
-  logic [31:0]        prompt_word_6;
+  logic [CH_W-1:0]    prompt_ch;
+  logic [31:0]        prompt_word;
   logic signed [11:0] cur_i;
   logic signed [11:0] cur_q;
   logic [23:0]        cur_6;
@@ -130,6 +132,7 @@ module loop_engine
       aided:     dump_rec[k].aided,
       fresh:     dump_rec[k].fresh
     };
+    assign prompt_in[k] = {dump_rec[k].ip[19:4], dump_rec[k].qp[19:4]};
   end
 
 
@@ -211,13 +214,6 @@ module loop_engine
   );
 
   // prompt record and word a, cycle 6
-  loop_delay #(.WIDTH(32), .DEPTH(4)) u_prompt_word (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({dump.ip[19:4], dump.qp[19:4]}),
-    .q     (prompt_word_6)
-  );
-
   loop_prompt_writer u_prompt_writer (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -225,7 +221,8 @@ module loop_engine
     .record          (record_6),
     .ch              (ch_6),
     .locked          (locked_6),
-    .prompt_word     (prompt_word_6),
+    .prompt_ch       (prompt_ch),
+    .prompt_word     (prompt_word),
     .prompt_p0_en    (prompt_p0_en),
     .prompt_p0_addr  (prompt_p0_addr),
     .prompt_p0_wdata (prompt_p0_wdata),
@@ -234,6 +231,19 @@ module loop_engine
     .dumps           (status.dumps),
     .prompt_drops    (status.prompt_drops),
     .fifo_drop       (record_drop)
+  );
+
+  // prompt word, read late when the record's turn at the port comes
+  chan_mux #(
+    .WIDTH (32),
+    .N     (NUM_CHANNELS),
+    .GROUP (GROUP_SIZE),
+    .SEL_W (CH_W)
+  ) u_prompt_mux (
+    .clk (clk),
+    .sel (prompt_ch),
+    .in  (prompt_in),
+    .out (prompt_word)
   );
 
   assign events = '{fifo_drop: record_drop, default: 1'b0};
@@ -252,6 +262,12 @@ module loop_engine
 
   for (genvar k = 1; k <= 7; k++) begin : g_hold_late
     assert property (@(posedge clk) disable iff (!rst_n) $past(valid_6, k) |-> !dump_pending[$past(ch_6, k)]);
+  end
+
+  // nor before the late read of a record, at most 2 * PROMPT_SLOTS - 1 cycles after cycle 6
+  for (genvar k = 8; k < 2 * PROMPT_SLOTS; k++) begin : g_hold_record
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $past(valid_6 && record_6, k) |-> !dump_pending[$past(ch_6, k)]);
   end
 
   assign loopst_p0_en[0] = valid_6;

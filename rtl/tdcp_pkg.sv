@@ -27,6 +27,10 @@ package tdcp_pkg;
   localparam int PROMPT_WORDS = 2;
   localparam int SOLUTION_WORDS = 8;
 
+  // records waiting for the prompt FIFO's port, at most half of a burst of NUM_CHANNELS takes because
+  // the port writes one record in two cycles and a channel is taken again only after a whole code
+  localparam int PROMPT_SLOTS = (NUM_CHANNELS + 1) / 2;
+
   // channel register offsets (word index within a channel's 16-word block)
   localparam logic [3:0] CH_CTRL = 4'h0;
   localparam logic [3:0] CH_START = 4'h1;
