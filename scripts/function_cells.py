@@ -60,7 +60,7 @@ FUNCTIONS = [
     ("solver", "SRAM wrappers (los_0, los_1, sol_fifo)", ["los_0", "los_1", "sol_fifo"], {}),
 
     ("loop engine", "arbiter", [f"{LOOP}/u_arbiter"], {}),
-    ("loop engine", "dump multiplexers", [f"{LOOP}/u_dump_mux", f"{LOOP}/u_late_mux"], {}),
+    ("loop engine", "dump multiplexers", [f"{LOOP}/u_dump_mux", f"{LOOP}/u_late_mux", f"{LOOP}/u_prompt_mux"], {}),
     ("loop engine", "PLL CORDIC", [f"{LOOP}/u_pll/u_cordic"], {}),
     ("loop engine", "FLL CORDIC", [f"{LOOP}/u_fll/u_cordic"], {}),
     ("loop engine", "DLL divider", [f"{LOOP}/u_dll/u_divider"], {}),
@@ -72,8 +72,8 @@ FUNCTIONS = [
     ("loop engine", "operand delay lines",
      [f"{LOOP}/{name}" for name in ("u_cur", "u_ep_14", "u_locked_16")], {LOOP: ["ep_15"]}),
     ("loop engine", "tag, prompt and update delay lines",
-     [f"{LOOP}/{name}" for name in ("u_tag_6", "u_valid_6", "u_prompt_word", "u_ch_13", "u_valid_13",
-                                    "u_ch_16", "u_valid_16", "u_update_bus", "u_update_valid")], {}),
+     [f"{LOOP}/{name}" for name in ("u_tag_6", "u_valid_6", "u_ch_13", "u_valid_13", "u_ch_16", "u_valid_16",
+                                    "u_update_bus", "u_update_valid")], {}),
     ("loop engine", "prompt writer", [f"{LOOP}/u_prompt_writer"], {}),
     ("loop engine", "SRAM wrappers (loopst_a, loopst_b, prompt_fifo)", ["loopst_a", "loopst_b", "prompt_fifo"], {}),
 ]

@@ -135,8 +135,9 @@ module tdcp_busy_probe;
   always_comb begin
     // grant, cycle -1
     loop_busy[0] = |u_loop_engine.u_arbiter.grant;
-    // u_dump_mux at 0 and 1, u_late_mux at 13 and 14
-    loop_busy[1] = dump_at[0] || dump_at[1] || dump_at[13] || dump_at[14];
+    // u_dump_mux at 0 and 1, u_late_mux at 13 and 14, u_prompt_mux from a record's select to its header
+    loop_busy[1] = dump_at[0] || dump_at[1] || dump_at[13] || dump_at[14]
+                   || u_loop_engine.u_prompt_writer.select || u_loop_engine.u_prompt_writer.header;
     // PLL CORDIC, 3 to 11
     loop_busy[2] = |dump_at[11:3];
     // FLL CORDIC, 5 to 13
@@ -151,10 +152,11 @@ module tdcp_busy_probe;
     loop_busy[7] = dump_at[14] || dump_at[15];
     // prompt, ep and locked carried, 4 to 16
     loop_busy[8] = |dump_at[16:4];
-    // tag, prompt word and update bus, 1 to 18
+    // tag and update bus, 1 to 18
     loop_busy[9] = |dump_at[18:1];
-    // count in 6, second word in 7
-    loop_busy[10] = u_loop_engine.u_prompt_writer.valid || u_loop_engine.u_prompt_writer.second;
+    // count in 6, then until the record's second word is loaded
+    loop_busy[10] = u_loop_engine.u_prompt_writer.valid || u_loop_engine.u_prompt_writer.waiting != '0
+                    || u_loop_engine.u_prompt_writer.second;
     // SRAM ports
     loop_busy[11] = |u_loop_engine.loopst_p0_en || |u_loop_engine.loopst_p1_en || u_loop_engine.prompt_p0_en;
   end
