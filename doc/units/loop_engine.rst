@@ -13,9 +13,10 @@ is a single pipeline without stalls, 18 cycles from the take to the loop update.
    * - module
      - function
    * - ``loop_engine``
-     - pipeline control, operand delays, loop filters, state writes, update bus, and the two
+     - pipeline control, operand delays, loop filters, state writes, update bus, and the three
        instances of ``chan_mux``: ``u_dump_mux`` for the six correlator sums and ``fresh``,
-       ``u_late_mux`` for ``loop_int``, ``code_rate``, ``aided`` and ``fresh``
+       ``u_late_mux`` for ``loop_int``, ``code_rate``, ``aided`` and ``fresh``, and
+       ``u_prompt_mux`` for the prompt word of a record
    * - ``loop_arbiter``
      - round-robin choice among the pending channels
    * - ``loop_pll``
@@ -31,7 +32,7 @@ is a single pipeline without stalls, 18 cycles from the take to the loop update.
    * - ``loop_lock``
      - lock test and lock count
    * - ``loop_prompt_writer``
-     - prompt records, FIFO write pointer, ``DUMPS`` and ``PROMPT_DROPS``
+     - prompt records and their queue, FIFO write pointer, ``DUMPS`` and ``PROMPT_DROPS``
    * - ``loop_delay``
      - register delay line
 
@@ -69,10 +70,8 @@ cycle, whose results are registered at its end.
    * - 6
      - prompt record decision, ``DUMPS`` count, word a written on port 0, PLL iterations 4 and
        5, FLL iterations 0 and 1, DLL quotient bits 13 and 12
-   * - 7, 8
-     - record header and second word on port 0 of ``prompt_fifo``
-   * - 9
-     - ``prompt_wptr`` covers the new record
+   * - 7
+     - ``events.fifo_drop`` for a dropped record
    * - 10
      - PLL iterations 12 and 13 with the partial angle of directions 0 to 11
    * - 11
@@ -101,13 +100,14 @@ numerator in cycle 4, is carried beside it for 8 cycles. Each operand that a lat
 carried only from where it is formed to where it is used, or read again where it is used:
 
 * ``loop_int``, ``code_rate``, ``aided`` and ``fresh`` of the dump are taken a second time, through
-  ``u_late_mux`` selected in cycle 13, so the dump register is read twice.
+  ``u_late_mux`` selected in cycle 13. The prompt word of a record is taken through
+  ``u_prompt_mux`` when the record's turn at the FIFO's port comes (see Prompt records), so the
+  dump register is read up to three times.
 * Word b (the code integrator) is read on its own port-1 enable and address in cycle 13, and word
   a is written in cycle 6, as soon as the lock count is known. The two state memories therefore
   have an address of their own on each port.
 * The normalized prompt is carried from cycle 3 to 6 and the lock state from 6 to 16 (``locked``
-  only), the prompt word of the record from 2 to 6, ``ep`` from 12 to 15, and the channel index
-  and valid bit to each stage that writes.
+  only), ``ep`` from 12 to 15, and the channel index and valid bit to each stage that writes.
 
 Reads late in the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,14 +116,16 @@ A channel's dump register loads, and its ``dump_pending`` bit rises, only at a c
 that channel. A code epoch needs a whole code, at least 1,023 chips, and the code NCO moves at most
 one chip per sample and one sample per cycle. Arming a channel restarts its chip index at 0, so
 the first epoch after arming is also a whole code away. The dump register therefore holds from
-the take until long after cycle 13, and the second read returns the values of the first.
+the take until long after the latest read of a prompt word (cycle ``2 PROMPT_SLOTS + 5``, 21 at
+16 channels), and every later read returns the values of the first.
 
 The same spacing means that a channel is taken again only after its writes of cycles 6 and 16,
 so neither state word is read while a write of the same channel is in flight, and no forwarding
 is needed. ``loop_engine`` asserts the condition that both arguments rest on: in each of the 13
-cycles after a take, the channel's ``dump_pending`` is low. A new dump raises the bit, so the
-assertion fails on a dump register that changes before the late read, and on any take of the
-same channel before cycle 15. Both simulators check it in every bench that runs the engine.
+cycles after a take, and of the ``2 PROMPT_SLOTS + 5`` cycles after a take that carries a prompt
+record, the channel's ``dump_pending`` is low. A new dump raises the bit, so the assertion fails
+on a dump register that changes before the late read, and on any take of the same channel before
+cycle 15. Both simulators check it in every bench that runs the engine.
 
 Discriminators
 --------------
@@ -333,14 +335,29 @@ cycle 16, each at the channel's address.
 Prompt records
 --------------
 
-The writer keeps its own head pointer with a wrap bit above the 9-bit address. A record fits
-when ``(head - prompt_rptr) mod 1024`` is 510 or less. It then writes the header in cycle 7 at
-the head and the second word in cycle 8 at the head plus 1, and the head advances by 2.
-``prompt_wptr`` is the head delayed by two cycles, so the reader sees a record only after the
+The writer decides on each record in cycle 6. It keeps its own head pointer with a wrap bit
+above the 9-bit address, and a record fits when ``(head - prompt_rptr) mod 1024`` is 510 or
+less. The head then advances by 2 at once, which reserves the record's two words, and the
+record's channel, ``locked`` and count enter a queue of ``PROMPT_SLOTS`` entries. A record that
+does not fit is dropped. ``PROMPT_DROPS`` then increments up to 65535 and ``events.fifo_drop``
+is high for one cycle (cycle 7). The other event bits are 0.
+
+Port 0 of ``prompt_fifo`` is the only write port and takes one word per cycle, so the records
+leave the queue in the order of the takes, one in every two cycles. The record at the front
+selects its channel on ``u_prompt_mux``, the header is on the port two cycles later, and the
+prompt word, which leaves the multiplexer then, is on the port in the cycle after the header.
+The words go to consecutive addresses from 0 upward, modulo 512. ``prompt_wptr`` advances by 2
+in the cycle after the second word is on the port, so the reader sees a record only after the
 macro has taken its second word, and a read of that word can never meet its write.
 
-A record that does not fit is dropped. ``PROMPT_DROPS`` then increments up to 65535 and
-``events.fifo_drop`` is high for one cycle (cycle 7). The other event bits are 0.
+A record that finds the queue empty selects its channel in cycle 6 itself, so its header is
+written in cycle 8, its prompt word in cycle 9, and ``prompt_wptr`` covers it in cycle 10. A
+channel is taken again only after a whole code, so a burst holds at most ``NUM_CHANNELS`` takes,
+and while they arrive one per cycle the port writes half of them. ``PROMPT_SLOTS`` is therefore
+``(NUM_CHANNELS + 1) / 2``, 8 at 16 channels, and the writer asserts that a record reaches a
+full queue only in a cycle in which one leaves. With all 16 channels taken in 16 consecutive
+cycles, the last record waits 15 cycles, selects its channel in cycle 21 after its own take and
+is written in cycles 23 and 24.
 
 ``DUMPS`` counts every dump in cycle 6 and wraps. The record header carries bits [7:0] of
 ``DUMPS`` after this dump is counted, so the first dump after reset carries 1, and ``locked``
@@ -447,6 +464,33 @@ against references formed from the block's own values, pass as before. An update
 flight when its channel is armed and started again clears the new ``fresh`` flag, so the next
 dump of that channel uses the old state words. That was already so in release 1.0, and the
 window is now 18 cycles instead of 28.
+
+Run ``loop-records-units`` synthesized the final revision at 16 channels with each module kept,
+before and after the arbiter took a dump in every cycle with prompt records enabled and the
+writer gained its record queue.
+
+.. list-table:: Cells, area (um2) and flops of the parts that changed, final revision
+   :header-rows: 1
+
+   * - part
+     - before
+     - after
+   * - ``u_dump_mux``, ``u_late_mux`` and ``u_prompt_mux``
+     - 2,886, 37,800, 945
+     - 3,399, 44,336, 1,110
+   * - tag, prompt and update delay lines
+     - 439, 8,904, 438
+     - 311, 6,329, 310
+   * - ``u_prompt_writer``
+     - 379, 5,042, 147
+     - 547, 7,973, 220
+   * - engine
+     - 21,797, 191,862, 3,578
+     - 22,777, 202,165, 3,688
+
+The engine grows by 10,303 um2, of which 6,892 lie in these three parts and the rest in parts
+whose RTL did not change. The block grows by 313 cells and 6,226 um2, and synthesis meets
+``clk_core`` with 0.09 ns to spare by its layout estimate (0.05 ns before).
 
 Default gains
 -------------
