@@ -231,7 +231,10 @@ Choices the specification leaves open
 * Reads of the LOS back buffer return 0 with an OKAY response, because reads are not among the
   ERROR cases.
 * A write of ``LOS_COMMIT`` with bit 0 low is an OKAY transfer with no effect.
-* A write returns 0 on ``ahb_rdata``. An ERROR response leaves ``ahb_rdata`` unchanged.
+* A handshaken write returns 0 on ``ahb_rdata``, and a posted write leaves it unchanged, because
+  ``ahb_rdata`` loads only when the core answers a handshaken transfer. An ERROR response that
+  the core gave returns 0, and one given by the AHB side alone (a wrong size or alignment, or the
+  core domain in reset) leaves ``ahb_rdata`` unchanged.
 * ``CHI2`` is passed through from the solver in both revisions.
 
 Handshake and resets
