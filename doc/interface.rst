@@ -209,14 +209,17 @@ Global registers
      - ``CHI2_THRESHOLD``
      - RW
      - 0xFFFFFFFF
-     - Chi-square threshold, unsigned, cycles squared with 16 fraction bits, times weight.
+     - Chi-square threshold, unsigned, cycles squared with 16 fraction bits, times weight. Read
+       when the epoch's test is decided, so a write while ``STATUS`` bit 0 is set may apply to
+       the epoch in progress.
    * - 0x028
      - ``PIVOT_FLOOR``
      - RW
      - 0x00010000
      - Smallest LDL pivot accepted, unsigned, in units of weight times raw ``h`` squared (the
        integer products ``w hx hx`` and alike). The drift row counts its coefficient as 16,384
-       raw ``h`` units. 0 acts as 1.
+       raw ``h`` units. 0 acts as 1. Read when the epoch's solve converts it, so a write while
+       ``STATUS`` bit 0 is set may apply to the epoch in progress.
    * - 0x02C
      - ``LOOP_GAINS``
      - RW
@@ -494,7 +497,8 @@ Where requests meet
        ``START`` writes take effect at once.
    * - aid write against loop write to the same channel in the same cycle
      - Both take effect: the aid writes ``aid_rate`` and the loop writes ``loop_prop`` and the
-       code rate. ``loop_int`` is not written while the channel is aided.
+       code rate. ``loop_int`` is not written while the channel is aided. A loop update in the
+       cycle of the aid write that sets ``aided`` still writes ``loop_int``.
    * - epoch mark while the previous epoch is busy
      - The mark is dropped, ``DROPPED_MARKS`` increments and ``IRQ_STATUS`` bit 2 is set. The
        sample count runs on, so the next accepted epoch fails its count.
@@ -520,8 +524,9 @@ Resets
        reset and for the synchronizer delay after, the ADC FIFO's write side holds its pointer
        at zero, and epoch marks and samples are ignored.
    * - ``rst_adc_n``
-     - Samples stop and the FIFO empties on both sides. The epoch in progress fails its sample
-       count, so its deltas are invalid.
+     - Samples stop and the FIFO empties on both sides. The samples of the reset are lost, so
+       the epoch in progress fails its sample count unless the loss is within
+       ``SAMPLES_TOLERANCE``.
    * - ``rst_ahb_n``
      - The AHB slave and ``irq`` return to idle at once. The core side of the handshake is reset
        by a synchronized copy. An access that the core has already started completes without an
