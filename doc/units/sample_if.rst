@@ -36,10 +36,20 @@ Data path
        with ``smp_time``.
 
 The core clock is four times the ADC clock and the read side can pop in every cycle, so the FIFO
-never holds more than two samples and has no full flag. A sample reaches the channels five to
-six core cycles after the ``clk_adc`` edge that wrote it. The per-group registers carry the
+never holds more than two samples and has no full flag. The per-group registers carry the
 ``keep`` attribute so that synthesis does not merge them, because each copy is placed beside
 its own group.
+
+``smp_valid`` rises at the fourth ``clk_core`` edge after the ``clk_adc`` edge that writes the
+sample: two edges for the synchronizer, one for the pop into the output register and one for the
+group stage. A synchronizer flop that resolves late adds one edge. The write edge comes one ADC
+period, four core cycles, after the edge that captures the sample at the pins, so ``smp_valid``
+rises at the eighth core edge after the capture edge, seven to eight core cycles after it. The
+phase-delta unit counts a sample in the epoch that an ``epoch_mark`` pulse closes when
+``smp_valid`` is high before the registered strobe's cycle. At the ports, a sample therefore
+counts in that epoch when the pulse's cycle begins at the eighth core edge after the capture edge
+or later. It needs the ninth when a synchronizer flop resolves late, or when an ADC period a
+little longer than four core cycles ends just after the fifth core edge.
 
 ``smp_time`` counts the samples delivered at the group stage since the core left reset. The
 count is taken there rather than at the pop, because a sample that an ADC reset holds back in
@@ -93,7 +103,9 @@ Results
      - clean
    * - bench, normal flow, ADC resets (long and 4 ns), core resets (long and 6 ns), both
        overlapping
-     - 18 checks passed
+     - 19 checks passed. In the normal flow, 1,987 samples, every ``smp_valid`` at the fourth
+       core edge after its write edge, and at the eighth after its capture edge (1,974) or the
+       ninth (13), 7.01 to 8.01 core cycles (run ``sample-if-latency``).
    * - synthesis at 9.259 ns, slow corner, registers kept
      - 350 cells, 189 registers. Worst register-to-register slack -0.23 ns with wires
        estimated from the area (the 16-bit ``smp_time`` increment), +0.44 ns by the layout
@@ -102,4 +114,7 @@ Results
 The bench drives the pins through the same reset synchronizers as the top, with the ADC clock
 0.2% slow so that its phase sweeps across the core clock. It checks that every group sees the
 same sample, that ``smp_time`` counts from 0 without a gap, that each run between resets is a
-contiguous run of the ADC samples, and that no sample leaves while a side is in reset.
+contiguous run of the ADC samples, and that no sample leaves while a side is in reset. In the
+normal flow it times every sample from the ``clk_adc`` edge that writes it to the core edge at
+which ``smp_valid`` rises. The 13 samples at the ninth edge after capture are those whose ADC
+period, 4.0065 core cycles in the bench, ended just after the fifth core edge.

@@ -128,6 +128,65 @@ module tb_sample_if;
     end
   end
 
+  // latency in the normal flow, in core edges after each sample's write and capture edges
+  realtime core_edges[$];
+  realtime adc_edges[$];
+  realtime write_edges[$];
+  realtime capture_edges[$];
+  bit      latency_on = 1'b0;
+  int      latency_samples = 0;
+  int      latency_wrong = 0;
+  int      capture_count[10];
+  real     capture_least = 1.0e9;
+  real     capture_most = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 16)
+      void'(core_edges.pop_front());
+  end
+
+  always @(posedge clk_adc) begin
+    if (latency_on && dut.u_fifo.write_run && core_rst_adc_n && adc_rst_n) begin
+      write_edges.push_back($realtime);
+      capture_edges.push_back(adc_edges[$]);
+    end
+    adc_edges.push_back($realtime);
+    if (adc_edges.size() > 4)
+      void'(adc_edges.pop_front());
+  end
+
+  function automatic int edges_after(realtime from);
+    int count;
+    count = 0;
+    foreach (core_edges[k])
+      if (core_edges[k] > from)
+        count++;
+    return count;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (smp_valid[0] && write_edges.size()) begin
+      int after_write;
+      int after_capture;
+      after_write = edges_after(write_edges.pop_front());
+      after_capture = edges_after(capture_edges[0]);
+      if (after_write != 4) begin
+        latency_wrong++;
+        if (latency_wrong < 10)
+          $display("smp_valid at core edge %0d after its write edge, at %0t", after_write, $time);
+      end
+      if (after_capture < 10)
+        capture_count[after_capture]++;
+      if ((core_edges[$] - capture_edges[0]) / 9.259 < capture_least)
+        capture_least = (core_edges[$] - capture_edges[0]) / 9.259;
+      if ((core_edges[$] - capture_edges[0]) / 9.259 > capture_most)
+        capture_most = (core_edges[$] - capture_edges[0]) / 9.259;
+      void'(capture_edges.pop_front());
+      latency_samples++;
+    end
+  end
+
   // the delivered run must be a contiguous run of the adc samples
   task automatic check_segment(input string what, input int least);
     int found;
@@ -157,7 +216,16 @@ module tb_sample_if;
     rst_core_n = 1'b1;
 
     // normal flow
-    core_cycles(8000);
+    latency_on = 1'b1;
+    core_cycles(7980);
+    latency_on = 1'b0;
+    core_cycles(20);
+    check(latency_samples > 1900 && write_edges.size() == 0 && latency_wrong == 0,
+          $sformatf("%0d samples timed, %0d undelivered, %0d not at the 4th core edge after the write",
+                    latency_samples, write_edges.size(), latency_wrong));
+    $display("capture edge to smp_valid: %0d samples at the 8th core edge, %0d at the 9th, %0d other, %.2f to %.2f clk_core cycles",
+             capture_count[8], capture_count[9], latency_samples - capture_count[8] - capture_count[9],
+             capture_least, capture_most);
     check(delivered > 1900 && delivered < 2010, $sformatf("%0d samples in 8000 core cycles", delivered));
     check_segment("first run", 1900);
 
