@@ -93,10 +93,13 @@ first cycle of the data phase.
 
 A write to a register of a channel below ``NUM_CHANNELS`` is posted. It gets an OKAY response
 with no wait state while a two-entry queue on the ``clk_ahb`` side has room, and takes effect in
-the core domain some core cycles later. A host can therefore program every channel at one write
-every three ``clk_ahb`` cycles. Every other transfer crosses to ``clk_core`` by a
-four-phase request/acknowledge handshake, which starts only once the queue is empty, so its data
-phase holds ``ahb_readyout`` low for about 10 ``clk_ahb`` cycles, and longer behind posted writes.
+the core domain later. With ``clk_ahb`` at 54 MHz, a posted write takes effect at most 8
+``clk_core`` cycles after its OKAY, counted from the ``clk_ahb`` edge that ends the OKAY cycle to
+the ``clk_core`` edge at which the channel register loads. A host can therefore program every
+channel at one write every three ``clk_ahb`` cycles. Every other transfer crosses to
+``clk_core`` by a four-phase request/acknowledge handshake, which starts only once the queue is
+empty, so its data phase holds ``ahb_readyout`` low for about 10 ``clk_ahb`` cycles, and longer
+behind posted writes.
 Accesses take effect in the order in which they were made, and a read returns the result of
 every write before it.
 

@@ -319,8 +319,19 @@ unit. The first transfer after a reset also waits for ``ready``.
    * - first write after ``core_rst_ahb_n`` rises again
      - at most 12
 
-In the same runs ``chw_valid`` of a posted write follows its OKAY by 5.0 to 7.0 ``clk_core``
-cycles, and by 5.0 to 6.0 when the queue was empty.
+A posted write moves the queue's write pointer at the ``clk_ahb`` edge that ends its OKAY cycle.
+Counting the first ``clk_core`` edge after it as the first, the pointer passes the synchronizer
+at the second, the engine starts at the third, and after ``DECODE`` and ``EXECUTE`` the
+``chw_valid`` cycle ends at the sixth, where the channel register loads. A write that fills the
+queue, posted in the ``clk_ahb`` cycle after another one, arrives two core cycles behind it,
+while the engine takes one posted write every three, so it loads at the seventh edge. A
+synchronizer flop that resolves late, or a ``clk_ahb`` a little faster than half of
+``clk_core``, adds one edge. A handshaken access starts only with the queue empty and the AHB
+side accepts nothing while it runs, so none can delay a posted write, and the eighth edge is the
+worst case. This gives the bound of the Interface chapter, section AHB-Lite transfers. In the
+unit bench at 54 MHz, ``chw_valid`` of a posted write follows its OKAY by at most 6.97
+``clk_core`` cycles, and by at most 5.9 when the queue was empty (run ``host-if-posted-bound``,
+seed 1). The bench checks every posted write at 54 MHz against the bound.
 
 Verification
 ------------

@@ -227,6 +227,11 @@ module tb;
   real post_delay_max = 0.0;
   real post_delay_low = 1.0e9;
   real post_delay_high = 0.0;
+
+  // bound of the interface chapter at clk_ahb 54 MHz, from the OKAY edge to the channel's load
+  localparam real POSTED_BOUND = 8.0;
+  real post_delay_54 = 0.0;
+  int  post_late_54 = 0;
   int  posted_count = 0;
   int  postable_waited = 0;
 
@@ -268,6 +273,10 @@ module tb;
         post_delay_max = delay > post_delay_max ? delay : post_delay_max;
         post_delay_low = delay < post_delay_low ? delay : post_delay_low;
         post_delay_high = delay > post_delay_high ? delay : post_delay_high;
+        if (ahb_half > 9.0) begin
+          post_delay_54 = delay > post_delay_54 ? delay : post_delay_54;
+          post_late_54 += delay > POSTED_BOUND;
+        end
       end
       void'(effects.pop_front());
       void'(effect_times.pop_front());
@@ -1421,6 +1430,10 @@ module tb;
     match_effects("end of the bench", 1'b1);
     $display("%0d writes posted in all, OKAY to chw_valid %.1f to %.1f clk_core cycles",
              posted_count, post_delay_low, post_delay_high);
+    check(post_late_54 == 0 && post_delay_54 > 0.0,
+          $sformatf("%0d posted writes at 54 MHz took effect more than %.1f clk_core cycles after their OKAY, the latest %.2f",
+                    post_late_54, POSTED_BOUND, post_delay_54));
+    $display("posted writes at 54 MHz: the latest took effect %.2f clk_core cycles after its OKAY", post_delay_54);
 
     $display("host_if: %0d passed, %0d failed", passed, failed);
     if (failed)
