@@ -63,10 +63,13 @@ Open:
   solver adder's normalizer node and the read-capture enables of two SRAM wrappers, which no
   output sees (design review, R28), and a bit of the FLL CORDIC's angle-table sum, which the loop
   engine's unit bench catches. The AHB slave's synchronized `ready` stuck at 1 where it allows a
-  posted write or a request changes only wait cycles, which the locked testbench does not count,
-  and the host interface unit bench catches it. The solve engine's saturation of its fixed-point
-  results is reached by no run of the locked testbench, and the solver unit bench's out-of-range
-  epoch catches it. In the control draw, the solve engine's `busy` condition stuck at 1 steps the
+  posted write or a request loses channel writes. The AHB side reopens four `clk_ahb` edges after
+  `rst_core_n` rises, while the core raises `ready` 16 `clk_core` cycles after its own reset ends,
+  and a channel write made in between is posted, answered OKAY and emptied from the queue without
+  being performed. No run of the locked testbench writes a channel in that window, and the host
+  interface unit bench catches it. The solve engine's saturation of its fixed-point results is
+  reached by no run of the locked testbench, and the solver unit bench's out-of-range epoch
+  catches it. In the control draw, the solve engine's `busy` condition stuck at 1 steps the
   microprogram while idle, which changes no output because every solve starts the program afresh;
   the solver unit bench's schedule check catches it. The testbench is locked and the design is not
   changed for a mutant, so this stays open and release 1.1 cannot be made.
