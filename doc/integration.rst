@@ -176,8 +176,9 @@ Interface chapter, section Resets.
        yet performed are dropped. ``adc_i``, ``adc_q``, ``epoch_mark`` and ``dma_ready`` are
        ignored.
    * - ``rst_adc_n``
-     - No output changes. ``adc_i`` and ``adc_q`` are ignored, and the epoch in progress is
-       reported with invalid deltas.
+     - No output changes. ``adc_i`` and ``adc_q`` are ignored and their samples are lost, so the
+       epoch in progress fails its sample count unless the loss is within ``SAMPLES_TOLERANCE``
+       (Interface, section Resets).
    * - ``rst_ahb_n``
      - ``ahb_readyout`` rises, ``ahb_resp`` reads OKAY, ``ahb_rdata`` reads zero and ``irq``
        falls at once. Posted channel writes that the core has not yet started are dropped. The
