@@ -23,7 +23,7 @@ SDC := constraints/tdcp_func.sdc constraints/tdcp_shift.sdc constraints/tdcp_com
 FLOW := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth units function-cells floorplan place picture check-floorplan cts route eco final layout-picture \
-	clock-report check-exceptions outline-report compare-outline signoff-slack views model-check abstract-check pin-table signoff \
+	clock-report check-exceptions outline-report compare-outline signoff-slack views model-check abstract-check pin-table scan-table signoff \
 	congestion-picture clean
 .DELETE_ON_ERROR:
 
@@ -208,6 +208,10 @@ abstract-check:
 # pins of the routed layouts, with their clock domains from the constraints
 pin-table:
 	python3 scripts/pin_table.py build/base/final/tdcp.def build/final/final/tdcp.def doc/generated/pins.rst
+
+# scan chain lengths of the placed layouts, for the integration notes
+scan-table:
+	python3 scripts/scan_table.py build/base/place/scan_chains.rpt build/final/place/scan_chains.rpt doc/generated/scan_chains.rst
 
 # the gcell edges over the routing reserve after global routing, committed for each revision
 congestion-picture: doc/congestion_$(REV).png
