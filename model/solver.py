@@ -341,7 +341,8 @@ def build_program():
         if op.unit == "mul":
             word["mul"] = (op.dst, reg[op.srcs[0]], reg[op.srcs[1]])
         elif op.unit == "add":
-            word["add"] = (0 if op.check else op.dst, reg[op.srcs[0]], reg[op.srcs[1]], op.kind == "sub", op.check)
+            word["add"] = (0 if op.check else op.dst, reg[op.srcs[0]], reg[op.srcs[1]], op.kind == "sub",
+                           op.name if op.check else False)
         elif op.kind == "cvt":
             word["misc"] = ("cvt", op.dst, op.imm[0], op.imm[1])
         elif op.kind == "seed":
@@ -357,13 +358,14 @@ def program():
 
 
 def run_program(sources):
-    """Run the microprogram cycle by cycle, as the sequencer does; returns (fail, fixed results)."""
+    """Run the microprogram cycle by cycle, as the sequencer does; returns the failed checks and the
+    fixed results."""
     words, registers, const_index = program()
     regs = [(0, EXP_ZERO)] * (registers + len(CONSTANTS))
     for name, index in const_index.items():
         regs[index] = CONSTANTS[name]
     fixed = [0] * len(FIX_TARGETS)
-    fail = False
+    fail = []
     writes = {}
     for cycle in range(len(words) + 8):
         for dst, value in writes.pop(cycle, []):
@@ -372,7 +374,7 @@ def run_program(sources):
             elif dst[0] == "fix":
                 fixed[dst[1]] = value
             elif value[0] < 0:
-                fail = True
+                fail.append(dst[1])
         if cycle >= len(words):
             continue
         word = words[cycle]
@@ -382,7 +384,7 @@ def run_program(sources):
         if "add" in word:
             dst, s1, s2, subtract, check = word["add"]
             result = fadd(regs[s1], regs[s2], subtract)
-            writes.setdefault(cycle + LAT_ADD, []).append((("chk", 0) if check else ("reg", dst), result))
+            writes.setdefault(cycle + LAT_ADD, []).append((("chk", check) if check else ("reg", dst), result))
         if "misc" in word:
             kind, dst, src, imm = word["misc"]
             if kind == "cvt":
@@ -488,6 +490,7 @@ def run_epoch(cfg, front_valid, los, ep, deltas, integrity, labels=None):
     fail, fixed = solve(acc, cfg)
     if fail:
         out["code"] = 3
+        out["checks"] = fail
         return out
     if integrity and cfg["integrity_en"] and used >= 5:
         out["replay"] = True
@@ -665,15 +668,26 @@ def make_geometry(rng, channels, bds_share=0.4):
     return sats
 
 
-def make_epoch(rng, channels, speed, drift_max, noise, weight_mode="random", n_diff=0, rate_max=1 << 24):
-    sats = make_geometry(rng, channels)
-    vel = [rng.uniform(-speed, speed) for _ in range(3)]
+def make_epoch(rng, channels, speed, drift_max, noise, weight_mode="random", n_diff=0, rate_max=1 << 24,
+               geometry=None, velocity=None):
+    """geometry: (h, weight, system) of each channel in place of a random one; velocity: in place of
+    one drawn within speed in each axis."""
+    sats = make_geometry(rng, channels) if geometry is None else [(h, system) for h, _, system in geometry]
+    vel = [rng.uniform(-speed, speed) for _ in range(3)] if velocity is None else velocity
     drift = rng.uniform(-drift_max, drift_max)
     los = []
     deltas = []
-    for h, system in sats:
-        weight = rng.randint(1, 65535) if weight_mode == "random" else rng.randint(20000, 65535)
-        pred = rng.randint(-(1 << 31), (1 << 31) - 1)
+    for index, (h, system) in enumerate(sats):
+        if geometry is not None:
+            weight = geometry[index][1]
+        elif weight_mode == "random":
+            weight = rng.randint(1, 65535)
+        elif weight_mode == "small":
+            weight = rng.randint(1, 20) if rng.random() < 0.2 else rng.randint(1, 65535)
+        else:
+            weight = rng.randint(20000, 65535)
+        # 256 cycles in hand below the 48-bit delta, so that no delta saturates
+        pred = rng.randint(-(1 << 31) + (1 << 24), (1 << 31) - (1 << 24))
         rate = rng.randint(-rate_max, rate_max)
         a = float(BDS_RATIO) if system else 1.0
         y = sum(c * v for c, v in zip(h, vel)) / 2 ** 22 + a * drift + rng.gauss(0, noise)
@@ -684,29 +698,103 @@ def make_epoch(rng, channels, speed, drift_max, noise, weight_mode="random", n_d
     return los, deltas
 
 
-def accuracy(count, seed, speed, drift_max):
+# the geometry of a reported miss: four used channels, one of them at weight 2, cond(A) 1.87e7
+ACCURACY_EXAMPLE = [((-16229, 17890, 5671), 35570, 0), ((-16723, 17049, 23385), 7911, 1),
+                    ((5457, -6170, -22960), 2, 0), ((3412, -2575, -18732), 62705, 1)]
+
+
+def random_velocity(rng, speed):
+    direction = [rng.gauss(0, 1) for _ in range(3)]
+    norm = sum(c * c for c in direction) ** 0.5
+    magnitude = rng.uniform(0, speed)
+    return [magnitude * c / norm for c in direction]
+
+
+def pivot_ratio(los, deltas, mask):
+    """Smallest LDL pivot over the largest diagonal entry of the solver's A, in floating point."""
+    a = [[0.0] * 4 for _ in range(4)]
+    for ch, (delta, ok, system) in enumerate(deltas):
+        if mask >> ch & 1:
+            h, weight, _, _ = los_fields(los[ch])
+            g = list(h) + [float(BDS_RATIO) * 2 ** DRIFT_SHIFT if system else 2.0 ** DRIFT_SHIFT]
+            for i in range(4):
+                for j in range(4):
+                    a[i][j] += weight * g[i] * g[j]
+    largest = max(a[i][i] for i in range(4))
+    for col in range(4):
+        for row in range(col + 1, 4):
+            factor = a[row][col] / a[col][col]
+            for k in range(col, 4):
+                a[row][k] -= factor * a[col][k]
+    return min(a[i][i] for i in range(4)) / largest
+
+
+def accuracy_set(job):
+    """One share of an accuracy set: returns the tally and the worst error against the bound."""
+    kind, seed, count = job
     rng = random.Random(seed)
-    cfg = dict(solver_en=1, aid_en=1, integrity_en=0, pivot_floor=0x10000, samples_expected=27000,
-               chi2_threshold=0xFFFFFFFF, solution_stream_en=1)
-    worst_v = 0.0
-    worst_d = 0.0
+    cfg = dict(base_cfg(), integrity_en=0)
+    tally = {"epochs": 0, "accepted": 0, "pivot": 0, "test": 0, "missed": 0, "in_ratio": 0,
+             "in_ratio_test": 0, "in_ratio_missed": 0, "speed": 0.0, "drift": 0.0}
+    worst = (0.0, None)
+    channels = tdcp_params.num_channels()
     for _ in range(count):
-        los, deltas = make_epoch(rng, 20, speed, drift_max, 0.01)
+        if kind == "example":
+            geometry = ACCURACY_EXAMPLE + [((1000, 0, 0), 0, 0)] * (channels - 4)
+            los, deltas = make_epoch(rng, channels, 0, 5, 0.005, geometry=geometry,
+                                     velocity=random_velocity(rng, 300))
+        elif kind == "small":
+            los, deltas = make_epoch(rng, rng.randint(4, channels), 0, 5, 0.005, weight_mode="small",
+                                     velocity=random_velocity(rng, 300))
+        else:
+            velocity = random_velocity(rng, 5000)
+            los, deltas = make_epoch(rng, 20, 0, 60, 0.01, velocity=velocity)
+            tally["speed"] = max(tally["speed"], sum(c * c for c in velocity) ** 0.5)
         ep = {"samples_ok": 1, "samples_diff": rng.randint(-2, 2), "number": 0}
         out = run_epoch(cfg, True, los, ep, deltas, False)
+        tally["epochs"] += 1
+        in_ratio = pivot_ratio(los, deltas, out["mask"]) >= 1 / 4096
+        tally["in_ratio"] += in_ratio
+        if out["code"] == 3:
+            pivot = any(not name.startswith("chk_x") for name in out["checks"])
+            tally["pivot" if pivot else "test"] += 1
+            tally["in_ratio_test"] += in_ratio and not pivot
+            continue
+        tally["accepted"] += 1
         exact = exact_solution(los, ep, deltas, out["mask"])
         got = [sext(v, 32) / 65536 for v in out["vel"]]
-        worst_v = max(worst_v, *(abs(got[i] - float(exact[i])) for i in range(3)))
-        worst_d = max(worst_d, abs(got[3] - float(exact[3])))
-    print("epochs %d, speed %g m/s, drift %g cycles: worst velocity error %.3g m/s (2^%.1f), "
-          "worst drift error %.3g cycles (2^%.1f)" % (
-              count, speed, drift_max, worst_v, _log2(worst_v), worst_d, _log2(worst_d)))
-    return worst_v, worst_d
+        tally["drift"] = max(tally["drift"], abs(float(exact[3])))
+        error = max(max(abs(got[i] - float(exact[i])) for i in range(3)) * 1024, abs(got[3] - float(exact[3])) * 4096)
+        tally["missed"] += error > 1
+        tally["in_ratio_missed"] += in_ratio and error > 1
+        if error > worst[0]:
+            worst = (error, "seed %d epoch %d" % (seed, tally["epochs"] - 1))
+    return tally, worst
 
 
-def _log2(value):
-    import math
-    return math.log2(value) if value > 0 else float("-inf")
+def accuracy(count, seed, jobs):
+    """Solutions against exact weighted least squares over three sets; False on any accepted miss."""
+    import multiprocessing
+    sets = [("normal", count), ("example", max(count // 10, 1)), ("small", count)]
+    passed = True
+    with multiprocessing.Pool(jobs) as pool:
+        for number, (kind, total) in enumerate(sets):
+            shares = [(kind, seed * 1000 + number * 100 + index, total // jobs + (index < total % jobs))
+                      for index in range(jobs)]
+            results = pool.map(accuracy_set, shares)
+            tally = {name: sum(result[0][name] for result in results) for name in results[0][0]}
+            tally["speed"] = max(result[0]["speed"] for result in results)
+            tally["drift"] = max(result[0]["drift"] for result in results)
+            worst = max((result[1] for result in results), key=lambda item: item[0])
+            print("%s: %d epochs, %d with the pivot ratio within 4096; accepted %d, refused %d by the pivot floor "
+                  "and %d by the accuracy test (%d within the ratio); %d accepted over the bound (%d within the "
+                  "ratio), worst error %.3f of the bound (%s)" % (
+                      kind, tally["epochs"], tally["in_ratio"], tally["accepted"], tally["pivot"], tally["test"],
+                      tally["in_ratio_test"], tally["missed"], tally["in_ratio_missed"], worst[0], worst[1]))
+            if kind == "normal":
+                print("normal: largest |v| %.1f m/s, largest |d| %.2f cycles" % (tally["speed"], tally["drift"]))
+            passed = passed and tally["missed"] == 0
+    return passed
 
 
 # unit bench cases
@@ -997,6 +1085,7 @@ if __name__ == "__main__":
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", action="store_true")
     parser.add_argument("--aid-sweep", type=int, default=0)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     root = Path(__file__).resolve().parent.parent
     if args.rom:
@@ -1012,6 +1101,5 @@ if __name__ == "__main__":
             write_vectors(root / "tests" / "cases" / ("solver_%s.txt" % revision), command, steps, tdcp_params.num_channels(), integrity)
     if args.aid_sweep:
         aid_sweep(args.aid_sweep, args.seed)
-    if args.accuracy:
-        accuracy(args.accuracy, args.seed, 500, 10)
-        accuracy(args.accuracy, args.seed + 1, 5000, 60)
+    if args.accuracy and not accuracy(args.accuracy, args.seed, args.jobs):
+        sys.exit("solver: an accepted solution misses the accuracy bound")
