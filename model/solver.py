@@ -151,11 +151,20 @@ class Op:
         self.dst = None
 
 
+# accuracy test: unknown k is refused when (A^-1)_kk tr(diag(A) A^-1) sum a_jj x_j^2 exceeds
+# (bound_k / (ACCURACY_C 2^-35))^2, the bound being 2^-10 m/s or 2^-12 cycles less the output
+# truncation; ACCURACY_C is twice the largest error to estimate ratio measured on random geometries
+ACCURACY_C = 12
+VEL_BOUND = Fraction(1, 1 << 10) - Fraction(1, 1 << 16)
+DRIFT_BOUND = (Fraction(1, 1 << 12) - Fraction(1, 1 << 16)) * 2 ** (2 * DRIFT_SHIFT - 20)
+
 CONSTANTS = {
     "two": fconst(2),
     "k1": fconst(BDS_RATIO * 2 ** DRIFT_SHIFT),
     "k2": fconst(BDS_RATIO * BDS_RATIO * 2 ** (2 * DRIFT_SHIFT)),
     "ka": fconst(BDS_RATIO),
+    "kvel": fconst((VEL_BOUND * 2 ** 35 / ACCURACY_C) ** 2),
+    "kdrift": fconst((DRIFT_BOUND * 2 ** 35 / ACCURACY_C) ** 2),
 }
 
 # integer sources of the converter, in select order
@@ -180,8 +189,8 @@ def build_ops():
         ops.append(op)
         return op.name
 
-    def cvt(source, offset):
-        return add("c_" + source, "misc", "cvt", imm=(CVT_SOURCES.index(source), offset))
+    def cvt(source, offset, prefix="c_"):
+        return add(prefix + source, "misc", "cvt", imm=(CVT_SOURCES.index(source), offset))
 
     def mul(name, a, b):
         return add(name, "mul", "mul", [a, b])
@@ -247,6 +256,35 @@ def build_ops():
         for k in range(3, i, -1):
             acc = fsum("x%d_%d" % (i, k), acc, mul("xp%d_%d" % (i, k), l[k, i], x[k]), subtract=True)
         x[i] = acc
+
+    # accuracy test
+    # (A^-1)_kk = sum over i >= k of (L^-1)_ik^2 / d_i, with n = -L^-1 below the diagonal
+    n = {(1, 0): l[1, 0], (2, 1): l[2, 1], (3, 2): l[3, 2]}
+    n[2, 0] = fsum("n20", l[2, 0], mul("n20_p", l[2, 1], l[1, 0]), subtract=True)
+    n[3, 1] = fsum("n31", l[3, 1], mul("n31_p", l[3, 2], l[2, 1]), subtract=True)
+    n30 = fsum("n30_0", l[3, 0], mul("n30_p0", l[3, 1], l[1, 0]), subtract=True)
+    n[3, 0] = fsum("n30", n30, mul("n30_p1", l[3, 2], n[2, 0]), subtract=True)
+    inverse = {}
+    for k in range(4):
+        acc = r[k]
+        for i in range(k + 1, 4):
+            square = mul("nn%d%d" % (i, k), n[i, k], n[i, k])
+            acc = fsum("g%d_%d" % (k, i), acc, mul("gp%d_%d" % (k, i), square, r[i]))
+        inverse[k] = acc
+
+    # diagonal of A converted once more; (wg + wb) 2^28 bounds a33 from above
+    diagonal = [cvt("ahh%d%d" % (k, k), 0, "t_") for k in range(3)]
+    diagonal.append(fsum("t_a33", cvt("wg", 2 * DRIFT_SHIFT, "t_"), cvt("wb", 2 * DRIFT_SHIFT, "t_")))
+    trace = mul("tr3", diagonal[3], inverse[3])
+    for k in range(2, -1, -1):
+        trace = fsum("tr%d" % k, trace, mul("trp%d" % k, diagonal[k], inverse[k]))
+    sum_x = None
+    for k in range(3, -1, -1):
+        term = mul("sx%d" % k, mul("sxp%d" % k, diagonal[k], x[k]), x[k])
+        sum_x = term if sum_x is None else fsum("sx%d_s" % k, sum_x, term)
+    for k in range(4):
+        product = mul("ts%d" % k, mul("tk%d" % k, inverse[k], trace), sum_x)
+        fsum("chk_x%d" % k, "kvel" if k < 3 else "kdrift", product, subtract=True, check=True)
 
     # outputs and aid scaling
     for i in range(3):
@@ -492,6 +530,7 @@ def run_epoch(cfg, front_valid, los, ep, deltas, integrity, labels=None):
         out["code"] = 3
         out["checks"] = fail
         return out
+    out["sums"] = dict(acc)
     if integrity and cfg["integrity_en"] and used >= 5:
         out["replay"] = True
         vel = [saturate(value, 32) for value in fixed[0:3]]
@@ -626,15 +665,16 @@ def aid_sweep(count, seed):
 
 # exact weighted least squares of the same integer inputs
 
-def exact_solution(los, ep, deltas, mask):
+def exact_solution(los, ep, deltas, mask, truncated=False):
+    """truncated: of the observations that the solver takes, in 2^-24 cycle, instead of the full ones."""
     rows = []
     for ch, (delta, ok, system) in enumerate(deltas):
         if not mask >> ch & 1:
             continue
         h, weight, pred, rate = los_fields(los[ch])
-        full, _ = observation(delta, pred, rate, ep["samples_diff"])
+        full, y = observation(delta, pred, rate, ep["samples_diff"])
         g = [Fraction(c, 1 << 22) for c in h] + [BDS_RATIO if system else Fraction(1)]
-        rows.append((g, weight, Fraction(full, 1 << 32)))
+        rows.append((g, weight, Fraction(y, 1 << 24) if truncated else Fraction(full, 1 << 32)))
     a = [[sum(w * g[i] * g[j] for g, w, _ in rows) for j in range(4)] for i in range(4)]
     b = [sum(w * g[i] * y for g, w, y in rows) for i in range(4)]
     for col in range(4):
@@ -710,8 +750,8 @@ def random_velocity(rng, speed):
     return [magnitude * c / norm for c in direction]
 
 
-def pivot_ratio(los, deltas, mask):
-    """Smallest LDL pivot over the largest diagonal entry of the solver's A, in floating point."""
+def solver_matrix(los, deltas, mask):
+    """The solver's A in floating point."""
     a = [[0.0] * 4 for _ in range(4)]
     for ch, (delta, ok, system) in enumerate(deltas):
         if mask >> ch & 1:
@@ -720,6 +760,61 @@ def pivot_ratio(los, deltas, mask):
             for i in range(4):
                 for j in range(4):
                     a[i][j] += weight * g[i] * g[j]
+    return a
+
+
+def inverse_diagonal(a):
+    rows = [list(row) + [float(i == j) for j in range(4)] for i, row in enumerate(a)]
+    for col in range(4):
+        pivot = max(range(col, 4), key=lambda row: abs(rows[row][col]))
+        rows[col], rows[pivot] = rows[pivot], rows[col]
+        rows[col] = [value / rows[col][col] for value in rows[col]]
+        for row in range(4):
+            if row != col:
+                rows[row] = [value - rows[row][col] * top for value, top in zip(rows[row], rows[col])]
+    return [rows[k][4 + k] for k in range(4)]
+
+
+@functools.cache
+def dataflow():
+    return build_ops()
+
+
+def solve_values(sources):
+    """Floating-point results of the program by name, in dataflow order."""
+    values = dict(CONSTANTS)
+    for op in dataflow():
+        operands = [values[src] for src in op.srcs]
+        if op.kind == "cvt":
+            values[op.name] = fcvt(sources[op.imm[0]], op.imm[1])
+        elif op.kind == "mul":
+            values[op.name] = fmul(*operands)
+        elif op.kind in ("add", "sub") and not op.check:
+            values[op.name] = fadd(operands[0], operands[1], op.kind == "sub")
+        elif op.kind == "seed":
+            values[op.name] = fseed(operands[0])
+    return values
+
+
+def rounding_ratio(los, ep, deltas, out):
+    """Largest error of the unknowns before the output truncation, against the exact solution of the
+    truncated observations, over 2^-35 sqrt((A^-1)_kk tr(diag(A) A^-1) sum a_jj x_j^2)."""
+    import math
+    sources = [out["sums"][name] for name in CVT_SOURCES[:19]] + [1, 1]
+    values = solve_values(sources)
+    exact = exact_solution(los, ep, deltas, out["mask"], truncated=True)
+    x = [float(value) for value in exact[0:3]] + [float(exact[3]) * 2 ** 8]
+    a = solver_matrix(los, deltas, out["mask"])
+    inverse = inverse_diagonal(a)
+    trace = sum(a[k][k] * inverse[k] for k in range(4))
+    sum_x = sum(a[k][k] * x[k] ** 2 for k in range(4))
+    got = [float(fvalue(values["x%d_%d" % (k, k + 1)])) for k in range(3)] + [float(fvalue(values["u3"]))]
+    return max(abs(got[k] - x[k]) / (2 ** -35 * math.sqrt(inverse[k] * trace * sum_x)) for k in range(4))
+
+
+def pivot_ratio(los, deltas, mask):
+    """Smallest LDL pivot over the largest diagonal entry of the solver's A, in floating point."""
+    a = solver_matrix(los, deltas, mask)
     largest = max(a[i][i] for i in range(4))
     for col in range(4):
         for row in range(col + 1, 4):
@@ -735,7 +830,7 @@ def accuracy_set(job):
     rng = random.Random(seed)
     cfg = dict(base_cfg(), integrity_en=0)
     tally = {"epochs": 0, "accepted": 0, "pivot": 0, "test": 0, "missed": 0, "in_ratio": 0,
-             "in_ratio_test": 0, "in_ratio_missed": 0, "speed": 0.0, "drift": 0.0}
+             "in_ratio_test": 0, "in_ratio_missed": 0, "speed": 0.0, "drift": 0.0, "rounding": 0.0}
     worst = (0.0, None)
     channels = tdcp_params.num_channels()
     for _ in range(count):
@@ -766,6 +861,7 @@ def accuracy_set(job):
         tally["drift"] = max(tally["drift"], abs(float(exact[3])))
         error = max(max(abs(got[i] - float(exact[i])) for i in range(3)) * 1024, abs(got[3] - float(exact[3])) * 4096)
         tally["missed"] += error > 1
+        tally["rounding"] = max(tally["rounding"], rounding_ratio(los, ep, deltas, out))
         tally["in_ratio_missed"] += in_ratio and error > 1
         if error > worst[0]:
             worst = (error, "seed %d epoch %d" % (seed, tally["epochs"] - 1))
@@ -785,12 +881,16 @@ def accuracy(count, seed, jobs):
             tally = {name: sum(result[0][name] for result in results) for name in results[0][0]}
             tally["speed"] = max(result[0]["speed"] for result in results)
             tally["drift"] = max(result[0]["drift"] for result in results)
+            tally["rounding"] = max(result[0]["rounding"] for result in results)
             worst = max((result[1] for result in results), key=lambda item: item[0])
             print("%s: %d epochs, %d with the pivot ratio within 4096; accepted %d, refused %d by the pivot floor "
                   "and %d by the accuracy test (%d within the ratio); %d accepted over the bound (%d within the "
                   "ratio), worst error %.3f of the bound (%s)" % (
                       kind, tally["epochs"], tally["in_ratio"], tally["accepted"], tally["pivot"], tally["test"],
                       tally["in_ratio_test"], tally["missed"], tally["in_ratio_missed"], worst[0], worst[1]))
+            if tally["accepted"]:
+                print("%s: rounding error at most %.2f times the estimate, against the program's %d" % (
+                    kind, tally["rounding"], ACCURACY_C))
             if kind == "normal":
                 print("normal: largest |v| %.1f m/s, largest |d| %.2f cycles" % (tally["speed"], tally["drift"]))
             passed = passed and tally["missed"] == 0
@@ -894,13 +994,16 @@ def scenario(seed, channels):
     for samples in AID_SAMPLES:
         los, deltas = fresh(speed=4000, drift=40)
         epoch(dict(cfg, samples_expected=samples), los_next=los, deltas=deltas)
-    # lines of sight shortened 2048 times, so that the velocities leave the 36-bit fixed-point range
-    los, deltas = fresh(speed=4000, drift=40)
-    for words in los:
-        h = [sext(words[0] >> 16, 16) >> 11, sext(words[0], 16) >> 11, sext(words[1] >> 16, 16) >> 11]
-        words[0] = (h[0] & 0xFFFF) << 16 | h[1] & 0xFFFF
-        words[1] = (h[2] & 0xFFFF) << 16 | words[1] & 0xFFFF
+    # a velocity beyond the 36-bit fixed-point range on six orthogonal lines of sight, which the
+    # accuracy test passes because tr(diag(A) A^-1) is 4
+    geometry = [(tuple(sign * 8192 * (axis == k) for k in range(3)), 40000, 0) for axis in range(3) for sign in (1, -1)]
+    geometry += [((1000, 0, 0), 0, 0)] * (channels - 6)
+    los, deltas = make_epoch(rng, channels, 0, 1, 0.005, geometry=geometry, velocity=[600000, -3000, 1000])
     epoch(dict(cfg, aid_en=0, pivot_floor=1), los_next=los, deltas=deltas)
+    # one small weight among four channels: the pivot test passes and the accuracy test refuses
+    geometry = ACCURACY_EXAMPLE + [((1000, 0, 0), 0, 0)] * (channels - 4)
+    los, deltas = make_epoch(rng, channels, 0, 5, 0.005, geometry=geometry, velocity=random_velocity(rng, 300))
+    epoch(cfg, los_next=los, deltas=deltas)
     return steps
 
 
@@ -983,7 +1086,7 @@ def write_rom(path, command):
         if "add" in word:
             dst, s1, s2, subtract, check = word["add"]
             parts.append("word.add = '{1'b1, 1'b%d, 1'b%d, %d'd%d, %d'd%d, %d'd%d};" % (
-                subtract, check, reg_w, dst, reg_w, s1, reg_w, s2))
+                subtract, 1 if check else 0, reg_w, dst, reg_w, s1, reg_w, s2))
         if "misc" in word:
             kind, dst, src, imm = word["misc"]
             # the seed and the fixed-point result read their operand on the adder's first port

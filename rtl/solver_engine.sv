@@ -62,7 +62,7 @@ module solver_engine
   logic [2**REG_W-1:0][FW-1:0] operands;
 
   // every index of a source field names an entry, and the unused ones read 0
-  assign operands = {{SPARE{FW'(0)}}, CONST_KA, CONST_K2, CONST_K1, CONST_TWO, regs};
+  assign operands = {{SPARE{FW'(0)}}, CONST_KDRIFT, CONST_KVEL, CONST_KA, CONST_K2, CONST_K1, CONST_TWO, regs};
 
   // multiply, on the shared lane
   logic [FW-1:0]          mul_op_a;

@@ -4,9 +4,9 @@ package solver_pkg;
   localparam int MANT = 36;
   localparam int EXP_W = 12;
   localparam int REG_W = 5;
-  localparam int NUM_REGS = 13;
-  localparam int NUM_CONSTS = 4;
-  localparam int PROGRAM_LENGTH = 209;
+  localparam int NUM_REGS = 14;
+  localparam int NUM_CONSTS = 6;
+  localparam int PROGRAM_LENGTH = 235;
   localparam int PC_W = 8;
   localparam int FIX_W = 36;
   localparam int CVT_W = 76;
@@ -19,6 +19,8 @@ package solver_pkg;
   localparam logic [MANT+EXP_W-1:0] CONST_K1 = {36'h7ED61BED6, 12'hFEB};
   localparam logic [MANT+EXP_W-1:0] CONST_K2 = {36'h7DAEED20C, 12'hFF9};
   localparam logic [MANT+EXP_W-1:0] CONST_KA = {36'h7ED61BED6, 12'hFDD};
+  localparam logic [MANT+EXP_W-1:0] CONST_KVEL = {36'h6E4000000, 12'h8};
+  localparam logic [MANT+EXP_W-1:0] CONST_KDRIFT = {36'h640000000, 12'h14};
 
   typedef struct packed {
     logic valid;

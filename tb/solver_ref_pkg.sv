@@ -25,6 +25,10 @@ package solver_ref_pkg;
   localparam float_t F_K2 = '{64'sh7DAEED20C, -7};
   localparam float_t F_KA = '{64'sh7ED61BED6, -35};
 
+  // limits of the accuracy test for a velocity and for the drift
+  localparam float_t F_KVEL = '{64'sh6E4000000, 8};
+  localparam float_t F_KDRIFT = '{64'sh640000000, 20};
+
   function automatic wide_t sext(wide_t value, int width);
     return (value <<< (160 - width)) >>> (160 - width);
   endfunction
@@ -223,6 +227,11 @@ package solver_ref_pkg;
       float_t floor_value;
       float_t acc;
       float_t rn;
+      float_t n [4][4];
+      float_t inverse [4];
+      float_t diagonal [4];
+      float_t trace;
+      float_t sum_x;
       a[0][0] = fcvt(sums[AHH00], 0);
       a[1][0] = fcvt(sums[AHH01], 0);
       a[2][0] = fcvt(sums[AHH02], 0);
@@ -267,6 +276,33 @@ package solver_ref_pkg;
           acc = fsub(acc, fmul(l[k][i], x[k]));
         x[i] = acc;
       end
+
+      // accuracy test, with n = -L^-1 below the diagonal
+      n[1][0] = l[1][0];
+      n[2][1] = l[2][1];
+      n[3][2] = l[3][2];
+      n[2][0] = fsub(l[2][0], fmul(l[2][1], l[1][0]));
+      n[3][1] = fsub(l[3][1], fmul(l[3][2], l[2][1]));
+      n[3][0] = fsub(fsub(l[3][0], fmul(l[3][1], l[1][0])), fmul(l[3][2], n[2][0]));
+      for (int k = 0; k < 4; k++) begin
+        acc = r[k];
+        for (int i = k + 1; i < 4; i++)
+          acc = fadd(acc, fmul(fmul(n[i][k], n[i][k]), r[i]), 1'b0);
+        inverse[k] = acc;
+      end
+      diagonal[0] = fcvt(sums[AHH00], 0);
+      diagonal[1] = fcvt(sums[AHH11], 0);
+      diagonal[2] = fcvt(sums[AHH22], 0);
+      diagonal[3] = fadd(fcvt(sums[WG], 2 * DRIFT_SHIFT), fcvt(sums[WB], 2 * DRIFT_SHIFT), 1'b0);
+      trace = fmul(diagonal[3], inverse[3]);
+      for (int k = 2; k >= 0; k--)
+        trace = fadd(trace, fmul(diagonal[k], inverse[k]), 1'b0);
+      sum_x = fmul(fmul(diagonal[3], x[3]), x[3]);
+      for (int k = 2; k >= 0; k--)
+        sum_x = fadd(sum_x, fmul(fmul(diagonal[k], x[k]), x[k]), 1'b0);
+      for (int k = 0; k < 4; k++)
+        if (fsub(k < 3 ? F_KVEL : F_KDRIFT, fmul(fmul(inverse[k], trace), sum_x)).mant < 0)
+          fail = 1;
 
       for (int i = 0; i < 3; i++)
         fixed[i] = ffix(x[i], 16);
