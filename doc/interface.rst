@@ -462,8 +462,9 @@ both kinds are waiting. Once ``dma_valid`` is high, it stays high and ``dma_data
      - [23:0] mask of the channels used
 
 Solution codes: 0 solution, 1 solution after excluding one channel, 2 fewer than four usable
-channels, 3 pivot below the floor, 4 chi-square test failed with five channels, 5 sample count
-out of tolerance, 6 LOS front buffer not valid, 7 solver disabled.
+channels, 3 pivot below the floor or accuracy test failed (specification, section Solve), 4
+chi-square test failed with five channels, 5 sample count out of tolerance, 6 LOS front buffer not
+valid, 7 solver disabled.
 
 When a FIFO has no room for a whole record, the new record is dropped, its drop counter
 increments and ``IRQ_STATUS`` bit 4 is set. The loop engine and the solver never wait for the

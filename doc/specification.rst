@@ -652,12 +652,26 @@ Solve
 
 The solver accumulates ``A = sum w g g^T`` and ``b = sum w g y`` with ``g = (hx, hy, hz, a)``
 on two pipelined multipliers, 7 cycles per channel, into exact integer sums, and solves
-``A x = b`` by LDL decomposition with four reciprocals. A pivot below ``PIVOT_FLOOR`` gives no
-solution. The solution ``x = (vx, vy, vz, d)`` is held with 16 fraction bits. It agrees with the exact
-weighted least-squares solution of the same integer inputs within 2^-10 m/s and 2^-12 cycles for
-geometries whose smallest LDL pivot is at least 1/4096 of the largest diagonal entry of ``A``. A
-worse-conditioned geometry loses accuracy in proportion, because the solve carries a 36-bit
-mantissa; the pivot floor is the host's means to refuse such a geometry.
+``A x = b`` by LDL decomposition with four reciprocals. The solution ``x = (vx, vy, vz, d)`` is
+held with 16 fraction bits. For ``|v|`` up to 5,000 m/s and ``|d|`` up to 60 cycles per epoch,
+every solution that the solver gives agrees with the exact weighted least-squares solution of the
+same integer inputs within 2^-10 m/s and 2^-12 cycles.
+
+No solution is formed (code 3) when a pivot is below ``PIVOT_FLOOR`` or when the solve cannot be
+shown to meet that accuracy. The solve carries a 36-bit mantissa, so its rounding error grows with
+the condition of ``A``, which the pivots do not bound: one small weight among four or five channels
+leaves every pivot large and ``A`` nearly singular. From the factors, the solver therefore forms
+for each unknown ``k``
+
+``E_k = (12 u)^2 (A^-1)_kk tr(diag(A) A^-1) sum_j A_jj x_j^2``, with ``u = 2^-35``,
+
+a first-order bound of the squared rounding error, and refuses the solution when ``E_k`` exceeds
+``(e_k - 2^-16)^2``, where ``e_k`` is 2^-10 m/s for a velocity and 2^-12 cycles for the drift, and
+2^-16 is the output truncation. The factor 12 is more than twice the largest ratio of error to
+estimate seen in the model, 5.4 (run ``solver-accuracy``). Among random geometries of 4 to 16
+channels with a fifth of the weights from 1 to 20, the test refused 0.9% of those whose smallest
+pivot is at least 1/4096 of the largest diagonal entry of ``A``, and none of 96,000 epochs of 20
+channels with weights from 1 to 65535.
 
 Integrity monitoring (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,8 +747,9 @@ that of the last aided rate in its lower half. At most 1,000 cycles are allowed 
 in both revisions.
 
 The delta stream with the normal equations (7 cycles a channel), the residual pass (4) and the
-aided rates (2) grow with the channel count. The solve, the exclusion of the worst channel, the
-aid scaling (18 cycles) and the 9-cycle write path do not.
+aided rates (2) grow with the channel count. The solve (235 cycles, 26 of them for the accuracy
+test), the exclusion of the worst channel, the aid scaling (18 cycles) and the 9-cycle write path
+do not.
 
 .. list-table:: Worst epoch measured, in ``clk_core`` cycles
    :header-rows: 1
@@ -744,31 +759,21 @@ aid scaling (18 cycles) and the 9-cycle write path do not.
      - final, no exclusion
      - final, exclusion and second solve
      - run
-   * - 8
-     - 335
-     - 398
-     - 639
-     - ``solver-bench-8``
-   * - 15
-     - 398
-     - 489
-     - 730
-     - ``solve-15ch``
    * - 16 (built)
-     - 407
-     - 502
-     - 743
-     - ``solve-16ch``
-   * - 20
-     - 443
-     - 554
+     - 433
+     - 528
      - 795
-     - ``solver-solve-bound``
-   * - 24
-     - 479
-     - 606
+     - ``solver-accuracy-bench``
+   * - 20
+     - 469
+     - 580
      - 847
-     - ``solver-solve-bound``
+     - ``solver-accuracy-solve-bound``
+   * - 24
+     - 505
+     - 632
+     - 899
+     - ``solver-accuracy-solve-bound``
 
 Between the measured sizes the base revision adds 9 cycles a channel and the final revision 13.
 At that rate the final revision with an exclusion stays within the bound up to 35 channels,
@@ -1012,6 +1017,9 @@ Utilization is the standard-cell area, with taps and scan flops and without fill
 the spine's rows. It is measured after detailed placement and before timing repair. At 16
 channels the final revision places at 57.8% and the base at 56.1% of the 2,402,209 um2 of rows, and
 routing raises them to 63.1% and 60.6% (runs ``layout-16ch-final`` and ``layout-16ch-base``).
+The solve's accuracy test, added later, adds 3,667 um2 (base) and 5,151 um2 (final) of
+synthesized cells to the solver, about 0.2% of the rows (runs ``solver-accuracy-units-before`` and
+``solver-accuracy-units``). The layouts have not been built with it.
 Release 1.0, at 8 channels, placed
 the final revision at 58.1% and the base at 56.3% (run ``release-5``;
 58.3% and 56.5% of the 2,394,587 um2 that the rows had before the columns stepped out, run

@@ -241,7 +241,8 @@ side in units of 2^-22 cycle. The unknown is then ``x = (vx, vy, vz, 256 d)`` wi
      - ``cvt(yg, 12) + cvt(yb, -2) * K1``
 
 The constants ``K1 = 2^14 a_bds``, ``K2 = 2^28 a_bds^2`` and ``KA = a_bds`` are the exact values
-truncated to the float format (``solver_pkg`` lists them, with 2.0 for the reciprocal).
+truncated to the float format (``solver_pkg`` lists them, with 2.0 for the reciprocal and the two
+limits of the accuracy test).
 
 The microprogram factors ``A = L D L^T`` column by column with ``E_ij = L_ij D_j``:
 ``D_j = A_jj - sum L_jk E_jk``, ``E_ij = A_ij - sum L_ik E_jk`` and ``L_ij = E_ij R_j``, where the
@@ -255,6 +256,23 @@ fails the solve (code 3). The units of the check are those of ``A`` above: weigh
 ``h`` squared, with the drift row and column scaled by 2^14, so the drift pivot is compared as if
 the drift coefficient were 16384 raw units. A floor of 0 acts as 1, so a zero or negative pivot
 always fails.
+
+The accuracy test (specification, section Solve) uses the same check. With ``N_ij = -(L^-1)_ij``
+below the diagonal, ``N_i,i-1 = L_i,i-1``, ``N_20 = L_20 - L_21 L_10``, ``N_31 = L_31 - L_32 L_21``
+and ``N_30 = L_30 - L_31 L_10 - L_32 N_20``. Then
+
+* ``G_k = R_k + sum (N_ik N_ik) R_i`` over i from k + 1 to 3, the diagonal of ``A^-1``,
+* ``T = S_3 G_3 + S_2 G_2 + S_1 G_1 + S_0 G_0``, added in that order,
+* ``X = (S_3 x_3) x_3 + (S_2 x_2) x_2 + (S_1 x_1) x_1 + (S_0 x_0) x_0``, added in that order,
+* and each unknown is checked as ``KV - (G_k T) X`` for k = 0 to 2 and ``KD - (G_3 T) X``,
+
+with ``S_k = cvt(ahh_kk, 0)`` for k = 0 to 2 and ``S_3 = cvt(wg, 28) + cvt(wb, 28)``, which is
+above ``A_33`` by at most 1.8% (``a_bds^2`` is 0.982). The sums are converted once more, so that
+the first ones need not be held to the end of the program. ``x_3`` is the drift in 2^-8 cycle, so
+
+``KV = ((2^-10 - 2^-16) / (12 * 2^-35))^2`` and ``KD = ((2^-4 - 2^-8) / (12 * 2^-35))^2``
+
+truncated to the float format. A negative result of any check gives code 3.
 
 The outputs of the microprogram are fixed-point values (``fix`` with its shift):
 
@@ -287,20 +305,20 @@ them together with an addition must read the same register there, as the pivot c
 seed of the same pivot do.
 
 A list scheduler that issues the operation with the longest remaining path first sets the program
-length at 209 cycles. Within that length, ``scripts/solver_schedule.py`` has the CP-SAT solver of
+length at 235 cycles. Within that length, ``scripts/solver_schedule.py`` has the CP-SAT solver of
 OR-Tools place every operation so that the fewest results are held at once, and writes the issue
-cycles to ``model/solver_schedule.txt``. The solver proves 13 the least (run
-``solver2-schedule``), where the list schedule held 19. Most of the difference comes from
-results that no longer wait. The schedule converts the right-hand side and runs the forward
-substitution during the third pivot's reciprocal, and forms the reciprocal of ``N_r`` beside the
-fourth pivot's and the back substitution, where the list schedule formed them at the start. The model checks the issue cycles
+cycles to ``model/solver_schedule.txt``. The solver proves 14 the least (run
+``solver-accuracy-schedule``). Without the accuracy test the program took 209 cycles and 13
+registers, where the list schedule held 19. The test's operations up to ``T`` fill free
+multiplier and adder cycles of the factorization and the substitutions, and its last 28 cycles
+follow ``x_0``, which is ready in cycle 207. The model checks the issue cycles
 for ready operands, one issue per unit and cycle and the shared port, and gives each result a
 register that is free once the last reader of its previous value has issued. The operations and
 their order of evaluation do not depend on the schedule, so every result is the same for any
 valid one.
 
-The engine reads its operands from a 32-entry table that holds the 13 working registers, the
-four constants and zeros above them, so every value of a 5-bit source field names an entry. The
+The engine reads its operands from a 32-entry table that holds the 14 working registers, the
+six constants and zeros above them, so every value of a 5-bit source field names an entry. The
 convert operation names its integer source by the same field. Sources 0 to 18 are the sums,
 which the solver reads through the sum adders' multiplexers (section Normal-equation sums), 19
 is the pivot floor and 20 is ``N_r``, and every other number reads 0. Each source is
@@ -398,11 +416,100 @@ bench compares every aided rate with the formula and fails above 4 units.
 Accuracy
 --------
 
-The model compares the solution with the exact rational weighted least-squares solution of the
-same integer inputs (``python3 model/solver.py --accuracy 100``). With 20 channels above 5 degrees
-elevation, GPS and BeiDou mixed, weights from 1 to 65535, ``|v|`` up to 5000 m/s and ``|d|`` up to
-60 cycles, the worst errors seen were 4.1e-5 m/s and 1.5e-5 cycles, against the required 2^-10 m/s
-and 2^-12 cycles. The 16-bit output truncation accounts for most of it.
+``python3 model/solver.py --accuracy COUNT --seed S --jobs J`` compares every solution with the
+exact rational weighted least-squares solution of the same integer inputs, over three sets, and
+fails when an accepted solution is more than 2^-10 m/s or 2^-12 cycles off:
+
+* COUNT epochs of 20 channels above 5 degrees elevation, GPS and BeiDou mixed, with weights from 1
+  to 65535, ``|v|`` up to 5,000 m/s in a random direction and ``|d|`` up to 60 cycles,
+* COUNT / 10 epochs of the four-channel geometry of the table below at up to 300 m/s,
+* COUNT random geometries of 4 to 16 channels at up to 300 m/s, with a fifth of the weights
+  from 1 to 20.
+
+It also gives, for every accepted solution, the largest error of an unknown before the output
+truncation, against the exact solution of the truncated observations, in units of
+``2^-35 sqrt((A^-1)_kk tr(diag(A) A^-1) sum_j A_jj x_j^2)``. The accuracy test takes 12 of these
+units. Run ``solver-accuracy`` (COUNT 96,000, 4 processes, 4 minutes) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - epochs
+     - accepted
+     - refused, pivot floor
+     - refused, accuracy test
+     - worst error, of the bound
+     - worst ratio to the estimate
+   * - 20 channels
+     - 96,000
+     - 96,000
+     - 0
+     - 0
+     - 0.115
+     - 5.38
+   * - four channels
+     - 9,600
+     - 0
+     - 0
+     - 9,600
+     -
+     -
+   * - small weights
+     - 96,000
+     - 88,050
+     - 55
+     - 7,895
+     - 0.372
+     - 5.20
+
+The 20-channel epochs reached ``|v|`` of 4,999.8 m/s and ``|d|`` of 60.0 cycles. In the
+small-weight set, 88,223 geometries have their smallest pivot within 1/4096 of the largest
+diagonal entry, and the test refused 817 of them. The program without the test accepted 95,945 of
+that set, and 3,041 of them were over the bound, 20 within the pivot ratio, by up to 57,748 times
+(run ``solver-accuracy-before``). The test refused all 3,041.
+
+.. list-table:: Four-channel geometry (PIVOT_FLOOR at reset)
+   :header-rows: 1
+
+   * - channel
+     - ``hx``
+     - ``hy``
+     - ``hz``
+     - weight
+     - system
+   * - 0
+     - -16229
+     - 17890
+     - 5671
+     - 35570
+     - GPS
+   * - 1
+     - -16723
+     - 17049
+     - 23385
+     - 7911
+     - BeiDou
+   * - 2
+     - 5457
+     - -6170
+     - -22960
+     - 2
+     - GPS
+   * - 3
+     - 3412
+     - -2575
+     - -18732
+     - 62705
+     - BeiDou
+
+Its smallest pivot is 1/618 of the largest diagonal entry and the condition number of ``A`` is
+1.87e7. The program without the test gave a solution in 400 of 400 epochs, every one over the
+bound, by up to 494 times (``--accuracy 4000``, run ``solver-accuracy-before``).
+
+The test bounds the rounding of the solve. The observations enter the solve truncated to 2^-24
+cycle, which the test does not count, and the worst errors above include that part and the output
+truncation.
 
 Integrity
 ---------
@@ -420,7 +527,8 @@ The worst channel is the first used channel with the largest ``q``. The test fai
 ``CHI2 > CHI2_THRESHOLD``. With six or more used channels the worst channel's sums are subtracted
 exactly, using its ``y`` kept from the replay, and the system is solved once more; the record then
 has code 1, the excluded channel, one channel fewer in the used count and mask, and the ``CHI2`` of
-the test. A failed pivot in the second solve gives code 3 with the exclusion still reported.
+the test. A failed pivot or accuracy test in the second solve gives code 3 with the exclusion
+still reported.
 
 Pipelines
 ---------
@@ -859,6 +967,38 @@ base revision), because the multiplier's two read multiplexers first reach that 
 registers and are counted there. The flat synthesis gives 3,026 cells fewer in the base revision
 and 2,751 in the final, and meets ``clk_core`` by 0.10 and 0.14 ns, where the first round met it
 by 0.004 and 0.08 ns (runs ``solver2-synth-base`` and ``solver2-synth-final``).
+
+Accuracy test
+~~~~~~~~~~~~~
+
+The accuracy test (section Solve) adds no datapath. It adds 26 program steps, one working register
+(48 flops) and two constants. ``make function-cells`` at 16 channels gives, against the program
+without it (runs ``solver-accuracy-units-before`` and ``solver-accuracy-units``):
+
+.. list-table:: Accuracy test at 16 channels, synthesized area
+   :header-rows: 1
+
+   * - part
+     - base, um2
+     - final, um2
+   * - engine register file
+     - +2,382
+     - +2,677
+   * - microprogram and fetch
+     - +1,784
+     - +1,804
+   * - lanes, adder and normalization
+     - +1,076
+     - +2,270
+   * - rest of the solver
+     - -1,575
+     - -1,600
+   * - solver
+     - +3,667
+     - +5,151
+
+The solver grows from 33,509 to 33,896 cells (base) and from 36,156 to 36,631 (final). The rest
+of the solver moves by synthesis alone.
 
 Status and records
 ------------------
