@@ -152,8 +152,8 @@ class Op:
 
 
 # accuracy test: unknown k is refused when (A^-1)_kk tr(diag(A) A^-1) sum a_jj x_j^2 exceeds
-# (bound_k / (ACCURACY_C 2^-35))^2, the bound being 2^-10 m/s or 2^-12 cycles less the output
-# truncation; ACCURACY_C is twice the largest error to estimate ratio measured on random geometries
+# (bound_k / (ACCURACY_C 2^-35))^2, with bound_k 2^-10 m/s or 2^-12 cycles less the output
+# truncation. ACCURACY_C is twice the largest ratio of error to estimate seen on random geometries.
 ACCURACY_C = 12
 VEL_BOUND = Fraction(1, 1 << 10) - Fraction(1, 1 << 16)
 DRIFT_BOUND = (Fraction(1, 1 << 12) - Fraction(1, 1 << 16)) * 2 ** (2 * DRIFT_SHIFT - 20)
@@ -272,7 +272,7 @@ def build_ops():
             acc = fsum("g%d_%d" % (k, i), acc, mul("gp%d_%d" % (k, i), square, r[i]))
         inverse[k] = acc
 
-    # diagonal of A converted once more; (wg + wb) 2^28 bounds a33 from above
+    # diagonal of A converted once more, with (wg + wb) 2^28 just above a33
     diagonal = [cvt("ahh%d%d" % (k, k), 0, "t_") for k in range(3)]
     diagonal.append(fsum("t_a33", cvt("wg", 2 * DRIFT_SHIFT, "t_"), cvt("wb", 2 * DRIFT_SHIFT, "t_")))
     trace = mul("tr3", diagonal[3], inverse[3])
@@ -738,7 +738,7 @@ def make_epoch(rng, channels, speed, drift_max, noise, weight_mode="random", n_d
     return los, deltas
 
 
-# the geometry of a reported miss: four used channels, one of them at weight 2, cond(A) 1.87e7
+# four used channels, one at weight 2: smallest pivot 1/618 of the largest diagonal entry, cond(A) 1.87e7
 ACCURACY_EXAMPLE = [((-16229, 17890, 5671), 35570, 0), ((-16723, 17049, 23385), 7911, 1),
                     ((5457, -6170, -22960), 2, 0), ((3412, -2575, -18732), 62705, 1)]
 
