@@ -32,6 +32,8 @@ The new unit bench epoch with the four-channel geometry fails on the old engine 
 10 checks in each revision (code 0 and solution events where code 3 is expected). The bench's
 saturation epoch had to change, because the test refuses lines of sight shortened 2048 times; six
 orthogonal lines of sight at 600,000 m/s still saturate the fixed-point results and pass the test.
+A copy of the engine without that saturation fails 3 checks in each revision, where the old epoch,
+which saturated three velocities, failed 9.
 
 .. list-table::
    :header-rows: 1
