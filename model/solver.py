@@ -151,11 +151,20 @@ class Op:
         self.dst = None
 
 
+# accuracy test: unknown k is refused when (A^-1)_kk tr(diag(A) A^-1) sum a_jj x_j^2 exceeds
+# (bound_k / (ACCURACY_C 2^-35))^2, with bound_k 2^-10 m/s or 2^-12 cycles less the output
+# truncation. ACCURACY_C is twice the largest ratio of error to estimate seen on random geometries.
+ACCURACY_C = 12
+VEL_BOUND = Fraction(1, 1 << 10) - Fraction(1, 1 << 16)
+DRIFT_BOUND = (Fraction(1, 1 << 12) - Fraction(1, 1 << 16)) * 2 ** (2 * DRIFT_SHIFT - 20)
+
 CONSTANTS = {
     "two": fconst(2),
     "k1": fconst(BDS_RATIO * 2 ** DRIFT_SHIFT),
     "k2": fconst(BDS_RATIO * BDS_RATIO * 2 ** (2 * DRIFT_SHIFT)),
     "ka": fconst(BDS_RATIO),
+    "kvel": fconst((VEL_BOUND * 2 ** 35 / ACCURACY_C) ** 2),
+    "kdrift": fconst((DRIFT_BOUND * 2 ** 35 / ACCURACY_C) ** 2),
 }
 
 # integer sources of the converter, in select order
@@ -180,8 +189,8 @@ def build_ops():
         ops.append(op)
         return op.name
 
-    def cvt(source, offset):
-        return add("c_" + source, "misc", "cvt", imm=(CVT_SOURCES.index(source), offset))
+    def cvt(source, offset, prefix="c_"):
+        return add(prefix + source, "misc", "cvt", imm=(CVT_SOURCES.index(source), offset))
 
     def mul(name, a, b):
         return add(name, "mul", "mul", [a, b])
@@ -247,6 +256,35 @@ def build_ops():
         for k in range(3, i, -1):
             acc = fsum("x%d_%d" % (i, k), acc, mul("xp%d_%d" % (i, k), l[k, i], x[k]), subtract=True)
         x[i] = acc
+
+    # accuracy test
+    # (A^-1)_kk = sum over i >= k of (L^-1)_ik^2 / d_i, with n = -L^-1 below the diagonal
+    n = {(1, 0): l[1, 0], (2, 1): l[2, 1], (3, 2): l[3, 2]}
+    n[2, 0] = fsum("n20", l[2, 0], mul("n20_p", l[2, 1], l[1, 0]), subtract=True)
+    n[3, 1] = fsum("n31", l[3, 1], mul("n31_p", l[3, 2], l[2, 1]), subtract=True)
+    n30 = fsum("n30_0", l[3, 0], mul("n30_p0", l[3, 1], l[1, 0]), subtract=True)
+    n[3, 0] = fsum("n30", n30, mul("n30_p1", l[3, 2], n[2, 0]), subtract=True)
+    inverse = {}
+    for k in range(4):
+        acc = r[k]
+        for i in range(k + 1, 4):
+            square = mul("nn%d%d" % (i, k), n[i, k], n[i, k])
+            acc = fsum("g%d_%d" % (k, i), acc, mul("gp%d_%d" % (k, i), square, r[i]))
+        inverse[k] = acc
+
+    # diagonal of A converted once more, with (wg + wb) 2^28 just above a33
+    diagonal = [cvt("ahh%d%d" % (k, k), 0, "t_") for k in range(3)]
+    diagonal.append(fsum("t_a33", cvt("wg", 2 * DRIFT_SHIFT, "t_"), cvt("wb", 2 * DRIFT_SHIFT, "t_")))
+    trace = mul("tr3", diagonal[3], inverse[3])
+    for k in range(2, -1, -1):
+        trace = fsum("tr%d" % k, trace, mul("trp%d" % k, diagonal[k], inverse[k]))
+    sum_x = None
+    for k in range(3, -1, -1):
+        term = mul("sx%d" % k, mul("sxp%d" % k, diagonal[k], x[k]), x[k])
+        sum_x = term if sum_x is None else fsum("sx%d_s" % k, sum_x, term)
+    for k in range(4):
+        product = mul("ts%d" % k, mul("tk%d" % k, inverse[k], trace), sum_x)
+        fsum("chk_x%d" % k, "kvel" if k < 3 else "kdrift", product, subtract=True, check=True)
 
     # outputs and aid scaling
     for i in range(3):
@@ -341,7 +379,8 @@ def build_program():
         if op.unit == "mul":
             word["mul"] = (op.dst, reg[op.srcs[0]], reg[op.srcs[1]])
         elif op.unit == "add":
-            word["add"] = (0 if op.check else op.dst, reg[op.srcs[0]], reg[op.srcs[1]], op.kind == "sub", op.check)
+            word["add"] = (0 if op.check else op.dst, reg[op.srcs[0]], reg[op.srcs[1]], op.kind == "sub",
+                           op.name if op.check else False)
         elif op.kind == "cvt":
             word["misc"] = ("cvt", op.dst, op.imm[0], op.imm[1])
         elif op.kind == "seed":
@@ -357,13 +396,14 @@ def program():
 
 
 def run_program(sources):
-    """Run the microprogram cycle by cycle, as the sequencer does; returns (fail, fixed results)."""
+    """Run the microprogram cycle by cycle, as the sequencer does; returns the failed checks and the
+    fixed results."""
     words, registers, const_index = program()
     regs = [(0, EXP_ZERO)] * (registers + len(CONSTANTS))
     for name, index in const_index.items():
         regs[index] = CONSTANTS[name]
     fixed = [0] * len(FIX_TARGETS)
-    fail = False
+    fail = []
     writes = {}
     for cycle in range(len(words) + 8):
         for dst, value in writes.pop(cycle, []):
@@ -372,7 +412,7 @@ def run_program(sources):
             elif dst[0] == "fix":
                 fixed[dst[1]] = value
             elif value[0] < 0:
-                fail = True
+                fail.append(dst[1])
         if cycle >= len(words):
             continue
         word = words[cycle]
@@ -382,7 +422,7 @@ def run_program(sources):
         if "add" in word:
             dst, s1, s2, subtract, check = word["add"]
             result = fadd(regs[s1], regs[s2], subtract)
-            writes.setdefault(cycle + LAT_ADD, []).append((("chk", 0) if check else ("reg", dst), result))
+            writes.setdefault(cycle + LAT_ADD, []).append((("chk", check) if check else ("reg", dst), result))
         if "misc" in word:
             kind, dst, src, imm = word["misc"]
             if kind == "cvt":
@@ -488,7 +528,9 @@ def run_epoch(cfg, front_valid, los, ep, deltas, integrity, labels=None):
     fail, fixed = solve(acc, cfg)
     if fail:
         out["code"] = 3
+        out["checks"] = fail
         return out
+    out["sums"] = dict(acc)
     if integrity and cfg["integrity_en"] and used >= 5:
         out["replay"] = True
         vel = [saturate(value, 32) for value in fixed[0:3]]
@@ -623,15 +665,16 @@ def aid_sweep(count, seed):
 
 # exact weighted least squares of the same integer inputs
 
-def exact_solution(los, ep, deltas, mask):
+def exact_solution(los, ep, deltas, mask, truncated=False):
+    """truncated: of the observations that the solver takes, in 2^-24 cycle, instead of the full ones."""
     rows = []
     for ch, (delta, ok, system) in enumerate(deltas):
         if not mask >> ch & 1:
             continue
         h, weight, pred, rate = los_fields(los[ch])
-        full, _ = observation(delta, pred, rate, ep["samples_diff"])
+        full, y = observation(delta, pred, rate, ep["samples_diff"])
         g = [Fraction(c, 1 << 22) for c in h] + [BDS_RATIO if system else Fraction(1)]
-        rows.append((g, weight, Fraction(full, 1 << 32)))
+        rows.append((g, weight, Fraction(y, 1 << 24) if truncated else Fraction(full, 1 << 32)))
     a = [[sum(w * g[i] * g[j] for g, w, _ in rows) for j in range(4)] for i in range(4)]
     b = [sum(w * g[i] * y for g, w, y in rows) for i in range(4)]
     for col in range(4):
@@ -665,15 +708,26 @@ def make_geometry(rng, channels, bds_share=0.4):
     return sats
 
 
-def make_epoch(rng, channels, speed, drift_max, noise, weight_mode="random", n_diff=0, rate_max=1 << 24):
-    sats = make_geometry(rng, channels)
-    vel = [rng.uniform(-speed, speed) for _ in range(3)]
+def make_epoch(rng, channels, speed, drift_max, noise, weight_mode="random", n_diff=0, rate_max=1 << 24,
+               geometry=None, velocity=None):
+    """geometry: (h, weight, system) of each channel in place of a random one; velocity: in place of
+    one drawn within speed in each axis."""
+    sats = make_geometry(rng, channels) if geometry is None else [(h, system) for h, _, system in geometry]
+    vel = [rng.uniform(-speed, speed) for _ in range(3)] if velocity is None else velocity
     drift = rng.uniform(-drift_max, drift_max)
     los = []
     deltas = []
-    for h, system in sats:
-        weight = rng.randint(1, 65535) if weight_mode == "random" else rng.randint(20000, 65535)
-        pred = rng.randint(-(1 << 31), (1 << 31) - 1)
+    for index, (h, system) in enumerate(sats):
+        if geometry is not None:
+            weight = geometry[index][1]
+        elif weight_mode == "random":
+            weight = rng.randint(1, 65535)
+        elif weight_mode == "small":
+            weight = rng.randint(1, 20) if rng.random() < 0.2 else rng.randint(1, 65535)
+        else:
+            weight = rng.randint(20000, 65535)
+        # 256 cycles in hand below the 48-bit delta, so that no delta saturates
+        pred = rng.randint(-(1 << 31) + (1 << 24), (1 << 31) - (1 << 24))
         rate = rng.randint(-rate_max, rate_max)
         a = float(BDS_RATIO) if system else 1.0
         y = sum(c * v for c, v in zip(h, vel)) / 2 ** 22 + a * drift + rng.gauss(0, noise)
@@ -684,29 +738,163 @@ def make_epoch(rng, channels, speed, drift_max, noise, weight_mode="random", n_d
     return los, deltas
 
 
-def accuracy(count, seed, speed, drift_max):
+# four used channels, one at weight 2: smallest pivot 1/618 of the largest diagonal entry, cond(A) 1.87e7
+ACCURACY_EXAMPLE = [((-16229, 17890, 5671), 35570, 0), ((-16723, 17049, 23385), 7911, 1),
+                    ((5457, -6170, -22960), 2, 0), ((3412, -2575, -18732), 62705, 1)]
+
+
+def random_velocity(rng, speed):
+    direction = [rng.gauss(0, 1) for _ in range(3)]
+    norm = sum(c * c for c in direction) ** 0.5
+    magnitude = rng.uniform(0, speed)
+    return [magnitude * c / norm for c in direction]
+
+
+def solver_matrix(los, deltas, mask):
+    """The solver's A in floating point."""
+    a = [[0.0] * 4 for _ in range(4)]
+    for ch, (delta, ok, system) in enumerate(deltas):
+        if mask >> ch & 1:
+            h, weight, _, _ = los_fields(los[ch])
+            g = list(h) + [float(BDS_RATIO) * 2 ** DRIFT_SHIFT if system else 2.0 ** DRIFT_SHIFT]
+            for i in range(4):
+                for j in range(4):
+                    a[i][j] += weight * g[i] * g[j]
+    return a
+
+
+def inverse_diagonal(a):
+    rows = [list(row) + [float(i == j) for j in range(4)] for i, row in enumerate(a)]
+    for col in range(4):
+        pivot = max(range(col, 4), key=lambda row: abs(rows[row][col]))
+        rows[col], rows[pivot] = rows[pivot], rows[col]
+        rows[col] = [value / rows[col][col] for value in rows[col]]
+        for row in range(4):
+            if row != col:
+                rows[row] = [value - rows[row][col] * top for value, top in zip(rows[row], rows[col])]
+    return [rows[k][4 + k] for k in range(4)]
+
+
+@functools.cache
+def dataflow():
+    return build_ops()
+
+
+def solve_values(sources):
+    """Floating-point results of the program by name, in dataflow order."""
+    values = dict(CONSTANTS)
+    for op in dataflow():
+        operands = [values[src] for src in op.srcs]
+        if op.kind == "cvt":
+            values[op.name] = fcvt(sources[op.imm[0]], op.imm[1])
+        elif op.kind == "mul":
+            values[op.name] = fmul(*operands)
+        elif op.kind in ("add", "sub") and not op.check:
+            values[op.name] = fadd(operands[0], operands[1], op.kind == "sub")
+        elif op.kind == "seed":
+            values[op.name] = fseed(operands[0])
+    return values
+
+
+def rounding_ratio(los, ep, deltas, out):
+    """Largest error of the unknowns before the output truncation, against the exact solution of the
+    truncated observations, over 2^-35 sqrt((A^-1)_kk tr(diag(A) A^-1) sum a_jj x_j^2)."""
+    import math
+    sources = [out["sums"][name] for name in CVT_SOURCES[:19]] + [1, 1]
+    values = solve_values(sources)
+    exact = exact_solution(los, ep, deltas, out["mask"], truncated=True)
+    x = [float(value) for value in exact[0:3]] + [float(exact[3]) * 2 ** 8]
+    a = solver_matrix(los, deltas, out["mask"])
+    inverse = inverse_diagonal(a)
+    trace = sum(a[k][k] * inverse[k] for k in range(4))
+    sum_x = sum(a[k][k] * x[k] ** 2 for k in range(4))
+    got = [float(fvalue(values["x%d_%d" % (k, k + 1)])) for k in range(3)] + [float(fvalue(values["u3"]))]
+    return max(abs(got[k] - x[k]) / (2 ** -35 * math.sqrt(inverse[k] * trace * sum_x)) for k in range(4))
+
+
+def pivot_ratio(los, deltas, mask):
+    """Smallest LDL pivot over the largest diagonal entry of the solver's A, in floating point."""
+    a = solver_matrix(los, deltas, mask)
+    largest = max(a[i][i] for i in range(4))
+    for col in range(4):
+        for row in range(col + 1, 4):
+            factor = a[row][col] / a[col][col]
+            for k in range(col, 4):
+                a[row][k] -= factor * a[col][k]
+    return min(a[i][i] for i in range(4)) / largest
+
+
+def accuracy_set(job):
+    """One share of an accuracy set: returns the tally and the worst error against the bound."""
+    kind, seed, count = job
     rng = random.Random(seed)
-    cfg = dict(solver_en=1, aid_en=1, integrity_en=0, pivot_floor=0x10000, samples_expected=27000,
-               chi2_threshold=0xFFFFFFFF, solution_stream_en=1)
-    worst_v = 0.0
-    worst_d = 0.0
+    cfg = dict(base_cfg(), integrity_en=0)
+    tally = {"epochs": 0, "accepted": 0, "pivot": 0, "test": 0, "missed": 0, "in_ratio": 0,
+             "in_ratio_test": 0, "in_ratio_missed": 0, "speed": 0.0, "drift": 0.0, "rounding": 0.0}
+    worst = (0.0, None)
+    channels = tdcp_params.num_channels()
     for _ in range(count):
-        los, deltas = make_epoch(rng, 20, speed, drift_max, 0.01)
+        if kind == "example":
+            geometry = ACCURACY_EXAMPLE + [((1000, 0, 0), 0, 0)] * (channels - 4)
+            los, deltas = make_epoch(rng, channels, 0, 5, 0.005, geometry=geometry,
+                                     velocity=random_velocity(rng, 300))
+        elif kind == "small":
+            los, deltas = make_epoch(rng, rng.randint(4, channels), 0, 5, 0.005, weight_mode="small",
+                                     velocity=random_velocity(rng, 300))
+        else:
+            velocity = random_velocity(rng, 5000)
+            los, deltas = make_epoch(rng, 20, 0, 60, 0.01, velocity=velocity)
+            tally["speed"] = max(tally["speed"], sum(c * c for c in velocity) ** 0.5)
         ep = {"samples_ok": 1, "samples_diff": rng.randint(-2, 2), "number": 0}
         out = run_epoch(cfg, True, los, ep, deltas, False)
+        tally["epochs"] += 1
+        in_ratio = pivot_ratio(los, deltas, out["mask"]) >= 1 / 4096
+        tally["in_ratio"] += in_ratio
+        if out["code"] == 3:
+            pivot = any(not name.startswith("chk_x") for name in out["checks"])
+            tally["pivot" if pivot else "test"] += 1
+            tally["in_ratio_test"] += in_ratio and not pivot
+            continue
+        tally["accepted"] += 1
         exact = exact_solution(los, ep, deltas, out["mask"])
         got = [sext(v, 32) / 65536 for v in out["vel"]]
-        worst_v = max(worst_v, *(abs(got[i] - float(exact[i])) for i in range(3)))
-        worst_d = max(worst_d, abs(got[3] - float(exact[3])))
-    print("epochs %d, speed %g m/s, drift %g cycles: worst velocity error %.3g m/s (2^%.1f), "
-          "worst drift error %.3g cycles (2^%.1f)" % (
-              count, speed, drift_max, worst_v, _log2(worst_v), worst_d, _log2(worst_d)))
-    return worst_v, worst_d
+        tally["drift"] = max(tally["drift"], abs(float(exact[3])))
+        error = max(max(abs(got[i] - float(exact[i])) for i in range(3)) * 1024, abs(got[3] - float(exact[3])) * 4096)
+        tally["missed"] += error > 1
+        tally["rounding"] = max(tally["rounding"], rounding_ratio(los, ep, deltas, out))
+        tally["in_ratio_missed"] += in_ratio and error > 1
+        if error > worst[0]:
+            worst = (error, "seed %d epoch %d" % (seed, tally["epochs"] - 1))
+    return tally, worst
 
 
-def _log2(value):
-    import math
-    return math.log2(value) if value > 0 else float("-inf")
+def accuracy(count, seed, jobs):
+    """Solutions against exact weighted least squares over three sets; False on any accepted miss."""
+    import multiprocessing
+    sets = [("normal", count), ("example", max(count // 10, 1)), ("small", count)]
+    passed = True
+    with multiprocessing.Pool(jobs) as pool:
+        for number, (kind, total) in enumerate(sets):
+            shares = [(kind, seed * 1000 + number * 100 + index, total // jobs + (index < total % jobs))
+                      for index in range(jobs)]
+            results = pool.map(accuracy_set, shares)
+            tally = {name: sum(result[0][name] for result in results) for name in results[0][0]}
+            tally["speed"] = max(result[0]["speed"] for result in results)
+            tally["drift"] = max(result[0]["drift"] for result in results)
+            tally["rounding"] = max(result[0]["rounding"] for result in results)
+            worst = max((result[1] for result in results), key=lambda item: item[0])
+            print("%s: %d epochs, %d with the pivot ratio within 4096; accepted %d, refused %d by the pivot floor "
+                  "and %d by the accuracy test (%d within the ratio); %d accepted over the bound (%d within the "
+                  "ratio), worst error %.3f of the bound (%s)" % (
+                      kind, tally["epochs"], tally["in_ratio"], tally["accepted"], tally["pivot"], tally["test"],
+                      tally["in_ratio_test"], tally["missed"], tally["in_ratio_missed"], worst[0], worst[1]))
+            if tally["accepted"]:
+                print("%s: rounding error at most %.2f times the estimate, against the program's %d" % (
+                    kind, tally["rounding"], ACCURACY_C))
+            if kind == "normal":
+                print("normal: largest |v| %.1f m/s, largest |d| %.2f cycles" % (tally["speed"], tally["drift"]))
+            passed = passed and tally["missed"] == 0
+    return passed
 
 
 # unit bench cases
@@ -806,13 +994,16 @@ def scenario(seed, channels):
     for samples in AID_SAMPLES:
         los, deltas = fresh(speed=4000, drift=40)
         epoch(dict(cfg, samples_expected=samples), los_next=los, deltas=deltas)
-    # lines of sight shortened 2048 times, so that the velocities leave the 36-bit fixed-point range
-    los, deltas = fresh(speed=4000, drift=40)
-    for words in los:
-        h = [sext(words[0] >> 16, 16) >> 11, sext(words[0], 16) >> 11, sext(words[1] >> 16, 16) >> 11]
-        words[0] = (h[0] & 0xFFFF) << 16 | h[1] & 0xFFFF
-        words[1] = (h[2] & 0xFFFF) << 16 | words[1] & 0xFFFF
+    # a velocity beyond the 36-bit fixed-point range on six orthogonal lines of sight, which the
+    # accuracy test passes because tr(diag(A) A^-1) is 4
+    geometry = [(tuple(sign * 8192 * (axis == k) for k in range(3)), 40000, 0) for axis in range(3) for sign in (1, -1)]
+    geometry += [((1000, 0, 0), 0, 0)] * (channels - 6)
+    los, deltas = make_epoch(rng, channels, 0, 1, 0.005, geometry=geometry, velocity=[600000, -3000, 1000])
     epoch(dict(cfg, aid_en=0, pivot_floor=1), los_next=los, deltas=deltas)
+    # one small weight among four channels: the pivot test passes and the accuracy test refuses
+    geometry = ACCURACY_EXAMPLE + [((1000, 0, 0), 0, 0)] * (channels - 4)
+    los, deltas = make_epoch(rng, channels, 0, 5, 0.005, geometry=geometry, velocity=random_velocity(rng, 300))
+    epoch(cfg, los_next=los, deltas=deltas)
     return steps
 
 
@@ -895,7 +1086,7 @@ def write_rom(path, command):
         if "add" in word:
             dst, s1, s2, subtract, check = word["add"]
             parts.append("word.add = '{1'b1, 1'b%d, 1'b%d, %d'd%d, %d'd%d, %d'd%d};" % (
-                subtract, check, reg_w, dst, reg_w, s1, reg_w, s2))
+                subtract, 1 if check else 0, reg_w, dst, reg_w, s1, reg_w, s2))
         if "misc" in word:
             kind, dst, src, imm = word["misc"]
             # the seed and the fixed-point result read their operand on the adder's first port
@@ -997,6 +1188,7 @@ if __name__ == "__main__":
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", action="store_true")
     parser.add_argument("--aid-sweep", type=int, default=0)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     root = Path(__file__).resolve().parent.parent
     if args.rom:
@@ -1012,6 +1204,5 @@ if __name__ == "__main__":
             write_vectors(root / "tests" / "cases" / ("solver_%s.txt" % revision), command, steps, tdcp_params.num_channels(), integrity)
     if args.aid_sweep:
         aid_sweep(args.aid_sweep, args.seed)
-    if args.accuracy:
-        accuracy(args.accuracy, args.seed, 500, 10)
-        accuracy(args.accuracy, args.seed + 1, 5000, 60)
+    if args.accuracy and not accuracy(args.accuracy, args.seed, args.jobs):
+        sys.exit("solver: an accepted solution misses the accuracy bound")
