@@ -84,6 +84,12 @@ The host interface unit bench catches it: with the mutant applied by hand, the f
 a core reset is posted in every phase of the reset sweep, and the bench fails (159 failures). The
 miss stands in ``signoff/pending``.
 
+The explanation above is wrong about the effect. A later run of the same bench on the mutant (run
+host-if-mutant-ready) read back every register written: a channel write posted between the AHB
+side's reopening, four ``clk_ahb`` edges after ``rst_core_n`` rises, and the core's ``ready`` after
+its 16-cycle hold-off is answered OKAY and then emptied from the queue without being performed, so
+the mutant loses writes. The pending row and the README say so.
+
 Reset race
 ----------
 
