@@ -33,6 +33,7 @@ for rev in "$@"; do
   step layout-$rev make REV=$rev final
   step outline-$rev make REV=$rev outline-report
   step clocks-$rev make REV=$rev clock-report
+  step exceptions-$rev make REV=$rev check-exceptions
   step scan-$rev make REV=$rev scan-shift
   step four-state-$rev make REV=$rev four-state
   step views-$rev make REV=$rev views
@@ -41,6 +42,7 @@ done
 step pins python3 scripts/compare_outline.py build/base/final/tdcp.def build/final/final/tdcp.def
 step abstract make abstract-check
 step pin-table make pin-table
+step scan-table make scan-table
 
 # one whole sign-off run at a time, since each takes most of the memory
 for rev in "$@"; do
