@@ -6,6 +6,9 @@ configuration, each line has a bit that makes its channel pending in the round, 
 raises the round's channels in one cycle (read from channel 0's line). The random rounds make
 every channel pending, and the directed rounds that follow them make all channels, one channel of
 each group, or the four channels of one group pending together, with prompt records enabled.
+The last directed rounds raise exactly two channels each, ordered so that the round-robin takes
+every ordered pair of channels back to back once. A round with only the last channel pending
+comes first to set the round-robin pointer.
 """
 
 import argparse
@@ -124,6 +127,41 @@ def directed_sets(rng):
     return sets
 
 
+def first_taken(previous, channels):
+    for step in range(1, NUM_CHANNELS + 1):
+        if (previous + step) % NUM_CHANNELS in channels:
+            return (previous + step) % NUM_CHANNELS
+    return None
+
+
+def pair_sets():
+    # with the pointer at y every pair (x, y) is taken x first, so the pairs are grouped by y and
+    # each group opens with an x that the previous group's y also allows
+    previous = NUM_CHANNELS - 1
+    sets = [{previous}]
+    orders = []
+    for last in reversed(range(NUM_CHANNELS)):
+        opening = (previous + 1) % NUM_CHANNELS
+        if opening == last:
+            opening = (last + 1) % NUM_CHANNELS
+        others = [x for x in range(NUM_CHANNELS) if x not in (last, opening)]
+        for first in [opening] + others:
+            orders.append((first, last))
+        previous = last
+
+    # check the order against the round-robin itself
+    previous = NUM_CHANNELS - 1
+    for first, last in orders:
+        if first_taken(previous, {first, last}) != first:
+            raise SystemExit(f"pair {first} {last} not taken in order after channel {previous}")
+        previous = last
+    if len(set(orders)) != NUM_CHANNELS * (NUM_CHANNELS - 1):
+        raise SystemExit("ordered pairs missing")
+
+    sets += [set(order) for order in orders]
+    return sets
+
+
 def main():
     parser = argparse.ArgumentParser(description="loop engine bench vectors")
     parser.add_argument("--rounds", type=int, default=64)
@@ -137,6 +175,7 @@ def main():
     lines = []
     pending_sets = [set(range(NUM_CHANNELS))] * args.rounds
     pending_sets += directed_sets(random.Random(args.seed))
+    pending_sets += pair_sets()
     for round_index, pending in enumerate(pending_sets):
         cfg = make_cfg(rng, round_index)
         directed = round_index >= args.rounds

@@ -2,7 +2,7 @@ module tb;
   import tdcp_pkg::*;
 
   localparam int N = NUM_CHANNELS;
-  localparam int LINES_MAX = 4096;
+  localparam int LINES_MAX = 8192;
   localparam int LATENCY = 18;
   localparam int WORD_A_CYCLE = 6;
   localparam int WORD_B_CYCLE = 16;
@@ -350,6 +350,7 @@ module tb;
   // stimulus
   int dumps_expected;
   int last_taken;
+  bit pair_taken [N][N];
 
   task automatic run_round(input int round_number);
     automatic logic [511:0] first = line_of(round_number, 0);
@@ -428,6 +429,8 @@ module tb;
         previous = round_takes[i];
       end
       check(raise == '0, $sformatf("round %0d: channels %b not taken", round_number, raise));
+      if (takes_expected == 2 && round_takes.size() == 2 && round_take_cycles[1] == round_take_cycles[0] + 1)
+        pair_taken[round_takes[0]][round_takes[1]] = 1'b1;
     end
     if (round_takes.size() > 0)
       last_taken = round_takes[round_takes.size() - 1];
@@ -451,6 +454,7 @@ module tb;
     int skipped;
     int matched;
     int stall_records;
+    int pairs;
 
     // unused lines keep all ones, which no vector has in its configuration field
     foreach (vectors[i])
@@ -528,6 +532,13 @@ module tb;
     check(drop_pulses == expected_drops, $sformatf("%0d drop events", drop_pulses));
     check(status.dumps == 16'(dumps_expected), $sformatf("DUMPS %0d", status.dumps));
     check(back_to_back > 0, "no back-to-back takes seen");
+
+    // every ordered pair of channels taken back to back in a round of two
+    pairs = 0;
+    foreach (pair_taken[i, j])
+      pairs += pair_taken[i][j];
+    $display("ordered pairs taken back to back %0d", pairs);
+    check(pairs == N * (N - 1), $sformatf("%0d ordered pairs taken back to back, %0d expected", pairs, N * (N - 1)));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
