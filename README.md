@@ -17,48 +17,65 @@ pin on the south edge.
 
 ## Status
 
-**Since release 1.0** (figures from commit caa0f19, runs named in `runs/runs.csv`). The solver and
+**Since release 1.0** (figures from commit 28ecaed, runs named in `runs/runs.csv`). The solver and
 the loop engine were reworked to free area for more channels, with every result that the testbench
 compares exact (run records Solver area recovery and Loop engine area, first pass), and a second
 solver round holds the solve program to fewer working registers (run record Fifteen channels after
-the first area round). Each channel now presents its registers to the host interface unregistered,
-which takes 512 flops out at 16 channels, and `NUM_CHANNELS` is now 16 (run record Sixteen
-channels). Writes to channel registers are posted over AHB, so that a host arms all channels inside
-the testbench's start window (run record Posted channel writes), and a reset race in their queue
-(design review, R39) is corrected. Global placement keeps the cells beside each met4 strap and at
-the mouth of each channel between two SRAMs at a lower density, so that both revisions route with no
-global-route overflow. Both revisions were laid out in the frozen outline with the same 171 pins,
-and the whole sign-off command ran on each (runs signoff-16ch-base and signoff-16ch-final). Every
-check passed except the mutants, so the verdict is SIGNOFF OPEN on both revisions, and release 1.1
-is not made. The release procedure was then run in a clean clone of commit a963218 with
-`--release` (run release-16ch, run record Release run at 16 channels): it rebuilt both layouts with the same
-figures, passed the own steps, 18 of 18, and gave SIGNOFF FAIL on each revision with 29 checks
-passed, the lock and record checks among them, and the mutant check failed. CI (`.ci/run`) passed
-18 of 18 steps in a clean clone of commit 24ed4af with an empty HOME (run ci-12, 23 minutes).
+the first area round). Each channel presents its registers to the host interface unregistered, and
+`NUM_CHANNELS` is 16 (run record Sixteen channels). Writes to channel registers are posted over
+AHB (run record Posted channel writes). Global placement keeps the cells beside each met4 strap and
+at the mouth of each channel between two SRAMs at a lower density, so that both revisions route
+with no global-route overflow.
+
+Four faults were then mended and laid out once:
+
+- `LOOP_GAINS` resets to 0x0947_2A2B, the gains of the loop engine chapter's Default gains table,
+  where the old value lost lock at 45 dB-Hz (run record Reset value of LOOP_GAINS).
+- The loop engine takes one dump per cycle with prompt records enabled, where it took one every
+  second cycle; the record headers wait in a queue for the FIFO's port and the prompt word is read
+  late from the channel's dump register (run record Loop engine take rate with prompt records).
+- The solve refuses (code 3) every geometry on which its first-order rounding bound could pass
+  2^-10 m/s or 2^-12 cycles, where the pivot test had accepted geometries that missed the
+  specification's accuracy by up to 494 times (run record Accuracy of the solve). Over 96,000
+  random geometries with small weights, 0 accepted solutions miss the bound and 817 of the 88,223
+  within the old pivot ratio (0.9%) are now refused; no epoch of the testbench is.
+- The clk_core to clk_adc max delay and hold false path, which matched no path, are gone, and a
+  check fails on any exception that matches no path (run record Crossing exceptions).
+
+Both revisions were laid out in the frozen outline with the same 171 pins. In a clean clone of
+commit 28ecaed, `make signoff` rebuilt both from the RTL and passed every own step, 21 of 21 (run
+release-accuracy-own). It was stopped in its first sign-off step, because the figures had moved
+and the record check needs them renewed, and the whole sign-off command was then run in the same
+clone on each revision with `--record`, which renews `runs/signoff.csv` (runs
+signoff-accuracy-base and signoff-accuracy-final). Every check
+passed except the mutants, so the verdict is SIGNOFF OPEN on both revisions, and release 1.1 is not
+made. CI (`.ci/run`) passed 20 of 20 steps in a clean clone of commit 5e1e24b with an empty HOME
+(run ci-13, 25 minutes); the later commits change documents, run records and the loop engine's unit
+bench only.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.405 ns | +0.322 ns | signoff-16ch |
-| hold at ss, tt and ff, sign-off | slack >= 0 | +0.132 ns | +0.135 ns | signoff-16ch |
-| slew, capacitance, fanout; antenna; router DRC, opens, shorts | pass | pass | pass | signoff-16ch |
-| global route before detailed routing | no overflow | none | none | layout-16ch |
-| static IR drop, 8 mW per SRAM (estimate) | at most 3% | 0.70% | 0.72% | signoff-16ch |
-| power at tt, workload activity | | 278.5 mW | 290.8 mW | signoff-16ch |
-| DRC and LVS of the GDS | clean | clean | clean | signoff-16ch |
-| placed utilization of the spine | final 58%, base near 54% | 56.1% | 57.8% | place-16ch |
-| outline | frozen | 2,207.30 x 2,465.28 um | same outline and 171 pins | checks-16ch |
-| synthesized cells, sign-off count | | 108,849 | 111,676 | signoff-16ch |
-| epoch strobe to last aided-rate write | at most 1,000 cycles | 407 at 16, 443 at 20, 479 at 24 | 743 at 16 (exclusion), 795 at 20, 847 at 24 | solve-16ch, solver-solve-bound |
-| testbench on the RTL and both netlists | every run passes | 9 of 9 | 9 of 9 | signoff-16ch |
-| coverage of lines and branches | 90% | 96.2% and 93.0% | 98.1% and 96.3% | signoff-16ch |
-| mutants caught | 26 of 30, 14 of 20 in control | **24 of 30**, 19 of 20 | **24 of 30**, 19 of 20 | signoff-16ch |
-| `clk_core` latency at ss, clock report | | 3.62 to 3.87 ns | 4.25 to 4.52 ns | clock-16ch |
-| timing models against the flat block; abstract check | within 20 ps; pins and size equal | pass | pass | views-16ch |
-| equivalence, scan shift (16 chains), four-state resets, floorplan targets | pass | pass | pass | checks-16ch |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.771 ns | FINAL_SETUP | signoff-accuracy |
+| hold at ss, tt and ff, sign-off | slack >= 0 | +0.130 ns | FINAL_HOLD | signoff-accuracy |
+| slew, capacitance, fanout; antenna; router DRC, opens, shorts | pass | pass | FINAL_PASS | signoff-accuracy |
+| global route before detailed routing | no overflow | none | none | layout-accuracy |
+| static IR drop, 8 mW per SRAM (estimate) | at most 3% | 0.71% | FINAL_IR | signoff-accuracy |
+| power at tt, workload activity | | 277.8 mW | FINAL_POWER | signoff-accuracy |
+| DRC and LVS of the GDS | clean | clean | FINAL_DRC | signoff-accuracy |
+| placed utilization of the spine | final 58%, base near 54% | 56.8% | 58.6% | layout-accuracy |
+| outline | frozen | 2,207.30 x 2,465.28 um | same outline and 171 pins | release-accuracy-own |
+| synthesized cells, sign-off count | | 110,737 | FINAL_CELLS | signoff-accuracy |
+| epoch strobe to last aided-rate write | at most 1,000 cycles | 433 at 16, 469 at 20, 505 at 24 | 795 at 16 (exclusion), 847 at 20, 899 at 24 | signoff-accuracy, release-accuracy-own |
+| testbench on the RTL and both netlists | every run passes | 9 of 9 | FINAL_BENCH | signoff-accuracy |
+| coverage of lines and branches | 90% | 96.5% and 93.4% | FINAL_COVERAGE | signoff-accuracy |
+| mutants caught | 26 of 30, 14 of 20 in control | **23 of 30**, 19 of 20 | FINAL_MUTANTS | signoff-accuracy |
+| `clk_core` latency at ss, clock report | | 4.21 to 4.40 ns | 3.90 to 4.20 ns | release-accuracy-own |
+| timing models against the flat block; abstract check | within 20 ps; pins and size equal | pass | pass | release-accuracy-own |
+| equivalence, scan shift (16 chains), four-state resets, floorplan targets, exceptions | pass | pass | pass | ci-13, release-accuracy-own |
 
 Open:
 
-- Mutants, 24 of 30 in both revisions against a bar of 26, and 19 of 20 in control
+- Mutants, 23 of 30 in both revisions against a bar of 26, and 19 of 20 in control
   (`signoff/pending`). Four survivors are those of release 1.0's draw or the first area round: the
   solver adder's normalizer node and the read-capture enables of two SRAM wrappers, which no
   output sees (design review, R28), and a bit of the FLL CORDIC's angle-table sum, which the loop
@@ -68,18 +85,29 @@ Open:
   and a channel write made in between is posted, answered OKAY and emptied from the queue without
   being performed. No run of the locked testbench writes a channel in that window, and the host
   interface unit bench catches it. The solve engine's saturation of its fixed-point results is
-  reached by no run of the locked testbench, and the solver unit bench's out-of-range epoch
-  catches it. In the control draw, the solve engine's `busy` condition stuck at 1 steps the
-  microprogram while idle, which changes no output because every solve starts the program afresh;
-  the solver unit bench's schedule check catches it. The testbench is locked and the design is not
-  changed for a mutant, so this stays open and release 1.1 cannot be made.
+  reached by no run of the locked testbench, and the solver unit bench's saturation epoch catches
+  it. The loop arbiter's grant with one constant bit inverted also masks channel 13 for a cycle
+  when channel 10 is taken, which delays one take by a cycle and changes no output of the locked
+  testbench; the loop engine unit bench's two-channel rounds catch it. In the control draw, the
+  solve engine's `busy` condition stuck at 1 steps the microprogram while idle, which changes no
+  output because every solve starts the program afresh; the solver unit bench's schedule check
+  catches it. The testbench is locked and the design is not changed for a mutant, so this stays
+  open and release 1.1 cannot be made.
+- The solve's accuracy test rests on a first-order bound whose constant, 12, is twice the worst
+  ratio of error to estimate measured over 91,773 random geometries, not on a proof. It refuses
+  some geometries that the old solve met the accuracy on: 817 of 88,223 random geometries with
+  small weights within the old pivot ratio (run solver-accuracy). The locked testbench derives its
+  expected solution codes from the pivot test alone, so an epoch of it that the test refused would
+  fail it; none does.
 - The requirements plan 20 channels; the block holds 16. The first round shed about 26% of the
   two units' cells, not the half that 20 channels need (design review, R32), and the second solver
   round and the unregistered channel read each made room for about one channel more. A
   seventeenth channel would place the final revision near 59.3% of the spine, over the 58% that
-  set the count (run record Sixteen channels).
-- `clk_core` latency is 3.62 to 3.87 ns at ss in the base revision and 4.25 to 4.52 ns in the
-  final, whose tree has one level more. The tree builder sets its clusters from the placement, and
+  set the count (run record Sixteen channels), and the final revision now places at 58.6% with the
+  record queue and the accuracy test (run layout-accuracy).
+- `clk_core` latency is 4.21 to 4.40 ns at ss in the base revision and 3.90 to 4.20 ns in the
+  final (run release-accuracy-own), the other way round from the layouts before the four mends,
+  where the final tree had one level more. The tree builder sets its clusters from the placement, and
   a fixed cluster size moved the two latencies the other way without making them alike (run record
   Sixteen channels, section Clock tree). Taking out the tree's first branch buffer lowered setup in
   three of three pairs of runs at 15 channels (run record Clock tree latency of clk_core). At 16
@@ -171,7 +199,8 @@ The test command is `make ci`, which `.ci/run` calls. For both revisions it runs
 coverage and mutants through the sign-off command, runs the workload and integrity runs at 20 and
 24 channels against the solve bound, lays the revision out through routing, holds
 the placed layout to the floorplan and scan targets, runs the sign-off command's early check,
-holds the routed layout to the flow's slack, DRC and antenna results, proves the last netlist
+holds the routed layout to the flow's slack, DRC and antenna results, checks that every timing
+exception of each mode matches a path of the routed layout, proves the last netlist
 equal to the RTL, shifts a pattern through every scan chain, and runs a four-state simulation of
 each reset; last it compares the two revisions' outlines and pins.
 
@@ -193,6 +222,8 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make REV=base model-check` | each timing model at ss and ff in both modes against the flat routed block, port by port |
 | `make abstract-check` | both abstracts against their routed DEF and each other |
 | `make pin-table` | the pin table of the integration notes, from the routed DEF |
+| `make scan-table` | the scan chain table of the integration notes, from the scan report of each placed layout |
+| `make REV=base check-exceptions` | every timing exception of each mode, read with that mode's SDC, must match a path of the routed layout |
 | `python3 model/loop_closed_loop.py --check` | the 45 dB-Hz closed-loop cases of the loop engine chapter's Default gains table at the RTL's reset value of `LOOP_GAINS`, held to that table (the loop engine's unit bench runs it too) |
 | `make solve-bound` | the testbench's workload and integrity runs at 20 and 24 channels against the 1,000-cycle bound |
 | `make busy` | the busy cycles of each function of the solver and the loop engine in every accepted epoch of the workload and integrity runs at 20 channels, both revisions |
