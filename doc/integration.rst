@@ -8,7 +8,7 @@ The ports and registers are given in the Interface chapter, and the floorplan wi
 derivation of its sizes in the specification, section Floorplan. Both revisions are routed and
 streamed to GDS in the outline below. Release 1.0 is built from commit 073f619 (run
 ``release-1.0``) at 8 channels. The figures below are those of the 16-channel layouts of commit
-caa0f19 (runs ``signoff-16ch-base`` and ``signoff-16ch-final``), which are not a release.
+28ecaed (runs ``signoff-accuracy-base`` and ``signoff-accuracy-final``), which are not a release.
 
 Outline
 -------
@@ -64,13 +64,12 @@ synchronized. No clock needs a phase relation to another at the block boundary. 
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
 
 The block's clock trees are built. The tables give the delay from each clock pin to the block's
-registers on the routed layouts at 16 channels (runs ``clock-16ch-base`` and ``clock-16ch-final``,
-the layouts of the sign-off runs), extracted with the kit's rules for each corner
-(``make REV=<rev> clock-report``). The port registers lie within 0.07 ns of their clock's mean at
-every corner, and no clock pin's slew at tt passes 150 ps (worst 132.8 ps). The SRAM clock pins
-come after the ``clk_core`` register mean by 0.05 to 0.84 ns at ss, 0.03 to 0.47 ns at tt and
-0.01 to 0.30 ns at ff. The SRAMs have a typical timing view only, so their clock-pin figures at ss
-and ff are estimates.
+registers on the routed layouts at 16 channels (run ``release-accuracy-own``, the layouts of the
+sign-off runs), extracted with the kit's rules for each corner (``make REV=<rev> clock-report``).
+The port registers lie within 0.10 ns of their clock's mean at every corner, and no clock pin's
+slew at tt passes 150 ps (worst 132.7 ps). The SRAM clock pins come after the ``clk_core``
+register mean by 0.08 to 0.52 ns at ss, 0.05 to 0.29 ns at tt and 0.03 to 0.19 ns at ff. The SRAMs
+have a typical timing view only, so their clock-pin figures at ss and ff are estimates.
 
 .. list-table:: ``clk_core`` register latency, min, mean and max (ns)
    :header-rows: 1
@@ -79,14 +78,14 @@ and ff are estimates.
      - base
      - final
    * - ss_100C_1v60
-     - 3.615, 3.724, 3.867
-     - 4.249, 4.390, 4.521
+     - 4.207, 4.308, 4.397
+     - 3.898, 4.051, 4.197
    * - tt_025C_1v80
-     - 2.016, 2.074, 2.144
-     - 2.381, 2.444, 2.485
+     - 2.323, 2.397, 2.454
+     - 2.179, 2.251, 2.312
    * - ff_n40C_1v95
-     - 1.340, 1.385, 1.426
-     - 1.581, 1.629, 1.664
+     - 1.538, 1.595, 1.633
+     - 1.446, 1.493, 1.530
 
 .. list-table:: Mean latency of the other clocks (ns)
    :header-rows: 1
@@ -99,30 +98,27 @@ and ff are estimates.
      - final, tt
      - final, ff
    * - ``clk_ahb``
-     - 1.645
-     - 0.921
-     - 0.620
-     - 1.418
-     - 0.799
-     - 0.538
+     - 1.867
+     - 1.032
+     - 0.683
+     - 1.446
+     - 0.809
+     - 0.542
    * - ``clk_adc``
-     - 1.202
-     - 0.685
-     - 0.464
-     - 1.944
-     - 1.086
-     - 0.726
+     - 1.066
+     - 0.610
+     - 0.413
+     - 1.289
+     - 0.728
+     - 0.488
 
-The ``clk_core`` latency is set by cell delay. Every register is 9 to 12 clock buffers and gates
-behind the pin (run record Clock tree latency of clk_core). At 16 channels the two revisions' means
-lie 0.24 to 0.67 ns apart, the base revision's earlier: its tree drives its registers in clusters of
-20 to 40 and the final revision's in clusters of 10 to 17, with one level more. The builder chooses
-these from the placement, and fixing the cluster size in both moved their latencies the other way
-without making them alike (run record Sixteen channels, section Clock tree), so a later layout of
-either revision can move it. Taking out the tree's first branch buffer saved 0.35 ns in the base
-revision but cost setup slack, so the tree is as built. The chip's clock tree is balanced for the
-revision that it holds, and the timing models of section Views give each revision's latency to the
-top.
+The ``clk_core`` latency is set by cell delay. In the layouts of run record Clock tree latency of
+clk_core, every register was 9 to 12 clock buffers and gates behind the pin. The two revisions' means lie 0.10 to
+0.26 ns apart, now with the final revision's earlier. The tree builder chooses its clusters from
+the placement, and fixing the cluster size in both moved their latencies the other way without
+making them alike (run record Sixteen channels, section Clock tree), so a later layout of either
+revision can move it. The chip's clock tree is balanced for the revision that it holds, and the
+timing models of section Views give each revision's latency to the top.
 
 Resets
 ------
@@ -286,9 +282,9 @@ The limit on static IR drop is 3% per rail, measured from the block's met5 strap
 each SRAM. That SRAM power is an estimate on a typical-only model. The drop in the chip grid up
 to the straps adds to the drop inside the block, so the two must be shared out against the
 chip's limit. On the testbench's sustained workload at tt_025C_1v80 the base revision draws
-278.5 mW and the final 290.8 mW, about 160 mA at 1.8 V. The static drop inside the block is at
-most 0.699% (12.58 mV) in the base revision and 0.721% (12.97 mV) in the final (runs
-``signoff-16ch-base`` and ``signoff-16ch-final``). At 8 channels it sat at the ends of the met1
+277.8 mW and the final 288.1 mW, about 160 mA at 1.8 V. The static drop inside the block is at
+most 0.712% (12.82 mV) in the base revision and 0.790% (14.22 mV) in the final (runs
+``signoff-accuracy-base`` and ``signoff-accuracy-final``). At 8 channels it sat at the ends of the met1
 rails beside the macro columns, which run up to 386 um to a met4 strap of their own net (run
 ``release-5``); its place at 16 channels was not read. That
 leaves about 2% of the supply for the chip's grid up to the block's met5 straps.
@@ -354,7 +350,7 @@ There are 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``. No chain cross
 domain, so each clock can be pulsed alone in capture. The chains are stitched in the layout, so
 ``scan_out`` reads 0 in the RTL and only the netlist shifts. The table is generated by ``make
 scan-table`` from the scan report of each placed layout (``place/scan_chains.rpt``), here those of
-run ``layout-accuracy``. The chains are stitched by location, so their lengths can change by a few
+run ``release-accuracy-own``. The chains are stitched by location, so their lengths can change by a few
 flops with each layout.
 
 .. include:: generated/scan_chains.rst

@@ -973,7 +973,7 @@ towards the loop engine, which spreads a channel's registers over up to 1,400 um
 height. The epoch strobe and the rate buses reach all 16 channels from one register within the
 cycle, as does the channel read address, whose selected register returns to its group's stage in
 the same cycle. The sign-off slack checks pass in both revisions at 16 channels (runs
-``slack-16ch-base`` and ``slack-16ch-final``).
+``signoff-accuracy-base`` and ``signoff-accuracy-final``).
 
 Power grid
 ~~~~~~~~~~
@@ -1017,11 +1017,11 @@ Utilization
 
 Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
 the spine's rows. It is measured after detailed placement and before timing repair. At 16
-channels the final revision places at 57.8% and the base at 56.1% of the 2,402,209 um2 of rows, and
-routing raises them to 63.1% and 60.6% (runs ``layout-16ch-final`` and ``layout-16ch-base``).
-The solve's accuracy test, added later, adds 3,667 um2 (base) and 5,151 um2 (final) of
-synthesized cells to the solver, about 0.2% of the rows (runs ``solver-accuracy-units-before`` and
-``solver-accuracy-units``). The layouts have not been built with it.
+channels the final revision places at 58.6% and the base at 56.8% of the 2,402,209 um2 of rows, and
+routing raises them to 64.2% and 61.6% (runs ``layout-accuracy-final`` and
+``layout-accuracy-base``). Of the final revision's 0.8 points over the layouts before, the loop
+engine's record queue and its multiplexer take 0.6 (run ``loop-records-layout``) and the solve's
+accuracy test the rest.
 Release 1.0, at 8 channels, placed
 the final revision at 58.1% and the base at 56.3% (run ``release-5``;
 58.3% and 56.5% of the 2,394,587 um2 that the rows had before the columns stepped out, run

@@ -55,20 +55,20 @@ bench only.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.771 ns | FINAL_SETUP | signoff-accuracy |
-| hold at ss, tt and ff, sign-off | slack >= 0 | +0.130 ns | FINAL_HOLD | signoff-accuracy |
-| slew, capacitance, fanout; antenna; router DRC, opens, shorts | pass | pass | FINAL_PASS | signoff-accuracy |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.771 ns | +0.525 ns | signoff-accuracy |
+| hold at ss, tt and ff, sign-off | slack >= 0 | +0.130 ns | +0.136 ns | signoff-accuracy |
+| slew, capacitance, fanout; antenna; router DRC, opens, shorts | pass | pass | pass | signoff-accuracy |
 | global route before detailed routing | no overflow | none | none | layout-accuracy |
-| static IR drop, 8 mW per SRAM (estimate) | at most 3% | 0.71% | FINAL_IR | signoff-accuracy |
-| power at tt, workload activity | | 277.8 mW | FINAL_POWER | signoff-accuracy |
-| DRC and LVS of the GDS | clean | clean | FINAL_DRC | signoff-accuracy |
+| static IR drop, 8 mW per SRAM (estimate) | at most 3% | 0.71% | 0.79% | signoff-accuracy |
+| power at tt, workload activity | | 277.8 mW | 288.1 mW | signoff-accuracy |
+| DRC and LVS of the GDS | clean | clean | clean | signoff-accuracy |
 | placed utilization of the spine | final 58%, base near 54% | 56.8% | 58.6% | layout-accuracy |
 | outline | frozen | 2,207.30 x 2,465.28 um | same outline and 171 pins | release-accuracy-own |
-| synthesized cells, sign-off count | | 110,737 | FINAL_CELLS | signoff-accuracy |
+| synthesized cells, sign-off count | | 110,737 | 113,213 | signoff-accuracy |
 | epoch strobe to last aided-rate write | at most 1,000 cycles | 433 at 16, 469 at 20, 505 at 24 | 795 at 16 (exclusion), 847 at 20, 899 at 24 | signoff-accuracy, release-accuracy-own |
-| testbench on the RTL and both netlists | every run passes | 9 of 9 | FINAL_BENCH | signoff-accuracy |
-| coverage of lines and branches | 90% | 96.5% and 93.4% | FINAL_COVERAGE | signoff-accuracy |
-| mutants caught | 26 of 30, 14 of 20 in control | **23 of 30**, 19 of 20 | FINAL_MUTANTS | signoff-accuracy |
+| testbench on the RTL and both netlists | every run passes | 9 of 9 | 9 of 9 | signoff-accuracy |
+| coverage of lines and branches | 90% | 96.5% and 93.4% | 98.3% and 96.5% | signoff-accuracy |
+| mutants caught | 26 of 30, 14 of 20 in control | **23 of 30**, 19 of 20 | **23 of 30**, 19 of 20 | signoff-accuracy |
 | `clk_core` latency at ss, clock report | | 4.21 to 4.40 ns | 3.90 to 4.20 ns | release-accuracy-own |
 | timing models against the flat block; abstract check | within 20 ps; pins and size equal | pass | pass | release-accuracy-own |
 | equivalence, scan shift (16 chains), four-state resets, floorplan targets, exceptions | pass | pass | pass | ci-13, release-accuracy-own |
