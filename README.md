@@ -49,9 +49,9 @@ and the record check needs them renewed, and the whole sign-off command was then
 clone on each revision with `--record`, which renews `runs/signoff.csv` (runs
 signoff-accuracy-base and signoff-accuracy-final). Every check
 passed except the mutants, so the verdict is SIGNOFF OPEN on both revisions, and release 1.1 is not
-made. CI (`.ci/run`) passed 20 of 20 steps in a clean clone of commit 5e1e24b with an empty HOME
-(run ci-13, 25 minutes); the later commits change documents, run records and the loop engine's unit
-bench only.
+made. The ECO stage of the flow, which repairs the routed database's last violations, is part of
+every layout, and no other ECO script or patch was needed, so none is kept. CI (`.ci/run`) passed
+20 of 20 steps in a clean clone of commit d58f01a with an empty HOME (run ci-14, 22 minutes).
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
