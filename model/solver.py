@@ -15,12 +15,12 @@ from pathlib import Path
 import tdcp_params
 
 # float format: value = m * 2**e, m signed MANT bits with its top two bits unequal
-MANT = 36
+MANT = 42
 EXP_W = 12
 EXP_ZERO = -(1 << (EXP_W - 1))
 GUARD = 3
 ADD_W = MANT + GUARD + 1
-CVT_W = 76
+CVT_W = 80
 FIX_W = 36
 AID_SHIFT = 5
 RECIP_SHIFT = 48
@@ -29,6 +29,11 @@ RECIP_SHIFT = 48
 SHORT_EPOCH = 8192
 MIN_SAMPLES = 1024
 RECIP_PRESCALE = 4
+# observations y in 2^-Y_FRAC cycle, Y_W bits, so that the range stays about +-2048 cycles; the
+# right-hand side is in 2^-22 cycle, Y_SHIFT below
+Y_FRAC = 30
+Y_W = 42
+Y_SHIFT = Y_FRAC - 22
 
 # unit latencies, cycles from issue to the first cycle the result can be read
 LAT_MUL = 5
@@ -151,20 +156,78 @@ class Op:
         self.dst = None
 
 
-# accuracy test: unknown k is refused when (A^-1)_kk tr(diag(A) A^-1) sum a_jj x_j^2 exceeds
-# (bound_k / (ACCURACY_C 2^-35))^2, with bound_k 2^-10 m/s or 2^-12 cycles less the output
-# truncation. ACCURACY_C is twice the largest ratio of error to estimate seen on random geometries.
-ACCURACY_C = 12
+# accuracy test (solver chapter, section Accuracy bound): the bound is proved there from these
+# figures, and every constant of the test is formed here from them with exact fractions.
+# UNIT bounds the relative error of every operation: a truncation to MANT bits of a normalized
+# value loses less than 2^-(MANT-2) of it, and the addition's pre-shift can drop 1/7 of that more.
+UNIT = Fraction(8, 7) * Fraction(1, 2 ** (MANT - 2)) * (1 + Fraction(1, 2 ** 30))
+TAU_MAX = Fraction(1, 64)
+# weights of the three error terms in the Cauchy-Schwarz sum: rounding, b_3's two parts, and the
+# observation's truncation to 2^-Y_FRAC cycle
+TERM_WEIGHTS = (Fraction(1), Fraction(1, 32), Fraction(1, 32))
 VEL_BOUND = Fraction(1, 1 << 10) - Fraction(1, 1 << 16)
-DRIFT_BOUND = (Fraction(1, 1 << 12) - Fraction(1, 1 << 16)) * 2 ** (2 * DRIFT_SHIFT - 20)
+DRIFT_BOUND = (Fraction(1, 1 << 12) - Fraction(1, 1 << 16)) * 2 ** 8
+
+
+def gamma(count):
+    return count * UNIT / (1 - count * UNIT)
+
+
+def seed_error():
+    """Largest |1 - D r0| of the reciprocal seed over every mantissa, at the ends of each interval."""
+    worst = Fraction(0)
+    for index in range(256):
+        value = Fraction((2 * 524288 // (513 + 2 * index) + 1) // 2, 1 << 10)
+        for frac in (Fraction(index, 256), Fraction(index + 1, 256)):
+            worst = max(worst, abs(1 - (1 + frac) * value))
+    return worst
+
+
+def newton_error(error):
+    """|1 - D r'| after r' = r (2 - D r) with three truncated operations, from |1 - D r|."""
+    inner = error * error + (1 + error) ** 2 * UNIT
+    return inner + gamma(2) * (1 + inner)
+
+
+@functools.cache
+def accuracy_figures():
+    g1, g2, g3, g4, g5 = (gamma(n) for n in range(1, 6))
+    rho = newton_error(newton_error(seed_error()))
+    kappa = (1 + g4) / min((1 - rho) * (1 - g3), 1 - g4)
+    sigma_s = (1 + g3) ** 2 * (1 + g1) - 1
+    alpha = g4 + (g4 + sigma_s) * kappa + g1 * (1 + sigma_s) * kappa
+    beta = rho * (1 + g3) * kappa
+    c1 = 4 * alpha + beta
+    eta = 4 * ((2 * g2 + g2 * g2 + g4) * kappa + g4) + beta
+    c_trace = 1 / ((1 - g4) * (1 - g2) * (1 - g5))
+    c_inv = (1 - 2 * TAU_MAX) / (1 - 3 * TAU_MAX) / (1 - g5)
+    w1, w2, w3 = TERM_WEIGHTS
+    total = w1 + w2 + w3
+    main = c_inv * total * c1 * c1 * c_trace / ((1 - TAU_MAX) * (1 - g5) * (1 - g2) * w1)
+    b3 = c_inv * total * 2 * g4 * g4 * c_inv / ((1 - UNIT) ** 6 * w2)
+    trunc = c_inv * total * Fraction(1, 2 ** (2 * (Y_FRAC - 8))) / ((1 - g2) * w3)
+    return dict(rho=rho, kappa=kappa, c1=c1, eta=eta, c_trace=c_trace, main=main,
+                kq2=b3 / main, kq3=trunc / main,
+                ktrace=TAU_MAX / (eta * c_trace) * (1 - g2),
+                kvel=VEL_BOUND ** 2 / main * (1 - g5), kdrift=DRIFT_BOUND ** 2 / main * (1 - g5))
+
+
+def fconst_up(value):
+    """The float constant just above a positive value, for a factor that must not be taken small."""
+    mant, exp = fconst(value)
+    return fnorm(mant + 1, MANT + 1, exp) if fvalue((mant, exp)) < value else (mant, exp)
+
 
 CONSTANTS = {
     "two": fconst(2),
     "k1": fconst(BDS_RATIO * 2 ** DRIFT_SHIFT),
     "k2": fconst(BDS_RATIO * BDS_RATIO * 2 ** (2 * DRIFT_SHIFT)),
     "ka": fconst(BDS_RATIO),
-    "kvel": fconst((VEL_BOUND * 2 ** 35 / ACCURACY_C) ** 2),
-    "kdrift": fconst((DRIFT_BOUND * 2 ** 35 / ACCURACY_C) ** 2),
+    "kvel": fconst(accuracy_figures()["kvel"]),
+    "kdrift": fconst(accuracy_figures()["kdrift"]),
+    "ktrace": fconst(accuracy_figures()["ktrace"]),
+    "kq2": fconst_up(accuracy_figures()["kq2"]),
+    "kq3": fconst_up(accuracy_figures()["kq3"]),
 }
 
 # integer sources of the converter, in select order
@@ -218,9 +281,9 @@ def build_ops():
     gps = cvt("wg", 2 * DRIFT_SHIFT)
     bds = cvt("wb", 0)
     a[3, 3] = fsum("a33", gps, mul("a33_b", bds, "k2"))
-    b = [cvt("bh%d" % i, -2) for i in range(3)]
-    gps = cvt("yg", DRIFT_SHIFT - 2)
-    bds = cvt("yb", -2)
+    b = [cvt("bh%d" % i, -Y_SHIFT) for i in range(3)]
+    gps = cvt("yg", DRIFT_SHIFT - Y_SHIFT)
+    bds = cvt("yb", -Y_SHIFT)
     b.append(fsum("b3", gps, mul("b3_b", bds, "k1")))
     floor = cvt("floor", 0)
 
@@ -257,8 +320,9 @@ def build_ops():
             acc = fsum("x%d_%d" % (i, k), acc, mul("xp%d_%d" % (i, k), l[k, i], x[k]), subtract=True)
         x[i] = acc
 
-    # accuracy test
-    # (A^-1)_kk = sum over i >= k of (L^-1)_ik^2 / d_i, with n = -L^-1 below the diagonal
+    # accuracy test (solver chapter, section Accuracy bound)
+    # G_k, the diagonal of the inverse of L D L^T, by forward substitution of the unit vectors:
+    # n = -L^-1 below the diagonal
     n = {(1, 0): l[1, 0], (2, 1): l[2, 1], (3, 2): l[3, 2]}
     n[2, 0] = fsum("n20", l[2, 0], mul("n20_p", l[2, 1], l[1, 0]), subtract=True)
     n[3, 1] = fsum("n31", l[3, 1], mul("n31_p", l[3, 2], l[2, 1]), subtract=True)
@@ -278,13 +342,24 @@ def build_ops():
     trace = mul("tr3", diagonal[3], inverse[3])
     for k in range(2, -1, -1):
         trace = fsum("tr%d" % k, trace, mul("trp%d" % k, diagonal[k], inverse[k]))
+    # the factors hold only while the perturbation stays below TAU_MAX of the scaled A
+    fsum("chk_tr", "ktrace", trace, subtract=True, check=True)
+    # sum a_jj x_j^2 without x_0, whose term is added last
     sum_x = None
-    for k in range(3, -1, -1):
+    for k in range(3, 0, -1):
         term = mul("sx%d" % k, mul("sxp%d" % k, diagonal[k], x[k]), x[k])
         sum_x = term if sum_x is None else fsum("sx%d_s" % k, sum_x, term)
+    # the two parts of b_3, squared, and the observation truncation
+    part_g = cvt("yg", DRIFT_SHIFT - Y_SHIFT, "t_")
+    part_b = cvt("yb", -Y_SHIFT, "t_")
+    parts = fsum("v_s", mul("v_g", part_g, part_g), mul("v_b", mul("v_b2", part_b, part_b), "k2"))
+    others = fsum("q_c", mul("q_v", mul("q_gv", inverse[3], parts), "kq2"), mul("q_s", diagonal[3], "kq3"))
+    rest = fsum("q_r", mul("q_tx", trace, sum_x), others)
+    x0_term = mul("q_x0", mul("q_x0p", mul("q_ts0", trace, diagonal[0]), x[0]), x[0])
     for k in range(4):
-        product = mul("ts%d" % k, mul("tk%d" % k, inverse[k], trace), sum_x)
-        fsum("chk_x%d" % k, "kvel" if k < 3 else "kdrift", product, subtract=True, check=True)
+        limit = fsum("lim%d" % k, "kvel" if k < 3 else "kdrift", mul("q_gr%d" % k, inverse[k], rest),
+                     subtract=True)
+        fsum("chk_x%d" % k, limit, mul("q_gx%d" % k, inverse[k], x0_term), subtract=True, check=True)
 
     # outputs and aid scaling
     for i in range(3):
@@ -456,7 +531,7 @@ def los_fields(words):
 
 def observation(delta, pred, rate, samples_diff):
     full = delta - (pred << 16) - samples_diff * rate
-    return full, saturate(full >> 8, 36)
+    return full, saturate(full >> (32 - Y_FRAC), Y_W)
 
 
 def accumulate(acc, h, weight, y, system, sign):
@@ -473,7 +548,7 @@ def accumulate(acc, h, weight, y, system, sign):
 
 def residual(h, weight, y, system, vel, drift):
     gsum = 8 * sum(component * v for component, v in zip(h, vel)) + drift_coeff_resid(system) * drift
-    r = saturate(y - (gsum >> 17), 36)
+    r = saturate((y >> (Y_FRAC - 24)) - (gsum >> 17), 36)
     r2 = min((r * r) >> 32, (1 << 35) - 1)
     return weight * r2
 
@@ -666,7 +741,7 @@ def aid_sweep(count, seed):
 # exact weighted least squares of the same integer inputs
 
 def exact_solution(los, ep, deltas, mask, truncated=False):
-    """truncated: of the observations that the solver takes, in 2^-24 cycle, instead of the full ones."""
+    """truncated: of the observations that the solver takes, in 2^-Y_FRAC cycle, instead of the full ones."""
     rows = []
     for ch, (delta, ok, system) in enumerate(deltas):
         if not mask >> ch & 1:
@@ -674,7 +749,7 @@ def exact_solution(los, ep, deltas, mask, truncated=False):
         h, weight, pred, rate = los_fields(los[ch])
         full, y = observation(delta, pred, rate, ep["samples_diff"])
         g = [Fraction(c, 1 << 22) for c in h] + [BDS_RATIO if system else Fraction(1)]
-        rows.append((g, weight, Fraction(y, 1 << 24) if truncated else Fraction(full, 1 << 32)))
+        rows.append((g, weight, Fraction(y, 1 << Y_FRAC) if truncated else Fraction(full, 1 << 32)))
     a = [[sum(w * g[i] * g[j] for g, w, _ in rows) for j in range(4)] for i in range(4)]
     b = [sum(w * g[i] * y for g, w, y in rows) for i in range(4)]
     for col in range(4):
@@ -796,20 +871,45 @@ def solve_values(sources):
     return values
 
 
-def rounding_ratio(los, ep, deltas, out):
-    """Largest error of the unknowns before the output truncation, against the exact solution of the
-    truncated observations, over 2^-35 sqrt((A^-1)_kk tr(diag(A) A^-1) sum a_jj x_j^2)."""
+def bound_ratio(los, ep, deltas, out):
+    """Largest distance of an unknown before the output truncation from the exact solution of the
+    full observations, over the bound that the accuracy test proves for it (below 1 by the proof),
+    and the smallest and largest exponent of any nonzero value of the solve."""
     import math
     sources = [out["sums"][name] for name in CVT_SOURCES[:19]] + [1, 1]
     values = solve_values(sources)
-    exact = exact_solution(los, ep, deltas, out["mask"], truncated=True)
-    x = [float(value) for value in exact[0:3]] + [float(exact[3]) * 2 ** 8]
-    a = solver_matrix(los, deltas, out["mask"])
-    inverse = inverse_diagonal(a)
-    trace = sum(a[k][k] * inverse[k] for k in range(4))
-    sum_x = sum(a[k][k] * x[k] ** 2 for k in range(4))
-    got = [float(fvalue(values["x%d_%d" % (k, k + 1)])) for k in range(3)] + [float(fvalue(values["u3"]))]
-    return max(abs(got[k] - x[k]) / (2 ** -35 * math.sqrt(inverse[k] * trace * sum_x)) for k in range(4))
+    exact = exact_solution(los, ep, deltas, out["mask"])
+    x = [value for value in exact[0:3]] + [exact[3] * 2 ** 8]
+    got = [fvalue(values["x%d_%d" % (k, k + 1)]) for k in range(3)] + [fvalue(values["u3"])]
+    main = accuracy_figures()["main"]
+    ratio = 0.0
+    for k in range(4):
+        bound = math.sqrt(float(main * (fvalue(values["q_gr%d" % k]) + fvalue(values["q_gx%d" % k]))))
+        ratio = max(ratio, float(abs(got[k] - x[k])) / bound)
+    exponents = [value[1] for value in values.values() if value[0]]
+    return ratio, min(exponents), max(exponents)
+
+
+# the two four-channel epochs of the solve accuracy report, as (h, weight, system, y in 2^-24
+# cycle) and the pivot floor: the test before this one accepted both, 1.004e-3 m/s and 2.99 m/s off
+ACCURACY_CASES = {
+    "case-a": ([((-7748, -20586, -1405), 3, 0, 1838453), ((-5449, -12275, -17475), 64002, 1, 3934834),
+                ((-9635, 13109, -14870), 64770, 1, 3752890), ((12528, 14188, -11550), 62242, 1, 2431811)],
+               0x10000),
+    "case-b": ([((15308, 12494, 9764), 2, 0, 8), ((-20533, 7411, 3045), 9, 1, -26),
+                ((8099, 20226, -3334), 20025, 1, -11), ((-11678, -1859, 18602), 13995, 1, -5)], 1),
+}
+
+
+def case_epoch(rows, channels):
+    """LOS words and deltas that give the solver exactly the observations y of the rows."""
+    los = []
+    deltas = []
+    for ch in range(channels):
+        h, weight, system, y = rows[ch] if ch < len(rows) else ((1000, 0, 0), 0, 0, 0)
+        los.append([(h[0] & 0xFFFF) << 16 | h[1] & 0xFFFF, (h[2] & 0xFFFF) << 16 | weight, 0, 0])
+        deltas.append([y << 8, 1, system])
+    return los, deltas
 
 
 def pivot_ratio(los, deltas, mask):
@@ -830,11 +930,18 @@ def accuracy_set(job):
     rng = random.Random(seed)
     cfg = dict(base_cfg(), integrity_en=0)
     tally = {"epochs": 0, "accepted": 0, "pivot": 0, "test": 0, "missed": 0, "in_ratio": 0,
-             "in_ratio_test": 0, "in_ratio_missed": 0, "speed": 0.0, "drift": 0.0, "rounding": 0.0}
+             "in_ratio_test": 0, "in_ratio_missed": 0, "speed": 0.0, "drift": 0.0, "rounding": 0.0,
+             "exp_low": 0, "exp_high": 0}
     worst = (0.0, None)
     channels = tdcp_params.num_channels()
     for _ in range(count):
-        if kind == "example":
+        ep = {"samples_ok": 1, "samples_diff": rng.randint(-2, 2), "number": 0}
+        if kind in ACCURACY_CASES:
+            rows, floor = ACCURACY_CASES[kind]
+            los, deltas = case_epoch(rows, channels)
+            cfg["pivot_floor"] = floor
+            ep["samples_diff"] = 0
+        elif kind == "example":
             geometry = ACCURACY_EXAMPLE + [((1000, 0, 0), 0, 0)] * (channels - 4)
             los, deltas = make_epoch(rng, channels, 0, 5, 0.005, geometry=geometry,
                                      velocity=random_velocity(rng, 300))
@@ -845,13 +952,12 @@ def accuracy_set(job):
             velocity = random_velocity(rng, 5000)
             los, deltas = make_epoch(rng, 20, 0, 60, 0.01, velocity=velocity)
             tally["speed"] = max(tally["speed"], sum(c * c for c in velocity) ** 0.5)
-        ep = {"samples_ok": 1, "samples_diff": rng.randint(-2, 2), "number": 0}
         out = run_epoch(cfg, True, los, ep, deltas, False)
         tally["epochs"] += 1
         in_ratio = pivot_ratio(los, deltas, out["mask"]) >= 1 / 4096
         tally["in_ratio"] += in_ratio
         if out["code"] == 3:
-            pivot = any(not name.startswith("chk_x") for name in out["checks"])
+            pivot = any(name in ("chk0", "chk1", "chk2", "chk3") for name in out["checks"])
             tally["pivot" if pivot else "test"] += 1
             tally["in_ratio_test"] += in_ratio and not pivot
             continue
@@ -861,7 +967,10 @@ def accuracy_set(job):
         tally["drift"] = max(tally["drift"], abs(float(exact[3])))
         error = max(max(abs(got[i] - float(exact[i])) for i in range(3)) * 1024, abs(got[3] - float(exact[3])) * 4096)
         tally["missed"] += error > 1
-        tally["rounding"] = max(tally["rounding"], rounding_ratio(los, ep, deltas, out))
+        ratio, low, high = bound_ratio(los, ep, deltas, out)
+        tally["rounding"] = max(tally["rounding"], ratio)
+        tally["exp_low"] = min(tally["exp_low"], low)
+        tally["exp_high"] = max(tally["exp_high"], high)
         tally["in_ratio_missed"] += in_ratio and error > 1
         if error > worst[0]:
             worst = (error, "seed %d epoch %d" % (seed, tally["epochs"] - 1))
@@ -871,17 +980,19 @@ def accuracy_set(job):
 def accuracy(count, seed, jobs):
     """Solutions against exact weighted least squares over three sets; False on any accepted miss."""
     import multiprocessing
-    sets = [("normal", count), ("example", max(count // 10, 1)), ("small", count)]
+    sets = [("normal", count), ("example", max(count // 10, 1)), ("small", count), ("case-a", 1), ("case-b", 1)]
     passed = True
     with multiprocessing.Pool(jobs) as pool:
         for number, (kind, total) in enumerate(sets):
             shares = [(kind, seed * 1000 + number * 100 + index, total // jobs + (index < total % jobs))
-                      for index in range(jobs)]
+                      for index in range(min(jobs, total))]
             results = pool.map(accuracy_set, shares)
             tally = {name: sum(result[0][name] for result in results) for name in results[0][0]}
             tally["speed"] = max(result[0]["speed"] for result in results)
             tally["drift"] = max(result[0]["drift"] for result in results)
             tally["rounding"] = max(result[0]["rounding"] for result in results)
+            tally["exp_low"] = min(result[0]["exp_low"] for result in results)
+            tally["exp_high"] = max(result[0]["exp_high"] for result in results)
             worst = max((result[1] for result in results), key=lambda item: item[0])
             print("%s: %d epochs, %d with the pivot ratio within 4096; accepted %d, refused %d by the pivot floor "
                   "and %d by the accuracy test (%d within the ratio); %d accepted over the bound (%d within the "
@@ -889,11 +1000,11 @@ def accuracy(count, seed, jobs):
                       kind, tally["epochs"], tally["in_ratio"], tally["accepted"], tally["pivot"], tally["test"],
                       tally["in_ratio_test"], tally["missed"], tally["in_ratio_missed"], worst[0], worst[1]))
             if tally["accepted"]:
-                print("%s: rounding error at most %.2f times the estimate, against the program's %d" % (
-                    kind, tally["rounding"], ACCURACY_C))
+                print("%s: error before the output truncation at most %.4f of the proved bound; exponents of "
+                      "accepted solves from %d to %d" % (kind, tally["rounding"], tally["exp_low"], tally["exp_high"]))
             if kind == "normal":
                 print("normal: largest |v| %.1f m/s, largest |d| %.2f cycles" % (tally["speed"], tally["drift"]))
-            passed = passed and tally["missed"] == 0
+            passed = passed and tally["missed"] == 0 and tally["rounding"] < 1
     return passed
 
 
@@ -1004,6 +1115,11 @@ def scenario(seed, channels):
     geometry = ACCURACY_EXAMPLE + [((1000, 0, 0), 0, 0)] * (channels - 4)
     los, deltas = make_epoch(rng, channels, 0, 5, 0.005, geometry=geometry, velocity=random_velocity(rng, 300))
     epoch(cfg, los_next=los, deltas=deltas)
+    # the two epochs of the accuracy report, which the test refuses: each must give a solution
+    # within the bound or code 3
+    for rows, floor in ACCURACY_CASES.values():
+        los, deltas = case_epoch(rows, channels)
+        epoch(dict(cfg, pivot_floor=floor), los_next=los, deltas=deltas, diff=0)
     return steps
 
 
@@ -1136,6 +1252,8 @@ def write_rom_pkg(path, command):
     for name, index, mant, exp in consts:
         lines.append("  localparam logic [MANT+EXP_W-1:0] CONST_%s = {%d'h%X, %d'h%X};" % (
             name.upper(), MANT, mant & ((1 << MANT) - 1), EXP_W, exp & ((1 << EXP_W) - 1)))
+    lines.append("  localparam logic [NUM_CONSTS-1:0][MANT+EXP_W-1:0] CONSTS = {%s};" % ", ".join(
+        "CONST_%s" % name.upper() for name, _, _, _ in reversed(consts)))
     lines.append("")
     lines.append("  typedef struct packed {")
     lines.append("    logic valid;")

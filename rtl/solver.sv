@@ -321,7 +321,7 @@ module solver
   logic [N-1:0]       system_q;
   logic [2**CH_W-1:0] system_flags;
   logic [4:0]         used_count_q;
-  logic signed [35:0] worst_y_q;
+  logic signed [41:0] worst_y_q;
 
   // indexed by any channel number, with 0 past the last channel
   assign system_flags = (2 ** CH_W)'(system_q);
@@ -388,21 +388,23 @@ module solver
     end
   end
 
-  // lane W, 36 x 36, and lane N, 36 x 18
-  logic signed [35:0] wide_a;
-  logic signed [35:0] wide_b;
-  logic signed [71:0] wide_product;
-  logic signed [71:0] wide_q;
+  // lane W, MANT x MANT for the solve engine's mantissas and the 42-bit observation, and lane N,
+  // 36 x 18; the residual square and the aid scaling take operands of 36 bits or fewer, whose
+  // products fit in bits [71:0]
+  logic signed [MANT-1:0] wide_a;
+  logic signed [MANT-1:0] wide_b;
+  logic signed [2*MANT-1:0] wide_product;
+  logic signed [2*MANT-1:0] wide_q;
   logic signed [35:0] narrow_a;
   logic signed [17:0] narrow_b;
   logic signed [53:0] narrow_product;
   logic signed [53:0] narrow_q;
-  logic signed [35:0] engine_a;
-  logic signed [35:0] engine_b;
+  logic signed [MANT-1:0] engine_a;
+  logic signed [MANT-1:0] engine_b;
   logic signed [31:0] scale_a;
   logic signed [35:0] scale_b;
 
-  solver_mul u_mul_wide (
+  solver_mul #(.A_W(MANT), .B_W(MANT)) u_mul_wide (
     .clk     (clk),
     .a       (wide_a),
     .b       (wide_b),
@@ -425,7 +427,7 @@ module solver
   logic signed [31:0] drift_fix;
   logic [NUM_FIX-1:0][FIX_W-1:0] fixed;
   logic signed [32:0] wh_q [3];
-  logic signed [35:0] y_q;
+  logic signed [41:0] y_q;
   logic signed [35:0] residual_q;
   logic signed [35:0] square_q;
   logic [15:0]        ring_weight_read;
@@ -455,18 +457,18 @@ module solver
       wide_a = engine_a;
       wide_b = engine_b;
     end else if (state == S_SCALE) begin
-      wide_a = 36'(scale_a);
+      wide_a = MANT'(scale_a);
       wide_b = scale_b;
     end else if (residual_mode) begin
       if (tag_valid[0]) begin
-        wide_a = 36'(stage_a_h[0]);
-        wide_b = 36'(vel_fix[0]);
+        wide_a = MANT'(stage_a_h[0]);
+        wide_b = MANT'(vel_fix[0]);
         narrow_a = 36'(stage_a_rate);
         narrow_b = samples_diff_q;
       end
       if (tag_valid[1]) begin
         wide_a = tag_system[1] ? 36'(DRIFT_BDS) : 36'(DRIFT_GPS);
-        wide_b = 36'(drift_fix);
+        wide_b = MANT'(drift_fix);
         narrow_a = 36'(vel_fix[1]);
         narrow_b = 18'(stage_a_h[1]);
       end
@@ -494,16 +496,16 @@ module solver
         end
       end
       if (tag_valid[7]) begin
-        wide_a = 36'(wh_q[0]);
-        wide_b = 36'(stage_b_h[0]);
+        wide_a = MANT'(wh_q[0]);
+        wide_b = MANT'(stage_b_h[0]);
       end
       if (tag_valid[8]) begin
         wide_a = y_q;
-        wide_b = 36'(stage_b_weight);
+        wide_b = MANT'(stage_b_weight);
       end
       for (int index = 0; index < 3; index++) begin
         if (tag_valid[9 + index]) begin
-          wide_a = 36'(wh_q[index]);
+          wide_a = MANT'(wh_q[index]);
           wide_b = y_q;
         end
       end
@@ -512,14 +514,14 @@ module solver
         narrow_b = 18'(stage_b_h[1]);
       end
       if (tag_valid[12]) begin
-        wide_a = 36'(wh_q[0]);
-        wide_b = 36'(stage_b_h[1]);
+        wide_a = MANT'(wh_q[0]);
+        wide_b = MANT'(stage_b_h[1]);
         narrow_a = 36'(wh_q[1]);
         narrow_b = 18'(stage_b_h[2]);
       end
       if (tag_valid[13]) begin
-        wide_a = 36'(wh_q[0]);
-        wide_b = 36'(stage_b_h[2]);
+        wide_a = MANT'(wh_q[0]);
+        wide_b = MANT'(stage_b_h[2]);
         narrow_a = 36'(wh_q[2]);
         narrow_b = 18'(stage_b_h[2]);
       end
@@ -560,9 +562,9 @@ module solver
       if (tag_negate[7])
         y_q <= worst_y_q;
       else if (y_full_q[51:43] != {9{y_full_q[51]}})
-        y_q <= {y_full_q[51], {35{~y_full_q[51]}}};
+        y_q <= {y_full_q[51], {41{~y_full_q[51]}}};
       else
-        y_q <= y_full_q[43:8];
+        y_q <= y_full_q[43:2];
     end
   end
 
@@ -586,7 +588,7 @@ module solver
   logic [4:0]        narrow_sum_index;
   logic [53:0]       narrow_sum_value;
   logic [4:0]        cvt_source;
-  logic [72:0]       wide_read;
+  logic [78:0]       wide_read;
   logic [53:0]       narrow_read;
   logic [CVT_W-1:0]  cvt_value;
 
@@ -662,10 +664,10 @@ module solver
   end
 
   solver_sum_lane #(
-    .W       (73),
-    .LOW     (37),
+    .W       (79),
+    .LOW     (40),
     .SUMS    (8),
-    .WIDTHS  ({8'd54, 8'd54, 8'd54, 8'd73, 8'd73, 8'd73, 8'd58, 8'd58}),
+    .WIDTHS  ({8'd54, 8'd54, 8'd54, 8'd79, 8'd79, 8'd79, 8'd64, 8'd64}),
     .SOURCES ({5'd0, 5'd1, 5'd2, 5'd14, 5'd15, 5'd16, SUM_YG, SUM_YB})
   ) u_sums_wide (
     .clk        (clk),
@@ -674,7 +676,7 @@ module solver
     .en         (wide_sum_en),
     .negate     (wide_sum_negate),
     .index      (wide_sum_index),
-    .value      (73'(wide_q)),
+    .value      (79'(wide_q)),
     .read_index (cvt_source),
     .read_value (wide_read)
   );
@@ -714,7 +716,7 @@ module solver
     logic [30:0]      sum_high_b_q;
     logic signed [61:0] gsum_q;
     logic signed [45:0] residual_full_q;
-    logic [3:0][35:0] ring_y;
+    logic [3:0][41:0] ring_y;
     logic [3:0][15:0] ring_weight;
     logic [1:0]       ring_y_ch_q;
     logic [1:0]       ring_write_ch_q;
@@ -780,7 +782,7 @@ module solver
       if (tag_valid[8])
         gsum_q <= {sum_high_a_q + sum_high_b_q + 31'(sum_carry_q), sum_low_q};
       if (tag_valid[9]) begin
-        residual_full_q <= 46'(y_q) - 46'($signed(gsum_q[61:17]));
+        residual_full_q <= 46'($signed(y_q[41:6])) - 46'($signed(gsum_q[61:17]));
         ring_y[ring_y_ch_q] <= y_q;
       end
       if (tag_valid[10]) begin

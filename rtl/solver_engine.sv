@@ -62,7 +62,7 @@ module solver_engine
   logic [2**REG_W-1:0][FW-1:0] operands;
 
   // every index of a source field names an entry, and the unused ones read 0
-  assign operands = {{SPARE{FW'(0)}}, CONST_KDRIFT, CONST_KVEL, CONST_KA, CONST_K2, CONST_K1, CONST_TWO, regs};
+  assign operands = {{SPARE{FW'(0)}}, CONSTS, regs};
 
   // multiply, on the shared lane
   logic [FW-1:0]          mul_op_a;
@@ -159,7 +159,7 @@ module solver_engine
   logic          seed_valid;
 
   assign seed_valid = (word_q.misc.kind == 2'd2);
-  assign seed_result = {1'b0, seed_value(add_op_a[FW-3 -: 8]), 25'd0,
+  assign seed_result = {1'b0, seed_value(add_op_a[FW-3 -: 8]), {(MANT - 11){1'b0}},
                         EXP_W'(-add_op_a[EXP_W-1:0] - EXP_W'(2 * MANT - 3))};
 
   // integer to float
@@ -239,8 +239,11 @@ module solver_engine
   assign fix_left = (MANT + 15)'(fix_mant_q) <<< fix_amount_q[3:0];
   assign fix_right = fix_mant_q >>> 6'(-fix_amount_q);
 
+  // a mantissa wider than the result saturates on both shifts
   always_comb begin
-    if (fix_amount_q[6])
+    if (fix_amount_q[6] && fix_right[MANT-1:FIX_W-1] != {(MANT + 1 - FIX_W){fix_right[MANT-1]}})
+      fix_result = {fix_right[MANT-1], {(FIX_W - 1){~fix_right[MANT-1]}}};
+    else if (fix_amount_q[6])
       fix_result = FIX_W'(fix_right);
     else if (fix_left[MANT+14:FIX_W-1] != {(MANT + 16 - FIX_W){fix_left[MANT+14]}})
       fix_result = {fix_left[MANT+14], {(FIX_W - 1){~fix_left[MANT+14]}}};

@@ -12,509 +12,543 @@ module solver_program
       0: begin
         word.misc = '{2'd1, 5'd0, 5'd0, 7'sd0};
       end
+      2: begin
+        word.misc = '{2'd1, 5'd2, 5'd2, 7'sd0};
+      end
       3: begin
         word.add.src_a = 5'd0;
         word.misc = '{2'd2, 5'd1, 5'd0, 7'sd0};
       end
       4: begin
-        word.mul = '{1'b1, 5'd2, 5'd0, 5'd1};
-        word.misc = '{2'd1, 5'd2, 5'd9, 7'sd0};
+        word.mul = '{1'b1, 5'd4, 5'd0, 5'd1};
+        word.misc = '{2'd1, 5'd3, 5'd1, 7'sd0};
+      end
+      6: begin
+        word.misc = '{2'd1, 5'd5, 5'd9, 7'sd0};
       end
       7: begin
-        word.mul = '{1'b1, 5'd3, 5'd2, 5'd15};
-      end
-      8: begin
-        word.misc = '{2'd1, 5'd2, 5'd2, 7'sd0};
+        word.misc = '{2'd1, 5'd4, 5'd20, 7'sd0};
       end
       9: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd14, 5'd2};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd7, 5'd14, 5'd4};
+        word.misc = '{2'd1, 5'd6, 5'd6, 7'sd14};
       end
       10: begin
-        word.misc = '{2'd1, 5'd4, 5'd6, 7'sd14};
-      end
-      13: begin
-        word.misc = '{2'd1, 5'd1, 5'd20, 7'sd0};
-      end
-      14: begin
-        word.mul = '{1'b1, 5'd5, 5'd1, 5'd5};
-      end
-      18: begin
-        word.misc = '{2'd1, 5'd6, 5'd3, 7'sd0};
-      end
-      19: begin
-        word.mul = '{1'b1, 5'd8, 5'd0, 5'd5};
-      end
-      20: begin
-        word.misc = '{2'd1, 5'd7, 5'd1, 7'sd0};
-      end
-      24: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd9, 5'd14, 5'd8};
-      end
-      25: begin
-        word.add.src_a = 5'd1;
-        word.misc = '{2'd2, 5'd8, 5'd0, 7'sd0};
-      end
-      26: begin
-        word.mul = '{1'b1, 5'd5, 5'd1, 5'd8};
-      end
-      29: begin
-        word.mul = '{1'b1, 5'd5, 5'd5, 5'd9};
-      end
-      31: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd9, 5'd14, 5'd5};
-      end
-      34: begin
-        word.mul = '{1'b1, 5'd10, 5'd7, 5'd5};
-      end
-      36: begin
-        word.mul = '{1'b1, 5'd11, 5'd2, 5'd5};
-      end
-      39: begin
-        word.mul = '{1'b1, 5'd8, 5'd10, 5'd7};
-      end
-      42: begin
-        word.mul = '{1'b1, 5'd6, 5'd8, 5'd9};
-      end
-      43: begin
-        word.mul = '{1'b1, 5'd3, 5'd11, 5'd7};
-      end
-      44: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd4, 5'd6, 5'd8};
-      end
-      47: begin
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd9, 5'd4, 5'd3};
-      end
-      49: begin
+        word.mul = '{1'b1, 5'd1, 5'd5, 5'd15};
         word.add.src_a = 5'd4;
-        word.misc = '{2'd2, 5'd8, 5'd0, 7'sd0};
-      end
-      50: begin
-        word.mul = '{1'b1, 5'd12, 5'd4, 5'd8};
-      end
-      52: begin
-        word.mul = '{1'b1, 5'd12, 5'd9, 5'd5};
-      end
-      55: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd13, 5'd14, 5'd12};
-      end
-      60: begin
-        word.mul = '{1'b1, 5'd8, 5'd8, 5'd13};
-      end
-      65: begin
-        word.mul = '{1'b1, 5'd1, 5'd4, 5'd8};
-        word.misc = '{2'd1, 5'd13, 5'd10, 7'sd0};
-      end
-      66: begin
-        word.mul = '{1'b1, 5'd1, 5'd10, 5'd10};
-        word.misc = '{2'd1, 5'd13, 5'd4, 7'sd0};
-      end
-      68: begin
-        word.mul = '{1'b1, 5'd3, 5'd13, 5'd15};
-      end
-      69: begin
-        word.mul = '{1'b1, 5'd13, 5'd1, 5'd6};
-      end
-      70: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd7, 5'd14, 5'd1};
-      end
-      71: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd3, 5'd13, 5'd3};
-      end
-      72: begin
-        word.mul = '{1'b1, 5'd7, 5'd11, 5'd2};
-        word.misc = '{2'd1, 5'd13, 5'd7, 7'sd14};
-      end
-      74: begin
-        word.mul = '{1'b1, 5'd8, 5'd12, 5'd7};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd13, 5'd14, 5'd13};
-      end
-      75: begin
-        word.mul = '{1'b1, 5'd13, 5'd8, 5'd7};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd6, 5'd13, 5'd3};
-        word.misc = '{2'd1, 5'd8, 5'd11, 7'sd0};
-      end
-      78: begin
-        word.mul = '{1'b1, 5'd1, 5'd8, 5'd15};
-      end
-      79: begin
-        word.mul = '{1'b1, 5'd6, 5'd6, 5'd13};
-        word.misc = '{2'd1, 5'd1, 5'd13, 7'sd0};
-      end
-      80: begin
-        word.mul = '{1'b1, 5'd1, 5'd3, 5'd13};
-      end
-      81: begin
-        word.mul = '{1'b1, 5'd7, 5'd1, 5'd13};
-        word.misc = '{2'd1, 5'd8, 5'd8, 7'sd14};
-      end
-      82: begin
-        word.mul = '{1'b1, 5'd7, 5'd1, 5'd16};
-        word.misc = '{2'd1, 5'd8, 5'd5, 7'sd0};
-      end
-      83: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd6, 5'd8};
-      end
-      84: begin
-        word.mul = '{1'b1, 5'd8, 5'd6, 5'd17};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd7, 5'd8, 5'd1};
-      end
-      85: begin
-        word.mul = '{1'b1, 5'd9, 5'd1, 5'd3};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd6, 5'd8, 5'd7};
-        word.misc = '{2'd1, 5'd8, 5'd12, 7'sd28};
-      end
-      86: begin
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd6, 5'd5, 5'd7};
-      end
-      87: begin
-        word.mul = '{1'b1, 5'd9, 5'd12, 5'd2};
-      end
-      88: begin
-        word.mul = '{1'b1, 5'd9, 5'd2, 5'd13};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd7, 5'd8, 5'd7};
-      end
-      89: begin
-        word.mul = '{1'b1, 5'd3, 5'd12, 5'd9};
-        word.add.src_a = 5'd6;
-        word.misc = '{2'd3, 5'd4, 5'd0, 7'sd48};
-      end
-      90: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd3, 5'd6, 5'd9};
-      end
-      91: begin
-        word.misc = '{2'd1, 5'd8, 5'd14, -7'sd2};
-      end
-      92: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd7, 5'd7, 5'd9};
-      end
-      93: begin
-        word.mul = '{1'b1, 5'd2, 5'd9, 5'd3};
-        word.add.src_a = 5'd8;
-        word.misc = '{2'd3, 5'd5, 5'd0, 7'sd48};
-      end
-      94: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd7, 5'd3};
-      end
-      95: begin
-        word.mul = '{1'b1, 5'd4, 5'd8, 5'd5};
-        word.add.src_a = 5'd3;
         word.misc = '{2'd2, 5'd5, 5'd0, 7'sd0};
       end
-      96: begin
-        word.mul = '{1'b1, 5'd0, 5'd3, 5'd5};
-        word.misc = '{2'd1, 5'd7, 5'd19, 7'sd0};
+      11: begin
+        word.mul = '{1'b1, 5'd7, 5'd4, 5'd5};
       end
-      97: begin
-        word.mul = '{1'b1, 5'd0, 5'd9, 5'd2};
+      14: begin
+        word.mul = '{1'b1, 5'd8, 5'd1, 5'd7};
       end
-      98: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd7, 5'd2};
+      18: begin
+        word.misc = '{2'd1, 5'd1, 5'd3, 7'sd0};
       end
-      99: begin
-        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd4, 5'd7};
+      19: begin
+        word.mul = '{1'b1, 5'd0, 5'd0, 5'd8};
+        word.misc = '{2'd1, 5'd6, 5'd19, 7'sd0};
       end
-      100: begin
-        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd0, 5'd7};
+      20: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd0, 5'd6, 5'd1};
       end
-      101: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd14, 5'd0};
+      21: begin
+        word.misc = '{2'd1, 5'd9, 5'd4, 7'sd0};
       end
-      102: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd2, 5'd0};
+      22: begin
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd0, 5'd6};
+        word.misc = '{2'd1, 5'd10, 5'd7, 7'sd14};
       end
-      106: begin
-        word.mul = '{1'b1, 5'd5, 5'd5, 5'd2};
+      24: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd7, 5'd14, 5'd0};
       end
-      111: begin
-        word.mul = '{1'b1, 5'd3, 5'd3, 5'd5};
+      25: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd7, 5'd14, 5'd7};
       end
-      115: begin
-        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd3, 5'd7};
-      end
-      116: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd3, 5'd14, 5'd3};
-      end
-      121: begin
-        word.mul = '{1'b1, 5'd3, 5'd5, 5'd3};
-      end
-      126: begin
-        word.mul = '{1'b1, 5'd5, 5'd0, 5'd3};
-      end
-      131: begin
-        word.mul = '{1'b1, 5'd0, 5'd5, 5'd0};
-      end
-      132: begin
-        word.misc = '{2'd1, 5'd0, 5'd18, -7'sd2};
-      end
-      135: begin
-        word.mul = '{1'b1, 5'd2, 5'd0, 5'd15};
-        word.misc = '{2'd1, 5'd0, 5'd17, 7'sd12};
-      end
-      136: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd2, 5'd0};
-      end
-      138: begin
-        word.misc = '{2'd1, 5'd2, 5'd15, -7'sd2};
-      end
-      139: begin
-        word.mul = '{1'b1, 5'd8, 5'd10, 5'd8};
-      end
-      140: begin
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd2, 5'd0, 5'd2};
-      end
-      141: begin
-        word.mul = '{1'b1, 5'd8, 5'd12, 5'd8};
-        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd0, 5'd7};
-        word.misc = '{2'd2, 5'd7, 5'd0, 7'sd0};
-      end
-      142: begin
-        word.mul = '{1'b1, 5'd2, 5'd0, 5'd7};
-      end
-      143: begin
-        word.mul = '{1'b1, 5'd2, 5'd11, 5'd8};
-      end
-      144: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd2, 5'd8};
-      end
-      145: begin
-        word.misc = '{2'd1, 5'd8, 5'd16, -7'sd2};
-      end
-      146: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd8, 5'd2, 5'd8};
-      end
-      147: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd14, 5'd2};
-      end
-      148: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd8, 5'd2};
-      end
-      149: begin
-        word.mul = '{1'b1, 5'd7, 5'd9, 5'd2};
-      end
-      150: begin
-        word.mul = '{1'b1, 5'd7, 5'd1, 5'd2};
-      end
-      151: begin
-        word.mul = '{1'b1, 5'd2, 5'd2, 5'd13};
-      end
-      152: begin
-        word.mul = '{1'b1, 5'd7, 5'd7, 5'd2};
-      end
-      154: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd8, 5'd7};
-      end
-      155: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd8, 5'd2, 5'd7};
-      end
-      157: begin
-        word.mul = '{1'b1, 5'd8, 5'd0, 5'd7};
-      end
-      158: begin
-        word.mul = '{1'b1, 5'd8, 5'd5, 5'd1};
-      end
-      160: begin
-        word.mul = '{1'b1, 5'd8, 5'd5, 5'd8};
-      end
-      161: begin
-        word.mul = '{1'b1, 5'd0, 5'd8, 5'd3};
-      end
-      162: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd8, 5'd14, 5'd8};
-      end
-      163: begin
-        word.mul = '{1'b1, 5'd8, 5'd1, 5'd1};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd7, 5'd9, 5'd8};
-      end
-      165: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd8, 5'd0, 5'd8};
-      end
-      167: begin
-        word.mul = '{1'b1, 5'd7, 5'd7, 5'd8};
-      end
-      168: begin
-        word.mul = '{1'b1, 5'd8, 5'd8, 5'd3};
-      end
-      170: begin
-        word.mul = '{1'b1, 5'd8, 5'd1, 5'd10};
-      end
-      171: begin
-        word.mul = '{1'b1, 5'd13, 5'd7, 5'd7};
-      end
-      172: begin
+      29: begin
         word.mul = '{1'b1, 5'd8, 5'd8, 5'd7};
       end
+      34: begin
+        word.mul = '{1'b1, 5'd11, 5'd3, 5'd8};
+      end
+      35: begin
+        word.mul = '{1'b1, 5'd12, 5'd2, 5'd8};
+      end
+      39: begin
+        word.mul = '{1'b1, 5'd13, 5'd11, 5'd3};
+      end
+      41: begin
+        word.mul = '{1'b1, 5'd1, 5'd12, 5'd3};
+      end
+      44: begin
+        word.mul = '{1'b1, 5'd7, 5'd5, 5'd7};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd1, 5'd13};
+      end
+      49: begin
+        word.add.src_a = 5'd5;
+        word.misc = '{2'd2, 5'd13, 5'd0, 7'sd0};
+      end
+      50: begin
+        word.mul = '{1'b1, 5'd1, 5'd5, 5'd13};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd4, 5'd9, 5'd1};
+      end
+      54: begin
+        word.mul = '{1'b1, 5'd1, 5'd4, 5'd7};
+      end
+      55: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd9, 5'd14, 5'd1};
+      end
+      58: begin
+        word.misc = '{2'd1, 5'd9, 5'd10, 7'sd0};
+      end
+      60: begin
+        word.mul = '{1'b1, 5'd13, 5'd13, 5'd9};
+      end
+      62: begin
+        word.mul = '{1'b1, 5'd9, 5'd0, 5'd8};
+      end
+      65: begin
+        word.mul = '{1'b1, 5'd3, 5'd5, 5'd13};
+      end
+      66: begin
+        word.mul = '{1'b1, 5'd3, 5'd9, 5'd15};
+      end
+      67: begin
+        word.mul = '{1'b1, 5'd3, 5'd9, 5'd3};
+      end
+      70: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd10, 5'd14, 5'd3};
+      end
+      71: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd10, 5'd10, 5'd3};
+      end
+      73: begin
+        word.misc = '{2'd1, 5'd13, 5'd13, 7'sd0};
+      end
+      75: begin
+        word.mul = '{1'b1, 5'd1, 5'd13, 5'd10};
+      end
+      76: begin
+        word.mul = '{1'b1, 5'd3, 5'd13, 5'd16};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd10, 5'd10, 5'd3};
+      end
+      77: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd3, 5'd14, 5'd1};
+      end
+      78: begin
+        word.mul = '{1'b1, 5'd3, 5'd12, 5'd2};
+        word.misc = '{2'd1, 5'd13, 5'd12, 7'sd28};
+      end
+      79: begin
+        word.misc = '{2'd1, 5'd13, 5'd5, 7'sd0};
+      end
+      80: begin
+        word.mul = '{1'b1, 5'd0, 5'd4, 5'd1};
+      end
+      81: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd3, 5'd13, 5'd3};
+        word.misc = '{2'd1, 5'd7, 5'd11, 7'sd0};
+      end
+      82: begin
+        word.mul = '{1'b1, 5'd7, 5'd7, 5'd3};
+      end
+      83: begin
+        word.mul = '{1'b1, 5'd7, 5'd10, 5'd1};
+      end
+      84: begin
+        word.mul = '{1'b1, 5'd13, 5'd9, 5'd0};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd13, 5'd3};
+      end
+      85: begin
+        word.mul = '{1'b1, 5'd3, 5'd0, 5'd4};
+      end
+      86: begin
+        word.mul = '{1'b1, 5'd3, 5'd7, 5'd15};
+      end
+      87: begin
+        word.mul = '{1'b1, 5'd5, 5'd7, 5'd17};
+        word.add.src_a = 5'd7;
+        word.misc = '{2'd3, 5'd4, 5'd0, 7'sd48};
+      end
+      88: begin
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd5, 5'd6};
+      end
+      89: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd3, 5'd13};
+      end
+      90: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd10, 5'd5, 5'd3};
+      end
+      92: begin
+        word.add.src_a = 5'd5;
+        word.misc = '{2'd3, 5'd5, 5'd0, 7'sd48};
+      end
+      93: begin
+        word.mul = '{1'b1, 5'd4, 5'd7, 5'd10};
+      end
+      95: begin
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd10, 5'd6};
+        word.misc = '{2'd2, 5'd13, 5'd0, 7'sd0};
+      end
+      96: begin
+        word.mul = '{1'b1, 5'd2, 5'd10, 5'd13};
+        word.misc = '{2'd1, 5'd2, 5'd8, 7'sd14};
+      end
+      97: begin
+        word.mul = '{1'b1, 5'd2, 5'd7, 5'd4};
+      end
+      98: begin
+        word.mul = '{1'b1, 5'd3, 5'd9, 5'd2};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd4, 5'd5, 5'd4};
+      end
+      99: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd5, 5'd2, 5'd3};
+      end
+      101: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd3, 5'd14, 5'd2};
+      end
+      104: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd5, 5'd3};
+      end
+      105: begin
+        word.mul = '{1'b1, 5'd2, 5'd11, 5'd11};
+        word.misc = '{2'd1, 5'd3, 5'd14, -7'sd8};
+      end
+      106: begin
+        word.mul = '{1'b1, 5'd2, 5'd13, 5'd3};
+      end
+      109: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd5, 5'd2};
+      end
+      110: begin
+        word.mul = '{1'b1, 5'd10, 5'd2, 5'd1};
+      end
+      111: begin
+        word.mul = '{1'b1, 5'd13, 5'd10, 5'd2};
+      end
+      116: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd8, 5'd14, 5'd13};
+      end
+      117: begin
+        word.mul = '{1'b1, 5'd2, 5'd3, 5'd8};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd8, 5'd8, 5'd10};
+      end
+      121: begin
+        word.mul = '{1'b1, 5'd10, 5'd2, 5'd8};
+      end
+      126: begin
+        word.mul = '{1'b1, 5'd13, 5'd5, 5'd10};
+      end
+      131: begin
+        word.mul = '{1'b1, 5'd5, 5'd13, 5'd5};
+      end
+      132: begin
+        word.misc = '{2'd1, 5'd5, 5'd18, -7'sd8};
+      end
+      135: begin
+        word.mul = '{1'b1, 5'd4, 5'd5, 5'd15};
+      end
+      136: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd4, 5'd4, 5'd5};
+      end
+      137: begin
+        word.misc = '{2'd1, 5'd5, 5'd17, 7'sd6};
+      end
+      138: begin
+        word.misc = '{2'd1, 5'd5, 5'd15, -7'sd8};
+      end
+      139: begin
+        word.mul = '{1'b1, 5'd3, 5'd11, 5'd3};
+      end
+      140: begin
+        word.mul = '{1'b1, 5'd5, 5'd0, 5'd0};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd3, 5'd5, 5'd4};
+      end
+      141: begin
+        word.mul = '{1'b1, 5'd5, 5'd9, 5'd3};
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd4, 5'd6};
+        word.misc = '{2'd2, 5'd6, 5'd0, 7'sd0};
+      end
+      142: begin
+        word.mul = '{1'b1, 5'd3, 5'd4, 5'd6};
+      end
+      143: begin
+        word.mul = '{1'b1, 5'd3, 5'd12, 5'd3};
+      end
+      144: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd3, 5'd5, 5'd3};
+      end
+      145: begin
+        word.mul = '{1'b1, 5'd5, 5'd5, 5'd10};
+        word.misc = '{2'd1, 5'd5, 5'd16, -7'sd8};
+      end
+      146: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd3, 5'd5};
+      end
+      147: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd14, 5'd3};
+      end
+      148: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd5, 5'd3};
+      end
+      149: begin
+        word.mul = '{1'b1, 5'd6, 5'd0, 5'd3};
+      end
+      150: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd3, 5'd1, 5'd5};
+      end
+      151: begin
+        word.mul = '{1'b1, 5'd1, 5'd3, 5'd1};
+      end
+      152: begin
+        word.mul = '{1'b1, 5'd6, 5'd6, 5'd1};
+      end
+      153: begin
+        word.mul = '{1'b1, 5'd4, 5'd0, 5'd11};
+      end
+      154: begin
+        word.mul = '{1'b1, 5'd4, 5'd7, 5'd3};
+      end
+      155: begin
+        word.mul = '{1'b1, 5'd5, 5'd7, 5'd11};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd4, 5'd1, 5'd6};
+      end
+      157: begin
+        word.mul = '{1'b1, 5'd4, 5'd4, 5'd6};
+      end
+      158: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd4, 5'd12, 5'd4};
+      end
+      159: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd5, 5'd4};
+      end
+      160: begin
+        word.mul = '{1'b1, 5'd4, 5'd13, 5'd4};
+      end
+      161: begin
+        word.mul = '{1'b1, 5'd4, 5'd4, 5'd10};
+      end
+      162: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd14, 5'd4};
+      end
+      163: begin
+        word.mul = '{1'b1, 5'd6, 5'd13, 5'd4};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd9, 5'd5};
+      end
+      164: begin
+        word.mul = '{1'b1, 5'd5, 5'd4, 5'd4};
+      end
+      165: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd5, 5'd4};
+      end
+      167: begin
+        word.mul = '{1'b1, 5'd6, 5'd6, 5'd5};
+      end
+      168: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd5, 5'd5, 5'd6};
+      end
+      169: begin
+        word.mul = '{1'b1, 5'd5, 5'd5, 5'd10};
+      end
+      170: begin
+        word.mul = '{1'b1, 5'd5, 5'd13, 5'd0};
+      end
+      172: begin
+        word.mul = '{1'b1, 5'd5, 5'd5, 5'd6};
+        word.misc = '{2'd1, 5'd8, 5'd12, 7'sd28};
+      end
       173: begin
-        word.mul = '{1'b1, 5'd13, 5'd9, 5'd10};
+        word.mul = '{1'b1, 5'd8, 5'd5, 5'd5};
+        word.misc = '{2'd1, 5'd5, 5'd13, 7'sd28};
       end
       174: begin
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd13, 5'd13, 5'd8};
+        word.mul = '{1'b1, 5'd13, 5'd13, 5'd13};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd8, 5'd8, 5'd5};
+      end
+      175: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd7, 5'd7, 5'd5};
       end
       176: begin
-        word.mul = '{1'b1, 5'd12, 5'd13, 5'd7};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd9, 5'd11, 5'd8};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd7, 5'd8, 5'd5};
       end
       177: begin
-        word.mul = '{1'b1, 5'd5, 5'd5, 5'd8};
+        word.mul = '{1'b1, 5'd13, 5'd13, 5'd5};
       end
       178: begin
-        word.mul = '{1'b1, 5'd5, 5'd5, 5'd5};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd12, 5'd13};
+        word.mul = '{1'b1, 5'd4, 5'd8, 5'd6};
       end
       179: begin
-        word.mul = '{1'b1, 5'd5, 5'd12, 5'd8};
-        word.misc = '{2'd1, 5'd12, 5'd13, 7'sd28};
+        word.mul = '{1'b1, 5'd4, 5'd7, 5'd5};
       end
       180: begin
-        word.mul = '{1'b1, 5'd12, 5'd9, 5'd8};
-        word.misc = '{2'd1, 5'd9, 5'd12, 7'sd28};
+        word.mul = '{1'b1, 5'd1, 5'd7, 5'd7};
+        word.misc = '{2'd1, 5'd9, 5'd18, -7'sd8};
       end
       181: begin
-        word.mul = '{1'b1, 5'd2, 5'd5, 5'd9};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd12, 5'd13, 5'd12};
-        word.misc = '{2'd1, 5'd9, 5'd5, 7'sd0};
+        word.mul = '{1'b1, 5'd1, 5'd13, 5'd6};
+        word.misc = '{2'd1, 5'd8, 5'd5, 7'sd0};
       end
       182: begin
-        word.mul = '{1'b1, 5'd2, 5'd9, 5'd9};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd0, 5'd5};
+        word.mul = '{1'b1, 5'd4, 5'd9, 5'd5};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd4, 5'd13};
+        word.misc = '{2'd1, 5'd4, 5'd17, 7'sd6};
       end
       183: begin
-        word.mul = '{1'b1, 5'd1, 5'd5, 5'd7};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd13, 5'd9, 5'd12};
-      end
-      185: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd2, 5'd12};
-      end
-      186: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd0, 5'd2};
-        word.misc = '{2'd1, 5'd4, 5'd3, 7'sd0};
-      end
-      187: begin
-        word.mul = '{1'b1, 5'd2, 5'd1, 5'd0};
-        word.misc = '{2'd1, 5'd5, 5'd0, 7'sd0};
-      end
-      188: begin
-        word.mul = '{1'b1, 5'd2, 5'd13, 5'd8};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd4, 5'd5};
-      end
-      189: begin
-        word.mul = '{1'b1, 5'd11, 5'd13, 5'd7};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd3, 5'd3, 5'd1};
-      end
-      190: begin
-        word.mul = '{1'b1, 5'd9, 5'd2, 5'd3};
-      end
-      191: begin
-        word.mul = '{1'b1, 5'd13, 5'd2, 5'd2};
-      end
-      192: begin
-        word.mul = '{1'b1, 5'd9, 5'd11, 5'd0};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd6, 5'd1, 5'd2};
-      end
-      193: begin
-        word.mul = '{1'b1, 5'd1, 5'd9, 5'd0};
-      end
-      194: begin
-        word.mul = '{1'b1, 5'd4, 5'd9, 5'd3};
-      end
-      195: begin
-        word.mul = '{1'b1, 5'd2, 5'd4, 5'd12};
-      end
-      196: begin
-        word.mul = '{1'b1, 5'd4, 5'd13, 5'd7};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd1, 5'd6, 5'd9};
-      end
-      197: begin
-        word.mul = '{1'b1, 5'd4, 5'd10, 5'd6};
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd1, 5'd9};
-      end
-      198: begin
-        word.mul = '{1'b1, 5'd1, 5'd4, 5'd6};
-      end
-      199: begin
-        word.mul = '{1'b1, 5'd4, 5'd2, 5'd8};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd1, 5'd11, 5'd4};
-      end
-      200: begin
-        word.mul = '{1'b1, 5'd1, 5'd1, 5'd0};
-      end
-      201: begin
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd1, 5'd1, 5'd4};
-      end
-      202: begin
-        word.add = '{1'b1, 1'b1, 1'b0, 5'd2, 5'd1, 5'd4};
-      end
-      203: begin
-        word.mul = '{1'b1, 5'd4, 5'd1, 5'd6};
-      end
-      204: begin
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd5, 5'd1, 5'd2};
-      end
-      205: begin
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd8, 5'd4, 5'd1};
-      end
-      206: begin
-        word.mul = '{1'b1, 5'd4, 5'd5, 5'd1};
-        word.add.src_a = 5'd8;
-        word.misc = '{2'd3, 5'd3, 5'd0, 7'sd8};
-      end
-      207: begin
-        word.mul = '{1'b1, 5'd4, 5'd5, 5'd2};
-      end
-      210: begin
+        word.mul = '{1'b1, 5'd9, 5'd9, 5'd9};
         word.add = '{1'b1, 1'b0, 1'b0, 5'd0, 5'd8, 5'd4};
       end
-      211: begin
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd2, 5'd5, 5'd4};
+      184: begin
+        word.mul = '{1'b1, 5'd10, 5'd7, 5'd5};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd9, 5'd1, 5'd4};
       end
-      212: begin
-        word.mul = '{1'b1, 5'd4, 5'd4, 5'd2};
-        word.add.src_a = 5'd2;
-        word.misc = '{2'd3, 5'd0, 5'd0, 7'sd16};
+      185: begin
+        word.mul = '{1'b1, 5'd13, 5'd1, 5'd6};
       end
-      213: begin
-        word.add.src_a = 5'd0;
-        word.misc = '{2'd3, 5'd2, 5'd0, 7'sd16};
+      186: begin
+        word.mul = '{1'b1, 5'd4, 5'd4, 5'd4};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd2, 5'd10, 5'd1};
       end
-      214: begin
-        word.add.src_a = 5'd6;
+      187: begin
+        word.mul = '{1'b1, 5'd3, 5'd0, 5'd1};
+      end
+      188: begin
+        word.mul = '{1'b1, 5'd3, 5'd9, 5'd16};
+      end
+      189: begin
+        word.mul = '{1'b1, 5'd3, 5'd8, 5'd1};
+        word.misc = '{2'd1, 5'd8, 5'd0, 7'sd0};
+      end
+      190: begin
+        word.mul = '{1'b1, 5'd4, 5'd7, 5'd6};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd3, 5'd2, 5'd4};
+        word.misc = '{2'd1, 5'd9, 5'd3, 7'sd0};
+      end
+      191: begin
+        word.mul = '{1'b1, 5'd12, 5'd8, 5'd2};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd10, 5'd3, 5'd13};
+      end
+      192: begin
+        word.mul = '{1'b1, 5'd12, 5'd8, 5'd0};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd4, 5'd9, 5'd3};
+      end
+      193: begin
+        word.mul = '{1'b1, 5'd9, 5'd10, 5'd5};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd13, 5'd4, 5'd3};
+      end
+      194: begin
+        word.mul = '{1'b1, 5'd11, 5'd3, 5'd1};
+      end
+      195: begin
+        word.mul = '{1'b1, 5'd7, 5'd12, 5'd1};
+      end
+      196: begin
+        word.mul = '{1'b1, 5'd7, 5'd9, 5'd10};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd3, 5'd4, 5'd12};
+      end
+      197: begin
+        word.mul = '{1'b1, 5'd3, 5'd9, 5'd4};
+      end
+      198: begin
+        word.mul = '{1'b1, 5'd3, 5'd11, 5'd4};
+      end
+      199: begin
+        word.mul = '{1'b1, 5'd7, 5'd7, 5'd22};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd5, 5'd9, 5'd11};
+      end
+      200: begin
+        word.mul = '{1'b1, 5'd11, 5'd6, 5'd13};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd9, 5'd3, 5'd7};
+      end
+      201: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd4, 5'd3, 5'd7};
+      end
+      202: begin
+        word.mul = '{1'b1, 5'd4, 5'd3, 5'd4};
+        word.add.src_a = 5'd5;
+        word.misc = '{2'd3, 5'd3, 5'd0, 7'sd8};
+      end
+      205: begin
+        word.mul = '{1'b1, 5'd3, 5'd11, 5'd21};
+        word.add.src_a = 5'd4;
         word.misc = '{2'd3, 5'd1, 5'd0, 7'sd16};
       end
+      206: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd3, 5'd4, 5'd12};
+      end
+      207: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd4, 5'd5, 5'd4};
+      end
+      208: begin
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd9, 5'd3};
+      end
+      210: begin
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd3, 5'd3, 5'd7};
+      end
+      211: begin
+        word.mul = '{1'b1, 5'd4, 5'd3, 5'd8};
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd20, 5'd3};
+      end
+      212: begin
+        word.mul = '{1'b1, 5'd4, 5'd3, 5'd4};
+        word.add.src_a = 5'd1;
+        word.misc = '{2'd3, 5'd2, 5'd0, 7'sd16};
+      end
       216: begin
-        word.mul = '{1'b1, 5'd0, 5'd7, 5'd2};
+        word.mul = '{1'b1, 5'd3, 5'd4, 5'd1};
       end
       217: begin
-        word.mul = '{1'b1, 5'd2, 5'd12, 5'd2};
-        word.add = '{1'b1, 1'b0, 1'b0, 5'd1, 5'd0, 5'd4};
+        word.add = '{1'b1, 1'b0, 1'b0, 5'd1, 5'd4, 5'd3};
       end
       218: begin
-        word.mul = '{1'b1, 5'd0, 5'd3, 5'd2};
+        word.add.src_a = 5'd1;
+        word.misc = '{2'd3, 5'd0, 5'd0, 7'sd16};
       end
-      219: begin
-        word.mul = '{1'b1, 5'd0, 5'd1, 5'd2};
+      221: begin
+        word.mul = '{1'b1, 5'd1, 5'd3, 5'd1};
       end
       222: begin
-        word.mul = '{1'b1, 5'd0, 5'd0, 5'd1};
+        word.mul = '{1'b1, 5'd3, 5'd10, 5'd1};
       end
       223: begin
-        word.mul = '{1'b1, 5'd0, 5'd0, 5'd1};
+        word.mul = '{1'b1, 5'd3, 5'd2, 5'd1};
       end
       224: begin
-        word.mul = '{1'b1, 5'd0, 5'd2, 5'd1};
+        word.mul = '{1'b1, 5'd2, 5'd0, 5'd1};
       end
       225: begin
-        word.mul = '{1'b1, 5'd0, 5'd0, 5'd1};
+        word.mul = '{1'b1, 5'd0, 5'd6, 5'd1};
+      end
+      226: begin
+        word.mul = '{1'b1, 5'd0, 5'd10, 5'd1};
       end
       227: begin
-        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd19, 5'd0};
+        word.mul = '{1'b1, 5'd2, 5'd6, 5'd1};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd1, 5'd18, 5'd3};
       end
       228: begin
-        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd18, 5'd0};
+        word.mul = '{1'b1, 5'd1, 5'd2, 5'd1};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd18, 5'd3};
       end
       229: begin
-        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd18, 5'd0};
+        word.mul = '{1'b1, 5'd1, 5'd0, 5'd1};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd18, 5'd2};
       end
       230: begin
-        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd18, 5'd0};
+        word.add = '{1'b1, 1'b1, 1'b0, 5'd0, 5'd19, 5'd0};
+      end
+      232: begin
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd1, 5'd0};
+      end
+      233: begin
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd0, 5'd1};
+      end
+      234: begin
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd0, 5'd1};
+      end
+      235: begin
+        word.add = '{1'b1, 1'b1, 1'b1, 5'd0, 5'd0, 5'd2};
       end
       default: ;
     endcase

@@ -24,7 +24,7 @@ LOOP = "u_loop_engine"
 # nearest register or instance that its output reaches. A renamed or new submodule needs a row
 # or a pattern here; until then the script stops and names it.
 FUNCTIONS = [
-    ("solver", "multiplier lane W (36 x 36)", [f"{SOLVER}/u_mul_wide"], {SOLVER: ["wide_q"]}),
+    ("solver", "multiplier lane W (42 x 42)", [f"{SOLVER}/u_mul_wide"], {SOLVER: ["wide_q"]}),
     ("solver", "multiplier lane N (18-bit Booth operand)", [f"{SOLVER}/u_mul_narrow"], {SOLVER: ["narrow_q"]}),
     ("solver", "floating-point adder", [f"{ENGINE}/u_fadd"],
      {ENGINE: ["add_valid_q", "add_check_q", "add_dst_q"]}),

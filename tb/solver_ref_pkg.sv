@@ -1,12 +1,15 @@
 package solver_ref_pkg;
 
   // number formats of the solver, as the bit-accurate reference in the model folder has them
-  localparam int MANT = 36;
+  localparam int MANT = 42;
   localparam int EXP_W = 12;
   localparam int EXP_ZERO = -2048;
   localparam int GUARD = 3;
   localparam int ADD_W = MANT + GUARD + 1;
-  localparam int CVT_W = 76;
+  localparam int CVT_W = 80;
+  localparam int Y_FRAC = 30;
+  localparam int Y_W = 42;
+  localparam int Y_SHIFT = Y_FRAC - 22;
   localparam int FIX_W = 36;
   localparam int DRIFT_SHIFT = 14;
   localparam int RECIP_SHIFT = 48;
@@ -20,14 +23,18 @@ package solver_ref_pkg;
   } float_t;
 
   // constants of the program: 2, the BeiDou drift coefficient scaled by 2^14 and 2^28, and unscaled
-  localparam float_t F_TWO = '{64'sh400000000, -33};
-  localparam float_t F_K1 = '{64'sh7ED61BED6, -21};
-  localparam float_t F_K2 = '{64'sh7DAEED20C, -7};
-  localparam float_t F_KA = '{64'sh7ED61BED6, -35};
+  localparam float_t F_TWO = '{64'sh10000000000, -39};
+  localparam float_t F_K1 = '{64'sh1FB586FB586, -27};
+  localparam float_t F_K2 = '{64'sh1F6BBB48301, -13};
+  localparam float_t F_KA = '{64'sh1FB586FB586, -41};
 
-  // limits of the accuracy test for a velocity and for the drift
-  localparam float_t F_KVEL = '{64'sh6E4000000, 8};
-  localparam float_t F_KDRIFT = '{64'sh640000000, 20};
+  // limits of the accuracy test for a velocity, for the drift and for tr(diag(A) A^-1), and the
+  // weights of its b_3 and truncation terms (solver chapter, section Accuracy bound)
+  localparam float_t F_KVEL = '{64'sh12A6903AEF2, 6};
+  localparam float_t F_KDRIFT = '{64'sh10EAAB74BAB, 18};
+  localparam float_t F_KTRACE = '{64'sh15FD4AF6EE4, -13};
+  localparam float_t F_KQ2 = '{64'sh1B97F931A64, -44};
+  localparam float_t F_KQ3 = '{64'sh14C91F8408D, -13};
 
   function automatic wide_t sext(wide_t value, int width);
     return (value <<< (160 - width)) >>> (160 - width);
@@ -232,6 +239,11 @@ package solver_ref_pkg;
       float_t diagonal [4];
       float_t trace;
       float_t sum_x;
+      float_t part_g;
+      float_t part_b;
+      float_t parts;
+      float_t rest;
+      float_t x0_term;
       a[0][0] = fcvt(sums[AHH00], 0);
       a[1][0] = fcvt(sums[AHH01], 0);
       a[2][0] = fcvt(sums[AHH02], 0);
@@ -242,8 +254,8 @@ package solver_ref_pkg;
         a[3][i] = fadd(fcvt(sums[SWG0 + i], DRIFT_SHIFT), fmul(fcvt(sums[SWB0 + i], 0), F_K1), 1'b0);
       a[3][3] = fadd(fcvt(sums[WG], 2 * DRIFT_SHIFT), fmul(fcvt(sums[WB], 0), F_K2), 1'b0);
       for (int i = 0; i < 3; i++)
-        b[i] = fcvt(sums[BH0 + i], -2);
-      b[3] = fadd(fcvt(sums[YG], DRIFT_SHIFT - 2), fmul(fcvt(sums[YB], -2), F_K1), 1'b0);
+        b[i] = fcvt(sums[BH0 + i], -Y_SHIFT);
+      b[3] = fadd(fcvt(sums[YG], DRIFT_SHIFT - Y_SHIFT), fmul(fcvt(sums[YB], -Y_SHIFT), F_K1), 1'b0);
       floor_value = fcvt(wide_t'(pivot_floor < 1 ? 1 : pivot_floor), 0);
 
       fail = 0;
@@ -297,11 +309,19 @@ package solver_ref_pkg;
       trace = fmul(diagonal[3], inverse[3]);
       for (int k = 2; k >= 0; k--)
         trace = fadd(trace, fmul(diagonal[k], inverse[k]), 1'b0);
+      if (fsub(F_KTRACE, trace).mant < 0)
+        fail = 1;
       sum_x = fmul(fmul(diagonal[3], x[3]), x[3]);
-      for (int k = 2; k >= 0; k--)
+      for (int k = 2; k >= 1; k--)
         sum_x = fadd(sum_x, fmul(fmul(diagonal[k], x[k]), x[k]), 1'b0);
+      part_g = fcvt(sums[YG], DRIFT_SHIFT - Y_SHIFT);
+      part_b = fcvt(sums[YB], -Y_SHIFT);
+      parts = fadd(fmul(part_g, part_g), fmul(fmul(part_b, part_b), F_K2), 1'b0);
+      rest = fadd(fmul(trace, sum_x),
+                  fadd(fmul(fmul(inverse[3], parts), F_KQ2), fmul(diagonal[3], F_KQ3), 1'b0), 1'b0);
+      x0_term = fmul(fmul(fmul(trace, diagonal[0]), x[0]), x[0]);
       for (int k = 0; k < 4; k++)
-        if (fsub(k < 3 ? F_KVEL : F_KDRIFT, fmul(fmul(inverse[k], trace), sum_x)).mant < 0)
+        if (fsub(fsub(k < 3 ? F_KVEL : F_KDRIFT, fmul(inverse[k], rest)), fmul(inverse[k], x0_term)).mant < 0)
           fail = 1;
 
       for (int i = 0; i < 3; i++)
@@ -320,7 +340,7 @@ package solver_ref_pkg;
       coefficient = system[k] ? 33249392 : (wide_t'(1) <<< RESID_C_BITS);
       gsum = 8 * (wide_t'(hx[k]) * saturate(fixed[0], 32) + wide_t'(hy[k]) * saturate(fixed[1], 32)
                   + wide_t'(hz[k]) * saturate(fixed[2], 32)) + coefficient * saturate(fixed[3], 32);
-      r = saturate(y[k] - (gsum >>> 17), 36);
+      r = saturate((y[k] >>> (Y_FRAC - 24)) - (gsum >>> 17), 36);
       square = (r * r) >>> 32;
       if (square > (wide_t'(1) <<< 35) - 1)
         square = (wide_t'(1) <<< 35) - 1;
@@ -342,7 +362,7 @@ package solver_ref_pkg;
       code = 0;
       for (int k = 0; k < channels; k++) begin
         full = delta[k] - (wide_t'(pred[k]) <<< 16) - wide_t'(samples_diff) * wide_t'(rate[k]);
-        y[k] = saturate(full >>> 8, 36);
+        y[k] = saturate(full >>> (32 - Y_FRAC), Y_W);
         if (ok[k] && weight[k] != 0) begin
           mask |= 1 << k;
           used++;

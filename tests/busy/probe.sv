@@ -8,7 +8,7 @@ module tdcp_busy_probe;
   typedef string names_t [];
 
   localparam names_t SOLVER_NAMES = '{
-    "multiplier lane W (36 x 36)",
+    "multiplier lane W (42 x 42)",
     "multiplier lane N (18-bit Booth operand)",
     "floating-point adder",
     "engine register file",
