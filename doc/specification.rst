@@ -660,20 +660,17 @@ every solution that the solver gives agrees with the exact weighted least-square
 same integer inputs within 2^-10 m/s and 2^-12 cycles.
 
 No solution is formed (code 3) when a pivot is below ``PIVOT_FLOOR`` or when the solve cannot be
-shown to meet that accuracy. The solve carries a 36-bit mantissa, so its rounding error grows with
-the condition of ``A``, which the pivots do not bound: one small weight among four or five channels
-leaves every pivot large and ``A`` nearly singular. From the factors, the solver therefore forms
-for each unknown ``k``
-
-``E_k = (12 u)^2 (A^-1)_kk tr(diag(A) A^-1) sum_j A_jj x_j^2``, with ``u = 2^-35``,
-
-a first-order bound of the squared rounding error, and refuses the solution when ``E_k`` exceeds
-``(e_k - 2^-16)^2``, where ``e_k`` is 2^-10 m/s for a velocity and 2^-12 cycles for the drift, and
-2^-16 is the output truncation. The factor 12 is more than twice the largest ratio of error to
-estimate seen in the model, 5.4 (run ``solver-accuracy``). Among random geometries of 4 to 16
-channels with a fifth of the weights from 1 to 20, the test refused 0.9% of those whose smallest
-pivot is at least 1/4096 of the largest diagonal entry of ``A``, and none of 96,000 epochs of 20
-channels with weights from 1 to 65535.
+shown to meet that accuracy. The observations enter the sums in 2^-30 cycle, and the solve
+carries a 42-bit mantissa. Its rounding error grows with the condition of ``A``, which the pivots
+do not bound, because one small weight among four or five channels leaves every pivot large and
+``A`` nearly singular. From the factors, the solution and the sums, the solver therefore forms
+for each unknown a bound on its distance from the exact solution, which holds for every geometry
+and every ``PIVOT_FLOOR``, and refuses the solution when the bound exceeds the accuracy above
+(the solver's chapter, section Accuracy bound). In a run of the model (run ``solver-bound``), the
+test refused none of 96,000 epochs of 20 channels with weights from 1 to 65535, and 5,671 of
+96,000 random geometries of 4 to 16 channels with a fifth of the weights from 1 to 20, 154 of
+them among the 88,205 whose smallest pivot is at least 1/4096 of the largest diagonal entry of
+``A``. No accepted solution was more than 0.11 of the bound away from the exact one.
 
 Integrity monitoring (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -749,7 +746,7 @@ that of the last aided rate in its lower half. At most 1,000 cycles are allowed 
 in both revisions.
 
 The delta stream with the normal equations (7 cycles a channel), the residual pass (4) and the
-aided rates (2) grow with the channel count. The solve (235 cycles, 26 of them for the accuracy
+aided rates (2) grow with the channel count. The solve (240 cycles, 31 of them for the accuracy
 test), the exclusion of the worst channel, the aid scaling (18 cycles) and the 9-cycle write path
 do not.
 
@@ -762,23 +759,23 @@ do not.
      - final, exclusion and second solve
      - run
    * - 16 (built)
-     - 433
-     - 528
-     - 795
-     - ``solver-accuracy-bench``
+     - 438
+     - 533
+     - 805
+     - ``solver-bound-bench``
    * - 20
-     - 469
-     - 580
-     - 847
-     - ``solver-accuracy-solve-bound``
+     - 474
+     - 585
+     - 857
+     - ``solver-bound-solve-bound``
    * - 24
-     - 505
-     - 632
-     - 899
-     - ``solver-accuracy-solve-bound``
+     - 510
+     - 637
+     - 909
+     - ``solver-bound-solve-bound``
 
 Between the measured sizes the base revision adds 9 cycles a channel and the final revision 13.
-At that rate the final revision with an exclusion stays within the bound up to 35 channels,
+At that rate the final revision with an exclusion stays within the bound up to 31 channels,
 beyond the 24 that ``NUM_CHANNELS`` accepts. The solution is written 41 cycles before the last
 aided rate at 8 channels, 55 at 15, 57 at 16, 65 at 20 and 73 at 24. The testbench fails any accepted epoch that is
 still busy 1,000 cycles after its mark, and ``make solve-bound`` repeats the workload and

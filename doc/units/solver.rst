@@ -5,7 +5,7 @@ The solver takes each epoch's delta stream, forms the weighted normal equations 
 sums, solves them in a small floating-point engine that runs a fixed microprogram, and writes an
 aided carrier rate to every channel. In the final revision it also replays the stream, forms the
 residuals and the chi-square, and can exclude one channel and solve again. The unit holds two
-pipelined multipliers (lane W, 36 x 36, and lane N, 36 x 18), two sum adders that update the
+pipelined multipliers (lane W, 42 x 42, and lane N, 36 x 18), two sum adders that update the
 normal-equation sums in place, one floating-point adder, a reciprocal seed table, the aid filter
 with one adder for its four accumulators, a dot-product unit for the aided rates and the writer
 side of ``sol_fifo``.
@@ -48,7 +48,7 @@ enables, and clears every sum. The sequencer then runs these states.
        microprogram first reads them
      - finish with code 2 when fewer than four channels are used, else solve
    * - solve
-     - runs the microprogram (214 cycles plus 4 of start-up)
+     - runs the microprogram (240 cycles plus 4 of start-up)
      - replay when integrity applies to the first solve, else finish
    * - replay
      - pulses ``replay_req`` once, then takes the replayed stream into the residual pipeline, one
@@ -100,8 +100,8 @@ signed n-bit range.
      - ``delta - pred * 2^16 - (n - N) * rate``, exact, 52 bits
      - 2^-32 cycle
    * - ``y``
-     - ``sat_36(floor(y_full / 2^8))``, so the range is about +-2048 cycles
-     - 2^-24 cycle
+     - ``sat_42(floor(y_full / 2^2))``, so the range is about +-2048 cycles
+     - 2^-30 cycle
    * - used
      - ``dlt_ok`` set, weight not 0, and ``dlt_ch`` equal to the solver's own count of beats
      -
@@ -136,12 +136,12 @@ float domain.
      - 22
    * - ``bh_i``
      - ``w h_i y``
-     - 73
+     - 79
    * - ``yg``, ``yb``
      - ``w y``
-     - 58
+     - 64
 
-Each sum is one register of its own width, 931 bits in all, and is changed only by the adder of
+Each sum is one register of its own width, 961 bits in all, and is changed only by the adder of
 the lane whose products it takes. The number of a sum is its source number in the convert
 operation (section Solve).
 
@@ -154,8 +154,8 @@ operation (section Solve).
      - upper part
    * - W
      - ``ahh00``, ``ahh01``, ``ahh02``, ``bh_i``, ``yg``, ``yb``
-     - 37 bits
-     - 36 bits
+     - 40 bits
+     - 39 bits
    * - N
      - ``ahh11``, ``ahh12``, ``ahh22``, ``swg_i``, ``swb_i``, ``wg``, ``wb``
      - 27 bits
@@ -179,13 +179,13 @@ update has left both adders (section Pipelines).
 Float format
 ------------
 
-A float is a 36-bit two's complement mantissa ``m`` and a 12-bit two's complement exponent ``e``
+A float is a 42-bit two's complement mantissa ``m`` and a 12-bit two's complement exponent ``e``
 with the value ``m * 2^e``. A result is normalized so that ``m[35]`` differs from ``m[34]``. Zero is
 ``m = 0, e = -2048``. Exponents wrap modulo 2^12, which no realistic epoch reaches. Each operation
 first forms an exact integer ``S`` with a scale ``2^s`` and then normalizes it: with ``c`` the
 number of bits below the sign bit of a ``W``-bit ``S`` that equal the sign bit, the mantissa is
-the top 36 bits of ``S << c`` (the dropped bits are truncated, which is a floor) and the exponent
-is ``s + W - 36 - c``.
+the top 42 bits of ``S << c`` (the dropped bits are truncated, which is a floor) and the exponent
+is ``s + W - 42 - c``.
 
 .. list-table::
    :header-rows: 1
@@ -194,24 +194,25 @@ is ``s + W - 36 - c``.
      - exact integer and scale
      - latency
    * - convert an integer sum ``X`` with offset ``k``
-     - ``S = X`` sign-extended to 76 bits, ``s = k``
+     - ``S = X`` sign-extended to 80 bits, ``s = k``
      - 3
    * - multiply
-     - ``P = m_a m_b`` (72 bits); the mantissa is ``P >> 34`` when ``P[71:69]`` are equal, ``P >> 35``
-       when ``P[71:70]`` are equal, else ``P >> 36``, and the exponent ``e_a + e_b`` plus that
+     - ``P = m_a m_b`` (84 bits); the mantissa is ``P >> 40`` when ``P[83:81]`` are equal, ``P >> 41``
+       when ``P[83:82]`` are equal, else ``P >> 42``, and the exponent ``e_a + e_b`` plus that
        shift; zero when either mantissa is 0
      - 5
    * - add, subtract
      - the operand with the smaller exponent is shifted right arithmetically by the exponent
        difference (at most 63) after both are extended by 3 guard bits, then
-       ``S = a +- b`` in 40 bits with ``s = max(e_a, e_b) - 3``
+       ``S = a +- b`` in 46 bits with ``s = max(e_a, e_b) - 3``
      - 5
    * - reciprocal seed of a positive ``D``
-     - mantissa ``T[m[33:26]] * 2^25`` with ``T[i] = round(2^19 / (513 + 2i))`` (halves round up),
+     - mantissa ``T[m[39:32]] * 2^31`` with ``T[i] = round(2^19 / (513 + 2i))`` (halves round up),
        exponent ``-e - 69``
      - 1
    * - fixed-point result with shift ``k``
-     - ``floor(m * 2^(e + k))``, with ``e + k`` first clamped to -63..15, saturated to 36 bits
+     - ``floor(m * 2^(e + k))``, with ``e + k`` first clamped to -63..15, saturated to 36 bits on
+       either shift
      - 2
 
 Latency is the number of cycles from issue to the first cycle in which the result can be read.
@@ -236,13 +237,13 @@ side in units of 2^-22 cycle. The unknown is then ``x = (vx, vy, vz, 256 d)`` wi
    * - ``A_33``
      - ``cvt(wg, 28) + cvt(wb, 0) * K2``
    * - ``b_i``, i < 3
-     - ``cvt(bh_i, -2)``
+     - ``cvt(bh_i, -8)``
    * - ``b_3``
-     - ``cvt(yg, 12) + cvt(yb, -2) * K1``
+     - ``cvt(yg, 6) + cvt(yb, -8) * K1``
 
 The constants ``K1 = 2^14 a_bds``, ``K2 = 2^28 a_bds^2`` and ``KA = a_bds`` are the exact values
-truncated to the float format (``solver_pkg`` lists them, with 2.0 for the reciprocal and the two
-limits of the accuracy test).
+truncated to the float format (``solver_pkg`` lists them, with 2.0 for the reciprocal and the five
+constants of the accuracy test).
 
 The microprogram factors ``A = L D L^T`` column by column with ``E_ij = L_ij D_j``:
 ``D_j = A_jj - sum L_jk E_jk``, ``E_ij = A_ij - sum L_ik E_jk`` and ``L_ij = E_ij R_j``, where the
@@ -257,22 +258,24 @@ fails the solve (code 3). The units of the check are those of ``A`` above: weigh
 the drift coefficient were 16384 raw units. A floor of 0 acts as 1, so a zero or negative pivot
 always fails.
 
-The accuracy test (specification, section Solve) uses the same check. With ``N_ij = -(L^-1)_ij``
-below the diagonal, ``N_i,i-1 = L_i,i-1``, ``N_20 = L_20 - L_21 L_10``, ``N_31 = L_31 - L_32 L_21``
-and ``N_30 = L_30 - L_31 L_10 - L_32 N_20``. Then
+The accuracy test (specification, section Solve) uses the same check; section Accuracy bound
+proves what it bounds. With ``N_ij = -(L^-1)_ij`` below the diagonal, ``N_i,i-1 = L_i,i-1``,
+``N_20 = L_20 - L_21 L_10``, ``N_31 = L_31 - L_32 L_21`` and ``N_30 = L_30 - L_31 L_10 - L_32
+N_20``. Then
 
-* ``G_k = R_k + sum (N_ik N_ik) R_i`` over i from k + 1 to 3, the diagonal of ``A^-1``,
-* ``T = S_3 G_3 + S_2 G_2 + S_1 G_1 + S_0 G_0``, added in that order,
-* ``X = (S_3 x_3) x_3 + (S_2 x_2) x_2 + (S_1 x_1) x_1 + (S_0 x_0) x_0``, added in that order,
-* and each unknown is checked as ``KV - (G_k T) X`` for k = 0 to 2 and ``KD - (G_3 T) X``,
+* ``G_k = R_k + sum (N_ik N_ik) R_i`` over i from k + 1 to 3, the diagonal of ``(L D L^T)^-1``,
+* ``T = S_3 G_3 + S_2 G_2 + S_1 G_1 + S_0 G_0``, added in that order, and checked as ``KT - T``,
+* ``X_123 = (S_3 x_3) x_3 + (S_2 x_2) x_2 + (S_1 x_1) x_1``, added in that order,
+* ``V = cvt(yg, 6)^2 + (cvt(yb, -8)^2) K2``, the squares of the two parts of ``b_3``,
+* ``Q = T X_123 + ((G_3 V) KQ2 + S_3 KQ3)`` and ``Y = ((T S_0) x_0) x_0``,
+* and each unknown is checked as ``(KV - G_k Q) - G_k Y`` for k = 0 to 2 and
+  ``(KD - G_3 Q) - G_3 Y``,
 
 with ``S_k = cvt(ahh_kk, 0)`` for k = 0 to 2 and ``S_3 = cvt(wg, 28) + cvt(wb, 28)``, which is
 above ``A_33`` by at most 1.8% (``a_bds^2`` is 0.982). The sums are converted once more, so that
-the first ones need not be held to the end of the program. ``x_3`` is the drift in 2^-8 cycle, so
-
-``KV = ((2^-10 - 2^-16) / (12 * 2^-35))^2`` and ``KD = ((2^-4 - 2^-8) / (12 * 2^-35))^2``
-
-truncated to the float format. A negative result of any check gives code 3.
+the first ones need not be held to the end of the program. ``KV``, ``KD``, ``KT``, ``KQ2`` and
+``KQ3`` are formed by the model from the bound (section Accuracy bound). A negative result of any
+check gives code 3.
 
 The outputs of the microprogram are fixed-point values (``fix`` with its shift):
 
@@ -305,26 +308,102 @@ them together with an addition must read the same register there, as the pivot c
 seed of the same pivot do.
 
 A list scheduler that issues the operation with the longest remaining path first sets the program
-length at 235 cycles. Within that length, ``scripts/solver_schedule.py`` has the CP-SAT solver of
+length at 240 cycles. Within that length, ``scripts/solver_schedule.py`` has the CP-SAT solver of
 OR-Tools place every operation so that the fewest results are held at once, and writes the issue
 cycles to ``model/solver_schedule.txt``. The solver proves 14 the least (run
-``solver-accuracy-schedule``). Without the accuracy test the program took 209 cycles and 13
-registers, where the list schedule held 19. The test's operations up to ``T`` fill free
-multiplier and adder cycles of the factorization and the substitutions, and its last 28 cycles
-follow ``x_0``, which is ready in cycle 207. The model checks the issue cycles
+``solver-bound-schedule``). Without the accuracy test the program took 209 cycles and 13
+registers, where the list schedule held 19. The test's operations up to ``T``, ``X_123`` and
+``Q`` fill free multiplier and adder cycles of the factorization and the substitutions, and its
+last 27 cycles follow ``x_0``, which is ready in cycle 213. The model checks the issue cycles
 for ready operands, one issue per unit and cycle and the shared port, and gives each result a
 register that is free once the last reader of its previous value has issued. The operations and
 their order of evaluation do not depend on the schedule, so every result is the same for any
 valid one.
 
 The engine reads its operands from a 32-entry table that holds the 14 working registers, the
-six constants and zeros above them, so every value of a 5-bit source field names an entry. The
+nine constants and zeros above them, so every value of a 5-bit source field names an entry. The
 convert operation names its integer source by the same field. Sources 0 to 18 are the sums,
 which the solver reads through the sum adders' multiplexers (section Normal-equation sums), 19
 is the pivot floor and 20 is ``N_r``, and every other number reads 0. Each source is
-sign-extended from its own width (22, 38, 54, 58 or 73 bits, 32 for the pivot floor and 21 for
-``N_r``, both positive) to the 76 bits of the convert. No operation reads a working
+sign-extended from its own width (22, 38, 54, 64 or 79 bits, 32 for the pivot floor and 21 for
+``N_r``, both positive) to the 80 bits of the convert. No operation reads a working
 register before the program has written it in the same solve, so the registers have no reset.
+
+Accuracy bound
+--------------
+
+The accuracy test refuses a solution unless the arithmetic above can be shown to give it within
+2^-10 m/s and 2^-12 cycles of the exact weighted least-squares solution ``x*`` of the full
+observations (specification, section Solve). The bound below uses only the operations'
+worst-case errors, the exact integer sums and values that the program computes, so it holds for
+every geometry, every weight and every ``PIVOT_FLOOR``, however near ``A`` is to singular. The
+figures are formed with exact fractions by ``accuracy_figures`` in ``model/solver.py``, which also
+writes the test's constants.
+
+Operations. A truncation of a normalized value to 42 bits loses less than 2^-40 of it, and the
+addition's pre-shift, which drops bits only when the exponents differ by 4 or more, loses less
+than 1/7 of that again. Every multiply, convert, constant and addition therefore returns
+``v (1 + d)`` with ``|d| <= u = (8/7) 2^-40 (1 + 2^-30)``, and ``gamma_m = m u / (1 - m u)``
+bounds ``m`` such factors. With ``s_i = sqrt(A_ii)`` and ``S = diag(s)``, ``A`` is the exact
+matrix with the exact drift coefficient.
+
+Reciprocals. The seed gives ``|1 - D r_0| <= e_0 = 0.00237`` over every mantissa, and each
+refinement step gives ``|1 - D r'| <= e^2 + (1 + e)^2 u + gamma_2 (1 + e^2 + (1 + e)^2 u)``, so the
+refined ``R_j`` has ``|1 - D_j R_j| <= rho = 33.5 u``. The bound uses ``D~_j = 1 / R_j``, the
+pivot that ``R_j`` is exactly the reciprocal of, so that ``rho`` enters only the diagonal.
+
+1. Assembly. The converted entries differ from ``A`` by ``|dA| <= gamma_4 s s^T``: each entry
+   of the velocity block by ``u |A_ij|``, each drift entry by ``gamma_4`` of the sum of the
+   absolute GPS and BeiDou parts, which Cauchy-Schwarz bounds by ``s_i s_3``. ``b_0`` to ``b_2``
+   are within ``u`` of their exact sums. ``b_3`` is within ``gamma_4 (|b_g| + |b_b|)`` of its
+   sum, with ``b_g = 2^12 yg`` and ``b_b = 2^-2 a yb 2^14`` its two parts.
+2. Factors. With ``L``, ``D~`` and ``E`` as computed, the column recurrences give
+   ``A~ = L D~ L^T + F`` with ``|F| <= gamma_4 |L| D~ |L^T| + rho (1 + gamma_3) diag(D~)``, where
+   ``A~`` is the converted matrix. Every ``D~_j`` is positive, because a pivot below the floor
+   fails, so ``(L D~ L^T)_ii <= kappa A_ii`` with ``kappa = (1 + gamma_4) / min((1 - rho)(1 -
+   gamma_3), 1 - gamma_4)``, and ``(|L| D~ |L^T|)_ij <= kappa s_i s_j``.
+3. Substitutions. The forward and back substitutions and ``u_i = z_i R_i`` give
+   ``b~ = (L D~ L^T + G) x^`` with ``|G| <= ((1 + gamma_3)^2 (1 + gamma_1) - 1) |L| D~ |L^T|``.
+4. Backward error. Together, ``A (x~ - x^) = E x^ - db`` with ``x~ = A^-1 b`` the exact solution of
+   the truncated observations, ``|E| <= alpha s s^T + beta S^2`` after the rounding of ``b_0`` to
+   ``b_2`` is moved into ``E`` through ``|b~_i| <= (1 + gamma_7) kappa s_i sum_j s_j |x^_j|``,
+   and ``db`` the error of ``b_3`` alone. Here ``beta = rho (1 + gamma_3) kappa`` and ``alpha``
+   collects the rest, ``4 alpha + beta = c_1 = 97.5 u``.
+5. Forward error. For each unknown, with ``G_k = (A^-1)_kk``, ``Lambda`` the largest eigenvalue
+   of ``S A^-1 S`` and ``X = sum_j A_jj x^_j^2``,
+   ``|x~_k - x^_k| <= sqrt(G_k) (c_1 sqrt(Lambda X) + gamma_4 sqrt(G_3) (|b_g| + |b_b|))``.
+   The truncation of each observation to 2^-30 cycle moves the solution by
+   ``|x*_k - x~_k| < sqrt(G_k) 2^-22 sqrt(S_3)`` with ``S_3 = (wg + wb) 2^28``, and the output
+   truncation by less than 2^-16. Cauchy-Schwarz with weights 1, 1/32 and 1/32 for the three
+   terms turns their sum into one quadratic form, so that no square root is needed.
+6. Inverse. ``G_k`` and ``Lambda`` belong to the exact ``A``. The program forms ``G^_k`` by
+   forward substitution of the ``k``-th unit vector through ``L``, so ``G^_k`` is within
+   ``gamma_5`` of ``(P_k^-1)_kk`` for ``P_k = (L + dL_k) D~ (L + dL_k)^T``, ``|dL_k| <= gamma_2
+   |L|``, which differs from ``A`` by at most ``eta = 81.5 u`` in the norm scaled by ``S``. With
+   ``T^ = sum_k S_k G^_k`` and ``tau = eta c_T T^`` (``c_T`` the rounding of ``T^``, 1 + 1.1e-11),
+   ``tau <= 1/64`` gives ``Lambda <= c_T T^ / (1 - tau)`` and
+   ``G_k <= G^_k (1 - 2 tau) / ((1 - 3 tau)(1 - gamma_5))``. The program checks
+   ``KT - T^`` with ``KT = (1 - gamma_2) / (64 eta c_T)``, about 1.84e8.
+
+The test is then, for each unknown,
+
+``G^_k (T^ X^ + KQ2 G^_3 V + KQ3 S_3) <= K_k``, with ``V = b_g^2 + b_b^2``,
+
+formed as ``K_k - G^_k (T^ X^_123 + C) - G^_k ((T^ S_0 x_0) x_0)`` with ``X^_123`` the sum of the
+other three terms of ``X`` and ``C = KQ2 G^_3 V + KQ3 S_3``, where ``K_k`` is 2^-10 - 2^-16 m/s or
+2^-12 - 2^-16 cycles, squared, over the product of every factor above, and ``KQ2`` and ``KQ3``
+are the weights of the second and third term relative to the first. Each factor that the program
+rounds is taken at its worst: ``K_k`` and ``KT`` are truncated down, ``KQ2`` and ``KQ3`` are taken
+just above their values, ``S_3 = cvt(wg, 28) + cvt(wb, 28)`` is not below ``A_33``, and every
+product and sum of positive terms is within ``gamma_5`` of its value. A subtraction keeps the sign
+of its exact result, so a check that passes has passed for the exact values of its operands.
+
+Exponents. The bound assumes that no value leaves the 12-bit exponent range. For a solve that
+passes, no value overflows: with every pivot at least 1 and every converted entry below 2^54, the
+entries of ``L`` stay below 2^217, ``|x^|`` below 2^830 and ``T^`` below 2^814, and with ``T^``
+within the trace check every product of the test stays below 2^1780. That no value of a passing
+solve falls below 2^-2048 is not shown: values that small need long chains of cancellations, and
+the model's runs (section Accuracy) give the smallest exponents that they saw.
 
 Aid filter and scaling
 ----------------------
@@ -417,19 +496,20 @@ Accuracy
 --------
 
 ``python3 model/solver.py --accuracy COUNT --seed S --jobs J`` compares every solution with the
-exact rational weighted least-squares solution of the same integer inputs, over three sets, and
-fails when an accepted solution is more than 2^-10 m/s or 2^-12 cycles off:
+exact rational weighted least-squares solution of the same integer inputs and fails when an
+accepted solution is more than 2^-10 m/s or 2^-12 cycles off, or more than its proved bound
+before the output truncation. It runs five sets:
 
 * COUNT epochs of 20 channels above 5 degrees elevation, GPS and BeiDou mixed, with weights from 1
   to 65535, ``|v|`` up to 5,000 m/s in a random direction and ``|d|`` up to 60 cycles,
 * COUNT / 10 epochs of the four-channel geometry of the table below at up to 300 m/s,
 * COUNT random geometries of 4 to 16 channels at up to 300 m/s, with a fifth of the weights
-  from 1 to 20.
+  from 1 to 20,
+* the two four-channel epochs of the second table, with their observations and pivot floors.
 
-It also gives, for every accepted solution, the largest error of an unknown before the output
-truncation, against the exact solution of the truncated observations, in units of
-``2^-35 sqrt((A^-1)_kk tr(diag(A) A^-1) sum_j A_jj x_j^2)``. The accuracy test takes 12 of these
-units. Run ``solver-accuracy`` (COUNT 96,000, 4 processes, 4 minutes) gave:
+For every accepted solution it also gives the largest error of an unknown before the output
+truncation as a share of the bound that the test proved for it, and the range of the exponents of
+every value of the solve. Run ``solver-bound`` (COUNT 96,000, 6 processes, 6 minutes) gave:
 
 .. list-table::
    :header-rows: 1
@@ -439,15 +519,15 @@ units. Run ``solver-accuracy`` (COUNT 96,000, 4 processes, 4 minutes) gave:
      - accepted
      - refused, pivot floor
      - refused, accuracy test
-     - worst error, of the bound
-     - worst ratio to the estimate
+     - worst error, of 2^-10 m/s or 2^-12 cycles
+     - worst error, of the proved bound
    * - 20 channels
      - 96,000
      - 96,000
      - 0
      - 0
-     - 0.115
-     - 5.38
+     - 0.063
+     - 0.114
    * - four channels
      - 9,600
      - 0
@@ -457,17 +537,30 @@ units. Run ``solver-accuracy`` (COUNT 96,000, 4 processes, 4 minutes) gave:
      -
    * - small weights
      - 96,000
-     - 88,050
-     - 55
-     - 7,895
-     - 0.372
-     - 5.20
+     - 90,272
+     - 57
+     - 5,671
+     - 0.062
+     - 0.091
+   * - epoch A
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0.013
+     - 0.015
+   * - epoch B
+     - 1
+     - 0
+     - 0
+     - 1
+     -
+     -
 
 The 20-channel epochs reached ``|v|`` of 4,999.8 m/s and ``|d|`` of 60.0 cycles. In the
-small-weight set, 88,223 geometries have their smallest pivot within 1/4096 of the largest
-diagonal entry, and the test refused 817 of them. The program without the test accepted 95,945 of
-that set, and 3,041 of them were over the bound, 20 within the pivot ratio, by up to 57,748 times
-(run ``solver-accuracy-before``). The test refused all 3,041.
+small-weight set, 88,205 geometries have their smallest pivot within 1/4096 of the largest
+diagonal entry, and the test refused 154 of them. The exponents of accepted solves stayed between
+-132 and 83.
 
 .. list-table:: Four-channel geometry (PIVOT_FLOOR at reset)
    :header-rows: 1
@@ -504,12 +597,26 @@ that set, and 3,041 of them were over the bound, 20 within the pivot ratio, by u
      - BeiDou
 
 Its smallest pivot is 1/618 of the largest diagonal entry and the condition number of ``A`` is
-1.87e7. The program without the test gave a solution in 400 of 400 epochs, every one over the
-bound, by up to 494 times (``--accuracy 4000``, run ``solver-accuracy-before``).
+1.87e7.
 
-The test bounds the rounding of the solve. The observations enter the solve truncated to 2^-24
-cycle, which the test does not count, and the worst errors above include that part and the output
-truncation.
+.. list-table:: Two four-channel epochs, with ``y`` in 2^-24 cycle
+   :header-rows: 1
+
+   * - epoch
+     - ``PIVOT_FLOOR``
+     - channels as ``(hx, hy, hz)``, weight, system, ``y``
+   * - A
+     - 0x0001_0000
+     - (-7748, -20586, -1405), 3, GPS, 1838453; (-5449, -12275, -17475), 64002, BeiDou, 3934834;
+       (-9635, 13109, -14870), 64770, BeiDou, 3752890; (12528, 14188, -11550), 62242, BeiDou,
+       2431811
+   * - B
+     - 1
+     - (15308, 12494, 9764), 2, GPS, 8; (-20533, 7411, 3045), 9, BeiDou, -26;
+       (8099, 20226, -3334), 20025, BeiDou, -11; (-11678, -1859, 18602), 13995, BeiDou, -5
+
+The condition number of ``A`` in epoch B is 1.2e15. Epoch A's solution is 0.013 of the accuracy
+away from the exact one, and epoch B is refused. The unit bench runs both epochs.
 
 Integrity
 ---------
@@ -519,7 +626,7 @@ channel:
 
 * ``gsum = 8 (hx vx + hy vy + hz vz) + C d`` with ``C = 2^25`` for GPS and 33249392
   (``round(2^25 a_bds)``) for BeiDou, in 2^-41 cycle,
-* ``r = sat_36(y - floor(gsum / 2^17))`` in 2^-24 cycle,
+* ``r = sat_36(floor(y / 2^6) - floor(gsum / 2^17))`` in 2^-24 cycle,
 * ``r2 = min(floor(r^2 / 2^32), 2^35 - 1)`` in cycles squared with 16 fraction bits,
 * ``q = w r2``, and ``CHI2 = min(sum q, 2^32 - 1)``.
 
@@ -547,12 +654,12 @@ a carry in of 0 and of 1. In cycle 4 the carries select the parts, which takes t
 levels, and the product is registered in the lane's product register or used by the solve
 engine. The sign extension of each partial product is replaced by its inverted sign bit and one
 constant row, and each row's negation bit sits in the empty low bits of the next row. Lane W
-multiplies two 36-bit operands and serves the solve engine, the aid scaling, the residual square
-and the drift term. Lane N multiplies only by a weight, a line-of-sight component or ``n - N``,
+multiplies two 42-bit operands and serves the solve engine, the accumulation, the aid scaling,
+the residual square and the drift term. Lane N multiplies only by a weight, a line-of-sight component or ``n - N``,
 so its Booth operand is 18 bits and its product 54 bits.
 
 The 14 products of a channel are split seven to a lane. ``w h_i y`` is formed as
-``(w h_i) y`` on lane W, 33 x 36 bits, and ``w h_i h_j`` as ``(w h_i) h_j``. Both are exact
+``(w h_i) y`` on lane W, 33 x 42 bits, and ``w h_i h_j`` as ``(w h_i) h_j``. Both are exact
 integer products, as in the model.
 
 .. list-table:: Accumulation slot
@@ -719,9 +826,9 @@ Cycle budget
 ------------
 
 The stream takes 7 cycles per channel, the replay 4 and the aided rates 2. The rest does not
-grow with the channel count: the solve (213 cycles from the start of the microprogram to the
+grow with the channel count: the solve (244 cycles from the start of the microprogram to the
 finish state), the finish state with filtering and scaling (19), the 9-cycle write path, the
-prefetch of the first channel and the flush waits. The exclusion and second solve take about 245
+prefetch of the first channel and the flush waits. The exclusion and second solve take about 270
 cycles.
 
 .. list-table:: Worst ``SOLVE_CYCLES`` measured, counted from ``snap_en``
@@ -733,30 +840,30 @@ cycles.
      - final, no exclusion
      - final, exclusion and second solve
      - run
-   * - 8
+   * - 16
      - unit bench
-     - 336
+     - 439
      -
-     - 636
-     - ``solver-unit-1``
-   * - 8
+     - 802
+     - ``solver-bound-unit``
+   * - 16
      - top-level bench
-     - 335
-     - 398
-     - 639
-     - ``solver-bench-8``
+     - 438
+     - 533
+     - 805
+     - ``solver-bound-bench``
    * - 20
      - top-level bench
-     - 443
-     - 554
-     - 795
-     - ``solver-solve-bound``
+     - 474
+     - 585
+     - 857
+     - ``solver-bound-solve-bound``
    * - 24
      - top-level bench
-     - 479
-     - 606
-     - 847
-     - ``solver-solve-bound``
+     - 510
+     - 637
+     - 909
+     - ``solver-bound-solve-bound``
 
 Between 20 and 24 channels the base revision adds 9 cycles a channel and the final revision 13,
 as the slot lengths give. The unit bench offers the stream at once and raises ``ep_start`` four
@@ -971,34 +1078,34 @@ by 0.004 and 0.08 ns (runs ``solver2-synth-base`` and ``solver2-synth-final``).
 Accuracy test
 ~~~~~~~~~~~~~
 
-The accuracy test (section Solve) adds no datapath. It adds 26 program steps, one working register
-(48 flops) and two constants. ``make function-cells`` at 16 channels gives, against the program
-without it (runs ``solver-accuracy-units-before`` and ``solver-accuracy-units``):
+The accuracy test (section Solve) takes 31 program steps, one working register and five constants.
+Its bound needs the 42-bit mantissa and the observations in 2^-30 cycle, which widen lane W to
+42 x 42 bits, the working registers and the floating-point adder by 6 bits, the sums of ``b`` by
+6 bits and the convert to 80 bits. ``make function-cells`` at 16 channels gives, against the
+36-bit solve with the earlier test (runs ``solver-accuracy-units`` and ``solver-bound-units``):
 
-.. list-table:: Accuracy test at 16 channels, synthesized area
+.. list-table:: Solver at 16 channels, synthesized
    :header-rows: 1
 
-   * - part
-     - base, um2
-     - final, um2
-   * - engine register file
-     - +2,382
-     - +2,677
-   * - microprogram and fetch
-     - +1,784
-     - +1,804
-   * - lanes, adder and normalization
-     - +1,076
-     - +2,270
-   * - rest of the solver
-     - -1,575
-     - -1,600
-   * - solver
-     - +3,667
-     - +5,151
+   * - figure
+     - base, before
+     - base
+     - final, before
+     - final
+   * - cells
+     - 33,896
+     - 37,080
+     - 36,631
+     - 40,115
+   * - area, um2
+     - 353,365
+     - 383,746
+     - 391,025
+     - 423,510
 
-The solver grows from 33,509 to 33,896 cells (base) and from 36,156 to 36,631 (final). The rest
-of the solver moves by synthesis alone.
+Lane W (7,396 cells and 75,175 um2 in the base revision) and the engine register file (756 flops)
+take most of the growth. The flat synthesis of the block grows from 110,737 to 113,634 cells
+(base) and from 113,213 to 116,496 (final).
 
 Status and records
 ------------------
