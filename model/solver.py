@@ -587,12 +587,14 @@ def run_epoch(cfg, front_valid, los, ep, deltas, integrity, labels=None):
     acc = {name: 0 for name in CVT_SOURCES[:19]}
     ys = {}
     mask = 0
+    clipped = False
     for ch, (delta, ok, system) in enumerate(deltas):
         h, weight, pred, rate = los_fields(los[ch])
-        _, y = observation(delta, pred, rate, ep["samples_diff"])
+        full, y = observation(delta, pred, rate, ep["samples_diff"])
         if ok and weight and (labels is None or labels[ch] == ch):
             mask |= 1 << ch
             ys[ch] = y
+            clipped = clipped or y != full >> (32 - Y_FRAC)
             accumulate(acc, h, weight, y, system, 1)
     used = bin(mask).count("1")
     out["used"] = used
@@ -601,6 +603,10 @@ def run_epoch(cfg, front_valid, los, ep, deltas, integrity, labels=None):
         out["code"] = 2
         return out
     fail, fixed = solve(acc, cfg)
+    # a used observation beyond the range of y fails the solve, since its solution is not the
+    # epoch's own
+    if clipped:
+        fail = fail + ["clip"]
     if fail:
         out["code"] = 3
         out["checks"] = fail
@@ -1120,6 +1126,13 @@ def scenario(seed, channels):
     for rows, floor in ACCURACY_CASES.values():
         los, deltas = case_epoch(rows, channels)
         epoch(dict(cfg, pivot_floor=floor), los_next=los, deltas=deltas, diff=0)
+    # one observation 3,000 cycles off its prediction, beyond the range of y
+    los, deltas = fresh()
+    ch = rng.randrange(channels)
+    pred = sext(los[ch][2], 32)
+    pred = pred - (3000 << 16) if pred >= 0 else pred + (3000 << 16)
+    los[ch][2] = pred & 0xFFFFFFFF
+    epoch(cfg, los_next=los, deltas=deltas)
     return steps
 
 

@@ -594,6 +594,21 @@ module solver
 
   assign accumulating = !residual_mode;
 
+  // a used observation beyond the range of y is not the epoch's own, so no solution can be shown
+  // to meet the accuracy and the solve fails
+  logic clipped_q;
+  logic solve_fail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clipped_q <= 1'b0;
+    else if (acc_clear)
+      clipped_q <= 1'b0;
+    else if (tag_valid[7] && accumulating && tag_used[7] && !tag_negate[7]
+             && y_full_q[51:43] != {9{y_full_q[51]}})
+      clipped_q <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++)
       if (tag_valid[6 + index])
@@ -860,6 +875,8 @@ module solver
   logic engine_done;
   logic engine_fail;
 
+  assign solve_fail = engine_fail | clipped_q;
+
   // convert sources: the sums through the adders' read multiplexers, which return 0 for a number
   // that is not theirs, then the pivot floor and N_r
   always_comb begin
@@ -1037,7 +1054,7 @@ module solver
 
   assign acc_clear = ep_start;
   assign start_stream = (state == S_IDLE && ep_start && cfg.solver_en && front_valid && ep_samples_ok)
-                        || (state == S_SOLVE && engine_done && !engine_fail && integrity_q && !second_q
+                        || (state == S_SOLVE && engine_done && !solve_fail && integrity_q && !second_q
                             && used_count_q >= 5'd5);
   assign start_exclude = (state == S_RES_FLUSH) && tag_valid[TAGS-1] && tag_last[TAGS-1] && chi2_fail
                          && used_count_q >= 5'd6;
@@ -1142,7 +1159,7 @@ module solver
 
         S_SOLVE: begin
           if (engine_done) begin
-            if (engine_fail) begin
+            if (solve_fail) begin
               code_q <= 8'd3;
               state <= S_FINISH;
             end else if (start_stream) begin

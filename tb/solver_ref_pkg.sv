@@ -188,6 +188,7 @@ package solver_ref_pkg;
     int mask;
     longint chi2;
     bit fail;
+    bit clipped;
     wide_t fixed [6];
     wide_t y [32];
 
@@ -360,12 +361,15 @@ package solver_ref_pkg;
       excluded = 8'hFF;
       chi2 = 0;
       code = 0;
+      clipped = 0;
       for (int k = 0; k < channels; k++) begin
         full = delta[k] - (wide_t'(pred[k]) <<< 16) - wide_t'(samples_diff) * wide_t'(rate[k]);
         y[k] = saturate(full >>> (32 - Y_FRAC), Y_W);
         if (ok[k] && weight[k] != 0) begin
           mask |= 1 << k;
           used++;
+          if (y[k] != (full >>> (32 - Y_FRAC)))
+            clipped = 1;
           accumulate(k, 1);
         end
       end
@@ -374,7 +378,7 @@ package solver_ref_pkg;
         return;
       end
       normal_solve();
-      if (fail) begin
+      if (fail || clipped) begin
         code = 3;
         return;
       end
