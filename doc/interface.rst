@@ -468,7 +468,8 @@ both kinds are waiting. Once ``dma_valid`` is high, it stays high and ``dma_data
      - [23:0] mask of the channels used
 
 Solution codes: 0 solution, 1 solution after excluding one channel, 2 fewer than four usable
-channels, 3 pivot below the floor or accuracy test failed (specification, section Solve), 4
+channels, 3 pivot below the floor, accuracy test failed or an observation out of range
+(specification, section Solve), 4
 chi-square test failed with five channels, 5 sample count out of tolerance, 6 LOS front buffer not
 valid, 7 solver disabled.
 

@@ -670,7 +670,8 @@ and every ``PIVOT_FLOOR``, and refuses the solution when the bound exceeds the a
 test refused none of 96,000 epochs of 20 channels with weights from 1 to 65535, and 5,671 of
 96,000 random geometries of 4 to 16 channels with a fifth of the weights from 1 to 20, 154 of
 them among the 88,205 whose smallest pivot is at least 1/4096 of the largest diagonal entry of
-``A``. No accepted solution was more than 0.11 of the bound away from the exact one.
+``A``. No accepted solution was more than 0.11 of the bound away from the exact one. A used
+observation beyond the solver's range of about 2,048 cycles also fails the solve (code 3).
 
 Integrity monitoring (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

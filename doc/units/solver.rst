@@ -106,6 +106,9 @@ signed n-bit range.
      - ``dlt_ok`` set, weight not 0, and ``dlt_ch`` equal to the solver's own count of beats
      -
 
+A used observation that ``sat_42`` clips fails the solve (code 3), because the sums then hold
+another epoch's observation and no solution of them can be shown to meet the accuracy.
+
 The solver pairs each beat with the LOS words of its own beat count, which starts at 0 for the
 stream and for the replay. A beat whose ``dlt_ch`` differs from that count is not used, so that its
 delta never meets another channel's line of sight. The mismatch shows as a channel missing from the
@@ -180,7 +183,7 @@ Float format
 ------------
 
 A float is a 42-bit two's complement mantissa ``m`` and a 12-bit two's complement exponent ``e``
-with the value ``m * 2^e``. A result is normalized so that ``m[35]`` differs from ``m[34]``. Zero is
+with the value ``m * 2^e``. A result is normalized so that ``m[41]`` differs from ``m[40]``. Zero is
 ``m = 0, e = -2048``. Exponents wrap modulo 2^12, which no realistic epoch reaches. Each operation
 first forms an exact integer ``S`` with a scale ``2^s`` and then normalizes it: with ``c`` the
 number of bits below the sign bit of a ``W``-bit ``S`` that equal the sign bit, the mantissa is
@@ -208,7 +211,7 @@ is ``s + W - 42 - c``.
      - 5
    * - reciprocal seed of a positive ``D``
      - mantissa ``T[m[39:32]] * 2^31`` with ``T[i] = round(2^19 / (513 + 2i))`` (halves round up),
-       exponent ``-e - 69``
+       exponent ``-e - 81``
      - 1
    * - fixed-point result with shift ``k``
      - ``floor(m * 2^(e + k))``, with ``e + k`` first clamped to -63..15, saturated to 36 bits on
@@ -325,8 +328,8 @@ nine constants and zeros above them, so every value of a 5-bit source field name
 convert operation names its integer source by the same field. Sources 0 to 18 are the sums,
 which the solver reads through the sum adders' multiplexers (section Normal-equation sums), 19
 is the pivot floor and 20 is ``N_r``, and every other number reads 0. Each source is
-sign-extended from its own width (22, 38, 54, 64 or 79 bits, 32 for the pivot floor and 21 for
-``N_r``, both positive) to the 80 bits of the convert. No operation reads a working
+sign-extended from its own width (22, 38, 54, 64 or 79 bits), and the pivot floor (32 bits) and
+``N_r`` (21 bits) are zero-extended, to the 80 bits of the convert. No operation reads a working
 register before the program has written it in the same solve, so the registers have no reset.
 
 Accuracy bound
@@ -334,7 +337,9 @@ Accuracy bound
 
 The accuracy test refuses a solution unless the arithmetic above can be shown to give it within
 2^-10 m/s and 2^-12 cycles of the exact weighted least-squares solution ``x*`` of the full
-observations (specification, section Solve). The bound below uses only the operations'
+observations (specification, section Solve). It bounds the solve's value ``x^`` before the
+fixed-point result, which saturates beyond 2^15 m/s or cycles, outside the specified range, and it
+takes every used observation as unclipped, as the solve fails otherwise. The bound below uses only the operations'
 worst-case errors, the exact integer sums and values that the program computes, so it holds for
 every geometry, every weight and every ``PIVOT_FLOOR``, however near ``A`` is to singular. The
 figures are formed with exact fractions by ``accuracy_figures`` in ``model/solver.py``, which also
@@ -347,7 +352,7 @@ than 1/7 of that again. Every multiply, convert, constant and addition therefore
 bounds ``m`` such factors. With ``s_i = sqrt(A_ii)`` and ``S = diag(s)``, ``A`` is the exact
 matrix with the exact drift coefficient.
 
-Reciprocals. The seed gives ``|1 - D r_0| <= e_0 = 0.00237`` over every mantissa, and each
+Reciprocals. The seed gives ``|1 - D r_0| <= e_0 = 0.0023728`` over every mantissa, and each
 refinement step gives ``|1 - D r'| <= e^2 + (1 + e)^2 u + gamma_2 (1 + e^2 + (1 + e)^2 u)``, so the
 refined ``R_j`` has ``|1 - D_j R_j| <= rho = 33.5 u``. The bound uses ``D~_j = 1 / R_j``, the
 pivot that ``R_j`` is exactly the reciprocal of, so that ``rho`` enters only the diagonal.
@@ -356,7 +361,7 @@ pivot that ``R_j`` is exactly the reciprocal of, so that ``rho`` enters only the
    of the velocity block by ``u |A_ij|``, each drift entry by ``gamma_4`` of the sum of the
    absolute GPS and BeiDou parts, which Cauchy-Schwarz bounds by ``s_i s_3``. ``b_0`` to ``b_2``
    are within ``u`` of their exact sums. ``b_3`` is within ``gamma_4 (|b_g| + |b_b|)`` of its
-   sum, with ``b_g = 2^12 yg`` and ``b_b = 2^-2 a yb 2^14`` its two parts.
+   sum, with ``b_g = 2^6 yg`` and ``b_b = 2^-8 2^14 a yb`` its two parts.
 2. Factors. With ``L``, ``D~`` and ``E`` as computed, the column recurrences give
    ``A~ = L D~ L^T + F`` with ``|F| <= gamma_4 |L| D~ |L^T| + rho (1 + gamma_3) diag(D~)``, where
    ``A~`` is the converted matrix. Every ``D~_j`` is positive, because a pivot below the floor
@@ -399,8 +404,8 @@ product and sum of positive terms is within ``gamma_5`` of its value. A subtract
 of its exact result, so a check that passes has passed for the exact values of its operands.
 
 Exponents. The bound assumes that no value leaves the 12-bit exponent range. For a solve that
-passes, no value overflows: with every pivot at least 1 and every converted entry below 2^54, the
-entries of ``L`` stay below 2^217, ``|x^|`` below 2^830 and ``T^`` below 2^814, and with ``T^``
+passes, no value overflows: with every pivot at least 1, every entry of ``A`` below 2^54 and every
+entry of ``b`` below 2^70, the entries of ``L`` stay below 2^217, ``|x^|`` below 2^830 and ``T^`` below 2^814, and with ``T^``
 within the trace check every product of the test stays below 2^1780. That no value of a passing
 solve falls below 2^-2048 is not shown: values that small need long chains of cancellations, and
 the model's runs (section Accuracy) give the smallest exponents that they saw.
