@@ -16,7 +16,10 @@ pointer cases through the documents and the RTL and ran the unit bench and a ben
 reset skew. R44 to R46 come from a review of the channel read path without per-channel registers,
 made for the sixteenth channel, by a reviewer with no part in it, who compared the old and new
 host interface and channels cycle by cycle in a bench of its own over eight seeds and timed the
-new path on the final revision's layout. Testbench runs are named by their
+new path on the final revision's layout. R47 to R50 come from a review of the solve's accuracy
+bound by a reviewer with no part in it, who checked the proof against the model's arithmetic on
+random and edge-case operations and searched the model for an accepted solution beyond its bound.
+Testbench runs are named by their
 ``+test`` argument and flow runs by the name under which they are recorded (for example
 ``route-6``).
 
@@ -504,3 +507,33 @@ added (``bench-solve``). A row whose covering run fails stays open until that ru
      - low
      - None needed. It is timed as a single-cycle path, and the sign-off slack checks pass.
      - Runs ``slack-16ch-base`` and ``slack-16ch-final``.
+   * - R47
+     - A used observation beyond the 42-bit range of ``y`` is clipped, which the bound did not
+       count. Six orthogonal lines of sight with every drift at 3,000 cycles gave code 0 and a
+       drift 952 cycles off, and one channel at 2,050 cycles among others at 2,000 gave ``VEL_X``
+       512 m/s off.
+     - high
+     - A clipped used observation fails the solve (code 3), in the RTL, the model and the
+       testbench's reference.
+     - tests/unit/solver, clipped epoch (10 and 13 failures on the RTL without the check).
+   * - R48
+     - The bound covers the solve's value before the fixed-point result, which saturates beyond
+       2^15 m/s or cycles. The unit bench's 600,000 m/s epoch passes the test with a saturated
+       ``VEL_X``.
+     - low
+     - The saturation lies outside the specified range of 5,000 m/s and 60 cycles, and the
+       chapter now states the bound's scope.
+     - Reading the chapter against the model.
+   * - R49
+     - The chapter's float format, seed exponent, parts of ``b_3``, ``e_0`` and exponent bounds
+       still gave figures of the 36-bit format or of ``A`` alone.
+     - low
+     - The solver chapter was corrected.
+     - Reading the chapter against the model.
+   * - R50
+     - No value of a passing solve is shown to stay above 2^-2048, and a square ``S_k x_k^2``
+       that underflows wraps to a large value. Hiding a term of the test would need a second wrap,
+       which was neither built nor ruled out.
+     - low
+     - Open. The model's runs saw exponents from -132 to 83 in accepted solves.
+     - Run ``solver-bound``.

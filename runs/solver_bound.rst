@@ -85,13 +85,32 @@ The residual of the final revision takes ``floor(y / 2^6)``, the earlier 2^-24 v
 The 20-channel worst error fell from 0.115 to 0.063 of the accuracy because the observations
 now keep 6 more bits.
 
+Clipped observations
+--------------------
+
+The review of the proof (design review, R47 to R50) found every step of the rounding argument
+sound. It checked the operation errors on 500,000 random and edge-case operations, the
+constants, the perturbation argument and the overflow bounds. It also found an input that the
+bound did not cover. A used observation beyond the 42-bit range of ``y`` is clipped, and the
+sums then no longer hold the epoch's observations. Six orthogonal lines of sight with every
+drift at 3,000 cycles gave code 0 and ``DRIFT`` 2,048.0 against an exact 3,000. One channel at
+2,050 cycles among others at 2,000 gave ``VEL_X`` 12,288 m/s against an exact 12,800. The solver
+now fails such an epoch with code 3. The review's search for an accepted miss found none
+otherwise. Its worst ratio of error to bound was 0.206, on a four-channel geometry with weights 1,
+11, 13 and 1, with observations at 2^-32 cycle so that the 2^-30 truncation is exercised. The
+review also found figures left over from the 36-bit format in the chapter, and these were
+corrected. The output saturation beyond 2^15 m/s lies outside the specified range. The bound
+covers the value before the fixed-point result.
+
 Tests
 -----
 
-The two epochs are in the model's accuracy run and in the solver unit bench. On the RTL of
-e819e3f the unit bench fails both epochs in each revision, with 28 and 10 checks. In epoch A
+The two epochs are in the model's accuracy run and in the solver unit bench, and so is an epoch
+with one observation 3,000 cycles off its prediction. On the RTL of e819e3f the unit bench fails
+the two report epochs in each revision, with 28 and 10 checks. In epoch A
 ``VEL_Z`` is 0xffddd851 (-34.155014 m/s) where 0xffddd892 is expected, and epoch B gives code 0
-where code 3 is expected. The new RTL passes all 2,328 (base) and 2,272 (final) checks. The
+where code 3 is expected. The RTL of 541cfbf, before the clipping check, fails the clipped epoch with 10
+(base) and 13 (final) checks. The new RTL passes all 2,348 (base) and 2,292 (final) checks. The
 accuracy run fails on any accepted miss and on any error above its proved bound.
 
 The top-level testbench passed the workload, dynamics, integrity, epochs, regs and three reset
