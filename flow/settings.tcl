@@ -98,7 +98,9 @@ set strap_band_density 42
 # the mouth of each channel between two SRAMs, and this far round it into the spine, is held to the
 # strap bands' density: five gcells
 set mouth_band_depth 34.5
-set util_range {base {0.50 0.58} final {0.55 0.60}}
+# the base revision may reach the final's ceiling, because both share the outline in which the
+# final routes
+set util_range {base {0.50 0.60} final {0.55 0.60}}
 
 # timing repair and clock tree
 set hold_margin 0.15
