@@ -1015,15 +1015,16 @@ Utilization
 
 Utilization is the standard-cell area, with taps and scan flops and without fill or decap, over
 the spine's rows. It is measured after detailed placement and before timing repair. At 16
-channels the final revision places at 58.6% and the base at 56.8% of the 2,402,209 um2 of rows, and
-routing raises them to 64.2% and 61.6% (runs ``layout-accuracy-final`` and
-``layout-accuracy-base``). Of the final revision's 0.8 points over the layouts before, the loop
-engine's record queue and its multiplexer take 0.6 (run ``loop-records-layout``) and the solve's
-accuracy test the rest.
+channels the final revision places at 59.9% and the base at 58.2% of the 2,402,209 um2 of rows
+(run ``ci-15``, floorplan check), and routing raises them to 64.1% and 62.9% (run
+``layout-bound``). The solve's 42-bit mantissa and observations in 2^-30 cycle took 1.3 and 1.4
+points (solver chapter, section Accuracy test), so both revisions now place above the targets of
+58% for the final and about 54% for the base. The floorplan check holds both revisions to at
+most 60%, and both route with no overflow.
 Release 1.0, at 8 channels, placed
 the final revision at 58.1% and the base at 56.3% (run ``release-5``;
 58.3% and 56.5% of the 2,394,587 um2 that the rows had before the columns stepped out, run
-``place-10``), inside the floorplan check's ranges of 55 to 60% (final) and 50 to 58% (base).
+``place-10``), inside the floorplan check's ranges of that time, 55 to 60% (final) and 50 to 58% (base).
 Timing repair, the clock tree and the hold ECO raise it to 62.4% and 61.1% in the routed layouts
 (run ``release-5``), below the 74% at which a comparable block failed to route (Design review,
 R1). Global placement swells cells where its route estimate passes 75% of the tracks. Global
