@@ -8,7 +8,7 @@ The ports and registers are given in the Interface chapter, and the floorplan wi
 derivation of its sizes in the specification, section Floorplan. Both revisions are routed and
 streamed to GDS in the outline below. Release 1.0 is built from commit 073f619 (run
 ``release-1.0``) at 8 channels. The figures below are those of the 16-channel layouts of commit
-28ecaed (runs ``signoff-accuracy-base`` and ``signoff-accuracy-final``), which are not a release.
+b3915e0 (runs ``signoff-bound-base`` and ``signoff-bound-final``), which are not a release.
 
 Outline
 -------
@@ -64,11 +64,11 @@ synchronized. No clock needs a phase relation to another at the block boundary. 
 deliver ``epoch_mark`` synchronous to ``clk_core``, because it is timed as a ``clk_core`` input.
 
 The block's clock trees are built. The tables give the delay from each clock pin to the block's
-registers on the routed layouts at 16 channels (run ``release-accuracy-own``, the layouts of the
+registers on the routed layouts at 16 channels (run ``release-bound-own``, the layouts of the
 sign-off runs), extracted with the kit's rules for each corner (``make REV=<rev> clock-report``).
 The port registers lie within 0.10 ns of their clock's mean at every corner, and no clock pin's
-slew at tt passes 150 ps (worst 132.7 ps). The SRAM clock pins come after the ``clk_core``
-register mean by 0.08 to 0.52 ns at ss, 0.05 to 0.29 ns at tt and 0.03 to 0.19 ns at ff. The SRAMs
+slew at tt passes 150 ps (worst 142.3 ps). The SRAM clock pins come after the ``clk_core``
+register mean by 0.09 to 0.52 ns at ss, 0.05 to 0.29 ns at tt and 0.03 to 0.18 ns at ff. The SRAMs
 have a typical timing view only, so their clock-pin figures at ss and ff are estimates.
 
 .. list-table:: ``clk_core`` register latency, min, mean and max (ns)
@@ -78,14 +78,14 @@ have a typical timing view only, so their clock-pin figures at ss and ff are est
      - base
      - final
    * - ss_100C_1v60
-     - 4.207, 4.308, 4.397
-     - 3.898, 4.051, 4.197
+     - 4.746, 4.856, 5.009
+     - 3.945, 4.065, 4.152
    * - tt_025C_1v80
-     - 2.323, 2.397, 2.454
-     - 2.179, 2.251, 2.312
+     - 2.637, 2.693, 2.772
+     - 2.199, 2.254, 2.311
    * - ff_n40C_1v95
-     - 1.538, 1.595, 1.633
-     - 1.446, 1.493, 1.530
+     - 1.746, 1.788, 1.833
+     - 1.449, 1.496, 1.538
 
 .. list-table:: Mean latency of the other clocks (ns)
    :header-rows: 1
@@ -98,23 +98,23 @@ have a typical timing view only, so their clock-pin figures at ss and ff are est
      - final, tt
      - final, ff
    * - ``clk_ahb``
-     - 1.867
-     - 1.032
-     - 0.683
-     - 1.446
-     - 0.809
-     - 0.542
+     - 1.864
+     - 1.042
+     - 0.688
+     - 1.720
+     - 0.956
+     - 0.641
    * - ``clk_adc``
-     - 1.066
-     - 0.610
-     - 0.413
-     - 1.289
-     - 0.728
-     - 0.488
+     - 1.407
+     - 0.800
+     - 0.536
+     - 1.825
+     - 1.033
+     - 0.694
 
 The ``clk_core`` latency is set by cell delay. In the layouts of run record Clock tree latency of
-clk_core, every register was 9 to 12 clock buffers and gates behind the pin. The two revisions' means lie 0.10 to
-0.26 ns apart, now with the final revision's earlier. The tree builder chooses its clusters from
+clk_core, every register was 9 to 12 clock buffers and gates behind the pin. The two revisions' means lie 0.29 to
+0.79 ns apart, now with the final revision's earlier. The tree builder chooses its clusters from
 the placement, and fixing the cluster size in both moved their latencies the other way without
 making them alike (run record Sixteen channels, section Clock tree), so a later layout of either
 revision can move it. The chip's clock tree is balanced for the revision that it holds, and the
@@ -282,9 +282,9 @@ The limit on static IR drop is 3% per rail, measured from the block's met5 strap
 each SRAM. That SRAM power is an estimate on a typical-only model. The drop in the chip grid up
 to the straps adds to the drop inside the block, so the two must be shared out against the
 chip's limit. On the testbench's sustained workload at tt_025C_1v80 the base revision draws
-277.8 mW and the final 288.1 mW, about 160 mA at 1.8 V. The static drop inside the block is at
-most 0.712% (12.82 mV) in the base revision and 0.790% (14.22 mV) in the final (runs
-``signoff-accuracy-base`` and ``signoff-accuracy-final``). At 8 channels it sat at the ends of the met1
+286.3 mW and the final 286.0 mW, about 160 mA at 1.8 V. The static drop inside the block is at
+most 0.729% (13.13 mV) in the base revision and 0.918% (16.52 mV) in the final (runs
+``signoff-bound-base`` and ``signoff-bound-final``). At 8 channels it sat at the ends of the met1
 rails beside the macro columns, which run up to 386 um to a met4 strap of their own net (run
 ``release-5``); its place at 16 channels was not read. That
 leaves about 2% of the supply for the chip's grid up to the block's met5 straps.
@@ -350,7 +350,7 @@ There are 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``. No chain cross
 domain, so each clock can be pulsed alone in capture. The chains are stitched in the layout, so
 ``scan_out`` reads 0 in the RTL and only the netlist shifts. The table is generated by ``make
 scan-table`` from the scan report of each placed layout (``place/scan_chains.rpt``), here those of
-run ``release-accuracy-own``. The chains are stitched by location, so their lengths can change by a few
+run ``release-bound-own``. The chains are stitched by location, so their lengths can change by a few
 flops with each layout.
 
 .. include:: generated/scan_chains.rst

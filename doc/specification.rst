@@ -971,7 +971,7 @@ towards the loop engine, which spreads a channel's registers over up to 1,400 um
 height. The epoch strobe and the rate buses reach all 16 channels from one register within the
 cycle, as does the channel read address, whose selected register returns to its group's stage in
 the same cycle. The sign-off slack checks pass in both revisions at 16 channels (runs
-``signoff-accuracy-base`` and ``signoff-accuracy-final``).
+``signoff-bound-base`` and ``signoff-bound-final``).
 
 Power grid
 ~~~~~~~~~~

@@ -17,7 +17,7 @@ pin on the south edge.
 
 ## Status
 
-**Since release 1.0** (figures from commit 28ecaed, runs named in `runs/runs.csv`). The solver and
+**Since release 1.0** (figures from commit b3915e0, runs named in `runs/runs.csv`). The solver and
 the loop engine were reworked to free area for more channels, with every result that the testbench
 compares exact (run records Solver area recovery and Loop engine area, first pass), and a second
 solver round holds the solve program to fewer working registers (run record Fifteen channels after
@@ -27,55 +27,63 @@ AHB (run record Posted channel writes). Global placement keeps the cells beside 
 at the mouth of each channel between two SRAMs at a lower density, so that both revisions route
 with no global-route overflow.
 
-Four faults were then mended and laid out once:
+Four faults were then mended, and the layouts were made again after the last of them:
 
 - `LOOP_GAINS` resets to 0x0947_2A2B, the gains of the loop engine chapter's Default gains table,
   where the old value lost lock at 45 dB-Hz (run record Reset value of LOOP_GAINS).
 - The loop engine takes one dump per cycle with prompt records enabled, where it took one every
   second cycle; the record headers wait in a queue for the FIFO's port and the prompt word is read
   late from the channel's dump register (run record Loop engine take rate with prompt records).
-- The solve refuses (code 3) every geometry on which its first-order rounding bound could pass
-  2^-10 m/s or 2^-12 cycles, where the pivot test had accepted geometries that missed the
-  specification's accuracy by up to 494 times (run record Accuracy of the solve). Over 96,000
-  random geometries with small weights, 0 accepted solutions miss the bound and 817 of the 88,223
-  within the old pivot ratio (0.9%) are now refused; no epoch of the testbench is.
+- The solve refuses (code 3) every solution that it cannot prove within 2^-10 m/s and 2^-12 cycles
+  of the exact weighted least-squares solution. The bound is proved from every operation's
+  worst-case error, the factors' backward error and a trace check on the computed inverse
+  (solver chapter, section Accuracy bound). An earlier first-order estimate with an empirical
+  factor had accepted solutions 1.004e-3 m/s and 2.99 m/s off. To pass ordinary epochs the solve
+  now carries a 42-bit mantissa and takes the observations in 2^-30 cycle. A used observation
+  that the solver's range clips also fails the solve (run record Proved accuracy bound of the
+  solve). Over 96,000 random geometries with small weights, 0 accepted solutions miss the
+  accuracy, no accepted error exceeds 0.114 of its bound, and 154 of the 88,205 within the old
+  pivot ratio are refused (817 with the earlier test). No 20-channel epoch and no epoch of the
+  testbench is refused (run solver-bound).
 - The clk_core to clk_adc max delay and hold false path, which matched no path, are gone, and a
   check fails on any exception that matches no path (run record Crossing exceptions).
 
 Both revisions were laid out in the frozen outline with the same 171 pins. In a clean clone of
-commit 28ecaed, `make signoff` rebuilt both from the RTL and passed every own step, 21 of 21 (run
-release-accuracy-own). It was stopped in its first sign-off step, because the figures had moved
-and the record check needs them renewed, and the whole sign-off command was then run in the same
-clone on each revision with `--record`, which renews `runs/signoff.csv` (runs
-signoff-accuracy-base and signoff-accuracy-final). Every check
-passed except the mutants, so the verdict is SIGNOFF OPEN on both revisions, and release 1.1 is not
-made. The ECO stage of the flow, which repairs the routed database's last violations, is part of
-every layout, and no other ECO script or patch was needed, so none is kept. CI (`.ci/run`) passed
-20 of 20 steps in a clean clone of commit d58f01a with an empty HOME (run ci-14, 22 minutes).
+commit b3915e0 with the lock beside it, `SIGNOFF_FLAGS=--record make signoff` rebuilt both from
+the RTL, passed every own step, 21 of 21, and ran the whole sign-off command on each revision,
+which renews `runs/signoff.csv` (runs release-bound-own, signoff-bound-base and
+signoff-bound-final). Every check passed except the mutants, so the verdict is SIGNOFF OPEN on
+both revisions, and release 1.1 is not made. The ECO stage of the flow, which repairs the routed
+database's last violations, is part of every layout, and no other ECO script or patch was needed,
+so none is kept. CI (`.ci/run`) on commit b3915e0 passed 19 of 20 steps in a clean clone with an
+empty HOME (run ci-15). It failed the base revision's floorplan check, whose utilization range
+ended at 58%, and the range now reaches 60% (commit 5e03611). CI of the later commits has not
+run yet.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.771 ns | +0.525 ns | signoff-accuracy |
-| hold at ss, tt and ff, sign-off | slack >= 0 | +0.130 ns | +0.136 ns | signoff-accuracy |
-| slew, capacitance, fanout; antenna; router DRC, opens, shorts | pass | pass | pass | signoff-accuracy |
-| global route before detailed routing | no overflow | none | none | layout-accuracy |
-| static IR drop, 8 mW per SRAM (estimate) | at most 3% | 0.71% | 0.79% | signoff-accuracy |
-| power at tt, workload activity | | 277.8 mW | 288.1 mW | signoff-accuracy |
-| DRC and LVS of the GDS | clean | clean | clean | signoff-accuracy |
-| placed utilization of the spine | final 58%, base near 54% | 56.8% | 58.6% | layout-accuracy |
-| outline | frozen | 2,207.30 x 2,465.28 um | same outline and 171 pins | release-accuracy-own |
-| synthesized cells, sign-off count | | 110,737 | 113,213 | signoff-accuracy |
-| epoch strobe to last aided-rate write | at most 1,000 cycles | 433 at 16, 469 at 20, 505 at 24 | 795 at 16 (exclusion), 847 at 20, 899 at 24 | signoff-accuracy, release-accuracy-own |
-| testbench on the RTL and both netlists | every run passes | 9 of 9 | 9 of 9 | signoff-accuracy |
-| coverage of lines and branches | 90% | 96.5% and 93.4% | 98.3% and 96.5% | signoff-accuracy |
-| mutants caught | 26 of 30, 14 of 20 in control | **23 of 30**, 19 of 20 | **23 of 30**, 19 of 20 | signoff-accuracy |
-| `clk_core` latency at ss, clock report | | 4.21 to 4.40 ns | 3.90 to 4.20 ns | release-accuracy-own |
-| timing models against the flat block; abstract check | within 20 ps; pins and size equal | pass | pass | release-accuracy-own |
-| equivalence, scan shift (16 chains), four-state resets, floorplan targets, exceptions | pass | pass | pass | ci-13, release-accuracy-own |
+| setup at ss_100C_1v60, 5% OCV, 3% uncertainty, sign-off | slack >= 0 at 9.259 ns, every mode and corner | +0.214 ns | +0.624 ns | signoff-bound |
+| hold at ss, tt and ff, sign-off | slack >= 0 | +0.087 ns | +0.131 ns | signoff-bound |
+| slew, capacitance, fanout; antenna; router DRC, opens, shorts | pass | pass | pass | signoff-bound |
+| global route before detailed routing | no overflow | none | none | layout-bound, release-bound-own |
+| static IR drop, 8 mW per SRAM (estimate) | at most 3% | 0.73% | 0.92% | signoff-bound |
+| power at tt, workload activity | | 286.3 mW | 286.0 mW | signoff-bound |
+| DRC and LVS of the GDS | clean | clean | clean | signoff-bound |
+| placed utilization of the spine | final 58%, base near 54% | **58.2%** | **59.9%** | ci-15 |
+| outline | frozen | 2,207.30 x 2,465.28 um | same outline and 171 pins | release-bound-own |
+| synthesized cells, sign-off count | | 113,861 | 115,971 | signoff-bound |
+| epoch strobe to last aided-rate write | at most 1,000 cycles | 438 at 16, 474 at 20, 510 at 24 | 805 at 16 (exclusion), 857 at 20, 909 at 24 | signoff-bound, release-bound-own |
+| testbench on the RTL and both netlists | every run passes | 9 of 9 | 9 of 9 | signoff-bound |
+| coverage of lines and branches | 90% | 96.3% and 93.3% | 98.1% and 96.4% | signoff-bound |
+| mutants caught | 26 of 30, 14 of 20 in control | **23 of 30**, 19 of 20 | **24 of 30**, 19 of 20 | signoff-bound |
+| `clk_core` latency at ss, clock report | | 4.75 to 5.01 ns | 3.95 to 4.15 ns | release-bound-own |
+| timing models against the flat block; abstract check | within 20 ps; pins and size equal | pass | pass | release-bound-own |
+| equivalence, scan shift (16 chains), four-state resets, floorplan targets, exceptions | pass | pass | pass | ci-15, release-bound-own |
 
 Open:
 
-- Mutants, 23 of 30 in both revisions against a bar of 26, and 19 of 20 in control
+- Mutants, 23 of 30 in the base revision and 24 of 30 in the final against a bar of 26, and 19
+  of 20 in control in both
   (`signoff/pending`). Four survivors are those of release 1.0's draw or the first area round: the
   solver adder's normalizer node and the read-capture enables of two SRAM wrappers, which no
   output sees (design review, R28), and a bit of the FLL CORDIC's angle-table sum, which the loop
@@ -86,28 +94,28 @@ Open:
   being performed. No run of the locked testbench writes a channel in that window, and the host
   interface unit bench catches it. The solve engine's saturation of its fixed-point results is
   reached by no run of the locked testbench, and the solver unit bench's saturation epoch catches
-  it. The loop arbiter's grant with one constant bit inverted also masks channel 13 for a cycle
-  when channel 10 is taken, which delays one take by a cycle and changes no output of the locked
+  it. In the base revision only, the loop arbiter's grant with one constant bit inverted also
+  masks channel 13 for a cycle when channel 10 is taken, which delays one take by a cycle and changes no output of the locked
   testbench; the loop engine unit bench's two-channel rounds catch it. In the control draw, the
   solve engine's `busy` condition stuck at 1 steps the microprogram while idle, which changes no
   output because every solve starts the program afresh; the solver unit bench's schedule check
   catches it. The testbench is locked and the design is not changed for a mutant, so this stays
   open and release 1.1 cannot be made.
-- The solve's accuracy test rests on a first-order bound whose constant, 12, is twice the worst
-  ratio of error to estimate measured over 91,773 random geometries, not on a proof. It refuses
-  some geometries that the old solve met the accuracy on: 817 of 88,223 random geometries with
-  small weights within the old pivot ratio (run solver-accuracy). The locked testbench derives its
-  expected solution codes from the pivot test alone, so an epoch of it that the test refused would
-  fail it; none does.
+- The accuracy bound assumes that no value of a passing solve falls below the 12-bit exponent
+  range. Overflow is excluded, underflow is not shown (design review, R50). The model's runs saw
+  exponents from -132 to 83 in accepted solves (run solver-bound).
+- The 42-bit solve places the base revision at 58.2% of the spine and the final at 59.9% (run
+  ci-15), over the targets of about 54% and 58%. Both route with no overflow, and the floorplan
+  check now holds both to at most 60%.
 - The requirements plan 20 channels; the block holds 16. The first round shed about 26% of the
   two units' cells, not the half that 20 channels need (design review, R32), and the second solver
   round and the unregistered channel read each made room for about one channel more. A
   seventeenth channel would place the final revision near 59.3% of the spine, over the 58% that
-  set the count (run record Sixteen channels), and the final revision now places at 58.6% with the
-  record queue and the accuracy test (run layout-accuracy).
-- `clk_core` latency is 4.21 to 4.40 ns at ss in the base revision and 3.90 to 4.20 ns in the
-  final (run release-accuracy-own), the other way round from the layouts before the four mends,
-  where the final tree had one level more. The tree builder sets its clusters from the placement, and
+  set the count (run record Sixteen channels), and the final revision now places at 59.9% with the
+  record queue and the 42-bit solve (run ci-15).
+- `clk_core` latency is 4.75 to 5.01 ns at ss in the base revision and 3.95 to 4.15 ns in the
+  final (run release-bound-own), 0.8 ns apart at the means. In the layouts before the four
+  mends the final revision was the later one, with one tree level more. The tree builder sets its clusters from the placement, and
   a fixed cluster size moved the two latencies the other way without making them alike (run record
   Sixteen channels, section Clock tree). Taking out the tree's first branch buffer lowered setup in
   three of three pairs of runs at 15 channels (run record Clock tree latency of clk_core). At 16
@@ -225,6 +233,8 @@ each reset; last it compares the two revisions' outlines and pins.
 | `make scan-table` | the scan chain table of the integration notes, from the scan report of each placed layout |
 | `make REV=base check-exceptions` | every timing exception of each mode, read with that mode's SDC, must match a path of the routed layout |
 | `python3 model/loop_closed_loop.py --check` | the 45 dB-Hz closed-loop cases of the loop engine chapter's Default gains table at the RTL's reset value of `LOOP_GAINS`, held to that table (the loop engine's unit bench runs it too) |
+| `python3 model/solver.py --accuracy 96000 --seed 1 --jobs 6` | the solve against exact weighted least squares over five sets of epochs, failing on any accepted solution off the specified accuracy or beyond the bound that the test proved for it (6 minutes, run solver-bound) |
+| `tests/unit/<unit>/run.sh` | the unit bench of one unit, with the cases that the models generate into `tests/cases/` where it takes them |
 | `make solve-bound` | the testbench's workload and integrity runs at 20 and 24 channels against the 1,000-cycle bound |
 | `make busy` | the busy cycles of each function of the solver and the loop engine in every accepted epoch of the workload and integrity runs at 20 channels, both revisions |
 | `make REV=base clock-report` | clock latency and skew at the port registers and SRAM clock pins, and clock-pin slew |
