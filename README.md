@@ -55,10 +55,10 @@ which renews `runs/signoff.csv` (runs release-bound-own, signoff-bound-base and
 signoff-bound-final). Every check passed except the mutants, so the verdict is SIGNOFF OPEN on
 both revisions, and release 1.1 is not made. The ECO stage of the flow, which repairs the routed
 database's last violations, is part of every layout, and no other ECO script or patch was needed,
-so none is kept. CI (`.ci/run`) on commit b3915e0 passed 19 of 20 steps in a clean clone with an
-empty HOME (run ci-15). It failed the base revision's floorplan check, whose utilization range
-ended at 58%, and the range now reaches 60% (commit 5e03611). CI of the later commits has not
-run yet.
+so none is kept. CI (`.ci/run`) passed 20 of 20 steps in a clean clone of commit f89d25f with an
+empty HOME (run ci-16, 25 minutes). On b3915e0 it had failed the base revision's floorplan
+check, whose utilization range then ended at 58% (run ci-15). The commits after f89d25f change
+the README and the run records only.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
@@ -78,7 +78,7 @@ run yet.
 | mutants caught | 26 of 30, 14 of 20 in control | **23 of 30**, 19 of 20 | **24 of 30**, 19 of 20 | signoff-bound |
 | `clk_core` latency at ss, clock report | | 4.75 to 5.01 ns | 3.95 to 4.15 ns | release-bound-own |
 | timing models against the flat block; abstract check | within 20 ps; pins and size equal | pass | pass | release-bound-own |
-| equivalence, scan shift (16 chains), four-state resets, floorplan targets, exceptions | pass | pass | pass | ci-15, release-bound-own |
+| equivalence, scan shift (16 chains), four-state resets, floorplan targets, exceptions | pass | pass | pass | ci-16, release-bound-own |
 
 Open:
 
