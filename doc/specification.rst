@@ -665,7 +665,7 @@ carries a 42-bit mantissa. Its rounding error grows with the condition of ``A``,
 do not bound, because one small weight among four or five channels leaves every pivot large and
 ``A`` nearly singular. From the factors, the solution and the sums, the solver therefore forms
 for each unknown a bound on its distance from the exact solution, which holds for every geometry
-and every ``PIVOT_FLOOR``, and refuses the solution when the bound exceeds the accuracy above
+and every ``PIVOT_FLOOR`` as long as no value leaves the exponent range, and refuses the solution when the bound exceeds the accuracy above
 (the solver's chapter, section Accuracy bound). In a run of the model (run ``solver-bound``), the
 test refused none of 96,000 epochs of 20 channels with weights from 1 to 65535, and 5,671 of
 96,000 random geometries of 4 to 16 channels with a fifth of the weights from 1 to 20, 154 of
