@@ -58,7 +58,7 @@ database's last violations, is part of every layout, and no other ECO script or 
 so none is kept. CI (`.ci/run`) passed 20 of 20 steps in a clean clone of commit f89d25f with an
 empty HOME (run ci-16, 25 minutes). On b3915e0 it had failed the base revision's floorplan
 check, whose utilization range then ended at 58% (run ci-15). The commits after f89d25f change
-the README and the run records only.
+the README, the documents and the run records only.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
